@@ -1,0 +1,197 @@
+=============
+Design review
+=============
+
+The architecture of Habu-SDU was reviewed against its requirements before the
+RTL was written, by working concrete cases through it and recomputing its
+budgets. The table keeps each fault that was shown, with its failing case, its
+severity, the fix now in the `specification <specification.rst>`_ and the test
+or run that covers it. DR-1 to DR-14 come from the first review and R-1 and R-2
+from a second review of the same architecture. A state of *open* means that
+the test or run has not yet been run on the design.
+
+Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
+are in ``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - One lane, continuous input, ``res_ready`` high. Slot A's next ray is
+       accepted up to 8 cycles before its start while slot A's old ray and
+       slot B's ray still need result entries, three rays against a FIFO of
+       two. Counting the new ray cuts throughput to 2.14 M rays/s or less, and
+       not counting it loses a result when ``res_ready`` falls.
+     - serious
+     - Result FIFO of 3 x ``NUM_LANES`` entries. A ray holds a credit from
+       acceptance until its result leaves, and the new ray is counted.
+     - bench ``workload`` (48 cycles a ray a lane), bench ``stalls`` (long
+       ``res_ready`` low periods, no loss, order kept)
+     - open
+   * - DR-2
+     - Ray R1's final update is written at the end of cycle 95 of its slot and
+       ray R3 needs that slot's estimates for bin 0 in cycle 96. Through one
+       enable, stepping B's gating either blocks R3's start load or misses
+       R1's result, and a result multiplexer would exceed the 30-gate budget.
+     - serious
+     - One update-enable net a slot, from one gate, written only by the
+       solver. The result is read from the slot registers after the final
+       update, bin 0 of a first window takes the start register, and the start
+       load joins after the update-enable gate.
+     - bench ``ill``: an ill-conditioned final iteration followed at once by a
+       new ray in the same slot, with the expectations of both steppings
+     - open
+   * - DR-3
+     - Coefficients in log2 units make :math:`\partial S / \partial t =
+       -\ln 2 \cdot G`. Without the factor each step is 0.69 of the
+       Gauss-Newton step. From a start 0.5 cm and 2 mg/cm\ :sup:`2` off the
+       solution, three such steps leave 14 to 192 LSB of error, against at
+       most 0.02 LSB with the true step.
+     - serious
+     - :math:`\ln 2` folded into the reciprocal table, which holds
+       :math:`\log_2 e / x`.
+     - model ``test_reference_converges_quadratically``,
+       ``test_ln2_factor_needed``, ``test_step_scale_matches_gauss_newton``,
+       ``test_accuracy_against_reference``
+     - passed
+   * - DR-4
+     - Two lanes. An input gap idles lane 1, its clock gate stops its bin
+       sequencer at any phase, and it wakes in phase with lane 0. Both lanes
+       then read one single-port bank in the same cycle and hand the solver
+       two solves at once. With one lane, admission waits on a stopped
+       counter.
+     - serious
+     - One free-running window counter in ``sdu_input`` on the ungated clock,
+       lane *l* at an offset of 8\ *l* cycles. Clock gates stop datapaths only.
+     - bench ``gaps``: lanes idle and wake, with assertions on the window
+       phase, one request a bank a cycle and one hand-off a cycle
+     - open
+   * - DR-5
+     - A read-only ``STATUS`` has no write strobe, and a constant reserved bit
+       leaves no read select at its position. Building both decodes from spare
+       cells takes about 34 gates, over the 30 allowed. A sticky flop on
+       ``clk_cfg`` misses one-cycle ``clk_core`` events.
+     - serious
+     - ``STATUS`` has write-one-to-clear bits 8 and 9 in the base, so its write
+       strobe and read select exist in the ``clk_core`` domain beside a spare
+       cluster with ``clk_core`` flops. The specification lists the edits and
+       their count (12 gates and 1 flop at one lane, 16 and 1 at two).
+     - edit list in the specification (net names filled from the frozen base
+       netlist), bench ``ill`` under ``HABU_STEPPING_B`` (sticky bit)
+     - open
+   * - DR-6
+     - Core 2.19 mm x 1.10 mm. The spine between the columns is about
+       0.51 mm\ :sup:`2` and the lanes and solver need about 0.42 mm\ :sup:`2`
+       of cells, about 82%, far above a routable density.
+     - serious
+     - The lanes and solver take the full-height centre band, and
+       ``sdu_regs``, ``sdu_axil`` and ``sdu_output`` move under the east
+       column. After the first synthesis the band is checked against 65%, and
+       the bank arrangement is redrawn before the outline is frozen if it does
+       not fit. At the early estimate the band is at about 71%.
+     - global placement density by region, congestion map at global placement
+       and global route
+     - open
+   * - DR-7
+     - West column with the grid SRAM: 4 x 191.34 um of banks, two 80 um
+       channels, 118.78 um of grid SRAM and 40 um of its pin rows take
+       1,084 um of the 1,096 um core height, leaving 12 um for the gap between
+       the pairs, the edge clearance and the input stage.
+     - serious
+     - Column budget of 935 um in the specification, channels of at least
+       80 um, grid SRAM at the south end of the centre band with
+       ``sdu_input`` beside it.
+     - ``scripts/check_floorplan.tcl`` (macro geometry), global route
+       overflow at the channel mouths
+     - open
+   * - DR-8
+     - Sign-off counts the SRAMs in its utilization, (0.6 + 1.25) / 2.40 = 77%
+       for the planned core. Sizing the core to 52% of that figure gives
+       3.56 mm\ :sup:`2` at 26% cell density, a different floorplan.
+     - serious
+     - Utilization is standard-cell area over the core area less the SRAM
+       footprints, measured by the project's own script. The outline is set
+       by ``DIE_AREA`` and ``CORE_AREA``.
+     - ``scripts/utilization.tcl``, seen to fail once on a bad input and
+       reported beside sign-off's figure
+     - open
+   * - DR-9
+     - The leading-zero count of a 24-bit signal runs from 0 to 24, and a 4-bit
+       grid index wraps dark rays onto the air row.
+     - minor
+     - Count saturated at 15.
+     - model ``test_coarse_log2_saturates``, bench ``edge`` (signals of 0 and
+       full scale)
+     - passed (model), open (bench)
+   * - DR-10
+     - A registered ``ray_ready`` with a skid register can take a ray after
+       its admission window has closed, for a latency of about 120 cycles.
+     - minor
+     - ``ray_ready`` computed from the schedule, high only from *T* - 8 to
+       *T* - 4.
+     - bench ``workload`` latency scoreboard (``FIGURE max_latency_cycles``
+       at most 110), bench ``stalls``
+     - open
+   * - DR-11
+     - ``clk_cfg`` comes from a divider outside the block and can arrive
+       before or after ``clk_core`` at the pins.
+     - minor
+     - The integration notes allow 0.3 ns either way, and the constraints
+       model it with a source latency range on ``clk_cfg``.
+     - sign-off setup and hold in ``func`` at both corners
+     - open
+   * - DR-12
+     - The SRAM inputs need 0.34 to 0.41 ns of hold at the fast corner on
+       about 1,200 pins.
+     - minor
+     - SRAMs clocked about 0.3 ns early from the clock tree.
+     - sign-off hold at the fast corner
+     - open
+   * - DR-13
+     - The SRAM read leaves about 0.66 ns, not 1 ns, at the slowest read arc
+       with derate and scan-flop setup.
+     - minor
+     - Capture registers at the SRAM pins with no logic between, early SRAM
+       clock.
+     - sign-off setup at the slow corner
+     - open
+   * - DR-14
+     - Nets that only stepping B uses can be removed or merged by synthesis,
+       and a sticky flop on a gated tree misses events.
+     - minor
+     - Those nets are kept through synthesis, and the spare flop is on the
+       ungated ``clk_core`` tree.
+     - stepping-B edit run (finds every named net in the base netlist),
+       equivalence of the edited netlist with the stepping-B RTL
+     - open
+   * - R-1
+     - Stepping B holds the estimates of an ill-conditioned iteration, but
+       clamp flags taken from the solver's output still report the clamp of
+       the step that it discarded. The channel 511 rays show it, since the
+       base clamps both estimates on them.
+     - serious
+     - Each slot's clamp flags are stored under the same update enable as its
+       estimates and clear when the start estimate loads, so the hold covers
+       them without more gates.
+     - model ``test_ill_rays_stepping_b``, bench ``ill`` and ``clamp`` under
+       ``HABU_STEPPING_B``
+     - passed (model), open (bench)
+   * - R-2
+     - The requirements give the ill-conditioned flag to stepping B, but a
+       base that drives ``res_data[32]`` from the slot flag reports it.
+     - serious
+     - ``res_data[32]`` passes one kit AND gate whose other input is the
+       stepping tie net, which is tie-low in the base and also drives
+       ``ID.STEPPING`` bit 0. Stepping B's edit moves the net to a tie-high,
+       counted in its budget. The base still computes the flag for the gate
+       and for ``result_ill_raw``.
+     - model ``test_ill_rays_base``, bench ``ill`` in the base, bench ``axi``
+       (``ID`` read)
+     - passed (model), open (bench)

@@ -1,0 +1,218 @@
+==========================
+Habu-SDU integration notes
+==========================
+
+Habu-SDU is a hard block of about 2.2 mm x 1.1 mm with nine SRAMs, delivered
+as one flat layout in two steppings. It takes rays from the correction block
+on its west edge, returns results towards the serializer on its east edge,
+passes the 96-bit sample bus from west to east, and is configured over
+AXI4-Lite on its south edge. The function, the schedule and the floorplan are
+in the `specification <specification.rst>`_, and the ports and registers in
+the `interface specification <interface.rst>`_. These notes give what the chip
+must provide.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Pin
+     - Frequency
+     - Requirement
+   * - ``clk_core``
+     - 120 MHz
+     - 8.333 ns period, setup uncertainty 250 ps, hold 50 ps
+   * - ``clk_cfg``
+     - 60 MHz
+     - ``clk_core`` divided by 2 outside the block, rising edges aligned with
+       ``clk_core``
+
+The two clocks are synchronous, and the block times the paths between them
+instead of synchronizing them. ``clk_cfg`` may therefore arrive at its pin up
+to 0.3 ns before or after ``clk_core`` arrives at its own pin, and no more.
+The divider and the routing to the two pins must hold that skew at every
+corner. The AXI4-Lite ports are timed against ``clk_cfg`` at the boundary, so
+the chip's AXI master must run on ``clk_cfg``, or on ``clk_core`` edges that
+coincide with ``clk_cfg`` rising edges.
+
+In scan shift both clocks run at 25 MHz (40 ns) from the tester.
+
+Reset
+=====
+
+``rst_n`` is active low and asynchronous. Inside the block it enters one
+two-flop synchronizer per clock, so the chip needs no reset synchronizer of its
+own for the block, and the pin's path to the two synchronizers is bounded at
+8.333 ns inside the block. ``rst_n`` must be low for at least four
+``clk_core`` cycles (33.3 ns). The clocks need not run during reset, but each
+clock domain leaves reset only after two rising edges of its own clock. After
+reset ``CTRL.ENABLE`` is 0, so no ray is accepted until software has loaded
+the spectra, the start grid and the coefficients and set it. The memories keep
+their contents through a reset but are undefined after power-up.
+
+With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` resets
+every register directly. In functional operation ``test_mode`` and
+``scan_en`` must be held at 0.
+
+Port budgets
+============
+
+The budgets below are the external input and output delays that the block is
+signed off with. They count from the mean clock arrival at the block's
+registers. An input delay is the time that the chip side may take after the
+clock edge to present the data at the pin, and an output delay is the time
+that the chip side needs after the pin before its capturing edge. Minimum
+delays are 0 ns. Every input is assumed to be driven by ``sg13g2_buf_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 10 12 12 12
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Load (fF)
+   * - ray input
+     - ``ray_valid``, ``ray_data[63:0]``, ``ray_ready``
+     - ``clk_core``
+     - 3.3
+     - 3.3
+     - 10
+   * - results
+     - ``res_valid``, ``res_data[47:0]``, ``res_ready``
+     - ``clk_core``
+     - 3.75
+     - 3.75
+     - 10
+   * - sample pass-through
+     - ``smp_in[95:0]``, ``smp_out[95:0]``
+     - ``clk_core``
+     - 4.2
+     - 4.2
+     - 20
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``clk_cfg``
+     - 8.3
+     - 8.3
+     - 10
+   * - reset and test, functional mode
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core`` (chain 7 ``clk_cfg``)
+     - 4.2
+     - 4.2
+     - 10
+   * - every port, scan shift
+     - all
+     - both at 40 ns
+     - 16.0
+     - 16.0
+     - 10 (``smp_out`` 20)
+
+The sample bus leaves exactly two ``clk_core`` cycles after it enters. Its
+4.2 ns budgets allow for the serializer across the die, and the block spends
+one full cycle carrying the bus from its west to its east edge.
+
+Pins and layers
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - west
+     - ``ray_*`` low on the edge, ``smp_in`` above them
+   * - east
+     - ``res_*`` low on the edge, ``smp_out`` above them
+   * - south
+     - ``clk_core``, ``clk_cfg`` and ``rst_n`` at the centre, ``s_axil_*``
+       towards the east, the test ports towards the west
+   * - north
+     - none
+
+The block routes its signals on Metal1 to Metal5 and its power grid on Metal5
+and TopMetal1. TopMetal2 belongs to the chip: the block has no shapes on it,
+and the chip may route TopMetal2 anywhere over the block. The chip's own
+TopMetal2 lines must keep the kit's spacing to each other (5 um where one is
+wider than 5 um and they run side by side for more than 50 um).
+
+Power grid
+==========
+
+The block's supply pins are its vertical TopMetal1 straps, which run over the
+whole block. The chip's horizontal TopMetal2 straps cross them and connect to
+them with vias at every crossing. Inside the block, horizontal Metal5 straps
+join the TopMetal1 straps to the SRAMs' Metal4 supply pins and to the
+standard-cell rails.
+
+For its static IR analysis the block assumes chip TopMetal2 straps every
+100 um, which places an ideal source every 100 um along each TopMetal1 strap.
+A chip grid with a wider strap pitch invalidates that analysis and must be
+agreed first. The static IR limit is 3% per rail, and it is shared between the
+block and the chip, because their drops add. The block's measured drop is
+``<block static IR drop per rail, from sign-off>``, so the chip's drop from
+its supply to the TopMetal2 crossings over the block must stay within the
+remainder of the 3%.
+
+Scan
+====
+
+The block is full scan with eight chains. Chains 0 to 6 are clocked by
+``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Length
+   * - 0 to 6
+     - ``clk_core``
+     - ``<flops per chain, from the stitched netlist>``
+   * - 7
+     - ``clk_cfg``
+     - ``<flops in chain 7, from the stitched netlist>``
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
+``scan_en`` is also the test enable of every clock gate, so every gated
+register shifts. With ``test_mode`` at 1 the reset synchronizers are bypassed
+and ``rst_n`` controls every register directly. The SRAMs are not scanned,
+and their built-in self-test pins are tied off inside the block.
+
+Steppings
+=========
+
+Both steppings have the same outline, pins, abstract and layers up to and
+including Contact, so one footprint serves both. Each stepping has its own
+GDS, netlist, parasitics, Liberty views and constraints. Software tells them
+apart by ``ID[3:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base stepping
+     - Stepping B
+   * - ``ID`` after reset, one lane
+     - 0x5344_0110
+     - 0x5344_0111
+   * - ``ID`` after reset, two lanes
+     - 0x5344_0120
+     - 0x5344_0121
+   * - iteration with the determinant below the reciprocal's range
+     - saturated step applied
+     - both estimates hold
+   * - ``res_data[32]``
+     - always 0
+     - ill-conditioned flag of the ray
+   * - ``STATUS[10]``
+     - reads 0
+     - sticky, write-one-to-clear record of an ill-conditioned result

@@ -1,0 +1,1165 @@
+=======================
+Habu-SDU specification
+=======================
+
+Habu-SDU is the spectral decomposition unit of a dual-layer CT data
+acquisition processor. For every ray it receives two transmissions, measured
+behind the top and the bottom detector layer and already normalized to the air
+scan, and it returns the water and iodine path lengths that explain both. It
+does this by inverting a calibrated energy-integrating forward model with three
+Gauss-Newton iterations per ray. The block runs at 120 MHz in IHP SG13G2 as one
+flat level of about 33,000 cells and nine SRAMs. It is built in two steppings
+from one source tree, the base stepping and stepping B, which is a metal-only
+change of the base layout.
+
+The ports, the register map and every outcome seen at them are specified in
+the `interface specification <interface.rst>`_. The bit-exact model in
+``model/sdu_model.py`` computes each pipeline stage exactly as this document
+describes it, and the testbench takes its expected results from that model.
+
+
+Function
+========
+
+Forward model
+-------------
+
+A ray carries the top and bottom transmissions :math:`m_T` and :math:`m_B`,
+the detector channel *c* and a tag. The detector response is described in 16
+energy bins. For bin *k* the channel's spectra give a top-layer weight
+:math:`w_T[c][k]` and a bottom-layer weight :math:`w_B[c][k]`, and the
+configuration gives the water and iodine attenuation coefficients
+:math:`\mu_W[k]` and :math:`\mu_I[k]`. For a water path :math:`t_W` and an
+iodine path :math:`t_I` the model signals are
+
+.. math::
+
+   e_k = 2^{-(\mu_W[k]\,t_W + \mu_I[k]\,t_I)}, \qquad
+   S_T = \sum_k w_T[c][k]\,e_k, \qquad
+   S_B = \sum_k w_B[c][k]\,e_k .
+
+The coefficients are stored in log2 units, that is the physical attenuation
+coefficient multiplied by :math:`\log_2 e`. With that scaling :math:`e_k` is
+the physical transmission :math:`\exp(-\mu t)`, and the hardware can form it
+from a power of two. For example, the generated test configuration has
+``MU_W[0] = 0x5FCE`` (24,526). At the coefficient scale given below that is
+0.748 log2 units per cm, or 0.519 per cm of water at the first bin.
+
+The lane accumulates the matrix
+
+.. math::
+
+   G = \left(\begin{matrix}
+   \sum_k w_T e_k \mu_W & \sum_k w_T e_k \mu_I \\
+   \sum_k w_B e_k \mu_W & \sum_k w_B e_k \mu_I
+   \end{matrix}\right).
+
+Because the coefficients carry :math:`\log_2 e`, the derivative of the
+signals is not :math:`-G` but :math:`J = \partial S / \partial t = -\ln 2
+\cdot G`.
+
+Gauss-Newton step
+-----------------
+
+Gauss-Newton solves :math:`J\,\Delta t = r` for the residual
+:math:`r = m - S` and moves the estimate by :math:`\Delta t`. Substituting
+:math:`J = -\ln 2 \cdot G` gives
+
+.. math::
+
+   \delta_W = \frac{G_{11} r_T - G_{01} r_B}{\ln 2 \cdot \det G}, \qquad
+   \delta_I = \frac{G_{00} r_B - G_{10} r_T}{\ln 2 \cdot \det G}, \qquad
+   t_W \leftarrow t_W - \delta_W, \qquad
+   t_I \leftarrow t_I - \delta_I,
+
+with :math:`\det G = G_{00} G_{11} - G_{01} G_{10}`. The factor
+:math:`1/\ln 2 = \log_2 e` is stored in the reciprocal table, so the hardware
+applies the true Gauss-Newton step at no cost. Without it every step would be
+0.69 of the Gauss-Newton step and the error would only shrink by a factor of
+about 0.31 per iteration instead of quadratically (``test_ln2_factor_needed``
+in ``model/test_model.py``).
+
+After each step the water estimate is clamped to [0, ``WATER_MAX``] and the
+iodine estimate to [0, ``IODINE_MAX``]. Every ray gets exactly three
+iterations. The first starts from an estimate read from the start grid at the
+coarse log2 of both signals (see `Start grid`_).
+
+Sample pass-through
+-------------------
+
+The block also carries the correction block's 96-bit sample bus to the
+serializer. ``smp_in`` passes through two register stages and leaves as
+``smp_out`` exactly two ``clk_core`` cycles later. The bus takes no part in
+the computation.
+
+Result flags
+------------
+
+Each result carries three flags.
+
+- *Ill-conditioned*: in at least one iteration the determinant was below the
+  reciprocal's range (:math:`|\det'| < 2^{19}` in the normalized form below).
+  The base stepping applies the saturated step in that iteration and reports
+  the flag as 0 in ``res_data[32]``. Stepping B holds both estimates for that
+  iteration and reports the flag.
+- *Water clamped* and *iodine clamped*: the last update that was applied to
+  the ray clamped that estimate. A step that stepping B holds is not an applied
+  update, so it never sets these flags. A ray whose every iteration is held
+  reports both flags as 0.
+
+Both steppings compute the ill-conditioned flag of every ray and pass it to the
+registers, where stepping B records it in the sticky ``STATUS`` bit 10.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - Unit
+     - Function
+     - Clock
+   * - ``sdu_input``
+     - window counter, admission and credits, ray input register, coarse
+       log2, grid SRAM read, start register
+     - ``clk_core``
+   * - ``sdu_lane``
+     - two ray slots, estimate registers, stages 0 to 7
+     - ``clk_core``, gated
+   * - ``sdu_bankrd``
+     - one bank pair: SRAM wrappers, capture registers, address and write
+       drivers, sharing with the memory port
+     - ``clk_core``
+   * - ``sdu_solver``
+     - stages 8 to 16 for every lane, write-back to the slot
+     - ``clk_core``, gated
+   * - ``sdu_output``
+     - result FIFO and ``res_*`` handshake
+     - ``clk_core``
+   * - ``sdu_regs``
+     - registers, status, counters, memory port
+     - ``clk_core``
+   * - ``sdu_axil``
+     - AXI4-Lite slave and hand-off to ``sdu_regs``
+     - ``clk_cfg``
+   * - ``sdu_smp_pipe``
+     - the two pass-through stages
+     - ``clk_core``
+
+The block has ``NUM_LANES`` lanes, 1 or 2, and one solver shared by all of
+them. The lane count sets the size. It is fixed after the first synthesis at
+the value whose cell count lies nearest 33,000, and 1 is planned. There are
+four ``sdu_bankrd`` instances. The SRAMs, the clock gates, the reset
+synchronizers, the stepping tie and the ill-conditioned flag's AND gate sit
+behind wrappers (``sdu_sram_512x64``, ``sdu_sram_256x32``, ``sdu_clock_gate``,
+``sdu_reset_sync``, ``sdu_stepping_tie``, ``sdu_ill_gate``).
+
+
+Number formats
+==============
+
+Path lengths and signals
+------------------------
+
+The water path is an unsigned 16-bit number with an LSB of
+:math:`2^{-10}` cm (range 0 to 64 cm) and the iodine path an unsigned 16-bit
+number with an LSB of :math:`2^{-10}` mg/cm\ :sup:`2`. The transmissions are
+unsigned U0.24. A weight is U0.16. A coefficient is an unsigned 16-bit number
+*mu* whose attenuation, in log2 units per LSB of path, is
+:math:`a = mu \cdot 2^{-25}`.
+
+Lane stages
+-----------
+
+The lane computes one bin per cycle through stages 0 to 7. All shifts
+truncate (floor) and all values are unsigned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 10 58
+
+   * - Stage
+     - Value
+     - Bits
+     - Definition
+   * - 0
+     - ``product_w``, ``product_i``
+     - 23
+     - :math:`(mu_W \cdot t_W) \gg 9` and :math:`(mu_I \cdot t_I) \gg 9`,
+       log2 units with an LSB of :math:`2^{-16}`
+   * - 1
+     - ``argument``
+     - 24
+     - ``product_w + product_i``, U8.16
+   * - 1
+     - ``shift``, ``fraction``
+     - 8, 16
+     - ``argument[23:16]`` and ``argument[15:0]``
+   * - 2
+     - ``value``, ``slope``
+     - 33, 27
+     - ``EXP_VALUE[fraction[15:11]]`` (U1.32) and
+       ``EXP_SLOPE[fraction[15:11]]``
+   * - 3
+     - ``correction``
+     - 27
+     - :math:`(slope \cdot fraction[10{:}0]) \gg 11`
+   * - 4
+     - ``exponential``
+     - 33
+     - ``(value - correction) >> shift``, U1.32, and 0 when ``shift`` is
+       above 32
+   * - 5
+     - ``weighted_top``, ``weighted_bot``
+     - 32
+     - :math:`(w_T \cdot exponential) \gg 16` and
+       :math:`(w_B \cdot exponential) \gg 16`, U0.32
+   * - 6
+     - four Jacobian terms
+     - 32
+     - :math:`(weighted \cdot mu) \gg 16` for the pairs (top, W), (top, I),
+       (bottom, W), (bottom, I)
+   * - 7
+     - six sums
+     - 37
+     - the six stage-7 addends summed over the 16 bins of a window
+
+A weighted term is below :math:`2^{32}` because a weight is below 1, and a
+Jacobian term is below :math:`2^{32}` because a coefficient is below
+:math:`2^{16}`. Sixteen such terms need 36 bits, and the sums have one more.
+
+The sums carry fixed scales that the step derivation below uses. The signal
+sums are :math:`S \cdot 2^{32}`. A Jacobian sum is
+:math:`\sum w\,e\,mu \cdot 2^{16}`, and with :math:`mu = a \cdot 2^{25}` this
+is :math:`G \cdot 2^{41}` when *G* is expressed per LSB of path.
+
+Exponential table
+-----------------
+
+The exponential table has 32 segments over one octave. With
+:math:`E_i = \mathrm{round}(2^{32} \cdot 2^{-i/32})` for *i* = 0 to 32,
+``EXP_VALUE[i]`` is :math:`E_i` and ``EXP_SLOPE[i]`` is
+:math:`E_i - E_{i+1}`. The first entry is :math:`2^{32}`, which is why the
+value is 33 bits wide. Because :math:`2^{-x}` is convex, linear interpolation
+lies slightly above the curve. Over all 65,536 fractions the interpolated
+mantissa is within :math:`2^{-14}` (relative) of :math:`2^{32} \cdot
+2^{-fraction/65536}` (``test_exp2_interpolation_accuracy``).
+
+Solver stages
+-------------
+
+The solver takes the six sums of a slot and computes stages 8 to 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 10 58
+
+   * - Stage
+     - Value
+     - Bits
+     - Definition
+   * - 8
+     - ``res_top``, ``res_bot``
+     - 38, signed
+     - :math:`(m \ll 8) - S`, at the sums' scale of :math:`2^{-32}`
+   * - 8
+     - ``n00`` to ``n11``, ``jac_shift``
+     - 18
+     - the four Jacobian sums shifted by one common amount so that the
+       largest has its leading one at bit 17 (right shift for a positive
+       ``jac_shift``, left shift for a negative one, 0 when all four are 0)
+   * - 8
+     - ``r_top``, ``r_bot``, ``res_shift``
+     - 18, signed
+     - both residuals shifted right (arithmetic) by the smallest common
+       ``res_shift`` that makes both fit 18 signed bits
+   * - 9
+     - ``det_a``, ``det_b``
+     - 36
+     - ``n00 * n11`` and ``n01 * n10``
+   * - 9
+     - four numerator products
+     - 36, signed
+     - ``n11 * r_top``, ``n01 * r_bot``, ``n00 * r_bot``, ``n10 * r_top``
+   * - 10
+     - ``det``, ``num_w``, ``num_i``
+     - 37, signed
+     - ``det_a - det_b``, ``n11*r_top - n01*r_bot``,
+       ``n00*r_bot - n10*r_top``
+   * - 11
+     - ``det_shift``, range flag, normalized magnitude
+     - 5, 1, 36
+     - leading zeros *z* of :math:`|det|` in 36 bits. If *z* is above 16 the
+       range flag is set, *z* becomes 16 and the normalized value is
+       :math:`2^{35}`. Otherwise the normalized value is :math:`|det| \ll z`.
+   * - 12
+     - ``value``, ``slope``
+     - 18, 13
+     - ``RCP_VALUE`` and ``RCP_SLOPE`` at bits 34:30 of the normalized value
+   * - 13
+     - ``correction``
+     - 13
+     - (slope times bits 29:19 of the normalized value) shifted right by 11
+   * - 14
+     - ``rcp``
+     - 18
+     - ``value - correction``, U1.17
+   * - 11 to 14
+     - ``step_w``, ``step_i``, ``num_shift``
+     - 18, signed
+     - ``num_w`` and ``num_i`` shifted right by the smallest common
+       ``num_shift`` that makes both fit 18 signed bits, then negated when
+       ``det`` is negative
+   * - 15
+     - two step products
+     - 36, signed
+     - ``step_w * rcp`` and ``step_i * rcp``
+   * - 16
+     - ``delta_w``, ``delta_i``
+     - 18, signed
+     - the product times :math:`2^{\mathit{exponent}}`, floored and saturated
+       to :math:`[-2^{17}, 2^{17} - 1]`
+   * - 16
+     - new ``tw``, ``ti``, clamp flags
+     - 16, 1
+     - ``t - delta`` clamped to [0, limit], with a flag when it was clamped
+
+The exponent of stage 16 is
+
+.. math::
+
+   \mathit{exponent} = z + \mathit{res\_shift} - \mathit{jac\_shift}
+   + \mathit{num\_shift} - 43 .
+
+Its parts range over :math:`z \in [0, 16]`,
+:math:`\mathit{res\_shift} \in [0, 20]`,
+:math:`\mathit{jac\_shift} \in [-17, 19]` and
+:math:`\mathit{num\_shift} \in [0, 19]`, so the exponent lies in [-62, 29]
+and fits 7 signed bits.
+
+Reciprocal table
+----------------
+
+With :math:`R_i = \mathrm{round}(2^{17} \cdot \log_2 e / (1 + i/32))` for
+*i* = 0 to 32, ``RCP_VALUE[i]`` is :math:`R_i` and ``RCP_SLOPE[i]`` is
+:math:`R_i - R_{i+1}`. The table therefore holds :math:`\log_2 e / x` for
+*x* in [1, 2) at U1.17, and its first entry (189,097) needs 18 bits. Over the
+whole normalized range the interpolated reciprocal is within
+:math:`2.6 \cdot 10^{-4}` (relative) of :math:`\log_2 e / x`
+(``test_reciprocal_accuracy_and_range``).
+
+The reciprocal covers :math:`|\det'| \ge 2^{19}`, that is a leading one at
+bit 19 or above. Below that the range flag is set and the normalizer acts as
+if :math:`|\det'|` were :math:`2^{19}`. The resulting step is far too large,
+and on the ill-conditioned test rays the clamp limits both estimates.
+
+Step exponent
+-------------
+
+The constant -43 follows from the scales of the stages. Write the Jacobian
+sums as :math:`G_{raw} = G \cdot 2^{41}` and the residuals as
+:math:`r_{raw} = r \cdot 2^{32}`. The adjugate scales like :math:`G` and the
+determinant like :math:`G^2`, so
+
+.. math::
+
+   \delta = \frac{\operatorname{adj}(G)\,r}{\ln 2 \cdot \det G}
+   = 2^{-41 - 32 + 82} \cdot
+   \frac{\operatorname{adj}(G_{raw})\,r_{raw}}{\ln 2 \cdot \det G_{raw}}
+   = 2^{9} \cdot
+   \frac{\operatorname{adj}(G_{raw})\,r_{raw}}{\ln 2 \cdot \det G_{raw}} .
+
+Stage 8 replaces :math:`G_{raw}` by :math:`n \cdot 2^{\mathit{jac\_shift}}`
+and :math:`r_{raw}` by :math:`r' \cdot 2^{\mathit{res\_shift}}`. The
+adjugate-by-residual product then carries
+:math:`2^{\mathit{jac\_shift} + \mathit{res\_shift}}` and the determinant
+:math:`2^{2\,\mathit{jac\_shift}}`, which leaves
+:math:`2^{9 + \mathit{res\_shift} - \mathit{jac\_shift}} \cdot
+\mathit{num} / (\ln 2 \cdot \det')`. The numerator is
+:math:`\mathit{step}' \cdot 2^{\mathit{num\_shift}}`. The normalized
+determinant is :math:`x \cdot 2^{35 - z}` with *x* in [1, 2), and the table
+gives :math:`\mathit{rcp} = 2^{17} \log_2 e / x`, so
+:math:`1 / (\ln 2 \cdot |\det'|) = \mathit{rcp} \cdot 2^{z - 35 - 17}`.
+Together
+
+.. math::
+
+   \delta = \mathit{step}' \cdot \mathit{rcp} \cdot
+   2^{z + \mathit{res\_shift} - \mathit{jac\_shift} + \mathit{num\_shift}
+   + 9 - 17 - 35},
+
+and :math:`9 - 17 - 35 = -43`. In the model the constant is written
+``25 - JAC_SHIFT - RCP_FRAC - 35``, where 25 is the coefficient scale and
+``JAC_SHIFT`` (16) the shift of stage 6. ``test_step_scale_matches_gauss_newton``
+compares the bit-exact step with the same step computed in floating point from
+the same sums, and the two agree within :math:`2^{-10}` of the step plus
+3 LSB.
+
+Start grid
+----------
+
+The start estimate comes from a 256-entry grid. Its index is
+:math:`g = 16 \cdot \mathrm{lzc}(m_T) + \mathrm{lzc}(m_B)`, where lzc is the
+leading-zero count of the 24-bit transmission saturated at 15. A
+transmission of 0 and any transmission below :math:`2^9` give 15, so a very
+dark ray uses the darkest row and never wraps to the row of the air scan.
+For example, :math:`m_T` = 0x3A0000 (lzc 2) and :math:`m_B` = 0x001234
+(lzc 11) give *g* = 0x2B. Each grid word is ``{TI0[31:16], TW0[15:0]}``.
+
+
+Pipeline and schedule
+=====================
+
+Windows and slots
+-----------------
+
+A lane evaluates one bin per cycle and alternates between two ray slots, A
+and B, in windows of 16 cycles. One window of a slot is one iteration of its
+ray, so a ray takes three windows of its slot, and the lane's windows run
+A, B, A, B and so on.
+
+The schedule comes from one free-running window counter ``win[4:0]`` in
+``sdu_input``. It is clocked by the ungated ``clk_core``, resets to 0 and
+counts up every cycle. Lane *l* uses the phase :math:`lw = win - 8l`
+(modulo 32), so lane 1 runs 8 cycles behind lane 0. Within a lane
+``lw[4]`` is the slot (0 for A, 1 for B) and ``lw[3:0]`` the bin. Stage *c*
+of bin *k* of slot *s* is computed in the cycle :math:`lw = 16s + k + c`
+(modulo 32). Here "computed in cycle *x*" means that the stage's logic
+evaluates during that cycle and its result is registered at the end of it.
+Because the counter never stops, a lane that idles behind its clock gate wakes
+in its own phase.
+
+One set of six accumulators per lane serves both slots. Slot A's bin 15
+accumulates in cycle 22, and slot B's bin 0 loads the accumulators in
+cycle 23.
+
+The update loop
+---------------
+
+The last bin of an iteration and the first bin of the next iteration of the
+same slot are 17 cycles apart, and every stage between them has exactly one
+register stage. The table gives the loop for slot *s*, counted from bin 15's
+argument multiply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 12 58
+
+   * - Stage
+     - Loop cycle
+     - Cycle *lw*
+     - Unit
+     - Work
+   * - 0
+     - 0
+     - 16s + 15
+     - lane
+     - argument multiplies of bin 15
+   * - 1
+     - 1
+     - 16s + 16
+     - lane
+     - attenuation sum, split into shift and fraction
+   * - 2
+     - 2
+     - 16s + 17
+     - lane
+     - exponential table read
+   * - 3
+     - 3
+     - 16s + 18
+     - lane
+     - interpolation multiply
+   * - 4
+     - 4
+     - 16s + 19
+     - lane
+     - subtract, shift by the integer part
+   * - 5
+     - 5
+     - 16s + 20
+     - lane
+     - weight multiplies
+   * - 6
+     - 6
+     - 16s + 21
+     - lane
+     - four Jacobian multiplies
+   * - 7
+     - 7
+     - 16s + 22
+     - lane
+     - six accumulators complete
+   * - 8
+     - 8
+     - 16s + 23
+     - solver
+     - residuals, Jacobian and residual normalization
+   * - 9
+     - 9
+     - 16s + 24
+     - solver
+     - two determinant products, four adjugate-by-residual products
+   * - 10
+     - 10
+     - 16s + 25
+     - solver
+     - determinant and numerators
+   * - 11
+     - 11
+     - 16s + 26
+     - solver
+     - sign, leading-zero count, range flag, normalization
+   * - 12
+     - 12
+     - 16s + 27
+     - solver
+     - reciprocal table read
+   * - 13
+     - 13
+     - 16s + 28
+     - solver
+     - interpolation multiply
+   * - 14
+     - 14
+     - 16s + 29
+     - solver
+     - reciprocal (subtract)
+   * - 15
+     - 15
+     - 16s + 30
+     - solver
+     - two step multiplies
+   * - 16
+     - 16
+     - 16s + 31
+     - solver
+     - scale, saturate, subtract, clamp, write the slot's registers
+   * - 0
+     - 17
+     - 16s + 32 = 16s
+     - lane
+     - argument multiplies of bin 0 of the next iteration
+
+The numerators are normalized and given the determinant's sign alongside the
+reciprocal, within stages 11 to 14. Every multiply in the loop has a stage of
+its own and takes most of the 8.333 ns period. A simulation assertion in the
+RTL measures the 17 cycles from bin 15's stage 0 to the next bin 0's stage 0
+of the same slot.
+
+Bank reads
+----------
+
+Bank *j* holds bins 2\ *j* and 2\ *j* + 1. A lane reads each bank once per
+window, in the cycles below (slot *s*, phase *lw*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event
+     - Cycle *lw*
+     - Bank 0, slot A
+   * - ``bank_read[j]`` and ``bank_channel`` valid
+     - 16s + 2j + 2
+     - 2
+   * - SRAM clock edge (start of cycle)
+     - 16s + 2j + 3
+     - 3
+   * - read data captured at the SRAM pins (end of cycle)
+     - 16s + 2j + 3
+     - 3
+   * - lane selects the word and registers it (end of cycle)
+     - 16s + 2j + 4
+     - 4
+   * - stage 5 of bin 2j
+     - 16s + 2j + 5
+     - 5
+   * - stage 5 of bin 2j + 1
+     - 16s + 2j + 6
+     - 6
+
+The address is the slot's channel register. In a ray's first window that
+register is loaded at the end of cycle 16\ *s*, in time for bank 0's request
+in cycle 16\ *s* + 2. The capture register of a bank holds its word from cycle
+16\ *s* + 2\ *j* + 4 until it is next written, at least 8 cycles later. The
+lanes select among the eight capture registers with an AND-OR read bus.
+
+With two lanes, lane 1 reads bank *j* 8 cycles after lane 0, and each lane
+reads it once every 16 cycles. Two lanes therefore never read one bank in the
+same cycle. ``sdu_bankrd`` ORs the lanes' requests and asserts in simulation
+that at most one lane requests a bank in a cycle.
+
+Solver hand-off
+---------------
+
+A slot's six sums are complete at the end of cycle 16\ *s* + 22. The solver's
+stage 8 reads them in cycle 16\ *s* + 23 together with the slot's
+transmissions, the lane and slot numbers and a bit that marks the ray's final
+iteration. In stage 16 (cycle 16\ *s* + 31) the lane presents the slot's
+current estimates, the solver computes the new ones and drives ``upd_valid``,
+``upd_lane``, ``upd_slot``, ``upd_tw``, ``upd_ti``, the two clamp flags and
+the range flag ``upd_range``, and the slot registers are written at the end
+of that cycle.
+
+Lane *l* hands over a solve in the cycles :math:`win = 16s + 23 + 8l`, which
+are 7, 15, 23 and 31 with two lanes and 7 and 23 with one. The solver
+therefore receives at most one solve every 8 cycles and holds at most two at
+a time, in different stages. A simulation assertion checks that it never
+receives two in one cycle.
+
+Slot registers and result read
+------------------------------
+
+Each slot holds its estimates, its two clamp flags, its ill-conditioned flag,
+the ray's tag, channel and transmissions, and its iteration count. The
+solver writes the estimates and the clamp flags only through the slot's
+*update enable*. That is one net, driven by one gate as ``upd_valid`` and
+lane match and slot match, and it drives the enable of the slot's clock gate
+through an OR with the start load.
+The ill-conditioned flag is not behind the update enable. It sets on its own
+decode of the same update strobe with ``upd_range``.
+
+A slot's final update is written at the end of cycle 16\ *s* + 31 of its third
+window. In the next cycle (16\ *s*, the start of the slot's next window) the
+lane presents the result to ``sdu_output`` from the slot registers: tag,
+flags, ``ti`` and ``tw``. Result bit 32 is the slot's ill-conditioned flag
+ANDed with the stepping net in ``sdu_ill_gate``, bits 33 and 34 are the clamp
+flags, and the ungated ill-conditioned flag goes to ``sdu_regs`` as
+``result_ill_raw``.
+
+In that same cycle a new ray can start in the slot. Bin 0's stage 0 takes its
+estimates from the start register of ``sdu_input``, because the slot
+registers still hold the old result while it is read. At the end of the
+cycle the slot registers load the new start estimate, tag, channel and
+transmissions, and the three flags clear. This load joins after the
+update-enable gate, as a second enable of the clock gate and a second data
+input, so gating the update enable never blocks a start.
+
+
+Admission and credits
+=====================
+
+A ray can start in slot *s* of lane *l* only at a slot start, the cycle
+:math:`T` with :math:`lw = 16s`. ``sdu_input`` prepares the new ray before
+that cycle through an accept register, the leading-zero counts and grid
+address, the grid SRAM read and its capture at the pins, and a hold register.
+The start register is loaded at the end of cycle :math:`T - 1` and holds the
+ray in cycle :math:`T`.
+
+``ray_ready`` is computed from the schedule and is high in cycle *a* only
+when all of the following hold:
+
+- :math:`T - 8 \le a \le T - 4` for the next slot start *T*,
+- the slot is free at *T*, because it is empty or its ray is in its final
+  window,
+- ``CTRL.ENABLE`` is 1,
+- the credits allow it: credits held + 1 :math:`\le 3 \cdot` ``NUM_LANES``,
+- no ray has already been accepted for *T*.
+
+With one lane the slot starts are 16 cycles apart. With two they are 8 apart,
+lane 1 starting at :math:`win` = 8 and 24, so one start register serves both
+lanes and the admission windows of successive starts do not overlap.
+
+A ray holds a credit from its acceptance until its result leaves
+(``res_valid`` and ``res_ready``). ``STATUS.IN_FLIGHT`` is the number of
+credits held and ``STATUS.BUSY`` is 1 while any is held. ``sdu_output`` has a
+result FIFO of :math:`3 \cdot` ``NUM_LANES`` entries of 48 bits and drives
+``res_valid`` and ``res_data`` from a registered head. Three entries a lane
+cover the worst moment of a full pipeline. When slot A's next ray is accepted,
+slot A's old ray (read at *T*) and slot B's ray still hold credits. Because
+every credit has its FIFO entry, a result always has room when its slot
+presents it, so ``res_ready`` held low stops admission but never stalls a
+lane or loses a result.
+
+
+Throughput and latency
+======================
+
+A slot keeps its ray for three of its windows. The slot's windows are 32
+cycles apart, so a slot finishes a ray every 96 cycles, and a new ray starts
+in the very cycle that the old result is read. The lane's two slots give two
+rays every 96 cycles, that is 48 cycles a ray. At 120 MHz one lane processes
+120 MHz / 48 = 2.5 M rays/s. The scanner needs 512 channels at 4,000 views/s,
+which is 2.048 M rays/s, so one lane has 22% in hand.
+
+The latency from acceptance to the result handshake, with ``res_ready`` held
+high, follows from the schedule. In the worst case a ray is accepted 8 cycles
+before its start *T*. Its three windows take cycles *T* to *T* + 95, the slot
+presents the result in cycle *T* + 96, and ``sdu_output`` registers it at the
+end of that cycle, so the handshake can take place in cycle *T* + 97. That is
+8 + 96 + 1 = 105 cycles at most, against the specified 110, and 101 cycles
+for a ray accepted 4 cycles before its start. A ``res_ready`` low period adds
+its own length.
+
+All rays take the same 96 cycles from start to result, and the starts are in
+acceptance order, so the results leave in acceptance order without any
+reordering.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 42
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - B0 to B7
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - bank *j* holds bins 2\ *j* and 2\ *j* + 1 of every channel, address =
+       channel
+   * - G
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - start estimates, address = grid index *g*
+
+A bank word is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 15:0
+     - :math:`w_T` of bin 2\ *j*
+   * - 31:16
+     - :math:`w_B` of bin 2\ *j*
+   * - 47:32
+     - :math:`w_T` of bin 2\ *j* + 1
+   * - 63:48
+     - :math:`w_B` of bin 2\ *j* + 1
+
+Bits 31:0 of a word form half 0 and bits 63:32 half 1 in the AXI window, whose
+addresses are given in the interface specification. AXI writes of one half use
+the SRAM's bit mask, so no read-modify-write is needed. Loads and readback of
+all nine memories pass through ``sdu_regs`` and its memory port
+(``mem_req`` with a fixed read latency of 2 cycles), and they are accepted
+only while the engine is disabled and idle. The engine and the AXI side
+therefore never meet at an SRAM.
+
+The kit's slow-corner Liberty gives a clock-to-data time of up to 6.73 ns for
+the 512x64 macro and 5.44 ns for the 256x32 macro. Every read data bit
+therefore goes straight into a capture register next to the macro's pins, with
+no logic between. With 5% derate, 250 ps of uncertainty and the capture flop's
+setup, about 0.66 ns of the period remains. The SRAM clock pins are taken from
+an earlier point of the clock tree, about 0.3 ns before the capture registers,
+which adds to that margin. The same early clock covers the SRAM inputs' hold
+times of 0.34 to 0.41 ns at the fast corner on about 1,200 inputs, and their
+setup has about 5 ns to spare.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 8.333 ns
+     - the engine, ``sdu_regs``, the pass-through and the memory port
+   * - ``clk_cfg``
+     - 16.666 ns
+     - ``sdu_axil``, the AXI4-Lite slave
+
+``clk_cfg`` is ``clk_core`` divided by two outside the block, with rising
+edges aligned. The two clocks are timed together as synchronous clocks and
+their trees are balanced to one mean arrival at the registers. The chip may
+deliver ``clk_cfg`` up to 0.3 ns before or after ``clk_core`` at the pins, and
+the constraints model this with a source latency range of -0.3 to +0.3 ns on
+``clk_cfg``, so every crossing path is timed at both extremes. This costs paths
+inside ``clk_cfg`` 0.6 ns, which they can afford at 16.666 ns. Data crosses
+between the clocks only between ``sdu_axil`` and ``sdu_regs``, as timed paths
+under a handshake that holds the data for two ``clk_core`` cycles. No
+synchronizer is used on these paths.
+
+The uncertainty is 250 ps for setup and 50 ps for hold, with 5% on-chip
+variation. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at
+the slow and fast corners. The block has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - 8.333 ns and 16.666 ns
+     - ``scan_en`` = 0 and ``test_mode`` = 0
+   * - ``shift``
+     - both 40 ns (25 MHz)
+     - ``scan_en`` = 1 and ``test_mode`` = 1
+
+
+Reset
+=====
+
+``rst_n`` is active low. It asserts asynchronously and is released
+synchronously, through one ``sdu_reset_sync`` (two flops) per clock. Only the
+first stages of the two synchronizers see the raw pin, and the constraints
+bound that net at 8.333 ns. With ``test_mode`` = 1 the synchronizers are
+bypassed and ``rst_n`` resets every register directly.
+
+Both domains enter reset together, within that bound, and each then clears at
+once, so no transfer between them survives a reset. They leave reset at
+different times. The ``clk_core`` domain is released on the second
+``clk_core`` rising edge after ``rst_n`` rises, or one edge later if the first
+stage resolves late. The ``clk_cfg`` domain is released on the second
+``clk_cfg`` rising edge, or one later. Because the ``clk_cfg`` edges are a
+subset of the ``clk_core`` edges, the ``clk_cfg`` domain is released on the
+same edge as the ``clk_core`` domain or up to four ``clk_core`` cycles later,
+never earlier (apart from the 0.3 ns allowance between the pins). The table
+gives what each domain does while the other is still in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State
+     - Behaviour
+   * - ``clk_core`` running, ``clk_cfg`` in reset
+     - The registers hold their reset values, so ``CTRL.ENABLE`` is 0,
+       ``ray_ready`` and ``res_valid`` are 0 and the engine is idle.
+       ``sdu_axil`` holds ``s_axil_awready``, ``s_axil_wready``,
+       ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` low, so no
+       AXI transfer reaches ``sdu_regs``.
+   * - ``clk_cfg`` running, ``clk_core`` in reset
+     - Occurs only during assertion, within the bound above, because the
+       ``clk_core`` domain is never released after the ``clk_cfg`` domain.
+       The ``clk_cfg`` domain enters reset within the same bound, before any
+       transfer can complete.
+
+No port accepts a transfer while the logic behind it is in reset. The
+window counter restarts at 0, every credit and every slot is cleared and the
+result FIFO is empty. The memories keep their contents, which are undefined
+after power-up. The two pass-through stages have no reset. ``smp_out`` always
+follows ``smp_in`` by two cycles, and is unknown only for the first two
+cycles after power-up.
+
+``rst_n`` must be low for at least four ``clk_core`` cycles (33.3 ns, two
+``clk_cfg`` cycles). That covers the 8.333 ns bound on the pin's net and the
+propagation of each synchronizer's output through its domain's reset tree,
+which is timed within one period of that domain. The clocks need not run while
+``rst_n`` is low, but each domain leaves reset only after two rising edges of
+its own clock.
+
+
+Scan and clock gates
+====================
+
+The design is full scan. Scan flops are swapped in after the floorplan and
+stitched by location after the first global placement. There are eight
+chains. Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the ``clk_cfg``
+flops, so no chain mixes clocks and no lockup latch is needed. ``scan_out``
+is tied to 0 in the RTL and is driven by the stitched chains after layout.
+Spare flops are chained too. In ``shift`` both clocks run at 40 ns with
+``scan_en`` and ``test_mode`` at 1.
+
+Every clock gate is an ``sdu_clock_gate`` (the kit's ``sg13g2_slgcp_1``) with
+``scan_en`` as its test enable, so every gated register shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Gated registers
+     - Enable
+   * - lane datapath (stages 0 to 7 and the weight register), one gate a lane
+     - the lane holds a ray in either slot or one starts next, computed from
+       the ungated schedule
+   * - estimates and clamp flags of one slot, one gate a slot
+     - the slot's update enable, or the start-estimate load
+   * - each solver stage group
+     - the stage group's valid bit
+
+The window counter, the admission logic and the slot control bits are on the
+ungated clock. A slot's ill-conditioned flag is not behind the slot's clock
+gate either, because it must set in an iteration whose update stepping B
+holds.
+
+
+Floorplan and clocking
+======================
+
+Sizes
+-----
+
+The outline is a rectangle twice as wide as tall. We define utilization as the
+standard-cell area (logic, spares, ties, clock and repair buffers, but not
+fill or decap cells) over the core area less the SRAM footprints, and the
+target is 52%. The project's own script (``scripts/utilization.tcl``)
+measures it on the placed design.
+
+The SRAMs occupy a large, fixed area, which is why we keep them out of the
+utilization. From the kit's LEF a bank is 784.48 um x 191.34 um
+(150,102 um\ :sup:`2`) and the grid SRAM 416.64 um x 118.78 um
+(49,489 um\ :sup:`2`). Nine macros take 1.250 mm\ :sup:`2`. With an estimated
+0.6 mm\ :sup:`2` of cells at 52% the rows need 1.154 mm\ :sup:`2`, so the core
+is 2.404 mm\ :sup:`2`, about 2.19 mm x 1.10 mm. Sign-off's own utilization
+counts the SRAMs as occupied area and reads (0.6 + 1.250) / 2.404, about 77%,
+for the same layout. The two figures describe one floorplan and are reported
+side by side. The die area is fixed after the first full pass from the
+measured cell area and then held.
+
+Macros
+------
+
+The banks stand in two columns of four, B0 to B3 in the west column and B4 to
+B7 in the east column. Each column is inset from its die edge only by narrow
+edge rows and pushed north. In each column the banks are paired with their pin
+edges facing a shared horizontal channel (one bank of a pair mirrored), and the
+two pairs of a column sit back to back. A channel faces the pin edges of two
+banks, each with about 350 pins, and holds their 128 capture registers. The
+vertical budget of a column is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Height
+   * - four banks, 4 x 191.34 um
+     - 765.36 um
+   * - two channels of at least 80 um (21 rows of 3.78 um)
+     - 160 um
+   * - gap between the two pairs, at least
+     - 10 um
+   * - column
+     - 935.36 um
+   * - rows left under the column at a 1,096 um core
+     - about 160 um (42 rows)
+
+The channels open onto the centre. The grid SRAM G sits at the south end of
+the centre band, mirrored so that its pins face north, with ``sdu_input``
+beside it. Keeping it out of the west column keeps that column within the core
+height.
+
+Logic
+-----
+
+The centre band between the columns runs the full core height and holds the
+lanes and the solver. Taking 20 um (five rows) for each edge strip, the band
+is about 584 um wide, and less the grid SRAM it offers about
+0.59 mm\ :sup:`2`. At the planned band density of at most 65% it takes
+0.38 mm\ :sup:`2` of cells. The early estimate for the
+lanes and the solver is 0.42 mm\ :sup:`2`, which would put the band at about
+71%. The first synthesis gives the real cell area, which is compared with the
+band, and the bank arrangement is redrawn before the outline is frozen if the
+band does not fit.
+
+The rows under the west column hold the ray input registers. The rows under
+the east column hold ``sdu_output``, ``sdu_regs`` and ``sdu_axil``, above the
+AXI pins. The read capture registers sit in the channels at the SRAM pins. The
+narrow edge rows hold the port buffers and the pass-through stages, stage 1
+at the west pins and stage 2 at the east pins, and the full-cycle hop between
+them crosses the die on Metal5.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - west
+     - ``ray_*`` at the height of the rows under the west column, ``smp_in``
+       along the west column
+   * - east
+     - ``res_*`` at the height of the rows under the east column, ``smp_out``
+       along the east column
+   * - south
+     - ``clk_core``, ``clk_cfg`` and ``rst_n`` at the centre, ``s_axil_*``
+       under the east column, ``test_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out`` under the west column
+
+Routing and power
+-----------------
+
+Signals use Metal1 to Metal5. The bank columns block Metal1 to Metal4, so the
+buses that cross a column (the pass-through, the ray input towards the centre
+and the results from it) run on Metal5 between the grid straps, and the Metal5
+straps over the SRAMs leave groups of tracks free for them.
+
+The block's supply pins are vertical TopMetal1 straps over the whole block.
+Horizontal Metal5 straps join them to the SRAMs' Metal4 supply pins and to the
+standard-cell rails. TopMetal2 is not used, because it belongs to the chip.
+The static IR drop is analysed with sources where the TopMetal1 straps cross
+the chip's TopMetal2 straps, as the integration notes assume them, and the
+limit is 3% per rail.
+
+Spares
+------
+
+Spare cells take about 2% of the standard-cell area, in clusters of a scan
+flop with reset, NAND2, NOR2, inverter, AND2, OR2, XOR2, MUX2, AOI21, OAI21
+and tie cells. The clusters lie on a grid such that every logic cell is within
+100 um of one. A square grid of pitch *p* leaves no point further than
+:math:`p/\sqrt{2}` from a cluster, so the pitch is at most 140 um. Spare flops
+are clocked by the local clock and chained, and their inputs are tied. The
+cluster near ``sdu_regs`` has its flops on the ungated ``clk_core`` tree.
+
+Clocking
+--------
+
+``clk_core`` and ``clk_cfg`` enter at the south centre. Both trees are
+balanced to one mean arrival at the registers, and the port budgets count from
+that mean arrival. The SRAM clock pins are tapped from an earlier point of the
+``clk_core`` tree, about 0.3 ns ahead of the capture registers. The clock
+gates of the lanes, the slots and the solver stage groups are placed beside
+the registers they drive.
+
+
+Accuracy
+========
+
+The bit-exact design is compared with a double-precision Gauss-Newton
+reference that starts from the same grid estimate, applies the true step with
+the same clamping and stops after three iterations (``reference_ray`` in the
+model). ``test_accuracy_against_reference`` runs 5,000 phantom rays (seed 1,
+water 0 to 40 cm, iodine 0 or 0 to 40 mg/cm\ :sup:`2`, channels 0 to 510,
+signals from the double-precision forward model rounded to 24 bits). The
+largest differences are 2.21 LSB of water (0.0022 cm) and 21.5 LSB of iodine
+(0.021 mg/cm\ :sup:`2`), and the test fails above 2.5 LSB and 24 LSB. These
+are measured figures over that set, not a proven bound for every input.
+Sets of 5,000 rays drawn with seeds 2, 5, 8 and 13 reached up to 2.28 LSB
+and 25.3 LSB.
+
+The same test checks that no phantom ray sets the ill-conditioned flag. The
+reference itself converges quadratically near the solution
+(``test_reference_converges_quadratically``).
+
+
+Stepping B
+==========
+
+Change
+------
+
+Stepping B makes two changes as a metal-only edit of the base layout.
+
+- When the determinant is below the reciprocal's range, both estimates hold
+  for that iteration instead of taking the saturated step, and the result
+  reports the ill-conditioned flag.
+- ``STATUS`` bit 10 becomes a sticky, write-one-to-clear record of any result
+  that left with the ill-conditioned flag.
+
+``ID.STEPPING`` then reads 1. The edit uses only spare cells, at most 30 gates
+and 5 flops. No cell is added, moved or resized, every layer up to and
+including Contact matches the base, and the clock tree stays as it is. Both
+steppings come from one source tree, and the define ``HABU_STEPPING_B``
+selects stepping B in the RTL.
+
+Provisions in the base
+----------------------
+
+The base netlist keeps every net that the edit needs, through synthesis and
+layout.
+
+- Each slot's update enable is one net driven by one gate, whose loads are
+  the slot's clock-gate enable (through the OR with the start load) and the
+  data select of the estimate and clamp-flag registers. The slot's
+  ill-conditioned flag, iteration count and valid bit do not load this net,
+  and they are not clocked through the slot's clock gate, so they still
+  update when the edited enable stays low.
+- ``upd_range`` comes straight from a stage-16 register and is routed to
+  each slot's update-enable gate, so two more gates fit on the enable path.
+- ``sdu_regs`` has a ``STATUS`` write strobe and the write strobes and
+  write data of the access (used by the sticky bits 8 and 9), a ``STATUS``
+  read select, and a read-data bit 10 that other registers use, all in the
+  ``clk_core`` domain next to a spare cluster with ``clk_core`` flops.
+- ``result_left`` and ``result_ill_raw`` exist as nets.
+- The stepping net ``stepping_b`` is driven by a ``sg13g2_tielo`` in
+  ``sdu_stepping_tie`` and drives ``ID`` bit 0 and one instantiated kit AND
+  gate in ``sdu_ill_gate``, whose other input is the slot's ill-conditioned
+  flag and whose output is result bit 32 on its way to ``sdu_output``.
+
+Netlist edits
+-------------
+
+Net and instance names in angle brackets are placeholders, to be filled from
+the frozen base netlist. Each gives the RTL name of the net in parentheses.
+
+1. **Hold on ill-conditioned updates.** For each lane *l* and slot *s*, a
+   spare inverter takes ``<upd_range, lane l>`` (``upd_range`` of lane *l*)
+   and a spare AND2 takes ``<slot update enable, lane l slot s>``
+   (``slot_update_enable[s]`` of lane *l*) at its driver and the inverter's
+   output. Every load of ``<slot update enable, lane l slot s>`` moves to the
+   AND2 output. That is 2 gates a slot and 4 a lane. Where the netlist carries
+   the inverted enable as a net of its own, one spare NOR2 of that net and
+   ``upd_range`` does the same with 1 gate a slot.
+
+2. **Sticky STATUS bit 10.** Near ``sdu_regs`` the edit uses these cells.
+
+   a. A spare AND2 forms *set* from ``<result_left>`` and
+      ``<result_ill_raw>`` (both top-level nets of those names).
+   b. A spare AND2 forms the byte-1 write from ``<STATUS write strobe>``
+      (``status_write_strobe``) and ``<write strobe bit 1>``
+      (``access_strobe[1]``).
+   c. A spare NAND2 forms *keep_n* from the byte-1 write and
+      ``<write data bit 10>`` (``access_data[10]``).
+   d. A spare AND2 forms *keep* from the flop's output and *keep_n*.
+   e. A spare OR2 forms *set* or *keep* and drives the flop's D input.
+   f. The spare flop ``<spare flop, clk_core cluster at sdu_regs>`` keeps its
+      clock and scan connections, and its reset pin moves from its tie to
+      ``<clk_core synchronized reset>`` (``core_rst_n``).
+   g. A spare AND2 forms ``<STATUS read select>`` (``status_read_select``)
+      and the flop's output.
+   h. A spare OR2 joins that with ``<D input of read data bit 10>`` (the D
+      input of ``read_value[10]``) and drives that D input instead.
+
+   That is 7 gates and 1 flop. A result that leaves in the same cycle as a
+   clearing write sets the bit, as for bits 8 and 9. Where the base netlist
+   keeps the byte-1 write as one net, step b is not needed.
+
+3. **Stepping net.** ``stepping_b`` is disconnected from
+   ``<stepping tie instance>`` (``u_stepping_tie.u_cell``) and connected to the
+   output of ``<tie-high cell in a spare cluster>``. ``ID.STEPPING`` then reads
+   1 and result bit 32 passes the ill-conditioned flag. That is 1 cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Edit
+     - Gates, 1 lane
+     - Gates, 2 lanes
+     - Flops
+   * - 1, hold (inverter and AND2 a slot)
+     - 4
+     - 8
+     - 0
+   * - 2, sticky bit
+     - 7
+     - 7
+     - 1
+   * - 3, stepping net
+     - 1
+     - 1
+     - 0
+   * - total, against 30 gates and 5 flops
+     - 12
+     - 16
+     - 1
+
+Edit 1 leaves the ill-conditioned flag and the start load untouched, because
+neither loads the update enable. A held iteration leaves the estimates and the
+clamp flags of the slot as they were, and the clamp flags still clear when the
+start estimate loads. A ray whose every iteration is held therefore returns
+its start estimate with both clamp flags at 0 (``test_ill_rays_stepping_b``).
+None of the edits touches a clock net. The spare flop is already on the
+ungated ``clk_core`` tree, and the slot clock gates keep their clock pins and
+only see a changed enable.

@@ -1,0 +1,130 @@
+# Faults for scripts/check_floorplan.tcl and scripts/utilization.tcl, one by FAULT (CHECK_EDITS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc banks {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lmap name [lsort -dictionary $names] {[ord::get_db_block] findInst $name}]
+}
+
+proc first_scan_flop {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no scan flop matches $pattern"
+}
+
+switch $::env(FAULT) {
+    macro_orientation {
+        # B1 turned so that its pins face the gap
+        set bank [lindex [banks] 1]
+        $bank setPlacementStatus PLACED
+        $bank setOrient R0
+    }
+    channel {
+        # B0 lowered by 10 um into its channel
+        set bank [lindex [banks] 0]
+        set box [$bank getBBox]
+        $bank setPlacementStatus PLACED
+        $bank setLocation [$box xMin] [expr {[$box yMin] - 10 * $dbu}]
+    }
+    pin_side {
+        # a ray input on the east edge
+        set die [$block getDieArea]
+        place_pin -pin_name {ray_data[0]} -layer Metal3 -location [list [expr {[$die xMax] / double($dbu) - 0.36}] 100.8] \
+            -pin_size {0.72 0.2}
+    }
+    pin_layer {
+        # a result pin on TopMetal1
+        set die [$block getDieArea]
+        place_pin -pin_name {res_data[0]} -layer TopMetal1 -location [list [expr {[$die xMax] / double($dbu) - 1.0}] 100.0] \
+            -pin_size {2.0 1.64}
+    }
+    keepout {
+        # a cell moved into the gap between the west bank pairs
+        set upper [[lindex [banks] 1] getBBox]
+        set inst [first_scan_flop *]
+        $inst setLocation [expr {[$upper xMin] + 100 * $dbu}] [expr {[$upper yMin] - 7560}]
+    }
+    chain_break {
+        # one flop's scan input taken off its chain
+        set inst [first_scan_flop *u_lane*]
+        [$inst findITerm SCD] disconnect
+    }
+    chain_clock {
+        # a clk_cfg flop moved onto clk_core
+        set inst [first_scan_flop *u_axil*]
+        set clock [[$block findBTerm clk_core] getNet]
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $clock
+    }
+    spare_cluster {
+        # one spare cluster gone, and a gate of another without dont_touch
+        foreach inst [$block getInsts] {
+            if {[string match spare_05_* [$inst getName]]} {
+                $inst setDoNotTouch 0
+                $inst setPlacementStatus PLACED
+                odb::dbInst_destroy $inst
+            }
+        }
+        [$block findInst spare_06_nand2_0] setDoNotTouch 0
+    }
+    signal_wire_high {
+        # a signal net with a wire on TopMetal1
+        set net [[$block findBTerm {res_data[0]}] getNet]
+        set layer [[[ord::get_db] getTech] findLayer TopMetal1]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [expr {100 * $dbu}] [expr {100 * $dbu}]
+        $encoder addPoint [expr {200 * $dbu}] [expr {100 * $dbu}]
+        $encoder end
+    }
+    sram_supply {
+        # the Metal4 to Metal5 vias of VDD over bank B0 removed
+        set box [[lindex [banks] 0] getBBox]
+        set net [$block findNet VDD]
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] && [$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax]
+                    && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+                    odb::dbSBox_destroy $sbox
+                }
+            }
+        }
+    }
+    cells_removed {
+        # every second standard cell gone
+        set index 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] && [incr index] % 2 == 0} {
+                $inst setDoNotTouch 0
+                $inst setPlacementStatus PLACED
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
+    band_crowded {
+        # every standard cell piled into the middle of the centre band
+        set core [$block getCoreArea]
+        set x [expr {([$core xMin] + [$core xMax]) / 2}]
+        set y [expr {([$core yMin] + [$core yMax]) / 2}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+                $inst setLocation $x $y
+            }
+        }
+    }
+    default {
+        error "unknown FAULT $::env(FAULT)"
+    }
+}
