@@ -1,0 +1,71 @@
+# Each stage runs again when the content of its inputs changes: its stamp
+# holds their hashes and is rewritten only when these differ, so a date alone
+# never starts a run.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+STAMPS := $(FLOW_DIR)/stamps
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu/base
+NETLIST := $(SYNTH_DIR)/habu_sdu.v
+
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+FLOW_CONFIG := flow/config.mk $(FLOW_TOOL_FILES)
+FLOORPLAN_SCRIPTS := flow/make_tracks.tcl flow/fastroute.tcl $(sort $(wildcard flow/floorplan/*.tcl))
+PLACE_SCRIPTS := flow/post_global_place.tcl $(sort $(wildcard flow/floorplan/*.tcl))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
+
+.PHONY: synth place test FORCE
+
+synth: $(NETLIST)
+place: $(RESULTS)/3_place.odb
+
+# Stamp: the hashes of the prerequisites after FORCE, plus the words given
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
+	$(call write_stamp,$(SYNTH_RUN))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) out $@ reports $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+# Flow: netlist read in
+$(STAMPS)/synth.sha256: FORCE $(NETLIST) $(CONSTRAINTS) flow/post_synth.tcl $(FLOW_CONFIG)
+	$(call write_stamp,synth)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256 | $(NETLIST)
+	$(ORFS) do-yosys do-1_synth
+
+# Floorplan, SRAM and pin placement, power grid
+$(STAMPS)/floorplan.sha256: FORCE $(STAMPS)/synth.sha256 $(FLOORPLAN_SCRIPTS) $(FLOW_CONFIG)
+	$(call write_stamp,floorplan)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256 | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+# Global placement, spares and scan chains, repair, detailed placement
+$(STAMPS)/place.sha256: FORCE $(STAMPS)/floorplan.sha256 $(PLACE_SCRIPTS) $(FLOW_CONFIG)
+	$(call write_stamp,place)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha256 | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+	ODB_FILE=$@ DEF_FILE=$(RESULTS)/3_place.def $(WRITE_DEF)
+
+# Testbench
+test:
+	@if [ -x tests/run ]; then tests/run; else echo "test: tests/run is missing, so no test ran"; exit 1; fi
+
+FORCE:

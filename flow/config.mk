@@ -1,0 +1,66 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = habu_sdu
+export DESIGN_NICKNAME = habu_sdu
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = build/synth/habu_sdu.v
+export SDC_FILE = constraints/habu_sdu_func.sdc
+export FUNC_SDC_FILE = constraints/habu_sdu_func.sdc
+
+# Scan enable and test mode stay free in the flow, so that its repair also
+# sees the shift paths and the reset bypass (see the functional SDC)
+export FLOW_TEST_PORTS_FREE = 1
+
+# SRAMs, with their views at every corner
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Corners: setup at slow, hold at slow and fast
+export CORNERS = slow fast
+
+# Run
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# Synthesis (netlist read in)
+export POST_SYNTH_TCL = flow/post_synth.tcl
+
+# Floorplan: the outline is derived in the floorplan script (die twice as
+# wide as tall, 52% utilization); the script places the SRAMs, the pin script
+# the ports
+export DIE_AREA = 0 0 2381.40 1190.70
+export CORE_AREA = 15.36 7.56 2365.92 1183.14
+export FOOTPRINT_TCL = flow/floorplan/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export IO_CONSTRAINTS = flow/floorplan/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan/scan_swap.tcl
+export PDN_TCL = flow/floorplan/pdn.tcl
+export MAKE_TRACKS = flow/make_tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Routing layers: signals on Metal1 to Metal5
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
+
+# Clock tree: the kit's fan-out limit of 8 binds the leaves too
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Repair: hold margin for the SRAM inputs at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+
+# Fill without decap, whose Metal1 breaks M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
