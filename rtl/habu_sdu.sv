@@ -1,0 +1,527 @@
+module habu_sdu #(
+    parameter int NUM_LANES = 1
+) (
+    // clocks, reset, test
+    input  logic         clk_core,
+    input  logic         clk_cfg,
+    input  logic         rst_n,
+    input  logic         test_mode,
+    input  logic         scan_en,
+    // scan chains are stitched into the netlist after placement
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [7:0]   scan_out,
+
+    // ray input
+    input  logic         ray_valid,
+    output logic         ray_ready,
+    input  logic [63:0]  ray_data,
+
+    // results
+    output logic         res_valid,
+    input  logic         res_ready,
+    output logic [47:0]  res_data,
+
+    // sample pass-through
+    input  logic [95:0]  smp_in,
+    output logic [95:0]  smp_out,
+
+    // AXI4-Lite
+    input  logic         s_axil_awvalid,
+    output logic         s_axil_awready,
+    input  logic [15:0]  s_axil_awaddr,
+    input  logic [2:0]   s_axil_awprot,
+    input  logic         s_axil_wvalid,
+    output logic         s_axil_wready,
+    input  logic [31:0]  s_axil_wdata,
+    input  logic [3:0]   s_axil_wstrb,
+    output logic         s_axil_bvalid,
+    input  logic         s_axil_bready,
+    output logic [1:0]   s_axil_bresp,
+    input  logic         s_axil_arvalid,
+    output logic         s_axil_arready,
+    input  logic [15:0]  s_axil_araddr,
+    input  logic [2:0]   s_axil_arprot,
+    output logic         s_axil_rvalid,
+    input  logic         s_axil_rready,
+    output logic [31:0]  s_axil_rdata,
+    output logic [1:0]   s_axil_rresp
+);
+
+    localparam int SLOTS = 2 * NUM_LANES;
+
+    // resets
+    logic                      core_rst_n;
+    logic                      cfg_rst_n;
+
+    // stepping
+    logic                      stepping_b;
+
+    // AXI hand-off
+    logic                      request_valid;
+    logic                      request_write;
+    logic [15:2]               request_address;
+    logic [31:0]               request_wdata;
+    logic [3:0]                request_wstrb;
+    logic                      response_valid;
+    logic                      response_error;
+    logic [31:0]               response_rdata;
+    logic                      access_busy;
+
+    // model and control
+    logic                      ctrl_enable;
+    logic [15:0]               water_max;
+    logic [15:0]               iodine_max;
+    logic [255:0]              mu_w_flat;
+    logic [255:0]              mu_i_flat;
+
+    // engine events
+    logic                      engine_busy;
+    logic [2:0]                engine_in_flight;
+    logic                      ray_accepted;
+    logic                      result_left;
+    logic                      result_clamped;
+    logic                      result_ill_raw;
+
+    // memory port
+    logic                      mem_req;
+    logic                      mem_write;
+    logic                      mem_sel_grid;
+    logic [2:0]                mem_bank;
+    logic [8:0]                mem_index;
+    logic                      mem_half;
+    logic [31:0]               mem_wdata;
+    logic [3:0]                mem_wstrb;
+    logic                      mem_rvalid;
+    logic [31:0]               mem_rdata;
+    logic                      grid_rvalid;
+    logic [31:0]               grid_rdata;
+    logic [3:0]                bank_rvalid;
+    logic [3:0][31:0]          bank_rdata;
+
+    // schedule and start register
+    logic [4:0]                window;
+    logic [SLOTS-1:0]          slot_valid;
+    logic [SLOTS-1:0]          slot_final;
+    logic [SLOTS-1:0]          start_slot;
+    logic [15:0]               start_tw;
+    logic [15:0]               start_ti;
+    logic [23:0]               start_m_top;
+    logic [23:0]               start_m_bot;
+    logic [8:0]                start_channel;
+    logic [6:0]                start_tag;
+
+    // banks
+    logic [8*NUM_LANES-1:0]    bank_read;
+    logic [9*NUM_LANES-1:0]    bank_channel;
+    logic [3:0][2*NUM_LANES-1:0] pair_read;
+    logic [511:0]              capture_word;
+
+    // solver hand-off and update
+    logic [NUM_LANES-1:0]      handoff_valid;
+    logic [NUM_LANES-1:0]      handoff_slot;
+    logic [37*NUM_LANES-1:0]   handoff_sum_top;
+    logic [37*NUM_LANES-1:0]   handoff_sum_bot;
+    logic [37*NUM_LANES-1:0]   handoff_jac_top_w;
+    logic [37*NUM_LANES-1:0]   handoff_jac_top_i;
+    logic [37*NUM_LANES-1:0]   handoff_jac_bot_w;
+    logic [37*NUM_LANES-1:0]   handoff_jac_bot_i;
+    logic [24*NUM_LANES-1:0]   handoff_m_top;
+    logic [24*NUM_LANES-1:0]   handoff_m_bot;
+    logic [16*NUM_LANES-1:0]   estimate_tw;
+    logic [16*NUM_LANES-1:0]   estimate_ti;
+    logic                      upd_valid;
+    logic                      upd_lane;
+    logic                      upd_slot;
+    logic [15:0]               upd_tw;
+    logic [15:0]               upd_ti;
+    logic                      upd_water_clamped;
+    logic                      upd_iodine_clamped;
+    logic                      upd_range;
+
+    // results
+    logic [NUM_LANES-1:0]      lane_result_valid;
+    logic [48*NUM_LANES-1:0]   lane_result_data;
+    logic [NUM_LANES-1:0]      lane_result_ill_raw;
+
+    // scan outputs, driven by the stitched chains after placement
+    assign scan_out = 8'd0;
+
+    // resets
+    sdu_reset_sync u_reset_sync_core (
+        .clk        (clk_core),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (core_rst_n)
+    );
+
+    sdu_reset_sync u_reset_sync_cfg (
+        .clk        (clk_cfg),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (cfg_rst_n)
+    );
+
+    // stepping tie
+    sdu_stepping_tie u_stepping_tie (
+        .stepping_b (stepping_b)
+    );
+
+    // sample pass-through
+    sdu_smp_pipe u_smp_pipe (
+        .clk     (clk_core),
+        .smp_in  (smp_in),
+        .smp_out (smp_out)
+    );
+
+    // AXI4-Lite slave
+    sdu_axil u_axil (
+        .clk             (clk_cfg),
+        .rst_n           (cfg_rst_n),
+        .core_rst_n      (core_rst_n),
+        .s_axil_awvalid  (s_axil_awvalid),
+        .s_axil_awready  (s_axil_awready),
+        .s_axil_awaddr   (s_axil_awaddr),
+        .s_axil_awprot   (s_axil_awprot),
+        .s_axil_wvalid   (s_axil_wvalid),
+        .s_axil_wready   (s_axil_wready),
+        .s_axil_wdata    (s_axil_wdata),
+        .s_axil_wstrb    (s_axil_wstrb),
+        .s_axil_bvalid   (s_axil_bvalid),
+        .s_axil_bready   (s_axil_bready),
+        .s_axil_bresp    (s_axil_bresp),
+        .s_axil_arvalid  (s_axil_arvalid),
+        .s_axil_arready  (s_axil_arready),
+        .s_axil_araddr   (s_axil_araddr),
+        .s_axil_arprot   (s_axil_arprot),
+        .s_axil_rvalid   (s_axil_rvalid),
+        .s_axil_rready   (s_axil_rready),
+        .s_axil_rdata    (s_axil_rdata),
+        .s_axil_rresp    (s_axil_rresp),
+        .request_valid   (request_valid),
+        .request_write   (request_write),
+        .request_address (request_address),
+        .request_wdata   (request_wdata),
+        .request_wstrb   (request_wstrb),
+        .response_valid  (response_valid),
+        .response_error  (response_error),
+        .response_rdata  (response_rdata),
+        .access_busy     (access_busy)
+    );
+
+    // registers and memory-load sequencer
+    sdu_regs #(
+        .NUM_LANES (NUM_LANES)
+    ) u_regs (
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .stepping_b       (stepping_b),
+        .request_valid    (request_valid),
+        .request_write    (request_write),
+        .request_address  (request_address),
+        .request_wdata    (request_wdata),
+        .request_wstrb    (request_wstrb),
+        .response_valid   (response_valid),
+        .response_error   (response_error),
+        .response_rdata   (response_rdata),
+        .access_busy      (access_busy),
+        .ctrl_enable      (ctrl_enable),
+        .water_max        (water_max),
+        .iodine_max       (iodine_max),
+        .mu_w_flat        (mu_w_flat),
+        .mu_i_flat        (mu_i_flat),
+        .engine_busy      (engine_busy),
+        .engine_in_flight (engine_in_flight),
+        .ray_accepted     (ray_accepted),
+        .result_left      (result_left),
+        .result_clamped   (result_clamped),
+        .result_ill_raw   (result_ill_raw),
+        .mem_req          (mem_req),
+        .mem_write        (mem_write),
+        .mem_sel_grid     (mem_sel_grid),
+        .mem_bank         (mem_bank),
+        .mem_index        (mem_index),
+        .mem_half         (mem_half),
+        .mem_wdata        (mem_wdata),
+        .mem_wstrb        (mem_wstrb),
+        .mem_rvalid       (mem_rvalid),
+        .mem_rdata        (mem_rdata)
+    );
+
+    // Memory port read return: only the addressed SRAM answers
+    assign mem_rvalid = grid_rvalid | (|bank_rvalid);
+    assign mem_rdata = grid_rdata | bank_rdata[0] | bank_rdata[1] | bank_rdata[2] | bank_rdata[3];
+
+    // input stage
+    sdu_input #(
+        .NUM_LANES (NUM_LANES)
+    ) u_input (
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .ray_valid        (ray_valid),
+        .ray_ready        (ray_ready),
+        .ray_data         (ray_data),
+        .ctrl_enable      (ctrl_enable),
+        .result_left      (result_left),
+        .engine_busy      (engine_busy),
+        .engine_in_flight (engine_in_flight),
+        .ray_accepted     (ray_accepted),
+        .window           (window),
+        .slot_valid       (slot_valid),
+        .slot_final       (slot_final),
+        .start_slot       (start_slot),
+        .start_tw         (start_tw),
+        .start_ti         (start_ti),
+        .start_m_top      (start_m_top),
+        .start_m_bot      (start_m_bot),
+        .start_channel    (start_channel),
+        .start_tag        (start_tag),
+        .mem_req          (mem_req),
+        .mem_write        (mem_write),
+        .mem_sel_grid     (mem_sel_grid),
+        .mem_index        (mem_index[7:0]),
+        .mem_wdata        (mem_wdata),
+        .mem_wstrb        (mem_wstrb),
+        .grid_rvalid      (grid_rvalid),
+        .grid_rdata       (grid_rdata)
+    );
+
+    // lanes
+    sdu_lane #(
+        .LANE (0)
+    ) u_lane_0 (
+        .clk                (clk_core),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .stepping_b         (stepping_b),
+        .window             (window),
+        .mu_w_flat          (mu_w_flat),
+        .mu_i_flat          (mu_i_flat),
+        .start_slot         (start_slot[1:0]),
+        .start_tw           (start_tw),
+        .start_ti           (start_ti),
+        .start_m_top        (start_m_top),
+        .start_m_bot        (start_m_bot),
+        .start_channel      (start_channel),
+        .start_tag          (start_tag),
+        .slot_valid         (slot_valid[1:0]),
+        .slot_final         (slot_final[1:0]),
+        .bank_read          (bank_read[7:0]),
+        .bank_channel       (bank_channel[8:0]),
+        .capture_word       (capture_word),
+        .handoff_valid      (handoff_valid[0]),
+        .handoff_slot       (handoff_slot[0]),
+        .handoff_sum_top    (handoff_sum_top[36:0]),
+        .handoff_sum_bot    (handoff_sum_bot[36:0]),
+        .handoff_jac_top_w  (handoff_jac_top_w[36:0]),
+        .handoff_jac_top_i  (handoff_jac_top_i[36:0]),
+        .handoff_jac_bot_w  (handoff_jac_bot_w[36:0]),
+        .handoff_jac_bot_i  (handoff_jac_bot_i[36:0]),
+        .handoff_m_top      (handoff_m_top[23:0]),
+        .handoff_m_bot      (handoff_m_bot[23:0]),
+        .estimate_tw        (estimate_tw[15:0]),
+        .estimate_ti        (estimate_ti[15:0]),
+        .upd_valid          (upd_valid),
+        .upd_lane           (upd_lane),
+        .upd_slot           (upd_slot),
+        .upd_tw             (upd_tw),
+        .upd_ti             (upd_ti),
+        .upd_water_clamped  (upd_water_clamped),
+        .upd_iodine_clamped (upd_iodine_clamped),
+        .upd_range          (upd_range),
+        .result_valid       (lane_result_valid[0]),
+        .result_data        (lane_result_data[47:0]),
+        .result_ill_raw     (lane_result_ill_raw[0])
+    );
+
+    if (NUM_LANES > 1) begin : g_lane_1
+        sdu_lane #(
+            .LANE (1)
+        ) u_lane_1 (
+            .clk                (clk_core),
+            .rst_n              (core_rst_n),
+            .scan_en            (scan_en),
+            .stepping_b         (stepping_b),
+            .window             (window),
+            .mu_w_flat          (mu_w_flat),
+            .mu_i_flat          (mu_i_flat),
+            .start_slot         (start_slot[3:2]),
+            .start_tw           (start_tw),
+            .start_ti           (start_ti),
+            .start_m_top        (start_m_top),
+            .start_m_bot        (start_m_bot),
+            .start_channel      (start_channel),
+            .start_tag          (start_tag),
+            .slot_valid         (slot_valid[3:2]),
+            .slot_final         (slot_final[3:2]),
+            .bank_read          (bank_read[15:8]),
+            .bank_channel       (bank_channel[17:9]),
+            .capture_word       (capture_word),
+            .handoff_valid      (handoff_valid[1]),
+            .handoff_slot       (handoff_slot[1]),
+            .handoff_sum_top    (handoff_sum_top[73:37]),
+            .handoff_sum_bot    (handoff_sum_bot[73:37]),
+            .handoff_jac_top_w  (handoff_jac_top_w[73:37]),
+            .handoff_jac_top_i  (handoff_jac_top_i[73:37]),
+            .handoff_jac_bot_w  (handoff_jac_bot_w[73:37]),
+            .handoff_jac_bot_i  (handoff_jac_bot_i[73:37]),
+            .handoff_m_top      (handoff_m_top[47:24]),
+            .handoff_m_bot      (handoff_m_bot[47:24]),
+            .estimate_tw        (estimate_tw[31:16]),
+            .estimate_ti        (estimate_ti[31:16]),
+            .upd_valid          (upd_valid),
+            .upd_lane           (upd_lane),
+            .upd_slot           (upd_slot),
+            .upd_tw             (upd_tw),
+            .upd_ti             (upd_ti),
+            .upd_water_clamped  (upd_water_clamped),
+            .upd_iodine_clamped (upd_iodine_clamped),
+            .upd_range          (upd_range),
+            .result_valid       (lane_result_valid[1]),
+            .result_data        (lane_result_data[95:48]),
+            .result_ill_raw     (lane_result_ill_raw[1])
+        );
+    end
+
+    // solver
+    sdu_solver #(
+        .NUM_LANES (NUM_LANES)
+    ) u_solver (
+        .clk                (clk_core),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .handoff_valid      (handoff_valid),
+        .handoff_slot       (handoff_slot),
+        .handoff_sum_top    (handoff_sum_top),
+        .handoff_sum_bot    (handoff_sum_bot),
+        .handoff_jac_top_w  (handoff_jac_top_w),
+        .handoff_jac_top_i  (handoff_jac_top_i),
+        .handoff_jac_bot_w  (handoff_jac_bot_w),
+        .handoff_jac_bot_i  (handoff_jac_bot_i),
+        .handoff_m_top      (handoff_m_top),
+        .handoff_m_bot      (handoff_m_bot),
+        .estimate_tw        (estimate_tw),
+        .estimate_ti        (estimate_ti),
+        .water_max          (water_max),
+        .iodine_max         (iodine_max),
+        .upd_valid          (upd_valid),
+        .upd_lane           (upd_lane),
+        .upd_slot           (upd_slot),
+        .upd_tw             (upd_tw),
+        .upd_ti             (upd_ti),
+        .upd_water_clamped  (upd_water_clamped),
+        .upd_iodine_clamped (upd_iodine_clamped),
+        .upd_range          (upd_range)
+    );
+
+    // Bank requests by pair, lane l in bits 2l+1:2l of each pair
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair_read
+        for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+            assign pair_read[pair][2*lane +: 2] = bank_read[8*lane+2*pair +: 2];
+        end
+    end
+
+    // spectrum banks
+    sdu_bankrd #(
+        .PAIR      (0),
+        .NUM_LANES (NUM_LANES)
+    ) u_bankrd_0 (
+        .clk          (clk_core),
+        .rst_n        (core_rst_n),
+        .bank_read    (pair_read[0]),
+        .bank_channel (bank_channel),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_sel_grid (mem_sel_grid),
+        .mem_bank     (mem_bank),
+        .mem_index    (mem_index),
+        .mem_half     (mem_half),
+        .mem_wdata    (mem_wdata),
+        .mem_wstrb    (mem_wstrb),
+        .bank_rvalid  (bank_rvalid[0]),
+        .bank_rdata   (bank_rdata[0]),
+        .capture_word (capture_word[127:0])
+    );
+
+    sdu_bankrd #(
+        .PAIR      (1),
+        .NUM_LANES (NUM_LANES)
+    ) u_bankrd_1 (
+        .clk          (clk_core),
+        .rst_n        (core_rst_n),
+        .bank_read    (pair_read[1]),
+        .bank_channel (bank_channel),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_sel_grid (mem_sel_grid),
+        .mem_bank     (mem_bank),
+        .mem_index    (mem_index),
+        .mem_half     (mem_half),
+        .mem_wdata    (mem_wdata),
+        .mem_wstrb    (mem_wstrb),
+        .bank_rvalid  (bank_rvalid[1]),
+        .bank_rdata   (bank_rdata[1]),
+        .capture_word (capture_word[255:128])
+    );
+
+    sdu_bankrd #(
+        .PAIR      (2),
+        .NUM_LANES (NUM_LANES)
+    ) u_bankrd_2 (
+        .clk          (clk_core),
+        .rst_n        (core_rst_n),
+        .bank_read    (pair_read[2]),
+        .bank_channel (bank_channel),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_sel_grid (mem_sel_grid),
+        .mem_bank     (mem_bank),
+        .mem_index    (mem_index),
+        .mem_half     (mem_half),
+        .mem_wdata    (mem_wdata),
+        .mem_wstrb    (mem_wstrb),
+        .bank_rvalid  (bank_rvalid[2]),
+        .bank_rdata   (bank_rdata[2]),
+        .capture_word (capture_word[383:256])
+    );
+
+    sdu_bankrd #(
+        .PAIR      (3),
+        .NUM_LANES (NUM_LANES)
+    ) u_bankrd_3 (
+        .clk          (clk_core),
+        .rst_n        (core_rst_n),
+        .bank_read    (pair_read[3]),
+        .bank_channel (bank_channel),
+        .mem_req      (mem_req),
+        .mem_write    (mem_write),
+        .mem_sel_grid (mem_sel_grid),
+        .mem_bank     (mem_bank),
+        .mem_index    (mem_index),
+        .mem_half     (mem_half),
+        .mem_wdata    (mem_wdata),
+        .mem_wstrb    (mem_wstrb),
+        .bank_rvalid  (bank_rvalid[3]),
+        .bank_rdata   (bank_rdata[3]),
+        .capture_word (capture_word[511:384])
+    );
+
+    // result FIFO
+    sdu_output #(
+        .NUM_LANES (NUM_LANES)
+    ) u_output (
+        .clk             (clk_core),
+        .rst_n           (core_rst_n),
+        .result_valid    (lane_result_valid),
+        .result_data     (lane_result_data),
+        .result_ill_raw  (lane_result_ill_raw),
+        .res_valid       (res_valid),
+        .res_ready       (res_ready),
+        .res_data        (res_data),
+        .result_left     (result_left),
+        .result_clamped  (result_clamped),
+        .leaving_ill_raw (result_ill_raw)
+    );
+
+endmodule

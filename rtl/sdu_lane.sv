@@ -1,0 +1,465 @@
+// One lane of the forward model. Two ray slots take turns in windows of 16
+// cycles, one energy bin a cycle, through the argument multiplies, the
+// exponential, the weight and Jacobian multiplies and six accumulators. After
+// a slot's window the sums go to the solver, whose update is written into the
+// slot's estimate registers 17 cycles after the window's last argument
+// multiply. Every step follows from the window counter at an offset of 8
+// cycles a lane; the few selects that the lane registers are decodes of that
+// counter on the free-running clock.
+
+module sdu_lane #(
+    parameter int LANE = 0
+) (
+    input  logic          clk,
+    /* verilator lint_off SYNCASYNCNET */
+    input  logic          rst_n,
+    /* verilator lint_on SYNCASYNCNET */
+    input  logic          scan_en,
+    input  logic          stepping_b,
+
+    // schedule and model
+    input  logic [4:0]    window,
+    input  logic [255:0]  mu_w_flat,
+    input  logic [255:0]  mu_i_flat,
+
+    // start register
+    input  logic [1:0]    start_slot,
+    input  logic [15:0]   start_tw,
+    input  logic [15:0]   start_ti,
+    input  logic [23:0]   start_m_top,
+    input  logic [23:0]   start_m_bot,
+    input  logic [8:0]    start_channel,
+    input  logic [6:0]    start_tag,
+    output logic [1:0]    slot_valid,
+    output logic [1:0]    slot_final,
+
+    // spectrum banks, bank j in bits 64j+63:64j
+    output logic [7:0]    bank_read,
+    output logic [8:0]    bank_channel,
+    input  logic [511:0]  capture_word,
+
+    // hand-off to the solver
+    output logic          handoff_valid,
+    output logic          handoff_slot,
+    output logic [36:0]   handoff_sum_top,
+    output logic [36:0]   handoff_sum_bot,
+    output logic [36:0]   handoff_jac_top_w,
+    output logic [36:0]   handoff_jac_top_i,
+    output logic [36:0]   handoff_jac_bot_w,
+    output logic [36:0]   handoff_jac_bot_i,
+    output logic [23:0]   handoff_m_top,
+    output logic [23:0]   handoff_m_bot,
+    output logic [15:0]   estimate_tw,
+    output logic [15:0]   estimate_ti,
+
+    // update from the solver
+    input  logic          upd_valid,
+    input  logic          upd_lane,
+    input  logic          upd_slot,
+    input  logic [15:0]   upd_tw,
+    input  logic [15:0]   upd_ti,
+    input  logic          upd_water_clamped,
+    input  logic          upd_iodine_clamped,
+    input  logic          upd_range,
+
+    // result to the output stage
+    output logic          result_valid,
+    output logic [47:0]   result_data,
+    (* keep *)
+    output logic          result_ill_raw
+);
+
+    localparam logic [4:0] LANE_OFFSET = 5'(8 * LANE);
+    localparam logic       LANE_ID = 1'(LANE);
+
+    // schedule
+    logic [4:0]        phase;
+    logic [3:0]        phase_bin;
+    logic [4:0]        phase_next;
+    logic              active_slot;
+    logic [3:0]        weight_bin;
+    logic [3:0]        stage5_bin;
+    logic [3:0]        stage7_bin;
+    logic [1:0]        window_start;
+
+    // slots
+    (* keep *)
+    logic [1:0]        slot_update_enable;
+    logic [1:0]        slot_ill_set;
+    logic [1:0]        slot_estimate_enable;
+    logic [1:0]        slot_write_enable;
+    logic [1:0][15:0]  slot_tw;
+    logic [1:0][15:0]  slot_ti;
+    logic [1:0][23:0]  slot_m_top;
+    logic [1:0][23:0]  slot_m_bot;
+    logic [1:0][8:0]   slot_channel;
+    logic [1:0][6:0]   slot_tag;
+    logic [1:0]        slot_ill;
+    logic [1:0]        slot_water_clamped;
+    logic [1:0]        slot_iodine_clamped;
+
+    // lane clock
+    logic              lane_enable;
+    logic              lane_clk;
+
+    // stage 0
+    logic              operand_first_bin;
+    logic [15:0]       mu_w_operand;
+    logic [15:0]       mu_i_operand;
+    logic              first_bin;
+    logic [15:0]       operand_tw;
+    logic [15:0]       operand_ti;
+    logic [31:0]       argument_w_product;
+    logic [31:0]       argument_i_product;
+    logic [22:0]       product_w_s0;
+    logic [22:0]       product_i_s0;
+
+    // stages 1 to 4
+    logic [32:0]       exponential_s4;
+
+    // weights, stage 5
+    logic [63:0]       weight_select;
+    logic [31:0]       weight_pair;
+    logic [48:0]       weighted_top_product;
+    logic [48:0]       weighted_bot_product;
+    logic [31:0]       weighted_top_s5;
+    logic [31:0]       weighted_bot_s5;
+    logic [15:0]       mu_w_s5;
+    logic [15:0]       mu_i_s5;
+
+    // stage 6
+    logic [47:0]       jac_top_w_product;
+    logic [47:0]       jac_top_i_product;
+    logic [47:0]       jac_bot_w_product;
+    logic [47:0]       jac_bot_i_product;
+    logic [31:0]       weighted_top_s6;
+    logic [31:0]       weighted_bot_s6;
+    logic [31:0]       jac_top_w_s6;
+    logic [31:0]       jac_top_i_s6;
+    logic [31:0]       jac_bot_w_s6;
+    logic [31:0]       jac_bot_i_s6;
+
+    // stage 7
+    logic              accumulate_first;
+    logic [36:0]       sum_top;
+    logic [36:0]       sum_bot;
+    logic [36:0]       sum_jac_top_w;
+    logic [36:0]       sum_jac_top_i;
+    logic [36:0]       sum_jac_bot_w;
+    logic [36:0]       sum_jac_bot_i;
+
+    // result
+    logic              result_ill;
+
+    // Lane phase: cycle 16s + k is stage 0 of slot s, bin k
+    assign phase = window - LANE_OFFSET;
+    assign phase_bin = phase[3:0];
+    assign phase_next = phase + 5'd1;
+    assign weight_bin = phase_bin - 4'd4;
+    assign stage5_bin = phase_bin - 4'd5;
+    assign stage7_bin = phase_bin - 4'd7;
+
+    // Slot update enables. Each is one gate and is kept through synthesis:
+    // stepping B gates it with upd_range to hold the estimates.
+    assign slot_update_enable[0] = upd_valid & (upd_lane == LANE_ID) & ~upd_slot;
+    assign slot_update_enable[1] = upd_valid & (upd_lane == LANE_ID) & upd_slot;
+
+    // The ill flag sets on every update strobe with the range flag, also
+    // where stepping B holds the estimates
+    assign slot_ill_set[0] = upd_valid & (upd_lane == LANE_ID) & ~upd_slot & upd_range;
+    assign slot_ill_set[1] = upd_valid & (upd_lane == LANE_ID) & upd_slot & upd_range;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        logic        slot_clk;
+        logic [15:0] tw;
+        logic [15:0] ti;
+        logic [23:0] m_top;
+        logic [23:0] m_bot;
+        logic [8:0]  channel;
+        logic [6:0]  tag;
+        logic        water_clamped;
+        logic        iodine_clamped;
+        logic        valid;
+        logic [1:0]  count;
+        logic        ill;
+
+        assign window_start[slot] = phase == {1'(slot), 4'd0};
+
+`ifdef HABU_STEPPING_B
+        // Stepping B: an iteration whose determinant is out of the
+        // reciprocal's range leaves the estimates and clamp flags as they are
+        assign slot_estimate_enable[slot] = slot_update_enable[slot] & ~upd_range;
+`else
+        assign slot_estimate_enable[slot] = slot_update_enable[slot];
+`endif
+
+        // start load joins after the update enable
+        assign slot_write_enable[slot] = slot_estimate_enable[slot] | start_slot[slot];
+
+        sdu_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (slot_write_enable[slot]),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clk)
+        );
+
+        // estimates, clamp flags and ray fields
+        always_ff @(posedge slot_clk) begin
+            if (start_slot[slot]) begin
+                tw <= start_tw;
+                ti <= start_ti;
+                water_clamped <= 1'b0;
+                iodine_clamped <= 1'b0;
+                m_top <= start_m_top;
+                m_bot <= start_m_bot;
+                channel <= start_channel;
+                tag <= start_tag;
+            end else begin
+                tw <= upd_tw;
+                ti <= upd_ti;
+                water_clamped <= upd_water_clamped;
+                iodine_clamped <= upd_iodine_clamped;
+            end
+        end
+
+        // Occupancy and windows started: a ray's result is read at the start
+        // of the window after its third
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                valid <= 1'b0;
+                count <= 2'd0;
+            end else if (start_slot[slot]) begin
+                valid <= 1'b1;
+                count <= 2'd1;
+            end else if (window_start[slot] & valid & (count == 2'd3)) begin
+                valid <= 1'b0;
+            end else if (window_start[slot] & valid) begin
+                count <= count + 2'd1;
+            end
+        end
+
+        // ill-conditioned flag, outside the update enable
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ill <= 1'b0;
+            end else if (start_slot[slot]) begin
+                ill <= 1'b0;
+            end else if (slot_ill_set[slot]) begin
+                ill <= 1'b1;
+            end
+        end
+
+        assign slot_tw[slot] = tw;
+        assign slot_ti[slot] = ti;
+        assign slot_m_top[slot] = m_top;
+        assign slot_m_bot[slot] = m_bot;
+        assign slot_channel[slot] = channel;
+        assign slot_tag[slot] = tag;
+        assign slot_ill[slot] = ill;
+        assign slot_water_clamped[slot] = water_clamped;
+        assign slot_iodine_clamped[slot] = iodine_clamped;
+        assign slot_valid[slot] = valid;
+        assign slot_final[slot] = valid & (count == 2'd3);
+    end
+
+    // Lane clock, stopped while both slots are empty and none starts
+    assign lane_enable = |slot_valid | |start_slot;
+
+    sdu_clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (lane_enable),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
+    // Selects registered a cycle ahead on the free-running clock, so that
+    // they are right in the first cycle after the lane wakes. The active slot
+    // is the one in its window; the other slot hands off and is updated.
+    always_ff @(posedge clk) begin
+        active_slot <= phase_next[4];
+        operand_first_bin <= phase_next[3:0] == 4'd0;
+        mu_w_operand <= mu_w_flat[16*phase_next[3:0] +: 16];
+        mu_i_operand <= mu_i_flat[16*phase_next[3:0] +: 16];
+    end
+
+    // Stage 0: argument multiplies. Bin 0 of a new ray takes the start
+    // register, since the slot still holds the previous result in that cycle.
+    assign first_bin = operand_first_bin & start_slot[active_slot];
+    assign operand_tw = first_bin ? start_tw : slot_tw[active_slot];
+    assign operand_ti = first_bin ? start_ti : slot_ti[active_slot];
+    assign argument_w_product = 32'(mu_w_operand) * 32'(operand_tw);
+    assign argument_i_product = 32'(mu_i_operand) * 32'(operand_ti);
+
+    always_ff @(posedge lane_clk) begin
+        product_w_s0 <= 23'(argument_w_product >> 9);
+        product_i_s0 <= 23'(argument_i_product >> 9);
+    end
+
+    // Stages 1 to 4: exponential
+    sdu_exp2 u_exp2 (
+        .clk         (lane_clk),
+        .product_w   (product_w_s0),
+        .product_i   (product_i_s0),
+        .exponential (exponential_s4)
+    );
+
+    // Weight register: the pair {wb, wt} of the bin whose stage 5 is next.
+    // Bank j's capture register holds bins 2j and 2j+1 from cycle 16s + 2j + 4
+    // on, and the register takes the two halves in that cycle and the next.
+    always_comb begin
+        weight_select = 64'd0;
+        for (int bank = 0; bank < 8; bank++) begin
+            weight_select = weight_select | ({64{weight_bin[3:1] == 3'(bank)}} & capture_word[64*bank +: 64]);
+        end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        if (weight_bin[0]) begin
+            weight_pair <= weight_select[63:32];
+        end else begin
+            weight_pair <= weight_select[31:0];
+        end
+    end
+
+    // Stage 5: weight multiplies
+    assign weighted_top_product = 49'(weight_pair[15:0]) * 49'(exponential_s4);
+    assign weighted_bot_product = 49'(weight_pair[31:16]) * 49'(exponential_s4);
+
+    always_ff @(posedge lane_clk) begin
+        weighted_top_s5 <= 32'(weighted_top_product >> 16);
+        weighted_bot_s5 <= 32'(weighted_bot_product >> 16);
+        mu_w_s5 <= mu_w_flat[16*stage5_bin +: 16];
+        mu_i_s5 <= mu_i_flat[16*stage5_bin +: 16];
+    end
+
+    // Stage 6: Jacobian multiplies
+    assign jac_top_w_product = 48'(weighted_top_s5) * 48'(mu_w_s5);
+    assign jac_top_i_product = 48'(weighted_top_s5) * 48'(mu_i_s5);
+    assign jac_bot_w_product = 48'(weighted_bot_s5) * 48'(mu_w_s5);
+    assign jac_bot_i_product = 48'(weighted_bot_s5) * 48'(mu_i_s5);
+
+    always_ff @(posedge lane_clk) begin
+        weighted_top_s6 <= weighted_top_s5;
+        weighted_bot_s6 <= weighted_bot_s5;
+        jac_top_w_s6 <= 32'(jac_top_w_product >> 16);
+        jac_top_i_s6 <= 32'(jac_top_i_product >> 16);
+        jac_bot_w_s6 <= 32'(jac_bot_w_product >> 16);
+        jac_bot_i_s6 <= 32'(jac_bot_i_product >> 16);
+    end
+
+    // Stage 7: accumulators, loaded by bin 0 of each window
+    assign accumulate_first = stage7_bin == 4'd0;
+
+    always_ff @(posedge lane_clk) begin
+        if (accumulate_first) begin
+            sum_top <= 37'(weighted_top_s6);
+            sum_bot <= 37'(weighted_bot_s6);
+            sum_jac_top_w <= 37'(jac_top_w_s6);
+            sum_jac_top_i <= 37'(jac_top_i_s6);
+            sum_jac_bot_w <= 37'(jac_bot_w_s6);
+            sum_jac_bot_i <= 37'(jac_bot_i_s6);
+        end else begin
+            sum_top <= sum_top + 37'(weighted_top_s6);
+            sum_bot <= sum_bot + 37'(weighted_bot_s6);
+            sum_jac_top_w <= sum_jac_top_w + 37'(jac_top_w_s6);
+            sum_jac_top_i <= sum_jac_top_i + 37'(jac_top_i_s6);
+            sum_jac_bot_w <= sum_jac_bot_w + 37'(jac_bot_w_s6);
+            sum_jac_bot_i <= sum_jac_bot_i + 37'(jac_bot_i_s6);
+        end
+    end
+
+    // Hand-off: slot s's sums are complete in cycle 16s + 23
+    assign handoff_slot = ~active_slot;
+    assign handoff_valid = (phase_bin == 4'd7) & slot_valid[handoff_slot];
+    assign handoff_sum_top = sum_top;
+    assign handoff_sum_bot = sum_bot;
+    assign handoff_jac_top_w = sum_jac_top_w;
+    assign handoff_jac_top_i = sum_jac_top_i;
+    assign handoff_jac_bot_w = sum_jac_bot_w;
+    assign handoff_jac_bot_i = sum_jac_bot_i;
+    assign handoff_m_top = slot_m_top[handoff_slot];
+    assign handoff_m_bot = slot_m_bot[handoff_slot];
+
+    // Estimates of the slot that the solver updates in cycle 16s + 31
+    assign estimate_tw = slot_tw[~active_slot];
+    assign estimate_ti = slot_ti[~active_slot];
+
+    // Bank requests: bank j for slot s in cycle 16s + 2j + 2
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_read <= 8'd0;
+            bank_channel <= 9'd0;
+        end else begin
+            bank_read <= {8{phase[0] & slot_valid[active_slot]}} & (8'd1 << phase[3:1]);
+            bank_channel <= slot_channel[active_slot];
+        end
+    end
+
+    // Result of slot s, read in cycle 16s after its third window
+    assign result_valid = (phase_bin == 4'd0) & slot_final[active_slot];
+    assign result_ill_raw = slot_ill[active_slot];
+
+    sdu_ill_gate u_ill_gate (
+        .ill_raw    (result_ill_raw),
+        .stepping_b (stepping_b),
+        .ill_flag   (result_ill)
+    );
+
+    assign result_data = {
+        slot_tag[active_slot],
+        6'd0,
+        slot_iodine_clamped[active_slot],
+        slot_water_clamped[active_slot],
+        result_ill,
+        slot_ti[active_slot],
+        slot_tw[active_slot]
+    };
+
+`ifndef SYNTHESIS
+    // Checks
+    logic [1:0] update_strobe;
+
+    assign update_strobe[0] = upd_valid && (upd_lane == LANE_ID) && !upd_slot;
+    assign update_strobe[1] = upd_valid && (upd_lane == LANE_ID) && upd_slot;
+
+    int unsigned check_cycle;
+
+    always_ff @(posedge clk) begin
+        check_cycle <= check_cycle + 1;
+    end
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_check
+        // Window phase: a slot starts only at the first cycle of its window
+        assert property (@(posedge clk) disable iff (!rst_n) start_slot[slot] |-> (phase == {1'(slot), 4'd0}))
+            else $error("lane %0d slot %0d started off its window", LANE, slot);
+
+        // Loop of 17 cycles, measured: stage 0 of bin 15, the update 16
+        // cycles later, stage 0 of the next iteration's bin 0 one cycle after
+        int unsigned bin15_cycle;
+        int unsigned update_cycle;
+
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                if ((phase == {1'(slot), 4'd15}) && slot_valid[slot]) begin
+                    bin15_cycle <= check_cycle;
+                end
+                if (update_strobe[slot]) begin
+                    update_cycle <= check_cycle;
+                    assert (check_cycle - bin15_cycle == 16)
+                        else $error("lane %0d slot %0d update %0d cycles after bin 15", LANE, slot, check_cycle - bin15_cycle);
+                end
+                if (window_start[slot] && slot_valid[slot] && !slot_final[slot]) begin
+                    assert ((check_cycle - bin15_cycle == 17) && (check_cycle - update_cycle == 1))
+                        else $error("lane %0d slot %0d loop of %0d cycles", LANE, slot, check_cycle - bin15_cycle);
+                end
+            end
+        end
+    end
+
+    // An update reaches only a slot that holds a ray, in the cycle before its window
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     upd_valid && (upd_lane == LANE_ID) |-> (phase == {~upd_slot, 4'd15}) && slot_valid[upd_slot])
+        else $error("lane %0d update out of schedule", LANE);
+`endif
+
+endmodule

@@ -1,0 +1,1 @@
+# Base stepping: no settings beyond the shared configuration.

@@ -1,0 +1,1 @@
+# Stepping B: a metal-only change of the base layout.
