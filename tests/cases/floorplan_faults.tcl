@@ -59,6 +59,18 @@ switch $::env(FAULT) {
         set inst [first_scan_flop *u_lane*]
         [$inst findITerm SCD] disconnect
     }
+    chain_inverted {
+        # an inverter ahead of one flop's scan input
+        set inst [first_scan_flop *u_lane*]
+        set scd [$inst findITerm SCD]
+        set net [$scd getNet]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] fault_inverter]
+        set inverted [odb::dbNet_create $block fault_inverted]
+        $scd disconnect
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverted
+        $scd connect $inverted
+    }
     chain_clock {
         # a clk_cfg flop moved onto clk_core
         set inst [first_scan_flop *u_axil*]

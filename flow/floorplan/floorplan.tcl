@@ -1,0 +1,343 @@
+# Bank and grid SRAM placement, keep-outs and their checks
+
+# Outline
+#
+# The die and core come from DIE_AREA and CORE_AREA. The outline is a
+# rectangle twice as wide as tall, sized so that standard cells cover 52%
+# of the core less the SRAM footprints. Standard cells count logic, spares,
+# ties, clock and repair buffers, but no fill or decap.
+#
+#   SRAMs    8 x 784.48 x 191.34 + 416.64 x 118.78            1.2503 mm2
+#   cells    first netlist with scan flops                     0.6547 mm2
+#            x 1.20 for tree, repair and hold buffers
+#            (15 to 20%) and spares (2%)                       0.7856 mm2
+#   core     0.7856 / 0.52 + 1.2503                            2.7611 mm2
+#   height   sqrt(2.7611 / 2)                                  1.1750 mm
+#
+# The core snaps to whole sites (0.48 um) and rows (3.78 um) from the die
+# origin: 4897 sites by 311 rows, 2350.56 x 1175.58 um. With 7.56 um of
+# margin south and north the die is 1190.70 um tall and exactly 2381.40 um
+# wide, and the core starts 15.36 um from the west edge and ends 15.48 um
+# from the east edge (DIE_AREA = 0 0 2381.40 1190.70, CORE_AREA = 15.36
+# 7.56 2365.92 1183.14). The script prints the same forecast for the
+# netlist that it reads, counting flops not yet swapped as scan flops.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set manufacturing_grid [$tech getManufacturingGrid]
+
+proc to_um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_llx [$core xMin]
+set core_lly [$core yMin]
+set core_urx [$core xMax]
+set core_ury [$core yMax]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+
+if {abs($die_width - 2 * $die_height) > 0.001 * $die_width} {
+    error "floorplan: die [to_um $die_width] x [to_um $die_height] um is not twice as wide as tall"
+}
+
+# Rows and sites
+set first_row [lindex [$block getRows] 0]
+set site [$first_row getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set row_origin_y $core_ury
+set row_origin_x $core_urx
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set row_origin_x [expr {min($row_origin_x, [lindex $origin 0])}]
+    set row_origin_y [expr {min($row_origin_y, [lindex $origin 1])}]
+}
+
+proc row_floor {y origin pitch} {
+    return [expr {$origin + (($y - $origin) / $pitch) * $pitch}]
+}
+
+proc row_ceil {y origin pitch} {
+    return [expr {$origin + (($y - $origin + $pitch - 1) / $pitch) * $pitch}]
+}
+
+# SRAMs by master
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set grid_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set bank_names {}
+set grid_names {}
+set other_macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[$master getName] eq $bank_master} {
+        lappend bank_names [$inst getName]
+    } elseif {[$master getName] eq $grid_master} {
+        lappend grid_names [$inst getName]
+    } else {
+        lappend other_macros [$inst getName]
+    }
+}
+if {[llength $bank_names] != 8 || [llength $grid_names] != 1 || [llength $other_macros] != 0} {
+    error "floorplan: expected 8 x $bank_master and 1 x $grid_master and no other macro,\
+        found [llength $bank_names], [llength $grid_names] and {$other_macros}"
+}
+
+# Bank index from the instance path: a dictionary sort orders the names by
+# the pair index, then by the bank in the pair
+set bank_names [lsort -dictionary $bank_names]
+set grid_name [lindex $grid_names 0]
+for {set index 0} {$index < 8} {incr index} {
+    puts "floorplan: B$index = [lindex $bank_names $index]"
+}
+puts "floorplan: G  = $grid_name"
+
+set bank_width [[$db findMaster $bank_master] getWidth]
+set bank_height [[$db findMaster $bank_master] getHeight]
+set grid_width [[$db findMaster $grid_master] getWidth]
+set grid_height [[$db findMaster $grid_master] getHeight]
+
+# Utilization forecast
+set scan_twin {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twin [$master getName]]]
+        set cell_area [expr {$cell_area + [$twin getWidth] * [$twin getHeight] - $area}]
+    }
+}
+set growth 1.20
+set target_utilization 0.52
+set cell_area_um2 [expr {$cell_area / double($dbu * $dbu)}]
+set macro_area_um2 [expr {$macro_area / double($dbu * $dbu)}]
+set core_area_um2 [expr {$core_width * double($core_height) / ($dbu * $dbu)}]
+set forecast [expr {$growth * $cell_area_um2 / ($core_area_um2 - $macro_area_um2)}]
+set needed_core_um2 [expr {$growth * $cell_area_um2 / $target_utilization + $macro_area_um2}]
+set needed_height [expr {sqrt($needed_core_um2 / 2.0)}]
+puts [format "floorplan: cells %.0f um2 (with scan), x %.2f = %.0f um2; SRAMs %.0f um2; core %.0f um2" \
+    $cell_area_um2 $growth [expr {$growth * $cell_area_um2}] $macro_area_um2 $core_area_um2]
+puts [format "floorplan: forecast utilization %.1f%% against %.0f%%; that target needs a core of %.0f x %.0f um" \
+    [expr {100 * $forecast}] [expr {100 * $target_utilization}] [expr {2 * $needed_height}] $needed_height]
+if {abs($forecast - $target_utilization) > 0.03} {
+    puts "floorplan: WARNING forecast utilization is more than 3 points from the target; resize DIE_AREA and CORE_AREA"
+}
+
+# The flow's macro placer soft-blocks the macros and every channel between
+# them with their halos, which would keep the capture registers away from
+# the SRAM pins. Where it has run already, its blockages go and the macros,
+# which it has locked, are placed again; where it runs later, it finds the
+# macros fixed and, with no halo, blocks nothing.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+foreach name [concat $bank_names [list $grid_name]] {
+    [$block findInst $name] setPlacementStatus UNPLACED
+}
+
+# Column geometry
+#
+# West column B0-B3 and east column B4-B7, each pushed north. From the
+# north: bank (pins down), channel, bank mirrored (pins up), gap, bank,
+# channel, bank mirrored. The pin edges sit on row boundaries so that the
+# channel holds whole rows.
+set edge_rows_width [expr {50 * $site_width}]
+# Channels of 27 rows (102 um), over the least of 80 um. The read, write
+# and address buses of two banks leave each channel for the centre band,
+# and at 22 rows (83 um) the first global route of the full netlist kept
+# an overflow of 17 tracks at the channel mouths after repair; at 27 rows, 2.
+set channel_min [expr {80 * $dbu}]
+set channel_rows 27
+set channel_height [expr {$channel_rows * $row_height}]
+set gap_min [expr {10 * $dbu}]
+
+set west_x [expr {$core_llx + $edge_rows_width}]
+set east_x [row_floor [expr {$core_urx - $edge_rows_width - $bank_width}] $row_origin_x $site_width]
+
+set upper_pins_y [row_floor [expr {$core_ury - $bank_height}] $row_origin_y $row_height]
+set upper_mirrored_top [expr {$upper_pins_y - $channel_height}]
+set lower_pins_y [row_floor [expr {$upper_mirrored_top - 2 * $bank_height - $gap_min}] $row_origin_y $row_height]
+set lower_mirrored_top [expr {$lower_pins_y - $channel_height}]
+
+# Bank slots: x, y of the lower left corner, orientation
+set slot_y [list $upper_pins_y [expr {$upper_mirrored_top - $bank_height}] \
+    $lower_pins_y [expr {$lower_mirrored_top - $bank_height}]]
+set slot_orientation {R0 MX R0 MX}
+
+for {set index 0} {$index < 8} {incr index} {
+    set x [expr {$index < 4 ? $west_x : $east_x}]
+    set y [lindex $slot_y [expr {$index % 4}]]
+    place_macro -macro_name [lindex $bank_names $index] -location [list [to_um $x] [to_um $y]] \
+        -orientation [lindex $slot_orientation [expr {$index % 4}]] -exact
+}
+
+# Grid SRAM: south end of the centre band, pins north
+set grid_south_rows 6
+set band_llx [expr {$west_x + $bank_width}]
+set band_urx $east_x
+set grid_x [row_floor [expr {($band_llx + $band_urx - $grid_width) / 2}] $row_origin_x $site_width]
+set grid_top [row_ceil [expr {$core_lly + $grid_south_rows * $row_height + $grid_height}] $row_origin_y $row_height]
+place_macro -macro_name $grid_name -location [list [to_um $grid_x] [to_um [expr {$grid_top - $grid_height}]]] \
+    -orientation MX -exact
+
+foreach name [concat $bank_names [list $grid_name]] {
+    set_macro_halo -macro_name $name -halo {0 0}
+}
+
+# Keep-outs
+#
+# Rows that touch a macro edge are cut, so that no rail or cell reaches
+# into the SRAMs' Metal1 obstruction; that also frees one row at each pin
+# edge for the router's pin access. The gap between back-to-back banks
+# takes no cells. The channel's middle takes no cells in global
+# placement and stays for the read and write buses; the four rows along
+# each pin edge stay open for the capture registers and the address and
+# data drivers.
+set keepout_x [expr {5 * $site_width}]
+set keepout_y [expr {$dbu}]
+cut_rows -halo_width_x [to_um $keepout_x] -halo_width_y [to_um $keepout_y]
+
+set capture_rows 4
+foreach column_x [list $west_x $east_x] {
+    set x1 [to_um [expr {$column_x - $keepout_x}]]
+    set x2 [to_um [expr {$column_x + $bank_width + $keepout_x}]]
+
+    # pair gap
+    set gap_bottom [expr {$lower_pins_y + $bank_height}]
+    set gap_top [expr {$upper_mirrored_top - $bank_height}]
+    create_blockage -region [list $x1 [to_um $gap_bottom] $x2 [to_um $gap_top]]
+
+    # channel middles
+    foreach pins_y [list $upper_pins_y $lower_pins_y] {
+        set open [expr {(1 + $capture_rows) * $row_height}]
+        set bottom [expr {$pins_y - $channel_height + $open}]
+        set top [expr {$pins_y - $open}]
+        create_blockage -region [list [to_um $column_x] [to_um $bottom] \
+            [to_um [expr {$column_x + $bank_width}]] [to_um $top]] -soft
+    }
+}
+
+# Geometry checks
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set sum [expr {$sum + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+        incr count
+    }
+    return [expr {$sum / $count < $centre ? "south" : "north"}]
+}
+
+set failures {}
+set macro_names [concat $bank_names [list $grid_name]]
+foreach name $macro_names {
+    set box [[$block findInst $name] getBBox]
+    if {[$box xMin] < $core_llx || [$box yMin] < $core_lly || [$box xMax] > $core_urx || [$box yMax] > $core_ury} {
+        lappend failures "$name lies outside the core"
+    }
+    if {[$box xMin] % $manufacturing_grid || [$box yMin] % $manufacturing_grid} {
+        lappend failures "$name is off the manufacturing grid"
+    }
+    if {([$box xMin] - $row_origin_x) % $site_width} {
+        lappend failures "$name is off the site grid"
+    }
+}
+foreach first $macro_names {
+    foreach second $macro_names {
+        if {[string compare $first $second] >= 0} {
+            continue
+        }
+        set a [[$block findInst $first] getBBox]
+        set b [[$block findInst $second] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend failures "$first overlaps $second"
+        }
+    }
+}
+
+# Rows under each column hold the ray input registers (west) and the
+# output, register and AXI logic (east)
+set vertical_budget_min_rows_below [expr {120 * $dbu}]
+foreach column {0 4} {
+    set boxes {}
+    set sides {}
+    foreach index [list $column [expr {$column + 1}] [expr {$column + 2}] [expr {$column + 3}]] {
+        set inst [$block findInst [lindex $bank_names $index]]
+        lappend boxes [$inst getBBox]
+        lappend sides [pin_side $inst]
+    }
+    if {$sides ne {south north south north}} {
+        lappend failures "column B$column pin edges are {$sides}, not facing their channels"
+    }
+    foreach {upper lower} {0 1 2 3} {
+        set channel [expr {[[lindex $boxes $upper] yMin] - [[lindex $boxes $lower] yMax]}]
+        puts [format "floorplan: channel B%d/B%d %.2f um" [expr {$column + $upper}] [expr {$column + $lower}] [to_um $channel]]
+        if {$channel < $channel_min} {
+            lappend failures "channel between B[expr {$column + $upper}] and B[expr {$column + $lower}] is [to_um $channel] um"
+        }
+    }
+    set gap [expr {[[lindex $boxes 1] yMin] - [[lindex $boxes 2] yMax]}]
+    puts [format "floorplan: gap B%d/B%d %.2f um" [expr {$column + 1}] [expr {$column + 2}] [to_um $gap]]
+    if {$gap < $gap_min} {
+        lappend failures "gap between B[expr {$column + 1}] and B[expr {$column + 2}] is [to_um $gap] um"
+    }
+    set column_height [expr {[[lindex $boxes 0] yMax] - [[lindex $boxes 3] yMin]}]
+    set rows_below [expr {[[lindex $boxes 3] yMin] - $core_lly}]
+    puts [format "floorplan: column B%d-B%d %.2f um high, %.2f um of rows below it, core %.2f um" \
+        $column [expr {$column + 3}] [to_um $column_height] [to_um $rows_below] [to_um $core_height]]
+    if {$rows_below < $vertical_budget_min_rows_below} {
+        lappend failures "column B$column leaves [to_um $rows_below] um of rows below it, under\
+            [to_um $vertical_budget_min_rows_below] um"
+    }
+}
+
+set grid_inst [$block findInst $grid_name]
+set grid_box [$grid_inst getBBox]
+if {[pin_side $grid_inst] ne "north"} {
+    lappend failures "G pins do not face north"
+}
+if {[$grid_box xMin] < $band_llx || [$grid_box xMax] > $band_urx} {
+    lappend failures "G is not in the centre band"
+}
+puts [format "floorplan: centre band %.2f um wide; G at %.2f %.2f" \
+    [to_um [expr {$band_urx - $band_llx}]] [to_um [$grid_box xMin]] [to_um [$grid_box yMin]]]
+
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "floorplan: FAIL $failure"
+    }
+    error "floorplan: [llength $failures] geometry checks failed"
+}
+puts "floorplan: geometry checks passed"
