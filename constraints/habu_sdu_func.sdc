@@ -12,6 +12,11 @@ if {![info exists ::env(FLOW_TEST_PORTS_FREE)] || !$::env(FLOW_TEST_PORTS_FREE)}
 
     # Functional mode: registers reset through their synchronizers
     set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Flow only: scan_en and test_mode change only in test, where the clock
+    # is 40 ns, so their setup at the functional clock would build a needless
+    # fast buffer tree. Hold stays timed, so that shift paths get hold repair.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 source /opt/signoff/sdc.tcl
