@@ -45,7 +45,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=stalls",
@@ -54,8 +54,12 @@
       "+test=ill",
       "+test=edge",
       "+test=clamp",
-      "+test=reset"
-    ]
+      "+test=reset",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=stalls +seed=2",
+      "+test=gaps +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sdu_model.py",
