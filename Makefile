@@ -18,14 +18,20 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 FLOW_CONFIG := flow/config.mk $(FLOW_TOOL_FILES)
 FLOORPLAN_SCRIPTS := flow/make_tracks.tcl flow/fastroute.tcl $(sort $(wildcard flow/floorplan/*.tcl))
 PLACE_SCRIPTS := flow/post_global_place.tcl $(sort $(wildcard flow/floorplan/*.tcl))
+CTS_SCRIPTS := flow/post_cts.tcl $(sort $(wildcard flow/clock/*.tcl))
+ROUTE_SCRIPTS := $(sort $(wildcard flow/route/*.tcl))
+FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place test FORCE
+.PHONY: synth place cts route final test FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # Stamp: the hashes of the prerequisites after FORCE, plus the words given
 define write_stamp
@@ -63,6 +69,27 @@ $(STAMPS)/place.sha256: FORCE $(STAMPS)/floorplan.sha256 $(PLACE_SCRIPTS) $(FLOW
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha256 | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 	ODB_FILE=$@ DEF_FILE=$(RESULTS)/3_place.def $(WRITE_DEF)
+
+# Clock trees, SRAM clocks, setup and hold repair
+$(STAMPS)/cts.sha256: FORCE $(STAMPS)/place.sha256 $(CTS_SCRIPTS) $(FLOW_CONFIG)
+	$(call write_stamp,cts)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+# Global route, antenna repair, fill cells, detailed route
+$(STAMPS)/route.sha256: FORCE $(STAMPS)/cts.sha256 $(ROUTE_SCRIPTS) $(FLOW_CONFIG)
+	$(call write_stamp,route)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha256 | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+# Final database, DEF, netlist, parasitics and GDS
+$(STAMPS)/final.sha256: FORCE $(STAMPS)/route.sha256 $(FINAL_SCRIPTS) $(FLOW_CONFIG)
+	$(call write_stamp,final)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
 
 # Testbench
 test:

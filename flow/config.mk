@@ -54,13 +54,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
-# Clock tree: the kit's fan-out limit of 8 binds the leaves too
+# Clock tree: the kit's fan-out limit of 8 binds the leaves too. The tree
+# builder buffers long root wires on its own; a bound on the buffer
+# distance (160, 400 and 600 um tried) only made the tree deeper, up to 37
+# levels and 2.9 ns of insertion delay at 160 um, against 9 levels and
+# 1.6 ns without it.
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = flow/clock/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # Repair: hold margin for the SRAM inputs at the fast corner
 export HOLD_SLACK_MARGIN = 0.1
+
+# Routing: capacity at the bank corners, antenna repair after global and
+# detailed routing, fill cells before detailed routing
+export PRE_GLOBAL_ROUTE_TCL = flow/route/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/route/pre_detail_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill without decap, whose Metal1 breaks M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -889,13 +889,11 @@ module habu_sdu_tb;
     int scripts_done = 0;
     logic [31:0] script_read_data = 32'd0;
 
-    // Kept out of line, so each step costs its caller one call
-    function automatic step_t make_step(input int kind, input int effect, input logic [15:0] address,
+    // One step of an AXI script
+    function automatic void make_step(output step_t step, input int kind, input int effect, input logic [15:0] address,
                                         input logic [31:0] data, input logic [3:0] strobe, input logic [1:0] response,
                                         input logic [15:0] read_address, input logic [31:0] expected, input bit compare,
                                         input string what);
-        /*verilator no_inline_task*/
-        step_t step;
         step.kind = kind;
         step.effect = effect;
         step.address = address;
@@ -908,14 +906,15 @@ module habu_sdu_tb;
         step.busy = 1'b0;
         step.in_flight = 0;
         step.what = what;
-        return step;
     endfunction
 
     function automatic void add_step(input int kind, input int effect, input logic [15:0] address,
                                      input logic [31:0] data, input logic [3:0] strobe, input logic [1:0] response,
                                      input logic [15:0] read_address, input logic [31:0] expected, input bit compare,
                                      input string what);
-        script.push_back(make_step(kind, effect, address, data, strobe, response, read_address, expected, compare, what));
+        step_t step;
+        make_step(step, kind, effect, address, data, strobe, response, read_address, expected, compare, what);
+        script.push_back(step);
     endfunction
 
     function automatic void add_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -990,6 +989,7 @@ module habu_sdu_tb;
     end
 
     task automatic execute_step(input step_t step);
+        step_t counter_step;
         logic [1:0] response;
         logic [1:0] read_response;
         logic [31:0] data;
@@ -1003,10 +1003,12 @@ module habu_sdu_tb;
             step.expected[STATUS_CLAMPED] = clamped_expected;
             step.expected[STATUS_AXI_ERROR] = axi_error_expected;
             step.expected[STATUS_ILL] = STEPPING_B && ill_expected;
-            script.push_front(make_step(STEP_READ, EFFECT_NONE, ADDR_RESULT_COUNT, 32'd0, 4'd0, OKAY, ADDR_RESULT_COUNT,
-                                        results_since_reset[31:0], 1'b1, {step.what, ", RESULT_COUNT"}));
-            script.push_front(make_step(STEP_READ, EFFECT_NONE, ADDR_RAY_COUNT, 32'd0, 4'd0, OKAY, ADDR_RAY_COUNT,
-                                        rays_since_reset[31:0], 1'b1, {step.what, ", RAY_COUNT"}));
+            make_step(counter_step, STEP_READ, EFFECT_NONE, ADDR_RESULT_COUNT, 32'd0, 4'd0, OKAY, ADDR_RESULT_COUNT,
+                      results_since_reset[31:0], 1'b1, {step.what, ", RESULT_COUNT"});
+            script.push_front(counter_step);
+            make_step(counter_step, STEP_READ, EFFECT_NONE, ADDR_RAY_COUNT, 32'd0, 4'd0, OKAY, ADDR_RAY_COUNT,
+                      rays_since_reset[31:0], 1'b1, {step.what, ", RAY_COUNT"});
+            script.push_front(counter_step);
             step.what = {step.what, ", STATUS"};
             step.kind = STEP_READ;
         end
