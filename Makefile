@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place cts route final test FORCE
+.PHONY: synth place cts route final clock_report power_sources test FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -91,8 +91,27 @@ $(STAMPS)/final.sha256: FORCE $(STAMPS)/route.sha256 $(FINAL_SCRIPTS) $(FLOW_CON
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
+# Clock tree figures of the finished layout at each corner; fails on a
+# clock pin over its slew limit
+CLOCK_REPORTS := $(foreach corner,slow fast typ,$(FLOW_DIR)/reports/clock_$(corner).txt)
+clock_report: $(CLOCK_REPORTS)
+
+$(FLOW_DIR)/reports/clock_%.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	CORNER=$* DESIGN_FILE=$(RESULTS)/6_final.odb REPORT_FILE=$@ $(PNR_EXE) -threads 1 -exit scripts/clock_report.tcl > $(@:.txt=.log) 2>&1 \
+		|| { cat $@; rm -f $@; exit 1; }
+	@grep -v '^clk_.*:   slew' $@
+
+# Supply feed points for the IR-drop check, from the finished layout; the
+# generated file is committed with the configuration
+power_sources: $(RESULTS)/6_final.gds
+	DESIGN_FILE=$(RESULTS)/6_final.odb $(PNR_EXE) -exit scripts/power_sources.tcl
+
 # Testbench
 test:
 	@if [ -x tests/run ]; then tests/run; else echo "test: tests/run is missing, so no test ran"; exit 1; fi
 
 FORCE:
+
+# Own checks: scan flush, four-state reset check, equivalence
+include tools/checks.mk tools/eqcheck.mk

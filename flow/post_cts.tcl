@@ -2,6 +2,31 @@
 source flow/clock/sram_clock.tcl
 source flow/clock/balance_cfg.tcl
 
+# Input buffers at the pins: scan stitching joins each scan_in port straight
+# to the first flop of its chain, and every input that switches needs a
+# buffer at its pin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+        continue
+    }
+    set first_master [[[[lindex $loads 0] getInst] getMaster] getName]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* $first_master]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location $location \
+        -buffer_name input_buffer -net_name input_buffered]
+    puts "post_cts: buffer on input [$bterm getName]"
+}
+
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again before the first repair after clock tree synthesis.
 set ::clock_tree_built 1

@@ -1,0 +1,85 @@
+# Netlist of a layout database for the scan flush, with an optional chain
+# fault. Environment: ODB_FILE, NETLIST_FILE, and for a fault FAULT (cut or
+# swap), FAULT_CHAIN and FAULT_POSITION.
+
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+
+# Scan flop whose SCD the net reaches, directly or through buffers that
+# hold repair put on the shift path
+proc next_flop {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$pin eq "SCD"} {
+                return [$iterm getInst]
+            }
+            if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+                set output [[[$iterm getInst] findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Chain members in shift order, traced from the scan input port
+proc chain_flops {block chain} {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {$net ne "NULL"} {
+        set flop [next_flop $net]
+        if {$flop eq "" || $flop in $flops} {
+            break
+        }
+        lappend flops $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    return $flops
+}
+
+set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+if {$fault ne ""} {
+    set chain [expr {[info exists ::env(FAULT_CHAIN)] ? $::env(FAULT_CHAIN) : 3}]
+    set flops [chain_flops $block $chain]
+    if {[llength $flops] < 3} {
+        error "write_netlist: chain $chain traced to [llength $flops] flops only"
+    }
+    set position [expr {[info exists ::env(FAULT_POSITION)] ? $::env(FAULT_POSITION) : [llength $flops] / 2}]
+    if {$position < 1 || $position >= [llength $flops] - 1} {
+        error "write_netlist: position $position is not inside chain $chain"
+    }
+    set flop [lindex $flops $position]
+    set following [lindex $flops [expr {$position + 1}]]
+
+    switch -- $fault {
+        cut {
+            # The scan input of one flop is left open
+            [$flop findITerm SCD] disconnect
+            puts "write_netlist: fault: SCD of [$flop getName] (chain $chain, position $position) cut"
+        }
+        swap {
+            # Two neighbours exchange their scan inputs
+            set scd [$flop findITerm SCD]
+            set scd_following [$following findITerm SCD]
+            set net [$scd getNet]
+            set net_following [$scd_following getNet]
+            $scd disconnect
+            $scd_following disconnect
+            $scd connect $net_following
+            $scd_following connect $net
+            puts "write_netlist: fault: SCD of [$flop getName] and [$following getName] (chain $chain, positions $position and [expr {$position + 1}]) swapped"
+        }
+        default {
+            error "write_netlist: unknown fault $fault (cut or swap)"
+        }
+    }
+}
+
+write_verilog $::env(NETLIST_FILE)
