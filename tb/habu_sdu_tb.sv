@@ -716,10 +716,20 @@ module habu_sdu_tb;
             aborted = 1'b1;
             return;
         end
-        s_axil_awaddr = address;
+        // Payloads carry random values whenever their valid is low
         s_axil_awprot = 3'(random_word(4));
-        s_axil_wdata = data;
-        s_axil_wstrb = strobe;
+        if (aw_delay == 0) begin
+            s_axil_awaddr = address;
+        end else begin
+            s_axil_awaddr = 16'(random_word(4));
+        end
+        if (w_delay == 0) begin
+            s_axil_wdata = data;
+            s_axil_wstrb = strobe;
+        end else begin
+            s_axil_wdata = random_word(4);
+            s_axil_wstrb = 4'(random_word(4));
+        end
         s_axil_awvalid = (aw_delay == 0);
         s_axil_wvalid = (w_delay == 0);
         s_axil_bready = (b_delay == 0);
@@ -762,16 +772,22 @@ module habu_sdu_tb;
             if (aw_done) begin
                 s_axil_awvalid = 1'b0;
                 s_axil_awaddr = 16'(random_word(4));
+                s_axil_awprot = 3'(random_word(4));
             end else if (aw_delay > 0) begin
                 aw_delay--;
                 s_axil_awvalid = (aw_delay == 0);
+                s_axil_awaddr = (aw_delay == 0) ? address : 16'(random_word(4));
+                s_axil_awprot = 3'(random_word(4));
             end
             if (w_done) begin
                 s_axil_wvalid = 1'b0;
                 s_axil_wdata = random_word(4);
+                s_axil_wstrb = 4'(random_word(4));
             end else if (w_delay > 0) begin
                 w_delay--;
                 s_axil_wvalid = (w_delay == 0);
+                s_axil_wdata = (w_delay == 0) ? data : random_word(4);
+                s_axil_wstrb = (w_delay == 0) ? strobe : 4'(random_word(4));
             end
             if (b_done) begin
                 s_axil_bready = 1'b0;
@@ -803,8 +819,12 @@ module habu_sdu_tb;
             aborted = 1'b1;
             return;
         end
-        s_axil_araddr = address;
         s_axil_arprot = 3'(random_word(4));
+        if (ar_delay == 0) begin
+            s_axil_araddr = address;
+        end else begin
+            s_axil_araddr = 16'(random_word(4));
+        end
         s_axil_arvalid = (ar_delay == 0);
         s_axil_rready = (r_delay == 0);
         ar_done = 1'b0;
@@ -842,9 +862,12 @@ module habu_sdu_tb;
             if (ar_done) begin
                 s_axil_arvalid = 1'b0;
                 s_axil_araddr = 16'(random_word(4));
+                s_axil_arprot = 3'(random_word(4));
             end else if (ar_delay > 0) begin
                 ar_delay--;
                 s_axil_arvalid = (ar_delay == 0);
+                s_axil_araddr = (ar_delay == 0) ? address : 16'(random_word(4));
+                s_axil_arprot = 3'(random_word(4));
             end
             if (r_done) begin
                 s_axil_rready = 1'b0;
@@ -1220,9 +1243,15 @@ module habu_sdu_tb;
         channel_loaded[channel] = 1'b1;
     endfunction
 
-    // Coefficients, limits, the whole grid and each channel that the rays use
+    // Coefficients, limits, the whole grid and each channel that the rays use, with the AXI
+    // channels in random order and delays unless load_jitter is cleared
+    bit load_jitter = 1'b1;
+
     task automatic load_all_for(input ray_case_t rays [$]);
         int channel;
+        bit jitter_before;
+        jitter_before = axi_jitter;
+        axi_jitter = load_jitter;
         add_model_registers();
         for (int index = 0; index < 256; index++) begin
             add_write(grid_address(index), config_grid(index), 4'hF, OKAY, "GRID load");
@@ -1234,6 +1263,7 @@ module habu_sdu_tb;
             end
         end
         run_script();
+        axi_jitter = jitter_before;
     endtask
 
     // Register checks
@@ -1335,6 +1365,9 @@ module habu_sdu_tb;
         read_config("config.hex");
         read_rays("bench", all_rays);
         select_rays(all_rays, 0, 320, rays);
+
+        // A short load keeps this run short in gate-level simulation
+        load_jitter = 1'b0;
         load_all_for(rays);
         add_enable(1'b1);
         run_script();
@@ -1455,6 +1488,10 @@ module habu_sdu_tb;
         logic [15:0] unmapped [$];
         int channel;
         int in_flight_at_disable;
+        logic [31:0] patterns [4];
+        int pattern_channels [4];
+        int pattern_indices [4];
+        int word_count;
         watchdog_cycles = 120000;
         axi_jitter = 1'b1;
 
@@ -1550,6 +1587,56 @@ module habu_sdu_tb;
                     end
                 end
             end
+        end
+
+        // Every data bit at 0 and at 1 in both halves of every bank and in the grid. Each pass
+        // rotates the patterns by one word, so that neighbouring words differ.
+        patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
+        pattern_channels = '{0, 170, 341, 511};
+        pattern_indices = '{0, 85, 170, 255};
+        for (int pass = 0; pass < 4; pass++) begin
+            for (int read_back = 0; read_back < 2; read_back++) begin
+                word_count = pass;
+                foreach (pattern_channels[c]) begin
+                    for (int bank = 0; bank < 8; bank++) begin
+                        for (int half = 0; half < 2; half++) begin
+                            if (read_back == 0) begin
+                                add_write(bank_address(bank, pattern_channels[c], half), patterns[word_count % 4], 4'hF,
+                                          OKAY, "BANK pattern");
+                            end else begin
+                                add_read(bank_address(bank, pattern_channels[c], half), patterns[word_count % 4], OKAY,
+                                         $sformatf("BANK %0d channel %0d half %0d pattern", bank, pattern_channels[c],
+                                                   half));
+                            end
+                            word_count++;
+                        end
+                    end
+                end
+                foreach (pattern_indices[g]) begin
+                    if (read_back == 0) begin
+                        add_write(grid_address(pattern_indices[g]), patterns[word_count % 4], 4'hF, OKAY, "GRID pattern");
+                    end else begin
+                        add_read(grid_address(pattern_indices[g]), patterns[word_count % 4], OKAY,
+                                 $sformatf("GRID[%0d] pattern", pattern_indices[g]));
+                    end
+                    word_count++;
+                end
+            end
+        end
+        foreach (pattern_channels[c]) begin
+            for (int bank = 0; bank < 8; bank++) begin
+                for (int half = 0; half < 2; half++) begin
+                    add_write(bank_address(bank, pattern_channels[c], half), config_bank(bank, pattern_channels[c], half),
+                              4'hF, OKAY, "BANK restore");
+                    add_read(bank_address(bank, pattern_channels[c], half), config_bank(bank, pattern_channels[c], half),
+                             OKAY, $sformatf("BANK %0d channel %0d half %0d restored", bank, pattern_channels[c], half));
+                end
+            end
+        end
+        foreach (pattern_indices[g]) begin
+            add_write(grid_address(pattern_indices[g]), config_grid(pattern_indices[g]), 4'hF, OKAY, "GRID restore");
+            add_read(grid_address(pattern_indices[g]), config_grid(pattern_indices[g]), OKAY,
+                     $sformatf("GRID[%0d] restored", pattern_indices[g]));
         end
 
         strobes = {4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b0000, 4'b0110};
@@ -1683,6 +1770,7 @@ module habu_sdu_tb;
         ray_case_t ill_rays [$];
         ray_case_t all_rays [$];
         ray_case_t rays [$];
+        ray_case_t part [$];
         int ill_next;
         int other_next;
         watchdog_cycles = 40000;
@@ -1707,7 +1795,13 @@ module habu_sdu_tb;
         for (int i = 0; i < 2 * lanes; i++) begin
             rays.push_back(ill_rays[i]);
         end
-        load_all_for(rays);
+
+        // Channels of the ordinary rays of all parts
+        select_rays(all_rays, 40, 40 * lanes, part);
+        foreach (rays[i]) begin
+            part.push_back(rays[i]);
+        end
+        load_all_for(part);
         add_enable(1'b1);
         run_script();
 
@@ -1721,6 +1815,51 @@ module habu_sdu_tb;
         add_clear(STATUS_ILL);
         add_clear(STATUS_CLAMPED);
         add_status(1'b0, 0, "ill, flags cleared");
+        run_script();
+
+        // Ordinary rays alone leave STATUS.ILL_CONDITIONED clear
+        select_rays(all_rays, other_next, 4 * lanes, part);
+        other_next += 4 * lanes;
+        run_rays(part, FEED_CONTINUOUS, READY_HIGH, 60 * part.size() + 500, "ill, ordinary rays");
+        if (ill_expected) begin
+            fail("ill: an ordinary ray is expected ill-conditioned; the case file does not test the case");
+        end
+        add_status(1'b0, 0, "ill, ordinary rays after the clear");
+        run_script();
+
+        // Ill rays back to back in one slot while the other slot takes ordinary rays, then
+        // the reverse: the two ordinary units in the middle move the ill rays to the other slot
+        rays = {};
+        for (int unit = 0; unit < 13; unit++) begin
+            for (int i = 0; i < lanes; i++) begin
+                if ((unit < 6) ? (unit % 2 == 0) : (unit % 2 == 1)) begin
+                    rays.push_back(ill_rays[ill_next % ill_rays.size()]);
+                    ill_next++;
+                end else begin
+                    rays.push_back(all_rays[other_next]);
+                    other_next++;
+                end
+            end
+        end
+        clear_measurement();
+        run_rays(rays, FEED_CONTINUOUS, READY_HIGH, 60 * rays.size() + 500, "ill, one slot at a time");
+        check_back_to_back("ill, one slot at a time");
+        if (STEPPING_B ? !ill_expected : !clamped_expected) begin
+            fail("ill, one slot at a time: no expected result is ill-conditioned (stepping B) or clamped (base)");
+        end
+
+        // STATUS write-one-to-clear bits: byte strobes, zeros, and one bit at a time
+        add_read(16'h001C, 32'd0, SLVERR, "ill, unmapped read to set AXI_ERROR");
+        add_status(1'b0, 0, "ill, one slot at a time");
+        add_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1101, OKAY, "STATUS write of ones without byte 1");
+        add_write(ADDR_STATUS, 32'h0000_0000, 4'hF, OKAY, "STATUS write of zeros");
+        add_status(1'b0, 0, "ill, STATUS after writes that clear nothing");
+        add_clear(STATUS_ILL);
+        add_status(1'b0, 0, "ill, ILL_CONDITIONED cleared alone");
+        add_clear(STATUS_CLAMPED);
+        add_status(1'b0, 0, "ill, CLAMPED cleared alone");
+        add_clear(STATUS_AXI_ERROR);
+        add_status(1'b0, 0, "ill, AXI_ERROR cleared alone");
         run_script();
     endtask
 
