@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place cts route final clock_report power_sources test FORCE
+.PHONY: synth place cts route final clock_report power_sources test floorplan-check ci FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -106,6 +106,26 @@ $(FLOW_DIR)/reports/clock_%.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl
 # generated file is committed with the configuration
 power_sources: $(RESULTS)/6_final.gds
 	DESIGN_FILE=$(RESULTS)/6_final.odb $(PNR_EXE) -exit scripts/power_sources.tcl
+
+# Floorplan, scan and utilization targets on the latest placed design; the
+# band is the placed one (the finished layout is held to 50-54%)
+PLACED_BAND := 44 54
+floorplan-check: $(RESULTS)/3_place.odb
+	DESIGN_FILE=$(RESULTS)/3_place.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
+		$(PNR_EXE) -exit scripts/check_floorplan.tcl
+	DESIGN_FILE=$(RESULTS)/3_place.odb UTILIZATION_BAND="$(PLACED_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
+
+# Continuous integration: model and bench, sign-off's function checks, the
+# flow through placement with the early sign-off, the floorplan checks and
+# equivalence of the placed netlist with the RTL
+SIGNOFF_CONFIG := signoff/habu_sdu.toml
+SIGNOFF_JOBS := 8
+ci: test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_JOBS)
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/ci/early -j $(SIGNOFF_JOBS)
+	$(MAKE) floorplan-check
+	$(MAKE) eqcheck
 
 # Testbench
 test:
