@@ -1,0 +1,82 @@
+# Stepping B: synthesis with the define, the metal-only change of the base
+# layout, its equivalence with the stepping-B RTL and its layer comparison
+
+ECO_THREADS := 4
+ECO_PYTHON := $(or $(PYTHON_EXE),python3)
+ECO_VARIANT := stepping_b
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
+
+SYNTH_B_DIR := build/synth_b
+SYNTH_B_NETLIST := $(SYNTH_B_DIR)/habu_sdu.v
+SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) define HABU_STEPPING_B
+
+.PHONY: synth-b eco eco-eqcheck eco-compare
+
+synth-b: $(SYNTH_B_NETLIST)
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Synthesis of stepping B
+$(SYNTH_B_DIR)/inputs.sha256: FORCE $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
+	$(call write_stamp,$(SYNTH_B_RUN))
+
+$(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256
+	$(SYNTH_B_RUN) out $@ reports $(SYNTH_B_DIR) > $(SYNTH_B_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_B_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_B_DIR)/cell_counts.txt
+
+# The change on a copy of the base's final database, then the flow's own
+# final report (DEF, netlist, parasitics) and GDS stream in the variant's folder
+$(STAMPS)/eco.sha256: FORCE $(RESULTS)/6_final.gds eco/stepping_b.tcl $(FLOW_CONFIG) tools/eco.mk
+	$(call write_stamp,eco)
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) ECO_BASE_DIR=$(RESULTS) RUN_SCRIPT=eco/stepping_b.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	@head -1 $(ECO_RESULTS)/eco_edits.txt
+
+# Equivalence of the stepping-B layout's netlist (no scan outputs, scan_en
+# held at 0) with the stepping-B RTL. ECO_FAULT=base_layout proves the base
+# layout against that RTL instead, which must fail.
+ECO_LIBERTY := $(realpath $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
+	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
+		$(realpath $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib))
+ECO_COMMA := ,
+ECO_LIBERTY_LIST = $(subst ' ','$(ECO_COMMA) ',$(strip $(foreach lib,$(ECO_LIBERTY),'$(lib)')))
+ECO_EQCHECK_BUDGET_S := 1800
+
+# eqcheck refuses paths through symbolic links, and build/ is one
+ECO_EQCHECK_DIR = $(realpath build)/eco/eqcheck$(if $(ECO_FAULT),_fault)
+ECO_EQCHECK_ODB = $(if $(filter base_layout,$(ECO_FAULT)),$(RESULTS),$(ECO_RESULTS))/6_final.odb
+
+eco-eqcheck: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST)
+	@if [ -n "$(ECO_FAULT)" ] && [ "$(ECO_FAULT)" != base_layout ]; then echo "eco-eqcheck: unknown fault $(ECO_FAULT) (base_layout)"; exit 1; fi
+	rm -rf $(ECO_EQCHECK_DIR) && mkdir -p $(ECO_EQCHECK_DIR)/in
+	gatesyn ref --top habu_sdu $(addprefix --lib ,$(ECO_LIBERTY)) --threads $(ECO_THREADS) -D HABU_STEPPING_B \
+		--remove-port scan_out --findings $(ECO_EQCHECK_DIR)/in/findings.txt -o $(ECO_EQCHECK_DIR)/in/ref.v \
+		$(RTL) > $(ECO_EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQCHECK_DIR)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(ECO_EQCHECK_DIR)/in/findings.txt | sed 's/^/eco-eqcheck: reference finding: /' || true
+	ODB_FILE=$(realpath $(ECO_EQCHECK_ODB)) NETLIST_FILE=$(ECO_EQCHECK_DIR)/in/net.v \
+		$(PNR_EXE) -threads $(ECO_THREADS) -exit tools/eqcheck_netlist.tcl > $(ECO_EQCHECK_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(ECO_EQCHECK_DIR)/netlist.log; exit 1; }
+	@echo "eco-eqcheck: netlist of $(ECO_EQCHECK_ODB) against the RTL with HABU_STEPPING_B"
+	cp -r $(realpath $(SYNTH_B_DIR))/stages $(ECO_EQCHECK_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" -e "s|@CONSTANTS@|constants: {scan_en: 0}|" \
+		-e "s|@THREADS@|$(ECO_THREADS)|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" tools/eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
+	@cd $(ECO_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		echo "eco-eqcheck: $$(grep -o 'Verdict: .*' eqcheck.out | tail -1)"; \
+		echo "eco-eqcheck: exit $$status, log in $(ECO_EQCHECK_DIR)"; exit $$status
+
+# Layers through Contact must match the base; the report lists the metal and
+# via layers that differ. ECO_FAULT=moved_cell compares a copy of the
+# stepping-B GDS with one cell moved instead, which must fail.
+ECO_COMPARE_GDS = $(if $(filter moved_cell,$(ECO_FAULT)),build/eco/moved_cell.gds,$(ECO_RESULTS)/6_final.gds)
+
+eco-compare: $(ECO_RESULTS)/6_final.gds
+	@if [ -n "$(ECO_FAULT)" ] && [ "$(ECO_FAULT)" != moved_cell ]; then echo "eco-compare: unknown fault $(ECO_FAULT) (moved_cell)"; exit 1; fi
+	@mkdir -p build/eco
+	$(if $(ECO_FAULT),$(ECO_PYTHON) eco/move_cell.py $(ECO_RESULTS)/6_final.gds $(ECO_COMPARE_GDS))
+	$(ECO_PYTHON) eco/compare_layers.py $(RESULTS)/6_final.gds $(ECO_COMPARE_GDS) \
+		build/eco/compare_layers$(if $(ECO_FAULT),_fault).txt --threads $(ECO_THREADS)
