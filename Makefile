@@ -134,4 +134,4 @@ test:
 FORCE:
 
 # Own checks: scan flush, four-state reset check, equivalence
-include tools/checks.mk tools/eqcheck.mk
+include tools/checks.mk tools/eqcheck.mk tools/eco.mk

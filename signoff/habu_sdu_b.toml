@@ -1,1 +1,26 @@
-# Stepping B: a metal-only change of the base layout.
+# Stepping B: a metal-only change of the base layout (make eco), against the
+# RTL synthesized with HABU_STEPPING_B (make synth-b)
+[files]
+synth = "build/synth_b/habu_sdu.v"
+def = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.gds"
+
+# The change uses spare cells and wires only: every cell of the base keeps
+# its master and place, and the clock tree, pins and outline stay. Netlist
+# and logic are left out, since the change rewires them.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/habu_sdu/base/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+
+# No cell is added, moved or resized (the specification's stepping B)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
