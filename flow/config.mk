@@ -33,8 +33,8 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # Floorplan: the outline is derived in the floorplan script (die twice as
 # wide as tall, 52% utilization); the script places the SRAMs, the pin script
 # the ports
-export DIE_AREA = 0 0 2381.40 1190.70
-export CORE_AREA = 15.36 7.56 2365.92 1183.14
+export DIE_AREA = 0 0 2336.04 1168.02
+export CORE_AREA = 15.36 7.56 2320.32 1160.46
 export FOOTPRINT_TCL = flow/floorplan/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export IO_CONSTRAINTS = flow/floorplan/pins.tcl
@@ -48,8 +48,12 @@ export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
-# Placement
-export PLACE_DENSITY = 0.62
+# Placement: the cells need 0.62 of the free rows (the placer's least
+# feasible density). At that target global placement spread them evenly
+# over every free row, and lane and solver logic went into the channels,
+# the edge rows and the rows under the columns, away from the centre band.
+# 0.68 keeps the logic near its connections, with the band under 65%.
+export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl

@@ -2,9 +2,9 @@
 source flow/clock/sram_clock.tcl
 source flow/clock/balance_cfg.tcl
 
-# Input buffers at the pins: scan stitching joins each scan_in port straight
-# to the first flop of its chain, and every input that switches needs a
-# buffer at its pin
+# Input buffers at the pins: every input that switches needs a buffer at
+# its pin. Placement buffers the ports, and scan stitching its scan_in
+# ports, but repair can put an inverter there instead (seen on smp_in).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {

@@ -7,20 +7,24 @@
 # of the core less the SRAM footprints. Standard cells count logic, spares,
 # ties, clock and repair buffers, but no fill or decap.
 #
+# The first full pass, on a core sized with 20% of growth, measured how
+# much the netlist grows: from 0.6548 mm2 with scan flops to 0.7280 mm2
+# routed, spares (2.2%) included, or 11.2%.
+#
 #   SRAMs    8 x 784.48 x 191.34 + 416.64 x 118.78            1.2503 mm2
-#   cells    first netlist with scan flops                     0.6547 mm2
-#            x 1.20 for tree, repair and hold buffers
-#            (15 to 20%) and spares (2%)                       0.7856 mm2
-#   core     0.7856 / 0.52 + 1.2503                            2.7611 mm2
-#   height   sqrt(2.7611 / 2)                                  1.1750 mm
+#   cells    first netlist with scan flops                     0.6548 mm2
+#            x 1.112 for spares, tree, repair and hold buffers 0.7280 mm2
+#   core     0.7280 / 0.52 + 1.2503                            2.6503 mm2
+#   height   sqrt(2.6503 / 2)                                  1.1511 mm
 #
 # The core snaps to whole sites (0.48 um) and rows (3.78 um) from the die
-# origin: 4897 sites by 311 rows, 2350.56 x 1175.58 um. With 7.56 um of
-# margin south and north the die is 1190.70 um tall and exactly 2381.40 um
-# wide, and the core starts 15.36 um from the west edge and ends 15.48 um
-# from the east edge (DIE_AREA = 0 0 2381.40 1190.70, CORE_AREA = 15.36
-# 7.56 2365.92 1183.14). The script prints the same forecast for the
-# netlist that it reads, counting flops not yet swapped as scan flops.
+# origin: 4802 sites by 305 rows, 2304.96 x 1152.90 um, for 51.7% with the
+# measured cells. With 7.56 um of margin south and north the die is
+# 1168.02 um tall and exactly 2336.04 um wide, and the core starts 15.36 um
+# from the west edge and ends 15.72 um from the east edge (DIE_AREA = 0 0
+# 2336.04 1168.02, CORE_AREA = 15.36 7.56 2320.32 1160.46). The script
+# prints the same forecast for the netlist that it reads, counting flops
+# not yet swapped as scan flops.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -131,7 +135,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [$twin getWidth] * [$twin getHeight] - $area}]
     }
 }
-set growth 1.20
+set growth 1.112
 set target_utilization 0.52
 set cell_area_um2 [expr {$cell_area / double($dbu * $dbu)}]
 set macro_area_um2 [expr {$macro_area / double($dbu * $dbu)}]
@@ -240,6 +244,46 @@ foreach column_x [list $west_x $east_x] {
         set top [expr {$pins_y - $open}]
         create_blockage -region [list [to_um $column_x] [to_um $bottom] \
             [to_um [expr {$column_x + $bank_width}]] [to_um $top]] -soft
+    }
+}
+
+# Partial blockages
+#
+# These cap the density of global placement only: the spare cell script
+# removes them after it.
+proc partial_blockage {x1 y1 x2 y2 density} {
+    create_blockage -region [list [to_um $x1] [to_um $y1] [to_um $x2] [to_um $y2]] -max_density $density
+    puts [format "floorplan: partial blockage %.2f %.2f %.2f %.2f at %d%%" \
+        [to_um $x1] [to_um $y1] [to_um $x2] [to_um $y2] $density]
+}
+
+# Outer half of the west column's lower channel
+#
+# The ray input registers under the west column draw the lane's estimate
+# registers after them, and global placement then put lane and solver
+# logic into the outer part of the lower channel. Between there and the
+# rows under the column the only way round bank B3 is through the narrow
+# edge rows, where the first global route without this blockage was 75
+# tracks over. The bank's own cells in that half, its input drivers and
+# tie cells, take about 5% of it.
+set outer_density 15
+partial_blockage $west_x [expr {$lower_pins_y - $channel_height}] \
+    [expr {$west_x + $bank_width / 2}] $lower_pins_y $outer_density
+
+# Channel mouths
+#
+# Each channel's capture bus leaves at the mouth and turns north or south
+# past the bank corner to the lanes' read multiplexers, which global
+# placement put right at the corner. Less density beside the bank within
+# 80 um of each corner spreads the multiplexers, and the turns, over more
+# gcell columns.
+set corner_size [expr {80 * $dbu}]
+set corner_density 40
+foreach {x1 x2} [list $band_llx [expr {$band_llx + $corner_size}] [expr {$band_urx - $corner_size}] $band_urx] {
+    foreach pins_y [list $upper_pins_y $lower_pins_y] {
+        set channel_bottom [expr {$pins_y - $channel_height}]
+        partial_blockage $x1 $pins_y $x2 [expr {$pins_y + $corner_size}] $corner_density
+        partial_blockage $x1 [expr {$channel_bottom - $corner_size}] $x2 $channel_bottom $corner_density
     }
 }
 

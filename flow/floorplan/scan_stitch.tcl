@@ -167,14 +167,33 @@ foreach inst [$block getInsts] {
 # Chains: SCD of each flop on the Q net of the one before
 set orphans {}
 set buffer_master [$db findMaster sg13g2_buf_1]
+set input_buffer_master [$db findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain\tposition\tclock\tinstance as named in the netlist (position 0 follows scan_in, the last drives scan_out)"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_${chain}_net"]
-        [$block findBTerm "scan_in\[$chain\]"] connect $previous
+
+    # scan_in: the port's own buffer, in the row next to the pin. It is
+    # dont_touch, so that repair keeps it there.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_${chain}_net"]
+        $port connect $port_net
     }
+    if {[llength [$port_net getITerms]]} {
+        error "scan_stitch: scan_in\[$chain\] already drives [llength [$port_net getITerms]] pins"
+    }
+    set buffer [odb::dbInst_create $block $input_buffer_master "scan_in_${chain}_buffer"]
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $previous
+    set pin_x [lindex [port_centre $block "scan_in\[$chain\]"] 0]
+    set buffer_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$input_buffer_master getWidth])}]
+    $buffer setLocation $buffer_x [$core yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+
     set position 0
     foreach inst $members($chain) {
         set scd [$inst findITerm SCD]

@@ -4,6 +4,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# The floorplan's partial blockages steer global placement alone. They go
+# now, so that the clusters, legalization and the repairs may use the room.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Cluster contents: a scan flop with reset and one of each gate, in a
 # fixed block of rows. Every input is tied: the flop's reset high, its data
 # low, gate inputs to whichever tie cell has room. Scan input and enable
