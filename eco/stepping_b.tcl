@@ -490,12 +490,63 @@ if {[llength [loads $high_net]] + [llength $stepping_loads] > $max_fanout} {
 foreach iterm $stepping_loads {
     connect [$iterm getInst] [[$iterm getMTerm] getName] $high_net "stepping net"
 }
-$stepping_tie setDoNotTouch 0
-[$stepping_tie findITerm L_LO] disconnect
-$stepping_tie setDoNotTouch 1
-lappend records [list [plain_name $stepping_tie] L_LO - "disconnected"]
-set touched [lsearch -all -inline -not -exact $touched $stepping]
-odb::dbNet_destroy $stepping
+
+# A tie with no load drops out of the netlist, so the old tie-low drives
+# one input of an unused spare gate in place of the spare cluster's own
+# tie-low; the input stays at 0 and the spare gate's function is unchanged
+proc cluster_tied_low {inst} {
+    if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+        return NULL
+    }
+    foreach iterm [lsort -command compare_pins [$inst getITerms]] {
+        if {![$iterm isInputSignal] || ![is_tied $iterm]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [driver_inst $net]
+        if {[master_name $driver] eq "sg13g2_tielo" && [string match ${cluster}_* [$driver getName]] \
+                && [llength [loads $net]] > 1} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc compare_pins {a b} {
+    return [string compare [[$a getMTerm] getName] [[$b getMTerm] getName]]
+}
+
+set spare_gates [lsearch -all -inline -not -regexp [dict values $spare_masters] {sdfrbp|tiehi}]
+set best NULL
+set best_distance inf
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $spare_gates [master_name $inst]] < 0 || ![string match spare_* [$inst getName]]} {
+        continue
+    }
+    if {[lsearch -exact $taken $inst] >= 0 || ![is_unused_spare $inst gate]} {
+        continue
+    }
+    if {[cluster_tied_low $inst] eq "NULL"} {
+        continue
+    }
+    set gap [distance [centre $inst] [centre $stepping_tie]]
+    if {$gap < $best_distance} {
+        set best $inst
+        set best_distance $gap
+    }
+}
+if {$best eq "NULL"} {
+    error "eco: no unused spare gate with an input tied low by its cluster"
+}
+set stepping_load [cluster_tied_low $best]
+set stepping_pin [[$stepping_load getMTerm] getName]
+set cluster_tie [plain_name [$stepping_load getNet]]
+puts [format "eco: %s/%s moves from %s to %s, %.1f um from the old tie-low" [$best getName] $stepping_pin \
+    $cluster_tie [plain_name $stepping] [expr {$best_distance / $dbu}]]
+connect $best $stepping_pin $stepping "load of the old stepping tie-low, stays low (was $cluster_tie)"
+if {[llength [loads $stepping]] != 1 || [master_name [driver_inst $stepping]] ne "sg13g2_tielo"} {
+    error "eco: [plain_name $stepping] is not the old tie-low with one load"
+}
 
 # Budget
 set gates 0
