@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place cts route final clock_report power_sources test floorplan-check ci FORCE
+.PHONY: synth place cts route final clock_report power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -126,6 +126,56 @@ ci: test
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/ci/early -j $(SIGNOFF_JOBS)
 	$(MAKE) floorplan-check
 	$(MAKE) eqcheck
+
+# Hand-off views of each stepping in build/views/STEPPING: GDS, DEF, netlist,
+# parasitics and SDC of the finished layout, its abstract LEF, and Liberty at
+# each corner. The views are written from a copy of the finished layout whose
+# SDC names no library in set_driving_cell, so that each corner reads it, and
+# each corner's Liberty in a session of its own, since with several corners
+# loaded the fast view takes the slow clock-to-output.
+VIEW_CORNERS := slow typ fast
+VIEW_DIR := build/views
+FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu
+
+define stepping_views
+views-$(1): $(2)
+	@mkdir -p $(VIEW_DIR)/$(1) $(FLOW_RESULTS)/$(1)_views
+	cp $(FLOW_RESULTS)/$(1)/6_final.odb $(FLOW_RESULTS)/$(1)/6_final.spef $(FLOW_RESULTS)/$(1)/6_final.gds \
+		$(FLOW_RESULTS)/$(1)/6_final.def $(FLOW_RESULTS)/$(1)/6_final.v $(FLOW_RESULTS)/$(1)_views/
+	sed 's/ -library [^ ]*//' $(FLOW_RESULTS)/$(1)/6_final.sdc > $(FLOW_RESULTS)/$(1)_views/6_final.sdc
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) FLOW_VARIANT=$(1)_views CORNERS=$$$$corner do-generate_abstract > $(VIEW_DIR)/$(1)/abstract_$$$$corner.log 2>&1 \
+			|| { tail -20 $(VIEW_DIR)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+		cp $(FLOW_RESULTS)/$(1)_views/habu_sdu_$$$$corner.lib $(VIEW_DIR)/$(1)/habu_sdu_$$$$corner.lib; \
+	done
+	cp $(FLOW_RESULTS)/$(1)_views/habu_sdu.lef $(VIEW_DIR)/$(1)/habu_sdu.lef
+	for kind in gds def v spef sdc; do \
+		cp $(FLOW_RESULTS)/$(1)_views/6_final.$$$$kind $(VIEW_DIR)/$(1)/habu_sdu.$$$$kind; \
+	done
+endef
+
+$(eval $(call stepping_views,base,$(RESULTS)/6_final.gds))
+$(eval $(call stepping_views,stepping_b,eco))
+views: views-base views-stepping_b
+
+# Own checks of the finished layouts: floorplan, scan and utilization
+# targets, scan flush, four-state reset check, equivalence, the ECO's proof
+# and layer comparison, and the clock report
+FINAL_BAND := 50 54
+final-checks: $(RESULTS)/6_final.gds eco
+	DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
+		$(PNR_EXE) -exit scripts/check_floorplan.tcl
+	DESIGN_FILE=$(RESULTS)/6_final.odb UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
+	$(MAKE) clock_report scan-flush xcheck eqcheck eco-eqcheck eco-compare
+
+# Sign-off: both steppings rebuilt from the committed files, sign-off's whole
+# run of each, and the own checks; every part runs, and any failure fails
+signoff: final eco views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/habu_sdu-a -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=b --out build/signoff/habu_sdu-b -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
 
 # Testbench
 test:
