@@ -7,11 +7,15 @@ RTL was written, by working concrete cases through it and recomputing its
 budgets. The table keeps each fault that was shown, with its failing case, its
 severity, the fix now in the `specification <specification.rst>`_ and the test
 or run that covers it. DR-1 to DR-14 come from the first review and R-1 and R-2
-from a second review of the same architecture. A state of *open* means that
-the test or run has not yet been run on the design.
+from a second review of the same architecture. The state is *passed* where the
+covering test or run was made and passed, and *open* where it has not yet been
+run.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
-are in ``model/test_model.py``.
+are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
+check for both steppings. The layout checks below ran on the routed base of
+commit 9d654c6, the current layout, and a whole sign-off run of the base
+stepping on that layout passes every check.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +36,10 @@ are in ``model/test_model.py``.
      - serious
      - Result FIFO of 3 x ``NUM_LANES`` entries. A ray holds a credit from
        acceptance until its result leaves, and the new ray is counted.
-     - bench ``workload`` (48 cycles a ray a lane), bench ``stalls`` (long
-       ``res_ready`` low periods, no loss, order kept)
-     - open
+     - bench ``workload`` (48 cycles a ray a lane, 2.496 M rays/s
+       measured), bench ``stalls`` (long ``res_ready`` low periods, no loss,
+       order kept)
+     - passed
    * - DR-2
      - Ray R1's final update is written at the end of cycle 95 of its slot and
        ray R3 needs that slot's estimates for bin 0 in cycle 96. Through one
@@ -47,7 +52,7 @@ are in ``model/test_model.py``.
        load joins after the update-enable gate.
      - bench ``ill``: an ill-conditioned final iteration followed at once by a
        new ray in the same slot, with the expectations of both steppings
-     - open
+     - passed
    * - DR-3
      - Coefficients in log2 units make :math:`\partial S / \partial t =
        -\ln 2 \cdot G`. Without the factor each step is 0.69 of the
@@ -72,7 +77,7 @@ are in ``model/test_model.py``.
        lane *l* at an offset of 8\ *l* cycles. Clock gates stop datapaths only.
      - bench ``gaps``: lanes idle and wake, with assertions on the window
        phase, one request a bank a cycle and one hand-off a cycle
-     - open
+     - passed
    * - DR-5
      - A read-only ``STATUS`` has no write strobe, and a constant reserved bit
        leaves no read select at its position. Building both decodes from spare
@@ -81,11 +86,12 @@ are in ``model/test_model.py``.
      - serious
      - ``STATUS`` has write-one-to-clear bits 8 and 9 in the base, so its write
        strobe and read select exist in the ``clk_core`` domain beside a spare
-       cluster with ``clk_core`` flops. The specification lists the edits and
-       their count (12 gates and 1 flop at one lane, 16 and 1 at two).
-     - edit list in the specification (net names filled from the frozen base
-       netlist), bench ``ill`` under ``HABU_STEPPING_B`` (sticky bit)
-     - open
+       cluster with ``clk_core`` flops. The edit as built uses 10 gates and
+       1 flop at one lane.
+     - the edit record of ``eco/stepping_b.tcl`` (10 gates and 1 flop),
+       ``make eco-eqcheck`` (equivalent to the stepping-B RTL), bench ``ill``
+       under ``HABU_STEPPING_B`` (sticky bit)
+     - passed
    * - DR-6
      - Core 2.19 mm x 1.10 mm. The spine between the columns is about
        0.51 mm\ :sup:`2` and the lanes and solver need about 0.42 mm\ :sup:`2`
@@ -93,24 +99,26 @@ are in ``model/test_model.py``.
      - serious
      - The lanes and solver take the full-height centre band, and
        ``sdu_regs``, ``sdu_axil`` and ``sdu_output`` move under the east
-       column. After the first synthesis the band is checked against 65%, and
-       the bank arrangement is redrawn before the outline is frozen if it does
-       not fit. At the early estimate the band is at about 71%.
-     - global placement density by region, congestion map at global placement
-       and global route
-     - open
+       column. The band is held to 65% and the outline is derived from the
+       measured cell area. The band as built is 687.68 um wide.
+     - ``scripts/utilization.tcl``: centre band 62.0% placed and 64.2%
+       routed. Global route: 1 track over on 1 gcell edge, with free tracks
+       left, and no detailed-routing violation.
+     - passed
    * - DR-7
      - West column with the grid SRAM: 4 x 191.34 um of banks, two 80 um
        channels, 118.78 um of grid SRAM and 40 um of its pin rows take
        1,084 um of the 1,096 um core height, leaving 12 um for the gap between
        the pairs, the edge clearance and the input stage.
      - serious
-     - Column budget of 935 um in the specification, channels of at least
-       80 um, grid SRAM at the south end of the centre band with
-       ``sdu_input`` beside it.
-     - ``scripts/check_floorplan.tcl`` (macro geometry), global route
-       overflow at the channel mouths
-     - open
+     - Column budget in the specification, channels of at least 80 um (27
+       rows, 102.06 um, as built), grid SRAM at the south end of the centre
+       band with ``sdu_input`` beside it.
+     - geometry checks of the floorplan script (channels 102.06 um, gaps
+       10.44 um, 171.54 um of rows under each column),
+       ``scripts/check_floorplan.tcl`` on the routed base, global route as in
+       DR-6
+     - passed
    * - DR-8
      - Sign-off counts the SRAMs in its utilization, (0.6 + 1.25) / 2.40 = 77%
        for the planned core. Sizing the core to 52% of that figure gives
@@ -119,9 +127,11 @@ are in ``model/test_model.py``.
      - Utilization is standard-cell area over the core area less the SRAM
        footprints, measured by the project's own script. The outline is set
        by ``DIE_AREA`` and ``CORE_AREA``.
-     - ``scripts/utilization.tcl``, seen to fail once on a bad input and
-       reported beside sign-off's figure
-     - open
+     - ``scripts/utilization.tcl``: 52.4% on the routed base, 74.8% counted
+       as sign-off counts it. It fails on the faults ``cells_removed``
+       (26.2%) and ``band_crowded`` (band at 99.2%) of
+       ``tests/cases/floorplan_faults.tcl``.
+     - passed
    * - DR-9
      - The leading-zero count of a 24-bit signal runs from 0 to 24, and a 4-bit
        grid index wraps dark rays onto the air row.
@@ -129,7 +139,7 @@ are in ``model/test_model.py``.
      - Count saturated at 15.
      - model ``test_coarse_log2_saturates``, bench ``edge`` (signals of 0 and
        full scale)
-     - passed (model), open (bench)
+     - passed
    * - DR-10
      - A registered ``ray_ready`` with a skid register can take a ray after
        its admission window has closed, for a latency of about 120 cycles.
@@ -137,40 +147,51 @@ are in ``model/test_model.py``.
      - ``ray_ready`` computed from the schedule, high only from *T* - 8 to
        *T* - 4.
      - bench ``workload`` latency scoreboard (``FIGURE max_latency_cycles``
-       at most 110), bench ``stalls``
-     - open
+       at most 110, 105 measured), bench ``stalls``
+     - passed
    * - DR-11
      - ``clk_cfg`` comes from a divider outside the block and can arrive
        before or after ``clk_core`` at the pins.
      - minor
-     - The integration notes allow 0.3 ns either way, and the constraints
-       model it with a source latency range on ``clk_cfg``.
-     - sign-off setup and hold in ``func`` at both corners
-     - open
+     - The integration notes allow 0.3 ns either way. The constraints add it
+       to the uncertainty between the two clocks (0.55 ns setup, 0.35 ns
+       hold). A source latency range on ``clk_cfg`` would also charge every
+       path inside ``clk_cfg`` 0.6 ns of hold, because the timer gives source
+       latency no common-path credit.
+     - sign-off setup and hold in ``func`` at the slow, typical and fast
+       corners: worst setup +0.448 ns, worst hold +0.038 ns
+     - passed
    * - DR-12
      - The SRAM inputs need 0.34 to 0.41 ns of hold at the fast corner on
        about 1,200 pins.
      - minor
-     - SRAMs clocked about 0.3 ns early from the clock tree.
-     - sign-off hold at the fast corner
-     - open
+     - SRAMs clocked from earlier tree nets. The lead is 0.24 to 0.34 ns at
+       the slow corner but 0.09 to 0.15 ns at the fast corner, so hold repair
+       covers the rest there.
+     - ``scripts/clock_report.tcl`` (leads), sign-off hold at the fast corner
+       (+0.038 ns, on an SRAM data input)
+     - passed
    * - DR-13
      - The SRAM read leaves about 0.66 ns, not 1 ns, at the slowest read arc
        with derate and scan-flop setup.
      - minor
      - Capture registers at the SRAM pins with no logic between, early SRAM
        clock.
-     - sign-off setup at the slow corner
-     - open
+     - sign-off setup at the slow corner: the worst path is an SRAM read
+       into its capture register, +0.448 ns
+     - passed
    * - DR-14
      - Nets that only stepping B uses can be removed or merged by synthesis,
        and a sticky flop on a gated tree misses events.
      - minor
      - Those nets are kept through synthesis, and the spare flop is on the
-       ungated ``clk_core`` tree.
-     - stepping-B edit run (finds every named net in the base netlist),
-       equivalence of the edited netlist with the stepping-B RTL
-     - open
+       ungated ``clk_core`` tree. Two were not kept as planned. Synthesis
+       removed the FIFO's raw ill-conditioned bit, and the edit takes the flag
+       from the head register of result bit 32 instead. ``result_left`` lost
+       its name, and the edit finds it by its inputs.
+     - ``make eco`` (finds every signal that it needs), ``make eco-eqcheck``
+       and sign-off's equivalence check of stepping B
+     - passed
    * - R-1
      - Stepping B holds the estimates of an ill-conditioned iteration, but
        clamp flags taken from the solver's output still report the clamp of
@@ -181,8 +202,8 @@ are in ``model/test_model.py``.
        estimates and clear when the start estimate loads, so the hold covers
        them without more gates.
      - model ``test_ill_rays_stepping_b``, bench ``ill`` and ``clamp`` under
-       ``HABU_STEPPING_B``
-     - passed (model), open (bench)
+       ``HABU_STEPPING_B``, ``make eco-eqcheck``
+     - passed
    * - R-2
      - The requirements give the ill-conditioned flag to stepping B, but a
        base that drives ``res_data[32]`` from the slot flag reports it.
@@ -190,8 +211,17 @@ are in ``model/test_model.py``.
      - ``res_data[32]`` passes one kit AND gate whose other input is the
        stepping tie net, which is tie-low in the base and also drives
        ``ID.STEPPING`` bit 0. Stepping B's edit moves the net to a tie-high,
-       counted in its budget. The base still computes the flag for the gate
-       and for ``result_ill_raw``.
+       counted in its budget. The base still computes the flag for the gate.
      - model ``test_ill_rays_base``, bench ``ill`` in the base, bench ``axi``
-       (``ID`` read)
-     - passed (model), open (bench)
+       (``ID`` read), bench ``ill`` under ``HABU_STEPPING_B`` and
+       ``make eco-eqcheck``
+     - passed
+
+Sign-off's mutant check passes in both steppings. In the base it catches 28 of
+30 mutants and 19 of 20 control mutants. The three survivors change the ill
+gate's raw input, the set of slot A's ill-conditioned flag and the slot
+decode of the flag's set term. Each changes only the ill-conditioned flag,
+which no output of the base shows, because there ``res_data[32]`` is the flag
+ANDed with the tie-low stepping net and ``STATUS`` bit 10 reads 0. In stepping B, where the flag is seen, the check catches 30 of 30 and 20
+of 20. The coverage check of the base reports 100% of lines and 327 of 329
+branches.

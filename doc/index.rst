@@ -13,6 +13,6 @@ iterations, at up to 2.5 M rays/s a lane, in IHP SG13G2 at 120 MHz.
 - `Interface <interface.rst>`_: ports, ray and result formats, registers and
   the outcome of every request at the ports.
 - `Integration notes <integration.rst>`_: clocks, reset, port budgets, pins,
-  power grid, scan and steppings for the chip team.
+  power grid, scan, steppings and hand-off views for the chip team.
 - `Design review <design_review.rst>`_: the faults found in the architecture,
   their fixes and the tests that cover them.

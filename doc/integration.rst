@@ -2,7 +2,7 @@
 Habu-SDU integration notes
 ==========================
 
-Habu-SDU is a hard block of about 2.2 mm x 1.1 mm with nine SRAMs, delivered
+Habu-SDU is a hard block of 2336.04 um x 1168.02 um with nine SRAMs, delivered
 as one flat layout in two steppings. It takes rays from the correction block
 on its west edge, returns results towards the serializer on its east edge,
 passes the 96-bit sample bus from west to east, and is configured over
@@ -145,40 +145,93 @@ wider than 5 um and they run side by side for more than 50 um).
 Power grid
 ==========
 
-The block's supply pins are its vertical TopMetal1 straps, which run over the
-whole block. The chip's horizontal TopMetal2 straps cross them and connect to
-them with vias at every crossing. Inside the block, horizontal Metal5 straps
-join the TopMetal1 straps to the SRAMs' Metal4 supply pins and to the
-standard-cell rails.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, which
+run over the whole block. VDD and VSS straps alternate, so each supply has a
+strap every 75.6 um. The chip's horizontal TopMetal2 straps cross them and
+connect to them with vias at every crossing. Inside the block the
+standard-cell rails connect to the TopMetal1 straps through via stacks, and
+horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
+TopMetal1 straps.
 
 For its static IR analysis the block assumes chip TopMetal2 straps every
-100 um, which places an ideal source every 100 um along each TopMetal1 strap.
+100 um for each supply, VDD at y = 25 um + 100 um x *k* and VSS at
+y = 75 um + 100 um x *k* from the block's south edge. That places an ideal
+source every 100 um along each TopMetal1 strap, 380 sources for VDD and 347
+for VSS in all.
 A chip grid with a wider strap pitch invalidates that analysis and must be
 agreed first. The static IR limit is 3% per rail, and it is shared between the
-block and the chip, because their drops add. The block's measured drop is
-``<block static IR drop per rail, from sign-off>``, so the chip's drop from
-its supply to the TopMetal2 crossings over the block must stay within the
-remainder of the 3%.
+block and the chip, because their drops add. Sign-off's static IR check of
+the current layout (the routed base of commit 9d654c6) gives the drops below.
+The run table in ``runs/`` keeps the figure of each later sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Drop
+     - Left for the chip
+   * - VDD
+     - 0.135% (1.62 mV)
+     - 2.86%
+   * - VSS
+     - 0.132% (1.58 mV)
+     - 2.86%
+
+The chip's drop from its supply to the TopMetal2 crossings over the block must
+stay within what is left of the 3%.
 
 Scan
 ====
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
-``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks.
+``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
+below are those of the current layout (``scan_chains.txt`` of the routed
+base), and they include the spare flops, which are chained like the others.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 22 22 40
 
    * - Chain
      - Clock
-     - Length
-   * - 0 to 6
+     - Flops
+     - Of which spare
+   * - 0
      - ``clk_core``
-     - ``<flops per chain, from the stitched netlist>``
+     - 559
+     - 14
+   * - 1
+     - ``clk_core``
+     - 560
+     - 19
+   * - 2
+     - ``clk_core``
+     - 559
+     - 12
+   * - 3
+     - ``clk_core``
+     - 560
+     - 8
+   * - 4
+     - ``clk_core``
+     - 559
+     - 7
+   * - 5
+     - ``clk_core``
+     - 560
+     - 14
+   * - 6
+     - ``clk_core``
+     - 560
+     - 12
    * - 7
      - ``clk_cfg``
-     - ``<flops in chain 7, from the stitched netlist>``
+     - 125
+     - 1
+
+A shift therefore takes 560 cycles at 40 ns, 22.4 us, to load or unload every
+chain.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
 ``scan_en`` is also the test enable of every clock gate, so every gated
@@ -190,9 +243,16 @@ Steppings
 =========
 
 Both steppings have the same outline, pins, abstract and layers up to and
-including Contact, so one footprint serves both. Each stepping has its own
-GDS, netlist, parasitics, Liberty views and constraints. Software tells them
-apart by ``ID[3:0]``.
+including Contact, so one footprint serves both. Stepping B is a metal-only
+edit of the base layout, and sign-off's frozen check of stepping B finds no
+change in the placement, the layers up to Contact, the clock tree, the pins
+or the outline. Each stepping has its own GDS, netlist, parasitics, Liberty
+views and constraints.
+
+Software tells the steppings apart by ``ID[3:0]``, read at address 0x0000.
+Bit 0 comes from the stepping net, which also passes the ill-conditioned flag
+to ``res_data[32]``, and the edit moves that net from a tie-low to a
+tie-high.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +276,47 @@ apart by ``ID[3:0]``.
    * - ``STATUS[10]``
      - reads 0
      - sticky, write-one-to-clear record of an ill-conditioned result
+
+Hand-off views
+==============
+
+``make views`` writes the views of both steppings, into ``build/views/base``
+and ``build/views/stepping_b``. It copies the GDS, DEF, netlist, parasitics
+and constraints of each finished layout, and it generates the abstract and
+the Liberty models from that layout. ``make final`` builds the base layout and
+``make eco`` the stepping-B layout, and ``make views`` runs them first where
+their inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - File
+     - Source
+   * - GDS
+     - ``habu_sdu.gds``
+     - the finished layout, with the SRAMs' GDS merged in
+   * - LEF
+     - ``habu_sdu.lef``
+     - abstract generated from the finished layout
+   * - Liberty
+     - ``habu_sdu_slow.lib``, ``habu_sdu_typ.lib``, ``habu_sdu_fast.lib``
+     - timing models generated from the finished layout, one session a
+       corner
+   * - netlist
+     - ``habu_sdu.v``
+     - the finished layout's netlist, with scan chains, spares and the tree
+   * - SPEF
+     - ``habu_sdu.spef``
+     - the flow's extraction of the finished layout
+   * - SDC
+     - ``habu_sdu.sdc``
+     - the functional-mode constraints as the flow wrote them. The shift mode
+       is in ``constraints/habu_sdu_shift.sdc``.
+   * - DEF
+     - ``habu_sdu.def``
+     - the finished layout
+
+``make views`` has not yet been run, so the LEF and Liberty views have not yet
+been generated or checked against the layout.

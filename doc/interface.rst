@@ -239,7 +239,12 @@ inside a lane for buffer space, and a long period with ``res_ready`` low stops
 admission without losing or reordering results.
 
 With ``res_ready`` held high, ``res_valid`` for a ray's result rises at most
-110 ``clk_core`` cycles after the cycle in which the ray was accepted.
+110 ``clk_core`` cycles after the cycle in which the ray was accepted. The
+latencies of such rays lie within a spread of 4 cycles, from 101 to 105 cycles
+with one lane. A ray is accepted in one of the five cycles *T* - 8 to
+*T* - 4 before the cycle *T* in which its slot starts, and every ray takes the
+same 97 cycles from *T* to ``res_valid``. The testbench's ``workload`` run
+measured at most 105 cycles.
 
 Datapath timing
 ---------------

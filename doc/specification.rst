@@ -8,7 +8,7 @@ behind the top and the bottom detector layer and already normalized to the air
 scan, and it returns the water and iodine path lengths that explain both. It
 does this by inverting a calibrated energy-integrating forward model with three
 Gauss-Newton iterations per ray. The block runs at 120 MHz in IHP SG13G2 as one
-flat level of about 33,000 cells and nine SRAMs. It is built in two steppings
+flat level of about 46,000 cells and nine SRAMs. It is built in two steppings
 from one source tree, the base stepping and stepping B, which is a metal-only
 change of the base layout.
 
@@ -149,9 +149,11 @@ Units
      - ``clk_core``
 
 The block has ``NUM_LANES`` lanes, 1 or 2, and one solver shared by all of
-them. The lane count sets the size. It is fixed after the first synthesis at
-the value whose cell count lies nearest 33,000, and 1 is planned. There are
-four ``sdu_bankrd`` instances. The SRAMs, the clock gates, the reset
+them. The lane count sets the size, and it was fixed after the first
+synthesis at the value whose cell count lies nearest the 33,000 of the
+requirements. That synthesis gave 46,315 cells with one lane and 70,702 with
+two (``runs/001_first_placement.rst``), so the block is built with one lane.
+There are four ``sdu_bankrd`` instances. The SRAMs, the clock gates, the reset
 synchronizers, the stepping tie and the ill-conditioned flag's AND gate sit
 behind wrappers (``sdu_sram_512x64``, ``sdu_sram_256x32``, ``sdu_clock_gate``,
 ``sdu_reset_sync``, ``sdu_stepping_tie``, ``sdu_ill_gate``).
@@ -626,9 +628,11 @@ A slot's final update is written at the end of cycle 16\ *s* + 31 of its third
 window. In the next cycle (16\ *s*, the start of the slot's next window) the
 lane presents the result to ``sdu_output`` from the slot registers: tag,
 flags, ``ti`` and ``tw``. Result bit 32 is the slot's ill-conditioned flag
-ANDed with the stepping net in ``sdu_ill_gate``, bits 33 and 34 are the clamp
-flags, and the ungated ill-conditioned flag goes to ``sdu_regs`` as
-``result_ill_raw``.
+ANDed with the stepping net in ``sdu_ill_gate``, and bits 33 and 34 are the
+clamp flags. The ungated ill-conditioned flag travels with the result through
+the result FIFO as a 49th bit and reaches ``sdu_regs`` as ``result_ill_raw``
+when the result leaves. In the base netlist synthesis removes that bit, as
+described under `Provisions in the base`_.
 
 In that same cycle a new ray can start in the slot. Bin 0's stage 0 takes its
 estimates from the start register of ``sdu_input``, because the slot
@@ -749,11 +753,19 @@ The kit's slow-corner Liberty gives a clock-to-data time of up to 6.73 ns for
 the 512x64 macro and 5.44 ns for the 256x32 macro. Every read data bit
 therefore goes straight into a capture register next to the macro's pins, with
 no logic between. With 5% derate, 250 ps of uncertainty and the capture flop's
-setup, about 0.66 ns of the period remains. The SRAM clock pins are taken from
-an earlier point of the clock tree, about 0.3 ns before the capture registers,
-which adds to that margin. The same early clock covers the SRAM inputs' hold
-times of 0.34 to 0.41 ns at the fast corner on about 1,200 inputs, and their
-setup has about 5 ns to spare.
+setup, about 0.66 ns of the period remains. The SRAM clock pins are clocked
+ahead of their capture registers (see `Clocking`_), which adds to that margin.
+On the routed base the worst setup path at the slow corner is such a read,
+from ``A_DOUT[47]`` of bank B3 (``u_bankrd_1.u_sram_1``) to its capture
+register, with a slack of +0.448 ns (sign-off's slack check on the routed base
+of commit 9d654c6).
+
+The SRAM inputs need hold times of 0.34 to 0.41 ns at the fast corner on about
+1,200 inputs, and their setup has about 5 ns to spare. At the fast corner the
+early SRAM clock gives only 0.09 to 0.15 ns of that hold, so the flow's hold
+repair, which aims at 0.1 ns of margin, adds the rest. In the same run the
+worst hold slack at the fast corner is +0.038 ns, on a path from
+``u_regs.access_data[19]`` to a data input of bank B5.
 
 
 Clocks and modes
@@ -776,13 +788,16 @@ Clocks and modes
 ``clk_cfg`` is ``clk_core`` divided by two outside the block, with rising
 edges aligned. The two clocks are timed together as synchronous clocks and
 their trees are balanced to one mean arrival at the registers. The chip may
-deliver ``clk_cfg`` up to 0.3 ns before or after ``clk_core`` at the pins, and
-the constraints model this with a source latency range of -0.3 to +0.3 ns on
-``clk_cfg``, so every crossing path is timed at both extremes. This costs paths
-inside ``clk_cfg`` 0.6 ns, which they can afford at 16.666 ns. Data crosses
-between the clocks only between ``sdu_axil`` and ``sdu_regs``, as timed paths
-under a handshake that holds the data for two ``clk_core`` cycles. No
-synchronizer is used on these paths.
+deliver ``clk_cfg`` up to 0.3 ns before or after ``clk_core`` at the pins. The
+constraints (``constraints/habu_sdu_common.tcl``) add this allowance to the
+uncertainty between the two clocks only, which is then 0.55 ns for setup and
+0.35 ns for hold in both directions. A source latency range of -0.3 to +0.3 ns
+on ``clk_cfg`` would not do. The timer gives source latency no common-path
+credit, so such a range would also charge every path inside ``clk_cfg`` 0.6 ns
+of hold, although the offset is common to both ends of those paths. Data
+crosses between the clocks only between ``sdu_axil`` and ``sdu_regs``, as
+timed paths under a handshake that holds the data for two ``clk_core`` cycles.
+No synchronizer is used on these paths.
 
 The uncertainty is 250 ps for setup and 50 ps for hold, with 5% on-chip
 variation. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at
@@ -864,8 +879,9 @@ stitched by location after the first global placement. There are eight
 chains. Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the ``clk_cfg``
 flops, so no chain mixes clocks and no lockup latch is needed. ``scan_out``
 is tied to 0 in the RTL and is driven by the stitched chains after layout.
-Spare flops are chained too. In ``shift`` both clocks run at 40 ns with
-``scan_en`` and ``test_mode`` at 1.
+Spare flops are chained too. The stitched chain lengths are listed in the
+`integration notes <integration.rst>`_. In ``shift`` both clocks run at 40 ns
+with ``scan_en`` and ``test_mode`` at 1.
 
 Every clock gate is an ``sdu_clock_gate`` (the kit's ``sg13g2_slgcp_1``) with
 ``scan_en`` as its test enable, so every gated register shifts.
@@ -900,29 +916,60 @@ The outline is a rectangle twice as wide as tall. We define utilization as the
 standard-cell area (logic, spares, ties, clock and repair buffers, but not
 fill or decap cells) over the core area less the SRAM footprints, and the
 target is 52%. The project's own script (``scripts/utilization.tcl``)
-measures it on the placed design.
+measures it on a placed or routed design.
 
 The SRAMs occupy a large, fixed area, which is why we keep them out of the
 utilization. From the kit's LEF a bank is 784.48 um x 191.34 um
 (150,102 um\ :sup:`2`) and the grid SRAM 416.64 um x 118.78 um
-(49,489 um\ :sup:`2`). Nine macros take 1.250 mm\ :sup:`2`. With an estimated
-0.6 mm\ :sup:`2` of cells at 52% the rows need 1.154 mm\ :sup:`2`, so the core
-is 2.404 mm\ :sup:`2`, about 2.19 mm x 1.10 mm. Sign-off's own utilization
-counts the SRAMs as occupied area and reads (0.6 + 1.250) / 2.404, about 77%,
-for the same layout. The two figures describe one floorplan and are reported
-side by side. The die area is fixed after the first full pass from the
-measured cell area and then held.
+(49,489 um\ :sup:`2`), so the nine macros take 1.2503 mm\ :sup:`2`.
+
+The cell area in the outline is a measured one. A first full pass, on a core
+sized with 20% of growth, took the netlist from 654,817 um\ :sup:`2` with its
+scan flops to 727,994 um\ :sup:`2` routed, which is 11.2% more for spares,
+clock tree, repair and hold buffers. The outline follows from that growth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - SRAMs
+     - 1.2503 mm\ :sup:`2`
+   * - cells of the scan netlist
+     - 0.6548 mm\ :sup:`2`
+   * - cells when routed, 0.6548 x 1.112
+     - 0.7280 mm\ :sup:`2`
+   * - core, 0.7280 / 0.52 + 1.2503
+     - 2.6503 mm\ :sup:`2`
+   * - core height, the square root of 2.6503 / 2
+     - 1.1511 mm
+
+The core snaps to whole sites (0.48 um) and rows (3.78 um), which gives 4,802
+sites by 305 rows, or 2304.96 um x 1152.90 um. With 7.56 um of margin at the
+south and north edges the die is 2336.04 um x 1168.02 um, and the core starts
+15.36 um from the west edge and ends 15.72 um from the east edge
+(``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``). The floorplan script
+prints the same forecast for the netlist that it reads, 51.7% for the current
+one, and warns when the forecast is more than 3 points from the target.
+
+On the routed base ``scripts/utilization.tcl`` measures 737,115 um\ :sup:`2`
+of standard cells (55,221 cells, 2.12% of the area in spares) over
+1,407,081 um\ :sup:`2`, that is 52.4%, inside the band of 50% to 54% that the
+script allows at the finished layout. Counted with the SRAMs as occupied area,
+as sign-off counts it, the same layout is at 74.8%.
 
 Macros
 ------
 
 The banks stand in two columns of four, B0 to B3 in the west column and B4 to
-B7 in the east column. Each column is inset from its die edge only by narrow
-edge rows and pushed north. In each column the banks are paired with their pin
-edges facing a shared horizontal channel (one bank of a pair mirrored), and the
-two pairs of a column sit back to back. A channel faces the pin edges of two
-banks, each with about 350 pins, and holds their 128 capture registers. The
-vertical budget of a column is
+B7 in the east column. Each column is inset from its core edge only by 50
+sites (24 um) of edge rows and pushed north. In each column the banks are paired
+with their pin edges facing a shared horizontal channel (one bank of a pair
+mirrored), and the two pairs of a column sit back to back. A channel faces the
+pin edges of two banks, each with about 350 pins, and holds their 128 capture
+registers. The pin edges sit on row boundaries, so each channel holds whole
+rows. The vertical budget of a column is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -932,32 +979,46 @@ vertical budget of a column is
      - Height
    * - four banks, 4 x 191.34 um
      - 765.36 um
-   * - two channels of at least 80 um (21 rows of 3.78 um)
-     - 160 um
-   * - gap between the two pairs, at least
-     - 10 um
+   * - two channels of 27 rows (102.06 um each)
+     - 204.12 um
+   * - gap between the two pairs
+     - 10.44 um
    * - column
-     - 935.36 um
-   * - rows left under the column at a 1,096 um core
-     - about 160 um (42 rows)
+     - 979.92 um
+   * - rows under the column
+     - 171.54 um
+   * - above the column, to the core edge
+     - 1.44 um
+   * - core
+     - 1152.90 um
 
-The channels open onto the centre. The grid SRAM G sits at the south end of
-the centre band, mirrored so that its pins face north, with ``sdu_input``
-beside it. Keeping it out of the west column keeps that column within the core
-height.
+The channels have 27 rows because at 22 rows (83 um) the first global route of
+the full netlist kept an overflow of 17 tracks at the channel mouths after
+repair, and at 27 rows it kept 2. The channels open onto the centre. The grid
+SRAM G sits at the south end of the centre band, six rows above the core edge,
+centred in the band and mirrored so that its pins face north, with
+``sdu_input`` beside it.
+
+``flow/floorplan/floorplan.tcl`` places the macros by query and checks its own
+result, and the flow stops when a check fails. Every macro must lie in the
+core, on the manufacturing and site grids and clear of the others, each
+column's pin edges must face their channels, each channel must be at least
+80 um and each gap at least 10 um high, at least 120 um of rows must remain
+under each column, and G must lie in the centre band with its pins facing
+north. On the current base it reports channels of 102.06 um, gaps of
+10.44 um and 171.54 um of rows under each column.
 
 Logic
 -----
 
-The centre band between the columns runs the full core height and holds the
-lanes and the solver. Taking 20 um (five rows) for each edge strip, the band
-is about 584 um wide, and less the grid SRAM it offers about
-0.59 mm\ :sup:`2`. At the planned band density of at most 65% it takes
-0.38 mm\ :sup:`2` of cells. The early estimate for the
-lanes and the solver is 0.42 mm\ :sup:`2`, which would put the band at about
-71%. The first synthesis gives the real cell area, which is compared with the
-band, and the bank arrangement is redrawn before the outline is frozen if the
-band does not fit.
+The centre band between the columns is 687.68 um wide and runs the full core
+height. Less the grid SRAM it offers 0.743 mm\ :sup:`2`, and it holds the
+lanes and the solver at a density of at most 65%. ``scripts/utilization.tcl``
+measures the band at 62.0% on the placed base, 63.0% after the clock tree and
+64.2% on the routed base. The placement density target is 0.68. At 0.62, the
+lowest that the placer accepts for this netlist, global placement spread the
+cells evenly over every free row and put lane and solver logic into the
+channels, the edge rows and the rows under the columns.
 
 The rows under the west column hold the ray input registers. The rows under
 the east column hold ``sdu_output``, ``sdu_regs`` and ``sdu_axil``, above the
@@ -965,6 +1026,47 @@ AXI pins. The read capture registers sit in the channels at the SRAM pins. The
 narrow edge rows hold the port buffers and the pass-through stages, stage 1
 at the west pins and stage 2 at the east pins, and the full-cycle hop between
 them crosses the die on Metal5.
+
+Keep-outs
+---------
+
+Rows that touch a macro edge are cut with a margin of 5 sites and 1 um, so
+that no rail or cell reaches into the SRAMs' Metal1 obstruction, and one row
+at each pin edge stays free for the router's pin access. The gap between
+back-to-back banks takes no cells. The middle of each channel is a soft
+blockage during global placement and stays for the read and write buses,
+while the four rows along each pin edge stay open for the capture registers
+and the address and data drivers.
+
+Partial blockages cap the density of global placement in two kinds of place,
+and the spare cell script removes them after global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Region
+     - Density
+     - Reason
+   * - 80 um x 80 um beside each bank corner at a channel mouth, eight
+       squares at x = 823.84 to 903.84 um and 1431.52 to 1511.52 um
+     - 40%
+     - Each channel's capture bus leaves at the mouth and turns past the bank
+       corner to the lane's read multiplexers, which global placement put at
+       the corner. Spreading the multiplexers spreads the turns over more
+       gcell columns.
+   * - outer half of the west column's lower channel, x = 39.36 to 431.60 um,
+       y = 370.44 to 472.50 um
+     - 15%
+     - The ray input registers under the column drew lane and solver logic
+       into this half. The only way from there round bank B3 is through the
+       narrow edge rows, where the first global route without this blockage
+       was 75 tracks over.
+
+The first global route of the current base ends with 1 track over the
+adjusted capacity on 1 gcell edge, at the corner of the east column's lower
+pair, with free tracks left on that edge, and detailed routing ends with no
+violation (flow logs of the global and detailed route).
 
 Pins
 ----
@@ -992,35 +1094,132 @@ Routing and power
 Signals use Metal1 to Metal5. The bank columns block Metal1 to Metal4, so the
 buses that cross a column (the pass-through, the ray input towards the centre
 and the results from it) run on Metal5 between the grid straps, and the Metal5
-straps over the SRAMs leave groups of tracks free for them.
+straps over the SRAMs leave 23 um (over 50 tracks) free between their pairs
+for them.
 
-The block's supply pins are vertical TopMetal1 straps over the whole block.
-Horizontal Metal5 straps join them to the SRAMs' Metal4 supply pins and to the
-standard-cell rails. TopMetal2 is not used, because it belongs to the chip.
-The static IR drop is analysed with sources where the TopMetal1 straps cross
-the chip's TopMetal2 straps, as the integration notes assume them, and the
-limit is 3% per rail.
+The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, over the
+whole block. VDD and VSS straps alternate, so each supply repeats every
+75.6 um. The standard-cell rails on Metal1 connect to them through via stacks
+two cuts (0.7 um) wide. Such vias close about two tracks fewer on Metal2 and
+Metal4 than vias across the strap's full width. That gives the global router
+3% more vertical capacity, and two cuts still carry a rail's current with a
+wide margin. ``flow/floorplan/pdn.tcl`` sets the straps' offset so that every
+vertical SRAM edge lies as far from a strap as the pitch allows. On the
+current base that is an offset of 6.24 um from the core edge and at least
+6.40 um between any SRAM edge and a strap. With a strap 3 to 4 um from a
+column's inner edge, the gcells at the bank corners kept 8 to 12 vertical
+tracks against 21 elsewhere and held the last overflow of the global route.
+
+Over each SRAM, horizontal Metal5 straps in VDD and VSS pairs, 2 um wide and
+2 um apart, repeat every 30 um from 12 um above the macro's lower edge. They
+join the SRAM's Metal4 supply pins to the TopMetal1 straps. The VDD pins of
+the periphery run only along the 38.8 um next to the pin edge, so this pitch
+puts a VDD strap over them in either orientation. No strap comes within 10 um
+of a pin edge, because the bank already blocks Metal1 and Metal3 in the
+gcell row along that edge, where the wires from the SRAM pins run to the
+channel mouth.
+
+TopMetal2 is not used, because it belongs to the chip. The static IR drop is
+analysed with ideal sources where the TopMetal1 straps cross the chip's
+TopMetal2 straps, assumed every 100 um for each supply as the integration
+notes state. ``scripts/power_sources.tcl`` writes these points into
+``signoff/habu_sdu_power.toml``, 380 for VDD and 347 for VSS on the current
+base. The limit is 3% per rail.
 
 Spares
 ------
 
 Spare cells take about 2% of the standard-cell area, in clusters of a scan
-flop with reset, NAND2, NOR2, inverter, AND2, OR2, XOR2, MUX2, AOI21, OAI21
-and tie cells. The clusters lie on a grid such that every logic cell is within
-100 um of one. A square grid of pitch *p* leaves no point further than
-:math:`p/\sqrt{2}` from a cluster, so the pitch is at most 140 um. Spare flops
-are clocked by the local clock and chained, and their inputs are tied. The
-cluster near ``sdu_regs`` has its flops on the ungated ``clk_core`` tree.
+flop with reset, NAND2, NOR2, inverter, AND2, OR2, XOR2, MUX2, AOI21 and OAI21,
+with a tie-high and two tie-lows for their inputs. Every logic cell must lie
+within 100 um of a cluster. ``flow/floorplan/spares.tcl`` places the clusters
+after global placement in a sweep from the west. The leftmost, then lowest,
+row point out of reach gets the cluster that reaches it and covers the most
+row length besides, until every row is in reach. The bank columns make most free area tall and narrow, and on the
+first placed netlist this sweep needed 90 clusters where a regular lattice of
+140 or 160 um, patched the same way, needed 101 or 102. On the current base
+there are 87 clusters with 2.12% of the cell area, and no cell lies more than
+100 um from one (``scripts/check_floorplan.tcl``).
+
+Spare flops are chained, their inputs are tied, and each takes the clock of
+most flops within reach of its cluster. That gives 86 spare flops on
+``clk_core`` and 1 on ``clk_cfg``. The first cluster stands at the centre of
+the ``STATUS`` registers, with its flop on the ungated ``clk_core`` tree.
 
 Clocking
 --------
 
-``clk_core`` and ``clk_cfg`` enter at the south centre. Both trees are
-balanced to one mean arrival at the registers, and the port budgets count from
-that mean arrival. The SRAM clock pins are tapped from an earlier point of the
-``clk_core`` tree, about 0.3 ns ahead of the capture registers. The clock
-gates of the lanes, the slots and the solver stage groups are placed beside
-the registers they drive.
+``clk_core`` and ``clk_cfg`` enter at the south centre. The flow's tree
+builder makes clusters of 8 sinks, the kit's fan-out limit, with no bound on
+the buffer distance. A bound of 160 um made the tree 37 levels deep with
+2.9 ns of insertion delay, against 9 levels and 1.6 ns without it. Port
+budgets count from the mean clock arrival at the registers.
+
+The nine SRAM clock pins are taken off ``clk_core`` before the tree is built
+(``flow/clock/pre_cts.tcl``), so that the builder does not balance them with
+the registers. After it, ``flow/clock/sram_clock.tcl`` hangs each of them on
+an ungated tree net with a free load, through one or two buffers, and keeps
+the net and buffer sizes whose lead over the mean arrival of that SRAM's
+capture registers comes nearest 0.3 ns at the slow corner, with the slew of
+the new branch under 0.18 ns. Near the north banks the middle levels of the
+tree are full, so nets up to 1 mm away are used, and the first buffer sits at
+the net and drives the wire. On the routed base ``scripts/clock_report.tcl``
+measures the leads below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Corner
+     - SRAM clock ahead of the mean of its capture registers
+   * - slow
+     - 0.24 to 0.34 ns
+   * - typical
+     - 0.14 to 0.22 ns
+   * - fast
+     - 0.09 to 0.15 ns
+
+``clk_cfg`` drives about a thirtieth of the registers, so its tree is much
+shallower than that of ``clk_core``. ``flow/clock/balance_cfg.tcl`` therefore
+delays the ``clk_cfg`` tree as a whole. It inserts ``sg13g2_buf_2`` cells one
+by one between the port and the tree's root until the mean register arrivals
+of the two clocks at the slow corner are closest, which took 10 cells on the
+current base. Sign-off's clock check of the routed base gives these mean
+arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_cfg``
+     - ``clk_cfg`` later by
+   * - slow
+     - 1.535 ns
+     - 1.637 ns
+     - 0.102 ns
+   * - typical
+     - 0.975 ns
+     - 1.020 ns
+     - 0.045 ns
+   * - fast
+     - 0.651 ns
+     - 0.685 ns
+     - 0.034 ns
+
+These offsets are inside the block and timed by sign-off, so they take
+nothing from the 0.3 ns allowed between the pins. The clock gates of the
+lanes, the slots and the solver stage groups are placed beside the registers
+they drive.
+
+Sign-off's clock check of the same layout passes, with a skew of 0.215 ns and
+at most 58 ps of slew at the register clock pins at the typical corner.
+``scripts/clock_report.tcl`` reads every pin of the tree instead and holds it
+to 150 ps at the typical corner. It finds 5 tree pins over that limit (worst
+0.156 ns), so its check fails on the routed base. At the slow corner 41 tree
+pins are over 150 ps (worst 0.228 ns), and no tree pin is over its Liberty
+limit at any corner.
 
 
 Accuracy
@@ -1066,100 +1265,178 @@ selects stepping B in the RTL.
 Provisions in the base
 ----------------------
 
-The base netlist keeps every net that the edit needs, through synthesis and
-layout.
+The base netlist provides the signals that the edit needs, as listed below.
+Two of them did not survive synthesis as planned, ``result_left`` and the
+ungated flag of the leaving result, and the edit works round both. The edit
+script (``eco/stepping_b.tcl``) finds each signal by query, by register name
+or by its driver's inputs, and stops if one is missing.
 
-- Each slot's update enable is one net driven by one gate, whose loads are
-  the slot's clock-gate enable (through the OR with the start load) and the
-  data select of the estimate and clamp-flag registers. The slot's
-  ill-conditioned flag, iteration count and valid bit do not load this net,
-  and they are not clocked through the slot's clock gate, so they still
-  update when the edited enable stays low.
-- ``upd_range`` comes straight from a stage-16 register and is routed to
-  each slot's update-enable gate, so two more gates fit on the enable path.
-- ``sdu_regs`` has a ``STATUS`` write strobe and the write strobes and
-  write data of the access (used by the sticky bits 8 and 9), a ``STATUS``
-  read select, and a read-data bit 10 that other registers use, all in the
-  ``clk_core`` domain next to a spare cluster with ``clk_core`` flops.
-- ``result_left`` and ``result_ill_raw`` exist as nets.
+- Each slot's update enable (``u_lane_0.slot_update_enable[s]``) is one net
+  driven by one gate and keeps its name. It has two loads. One is the gate
+  that ORs it with the start load towards the enable of the slot's clock gate.
+  The other is the set gate of the slot's ill-conditioned flag, because
+  synthesis derives the flag's set term from the update enable and
+  ``upd_range`` instead of from a decode of its own. The flag, the iteration
+  count and the valid bit are not clocked through the slot's clock gate, so
+  they still update when the gated enable stays low.
+- ``upd_range`` comes straight from the stage-16 register
+  ``u_solver.upd_range``.
+- ``sdu_regs`` has a ``STATUS`` write strobe and the write strobes and write
+  data of the access (used by the sticky bits 8 and 9), a ``STATUS`` read
+  select, and a read-data register bit 10 that other registers use. All are
+  registers in the ``clk_core`` domain, named ``u_regs.status_write_strobe``,
+  ``u_regs.access_strobe[1]``, ``u_regs.access_data[10]``,
+  ``u_regs.status_read_select`` and ``u_regs.read_value[10]``.
+- ``result_left`` exists, but not under its name. It is the output of an
+  unnamed AND2 whose inputs are the result FIFO's head-valid register
+  (``u_output.head_valid``) and ``res_ready``, and the script finds it by
+  those inputs, following their buffers.
+- The ungated ill-conditioned flag of the leaving result does not exist.
+  Synthesis removes the FIFO's 49th bit (``u_output.head[48]``), because
+  nothing reads it in the base. The head register of result bit 32
+  (``u_output.head[32]``) holds the slot's flag ANDed with the stepping net,
+  so once the stepping net is tied high it holds the same flag, and the edit
+  takes the flag from there. Both equivalence proofs of the edited layout
+  accept this (see `Checks of the edit`_).
 - The stepping net ``stepping_b`` is driven by a ``sg13g2_tielo`` in
-  ``sdu_stepping_tie`` and drives ``ID`` bit 0 and one instantiated kit AND
-  gate in ``sdu_ill_gate``, whose other input is the slot's ill-conditioned
-  flag and whose output is result bit 32 on its way to ``sdu_output``.
+  ``sdu_stepping_tie`` and has two loads, the gate that reads ``ID`` bit 0 and
+  the kit AND gate in ``sdu_ill_gate``, whose other input is the slot's
+  ill-conditioned flag and whose output is result bit 32 on its way to
+  ``sdu_output``.
 
 Netlist edits
 -------------
 
-Net and instance names in angle brackets are placeholders, to be filled from
-the frozen base netlist. Each gives the RTL name of the net in parentheses.
-
-1. **Hold on ill-conditioned updates.** For each lane *l* and slot *s*, a
-   spare inverter takes ``<upd_range, lane l>`` (``upd_range`` of lane *l*)
-   and a spare AND2 takes ``<slot update enable, lane l slot s>``
-   (``slot_update_enable[s]`` of lane *l*) at its driver and the inverter's
-   output. Every load of ``<slot update enable, lane l slot s>`` moves to the
-   AND2 output. That is 2 gates a slot and 4 a lane. Where the netlist carries
-   the inverted enable as a net of its own, one spare NOR2 of that net and
-   ``upd_range`` does the same with 1 gate a slot.
-
-2. **Sticky STATUS bit 10.** Near ``sdu_regs`` the edit uses these cells.
-
-   a. A spare AND2 forms *set* from ``<result_left>`` and
-      ``<result_ill_raw>`` (both top-level nets of those names).
-   b. A spare AND2 forms the byte-1 write from ``<STATUS write strobe>``
-      (``status_write_strobe``) and ``<write strobe bit 1>``
-      (``access_strobe[1]``).
-   c. A spare NAND2 forms *keep_n* from the byte-1 write and
-      ``<write data bit 10>`` (``access_data[10]``).
-   d. A spare AND2 forms *keep* from the flop's output and *keep_n*.
-   e. A spare OR2 forms *set* or *keep* and drives the flop's D input.
-   f. The spare flop ``<spare flop, clk_core cluster at sdu_regs>`` keeps its
-      clock and scan connections, and its reset pin moves from its tie to
-      ``<clk_core synchronized reset>`` (``core_rst_n``).
-   g. A spare AND2 forms ``<STATUS read select>`` (``status_read_select``)
-      and the flop's output.
-   h. A spare OR2 joins that with ``<D input of read data bit 10>`` (the D
-      input of ``read_value[10]``) and drives that D input instead.
-
-   That is 7 gates and 1 flop. A result that leaves in the same cycle as a
-   clearing write sets the bit, as for bits 8 and 9. Where the base netlist
-   keeps the byte-1 write as one net, step b is not needed.
-
-3. **Stepping net.** ``stepping_b`` is disconnected from
-   ``<stepping tie instance>`` (``u_stepping_tie.u_cell``) and connected to the
-   output of ``<tie-high cell in a spare cluster>``. ``ID.STEPPING`` then reads
-   1 and result bit 32 passes the ill-conditioned flag. That is 1 cell.
+The edit uses 10 spare gates and 1 spare flop, against a budget of 30 gates
+and 5 flops. For each cell the script takes the unused spare of the needed
+kind nearest to the cells that it joins. The table lists the edits as the
+script records them in ``eco_edits.txt`` beside the stepping-B database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 22 22 56
 
    * - Edit
-     - Gates, 1 lane
-     - Gates, 2 lanes
+     - Spare cells
+     - Connections
+   * - 1, hold on ill-conditioned updates
+     - 1 inverter, 2 AND2
+     - The inverter takes ``u_solver.upd_range`` and serves both slots of the
+       lane. Each AND2 takes the slot's ``slot_update_enable[s]`` and the
+       inverted range flag, and its output replaces the update enable at the
+       gate towards the slot's clock gate. The set gate of the ill-conditioned
+       flag stays on the ungated update enable.
+   * - 2, sticky ``STATUS`` bit 10
+     - 1 AND2, 1 MUX2, 1 NAND2, 1 OAI21, 1 AOI21, 1 inverter, 1 scan flop
+     - The AND2 forms the byte-1 write from ``u_regs.status_write_strobe``
+       and ``u_regs.access_strobe[1]``. The MUX2, selected by
+       ``u_regs.access_data[10]``, passes the byte-1 write as the clear, and
+       its other data input keeps its tie-low. The NAND2 forms the inverted
+       set from ``result_left`` and ``u_output.head[32]``. The OAI21 forms
+       the next state from the flop's inverted output, the clear and the
+       inverted set, so that a set wins over a clear and the bit holds
+       otherwise, and drives the flop's data input. The AOI21 and the
+       inverter OR the flop's output, gated by
+       ``u_regs.status_read_select``, into the base value of read-data
+       bit 10 and drive the data input of ``u_regs.read_value[10]`` in its
+       place.
+   * - 3, stepping net
+     - 1 tie-high
+     - Both loads of ``stepping_b`` move to a spare tie-high, so that
+       ``ID.STEPPING`` reads 1 and result bit 32 passes the flag.
+
+The spare flop keeps its clock, which is the ungated ``clk_core`` tree, and
+its scan connections. Its reset pin moves from its tie to a branch of the
+``clk_core`` domain's reset tree (``core_rst_n``), so the bit clears on reset
+as bits 8 and 9 do. A result that leaves in the same cycle as a clearing
+write sets the bit, as for bits 8 and 9.
+
+A tie cell with no load drops out of the netlist. The old tie-low of the
+stepping net therefore takes over one tied-low input of an unused spare gate
+in the nearest cluster, in place of that cluster's own tie-low. The input
+stays at 0, the spare gate's function is unchanged and it still counts as
+unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Edit
+     - Gates
      - Flops
-   * - 1, hold (inverter and AND2 a slot)
-     - 4
-     - 8
+   * - 1, hold (an inverter a lane, an AND2 a slot)
+     - 3
      - 0
    * - 2, sticky bit
-     - 7
-     - 7
+     - 6
      - 1
    * - 3, stepping net
      - 1
-     - 1
      - 0
    * - total, against 30 gates and 5 flops
-     - 12
-     - 16
+     - 10
      - 1
 
-Edit 1 leaves the ill-conditioned flag and the start load untouched, because
-neither loads the update enable. A held iteration leaves the estimates and the
-clamp flags of the slot as they were, and the clamp flags still clear when the
-start estimate loads. A ray whose every iteration is held therefore returns
-its start estimate with both clamp flags at 0 (``test_ill_rays_stepping_b``).
-None of the edits touches a clock net. The spare flop is already on the
-ungated ``clk_core`` tree, and the slot clock gates keep their clock pins and
+A second lane would add an inverter and two AND2, for 13 gates. Edit 1 moves
+only the update enable's load towards the clock gate, so the ill-conditioned
+flag sets on every update with the range flag, and the start load still joins
+after the AND2. A held iteration leaves the estimates and the clamp flags of
+the slot as they were, and the clamp flags still clear when the start
+estimate loads. A ray whose every iteration is held therefore returns its
+start estimate with both clamp flags at 0 (``test_ill_rays_stepping_b``).
+None of the edits touches a clock net. The spare flop was on the ungated
+``clk_core`` tree already, and the slot clock gates keep their clock pins and
 only see a changed enable.
+
+Checks of the edit
+------------------
+
+``make eco`` applies the script to a copy of the base's final database and
+streams the stepping-B GDS. The script itself fails when the spare budget is
+exceeded, when an edited net has more than 8 loads, when a net is left
+unrouted, or when any cell was added, removed, moved, flipped or resized. Only
+the edited nets are routed again, 36 on the current base, and the router's
+antenna repair may bridge wires but add no diode, which leaves 0 antenna
+violations.
+
+The table gives the checks of the edit and the layout that each ran on. The
+current base is the routed base of commit 9d654c6, and the earlier one the
+routed base of commit 33a0140, before the outline was resized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Check
+     - Result
+     - Layout
+   * - ``make eco-eqcheck``
+     - The netlist of the stepping-B layout, with ``scan_en`` held at 0 and
+       the scan outputs left out, is equivalent to the RTL with
+       ``HABU_STEPPING_B``.
+     - current and earlier
+   * - ``make eco-eqcheck ECO_FAULT=base_layout``
+     - The base layout, proved against the same RTL, is found not
+       equivalent.
+     - earlier
+   * - ``make eco-compare``
+     - The ten front-end layers through Contact are identical in the two GDS
+       files. Metal1 to Metal5 and Via1 to Via4 differ.
+     - earlier
+   * - ``make eco-compare ECO_FAULT=moved_cell``
+     - A copy with one cell moved fails on Activ, Contact, pSD and Recog.
+     - earlier
+   * - sign-off of stepping B, frozen, structure and equivalence checks
+     - Pass. The equivalence check proves 187 outputs and 3,961 registers
+       against the stepping-B synthesized netlist. On the current base
+       sign-off counts no cell added, moved, resized or removed.
+     - current and earlier
+   * - sign-off of stepping B, slack, electrical, routing and antenna checks
+     - Pass.
+     - earlier
+
+On the earlier layout sign-off's figures counted one cell as removed, the old
+stepping tie-low, which had dropped out of the netlist with its last load.
+That is why the tie-low now keeps a load. The layer comparison and the timing,
+electrical, routing and antenna checks of the edit have not yet been repeated
+on the current base.
