@@ -222,7 +222,11 @@ foreach entry $::sram_clock_pins {
                 hang $first_inst $last_inst $between $net $first_cell $last_cell [lindex $candidate 3]
                 estimate_parasitics -placement
                 set lead [expr {$capture_mean - [late_arrival $clock_pin]}]
+                # The tapped tree net carries one more load, so its slew counts too
                 set slew [tcl::mathfunc::max [pin_slew [$last_inst findITerm A]] [pin_slew $clock_pin]]
+                if {$first_cell ne ""} {
+                    set slew [tcl::mathfunc::max $slew [pin_slew [$first_inst findITerm A]]]
+                }
                 if {$slew > $chain_slew_limit} {
                     continue
                 }
