@@ -3,19 +3,19 @@ habu_sdu-a,bench_max_latency_cycles,105
 habu_sdu-a,bench_mrays_per_s,2.496
 habu_sdu-a,bench_traffic_end_ns,207163
 habu_sdu-a,bench_traffic_start_ns,78945.9
-habu_sdu-a,cell_area_um2,737115
+habu_sdu-a,cell_area_um2,728783
 habu_sdu-a,core_area_um2,2.65739e+06
 habu_sdu-a,die_area_um2,2.72854e+06
 habu_sdu-a,excepted_endpoints,1674
 habu_sdu-a,exceptions,6
-habu_sdu-a,hold_slack_ns,0.038395
+habu_sdu-a,hold_slack_ns,0.018418
 habu_sdu-a,max_delays_ns,8.333
 habu_sdu-a,period_ns,8.333
-habu_sdu-a,power_mw,30.8974
-habu_sdu-a,setup_slack_ns,0.447691
+habu_sdu-a,power_mw,30.8757
+habu_sdu-a,setup_slack_ns,0.564359
 habu_sdu-a,synth_cells,46306
 habu_sdu-a,timed_endpoints,20454
-habu_sdu-a,wire_length_um,3.18979e+06
+habu_sdu-a,wire_length_um,3.18871e+06
 habu_sdu-b,bench_max_latency_cycles,105
 habu_sdu-b,bench_mrays_per_s,2.496
 habu_sdu-b,bench_traffic_end_ns,207163
