@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place cts route final clock_report power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff FORCE
+.PHONY: synth place cts route final clock_report power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -176,6 +176,11 @@ signoff: final eco views
 	signoff run $(SIGNOFF_CONFIG) -D variant=b --out build/signoff/habu_sdu-b -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) final-checks || status=1; \
 	exit $$status
+
+# Cases of the testbench, generated from the model; committed with the generators
+cases:
+	python3 model/gen_cases.py
+	python3 tests/gen_bench_cases.py
 
 # Testbench
 test:

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row a run that decided something. Timing is sign-off's (extracted, 5%
+derates, every mode and corner) where the stage reached routing, else the flow's
+at the slow corner with ideal clocks. Utilization is ``scripts/utilization.tcl``
+(standard cells over the core less the SRAMs; target 52%).
+
+===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
+run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overflow   DRC   cell area    record
+===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
+1     1e7696b detailed placement            -0.59     -23.65    --        --         --    --           001_first_placement.rst
+2     c24ce45 detailed placement            -0.04     -0.04     --        --         --    712,557 um2  001_first_placement.rst
+3     544d9be routed, whole sign-off FAIL   +0.708    0         +0.015    5          0     727,990 um2  002_first_route.rst
+4     9d654c6 routed, sign-off PASS (a, b)  +0.448    0         +0.038    0          0     737,115 um2  003_outline_and_overflow.rst
+5     5e3ded4 routed, sign-off PASS (a, b)  +0.564    0         +0.018    0          0     728,783 um2  004_signoff.rst
+===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
+
+``signoff.csv`` holds the figures of the last whole sign-off of each stepping,
+written by ``signoff run ... --record``. ``layout.png`` is the routed base layout
+of run 5 (``scripts/layout_image.tcl`` with ``GRID=0``); ``placement_c24ce45.png``
+the placed layout of run 2.
