@@ -318,5 +318,7 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-``make views`` has not yet been run, so the LEF and Liberty views have not yet
-been generated or checked against the layout.
+``make views-base`` wrote the views of the base layout of commit 5e3ded4, and
+``make views-stepping_b`` those of the stepping-B layout of commit 9d654c6. No
+check compares the LEF and Liberty views with the layout; they are written by
+the flow's abstract step and were not read back.

@@ -1213,13 +1213,16 @@ nothing from the 0.3 ns allowed between the pins. The clock gates of the
 lanes, the slots and the solver stage groups are placed beside the registers
 they drive.
 
-Sign-off's clock check of the same layout passes, with a skew of 0.215 ns and
-at most 58 ps of slew at the register clock pins at the typical corner.
-``scripts/clock_report.tcl`` reads every pin of the tree instead and holds it
-to 150 ps at the typical corner. It finds 5 tree pins over that limit (worst
-0.156 ns), so its check fails on the routed base. At the slow corner 41 tree
-pins are over 150 ps (worst 0.228 ns), and no tree pin is over its Liberty
-limit at any corner.
+Sign-off's clock check of the routed base of commit 5e3ded4 passes, with a
+skew of 0.210 ns and at most 57 ps of slew at the register clock pins at the
+typical corner. ``scripts/clock_report.tcl`` reads every pin of the tree instead
+and holds it to 150 ps at the typical corner. On that layout the worst tree pin
+is 0.121 ns at the typical corner, and no tree pin is over its Liberty limit at
+any corner. At the slow corner, where no limit of 150 ps applies, 30 tree pins
+are over 150 ps (worst 0.177 ns). On the layout before (9d654c6) the check
+failed with five pins up to 0.156 ns, all at the input of an SRAM clock
+chain's first buffer, because the tap's own net was not part of the choice;
+the SRAM clock script now counts it.
 
 
 Accuracy
