@@ -25,14 +25,14 @@ budget. Those ports change only under the 40 ns test clock. We added a flow-only
 ``set_false_path -setup`` from the two ports (sign-off holds them by case analysis
 in ``func`` and times them at 40 ns in ``shift``).
 
-=============================== ============ ===========
+================================= ============ ===========
 figure (slow corner, ideal clock) 1e7696b      c24ce45
-=============================== ============ ===========
-WNS                              -0.59 ns     -0.04 ns
-TNS                              -23.65 ns    -0.04 ns
-utilization (own definition)     --           47.1%
-centre band density              --           57.4%
-=============================== ============ ===========
+================================= ============ ===========
+WNS                               -0.59 ns     -0.04 ns
+TNS                               -23.65 ns    -0.04 ns
+utilization (own definition)      --           47.1%
+centre band density               --           57.4%
+================================= ============ ===========
 
 The remaining paths at -0.04 ns are in the solver's adjugate products and the
 register read data into the AXI slave; the flow repairs them after the clock
