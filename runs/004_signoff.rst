@@ -73,3 +73,19 @@ netlist with the stepping-B RTL EQUIVALENT, layer comparison PASS. ``make
 views-base`` wrote the hand-off views; ``views-stepping_b`` ran on the layout of
 9d654c6 and was not repeated. The three base survivors of the mutant check change
 only the ill-conditioned flag, which no base output shows.
+
+Cell area by kind of the routed base (``scripts/cell_area.tcl`` on
+``6_final.odb``; "logic" includes the buffers that synthesis placed, fill is left
+out)::
+
+    cell_area: logic            39489 cells     379841 um2  52.1%
+    cell_area: flops             3955 cells     251617 um2  34.5%
+    cell_area: clock_tree         794 cells      15236 um2   2.1%
+    cell_area: repair_buffers    7131 cells      53323 um2   7.3%
+    cell_area: antenna_diodes     107 cells        582 um2   0.1%
+    cell_area: spares            1131 cells      15627 um2   2.1%
+    cell_area: ties              1730 cells      12556 um2   1.7%
+    cell_area: all              54337 cells     728783 um2
+
+At 52% these cells need 1,401,506 um2 of core beside the SRAMs' 1,250,308 um2:
+a 2:1 core of 2303 x 1151.5 um. The held core is 2304.96 x 1152.90 um (51.8%).
