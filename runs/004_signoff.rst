@@ -89,3 +89,20 @@ out)::
 
 At 52% these cells need 1,401,506 um2 of core beside the SRAMs' 1,250,308 um2:
 a 2:1 core of 2303 x 1151.5 um. The held core is 2304.96 x 1152.90 um (51.8%).
+
+Worst slack by mode and corner (sign-off's ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns`` figures)::
+
+    stepping  mode   corner            setup (ns)  hold (ns)
+    a         func   slow_1p08V_125C       +0.564     +0.110
+    a         func   typ_1p20V_25C         +2.386     +0.043
+    a         func   fast_1p32V_m40C       +3.064     +0.018
+    a         shift  slow_1p08V_125C       +4.924     +0.110
+    a         shift  typ_1p20V_25C         +6.220     +0.043
+    a         shift  fast_1p32V_m40C       +6.971     +0.018
+    b         func   slow_1p08V_125C       +0.564     +0.111
+    b         func   typ_1p20V_25C         +2.381     +0.044
+    b         func   fast_1p32V_m40C       +3.062     +0.019
+    b         shift  slow_1p08V_125C       +4.865     +0.111
+    b         shift  typ_1p20V_25C         +6.187     +0.044
+    b         shift  fast_1p32V_m40C       +6.951     +0.019
