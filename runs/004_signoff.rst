@@ -56,7 +56,7 @@ figure                       habu_sdu-a     habu_sdu-b
 ============================ ============== ==============
 setup WNS (func, slow)       +0.564 ns      +0.564 ns
 hold WNS (fast)              +0.018 ns      +0.019 ns
-setup WNS (shift, slow)      +4.97 ns       --
+setup WNS (shift, slow)      +4.92 ns       +4.87 ns
 clock skew, port skew        0.210, 0.072   --
 power (workload)             30.88 mW       30.88 mW
 static IR drop               0.135%         0.135%
