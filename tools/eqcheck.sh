@@ -27,6 +27,7 @@ LIBERTY=(
 prove() {
     local kind=$1
     local work
+    mkdir -p "$OUT"
     work=$(readlink -f "$OUT")/$kind
     rm -rf "$work"
     mkdir -p "$work/in"
