@@ -170,7 +170,7 @@ final-checks: $(RESULTS)/6_final.gds eco
 
 # Sign-off: both steppings rebuilt from the committed files, sign-off's whole
 # run of each, and the own checks; every part runs, and any failure fails
-signoff: final eco views
+signoff: final synth-b eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/habu_sdu-a -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=b --out build/signoff/habu_sdu-b -j $(SIGNOFF_JOBS) || status=1; \
