@@ -14,6 +14,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 3     544d9be routed, whole sign-off FAIL   +0.708    0         +0.015    5          0     727,990 um2  002_first_route.rst
 4     9d654c6 routed, sign-off PASS (a, b)  +0.448    0         +0.038    0          0     737,115 um2  003_outline_and_overflow.rst
 5     5e3ded4 routed, sign-off PASS (a, b)  +0.564    0         +0.018    0          0     728,783 um2  004_signoff.rst
+6     6f15ec1 make signoff, fresh clone     +0.564    0         +0.018    0          0     728,783 um2  005_release_from_clone.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each stepping,
