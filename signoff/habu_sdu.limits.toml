@@ -98,3 +98,15 @@ min = 2.05
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 110
+
+# Outline: a rectangle twice as wide as tall at 52% utilization, where utilization is
+# standard-cell area (spares, ties, clock and repair buffers included; fill and decap not)
+# over the core less the SRAM footprints. At RTL freeze the routed base holds 728,783 um2
+# of standard cells beside 1,250,308 um2 of SRAMs, so 51% to 53% needs a core of
+# 2.625 to 2.679 mm2, and the die margins (about 15 um east and west, 7.6 um north and
+# south) add 2.7%. The band below holds the die to that outline; the 2:1 shape and the
+# utilization itself are measured by the project's own checks.
+[[goal]]
+figure = "die_area_um2"
+min = 2695000
+max = 2752000
