@@ -11,7 +11,7 @@ SYNTH_B_DIR := build/synth_b
 SYNTH_B_NETLIST := $(SYNTH_B_DIR)/habu_sdu.v
 SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) define HABU_STEPPING_B
 
-.PHONY: synth-b eco eco-eqcheck eco-compare
+.PHONY: synth-b eco eco-equivalence eco-compare
 
 synth-b: $(SYNTH_B_NETLIST)
 eco: $(ECO_RESULTS)/6_final.gds
@@ -51,23 +51,23 @@ ECO_EQCHECK_BUDGET_S := 1800
 ECO_EQCHECK_DIR = $(realpath build)/eco/eqcheck$(if $(ECO_FAULT),_fault)
 ECO_EQCHECK_ODB = $(if $(filter base_layout,$(ECO_FAULT)),$(RESULTS),$(ECO_RESULTS))/6_final.odb
 
-eco-eqcheck: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST)
-	@if [ -n "$(ECO_FAULT)" ] && [ "$(ECO_FAULT)" != base_layout ]; then echo "eco-eqcheck: unknown fault $(ECO_FAULT) (base_layout)"; exit 1; fi
+eco-equivalence: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST)
+	@if [ -n "$(ECO_FAULT)" ] && [ "$(ECO_FAULT)" != base_layout ]; then echo "eco-equivalence: unknown fault $(ECO_FAULT) (base_layout)"; exit 1; fi
 	rm -rf $(ECO_EQCHECK_DIR) && mkdir -p $(ECO_EQCHECK_DIR)/in
 	gatesyn ref --top habu_sdu $(addprefix --lib ,$(ECO_LIBERTY)) --threads $(ECO_THREADS) -D HABU_STEPPING_B \
 		--remove-port scan_out --findings $(ECO_EQCHECK_DIR)/in/findings.txt -o $(ECO_EQCHECK_DIR)/in/ref.v \
 		$(RTL) > $(ECO_EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQCHECK_DIR)/ref.log; exit 1; }
-	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(ECO_EQCHECK_DIR)/in/findings.txt | sed 's/^/eco-eqcheck: reference finding: /' || true
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(ECO_EQCHECK_DIR)/in/findings.txt | sed 's/^/eco-equivalence: reference finding: /' || true
 	ODB_FILE=$(realpath $(ECO_EQCHECK_ODB)) NETLIST_FILE=$(ECO_EQCHECK_DIR)/in/net.v \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit tools/eqcheck_netlist.tcl > $(ECO_EQCHECK_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(ECO_EQCHECK_DIR)/netlist.log; exit 1; }
-	@echo "eco-eqcheck: netlist of $(ECO_EQCHECK_ODB) against the RTL with HABU_STEPPING_B"
+	@echo "eco-equivalence: netlist of $(ECO_EQCHECK_ODB) against the RTL with HABU_STEPPING_B"
 	cp -r $(realpath $(SYNTH_B_DIR))/stages $(ECO_EQCHECK_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" -e "s|@CONSTANTS@|constants: {scan_en: 0}|" \
 		-e "s|@THREADS@|$(ECO_THREADS)|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" tools/eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
 	@cd $(ECO_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-		echo "eco-eqcheck: $$(grep -o 'Verdict: .*' eqcheck.out | tail -1)"; \
-		echo "eco-eqcheck: exit $$status, log in $(ECO_EQCHECK_DIR)"; exit $$status
+		echo "eco-equivalence: $$(grep -o 'Verdict: .*' eqcheck.out | tail -1)"; \
+		echo "eco-equivalence: exit $$status, log in $(ECO_EQCHECK_DIR)"; exit $$status
 
 # Layers through Contact must match the base; the report lists the metal and
 # via layers that differ. ECO_FAULT=moved_cell compares a copy of the

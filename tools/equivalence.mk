@@ -4,10 +4,10 @@ CHECK_THREADS ?= 4
 LAYOUT_RUN ?= $(PNR_EXE) -threads $(CHECK_THREADS) -exit
 EQCHECK_BUDGET_S := 1800
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # FAULT=swap_outputs swaps two outputs in copies of the netlists, which must fail
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	LAYOUT_RUN="$(LAYOUT_RUN)" NETLIST=$(NETLIST) RESULTS=$(RESULTS) FAULT=$(FAULT) \
 		THREADS=$(CHECK_THREADS) BUDGET_S=$(EQCHECK_BUDGET_S) \
 		OUT=build/dft/eqcheck$(if $(FAULT),_fault) tools/eqcheck.sh synth layout
