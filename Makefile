@@ -125,7 +125,7 @@ ci: test
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/ci/early -j $(SIGNOFF_JOBS)
 	$(MAKE) floorplan-check
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # Hand-off views of each stepping in build/views/STEPPING: GDS, DEF, netlist,
 # parasitics and SDC of the finished layout, its abstract LEF, and Liberty at
@@ -166,7 +166,7 @@ final-checks: $(RESULTS)/6_final.gds eco
 	DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl
 	DESIGN_FILE=$(RESULTS)/6_final.odb UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
-	$(MAKE) clock_report scan-flush xcheck eqcheck eco-eqcheck eco-compare
+	$(MAKE) clock_report scan-flush xcheck equivalence eco-equivalence eco-compare
 
 # Sign-off: both steppings rebuilt from the committed files, sign-off's whole
 # run of each, and the own checks; every part runs, and any failure fails
@@ -189,4 +189,4 @@ test:
 FORCE:
 
 # Own checks: scan flush, four-state reset check, equivalence
-include tools/checks.mk tools/eqcheck.mk tools/eco.mk
+include tools/checks.mk tools/equivalence.mk tools/eco.mk

@@ -89,8 +89,8 @@ stepping on that layout passes every check.
        cluster with ``clk_core`` flops. The edit as built uses 10 gates and
        1 flop at one lane.
      - the edit record of ``eco/stepping_b.tcl`` (10 gates and 1 flop),
-       ``make eco-eqcheck`` (equivalent to the stepping-B RTL), bench ``ill``
-       under ``HABU_STEPPING_B`` (sticky bit)
+       ``make eco-equivalence`` (equivalent to the stepping-B RTL), bench
+       ``ill`` under ``HABU_STEPPING_B`` (sticky bit)
      - passed
    * - DR-6
      - Core 2.19 mm x 1.10 mm. The spine between the columns is about
@@ -189,8 +189,8 @@ stepping on that layout passes every check.
        removed the FIFO's raw ill-conditioned bit, and the edit takes the flag
        from the head register of result bit 32 instead. ``result_left`` lost
        its name, and the edit finds it by its inputs.
-     - ``make eco`` (finds every signal that it needs), ``make eco-eqcheck``
-       and sign-off's equivalence check of stepping B
+     - ``make eco`` (finds every signal that it needs),
+       ``make eco-equivalence`` and sign-off's equivalence check of stepping B
      - passed
    * - R-1
      - Stepping B holds the estimates of an ill-conditioned iteration, but
@@ -202,7 +202,7 @@ stepping on that layout passes every check.
        estimates and clear when the start estimate loads, so the hold covers
        them without more gates.
      - model ``test_ill_rays_stepping_b``, bench ``ill`` and ``clamp`` under
-       ``HABU_STEPPING_B``, ``make eco-eqcheck``
+       ``HABU_STEPPING_B``, ``make eco-equivalence``
      - passed
    * - R-2
      - The requirements give the ill-conditioned flag to stepping B, but a
@@ -214,7 +214,7 @@ stepping on that layout passes every check.
        counted in its budget. The base still computes the flag for the gate.
      - model ``test_ill_rays_base``, bench ``ill`` in the base, bench ``axi``
        (``ID`` read), bench ``ill`` under ``HABU_STEPPING_B`` and
-       ``make eco-eqcheck``
+       ``make eco-equivalence``
      - passed
 
 Sign-off's mutant check passes in both steppings. In the base it catches 28 of

@@ -1413,12 +1413,12 @@ routed base of commit 33a0140, before the outline was resized.
    * - Check
      - Result
      - Layout
-   * - ``make eco-eqcheck``
+   * - ``make eco-equivalence``
      - The netlist of the stepping-B layout, with ``scan_en`` held at 0 and
        the scan outputs left out, is equivalent to the RTL with
        ``HABU_STEPPING_B``.
      - current and earlier
-   * - ``make eco-eqcheck ECO_FAULT=base_layout``
+   * - ``make eco-equivalence ECO_FAULT=base_layout``
      - The base layout, proved against the same RTL, is found not
        equivalent.
      - earlier
