@@ -21,10 +21,12 @@ stepping and the own checks. The ``record`` check compared the run's figures wit
     SIGNOFF PASS habu_sdu-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS habu_sdu-b: 31 passed; not applicable: rebuilt, levels, faults
     SCAN FLUSH PASS: 8 chains, 1152 cycles of 40 ns
-    eqcheck synth: Verdict: EQUIVALENT (exit 0) ...
-    eqcheck layout: Verdict: EQUIVALENT (exit 0) ...
-    eco-eqcheck: Verdict: EQUIVALENT (exit 0) ...
     RESULT: PASS
+
+The equivalence checks among the own checks proved all three netlists
+equivalent, each with exit 0: the synthesized netlist and the base layout's
+netlist against the RTL, and the stepping-B layout's netlist against the RTL
+with ``HABU_STEPPING_B``.
 
 ``make ci`` in a fresh clone with an empty HOME also passed (45 bench and model
 runs, the function checks, placement, the early sign-off, the floorplan checks and

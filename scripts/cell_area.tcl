@@ -1,4 +1,4 @@
-# Standard-cell area of a placed or routed design by kind (laypnr or openroad).
+# Standard-cell area of a placed or routed design by kind, in the router or OpenROAD
 # Environment: DESIGN_FILE (.odb). Fill and decap cells are left out.
 read_db $::env(DESIGN_FILE)
 set block [ord::get_db_block]
