@@ -15,7 +15,7 @@ NETLIST := $(SYNTH_DIR)/habu_sdu.v
 
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_CONFIG := flow/config.mk $(FLOW_TOOL_FILES)
+FLOW_CONFIG := flow/config.mk flow/layer_rc.tcl $(FLOW_TOOL_FILES)
 FLOORPLAN_SCRIPTS := flow/make_tracks.tcl flow/fastroute.tcl $(sort $(wildcard flow/floorplan/*.tcl))
 PLACE_SCRIPTS := flow/post_global_place.tcl $(sort $(wildcard flow/floorplan/*.tcl))
 CTS_SCRIPTS := flow/post_cts.tcl $(sort $(wildcard flow/clock/*.tcl))
@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place cts route final clock_report power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
+.PHONY: synth place cts route final clock_report layer_rc power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -101,6 +101,12 @@ $(FLOW_DIR)/reports/clock_%.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl
 	CORNER=$* DESIGN_FILE=$(RESULTS)/6_final.odb REPORT_FILE=$@ $(PNR_EXE) -threads 1 -exit scripts/clock_report.tcl > $(@:.txt=.log) 2>&1 \
 		|| { cat $@; rm -f $@; exit 1; }
 	@grep -v '^clk_.*:   slew' $@
+
+# Wire values of the flow's estimates, fitted to sign-off's typical
+# extraction of the finished base layout; the generated file is committed
+layer_rc: $(RESULTS)/6_final.gds
+	python3 scripts/fit_layer_rc.py $(RESULTS)/6_final.def build/signoff/habu_sdu-a/parasitics/typ_1p20V_25C.spef \
+		flow/layer_rc.tcl "the routed base of commit $$(git rev-parse --short HEAD)"
 
 # Supply feed points for the IR-drop check, from the finished layout; the
 # generated file is committed with the configuration

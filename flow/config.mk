@@ -20,8 +20,13 @@ export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
-# Corners: setup at slow, hold at slow and fast
+# Corners: setup at slow, hold at slow and fast. The platform's wire values
+# put three to six times the extracted resistance on every layer and a
+# tenth of it on each via cut, which made long data wires look slow and hid
+# hold misses at the fast corner. Each corner gets values fitted to
+# sign-off's extraction instead (scripts/fit_layer_rc.py, make layer_rc).
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 
 # Run
 export NUM_CORES = 8
