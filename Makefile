@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place cts route final clock_report layer_rc power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
+.PHONY: synth place cts route final clock_report layer_rc placement_image power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -107,6 +107,16 @@ $(FLOW_DIR)/reports/clock_%.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl
 layer_rc: $(RESULTS)/6_final.gds
 	python3 scripts/fit_layer_rc.py $(RESULTS)/6_final.def build/signoff/habu_sdu-a/parasitics/typ_1p20V_25C.spef \
 		flow/layer_rc.tcl "the routed base of commit $$(git rev-parse --short HEAD)"
+
+# Placed view of the finished base layout for the README: SRAMs labelled,
+# cells coloured by unit, TopMetal1 straps, no routing. LAYOUT_COMMIT names
+# the commit that built the layout (default: the checkout's).
+PLACEMENT_IMAGE := build/pictures/placement.png
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
+	@mkdir -p $(dir $(PLACEMENT_IMAGE))
+	DEF_FILE=$(RESULTS)/6_final.def COMMIT=$(LAYOUT_COMMIT) OUT=$(PLACEMENT_IMAGE) \
+		$(or $(PYTHON_EXE),python3) scripts/placement_image.py
 
 # Supply feed points for the IR-drop check, from the finished layout; the
 # generated file is committed with the configuration
