@@ -83,5 +83,5 @@ export PRE_DETAIL_ROUTE_TCL = flow/route/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Fill without decap, whose Metal1 breaks M1.b
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells fill every gap of four sites or more, fill cells the rest
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
