@@ -1,5 +1,6 @@
 # Standard-cell area of a placed or routed design by kind, in the router or OpenROAD
-# Environment: DESIGN_FILE (.odb). Fill and decap cells are left out.
+# Environment: DESIGN_FILE (.odb). Decap and fill cells are counted apart
+# and left out of the total.
 read_db $::env(DESIGN_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,7 +12,10 @@ proc cell_kind {inst} {
     if {[string match spare_* $name]} {
         return spares
     }
-    if {[regexp {^sg13g2_(fill|decap)} $master]} {
+    if {[regexp {^sg13g2_decap} $master]} {
+        return decap
+    }
+    if {[regexp {^sg13g2_fill} $master]} {
         return fill
     }
     if {[regexp {^sg13g2_tie} $master]} {
@@ -52,11 +56,14 @@ foreach inst [$block getInsts] {
 }
 set total 0.0
 dict for {kind value} $area {
-    if {$kind ne "fill"} {
+    if {$kind ni {decap fill}} {
         set total [expr {$total + $value}]
     }
 }
 foreach kind {logic flops clock_tree repair_buffers antenna_diodes spares ties} {
     puts [format "cell_area: %-15s %6d cells %10.0f um2 %5.1f%%" $kind [value_of $count $kind] [value_of $area $kind] [expr {100.0 * [value_of $area $kind] / $total}]]
 }
-puts [format "cell_area: %-15s %6d cells %10.0f um2" all [expr {[tcl::mathop::+ {*}[dict values $count]] - [value_of $count fill]}] $total]
+puts [format "cell_area: %-15s %6d cells %10.0f um2" all [expr {[tcl::mathop::+ {*}[dict values $count]] - [value_of $count fill] - [value_of $count decap]}] $total]
+foreach kind {decap fill} {
+    puts [format "cell_area: %-15s %6d cells %10.0f um2 (not in the total)" $kind [value_of $count $kind] [value_of $area $kind]]
+}
