@@ -13,13 +13,14 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 2     c24ce45 detailed placement            -0.04     -0.04     --        --         --    712,557 um2  001_first_placement.rst
 3     544d9be routed, whole sign-off FAIL   +0.708    0         +0.015    5          0     727,990 um2  002_first_route.rst
 4     9d654c6 routed, sign-off PASS (a, b)  +0.448    0         +0.038    0          0     737,115 um2  003_outline_and_overflow.rst
-5     5e3ded4 routed, sign-off PASS (a, b)  +0.564    0         +0.018    0          0     728,783 um2  004_signoff.rst
-6     6f15ec1 make signoff, fresh clone     +0.564    0         +0.018    0          0     728,783 um2  005_release_from_clone.rst
+5     5e3ded4 routed, sign-off PASS (a, b)  +0.564    0         +0.018    2          0     728,783 um2  004_signoff.rst
+6     6f15ec1 make signoff, fresh clone     +0.564    0         +0.018    2          0     728,783 um2  005_release_from_clone.rst
 7     849820e routed, all but record (a)    +0.710    0         +0.058    23         0     740,135 um2  006_decap_and_hold_margin.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
-route; in every routed run no gcell edge was short of real tracks.
+route (run 4 gives the congestion markers that route left, of which there were
+none). In every routed run no gcell edge was short of real tracks.
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each stepping,
 written by ``signoff run ... --record``. ``placement.png`` is the placed view of
