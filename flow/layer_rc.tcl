@@ -4,32 +4,39 @@
 # 16709 signal nets of 30 um or more, capacitance within 11.4% (median) and 29.9% (90th),
 # resistance within 0.1% and 0.3%.
 
+# A session of one corner, such as the views', sets that corner alone
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+
 # slow: capacitance x 1.12
-set_layer_rc -corner slow -layer Metal1 -resistance 6.92744e-04 -capacitance 1.41026e-04
-set_layer_rc -corner slow -layer Metal2 -resistance 4.38960e-04 -capacitance 1.59883e-04
-set_layer_rc -corner slow -layer Metal3 -resistance 4.42407e-04 -capacitance 1.99778e-04
-set_layer_rc -corner slow -layer Metal4 -resistance 4.36679e-04 -capacitance 1.95146e-04
-set_layer_rc -corner slow -layer Metal5 -resistance 4.40356e-04 -capacitance 1.31299e-04
-set_layer_rc -corner slow -via Via1 -resistance 2.00994e-02
-set_layer_rc -corner slow -via Via2 -resistance 2.00723e-02
-set_layer_rc -corner slow -via Via3 -resistance 2.00855e-02
-set_layer_rc -corner slow -via Via4 -resistance 2.01215e-02
-set_layer_rc -corner slow -via TopVia1 -resistance 4.00000e-03
-set_layer_rc -corner slow -via TopVia2 -resistance 2.20000e-03
-set_wire_rc -corner slow -signal -resistance 4.39850e-04 -capacitance 1.70324e-04
-set_wire_rc -corner slow -clock -resistance 4.39850e-04 -capacitance 1.70324e-04
+if {"slow" in $corners} {
+    set_layer_rc -corner slow -layer Metal1 -resistance 6.92744e-04 -capacitance 1.41026e-04
+    set_layer_rc -corner slow -layer Metal2 -resistance 4.38960e-04 -capacitance 1.59883e-04
+    set_layer_rc -corner slow -layer Metal3 -resistance 4.42407e-04 -capacitance 1.99778e-04
+    set_layer_rc -corner slow -layer Metal4 -resistance 4.36679e-04 -capacitance 1.95146e-04
+    set_layer_rc -corner slow -layer Metal5 -resistance 4.40356e-04 -capacitance 1.31299e-04
+    set_layer_rc -corner slow -via Via1 -resistance 2.00994e-02
+    set_layer_rc -corner slow -via Via2 -resistance 2.00723e-02
+    set_layer_rc -corner slow -via Via3 -resistance 2.00855e-02
+    set_layer_rc -corner slow -via Via4 -resistance 2.01215e-02
+    set_layer_rc -corner slow -via TopVia1 -resistance 4.00000e-03
+    set_layer_rc -corner slow -via TopVia2 -resistance 2.20000e-03
+    set_wire_rc -corner slow -signal -resistance 4.39850e-04 -capacitance 1.70324e-04
+    set_wire_rc -corner slow -clock -resistance 4.39850e-04 -capacitance 1.70324e-04
+}
 
 # fast: capacitance x 0.88
-set_layer_rc -corner fast -layer Metal1 -resistance 6.92744e-04 -capacitance 1.10806e-04
-set_layer_rc -corner fast -layer Metal2 -resistance 4.38960e-04 -capacitance 1.25623e-04
-set_layer_rc -corner fast -layer Metal3 -resistance 4.42407e-04 -capacitance 1.56968e-04
-set_layer_rc -corner fast -layer Metal4 -resistance 4.36679e-04 -capacitance 1.53329e-04
-set_layer_rc -corner fast -layer Metal5 -resistance 4.40356e-04 -capacitance 1.03163e-04
-set_layer_rc -corner fast -via Via1 -resistance 2.00994e-02
-set_layer_rc -corner fast -via Via2 -resistance 2.00723e-02
-set_layer_rc -corner fast -via Via3 -resistance 2.00855e-02
-set_layer_rc -corner fast -via Via4 -resistance 2.01215e-02
-set_layer_rc -corner fast -via TopVia1 -resistance 4.00000e-03
-set_layer_rc -corner fast -via TopVia2 -resistance 2.20000e-03
-set_wire_rc -corner fast -signal -resistance 4.39850e-04 -capacitance 1.33826e-04
-set_wire_rc -corner fast -clock -resistance 4.39850e-04 -capacitance 1.33826e-04
+if {"fast" in $corners} {
+    set_layer_rc -corner fast -layer Metal1 -resistance 6.92744e-04 -capacitance 1.10806e-04
+    set_layer_rc -corner fast -layer Metal2 -resistance 4.38960e-04 -capacitance 1.25623e-04
+    set_layer_rc -corner fast -layer Metal3 -resistance 4.42407e-04 -capacitance 1.56968e-04
+    set_layer_rc -corner fast -layer Metal4 -resistance 4.36679e-04 -capacitance 1.53329e-04
+    set_layer_rc -corner fast -layer Metal5 -resistance 4.40356e-04 -capacitance 1.03163e-04
+    set_layer_rc -corner fast -via Via1 -resistance 2.00994e-02
+    set_layer_rc -corner fast -via Via2 -resistance 2.00723e-02
+    set_layer_rc -corner fast -via Via3 -resistance 2.00855e-02
+    set_layer_rc -corner fast -via Via4 -resistance 2.01215e-02
+    set_layer_rc -corner fast -via TopVia1 -resistance 4.00000e-03
+    set_layer_rc -corner fast -via TopVia2 -resistance 2.20000e-03
+    set_wire_rc -corner fast -signal -resistance 4.39850e-04 -capacitance 1.33826e-04
+    set_wire_rc -corner fast -clock -resistance 4.39850e-04 -capacitance 1.33826e-04
+}

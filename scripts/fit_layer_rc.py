@@ -135,18 +135,23 @@ def main():
         f" {np.median(c_error) * 100:.1f}% (median) and {np.percentile(c_error, 90) * 100:.1f}% (90th),",
         f"# resistance within {np.median(r_error) * 100:.1f}% and {np.percentile(r_error, 90) * 100:.1f}%.",
     ]
+    lines.append("")
+    lines.append("# A session of one corner, such as the views', sets that corner alone")
+    lines.append("set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]")
     for corner, scale in CORNER_SCALE.items():
         lines.append("")
         lines.append(f"# {corner}: capacitance x {scale}")
+        lines.append(f"if {{\"{corner}\" in $corners}} {{")
         for index, layer in enumerate(LAYERS):
-            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {r_fit[index] / 1e3:.5e}"
+            lines.append(f"    set_layer_rc -corner {corner} -layer {layer} -resistance {r_fit[index] / 1e3:.5e}"
                          f" -capacitance {c_fit[index] * scale:.5e}")
         for index, via in enumerate(VIAS):
-            lines.append(f"set_layer_rc -corner {corner} -via {via} -resistance {r_fit[len(LAYERS) + index] / 1e3:.5e}")
+            lines.append(f"    set_layer_rc -corner {corner} -via {via} -resistance {r_fit[len(LAYERS) + index] / 1e3:.5e}")
         for via, ohms in TOP_VIAS.items():
-            lines.append(f"set_layer_rc -corner {corner} -via {via} -resistance {ohms / 1e3:.5e}")
-        lines.append(f"set_wire_rc -corner {corner} -signal -resistance {wire_r / 1e3:.5e} -capacitance {wire_c * scale:.5e}")
-        lines.append(f"set_wire_rc -corner {corner} -clock -resistance {wire_r / 1e3:.5e} -capacitance {wire_c * scale:.5e}")
+            lines.append(f"    set_layer_rc -corner {corner} -via {via} -resistance {ohms / 1e3:.5e}")
+        lines.append(f"    set_wire_rc -corner {corner} -signal -resistance {wire_r / 1e3:.5e} -capacitance {wire_c * scale:.5e}")
+        lines.append(f"    set_wire_rc -corner {corner} -clock -resistance {wire_r / 1e3:.5e} -capacitance {wire_c * scale:.5e}")
+        lines.append("}")
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"fit_layer_rc: {len(caps)} nets, wrote {out_path}")
