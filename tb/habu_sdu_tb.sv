@@ -55,9 +55,11 @@ module habu_sdu_tb;
     localparam int READY_RANDOM = 1;
     localparam int READY_LOW = 2;
 
+    // ill_raw is the model's ungated ill-conditioned flag, 0 or 1
     typedef struct packed {
         logic [63:0] ray;
         logic [47:0] result;
+        logic [3:0] ill_raw;
     } ray_case_t;
 
     typedef struct {
@@ -226,6 +228,13 @@ module habu_sdu_tb;
     bit core_checks_armed = 1'b0;
     bit cfg_checks_armed = 1'b0;
 
+`ifdef HABU_WHITEBOX_CHECKS
+    // Ungated flags that lane 0 must present, in acceptance order
+    logic lane_ill_expected [$];
+    longint whitebox_results = 0;
+    longint whitebox_flagged = 0;
+`endif
+
     // What the registers must show, tracked since the last reset
     longint rays_since_reset = 0;
     longint results_since_reset = 0;
@@ -264,6 +273,9 @@ module habu_sdu_tb;
 
     function automatic void clear_reset_tracking();
         flight.delete();
+`ifdef HABU_WHITEBOX_CHECKS
+        lane_ill_expected.delete();
+`endif
         enable_may_be_on = 1'b0;
         rays_since_reset = 0;
         results_since_reset = 0;
@@ -289,6 +301,9 @@ module habu_sdu_tb;
                            core_cycle, head.entry.ray, res_data, result_fields(res_data),
                            head.entry.result, result_fields(head.entry.result)));
         end
+`ifdef HABU_WHITEBOX_CHECKS
+        check_leaving_flag(head);
+`endif
         if (head.entry.result[33] || head.entry.result[34]) begin
             clamped_expected = 1'b1;
         end
@@ -324,6 +339,44 @@ module habu_sdu_tb;
             end
         end
     endfunction
+
+`ifdef HABU_WHITEBOX_CHECKS
+    // The base gates result bit 32 with the stepping tie, so no port shows its ungated
+    // ill-conditioned flag. These checks read it inside the RTL: at the result that leaves,
+    // and at the stepping gate's input when lane 0 presents a result. Sign-off's bench is
+    // built without HABU_WHITEBOX_CHECKS, because its netlists do not keep these names.
+    function automatic void check_leaving_flag(input flight_t head);
+        whitebox_results++;
+        if (head.entry.ill_raw[0]) begin
+            whitebox_flagged++;
+        end
+        if (dut.result_ill_raw !== head.entry.ill_raw[0]) begin
+            fail($sformatf("cycle %0d: ray %h left with ungated ill-conditioned flag %b, expected %b",
+                           core_cycle, head.entry.ray, dut.result_ill_raw, head.entry.ill_raw[0]));
+        end
+    endfunction
+
+    function automatic void check_lane_flag();
+        logic expected;
+        if (!core_checks_armed || dut.u_lane_0.result_valid !== 1'b1) begin
+            return;
+        end
+        if (lanes != 1) begin
+            fail($sformatf("cycle %0d: the lane check follows lane 0 alone, and the design has %0d lanes",
+                           core_cycle, lanes));
+            return;
+        end
+        if (lane_ill_expected.size() == 0) begin
+            fail($sformatf("cycle %0d: lane 0 presented a result with no ray in flight", core_cycle));
+            return;
+        end
+        expected = lane_ill_expected.pop_front();
+        if (dut.u_lane_0.u_ill_gate.u_cell.A !== expected) begin
+            fail($sformatf("cycle %0d: ungated ill-conditioned flag %b at the stepping gate of lane 0, expected %b",
+                           core_cycle, dut.u_lane_0.u_ill_gate.u_cell.A, expected));
+        end
+    endfunction
+`endif
 
     // The pass-through stages have no reset, so smp_out follows from the third edge on, in reset too
     function automatic void check_sample_bus();
@@ -378,6 +431,10 @@ module habu_sdu_tb;
             end
         end
 
+`ifdef HABU_WHITEBOX_CHECKS
+        check_lane_flag();
+`endif
+
         // Result handshake
         if (res_valid === 1'b1 && res_ready === 1'b1) begin
             if (flight.size() == 0) begin
@@ -399,6 +456,9 @@ module habu_sdu_tb;
                 fail($sformatf("cycle %0d: ray %h accepted while CTRL.ENABLE is 0", core_cycle, ray_data));
             end
             flight.push_back('{offer_current, core_cycle, stall_count});
+`ifdef HABU_WHITEBOX_CHECKS
+            lane_ill_expected.push_back(offer_current.ill_raw[0]);
+`endif
             accept_log.push_back(core_cycle);
             if (first_accept_cycle < 0) begin
                 first_accept_cycle = core_cycle;
@@ -1146,7 +1206,7 @@ module habu_sdu_tb;
 
     // Case files
     logic [63:0] config_words [CONFIG_WORDS];
-    logic [111:0] file_words [MAX_FILE_RAYS];
+    logic [115:0] file_words [MAX_FILE_RAYS];
     bit channel_loaded [512];
 
     task automatic read_config(input string name);
@@ -1175,6 +1235,9 @@ module habu_sdu_tb;
                 break;
             end
             rays.push_back(file_words[i]);
+            if (file_words[i][3:1] !== 3'd0) begin
+                fail($sformatf("%s, ray %0d: ungated ill-conditioned flag %h is not 0 or 1", name, i, file_words[i][3:0]));
+            end
         end
         if (rays.size() == 0) begin
             fail($sformatf("%s: no rays read", name));
@@ -2107,6 +2170,10 @@ module habu_sdu_tb;
             fail($sformatf("end of test: %0d rays in flight, %0d not offered", flight.size(),
                            offer_queue.size() + int'(offer_pending)));
         end
+`ifdef HABU_WHITEBOX_CHECKS
+        $display("white-box checks: %0d results compared, %0d with the ungated ill-conditioned flag",
+                 whitebox_results, whitebox_flagged);
+`endif
         $display("%0d clk_core cycles, %0d errors", core_cycle, error_count);
         if (error_count == 0) begin
             $display("BENCH PASS");
