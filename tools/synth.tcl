@@ -1,7 +1,8 @@
-# gatesyn script. Words: out NETLIST reports FOLDER [lanes N] [define NAME] [threads N]
+# gatesyn script. Words: out NETLIST reports FOLDER [rtl FOLDER] [lanes N] [define NAME] [threads N]
 array set option {
     out build/synth/habu_sdu.v
     reports build/synth
+    rtl rtl
     sdc constraints/habu_sdu_func.sdc
     lanes {}
     define {}
@@ -49,7 +50,7 @@ if {$option(lanes) ne ""} {
 foreach name $option(define) {
     lappend rtl_options -define $name
 }
-read_rtl -top habu_sdu {*}$rtl_options [lsort [glob rtl/*.sv]]
+read_rtl -top habu_sdu {*}$rtl_options [lsort [glob $option(rtl)/*.sv]]
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # Kit cells placed by the RTL: clock gates, the stepping tie and its gate
