@@ -48,6 +48,30 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_RUN) out $@ reports $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cell_counts.txt
 
+# Stepping B's sources: a copy of rtl/ and tb/ with eco/stepping_b.patch
+# applied, remade when the content of either changes. The manifest lists the
+# copy's files by hash, and the copy is removed when the patch does not apply.
+TB := $(sort $(wildcard tb/*.sv))
+STEPPING_B_DIR := build/stepping_b
+STEPPING_B_SRC := $(STEPPING_B_DIR)/src
+STEPPING_B_MANIFEST := $(STEPPING_B_SRC)/sources.sha256
+STEPPING_B_RTL := $(patsubst rtl/%,$(STEPPING_B_SRC)/rtl/%,$(RTL))
+
+.PHONY: stepping-b-sources
+stepping-b-sources: $(STEPPING_B_MANIFEST)
+
+$(STEPPING_B_DIR)/inputs.sha256: FORCE $(RTL) $(TB) eco/stepping_b.patch
+	$(call write_stamp,stepping-b-sources)
+
+$(STEPPING_B_MANIFEST): $(STEPPING_B_DIR)/inputs.sha256
+	rm -rf $(STEPPING_B_SRC) && mkdir -p $(STEPPING_B_SRC)
+	cp -r rtl tb $(STEPPING_B_SRC)/
+	patch -p1 --forward --no-backup-if-mismatch --fuzz=0 -d $(STEPPING_B_SRC) < eco/stepping_b.patch \
+		|| { rm -rf $(STEPPING_B_SRC); echo "stepping-b-sources: eco/stepping_b.patch does not apply cleanly to rtl/ and tb/"; exit 1; }
+	cd $(STEPPING_B_SRC) && sha256sum rtl/*.sv tb/*.sv > sources.sha256
+
+$(STEPPING_B_RTL): $(STEPPING_B_MANIFEST) ;
+
 # Flow: netlist read in
 $(STAMPS)/synth.sha256: FORCE $(NETLIST) $(CONSTRAINTS) flow/post_synth.tcl $(FLOW_CONFIG)
 	$(call write_stamp,synth)
@@ -187,6 +211,7 @@ final-checks: $(RESULTS)/6_final.gds eco
 # Sign-off: both steppings rebuilt from the committed files, sign-off's whole
 # run of each, and the own checks; every part runs, and any failure fails
 signoff: final synth-b eco views
+signoff: stepping-b-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/habu_sdu-a -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=b --out build/signoff/habu_sdu-b -j $(SIGNOFF_JOBS) || status=1; \

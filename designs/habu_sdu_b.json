@@ -1,22 +1,22 @@
 {
   "top": "habu_sdu",
   "files": [
-    "rtl/sdu_sram_512x64.sv",
-    "rtl/sdu_sram_256x32.sv",
-    "rtl/sdu_clock_gate.sv",
-    "rtl/sdu_reset_sync.sv",
-    "rtl/sdu_stepping_tie.sv",
-    "rtl/sdu_ill_gate.sv",
-    "rtl/sdu_smp_pipe.sv",
-    "rtl/sdu_axil.sv",
-    "rtl/sdu_regs.sv",
-    "rtl/sdu_input.sv",
-    "rtl/sdu_exp2.sv",
-    "rtl/sdu_lane.sv",
-    "rtl/sdu_solver.sv",
-    "rtl/sdu_bankrd.sv",
-    "rtl/sdu_output.sv",
-    "rtl/habu_sdu.sv"
+    "build/stepping_b/src/rtl/sdu_sram_512x64.sv",
+    "build/stepping_b/src/rtl/sdu_sram_256x32.sv",
+    "build/stepping_b/src/rtl/sdu_clock_gate.sv",
+    "build/stepping_b/src/rtl/sdu_reset_sync.sv",
+    "build/stepping_b/src/rtl/sdu_stepping_tie.sv",
+    "build/stepping_b/src/rtl/sdu_ill_gate.sv",
+    "build/stepping_b/src/rtl/sdu_smp_pipe.sv",
+    "build/stepping_b/src/rtl/sdu_axil.sv",
+    "build/stepping_b/src/rtl/sdu_regs.sv",
+    "build/stepping_b/src/rtl/sdu_input.sv",
+    "build/stepping_b/src/rtl/sdu_exp2.sv",
+    "build/stepping_b/src/rtl/sdu_lane.sv",
+    "build/stepping_b/src/rtl/sdu_solver.sv",
+    "build/stepping_b/src/rtl/sdu_bankrd.sv",
+    "build/stepping_b/src/rtl/sdu_output.sv",
+    "build/stepping_b/src/rtl/habu_sdu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -39,7 +39,7 @@
   "bench": {
     "top": "habu_sdu_tb",
     "files": [
-      "tb/habu_sdu_tb.sv"
+      "build/stepping_b/src/tb/habu_sdu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -59,9 +59,6 @@
       "+test=stalls +seed=2",
       "+test=gaps +seed=3"
     ],
-    "defines": {
-      "HABU_STEPPING_B": "1"
-    },
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
@@ -84,8 +81,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "defines": {
-    "HABU_STEPPING_B": "1"
   }
 }

@@ -90,7 +90,7 @@ stepping on that layout passes every check.
        1 flop at one lane.
      - the edit record of ``eco/stepping_b.tcl`` (10 gates and 1 flop),
        ``make eco-equivalence`` (equivalent to the stepping-B RTL), bench
-       ``ill`` under ``HABU_STEPPING_B`` (sticky bit)
+       ``ill`` of stepping B (sticky bit)
      - passed
    * - DR-6
      - Core 2.19 mm x 1.10 mm. The spine between the columns is about
@@ -201,8 +201,8 @@ stepping on that layout passes every check.
      - Each slot's clamp flags are stored under the same update enable as its
        estimates and clear when the start estimate loads, so the hold covers
        them without more gates.
-     - model ``test_ill_rays_stepping_b``, bench ``ill`` and ``clamp`` under
-       ``HABU_STEPPING_B``, ``make eco-equivalence``
+     - model ``test_ill_rays_stepping_b``, bench ``ill`` and ``clamp`` of
+       stepping B, ``make eco-equivalence``
      - passed
    * - R-2
      - The requirements give the ill-conditioned flag to stepping B, but a
@@ -213,7 +213,7 @@ stepping on that layout passes every check.
        ``ID.STEPPING`` bit 0. Stepping B's edit moves the net to a tie-high,
        counted in its budget. The base still computes the flag for the gate.
      - model ``test_ill_rays_base``, bench ``ill`` in the base, bench ``axi``
-       (``ID`` read), bench ``ill`` under ``HABU_STEPPING_B`` and
+       (``ID`` read), bench ``ill`` of stepping B and
        ``make eco-equivalence``
      - passed
 

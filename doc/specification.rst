@@ -1261,9 +1261,13 @@ Stepping B makes two changes as a metal-only edit of the base layout.
 
 ``ID.STEPPING`` then reads 1. The edit uses only spare cells, at most 30 gates
 and 5 flops. No cell is added, moved or resized, every layer up to and
-including Contact matches the base, and the clock tree stays as it is. Both
-steppings come from one source tree, and the define ``HABU_STEPPING_B``
-selects stepping B in the RTL.
+including Contact matches the base, and the clock tree stays as it is. The
+RTL in ``rtl/`` and the testbench in ``tb/`` describe the base stepping.
+Stepping B's RTL and testbench are a copy of both with ``eco/stepping_b.patch``
+applied, which ``make stepping-b-sources`` writes to ``build/stepping_b/src``.
+The patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
+``sdu_regs``, turns the stepping tie-low into a tie-high, and sets the
+testbench's expectations to stepping B.
 
 Provisions in the base
 ----------------------
@@ -1415,8 +1419,7 @@ routed base of commit 33a0140, before the outline was resized.
      - Layout
    * - ``make eco-equivalence``
      - The netlist of the stepping-B layout, with ``scan_en`` held at 0 and
-       the scan outputs left out, is equivalent to the RTL with
-       ``HABU_STEPPING_B``.
+       the scan outputs left out, is equivalent to the stepping-B RTL.
      - current and earlier
    * - ``make eco-equivalence ECO_FAULT=base_layout``
      - The base layout, proved against the same RTL, is found not

@@ -185,13 +185,7 @@ module sdu_lane #(
 
         assign window_start[slot] = phase == {1'(slot), 4'd0};
 
-`ifdef HABU_STEPPING_B
-        // Stepping B: an iteration whose determinant is out of the
-        // reciprocal's range leaves the estimates and clamp flags as they are
-        assign slot_estimate_enable[slot] = slot_update_enable[slot] & ~upd_range;
-`else
         assign slot_estimate_enable[slot] = slot_update_enable[slot];
-`endif
 
         // start load joins after the update enable
         assign slot_write_enable[slot] = slot_estimate_enable[slot] | start_slot[slot];

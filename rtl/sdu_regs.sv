@@ -371,26 +371,7 @@ module sdu_regs #(
         end
     end
 
-`ifdef HABU_STEPPING_B
-    logic ill_sticky;
-    logic ill_set;
-    logic ill_clear;
-
-    assign ill_set = result_left & result_ill_raw;
-    assign ill_clear = status_write_strobe & access_strobe[1] & access_data[10];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ill_sticky <= 1'b0;
-        end else begin
-            ill_sticky <= ill_set | (ill_sticky & ~ill_clear);
-        end
-    end
-
-    assign status_ill_bit = ill_sticky;
-`else
     assign status_ill_bit = 1'b0;
-`endif
 
     // read values
     assign id_value = {ID_PART, ID_VERSION, ID_LANES, 3'b000, stepping_b};

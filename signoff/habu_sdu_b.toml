@@ -1,5 +1,7 @@
-# Stepping B: a metal-only change of the base layout (make eco), against the
-# RTL synthesized with HABU_STEPPING_B (make synth-b)
+# Stepping B: a metal-only change of the base layout (make eco), against
+# stepping B's RTL synthesized by make synth-b. designs/habu_sdu_b.json names
+# that RTL and bench in build/stepping_b/src, the copy of rtl/ and tb/ with
+# eco/stepping_b.patch applied (make stepping-b-sources)
 [files]
 synth = "build/synth_b/habu_sdu.v"
 def = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.def"

@@ -5,13 +5,8 @@ module habu_sdu_tb;
     timeprecision 1ps;
 
     // Stepping of the expected results
-`ifdef HABU_STEPPING_B
-    localparam bit STEPPING_B = 1'b1;
-    localparam string CASE_SUFFIX = "b";
-`else
     localparam bit STEPPING_B = 1'b0;
     localparam string CASE_SUFFIX = "a";
-`endif
 
     // Register map
     localparam logic [15:0] ADDR_ID = 16'h0000;
