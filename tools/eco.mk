@@ -1,5 +1,5 @@
-# Stepping B: synthesis with the define, the metal-only change of the base
-# layout, its equivalence with the stepping-B RTL and its layer comparison
+# Stepping B: synthesis of its patched copy of the RTL, the metal-only change
+# of the base layout, its equivalence with that RTL and its layer comparison
 
 ECO_THREADS := 4
 ECO_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -9,15 +9,15 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
 SYNTH_B_DIR := build/synth_b
 SYNTH_B_NETLIST := $(SYNTH_B_DIR)/habu_sdu.v
-SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) define HABU_STEPPING_B
+SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(STEPPING_B_SRC)/rtl
 
 .PHONY: synth-b eco eco-equivalence eco-compare
 
 synth-b: $(SYNTH_B_NETLIST)
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Synthesis of stepping B
-$(SYNTH_B_DIR)/inputs.sha256: FORCE $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
+# Synthesis of stepping B from the copy that make stepping-b-sources writes
+$(SYNTH_B_DIR)/inputs.sha256: FORCE $(STEPPING_B_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
 	$(call write_stamp,$(SYNTH_B_RUN))
 
 $(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256
@@ -38,8 +38,8 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 	@head -1 $(ECO_RESULTS)/eco_edits.txt
 
 # Equivalence of the stepping-B layout's netlist (no scan outputs, scan_en
-# held at 0) with the stepping-B RTL. ECO_FAULT=base_layout proves the base
-# layout against that RTL instead, which must fail.
+# held at 0) with the stepping-B RTL, the patched copy. ECO_FAULT=base_layout
+# proves the base layout against that RTL instead, which must fail.
 ECO_LIBERTY := $(realpath $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
 	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
 		$(realpath $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib))
@@ -51,17 +51,17 @@ ECO_EQCHECK_BUDGET_S := 1800
 ECO_EQCHECK_DIR = $(realpath build)/eco/eqcheck$(if $(ECO_FAULT),_fault)
 ECO_EQCHECK_ODB = $(if $(filter base_layout,$(ECO_FAULT)),$(RESULTS),$(ECO_RESULTS))/6_final.odb
 
-eco-equivalence: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST)
+eco-equivalence: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST) $(STEPPING_B_RTL)
 	@if [ -n "$(ECO_FAULT)" ] && [ "$(ECO_FAULT)" != base_layout ]; then echo "eco-equivalence: unknown fault $(ECO_FAULT) (base_layout)"; exit 1; fi
 	rm -rf $(ECO_EQCHECK_DIR) && mkdir -p $(ECO_EQCHECK_DIR)/in
-	gatesyn ref --top habu_sdu $(addprefix --lib ,$(ECO_LIBERTY)) --threads $(ECO_THREADS) -D HABU_STEPPING_B \
+	gatesyn ref --top habu_sdu $(addprefix --lib ,$(ECO_LIBERTY)) --threads $(ECO_THREADS) \
 		--remove-port scan_out --findings $(ECO_EQCHECK_DIR)/in/findings.txt -o $(ECO_EQCHECK_DIR)/in/ref.v \
-		$(RTL) > $(ECO_EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQCHECK_DIR)/ref.log; exit 1; }
+		$(STEPPING_B_RTL) > $(ECO_EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQCHECK_DIR)/ref.log; exit 1; }
 	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(ECO_EQCHECK_DIR)/in/findings.txt | sed 's/^/eco-equivalence: reference finding: /' || true
 	ODB_FILE=$(realpath $(ECO_EQCHECK_ODB)) NETLIST_FILE=$(ECO_EQCHECK_DIR)/in/net.v \
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit tools/eqcheck_netlist.tcl > $(ECO_EQCHECK_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(ECO_EQCHECK_DIR)/netlist.log; exit 1; }
-	@echo "eco-equivalence: netlist of $(ECO_EQCHECK_ODB) against the RTL with HABU_STEPPING_B"
+	@echo "eco-equivalence: netlist of $(ECO_EQCHECK_ODB) against the stepping-B RTL in $(STEPPING_B_SRC)/rtl"
 	cp -r $(realpath $(SYNTH_B_DIR))/stages $(ECO_EQCHECK_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" -e "s|@CONSTANTS@|constants: {scan_en: 0}|" \
 		-e "s|@THREADS@|$(ECO_THREADS)|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" tools/eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
