@@ -13,9 +13,12 @@ run.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
 are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
-check for both steppings. The layout checks below ran on the routed base of
-commit 9d654c6, the current layout, and a whole sign-off run of the base
-stepping on that layout passes every check.
+check for both steppings. The layout figures below come from the current
+layout, the routed base of commit 849820e. The whole sign-off run of the base
+stepping on it (``runs/006_decap_and_hold_margin.rst``) passed every check
+except ``record``, which found the wire length 3.3% away from the figure
+recorded for the previous layout. The project's own checks of that layout
+(``make final-checks``) all passed.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +105,9 @@ stepping on that layout passes every check.
        column. The band is held to 65% and the outline is derived from the
        measured cell area. The band as built is 687.68 um wide.
      - ``scripts/utilization.tcl``: centre band 62.0% placed and 64.2%
-       routed. Global route: 1 track over on 1 gcell edge, with free tracks
-       left, and no detailed-routing violation.
+       routed. First global route: 23 tracks over on 22 gcell edges at the
+       west edge, none short of real tracks, and no detailed-routing
+       violation.
      - passed
    * - DR-7
      - West column with the grid SRAM: 4 x 191.34 um of banks, two 80 um
@@ -127,9 +131,9 @@ stepping on that layout passes every check.
      - Utilization is standard-cell area over the core area less the SRAM
        footprints, measured by the project's own script. The outline is set
        by ``DIE_AREA`` and ``CORE_AREA``.
-     - ``scripts/utilization.tcl``: 52.4% on the routed base, 74.8% counted
+     - ``scripts/utilization.tcl``: 52.6% on the routed base, 74.9% counted
        as sign-off counts it. It fails on the faults ``cells_removed``
-       (26.2%) and ``band_crowded`` (band at 99.2%) of
+       (26.3%) and ``band_crowded`` (band at 99.6%) of
        ``tests/cases/floorplan_faults.tcl``.
      - passed
    * - DR-9
@@ -159,17 +163,18 @@ stepping on that layout passes every check.
        path inside ``clk_cfg`` 0.6 ns of hold, because the timer gives source
        latency no common-path credit.
      - sign-off setup and hold in ``func`` at the slow, typical and fast
-       corners: worst setup +0.448 ns, worst hold +0.038 ns
+       corners: worst setup +0.710 ns, worst hold +0.058 ns (a path from
+       ``clk_core`` to ``clk_cfg``)
      - passed
    * - DR-12
      - The SRAM inputs need 0.34 to 0.41 ns of hold at the fast corner on
        about 1,200 pins.
      - minor
-     - SRAMs clocked from earlier tree nets. The lead is 0.24 to 0.34 ns at
-       the slow corner but 0.09 to 0.15 ns at the fast corner, so hold repair
+     - SRAMs clocked from earlier tree nets. The lead is 0.28 to 0.36 ns at
+       the slow corner but 0.11 to 0.14 ns at the fast corner, so hold repair
        covers the rest there.
      - ``scripts/clock_report.tcl`` (leads), sign-off hold at the fast corner
-       (+0.038 ns, on an SRAM data input)
+       (+0.076 ns on the worst SRAM data input)
      - passed
    * - DR-13
      - The SRAM read leaves about 0.66 ns, not 1 ns, at the slowest read arc
@@ -178,7 +183,7 @@ stepping on that layout passes every check.
      - Capture registers at the SRAM pins with no logic between, early SRAM
        clock.
      - sign-off setup at the slow corner: the worst path is an SRAM read
-       into its capture register, +0.448 ns
+       into its capture register, +0.710 ns
      - passed
    * - DR-14
      - Nets that only stepping B uses can be removed or merged by synthesis,
@@ -213,15 +218,22 @@ stepping on that layout passes every check.
        ``ID.STEPPING`` bit 0. Stepping B's edit moves the net to a tie-high,
        counted in its budget. The base still computes the flag for the gate.
      - model ``test_ill_rays_base``, bench ``ill`` in the base, bench ``axi``
-       (``ID`` read), bench ``ill`` of stepping B and
-       ``make eco-equivalence``
+       (``ID`` read), bench ``ill`` of stepping B, ``make eco-equivalence``,
+       and in ``tests/run`` the bench's check of the ungated flag under
+       ``HABU_WHITEBOX_CHECKS``
      - passed
 
 Sign-off's mutant check passes in both steppings. In the base it catches 28 of
-30 mutants and 19 of 20 control mutants. The three survivors change the ill
-gate's raw input, the set of slot A's ill-conditioned flag and the slot
-decode of the flag's set term. Each changes only the ill-conditioned flag,
-which no output of the base shows, because there ``res_data[32]`` is the flag
-ANDed with the tie-low stepping net and ``STATUS`` bit 10 reads 0. In stepping B, where the flag is seen, the check catches 30 of 30 and 20
-of 20. The coverage check of the base reports 100% of lines and 327 of 329
-branches.
+30 mutants and 19 of 20 control mutants (its whole run on the routed base of
+commit 849820e). The three survivors change the ill gate's raw input, the set
+of slot A's ill-conditioned flag and the slot decode of the flag's set term.
+Each changes only the ill-conditioned flag, which no output of the base shows,
+because there ``res_data[32]`` is the flag ANDed with the tie-low stepping net
+and ``STATUS`` bit 10 reads 0. The project's own bench runs (``tests/run``)
+define ``HABU_WHITEBOX_CHECKS`` and compare that flag inside the block with
+the model's, and they fail on each of the three mutants (``tests/README.rst``).
+Sign-off builds the bench without the define, so its count for the base stays
+at 28 of 30 and 19 of 20. In stepping B, where the flag is seen, the check
+catches 30 of 30 and 20 of 20 (``runs/004_signoff.rst``). The coverage check
+of the base reports 100% of lines and 327 of 329 branches, in the same run as
+the base's mutant check.

@@ -65,6 +65,11 @@ registers. An input delay is the time that the chip side may take after the
 clock edge to present the data at the pin, and an output delay is the time
 that the chip side needs after the pin before its capturing edge. Minimum
 delays are 0 ns. Every input is assumed to be driven by ``sg13g2_buf_4``.
+The mean arrivals of both clocks at each corner are given in the
+specification's clocking section. On the current layout, the routed base of
+commit 849820e, every port register lies within 0.088 ns of its clock's mean
+arrival (sign-off's clock check in its whole run on that layout,
+``runs/006_decap_and_hold_margin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +156,10 @@ strap every 75.6 um. The chip's horizontal TopMetal2 straps cross them and
 connect to them with vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
-TopMetal1 straps.
+TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
+holds one of the kit's decap cells, 46,845 cells of 557,378 um\ :sup:`2` on
+the current layout (``scripts/cell_area.tcl``). No supply noise target was
+given, and the block's decap has not been checked against one.
 
 For its static IR analysis the block assumes chip TopMetal2 straps every
 100 um for each supply, VDD at y = 25 um + 100 um x *k* and VSS at
@@ -161,8 +169,9 @@ for VSS in all.
 A chip grid with a wider strap pitch invalidates that analysis and must be
 agreed first. The static IR limit is 3% per rail, and it is shared between the
 block and the chip, because their drops add. Sign-off's static IR check of
-the current layout (the routed base of commit 9d654c6) gives the drops below.
-The run table in ``runs/`` keeps the figure of each later sign-off run.
+the current layout (its whole run on the routed base of commit 849820e,
+``runs/006_decap_and_hold_margin.rst``) gives the drops below. The run records
+in ``runs/`` give the figure of each later sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -172,11 +181,11 @@ The run table in ``runs/`` keeps the figure of each later sign-off run.
      - Drop
      - Left for the chip
    * - VDD
-     - 0.135% (1.62 mV)
-     - 2.86%
+     - 0.147% (1.77 mV)
+     - 2.85%
    * - VSS
-     - 0.132% (1.58 mV)
-     - 2.86%
+     - 0.233% (2.80 mV)
+     - 2.77%
 
 The chip's drop from its supply to the TopMetal2 crossings over the block must
 stay within what is left of the 3%.
@@ -186,8 +195,11 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of the current layout (``scan_chains.txt`` of the routed
-base), and they include the spare flops, which are chained like the others.
+below are those of the current layout (``scan_chains.txt`` of the routed base
+of commit 849820e), and they include the spare flops, which are chained like
+the others. All 87 spare flops are on ``clk_core`` there. The project's scan
+flush simulation shifts through all eight chains of that layout and passes
+(``make final-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -200,35 +212,35 @@ base), and they include the spare flops, which are chained like the others.
    * - 0
      - ``clk_core``
      - 559
-     - 14
+     - 17
    * - 1
      - ``clk_core``
      - 560
-     - 19
+     - 16
    * - 2
      - ``clk_core``
-     - 559
+     - 560
      - 12
    * - 3
      - ``clk_core``
-     - 560
+     - 559
      - 8
    * - 4
      - ``clk_core``
-     - 559
-     - 7
+     - 560
+     - 8
    * - 5
      - ``clk_core``
      - 560
-     - 14
+     - 12
    * - 6
      - ``clk_core``
      - 560
-     - 12
+     - 14
    * - 7
      - ``clk_cfg``
-     - 125
-     - 1
+     - 124
+     - 0
 
 A shift therefore takes 560 cycles at 40 ns, 22.4 us, to load or unload every
 chain.
@@ -244,10 +256,13 @@ Steppings
 
 Both steppings have the same outline, pins, abstract and layers up to and
 including Contact, so one footprint serves both. Stepping B is a metal-only
-edit of the base layout, and sign-off's frozen check of stepping B finds no
+edit of the base layout. On the current layouts (commit 849820e) the layer
+comparison (``make eco-compare``) finds the ten layers through Contact
+identical in the two GDS files. Sign-off's frozen check of stepping B found no
 change in the placement, the layers up to Contact, the clock tree, the pins
-or the outline. Each stepping has its own GDS, netlist, parasitics, Liberty
-views and constraints.
+or the outline on the layouts of commit 5e3ded4 (``runs/004_signoff.rst``),
+and has not yet run on the current layouts. Each stepping has its own GDS,
+netlist, parasitics, Liberty views and constraints.
 
 Software tells the steppings apart by ``ID[3:0]``, read at address 0x0000.
 Bit 0 comes from the stepping net, which also passes the ill-conditioned flag
@@ -318,7 +333,6 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-``make views-base`` wrote the views of the base layout of commit 5e3ded4, and
-``make views-stepping_b`` those of the stepping-B layout of commit 9d654c6. No
-check compares the LEF and Liberty views with the layout; they are written by
-the flow's abstract step and were not read back.
+``make views`` wrote the views of both steppings from the current layouts
+(commit 849820e). No check compares the LEF and Liberty views with the
+layout. They are written by the flow's abstract step and were not read back.

@@ -8,9 +8,9 @@ behind the top and the bottom detector layer and already normalized to the air
 scan, and it returns the water and iodine path lengths that explain both. It
 does this by inverting a calibrated energy-integrating forward model with three
 Gauss-Newton iterations per ray. The block runs at 120 MHz in IHP SG13G2 as one
-flat level of about 46,000 cells and nine SRAMs. It is built in two steppings
-from one source tree, the base stepping and stepping B, which is a metal-only
-change of the base layout.
+flat level of about 46,000 cells and nine SRAMs. It is built in two steppings,
+the base stepping and stepping B, which is a metal-only change of the base
+layout with its RTL changes kept as a patch (see `Stepping B`_).
 
 The ports, the register map and every outcome seen at them are specified in
 the `interface specification <interface.rst>`_. The bit-exact model in
@@ -755,17 +755,20 @@ therefore goes straight into a capture register next to the macro's pins, with
 no logic between. With 5% derate, 250 ps of uncertainty and the capture flop's
 setup, about 0.66 ns of the period remains. The SRAM clock pins are clocked
 ahead of their capture registers (see `Clocking`_), which adds to that margin.
-On the routed base the worst setup path at the slow corner is such a read,
-from ``A_DOUT[47]`` of bank B3 (``u_bankrd_1.u_sram_1``) to its capture
-register, with a slack of +0.448 ns (sign-off's slack check on the routed base
-of commit 9d654c6).
+On the routed base of commit 849820e the worst setup path at the slow corner
+is such a read, from ``A_DOUT[32]`` of bank B1 (``u_bankrd_0.u_sram_1``) to its
+capture register, with a slack of +0.710 ns (sign-off's whole run on that
+layout, ``runs/006_decap_and_hold_margin.rst``).
 
 The SRAM inputs need hold times of 0.34 to 0.41 ns at the fast corner on about
 1,200 inputs, and their setup has about 5 ns to spare. At the fast corner the
-early SRAM clock gives only 0.09 to 0.15 ns of that hold, so the flow's hold
-repair, which aims at 0.1 ns of margin, adds the rest. In the same run the
-worst hold slack at the fast corner is +0.038 ns, on a path from
-``u_regs.access_data[19]`` to a data input of bank B5.
+early SRAM clock gives only 0.11 to 0.14 ns of that hold
+(``scripts/clock_report.tcl`` on the same layout), so the flow's hold repair,
+which aims at 0.1 ns of margin, adds the rest. In the same sign-off run the
+worst hold slack into an SRAM at the fast corner is +0.076 ns, on a path from
+``u_regs.access_data[13]`` to a data input of bank B6. The worst hold slack of
+the block, +0.058 ns, is on a crossing from ``u_regs.response_rdata[20]`` to
+``u_axil.s_axil_rdata[20]`` (see `Wire estimates`_).
 
 
 Clocks and modes
@@ -924,9 +927,10 @@ utilization. From the kit's LEF a bank is 784.48 um x 191.34 um
 (49,489 um\ :sup:`2`), so the nine macros take 1.2503 mm\ :sup:`2`.
 
 The cell area in the outline is a measured one. A first full pass, on a core
-sized with 20% of growth, took the netlist from 654,817 um\ :sup:`2` with its
-scan flops to 727,994 um\ :sup:`2` routed, which is 11.2% more for spares,
-clock tree, repair and hold buffers. The outline follows from that growth.
+sized with 20% of growth (commit 544d9be, ``runs/002_first_route.rst``), took
+the netlist from 654,817 um\ :sup:`2` with its scan flops to
+727,990 um\ :sup:`2` routed, which is 11.2% more for spares, clock tree,
+repair and hold buffers. The outline follows from that growth.
 
 .. list-table::
    :header-rows: 1
@@ -951,13 +955,17 @@ south and north edges the die is 2336.04 um x 1168.02 um, and the core starts
 15.36 um from the west edge and ends 15.72 um from the east edge
 (``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``). The floorplan script
 prints the same forecast for the netlist that it reads, 51.7% for the current
-one, and warns when the forecast is more than 3 points from the target.
+netlist, and warns when the forecast is more than 3 points from the target.
 
-On the routed base ``scripts/utilization.tcl`` measures 737,115 um\ :sup:`2`
-of standard cells (55,221 cells, 2.12% of the area in spares) over
-1,407,081 um\ :sup:`2`, that is 52.4%, inside the band of 50% to 54% that the
-script allows at the finished layout. Counted with the SRAMs as occupied area,
-as sign-off counts it, the same layout is at 74.8%.
+On the routed base of commit 849820e ``scripts/utilization.tcl`` measures
+740,135 um\ :sup:`2` of standard cells (54,689 cells, 2.11% of the area in
+spares) over 1,407,081 um\ :sup:`2`, that is 52.6%, inside the band of 50% to
+54% that the script allows at the finished layout. Counted with the SRAMs as
+occupied area, as sign-off counts it, the same layout is at 74.9%. The decap
+and fill cells that close the gaps in the rows (see `Routing and power`_) are
+left out of both figures. On that layout ``scripts/cell_area.tcl`` counts
+46,845 decap cells of 557,378 um\ :sup:`2` and 17,949 fill cells of
+47,770 um\ :sup:`2`.
 
 Macros
 ------
@@ -1005,20 +1013,21 @@ core, on the manufacturing and site grids and clear of the others, each
 column's pin edges must face their channels, each channel must be at least
 80 um and each gap at least 10 um high, at least 120 um of rows must remain
 under each column, and G must lie in the centre band with its pins facing
-north. On the current base it reports channels of 102.06 um, gaps of
-10.44 um and 171.54 um of rows under each column.
+north. On the base of commit 849820e it reports channels of 102.06 um, gaps
+of 10.44 um and 171.54 um of rows under each column.
 
 Logic
 -----
 
 The centre band between the columns is 687.68 um wide and runs the full core
 height. Less the grid SRAM it offers 0.743 mm\ :sup:`2`, and it holds the
-lanes and the solver at a density of at most 65%. ``scripts/utilization.tcl``
-measures the band at 62.0% on the placed base, 63.0% after the clock tree and
-64.2% on the routed base. The placement density target is 0.68. At 0.62, the
-lowest that the placer accepts for this netlist, global placement spread the
-cells evenly over every free row and put lane and solver logic into the
-channels, the edge rows and the rows under the columns.
+lanes and the solver at a density of at most 65%. On the base of commit
+849820e ``scripts/utilization.tcl`` measures the band at 62.0% after
+placement, 63.2% after the clock tree and 64.2% when routed. The placement
+density target is 0.68. At 0.62, the lowest that the placer accepts for this
+netlist, global placement spread the cells evenly over every free row and put
+lane and solver logic into the channels, the edge rows and the rows under the
+columns.
 
 The rows under the west column hold the ray input registers. The rows under
 the east column hold ``sdu_output``, ``sdu_regs`` and ``sdu_axil``, above the
@@ -1063,10 +1072,14 @@ and the spare cell script removes them after global placement.
        narrow edge rows, where the first global route without this blockage
        was 75 tracks over.
 
-The first global route of the current base ends with 1 track over the
-adjusted capacity on 1 gcell edge, at the corner of the east column's lower
-pair, with free tracks left on that edge, and detailed routing ends with no
-violation (flow logs of the global and detailed route).
+The first global route of the base of commit 849820e ends with 23 tracks over
+the adjusted capacity on 22 gcell edges, all of them vertical and none short
+of real tracks. They lie in the west edge rows beside bank B2, at x = 0 to
+43 um and y = 468 to 547 um, on nets of ``ray_data``, ``smp_in`` and the input
+stage. After the repairs the global route ends with 15 tracks over on 15
+edges, and detailed routing ends with no violation (flow logs of the global
+and detailed route). The layout of commit 5e3ded4, before the decap cells and
+the fitted wire values, had 2 tracks over on 2 edges.
 
 Pins
 ----
@@ -1104,9 +1117,9 @@ two cuts (0.7 um) wide. Such vias close about two tracks fewer on Metal2 and
 Metal4 than vias across the strap's full width. That gives the global router
 3% more vertical capacity, and two cuts still carry a rail's current with a
 wide margin. ``flow/floorplan/pdn.tcl`` sets the straps' offset so that every
-vertical SRAM edge lies as far from a strap as the pitch allows. On the
-current base that is an offset of 6.24 um from the core edge and at least
-6.40 um between any SRAM edge and a strap. With a strap 3 to 4 um from a
+vertical SRAM edge lies as far from a strap as the pitch allows. On the base
+of commit 849820e that is an offset of 6.24 um from the core edge and at
+least 6.40 um between any SRAM edge and a strap. With a strap 3 to 4 um from a
 column's inner edge, the gcells at the bank corners kept 8 to 12 vertical
 tracks against 21 elsewhere and held the last overflow of the global route.
 
@@ -1119,12 +1132,22 @@ of a pin edge, because the bank already blocks Metal1 and Metal3 in the
 gcell row along that edge, where the wires from the SRAM pins run to the
 channel mouth.
 
+After the repairs and before detailed routing, every gap of four sites or
+more in the rows takes one of the kit's decap cells (``sg13g2_decap_8`` or
+``sg13g2_decap_4``), and the narrower gaps take fill cells (``FILL_CELLS`` in
+``flow/config.mk``). The decap cells therefore sit on the rails all over the
+core. Because they are placed before detailed routing, the router sees their
+Metal1 and routes round it, and sign-off's routing, DRC and LVS checks of the
+routed base of commit 849820e found no marker. The specification gives no
+supply noise target, so the amount of decap was not derived from one or
+checked against one.
+
 TopMetal2 is not used, because it belongs to the chip. The static IR drop is
 analysed with ideal sources where the TopMetal1 straps cross the chip's
 TopMetal2 straps, assumed every 100 um for each supply as the integration
 notes state. ``scripts/power_sources.tcl`` writes these points into
-``signoff/habu_sdu_power.toml``, 380 for VDD and 347 for VSS on the current
-base. The limit is 3% per rail.
+``signoff/habu_sdu_power.toml``, 380 for VDD and 347 for VSS on the routed
+base of commit 849820e. The limit is 3% per rail.
 
 Spares
 ------
@@ -1135,16 +1158,18 @@ with a tie-high and two tie-lows for their inputs. Every logic cell must lie
 within 100 um of a cluster. ``flow/floorplan/spares.tcl`` places the clusters
 after global placement in a sweep from the west. The leftmost, then lowest,
 row point out of reach gets the cluster that reaches it and covers the most
-row length besides, until every row is in reach. The bank columns make most free area tall and narrow, and on the
-first placed netlist this sweep needed 90 clusters where a regular lattice of
-140 or 160 um, patched the same way, needed 101 or 102. On the current base
-there are 87 clusters with 2.12% of the cell area, and no cell lies more than
-100 um from one (``scripts/check_floorplan.tcl``).
+row length besides, until every row is in reach. The bank columns make most
+free area tall and narrow, and on the first placed netlist this sweep needed
+90 clusters where a regular lattice of 140 or 160 um, patched the same way,
+needed 101 or 102. On the routed base of commit 849820e there are 87 clusters
+with 2.11% of the cell area, and no cell lies more than 100 um from one
+(``scripts/check_floorplan.tcl``).
 
 Spare flops are chained, their inputs are tied, and each takes the clock of
-most flops within reach of its cluster. That gives 86 spare flops on
-``clk_core`` and 1 on ``clk_cfg``. The first cluster stands at the centre of
-the ``STATUS`` registers, with its flop on the ungated ``clk_core`` tree.
+most flops within reach of its cluster. On the base of commit 849820e that
+puts all 87 spare flops on ``clk_core`` (``spare_clusters.txt`` of the flow).
+The first cluster stands at the centre of the ``STATUS`` registers, with its
+flop on the ungated ``clk_core`` tree.
 
 Clocking
 --------
@@ -1163,8 +1188,8 @@ the net and buffer sizes whose lead over the mean arrival of that SRAM's
 capture registers comes nearest 0.3 ns at the slow corner, with the slew of
 the new branch under 0.18 ns. Near the north banks the middle levels of the
 tree are full, so nets up to 1 mm away are used, and the first buffer sits at
-the net and drives the wire. On the routed base ``scripts/clock_report.tcl``
-measures the leads below.
+the net and drives the wire. On the routed base of commit 849820e
+``scripts/clock_report.tcl`` measures the leads below.
 
 .. list-table::
    :header-rows: 1
@@ -1173,19 +1198,19 @@ measures the leads below.
    * - Corner
      - SRAM clock ahead of the mean of its capture registers
    * - slow
-     - 0.24 to 0.34 ns
+     - 0.28 to 0.36 ns
    * - typical
-     - 0.14 to 0.22 ns
+     - 0.17 to 0.22 ns
    * - fast
-     - 0.09 to 0.15 ns
+     - 0.11 to 0.14 ns
 
 ``clk_cfg`` drives about a thirtieth of the registers, so its tree is much
 shallower than that of ``clk_core``. ``flow/clock/balance_cfg.tcl`` therefore
 delays the ``clk_cfg`` tree as a whole. It inserts ``sg13g2_buf_2`` cells one
 by one between the port and the tree's root until the mean register arrivals
-of the two clocks at the slow corner are closest, which took 10 cells on the
-current base. Sign-off's clock check of the routed base gives these mean
-arrivals.
+of the two clocks at the slow corner are closest, which took 12 cells on the
+base of commit 849820e. Sign-off's clock check of the routed base of that
+commit gives these mean arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -1196,33 +1221,55 @@ arrivals.
      - ``clk_cfg``
      - ``clk_cfg`` later by
    * - slow
-     - 1.535 ns
-     - 1.637 ns
-     - 0.102 ns
+     - 1.757 ns
+     - 1.803 ns
+     - 0.046 ns
    * - typical
-     - 0.975 ns
-     - 1.020 ns
-     - 0.045 ns
+     - 1.112 ns
+     - 1.135 ns
+     - 0.023 ns
    * - fast
-     - 0.651 ns
-     - 0.685 ns
-     - 0.034 ns
+     - 0.745 ns
+     - 0.777 ns
+     - 0.032 ns
 
 These offsets are inside the block and timed by sign-off, so they take
 nothing from the 0.3 ns allowed between the pins. The clock gates of the
 lanes, the slots and the solver stage groups are placed beside the registers
 they drive.
 
-Sign-off's clock check of the routed base of commit 5e3ded4 passes, with a
-skew of 0.210 ns and at most 57 ps of slew at the register clock pins at the
+Sign-off's clock check of the routed base of commit 849820e passes, with a
+skew of 0.285 ns and at most 66 ps of slew at the register clock pins at the
 typical corner. ``scripts/clock_report.tcl`` reads every pin of the tree instead
 and holds it to 150 ps at the typical corner. On that layout the worst tree pin
-is 0.121 ns at the typical corner, and no tree pin is over its Liberty limit at
-any corner. At the slow corner, where no limit of 150 ps applies, 30 tree pins
-are over 150 ps (worst 0.177 ns). On the layout before (9d654c6) the check
+is 0.118 ns at the typical corner, and no tree pin is over its Liberty limit at
+any corner. At the slow corner, where no limit of 150 ps applies, 15 tree pins
+are over 150 ps (worst 0.174 ns). On the layout of commit 9d654c6 the check
 failed with five pins up to 0.156 ns, all at the input of an SRAM clock
-chain's first buffer, because the tap's own net was not part of the choice;
-the SRAM clock script now counts it.
+chain's first buffer, because the tap's own net was not part of the choice.
+The SRAM clock script now counts it.
+
+Wire estimates
+--------------
+
+Placement, the clock tree and the repairs before detailed routing time the
+design on estimated wires. ``flow/layer_rc.tcl`` gives every stage of the flow
+a resistance and capacitance for each routing layer and a resistance for each
+via, one set for each corner. ``scripts/fit_layer_rc.py`` writes it from a fit
+to sign-off's typical extraction of a trial route of the base (16,709 nets of
+30 um or more) and scales the capacitance as sign-off does, by 1.12 at the
+slow corner and 0.88 at the fast corner. The fit gives about 0.44 ohm/um on
+Metal2 to Metal5 and 20 ohm a via cut, where the platform's own values are 1.5
+to 2.5 ohm/um and 2 ohm a cut.
+
+With the platform's values the hold margin of 0.1 ns that the repair aims at
+reached sign-off as +0.018 ns at the fast corner (routed base of commit
+5e3ded4, ``runs/004_signoff.rst``). With the fitted values it reaches sign-off as +0.058 ns (routed base
+of commit 849820e, ``runs/006_decap_and_hold_margin.rst``). The fit comes from
+signal wires, so the estimate still makes the deep ``clk_core`` tree slower
+than the extraction does. Paths within one clock cancel that error, but the
+crossings to ``clk_cfg`` and the SRAM clock taps keep part of it, and the worst
+hold path is such a crossing.
 
 
 Accuracy
@@ -1261,13 +1308,18 @@ Stepping B makes two changes as a metal-only edit of the base layout.
 
 ``ID.STEPPING`` then reads 1. The edit uses only spare cells, at most 30 gates
 and 5 flops. No cell is added, moved or resized, every layer up to and
-including Contact matches the base, and the clock tree stays as it is. The
-RTL in ``rtl/`` and the testbench in ``tb/`` describe the base stepping.
-Stepping B's RTL and testbench are a copy of both with ``eco/stepping_b.patch``
-applied, which ``make stepping-b-sources`` writes to ``build/stepping_b/src``.
-The patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
+including Contact matches the base, and the clock tree stays as it is.
+
+The RTL in ``rtl/`` and the testbench in ``tb/`` describe the base stepping.
+For stepping B, ``make stepping-b-sources`` copies both to
+``build/stepping_b/src`` and applies ``eco/stepping_b.patch`` to the copy. The
+patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
 ``sdu_regs``, turns the stepping tie-low into a tie-high, and sets the
-testbench's expectations to stepping B.
+testbench's expectations to stepping B. ``rtl/`` last changed in commit
+a1b4fd9, which moved the stepping-B code out of it into the patch. The
+netlists that synthesis makes of both steppings are byte-identical to those
+before that commit, so the RTL freeze of commit 985b600 still holds for the
+logic of the base.
 
 Provisions in the base
 ----------------------
@@ -1402,47 +1454,47 @@ Checks of the edit
 streams the stepping-B GDS. The script itself fails when the spare budget is
 exceeded, when an edited net has more than 8 loads, when a net is left
 unrouted, or when any cell was added, removed, moved, flipped or resized. Only
-the edited nets are routed again, 36 on the current base, and the router's
-antenna repair may bridge wires but add no diode, which leaves 0 antenna
-violations.
+the edited nets are routed again, 36 on the base of commit 849820e
+(``eco_edits.txt``), and the router's antenna repair may bridge wires but add
+no diode, which leaves 0 antenna violations.
 
-The table gives the checks of the edit and the layout that each ran on. The
-current base is the routed base of commit 9d654c6, and the earlier one the
-routed base of commit 33a0140, before the outline was resized.
+The table gives the checks of the edit and the layouts, named by commit, that
+each ran on. The current layouts are those of commit 849820e, and the layouts
+of commit 33a0140 are from before the outline was resized.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 24 52 24
 
    * - Check
      - Result
-     - Layout
+     - Layouts
    * - ``make eco-equivalence``
      - The netlist of the stepping-B layout, with ``scan_en`` held at 0 and
        the scan outputs left out, is equivalent to the stepping-B RTL.
-     - current and earlier
+     - 849820e, 5e3ded4, 9d654c6, 33a0140
    * - ``make eco-equivalence ECO_FAULT=base_layout``
      - The base layout, proved against the same RTL, is found not
        equivalent.
-     - earlier
+     - 33a0140
    * - ``make eco-compare``
      - The ten front-end layers through Contact are identical in the two GDS
        files. Metal1 to Metal5 and Via1 to Via4 differ.
-     - earlier
+     - 849820e, 5e3ded4, 33a0140
    * - ``make eco-compare ECO_FAULT=moved_cell``
      - A copy with one cell moved fails on Activ, Contact, pSD and Recog.
-     - earlier
+     - 33a0140
    * - sign-off of stepping B, frozen, structure and equivalence checks
-     - Pass. The equivalence check proves 187 outputs and 3,961 registers
-       against the stepping-B synthesized netlist. On the current base
-       sign-off counts no cell added, moved, resized or removed.
-     - current and earlier
+     - Pass. On 5e3ded4 the equivalence check proves 187 outputs and 3,961
+       registers against the stepping-B synthesized netlist, and sign-off
+       counts no cell added, moved, resized or removed.
+     - 5e3ded4, 9d654c6, 33a0140
    * - sign-off of stepping B, slack, electrical, routing and antenna checks
-     - Pass.
-     - earlier
+     - Pass. On 5e3ded4 they ran in a whole sign-off of stepping B that gave
+       ``SIGNOFF PASS`` (``runs/004_signoff.rst``).
+     - 5e3ded4, 33a0140
 
-On the earlier layout sign-off's figures counted one cell as removed, the old
-stepping tie-low, which had dropped out of the netlist with its last load.
-That is why the tie-low now keeps a load. The layer comparison and the timing,
-electrical, routing and antenna checks of the edit have not yet been repeated
-on the current base.
+On the layouts of commit 33a0140 sign-off's figures counted one cell as
+removed, the old stepping tie-low, which had dropped out of the netlist with
+its last load. That is why the tie-low now keeps a load. Sign-off of stepping B
+has not yet run on the layouts of commit 849820e.
