@@ -67,17 +67,21 @@ hold WNS, func, fast               +0.018 ns    +0.058 ns
 hold, access_data into the banks   +0.018 ns    +0.076 ns
 setup WNS, shift, slow             +4.92 ns     +5.32 ns
 clock latency, skew                1.617, 0.210 1.803, 0.285
-global-route overflow              2 on 2       23 on 22
+global-route overflow              2 on 2       15 on 15
 cell area (decap and fill out)     728,783 um2  740,135 um2
 wire length                        3.19 m       3.29 m
 static IR drop                     0.135%       0.233%
 ================================== ============ ============
 
-Overflow counts tracks over the adjusted capacity on gcell edges. In both
-runs no edge was short of real tracks, and detailed routing finished with no
-violation. The 22 edges of the new run lie at the west edge, x 0 to 43 um and
-y 468 to 547 um, all in the vertical direction, where the ray and sample
-input pins (``ray_data``, ``smp_in``) meet the input stage's registers.
+Overflow counts tracks over the adjusted capacity on gcell edges at the last
+global route, after the repairs (the new run's first route left 23 on 22).
+In both runs no edge was short of real tracks, and detailed routing finished
+with no violation. The 15 edges of the new run lie at the west edge, x 0 to
+36 um and y 468 to 526 um, all in the vertical direction, where the ray and
+sample input pins (``ray_data``, ``smp_in``) meet the input stage's
+registers::
+
+    [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
 
 What is left of the gap. The worst fast-corner hold path is now a crossing
 from ``u_regs.response_rdata[20]`` (clk_core) to ``u_axil.s_axil_rdata[20]``
