@@ -16,3 +16,5 @@ iterations, at up to 2.5 M rays/s a lane, in IHP SG13G2 at 120 MHz.
   power grid, scan, steppings and hand-off views for the chip team.
 - `Design review <design_review.rst>`_: the faults found in the architecture,
   their fixes and the tests that cover them.
+- `Release notes <release_notes.rst>`_: what each release holds and what it
+  leaves open.

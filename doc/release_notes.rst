@@ -1,0 +1,63 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 is the first hand-off of Habu-SDU to chip integration. It holds
+both steppings, the base and the metal-only stepping B, built from one
+checkout by ``make signoff`` and signed off by the whole sign-off run of each.
+The run that released it is recorded in ``runs/007_release_1_0.rst``, and the
+README names its commit.
+
+Contents
+--------
+
+- RTL of the base stepping in ``rtl/``, with one lane (``NUM_LANES = 1``), and
+  the stepping-B change as ``eco/stepping_b.patch``, which make applies to a
+  copy of ``rtl/`` and ``tb/``.
+- The self-checking testbench, the bit-exact model and the generated cases.
+- Constraints for the functional and scan-shift modes.
+- Synthesis, floorplan, power grid, placement, scan, clock tree, routing and
+  ECO scripts, and the sign-off configuration of both steppings.
+- Hand-off views of each stepping, written by ``make views`` into
+  ``build/views``: GDS, DEF, abstract LEF, Liberty at the slow, typical and
+  fast corners, netlist, SPEF and SDC. They are rebuilt from the checkout and
+  not committed.
+
+Changes since the first signed-off layouts
+------------------------------------------
+
+The layouts of commit 5e3ded4 passed sign-off before this release. Against
+them, release 1.0 changes the following.
+
+- Decap cells fill every gap of four sites or more, placed before detailed
+  routing (46,845 cells, 557,378 um2, outside the utilization).
+- The flow's wire estimates use values fitted per corner to sign-off's
+  extraction (``flow/layer_rc.tcl``). Sign-off's hold slack at the fast corner
+  rose from +0.018 to +0.058 ns and its setup slack from +0.564 to +0.710 ns
+  (``runs/006_decap_and_hold_margin.rst``).
+- ``rtl/`` and ``tb/`` describe the base stepping alone. Both synthesized
+  netlists are byte-identical to those before.
+- The bench has a white-box check of the ill-conditioned flag, which the
+  project's own runs enable (``HABU_WHITEBOX_CHECKS``).
+- The commands of the tools stand in ``tools/``, and the make targets have
+  neutral names (``make equivalence``, ``make eco-equivalence``).
+- The README shows a placed view of the layout (``make placement_image``).
+
+Known limitations
+-----------------
+
+- The cell count is 46,306 at synthesis, against about 33,000 in the
+  requirements and about 46,000 planned in the specification for one lane.
+- Three mutants of the ill-conditioned flag survive sign-off's mutants check of
+  the base stepping, where no output shows the flag. The project's own bench
+  runs catch them.
+- The static IR drop assumes chip TopMetal2 straps every 100 um, and the 3%
+  budget is shared with the chip.
+- The accuracy bound is measured over the model's test sets, not proved for
+  every input.
+- Global routing leaves 15 tracks over the adjusted capacity on 15 gcell edges
+  at the west edge. No edge is short of real tracks, and detailed routing
+  finishes with no violation.
