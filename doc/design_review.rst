@@ -14,10 +14,9 @@ run.
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
 are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
 check for both steppings. The layout figures below come from the current
-layout, the routed base of commit 849820e. The whole sign-off run of the base
-stepping on it (``runs/006_decap_and_hold_margin.rst``) passed every check
-except ``record``, which found the wire length 3.3% away from the figure
-recorded for the previous layout. The project's own checks of that layout
+layout, the routed base of commit 849820e. The whole sign-off runs of both
+steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
+``runs/README.rst``, and ``runs/006_decap_and_hold_margin.rst``). The project's own checks of that layout
 (``make final-checks``) all passed.
 
 .. list-table::

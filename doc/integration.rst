@@ -260,8 +260,8 @@ edit of the base layout. On the current layouts (commit 849820e) the layer
 comparison (``make eco-compare``) finds the ten layers through Contact
 identical in the two GDS files. Sign-off's frozen check of stepping B found no
 change in the placement, the layers up to Contact, the clock tree, the pins
-or the outline on the layouts of commit 5e3ded4 (``runs/004_signoff.rst``),
-and has not yet run on the current layouts. Each stepping has its own GDS,
+or the outline on the current layouts, in the whole sign-off run of stepping
+B recorded as run 8 in ``runs/README.rst``. Each stepping has its own GDS,
 netlist, parasitics, Liberty views and constraints.
 
 Software tells the steppings apart by ``ID[3:0]``, read at address 0x0000.

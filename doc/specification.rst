@@ -1486,15 +1486,14 @@ of commit 33a0140 are from before the outline was resized.
      - 33a0140
    * - sign-off of stepping B, frozen, structure and equivalence checks
      - Pass. On 5e3ded4 the equivalence check proves 187 outputs and 3,961
-       registers against the stepping-B synthesized netlist, and sign-off
-       counts no cell added, moved, resized or removed.
-     - 5e3ded4, 9d654c6, 33a0140
+       registers against the stepping-B synthesized netlist. On 849820e and
+       5e3ded4 sign-off counts no cell added, moved, resized or removed.
+     - 849820e, 5e3ded4, 9d654c6, 33a0140
    * - sign-off of stepping B, slack, electrical, routing and antenna checks
-     - Pass. On 5e3ded4 they ran in a whole sign-off of stepping B that gave
-       ``SIGNOFF PASS`` (``runs/004_signoff.rst``).
-     - 5e3ded4, 33a0140
+     - Pass. On 849820e and 5e3ded4 they ran in a whole sign-off of stepping
+       B that gave ``SIGNOFF PASS`` (``runs/README.rst``, runs 8 and 5).
+     - 849820e, 5e3ded4, 33a0140
 
 On the layouts of commit 33a0140 sign-off's figures counted one cell as
 removed, the old stepping tie-low, which had dropped out of the netlist with
-its last load. That is why the tie-low now keeps a load. Sign-off of stepping B
-has not yet run on the layouts of commit 849820e.
+its last load. That is why the tie-low now keeps a load.

@@ -3,8 +3,15 @@ Decap and the hold margin from the flow to sign-off
 
 Layout of commit 849820e (``make final``), judged by
 ``signoff run signoff/habu_sdu.toml --out build/so_main_full_a -j 8`` (17 min).
-Every check passed except ``record``, whose figures this run renews (the wire
-length moved by 3.3%). The trials named below ran the same flow in scratch
+Every check passed except ``record``, because the wire length moved by 3.3%.
+The whole runs of both steppings with ``--record`` at commit 1172db4's parent
+(``--out build/so_rec_a`` and ``build/so_rec_b``, same layouts) then gave::
+
+    SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and renewed ``runs/signoff.csv``. Stepping B's frozen check counted no cell
+added, moved or resized, and its mutants check caught 30 of 30 and 20 of 20. The trials named below ran the same flow in scratch
 copies of the repository and were judged with ``signoff run ... --only slack``.
 
 The hold margin that did not reach sign-off
