@@ -4,8 +4,8 @@ Decap and the hold margin from the flow to sign-off
 Layout of commit 849820e (``make final``), judged by
 ``signoff run signoff/habu_sdu.toml --out build/so_main_full_a -j 8`` (17 min).
 Every check passed except ``record``, because the wire length moved by 3.3%.
-The whole runs of both steppings with ``--record`` at commit 1172db4's parent
-(``--out build/so_rec_a`` and ``build/so_rec_b``, same layouts) then gave::
+The whole runs of both steppings with ``--record`` on the same layouts
+(``--out build/so_rec_a`` and ``build/so_rec_b``) then gave::
 
     SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: rebuilt, levels, faults, record
