@@ -11,8 +11,9 @@ The whole runs of both steppings with ``--record`` on the same layouts
     SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: rebuilt, levels, faults, record
 
 and renewed ``runs/signoff.csv``. Stepping B's frozen check counted no cell
-added, moved or resized, and its mutants check caught 30 of 30 and 20 of 20. The trials named below ran the same flow in scratch
-copies of the repository and were judged with ``signoff run ... --only slack``.
+added, moved or resized, and its mutants check caught 30 of 30 and 20 of 20.
+The trials named below ran the same flow in scratch copies of the repository
+and were judged with ``signoff run ... --only slack``.
 
 The hold margin that did not reach sign-off
 -------------------------------------------
