@@ -8,8 +8,9 @@ Release 1.0
 Release 1.0 is the first hand-off of Habu-SDU to chip integration. It holds
 both steppings, the base and the metal-only stepping B, built from one
 checkout by ``make signoff`` and signed off by the whole sign-off run of each.
-The run that released it is recorded in ``runs/007_release_1_0.rst``, and the
-README names its commit.
+It was built and signed off from commit 3b0836f, in a fresh clone, by
+``make signoff`` and by ``signoff run --release`` for each stepping, all of
+which passed (``runs/007_release_1_0.rst``).
 
 Contents
 --------

@@ -17,6 +17,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 6     6f15ec1 make signoff, fresh clone     +0.564    0         +0.018    2          0     728,783 um2  005_release_from_clone.rst
 7     849820e routed, all but record (a)    +0.710    0         +0.058    15         0     740,135 um2  006_decap_and_hold_margin.rst
 8     849820e routed, sign-off PASS (a, b)  +0.710    0         +0.058    15         0     740,135 um2  006_decap_and_hold_margin.rst
+9     3b0836f release 1.0, fresh clone      +0.710    0         +0.058    15         0     740,135 um2  007_release_1_0.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
