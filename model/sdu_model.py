@@ -10,14 +10,16 @@ import math
 # Fixed formats
 T_BITS = 16           # path lengths, LSB 2^-10 cm (water) or 2^-10 mg/cm^2 (iodine)
 M_BITS = 24           # transmissions, U0.24
-E_FRAC = 32           # exponential and weighted terms, U1.32
-JAC_SHIFT = 16        # Jacobian terms keep the product's bits above this
+E_FRAC = 32           # sums and their addends, scale 2^-32
+MANTISSA_FRAC = 17    # exponential's mantissa, U1.17, before its shift
+JAC_OPERAND_SHIFT = 14  # weighted product bits dropped ahead of the Jacobian multiplies
+JAC_SHIFT = 16        # Jacobian terms keep the product's bits above this (at the sums' scale)
 NUM_BINS = 16
 ITERATIONS = 3
 
-# exp2 table: 32 segments over one octave, value U1.32 and slope
+# exp2 table: 32 segments over one octave, value U1.17 and slope
 EXP_SEGMENTS = 32
-EXP_TABLE = [round((1 << E_FRAC) * 2.0 ** (-i / EXP_SEGMENTS)) for i in range(EXP_SEGMENTS + 1)]
+EXP_TABLE = [round((1 << MANTISSA_FRAC) * 2.0 ** (-i / EXP_SEGMENTS)) for i in range(EXP_SEGMENTS + 1)]
 EXP_VALUE = EXP_TABLE[:EXP_SEGMENTS]
 EXP_SLOPE = [EXP_TABLE[i] - EXP_TABLE[i + 1] for i in range(EXP_SEGMENTS)]
 
@@ -70,14 +72,18 @@ def grid_index(m_top, m_bot):
 # Lane stages for one bin
 
 def lane_bin(tw, ti, mu_w, mu_i, wt, wb):
-    """One bin through lane stages 0 to 6. Returns the six addends of stage 7."""
+    """One bin through lane stages 0 to 7. Returns the six addends of the sums.
+
+    The exponential stays a U1.17 mantissa through the multiplies; its integer
+    shift is applied to each addend at the sums."""
     # stage 0: argument multiplies, truncated to 23 bits
     product_w = (mu_w * tw) >> 9
     product_i = (mu_i * ti) >> 9
 
-    # stage 1: attenuation sum (U8.16 log2 units), integer and fraction
+    # stage 1: attenuation sum (U8.16 log2 units), integer and fraction; the
+    # shift saturates at 63, where every addend is 0
     argument = product_w + product_i
-    shift = argument >> 16
+    shift = min(argument >> 16, 63)
     fraction = argument & 0xFFFF
 
     # stage 2: table read
@@ -86,24 +92,30 @@ def lane_bin(tw, ti, mu_w, mu_i, wt, wb):
     value = EXP_VALUE[index]
     slope = EXP_SLOPE[index]
 
-    # stage 3: interpolation multiply
-    correction = (slope * low) >> 11
+    # stage 3: interpolation multiply, rounded
+    correction = (slope * low + (1 << 10)) >> 11
 
-    # stage 4: subtract, shift by the integer part
+    # stage 4: subtract
     mantissa = value - correction
-    exponential = mantissa >> shift if shift <= E_FRAC else 0
 
-    # stage 5: weight multiplies (U1.32)
-    weighted_top = (wt * exponential) >> 16
-    weighted_bot = (wb * exponential) >> 16
+    # stage 5: weight multiplies, wt * mantissa at 2^-(16 + 17)
+    product_top = wt * mantissa
+    product_bot = wb * mantissa
 
-    # stage 6: Jacobian multiplies
-    jac_top_w = (weighted_top * mu_w) >> JAC_SHIFT
-    jac_top_i = (weighted_top * mu_i) >> JAC_SHIFT
-    jac_bot_w = (weighted_bot * mu_w) >> JAC_SHIFT
-    jac_bot_i = (weighted_bot * mu_i) >> JAC_SHIFT
+    # stage 6: Jacobian multiplies on the top 19 bits of the weighted products
+    jac_operand_top = product_top >> JAC_OPERAND_SHIFT
+    jac_operand_bot = product_bot >> JAC_OPERAND_SHIFT
+    jac_drop = MANTISSA_FRAC - JAC_OPERAND_SHIFT
+    weighted_drop = 16 + MANTISSA_FRAC - E_FRAC
+    unshifted = [product_top >> weighted_drop,
+                 product_bot >> weighted_drop,
+                 (jac_operand_top * mu_w) >> jac_drop,
+                 (jac_operand_top * mu_i) >> jac_drop,
+                 (jac_operand_bot * mu_w) >> jac_drop,
+                 (jac_operand_bot * mu_i) >> jac_drop]
 
-    return weighted_top, weighted_bot, jac_top_w, jac_top_i, jac_bot_w, jac_bot_i
+    # stage 7: the exponential's shift, ahead of the accumulators
+    return tuple(value >> shift for value in unshifted)
 
 
 def lane_window(tw, ti, mu_w, mu_i, weights_top, weights_bot):

@@ -61,9 +61,9 @@ def distance(a, b):
 def test_exp2_table_matches_definition():
     assert len(model.EXP_VALUE) == 32
     for i in range(33):
-        assert model.EXP_TABLE[i] == round(2.0 ** 32 * 2.0 ** (-i / 32))
-    assert model.EXP_VALUE[0] == 1 << 32
-    assert model.EXP_TABLE[32] == 1 << 31
+        assert model.EXP_TABLE[i] == round(2.0 ** 17 * 2.0 ** (-i / 32))
+    assert model.EXP_VALUE[0] == 1 << 17
+    assert model.EXP_TABLE[32] == 1 << 16
     for i in range(32):
         assert model.EXP_SLOPE[i] == model.EXP_TABLE[i] - model.EXP_TABLE[i + 1]
 
@@ -72,18 +72,18 @@ def test_exp2_table_matches_definition():
     assert all(s > 0 for s in model.EXP_SLOPE)
     assert all(a > b for a, b in zip(model.EXP_SLOPE, model.EXP_SLOPE[1:]))
 
-    # widths: value U1.32 in 33 bits, slope in 27 bits
-    assert max(model.EXP_VALUE).bit_length() == 33
-    assert max(model.EXP_SLOPE).bit_length() <= 27
+    # widths: value U1.17 in 18 bits, slope in 12 bits
+    assert max(model.EXP_VALUE).bit_length() == 18
+    assert max(model.EXP_SLOPE).bit_length() <= 12
 
 
 def test_exp2_interpolation_accuracy():
     for fraction in range(1 << 16):
         index = fraction >> 11
         low = fraction & 0x7FF
-        mantissa = model.EXP_VALUE[index] - ((model.EXP_SLOPE[index] * low) >> 11)
-        exact = 2.0 ** 32 * 2.0 ** (-fraction / 65536)
-        assert abs(mantissa - exact) <= 2.0 ** -14 * exact
+        mantissa = model.EXP_VALUE[index] - ((model.EXP_SLOPE[index] * low + 1024) >> 11)
+        exact = 2.0 ** 17 * 2.0 ** (-fraction / 65536)
+        assert abs(mantissa - exact) <= 2.0 ** -14 * exact + 1
 
 
 def test_lane_bin_follows_forward_model():
@@ -93,14 +93,27 @@ def test_lane_bin_follows_forward_model():
                 for _ in range(3000)]
     operands += [(0, 0, 0, 0, 0xFFFF, 0xFFFF), (0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF)]
     for tw, ti, mu_w, mu_i, wt, wb in operands:
-        weighted_top, weighted_bot, jac_tw, jac_ti, jac_bw, jac_bi = model.lane_bin(tw, ti, mu_w, mu_i, wt, wb)
+        addends = model.lane_bin(tw, ti, mu_w, mu_i, wt, wb)
+        weighted_top, weighted_bot, jac_tw, jac_ti, jac_bw, jac_bi = addends
         argument = ((mu_w * tw) >> 9) + ((mu_i * ti) >> 9)
         exponential = 2.0 ** 32 * 2.0 ** (-argument / 65536)
+
+        # every addend fits the 32 bits that stage 7 shifts
+        assert all(value < 1 << 32 for value in addends)
+
+        # weighted terms: the table error and one LSB of the U1.17 mantissa
+        # (up to 2^-16 of it), then one LSB of the shifted value
+        table_error = 2.0 ** -14 + 2.0 ** -16
         for weight, weighted in ((wt, weighted_top), (wb, weighted_bot)):
             exact = weight * 2.0 ** -16 * exponential
-            assert abs(weighted - exact) <= 2.0 ** -14 * exact + 2
-        assert jac_tw == (weighted_top * mu_w) >> 16
-        assert jac_bi == (weighted_bot * mu_i) >> 16
+            assert abs(weighted - exact) <= table_error * exact + 2
+
+        # Jacobian terms: the same, plus the 14 bits dropped from the weighted
+        # product, worth mu / 8 before the shift
+        shift = min(argument >> 16, 63)
+        for weight, mu, jac in ((wt, mu_w, jac_tw), (wt, mu_i, jac_ti), (wb, mu_w, jac_bw), (wb, mu_i, jac_bi)):
+            exact = weight * 2.0 ** -16 * exponential * mu * 2.0 ** -16
+            assert abs(jac - exact) <= table_error * exact + mu / 8.0 / 2.0 ** shift + 2
 
 
 def test_reciprocal_table_matches_definition():

@@ -1,6 +1,8 @@
 // One lane of the forward model. Two ray slots take turns in windows of 16
 // cycles, one energy bin a cycle, through the argument multiplies, the
-// exponential, the weight and Jacobian multiplies and six accumulators. After
+// exponential, the weight and Jacobian multiplies and six accumulators. The
+// exponential stays a mantissa through the multiplies, and its integer part
+// shifts the six addends right ahead of the accumulators. After
 // a slot's window the sums go to the solver, whose update is written into the
 // slot's estimate registers 17 cycles after the window's last argument
 // multiply. Every step follows from the window counter at an offset of 8
@@ -115,32 +117,39 @@ module sdu_lane #(
     logic [22:0]       product_i_s0;
 
     // stages 1 to 4
-    logic [32:0]       exponential_s4;
+    logic [17:0]       mantissa_s4;
+    logic [5:0]        shift_s4;
 
     // weights, stage 5
     logic [63:0]       weight_select;
     logic [31:0]       weight_pair;
-    logic [48:0]       weighted_top_product;
-    logic [48:0]       weighted_bot_product;
-    logic [31:0]       weighted_top_s5;
-    logic [31:0]       weighted_bot_s5;
+    logic [32:0]       weighted_top_s5;
+    logic [32:0]       weighted_bot_s5;
+    logic [5:0]        shift_s5;
     logic [15:0]       mu_w_s5;
     logic [15:0]       mu_i_s5;
 
     // stage 6
-    logic [47:0]       jac_top_w_product;
-    logic [47:0]       jac_top_i_product;
-    logic [47:0]       jac_bot_w_product;
-    logic [47:0]       jac_bot_i_product;
+    logic [34:0]       jac_top_w_product;
+    logic [34:0]       jac_top_i_product;
+    logic [34:0]       jac_bot_w_product;
+    logic [34:0]       jac_bot_i_product;
     logic [31:0]       weighted_top_s6;
     logic [31:0]       weighted_bot_s6;
     logic [31:0]       jac_top_w_s6;
     logic [31:0]       jac_top_i_s6;
     logic [31:0]       jac_bot_w_s6;
     logic [31:0]       jac_bot_i_s6;
+    logic [5:0]        shift_s6;
 
     // stage 7
     logic              accumulate_first;
+    logic [31:0]       weighted_top_addend;
+    logic [31:0]       weighted_bot_addend;
+    logic [31:0]       jac_top_w_addend;
+    logic [31:0]       jac_top_i_addend;
+    logic [31:0]       jac_bot_w_addend;
+    logic [31:0]       jac_bot_i_addend;
     logic [36:0]       sum_top;
     logic [36:0]       sum_bot;
     logic [36:0]       sum_jac_top_w;
@@ -291,10 +300,11 @@ module sdu_lane #(
 
     // Stages 1 to 4: exponential
     sdu_exp2 u_exp2 (
-        .clk         (lane_clk),
-        .product_w   (product_w_s0),
-        .product_i   (product_i_s0),
-        .exponential (exponential_s4)
+        .clk       (lane_clk),
+        .product_w (product_w_s0),
+        .product_i (product_i_s0),
+        .mantissa  (mantissa_s4),
+        .shift     (shift_s4)
     );
 
     // Weight register: the pair {wb, wt} of the bin whose stage 5 is next.
@@ -315,50 +325,58 @@ module sdu_lane #(
         end
     end
 
-    // Stage 5: weight multiplies
-    assign weighted_top_product = 49'(weight_pair[15:0]) * 49'(exponential_s4);
-    assign weighted_bot_product = 49'(weight_pair[31:16]) * 49'(exponential_s4);
-
+    // Stage 5: weight multiplies, U0.16 times the U1.17 mantissa
     always_ff @(posedge lane_clk) begin
-        weighted_top_s5 <= 32'(weighted_top_product >> 16);
-        weighted_bot_s5 <= 32'(weighted_bot_product >> 16);
+        weighted_top_s5 <= 33'(weight_pair[15:0]) * 33'(mantissa_s4);
+        weighted_bot_s5 <= 33'(weight_pair[31:16]) * 33'(mantissa_s4);
+        shift_s5 <= shift_s4;
         mu_w_s5 <= mu_w_flat[16*stage5_bin +: 16];
         mu_i_s5 <= mu_i_flat[16*stage5_bin +: 16];
     end
 
-    // Stage 6: Jacobian multiplies
-    assign jac_top_w_product = 48'(weighted_top_s5) * 48'(mu_w_s5);
-    assign jac_top_i_product = 48'(weighted_top_s5) * 48'(mu_i_s5);
-    assign jac_bot_w_product = 48'(weighted_bot_s5) * 48'(mu_w_s5);
-    assign jac_bot_i_product = 48'(weighted_bot_s5) * 48'(mu_i_s5);
+    // Stage 6: Jacobian multiplies on the top 19 bits of the weighted
+    // products. Both kinds of term leave at the sums' scale of 2^-32.
+    assign jac_top_w_product = 35'(weighted_top_s5[32:14]) * 35'(mu_w_s5);
+    assign jac_top_i_product = 35'(weighted_top_s5[32:14]) * 35'(mu_i_s5);
+    assign jac_bot_w_product = 35'(weighted_bot_s5[32:14]) * 35'(mu_w_s5);
+    assign jac_bot_i_product = 35'(weighted_bot_s5[32:14]) * 35'(mu_i_s5);
 
     always_ff @(posedge lane_clk) begin
-        weighted_top_s6 <= weighted_top_s5;
-        weighted_bot_s6 <= weighted_bot_s5;
-        jac_top_w_s6 <= 32'(jac_top_w_product >> 16);
-        jac_top_i_s6 <= 32'(jac_top_i_product >> 16);
-        jac_bot_w_s6 <= 32'(jac_bot_w_product >> 16);
-        jac_bot_i_s6 <= 32'(jac_bot_i_product >> 16);
+        weighted_top_s6 <= weighted_top_s5[32:1];
+        weighted_bot_s6 <= weighted_bot_s5[32:1];
+        jac_top_w_s6 <= jac_top_w_product[34:3];
+        jac_top_i_s6 <= jac_top_i_product[34:3];
+        jac_bot_w_s6 <= jac_bot_w_product[34:3];
+        jac_bot_i_s6 <= jac_bot_i_product[34:3];
+        shift_s6 <= shift_s5;
     end
+
+    // Stage 7: the exponential's integer part shifts every addend
+    assign weighted_top_addend = weighted_top_s6 >> shift_s6;
+    assign weighted_bot_addend = weighted_bot_s6 >> shift_s6;
+    assign jac_top_w_addend = jac_top_w_s6 >> shift_s6;
+    assign jac_top_i_addend = jac_top_i_s6 >> shift_s6;
+    assign jac_bot_w_addend = jac_bot_w_s6 >> shift_s6;
+    assign jac_bot_i_addend = jac_bot_i_s6 >> shift_s6;
 
     // Stage 7: accumulators, loaded by bin 0 of each window
     assign accumulate_first = stage7_bin == 4'd0;
 
     always_ff @(posedge lane_clk) begin
         if (accumulate_first) begin
-            sum_top <= 37'(weighted_top_s6);
-            sum_bot <= 37'(weighted_bot_s6);
-            sum_jac_top_w <= 37'(jac_top_w_s6);
-            sum_jac_top_i <= 37'(jac_top_i_s6);
-            sum_jac_bot_w <= 37'(jac_bot_w_s6);
-            sum_jac_bot_i <= 37'(jac_bot_i_s6);
+            sum_top <= 37'(weighted_top_addend);
+            sum_bot <= 37'(weighted_bot_addend);
+            sum_jac_top_w <= 37'(jac_top_w_addend);
+            sum_jac_top_i <= 37'(jac_top_i_addend);
+            sum_jac_bot_w <= 37'(jac_bot_w_addend);
+            sum_jac_bot_i <= 37'(jac_bot_i_addend);
         end else begin
-            sum_top <= sum_top + 37'(weighted_top_s6);
-            sum_bot <= sum_bot + 37'(weighted_bot_s6);
-            sum_jac_top_w <= sum_jac_top_w + 37'(jac_top_w_s6);
-            sum_jac_top_i <= sum_jac_top_i + 37'(jac_top_i_s6);
-            sum_jac_bot_w <= sum_jac_bot_w + 37'(jac_bot_w_s6);
-            sum_jac_bot_i <= sum_jac_bot_i + 37'(jac_bot_i_s6);
+            sum_top <= sum_top + 37'(weighted_top_addend);
+            sum_bot <= sum_bot + 37'(weighted_bot_addend);
+            sum_jac_top_w <= sum_jac_top_w + 37'(jac_top_w_addend);
+            sum_jac_top_i <= sum_jac_top_i + 37'(jac_top_i_addend);
+            sum_jac_bot_w <= sum_jac_bot_w + 37'(jac_bot_w_addend);
+            sum_jac_bot_i <= sum_jac_bot_i + 37'(jac_bot_i_addend);
         end
     end
 
