@@ -3,8 +3,15 @@
 // adjugate applied to the residuals, the determinant's reciprocal from a
 // table with interpolation (ln 2 of the Jacobian folded in), and the two step
 // multiplies. The last stage scales the steps back by the sum of all shifts,
-// subtracts them from the slot's estimates and clamps them. A solve can enter
-// every cycle, and each stage's registers are clocked only when it holds one.
+// subtracts them from the slot's estimates and clamps them. Each stage's
+// registers are clocked only when it holds a solve.
+//
+// Solves enter at most every 8 cycles (one a window and lane, lanes 8 cycles
+// apart), so two multipliers serve all eight products: the determinant's in
+// stage 9, the water numerator's in stage 10, the iodine numerator's in
+// stage 11 and the steps in stage 15. These stages lie 1, 2, 3 and 7 cycles
+// after entry and never meet a later solve's. Stage 8's registers hold until
+// stage 11 has read them.
 
 module sdu_solver #(
     parameter int NUM_LANES = 1
@@ -86,21 +93,25 @@ module sdu_solver #(
     logic signed [5:0]        jac_shift_s8;
     logic                     slot_s8;
 
+    // shared multipliers
+    logic signed [18:0]       multiplier_a_left;
+    logic signed [18:0]       multiplier_a_right;
+    logic signed [18:0]       multiplier_b_left;
+    logic signed [18:0]       multiplier_b_right;
+    logic signed [37:0]       multiplier_a_product;
+    logic signed [37:0]       multiplier_b_product;
+
     // stage 9
     logic [35:0]              det_a_s9;
     logic [35:0]              det_b_s9;
-    logic signed [35:0]       num_w_a_s9;
-    logic signed [35:0]       num_w_b_s9;
-    logic signed [35:0]       num_i_a_s9;
-    logic signed [35:0]       num_i_b_s9;
     logic [4:0]               res_shift_s9;
     logic signed [5:0]        jac_shift_s9;
     logic                     slot_s9;
 
     // stage 10
     logic signed [36:0]       det_s10;
-    logic signed [36:0]       num_w_s10;
-    logic signed [36:0]       num_i_s10;
+    logic signed [35:0]       num_w_a_s10;
+    logic signed [35:0]       num_w_b_s10;
     logic [4:0]               res_shift_s10;
     logic signed [5:0]        jac_shift_s10;
     logic                     slot_s10;
@@ -111,17 +122,14 @@ module sdu_solver #(
     logic [5:0]               det_zeros;
     logic                     det_out_of_range;
     logic [15:0]              det_normalized;
-    logic [35:0]              num_magnitude;
-    logic [5:0]               num_length;
-    logic [4:0]               num_shift;
     logic                     negative_s11;
     logic [4:0]               rcp_index_s11;
     logic [10:0]              rcp_low_s11;
     logic [4:0]               det_shift_s11;
     logic                     range_s11;
-    logic signed [17:0]       step_w_s11;
-    logic signed [17:0]       step_i_s11;
-    logic [4:0]               num_shift_s11;
+    logic signed [36:0]       num_w_s11;
+    logic signed [35:0]       num_i_a_s11;
+    logic signed [35:0]       num_i_b_s11;
     logic [4:0]               res_shift_s11;
     logic signed [5:0]        jac_shift_s11;
     logic                     slot_s11;
@@ -132,19 +140,26 @@ module sdu_solver #(
     logic [17:0]              rcp_value_s12;
     logic [12:0]              rcp_slope_s12;
     logic [10:0]              rcp_low_s12;
-    logic signed [18:0]       step_w_s12;
-    logic signed [18:0]       step_i_s12;
-    logic signed [7:0]        exponent_s12;
+    logic                     negative_s12;
+    logic [4:0]               det_shift_s12;
+    logic signed [36:0]       num_w_s12;
+    logic signed [36:0]       num_i_s12;
+    logic [4:0]               res_shift_s12;
+    logic signed [5:0]        jac_shift_s12;
     logic                     range_s12;
     logic                     slot_s12;
 
     // stage 13
     logic [23:0]              rcp_slope_product;
+    logic [35:0]              num_magnitude;
+    logic [5:0]               num_length;
+    logic [4:0]               num_shift;
     logic [17:0]              rcp_value_s13;
     logic [12:0]              rcp_correction_s13;
-    logic signed [18:0]       step_w_s13;
-    logic signed [18:0]       step_i_s13;
-    logic [6:0]               scale_shift_s13;
+    logic                     negative_s13;
+    logic signed [17:0]       step_w_s13;
+    logic signed [17:0]       step_i_s13;
+    logic signed [7:0]        exponent_s13;
     logic                     range_s13;
     logic                     slot_s13;
 
@@ -152,7 +167,7 @@ module sdu_solver #(
     logic [17:0]              rcp_s14;
     logic signed [18:0]       step_w_s14;
     logic signed [18:0]       step_i_s14;
-    logic [6:0]               scale_shift_s14;
+    logic signed [7:0]        exponent_s14;
     logic                     range_s14;
     logic                     slot_s14;
 
@@ -285,24 +300,56 @@ module sdu_solver #(
         slot_s8 <= slot_in;
     end
 
-    // Stage 9: determinant and adjugate products
+    // Shared multipliers: operands chosen by the stage that holds a solve,
+    // all as 19-bit signed values
+    always_comb begin
+        multiplier_a_left = '0;
+        multiplier_a_right = '0;
+        multiplier_b_left = '0;
+        multiplier_b_right = '0;
+        if (stage_valid[8]) begin
+            multiplier_a_left = $signed({1'b0, n00_s8});
+            multiplier_a_right = $signed({1'b0, n11_s8});
+            multiplier_b_left = $signed({1'b0, n01_s8});
+            multiplier_b_right = $signed({1'b0, n10_s8});
+        end
+        if (stage_valid[9]) begin
+            multiplier_a_left = $signed({1'b0, n11_s8});
+            multiplier_a_right = 19'(r_top_s8);
+            multiplier_b_left = $signed({1'b0, n01_s8});
+            multiplier_b_right = 19'(r_bot_s8);
+        end
+        if (stage_valid[10]) begin
+            multiplier_a_left = $signed({1'b0, n00_s8});
+            multiplier_a_right = 19'(r_bot_s8);
+            multiplier_b_left = $signed({1'b0, n10_s8});
+            multiplier_b_right = 19'(r_top_s8);
+        end
+        if (stage_valid[14]) begin
+            multiplier_a_left = step_w_s14;
+            multiplier_a_right = $signed({1'b0, rcp_s14});
+            multiplier_b_left = step_i_s14;
+            multiplier_b_right = $signed({1'b0, rcp_s14});
+        end
+    end
+
+    assign multiplier_a_product = 38'(multiplier_a_left) * 38'(multiplier_a_right);
+    assign multiplier_b_product = 38'(multiplier_b_left) * 38'(multiplier_b_right);
+
+    // Stage 9: determinant products
     always_ff @(posedge stage_clk[9]) begin
-        det_a_s9 <= 36'(n00_s8) * 36'(n11_s8);
-        det_b_s9 <= 36'(n01_s8) * 36'(n10_s8);
-        num_w_a_s9 <= $signed({18'd0, n11_s8}) * 36'(r_top_s8);
-        num_w_b_s9 <= $signed({18'd0, n01_s8}) * 36'(r_bot_s8);
-        num_i_a_s9 <= $signed({18'd0, n00_s8}) * 36'(r_bot_s8);
-        num_i_b_s9 <= $signed({18'd0, n10_s8}) * 36'(r_top_s8);
+        det_a_s9 <= 36'(multiplier_a_product);
+        det_b_s9 <= 36'(multiplier_b_product);
         res_shift_s9 <= res_shift_s8;
         jac_shift_s9 <= jac_shift_s8;
         slot_s9 <= slot_s8;
     end
 
-    // Stage 10: determinant and numerators
+    // Stage 10: determinant, water numerator products
     always_ff @(posedge stage_clk[10]) begin
         det_s10 <= $signed(37'(det_a_s9) - 37'(det_b_s9));
-        num_w_s10 <= 37'(num_w_a_s9) - 37'(num_w_b_s9);
-        num_i_s10 <= 37'(num_i_a_s9) - 37'(num_i_b_s9);
+        num_w_a_s10 <= 36'(multiplier_a_product);
+        num_w_b_s10 <= 36'(multiplier_b_product);
         res_shift_s10 <= res_shift_s9;
         jac_shift_s10 <= jac_shift_s9;
         slot_s10 <= slot_s9;
@@ -316,11 +363,7 @@ module sdu_solver #(
     assign det_out_of_range = det_zeros > 6'd16;
     assign det_normalized = 16'((det_magnitude << det_zeros) >> 19);
 
-    // Stage 11: numerators normalized together to 18 bits signed
-    assign num_magnitude = 36'(num_w_s10 ^ {37{num_w_s10[36]}}) | 36'(num_i_s10 ^ {37{num_i_s10[36]}});
-    assign num_length = bit_length(37'(num_magnitude));
-    assign num_shift = (num_length > 6'd17) ? 5'(num_length - 6'd17) : 5'd0;
-
+    // Stage 11: water numerator, iodine numerator products
     always_ff @(posedge stage_clk[11]) begin
         negative_s11 <= det_negative;
         if (det_out_of_range) begin
@@ -333,9 +376,9 @@ module sdu_solver #(
             det_shift_s11 <= 5'(det_zeros);
         end
         range_s11 <= det_out_of_range;
-        step_w_s11 <= 18'(num_w_s10 >>> num_shift);
-        step_i_s11 <= 18'(num_i_s10 >>> num_shift);
-        num_shift_s11 <= num_shift;
+        num_w_s11 <= 37'(num_w_a_s10) - 37'(num_w_b_s10);
+        num_i_a_s11 <= 36'(multiplier_a_product);
+        num_i_b_s11 <= 36'(multiplier_b_product);
         res_shift_s11 <= res_shift_s10;
         jac_shift_s11 <= jac_shift_s10;
         slot_s11 <= slot_s10;
@@ -418,19 +461,17 @@ module sdu_solver #(
         endcase
     end
 
-    // Stage 12: step signs follow the determinant's; exponent of the step
+    // Stage 12: reciprocal table read, iodine numerator
     always_ff @(posedge stage_clk[12]) begin
         rcp_value_s12 <= table_value;
         rcp_slope_s12 <= table_slope;
         rcp_low_s12 <= rcp_low_s11;
-        if (negative_s11) begin
-            step_w_s12 <= -19'(step_w_s11);
-            step_i_s12 <= -19'(step_i_s11);
-        end else begin
-            step_w_s12 <= 19'(step_w_s11);
-            step_i_s12 <= 19'(step_i_s11);
-        end
-        exponent_s12 <= 8'(det_shift_s11) + 8'(res_shift_s11) - 8'(jac_shift_s11) + 8'(num_shift_s11) + STEP_EXPONENT;
+        negative_s12 <= negative_s11;
+        det_shift_s12 <= det_shift_s11;
+        num_w_s12 <= num_w_s11;
+        num_i_s12 <= 37'(num_i_a_s11) - 37'(num_i_b_s11);
+        res_shift_s12 <= res_shift_s11;
+        jac_shift_s12 <= jac_shift_s11;
         range_s12 <= range_s11;
         slot_s12 <= slot_s11;
     end
@@ -438,31 +479,42 @@ module sdu_solver #(
     // Stage 13: interpolation multiply
     assign rcp_slope_product = 24'(rcp_slope_s12) * 24'(rcp_low_s12);
 
+    // Stage 13: numerators normalized together to 18 bits signed
+    assign num_magnitude = 36'(num_w_s12 ^ {37{num_w_s12[36]}}) | 36'(num_i_s12 ^ {37{num_i_s12[36]}});
+    assign num_length = bit_length(37'(num_magnitude));
+    assign num_shift = (num_length > 6'd17) ? 5'(num_length - 6'd17) : 5'd0;
+
     always_ff @(posedge stage_clk[13]) begin
         rcp_value_s13 <= rcp_value_s12;
         rcp_correction_s13 <= 13'(rcp_slope_product >> 11);
-        step_w_s13 <= step_w_s12;
-        step_i_s13 <= step_i_s12;
-        scale_shift_s13 <= 7'(EXPONENT_MAX - exponent_s12);
+        negative_s13 <= negative_s12;
+        step_w_s13 <= 18'(num_w_s12 >>> num_shift);
+        step_i_s13 <= 18'(num_i_s12 >>> num_shift);
+        exponent_s13 <= 8'(det_shift_s12) + 8'(res_shift_s12) - 8'(jac_shift_s12) + 8'(num_shift) + STEP_EXPONENT;
         range_s13 <= range_s12;
         slot_s13 <= slot_s12;
     end
 
-    // Stage 14: subtract
+    // Stage 14: subtract; step signs follow the determinant's
     always_ff @(posedge stage_clk[14]) begin
         rcp_s14 <= rcp_value_s13 - 18'(rcp_correction_s13);
-        step_w_s14 <= step_w_s13;
-        step_i_s14 <= step_i_s13;
-        scale_shift_s14 <= scale_shift_s13;
+        if (negative_s13) begin
+            step_w_s14 <= -19'(step_w_s13);
+            step_i_s14 <= -19'(step_i_s13);
+        end else begin
+            step_w_s14 <= 19'(step_w_s13);
+            step_i_s14 <= 19'(step_i_s13);
+        end
+        exponent_s14 <= exponent_s13;
         range_s14 <= range_s13;
         slot_s14 <= slot_s13;
     end
 
     // Stage 15: step multiplies
     always_ff @(posedge stage_clk[15]) begin
-        product_w_s15 <= 36'(step_w_s14) * $signed({18'd0, rcp_s14});
-        product_i_s15 <= 36'(step_i_s14) * $signed({18'd0, rcp_s14});
-        scale_shift_s15 <= scale_shift_s14;
+        product_w_s15 <= 36'(multiplier_a_product);
+        product_i_s15 <= 36'(multiplier_b_product);
+        scale_shift_s15 <= 7'(EXPONENT_MAX - exponent_s14);
         upd_range <= range_s14;
         upd_slot <= slot_s14;
     end
@@ -517,10 +569,20 @@ module sdu_solver #(
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0(handoff_valid))
         else $error("two hand-offs in one cycle");
 
+    // The shared multipliers serve one stage a cycle, and stage 8's
+    // registers hold until stage 11 has read them
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $onehot0({stage_valid[8], stage_valid[9], stage_valid[10], stage_valid[14]}))
+        else $error("two stages on the shared multipliers");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     |handoff_valid |-> !(stage_valid[8] || stage_valid[9] || stage_valid[10]))
+        else $error("hand-off while stage 8 is still read");
+
     // The scale amount covers the exponent's whole range
     assert property (@(posedge clk) disable iff (!rst_n)
-                     stage_valid[12] |-> (exponent_s12 >= -8'sd62) && (exponent_s12 <= EXPONENT_MAX))
-        else $error("step exponent %0d out of range", exponent_s12);
+                     stage_valid[14] |-> (exponent_s14 >= -8'sd62) && (exponent_s14 <= EXPONENT_MAX))
+        else $error("step exponent %0d out of range", exponent_s14);
 
     initial begin
         assert (NUM_LANES >= 1 && NUM_LANES <= 2)
