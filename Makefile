@@ -229,5 +229,6 @@ test:
 
 FORCE:
 
-# Own checks: scan flush, four-state reset check, equivalence
-include tools/checks.mk tools/equivalence.mk tools/eco.mk
+# Own checks: scan flush, four-state reset check, equivalence, equivalence of
+# one-line mutants
+include tools/checks.mk tools/equivalence.mk tools/eco.mk tools/mutant_equivalence.mk
