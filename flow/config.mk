@@ -35,11 +35,22 @@ export OR_SEED = 1
 # Synthesis (netlist read in)
 export POST_SYNTH_TCL = flow/post_synth.tcl
 
-# Floorplan: the outline is derived in the floorplan script (die twice as
-# wide as tall, 52% utilization); the script places the SRAMs, the pin script
-# the ports
-export DIE_AREA = 0 0 2336.04 1168.02
-export CORE_AREA = 15.36 7.56 2320.32 1160.46
+# Outline: die twice as wide as tall, with the final standard cells (logic,
+# spares, ties, clock and repair buffers; no fill or decap) at 52% of the
+# core less the SRAM footprints. FINAL_CELL_AREA is that final cell area in
+# um2, the one figure the outline follows; flow/floorplan/outline.tcl
+# derives the die and core from it ("tclsh flow/floorplan/outline.tcl
+# report 600000" prints the steps), and the floorplan script compares it
+# with the netlist that it reads. 600,000 um2: the netlist of 33,222 cells
+# (synthesis of 10:05 on 2026-12-25) reached 599,561 um2 at global route
+# in this floorplan sized for 580,000 (runs/010_layout_cells.rst).
+export FINAL_CELL_AREA = 600000
+export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
+export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
+
+# Floorplan: the floorplan script places the SRAMs and the keep-outs and
+# keeps lane and solver together in the centre band, the pin script the
+# ports
 export FOOTPRINT_TCL = flow/floorplan/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export IO_CONSTRAINTS = flow/floorplan/pins.tcl

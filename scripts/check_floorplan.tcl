@@ -76,8 +76,16 @@ close $handle
 foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     check settings [dict exists $settings $name] "$config_file sets no $name"
 }
+# A setting derived by make ($(shell ...)) is read back through make
+proc setting_value {config_file settings name} {
+    set value [dict get $settings $name]
+    if {[string first {$(} $value] >= 0} {
+        set value [exec make -s --no-print-directory -f $config_file --eval "print-setting: ; @echo \$($name)" print-setting]
+    }
+    return $value
+}
 if {[dict exists $settings DIE_AREA]} {
-    set given [lmap value [dict get $settings DIE_AREA] {expr {round($value * $dbu)}}]
+    set given [lmap value [setting_value $config_file $settings DIE_AREA] {expr {round($value * $dbu)}}]
     check settings [expr {$given eq $die}] "DIE_AREA [dict get $settings DIE_AREA] is not the design's die"
 }
 if {[dict exists $settings MAX_ROUTING_LAYER]} {

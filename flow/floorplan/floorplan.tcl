@@ -2,29 +2,13 @@
 
 # Outline
 #
-# The die and core come from DIE_AREA and CORE_AREA. The outline is a
-# rectangle twice as wide as tall, sized so that standard cells cover 52%
-# of the core less the SRAM footprints. Standard cells count logic, spares,
-# ties, clock and repair buffers, but no fill or decap.
-#
-# The first full pass, on a core sized with 20% of growth, measured how
-# much the netlist grows: from 0.6548 mm2 with scan flops to 0.7280 mm2
-# routed, spares (2.2%) included, or 11.2%.
-#
-#   SRAMs    8 x 784.48 x 191.34 + 416.64 x 118.78            1.2503 mm2
-#   cells    first netlist with scan flops                     0.6548 mm2
-#            x 1.112 for spares, tree, repair and hold buffers 0.7280 mm2
-#   core     0.7280 / 0.52 + 1.2503                            2.6503 mm2
-#   height   sqrt(2.6503 / 2)                                  1.1511 mm
-#
-# The core snaps to whole sites (0.48 um) and rows (3.78 um) from the die
-# origin: 4802 sites by 305 rows, 2304.96 x 1152.90 um, for 51.7% with the
-# measured cells. With 7.56 um of margin south and north the die is
-# 1168.02 um tall and exactly 2336.04 um wide, and the core starts 15.36 um
-# from the west edge and ends 15.72 um from the east edge (DIE_AREA = 0 0
-# 2336.04 1168.02, CORE_AREA = 15.36 7.56 2320.32 1160.46). The script
-# prints the same forecast for the netlist that it reads, counting flops
-# not yet swapped as scan flops.
+# The die and core come from DIE_AREA and CORE_AREA, which flow/config.mk
+# derives from one figure, FINAL_CELL_AREA, the final standard-cell area
+# (logic, spares, ties, clock and repair buffers; no fill or decap), by
+# flow/floorplan/outline.tcl: a die twice as wide as tall whose core less
+# the SRAM footprints holds those cells at 52%. This script prints that
+# derivation's figures for the core it finds and compares FINAL_CELL_AREA
+# with the netlist that it reads (flops counted as scan flops).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -135,20 +119,22 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [$twin getWidth] * [$twin getHeight] - $area}]
     }
 }
-set growth 1.112
 set target_utilization 0.52
 set cell_area_um2 [expr {$cell_area / double($dbu * $dbu)}]
 set macro_area_um2 [expr {$macro_area / double($dbu * $dbu)}]
 set core_area_um2 [expr {$core_width * double($core_height) / ($dbu * $dbu)}]
-set forecast [expr {$growth * $cell_area_um2 / ($core_area_um2 - $macro_area_um2)}]
-set needed_core_um2 [expr {$growth * $cell_area_um2 / $target_utilization + $macro_area_um2}]
-set needed_height [expr {sqrt($needed_core_um2 / 2.0)}]
-puts [format "floorplan: cells %.0f um2 (with scan), x %.2f = %.0f um2; SRAMs %.0f um2; core %.0f um2" \
-    $cell_area_um2 $growth [expr {$growth * $cell_area_um2}] $macro_area_um2 $core_area_um2]
-puts [format "floorplan: forecast utilization %.1f%% against %.0f%%; that target needs a core of %.0f x %.0f um" \
-    [expr {100 * $forecast}] [expr {100 * $target_utilization}] [expr {2 * $needed_height}] $needed_height]
-if {abs($forecast - $target_utilization) > 0.03} {
-    puts "floorplan: WARNING forecast utilization is more than 3 points from the target; resize DIE_AREA and CORE_AREA"
+set final_area_um2 $::env(FINAL_CELL_AREA)
+set growth [expr {$final_area_um2 / $cell_area_um2}]
+set forecast [expr {$final_area_um2 / ($core_area_um2 - $macro_area_um2)}]
+puts [format "floorplan: netlist cells %.0f um2 (with scan); FINAL_CELL_AREA %.0f um2 (x %.3f); SRAMs %.0f um2; core %.0f um2" \
+    $cell_area_um2 $final_area_um2 $growth $macro_area_um2 $core_area_um2]
+puts [format "floorplan: core %.2f x %.2f um; forecast utilization %.1f%% against %.0f%%" \
+    [to_um $core_width] [to_um $core_height] [expr {100 * $forecast}] [expr {100 * $target_utilization}]]
+if {abs($forecast - $target_utilization) > 0.01} {
+    error "floorplan: the core does not hold FINAL_CELL_AREA at [expr {100 * $target_utilization}]%; DIE_AREA and CORE_AREA are not derived from it"
+}
+if {$growth < 1.0 || $growth > 1.25} {
+    puts "floorplan: WARNING FINAL_CELL_AREA is [format %.3f $growth] times the netlist's cells, outside the 1.00 to 1.25 seen from netlist to route; renew it"
 }
 
 # The flow's macro placer soft-blocks the macros and every channel between
@@ -167,22 +153,32 @@ foreach name [concat $bank_names [list $grid_name]] {
 
 # Column geometry
 #
-# West column B0-B3 and east column B4-B7, each pushed north. From the
-# north: bank (pins down), channel, bank mirrored (pins up), gap, bank,
-# channel, bank mirrored. The pin edges sit on row boundaries so that the
-# channel holds whole rows.
-set edge_rows_width [expr {50 * $site_width}]
-# Channels of 27 rows (102 um), over the least of 80 um. The read, write
-# and address buses of two banks leave each channel for the centre band,
-# and at 22 rows (83 um) the first global route of the full netlist kept
-# an overflow of 17 tracks at the channel mouths after repair; at 27 rows, 2.
+# West column B0-B3 and east column B4-B7, each against its core edge and
+# pushed north. From the north: bank (pins down), channel, bank mirrored
+# (pins up), gap, bank, channel, bank mirrored. The pin edges sit on row
+# boundaries so that each channel holds whole rows. Release 1.0 kept 50
+# sites of rows between each column and the core edge; cells there could
+# reach the rest only by vertical wires in that 24 um strip, which held the
+# west edge's overflow, so the columns now stand at the core edges and the
+# rows go to the centre band.
+#
+# Channels take what the core height leaves after the four banks, the pair
+# gap and 120 um of rows below the column (ray input stage west, output,
+# registers and AXI east), up to 27 rows (102 um). At 22 rows (83 um) the
+# read, write and address buses of two banks overflowed the channel
+# mouths in release 1.0; 80 um is the least.
 set channel_min [expr {80 * $dbu}]
-set channel_rows 27
-set channel_height [expr {$channel_rows * $row_height}]
 set gap_min [expr {10 * $dbu}]
+set rows_below_min [expr {120 * $dbu}]
+set channel_rows_max 27
+set channel_rows [expr {min($channel_rows_max, \
+    ($core_height - 4 * $bank_height - $gap_min - $row_height - $rows_below_min) / (2 * $row_height))}]
+set channel_height [expr {$channel_rows * $row_height}]
+puts [format "floorplan: channels of %d rows (%.2f um): core %.2f - 4 banks %.2f - gap %.2f - 120 rows below, halved" \
+    $channel_rows [to_um $channel_height] [to_um $core_height] [to_um [expr {4 * $bank_height}]] [to_um $gap_min]]
 
-set west_x [expr {$core_llx + $edge_rows_width}]
-set east_x [row_floor [expr {$core_urx - $edge_rows_width - $bank_width}] $row_origin_x $site_width]
+set west_x $core_llx
+set east_x [row_floor [expr {$core_urx - $bank_width}] $row_origin_x $site_width]
 
 set upper_pins_y [row_floor [expr {$core_ury - $bank_height}] $row_origin_y $row_height]
 set upper_mirrored_top [expr {$upper_pins_y - $channel_height}]
@@ -257,19 +253,6 @@ proc partial_blockage {x1 y1 x2 y2 density} {
         [to_um $x1] [to_um $y1] [to_um $x2] [to_um $y2] $density]
 }
 
-# Outer half of the west column's lower channel
-#
-# The ray input registers under the west column draw the lane's estimate
-# registers after them, and global placement then put lane and solver
-# logic into the outer part of the lower channel. Between there and the
-# rows under the column the only way round bank B3 is through the narrow
-# edge rows, where the first global route without this blockage was 75
-# tracks over. The bank's own cells in that half, its input drivers and
-# tie cells, take about 5% of it.
-set outer_density 15
-partial_blockage $west_x [expr {$lower_pins_y - $channel_height}] \
-    [expr {$west_x + $bank_width / 2}] $lower_pins_y $outer_density
-
 # Channel mouths
 #
 # Each channel's capture bus leaves at the mouth and turns north or south
@@ -333,7 +316,7 @@ foreach first $macro_names {
 
 # Rows under each column hold the ray input registers (west) and the
 # output, register and AXI logic (east)
-set vertical_budget_min_rows_below [expr {120 * $dbu}]
+set vertical_budget_min_rows_below $rows_below_min
 foreach column {0 4} {
     set boxes {}
     set sides {}

@@ -36,7 +36,12 @@ set macro_edges {}
 foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        lappend macro_edges [$box xMin] [$box xMax]
+        # edges on the core boundary have no wires beside them
+        foreach edge [list [$box xMin] [$box xMax]] {
+            if {$edge > [$core xMin] && $edge < [$core xMax]} {
+                lappend macro_edges $edge
+            }
+        }
     }
 }
 
