@@ -176,7 +176,11 @@ Lane stages
 -----------
 
 The lane computes one bin per cycle through stages 0 to 7. All shifts
-truncate (floor) and all values are unsigned.
+truncate (floor) and all values are unsigned. The exponential stays a U1.17
+mantissa through the weight and Jacobian multiplies, and its integer part
+shifts the six addends right in stage 7, just ahead of the accumulators. That
+keeps the multipliers narrow (16 x 18 and 19 x 16) while a bin whose
+exponential is small loses no relative precision before the shift.
 
 .. list-table::
    :header-rows: 1
@@ -197,40 +201,52 @@ truncate (floor) and all values are unsigned.
      - ``product_w + product_i``, U8.16
    * - 1
      - ``shift``, ``fraction``
-     - 8, 16
-     - ``argument[23:16]`` and ``argument[15:0]``
+     - 6, 16
+     - ``argument[23:16]`` saturated at 63, and ``argument[15:0]``
    * - 2
      - ``value``, ``slope``
-     - 33, 27
-     - ``EXP_VALUE[fraction[15:11]]`` (U1.32) and
+     - 18, 12
+     - ``EXP_VALUE[fraction[15:11]]`` (U1.17) and
        ``EXP_SLOPE[fraction[15:11]]``
    * - 3
      - ``correction``
-     - 27
-     - :math:`(slope \cdot fraction[10{:}0]) \gg 11`
+     - 12
+     - :math:`(slope \cdot fraction[10{:}0] + 2^{10}) \gg 11`, rounded
    * - 4
-     - ``exponential``
-     - 33
-     - ``(value - correction) >> shift``, U1.32, and 0 when ``shift`` is
-       above 32
+     - ``mantissa``
+     - 18
+     - ``value - correction``, U1.17; ``shift`` travels beside it
    * - 5
-     - ``weighted_top``, ``weighted_bot``
+     - ``product_top``, ``product_bot``
+     - 33
+     - :math:`w_T \cdot mantissa` and :math:`w_B \cdot mantissa`, scale
+       :math:`2^{-33}`
+   * - 6
+     - two weighted terms
      - 32
-     - :math:`(w_T \cdot exponential) \gg 16` and
-       :math:`(w_B \cdot exponential) \gg 16`, U0.32
+     - :math:`product \gg 1`, scale :math:`2^{-32}`
    * - 6
      - four Jacobian terms
      - 32
-     - :math:`(weighted \cdot mu) \gg 16` for the pairs (top, W), (top, I),
-       (bottom, W), (bottom, I)
+     - :math:`((product \gg 14) \cdot mu) \gg 3` for the pairs (top, W),
+       (top, I), (bottom, W), (bottom, I)
+   * - 7
+     - six addends
+     - 32
+     - each stage-6 term shifted right by ``shift``
    * - 7
      - six sums
      - 37
-     - the six stage-7 addends summed over the 16 bins of a window
+     - the six addends summed over the 16 bins of a window
 
-A weighted term is below :math:`2^{32}` because a weight is below 1, and a
-Jacobian term is below :math:`2^{32}` because a coefficient is below
-:math:`2^{16}`. Sixteen such terms need 36 bits, and the sums have one more.
+A weighted term is below :math:`2^{32}` because a weight is below 1 and the
+mantissa at most 1, and a Jacobian term is below :math:`2^{32}` because a
+coefficient is below :math:`2^{16}`. Sixteen such terms need 36 bits, and the
+sums have one more. The shift saturates at 63, where every addend is 0. The
+Jacobian multiplies take only the top 19 bits of the weighted products: the
+Jacobian sets the step's direction, not the point that the iteration
+converges to, and 19 bits kept the model's accuracy (see Accuracy). The
+signal sums, which set that point, keep the whole product.
 
 The sums carry fixed scales that the step derivation below uses. The signal
 sums are :math:`S \cdot 2^{32}`. A Jacobian sum is
@@ -241,12 +257,13 @@ Exponential table
 -----------------
 
 The exponential table has 32 segments over one octave. With
-:math:`E_i = \mathrm{round}(2^{32} \cdot 2^{-i/32})` for *i* = 0 to 32,
+:math:`E_i = \mathrm{round}(2^{17} \cdot 2^{-i/32})` for *i* = 0 to 32,
 ``EXP_VALUE[i]`` is :math:`E_i` and ``EXP_SLOPE[i]`` is
-:math:`E_i - E_{i+1}`. The first entry is :math:`2^{32}`, which is why the
-value is 33 bits wide. Because :math:`2^{-x}` is convex, linear interpolation
-lies slightly above the curve. Over all 65,536 fractions the interpolated
-mantissa is within :math:`2^{-14}` (relative) of :math:`2^{32} \cdot
+:math:`E_i - E_{i+1}`. The first entry is :math:`2^{17}`, which is why the
+value is 18 bits wide, and the largest slope (2,809) needs 12 bits. Because
+:math:`2^{-x}` is convex, linear interpolation lies slightly above the curve.
+Over all 65,536 fractions the interpolated mantissa is within
+:math:`2^{-14}` (relative) plus one LSB of :math:`2^{17} \cdot
 2^{-fraction/65536}` (``test_exp2_interpolation_accuracy``).
 
 Solver stages
@@ -281,15 +298,26 @@ The solver takes the six sums of a slot and computes stages 8 to 16.
      - ``det_a``, ``det_b``
      - 36
      - ``n00 * n11`` and ``n01 * n10``
-   * - 9
-     - four numerator products
-     - 36, signed
-     - ``n11 * r_top``, ``n01 * r_bot``, ``n00 * r_bot``, ``n10 * r_top``
    * - 10
-     - ``det``, ``num_w``, ``num_i``
+     - ``det``
      - 37, signed
-     - ``det_a - det_b``, ``n11*r_top - n01*r_bot``,
-       ``n00*r_bot - n10*r_top``
+     - ``det_a - det_b``
+   * - 10
+     - water numerator products
+     - 36, signed
+     - ``n11 * r_top`` and ``n01 * r_bot``
+   * - 11
+     - ``num_w``
+     - 37, signed
+     - ``n11*r_top - n01*r_bot``
+   * - 11
+     - iodine numerator products
+     - 36, signed
+     - ``n00 * r_bot`` and ``n10 * r_top``
+   * - 12
+     - ``num_i``
+     - 37, signed
+     - ``n00*r_bot - n10*r_top``
    * - 11
      - ``det_shift``, range flag, normalized magnitude
      - 5, 1, 36
@@ -308,12 +336,15 @@ The solver takes the six sums of a slot and computes stages 8 to 16.
      - ``rcp``
      - 18
      - ``value - correction``, U1.17
-   * - 11 to 14
+   * - 13
      - ``step_w``, ``step_i``, ``num_shift``
      - 18, signed
      - ``num_w`` and ``num_i`` shifted right by the smallest common
-       ``num_shift`` that makes both fit 18 signed bits, then negated when
-       ``det`` is negative
+       ``num_shift`` that makes both fit 18 signed bits
+   * - 14
+     - ``step_w``, ``step_i``
+     - 19, signed
+     - negated when ``det`` is negative
    * - 15
      - two step products
      - 36, signed
@@ -478,7 +509,7 @@ argument multiply.
      - 4
      - 16s + 19
      - lane
-     - subtract, shift by the integer part
+     - subtract
    * - 5
      - 5
      - 16s + 20
@@ -493,7 +524,7 @@ argument multiply.
      - 7
      - 16s + 22
      - lane
-     - six accumulators complete
+     - shift by the integer part, six accumulators complete
    * - 8
      - 8
      - 16s + 23
@@ -503,17 +534,18 @@ argument multiply.
      - 9
      - 16s + 24
      - solver
-     - two determinant products, four adjugate-by-residual products
+     - two determinant products
    * - 10
      - 10
      - 16s + 25
      - solver
-     - determinant and numerators
+     - determinant, water numerator products
    * - 11
      - 11
      - 16s + 26
      - solver
-     - sign, leading-zero count, range flag, normalization
+     - sign, leading-zero count, range flag, normalization; water
+       numerator; iodine numerator products
    * - 12
      - 12
      - 16s + 27
@@ -545,9 +577,20 @@ argument multiply.
      - lane
      - argument multiplies of bin 0 of the next iteration
 
-The numerators are normalized and given the determinant's sign alongside the
-reciprocal, within stages 11 to 14. Every multiply in the loop has a stage of
-its own and takes most of the 8.333 ns period. A simulation assertion in the
+The iodine numerator is formed in stage 12, and both numerators are
+normalized in stage 13 and given the determinant's sign in stage 14,
+alongside the reciprocal. Every multiply in the loop has a stage of its own
+and takes most of the 8.333 ns period.
+
+The solver has two multipliers (19 x 19, signed), and they serve all eight
+products of a solve: the determinant's in stage 9, the water numerator's in
+stage 10, the iodine numerator's in stage 11 and the steps in stage 15. Solves
+enter at most once every 8 cycles (a lane hands off once a window, and two
+lanes are 8 cycles apart), and these stages lie 1, 2, 3 and 7 cycles after
+entry, so a later solve never needs the multipliers in the same cycle. For
+the same reason stage 8's registers (``n00`` to ``n11``, ``r_top``,
+``r_bot``) still hold a solve's values when stages 10 and 11 read them. Two
+RTL assertions check both conditions in every simulation. A simulation assertion in the
 RTL measures the 17 cycles from bin 15's stage 0 to the next bin 0's stage 0
 of the same slot.
 
@@ -1281,11 +1324,33 @@ the same clamping and stops after three iterations (``reference_ray`` in the
 model). ``test_accuracy_against_reference`` runs 5,000 phantom rays (seed 1,
 water 0 to 40 cm, iodine 0 or 0 to 40 mg/cm\ :sup:`2`, channels 0 to 510,
 signals from the double-precision forward model rounded to 24 bits). The
-largest differences are 2.21 LSB of water (0.0022 cm) and 21.5 LSB of iodine
-(0.021 mg/cm\ :sup:`2`), and the test fails above 2.5 LSB and 24 LSB. These
+largest differences are 2.21 LSB of water (0.0022 cm) and 20.7 LSB of iodine
+(0.020 mg/cm\ :sup:`2`), and the test fails above 2.5 LSB and 24 LSB. These
 are measured figures over that set, not a proven bound for every input.
-Sets of 5,000 rays drawn with seeds 2, 5, 8 and 13 reached up to 2.28 LSB
-and 25.3 LSB.
+Sets of 5,000 rays drawn with seeds 2, 5, 8 and 13 reached up to 2.20 LSB
+and 25.3 LSB (``model/accuracy_sets.py``).
+
+.. list-table:: Largest differences over 5,000 rays a set, LSB (water / iodine)
+   :header-rows: 1
+
+   * - Seed
+     - Release 1.0 (33-bit exponential)
+     - Mantissa and shift at the sums
+   * - 1 (the test)
+     - 2.21 / 21.48
+     - 2.21 / 20.72
+   * - 2
+     - 2.02 / 22.63
+     - 2.01 / 20.05
+   * - 5
+     - 2.13 / 20.84
+     - 2.13 / 19.84
+   * - 8
+     - 2.20 / 25.33
+     - 2.20 / 25.33
+   * - 13
+     - 2.28 / 20.60
+     - 2.08 / 20.46
 
 The same test checks that no phantom ray sets the ill-conditioned flag. The
 reference itself converges quadratically near the solution
