@@ -1,4 +1,6 @@
-# After the first global placement: spare clusters, then the scan chains,
-# which also take up the spare flops
+# After the first global placement: the pass-through stages at the band's
+# edges, spare clusters, then the scan chains, which also take up the spare
+# flops
+source flow/floorplan/sample_stages.tcl
 source flow/floorplan/spares.tcl
 source flow/floorplan/scan_stitch.tcl

@@ -180,11 +180,11 @@ foreach {first side} {0 west 4 east} {
         [list [lindex $boxes 0 0] [lindex $boxes 3 3] [lindex $boxes 0 2] [lindex $boxes 2 1]]]
 }
 set grid_box [box_list [$grid getBBox]]
-check macros [expr {[$grid getOrient] eq "MX" && [pin_side $grid] eq "north"}] \
-    "G is [$grid getOrient] with pins [pin_side $grid], not MX facing north"
+check macros [expr {[$grid getOrient] eq "R0" && [pin_side $grid] eq "south"}] \
+    "G is [$grid getOrient] with pins [pin_side $grid], not R0 facing south"
 set in_band [expr {[lindex $grid_box 0] >= [lindex $column_box(west) 2] && [lindex $grid_box 2] <= [lindex $column_box(east) 0]}]
 check macros $in_band "G is not in the centre band"
-check macros [expr {[lindex $grid_box 1] - $core_lly <= 10 * $row_height}] "G is not at the south end of the centre band"
+check macros [expr {$core_ury - [lindex $grid_box 3] <= 10 * $row_height}] "G is not at the north end of the centre band"
 
 # Keep-outs
 set hard {}

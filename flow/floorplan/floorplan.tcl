@@ -197,14 +197,20 @@ for {set index 0} {$index < 8} {incr index} {
         -orientation [lindex $slot_orientation [expr {$index % 4}]] -exact
 }
 
-# Grid SRAM: south end of the centre band, pins north
-set grid_south_rows 6
+# Grid SRAM: north end of the centre band, pins south
+#
+# Release 1.0 had G at the band's south end. In the smaller outline the
+# rows below the columns are lower than G, so they met the band only in
+# the 93 um beside G, and the global route overflowed there by some 300
+# tracks after repair. At the north end G leaves the band's south rows
+# free, and they join the rows below both columns into one street from
+# the ray input stage (west) to the output, register and AXI logic (east).
+set grid_edge_rows 6
 set band_llx [expr {$west_x + $bank_width}]
 set band_urx $east_x
 set grid_x [row_floor [expr {($band_llx + $band_urx - $grid_width) / 2}] $row_origin_x $site_width]
-set grid_top [row_ceil [expr {$core_lly + $grid_south_rows * $row_height + $grid_height}] $row_origin_y $row_height]
-place_macro -macro_name $grid_name -location [list [to_um $grid_x] [to_um [expr {$grid_top - $grid_height}]]] \
-    -orientation MX -exact
+set grid_bottom [row_floor [expr {$core_ury - $grid_edge_rows * $row_height - $grid_height}] $row_origin_y $row_height]
+place_macro -macro_name $grid_name -location [list [to_um $grid_x] [to_um $grid_bottom]] -orientation R0 -exact
 
 foreach name [concat $bank_names [list $grid_name]] {
     set_macro_halo -macro_name $name -halo {0 0}
@@ -352,8 +358,8 @@ foreach column {0 4} {
 
 set grid_inst [$block findInst $grid_name]
 set grid_box [$grid_inst getBBox]
-if {[pin_side $grid_inst] ne "north"} {
-    lappend failures "G pins do not face north"
+if {[pin_side $grid_inst] ne "south"} {
+    lappend failures "G pins do not face south"
 }
 if {[$grid_box xMin] < $band_llx || [$grid_box xMax] > $band_urx} {
     lappend failures "G is not in the centre band"

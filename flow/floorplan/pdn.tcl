@@ -27,14 +27,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and south along the macro edges. With a strap 3 to 4 um from each inner
 # edge, the gcells at the corners, which the bank edge already cuts, kept
 # 8 to 12 vertical tracks against 21 elsewhere and held the last overflow
-# of the global route. The straps are therefore set so that every
-# vertical SRAM edge lies as far from a strap as the pitch allows.
+# of the global route. The straps are therefore set so that every inner
+# vertical edge of the bank columns lies as far from a strap as the pitch
+# allows. The grid SRAM's edges are left out: with them the best offset
+# kept a strap 5 um inside the west column's inner edge, and the via
+# stacks of the channel's rows there closed tracks at the channel mouth,
+# which overflowed by 37 tracks more.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set macro_edges {}
 foreach inst [$block getInsts] {
-    if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
         # edges on the core boundary have no wires beside them
         foreach edge [list [$box xMin] [$box xMax]] {
