@@ -40,11 +40,11 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # core less the SRAM footprints. FINAL_CELL_AREA is that final cell area in
 # um2, the one figure the outline follows; flow/floorplan/outline.tcl
 # derives the die and core from it ("tclsh flow/floorplan/outline.tcl
-# report 600000" prints the steps), and the floorplan script compares it
-# with the netlist that it reads. 600,000 um2: the netlist of 33,222 cells
-# (synthesis of 10:05 on 2026-12-25) reached 599,561 um2 at global route
-# in this floorplan sized for 580,000 (runs/010_layout_cells.rst).
-export FINAL_CELL_AREA = 600000
+# report 591000" prints the steps), and the floorplan script compares it
+# with the netlist that it reads. 591,000 um2: the netlist of RTL commit
+# d8cc024 (33,213 cells) reached 589,395 um2 routed in the floorplan
+# sized for 600,000 (runs/012_floorplan_1_1.rst).
+export FINAL_CELL_AREA = 591000
 export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
 export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
 

@@ -182,9 +182,9 @@ foreach {first side} {0 west 4 east} {
 set grid_box [box_list [$grid getBBox]]
 check macros [expr {[$grid getOrient] eq "R0" && [pin_side $grid] eq "south"}] \
     "G is [$grid getOrient] with pins [pin_side $grid], not R0 facing south"
-set in_band [expr {[lindex $grid_box 0] >= [lindex $column_box(west) 2] && [lindex $grid_box 2] <= [lindex $column_box(east) 0]}]
-check macros $in_band "G is not in the centre band"
-check macros [expr {$core_ury - [lindex $grid_box 3] <= 10 * $row_height}] "G is not at the north end of the centre band"
+set under_west [expr {[lindex $grid_box 2] <= [lindex $column_box(west) 2] && [lindex $grid_box 3] <= [lindex $column_box(west) 1]}]
+check macros $under_west "G is not below the west column"
+check macros [expr {[lindex $column_box(west) 2] - [lindex $grid_box 2] <= 10 * $site_width}] "G is not at the west column's inner edge"
 
 # Keep-outs
 set hard {}

@@ -163,19 +163,24 @@ foreach name [concat $bank_names [list $grid_name]] {
 # rows go to the centre band.
 #
 # Channels take what the core height leaves after the four banks, the pair
-# gap and 120 um of rows below the column (ray input stage west, output,
-# registers and AXI east), up to 27 rows (102 um). At 22 rows (83 um) the
-# read, write and address buses of two banks overflowed the channel
-# mouths in release 1.0; 80 um is the least.
+# gap and the rows below the column, up to 27 rows (102 um). At 22 rows
+# (83 um) the read, write and address buses of two banks overflowed the
+# channel mouths in release 1.0; 80 um is the least. The rows below the
+# west column hold the grid SRAM G at their top, with a street of
+# grid_street_rows below its pins, and the ray input stage beside it; the
+# rows below the east column hold the output, register and AXI logic.
 set channel_min [expr {80 * $dbu}]
 set gap_min [expr {10 * $dbu}]
-set rows_below_min [expr {120 * $dbu}]
+set grid_street_rows 4
+set rows_below_min [expr {[row_ceil [expr {$row_origin_y + $grid_height}] $row_origin_y $row_height] - $row_origin_y \
+    + $grid_street_rows * $row_height}]
 set channel_rows_max 27
 set channel_rows [expr {min($channel_rows_max, \
     ($core_height - 4 * $bank_height - $gap_min - $row_height - $rows_below_min) / (2 * $row_height))}]
 set channel_height [expr {$channel_rows * $row_height}]
-puts [format "floorplan: channels of %d rows (%.2f um): core %.2f - 4 banks %.2f - gap %.2f - 120 rows below, halved" \
-    $channel_rows [to_um $channel_height] [to_um $core_height] [to_um [expr {4 * $bank_height}]] [to_um $gap_min]]
+puts [format "floorplan: channels of %d rows (%.2f um): core %.2f - 4 banks %.2f - gap %.2f - rows below %.2f, halved" \
+    $channel_rows [to_um $channel_height] [to_um $core_height] [to_um [expr {4 * $bank_height}]] [to_um $gap_min] \
+    [to_um $rows_below_min]]
 
 set west_x $core_llx
 set east_x [row_floor [expr {$core_urx - $bank_width}] $row_origin_x $site_width]
@@ -197,19 +202,21 @@ for {set index 0} {$index < 8} {incr index} {
         -orientation [lindex $slot_orientation [expr {$index % 4}]] -exact
 }
 
-# Grid SRAM: north end of the centre band, pins south
+# Grid SRAM: below the west column, against the band, pins south
 #
-# Release 1.0 had G at the band's south end. In the smaller outline the
-# rows below the columns are lower than G, so they met the band only in
-# the 93 um beside G, and the global route overflowed there by some 300
-# tracks after repair. At the north end G leaves the band's south rows
-# free, and they join the rows below both columns into one street from
-# the ray input stage (west) to the output, register and AXI logic (east).
-set grid_edge_rows 6
+# G is read once a ray, by the input stage, which sits beside the ray
+# pins in the rows below the west column; its AXI loads come from the
+# register block in the band next to it. In the centre band, where
+# release 1.0 had it, G took 49,500 um2 that the lane and solver need:
+# with it there the band could not hold lane, solver and register block
+# under 65%, and the solver spilled into the rows below the columns, up to
+# 700 um away. G now stands at the top of the rows below the west column,
+# at the column's inner edge, with its pins facing a street of rows along
+# the core's south edge that holds its read capture registers.
 set band_llx [expr {$west_x + $bank_width}]
 set band_urx $east_x
-set grid_x [row_floor [expr {($band_llx + $band_urx - $grid_width) / 2}] $row_origin_x $site_width]
-set grid_bottom [row_floor [expr {$core_ury - $grid_edge_rows * $row_height - $grid_height}] $row_origin_y $row_height]
+set grid_x [row_floor [expr {$band_llx - $grid_width}] $row_origin_x $site_width]
+set grid_bottom [expr {$core_lly + $grid_street_rows * $row_height}]
 place_macro -macro_name $grid_name -location [list [to_um $grid_x] [to_um $grid_bottom]] -orientation R0 -exact
 
 foreach name [concat $bank_names [list $grid_name]] {
@@ -230,6 +237,11 @@ set keepout_y [expr {$dbu}]
 cut_rows -halo_width_x [to_um $keepout_x] -halo_width_y [to_um $keepout_y]
 
 set capture_rows 4
+
+# Outer end of each channel for the pass-through stages of the 48 bits
+# whose pins face it (flow/floorplan/sample_stages.tcl): 48 scan flops and
+# 48 port buffers, about 3,000 um2, at some 60% in 60 um of the channel
+set stage_end [expr {60 * $dbu}]
 foreach column_x [list $west_x $east_x] {
     set x1 [to_um [expr {$column_x - $keepout_x}]]
     set x2 [to_um [expr {$column_x + $bank_width + $keepout_x}]]
@@ -239,13 +251,15 @@ foreach column_x [list $west_x $east_x] {
     set gap_top [expr {$upper_mirrored_top - $bank_height}]
     create_blockage -region [list $x1 [to_um $gap_bottom] $x2 [to_um $gap_top]]
 
-    # channel middles
+    # channel middles, less the outer end that holds the sample bus's stages
+    set middle_x1 [expr {$column_x == $west_x ? $column_x + $stage_end : $column_x}]
+    set middle_x2 [expr {$column_x == $west_x ? $column_x + $bank_width : $column_x + $bank_width - $stage_end}]
     foreach pins_y [list $upper_pins_y $lower_pins_y] {
         set open [expr {(1 + $capture_rows) * $row_height}]
         set bottom [expr {$pins_y - $channel_height + $open}]
         set top [expr {$pins_y - $open}]
-        create_blockage -region [list [to_um $column_x] [to_um $bottom] \
-            [to_um [expr {$column_x + $bank_width}]] [to_um $top]] -soft
+        create_blockage -region [list [to_um $middle_x1] [to_um $bottom] \
+            [to_um $middle_x2] [to_um $top]] -soft
     }
 }
 
@@ -361,8 +375,8 @@ set grid_box [$grid_inst getBBox]
 if {[pin_side $grid_inst] ne "south"} {
     lappend failures "G pins do not face south"
 }
-if {[$grid_box xMin] < $band_llx || [$grid_box xMax] > $band_urx} {
-    lappend failures "G is not in the centre band"
+if {[$grid_box xMax] > $band_llx || [$grid_box yMax] > $lower_mirrored_top - $bank_height} {
+    lappend failures "G is not below the west column"
 }
 puts [format "floorplan: centre band %.2f um wide; G at %.2f %.2f" \
     [to_um [expr {$band_urx - $band_llx}]] [to_um [$grid_box xMin]] [to_um [$grid_box yMin]]]

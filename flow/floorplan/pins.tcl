@@ -96,15 +96,50 @@ proc place_on_edge {names edge layer_name from to} {
     }
 }
 
-# West and east: ray input and results beside the rows under the columns,
-# the sample bus beside the columns, at the same heights on both edges so
-# that each bit crosses the die straight
+# Channels of the west column by query: the gaps between its banks that are
+# taller than the pair gap, from the north
+set bank_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $core_centre_x} {
+        lappend bank_spans [list [$box yMin] [$box yMax]]
+    }
+}
+set bank_spans [lsort -integer -index 0 -decreasing $bank_spans]
+set channels {}
+for {set index 1} {$index < [llength $bank_spans]} {incr index} {
+    set bottom [lindex $bank_spans [expr {$index - 1}] 0]
+    set top [lindex $bank_spans $index 1]
+    if {$bottom - $top > 50 * $dbu} {
+        lappend channels [list $top $bottom]
+    }
+}
+if {[llength $channels] != 2} {
+    error "pins: [llength $channels] channels found in the west column, not 2"
+}
+
+# West and east: ray input and results beside the rows under the columns.
+# The sample bus faces the two channels, half of it each, at the same
+# heights on both edges, so that its stages sit in the channels' outer
+# ends and each bit crosses the die straight.
 lassign $column(west) west_llx west_lly west_urx west_ury
 lassign $column(east) east_llx east_lly east_urx east_ury
 place_on_edge [ports_matching $block {ray_*}] west $side_layer [$core yMin] $west_lly
-place_on_edge [ports_matching $block {smp_in*}] west $side_layer $west_lly $west_ury
 place_on_edge [ports_matching $block {res_*}] east $side_layer [$core yMin] $east_lly
-place_on_edge [ports_matching $block {smp_out*}] east $side_layer $east_lly $east_ury
+set smp_in [ports_matching $block {smp_in*}]
+set smp_out [ports_matching $block {smp_out*}]
+set half [expr {[llength $smp_in] / 2}]
+set channel_margin [expr {6 * $dbu}]
+foreach channel $channels first [list 0 $half] last [list [expr {$half - 1}] end] {
+    lassign $channel bottom top
+    set from [expr {$bottom + $channel_margin}]
+    set to [expr {$top - $channel_margin}]
+    place_on_edge [lrange $smp_in $first $last] west $side_layer $from $to
+    place_on_edge [lrange $smp_out $first $last] east $side_layer $from $to
+}
 
 # South: clocks and reset 10 um apart at the centre, AXI4-Lite under the
 # east column, test ports under the west column

@@ -1,36 +1,17 @@
-# Pass-through stages at the centre band's edges, at their pins' heights
+# Pass-through stages in the channels' outer ends, at their pins' heights
 #
-# The sample bus enters beside the west column and leaves beside the east
-# one, and crosses each column on Metal5 between the SRAM straps. Global
-# placement put the two stages of its bits anywhere from the west edge to
-# the east edge, and the wires from pins beside the banks to stage cells
-# in the rows below the columns ran north or south along the die edge,
-# where the global route overflowed. Here stage 1 of each bit, with its
-# port buffer, goes to the west edge of the centre band and stage 2, with
-# its port buffer, to the east edge, each at the height of its pin, so
-# that every wire between pin and stage runs straight across its column.
-# Detailed placement legalizes them.
+# The sample bus enters beside the west column's channels and leaves beside
+# the east column's, and its stages take no room in the centre band: stage
+# 1 of each bit, with its port buffer, goes to the west column's channel at
+# the west edge, stage 2, with its port buffer, to the east column's
+# channel at the east edge, each at the height of its pin. The full-cycle
+# hop between them crosses the die straight along the channels. The
+# floorplan leaves the channels' outer ends free for them. Detailed
+# placement legalizes them.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set keepout_x [expr {5 * $site_width}]
-
-set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set band_llx [$core xMin]
-set band_urx [$core xMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] < $core_centre_x} {
-        set band_llx [expr {max($band_llx, [$box xMax] + $keepout_x)}]
-    } else {
-        set band_urx [expr {min($band_urx, [$box xMin] - $keepout_x)}]
-    }
-}
 
 proc plain {name} {
     return [string map {\\ {}} $name]
@@ -68,8 +49,8 @@ foreach inst [$block getInsts] {
         error "sample_stages: no port for [plain [$inst getName]]"
     }
     set y [[$port getBBox] yCenter]
-    set outer [expr {$stage == 1 ? $band_llx + 8 * $site_width : $band_urx - 8 * $site_width}]
-    set inner [expr {$stage == 1 ? $band_llx + 30 * $site_width : $band_urx - 30 * $site_width}]
+    set outer [expr {$stage == 1 ? [$core xMin] + 8 * $site_width : [$core xMax] - 8 * $site_width}]
+    set inner [expr {$stage == 1 ? [$core xMin] + 30 * $site_width : [$core xMax] - 30 * $site_width}]
     move_to $inst $inner $y
     incr moved
     set buffer [port_cell $port]
@@ -81,4 +62,4 @@ foreach inst [$block getInsts] {
 if {$moved == 0} {
     error "sample_stages: no pass-through stage found"
 }
-puts "sample_stages: $moved stage cells and port buffers placed at the band's edges"
+puts "sample_stages: $moved stage cells and port buffers placed at the channels' outer ends"
