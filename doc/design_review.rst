@@ -7,9 +7,11 @@ RTL was written, by working concrete cases through it and recomputing its
 budgets. The table keeps each fault that was shown, with its failing case, its
 severity, the fix now in the `specification <specification.rst>`_ and the test
 or run that covers it. DR-1 to DR-14 come from the first review and R-1 and R-2
-from a second review of the same architecture. The state is *passed* where the
-covering test or run was made and passed, and *open* where it has not yet been
-run.
+from a second review of the same architecture. R-3 to R-6 come from a review
+of the area changes of release 1.1 (the lane's mantissa and shift, the
+solver's two shared multipliers), made from the requirements and the
+specification alone. The state is *passed* where the covering test or run was
+made and passed, and *open* where it has not yet been run.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
 are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
@@ -221,10 +223,67 @@ steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
        and in ``tests/run`` the bench's check of the ungated flag under
        ``HABU_WHITEBOX_CHECKS``
      - passed
+   * - R-3
+     - The solver's shared multipliers are 19 x 19 signed, and 36 bits of
+       each product are kept. For the numerator and step products bit 35 is
+       a sign bit, for the determinant products a magnitude bit. With
+       ``n00`` = ``n11`` = 262,143 and ``n01`` = ``n10`` = 0, ``det_a`` is
+       68,718,952,449; read as signed it is -524,287, the range flag is set
+       and the step takes the wrong sign. The project's coefficients never
+       reach a determinant product of :math:`2^{35}` (the iodine column of the
+       Jacobian is far smaller), so the top-level bench cannot show it.
+     - serious
+     - The determinant products are unsigned 36-bit values and zero-extended
+       in stage 10; every unsigned operand (``n00`` to ``n11``, ``rcp``) is
+       zero-extended to 19 bits. The specification states both.
+     - ``tests/run solver``: unit bench of the solver against the model,
+       3,082 vectors with one and two lanes, 21 directed ones with a
+       determinant product of :math:`2^{35}` or more; the same bench fails
+       on a copy whose stage 10 sign-extends them
+       (``tests/cases/solver_fault_det_sign.patch``)
+     - passed
+   * - R-4
+     - Stages 10 and 11 read stage 8's registers two and three cycles after
+       a solve enters. If those registers were clocked whenever a solve is in
+       the solver, they would take the next window's partial sums before
+       stage 11 reads them.
+     - minor
+     - Stage 8's registers load only in the cycle in which a solve enters;
+       each product register set belongs to the stage that loads it. Two RTL
+       assertions check that the multipliers serve one stage a cycle and
+       that no solve enters while stage 8 is still read.
+     - ``tests/run faults`` (hand-offs every second and every fourth cycle
+       trip each assertion), ``tests/run solver`` with one and two lanes
+     - passed
+   * - R-5
+     - The specification still gave release 1.0's netlist, freeze commit and
+       layout as current.
+     - minor
+     - The specification names the layouts that its figures come from.
+     - this revision of ``doc/specification.rst``
+     - passed
+   * - R-6
+     - The accuracy limits hold for the test's set (seed 1); seed 8 reaches
+       25.33 LSB of iodine, over the 24 LSB limit, in both release 1.0 and
+       1.1. The 19-bit Jacobian operand's share of the error is not shown
+       apart from the mantissa's.
+     - minor
+     - The specification gives the limits as the test set's and the other
+       seeds' figures as measured, not as a bound. The run record gives the
+       widths tried one at a time.
+     - ``model/accuracy_sets.py``, ``runs/011_area_recovery.rst``
+     - passed
 
-Sign-off's mutant check passes in both steppings. In the base it catches 28 of
-30 mutants and 19 of 20 control mutants (its whole run on the routed base of
-commit 849820e). The three survivors change the ill gate's raw input, the set
+Sign-off's mutant check passes in both steppings. In the base it catches 27 or
+28 of 30 mutants and 19 of 20 control mutants, and in stepping B 29 or 30 of 30
+and 20 of 20. The one difference between runs is mutant 1, bit 15 of the
+solver's ``res_magnitude`` held at 1, which is equivalent: the residual shift
+is 0 for every bit length up to 17, so that bit cannot change the shift.
+``make mutant-equivalence`` proves it equivalent to the RTL
+(``runs/009_mutant_1_equivalent.rst``), and sign-off's check counts it as a
+survivor in the runs where its own proof does not settle it. On the RTL of
+release 1.1 sign-off's function run caught 28 of 30 and 19 of 20 in the base,
+and 30 of 30 and 20 of 20 in stepping B (``runs/011_area_recovery.rst``). The three survivors change the ill gate's raw input, the set
 of slot A's ill-conditioned flag and the slot decode of the flag's set term.
 Each changes only the ill-conditioned flag, which no output of the base shows,
 because there ``res_data[32]`` is the flag ANDed with the tie-low stepping net
@@ -232,7 +291,8 @@ and ``STATUS`` bit 10 reads 0. The project's own bench runs (``tests/run``)
 define ``HABU_WHITEBOX_CHECKS`` and compare that flag inside the block with
 the model's, and they fail on each of the three mutants (``tests/README.rst``).
 Sign-off builds the bench without the define, so its count for the base stays
-at 28 of 30 and 19 of 20. In stepping B, where the flag is seen, the check
-catches 30 of 30 and 20 of 20 (``runs/004_signoff.rst``). The coverage check
+at 27 or 28 of 30 and 19 of 20. In stepping B, where the flag is seen, the check
+catches 29 or 30 of 30 and 20 of 20 (``runs/004_signoff.rst``,
+``runs/009_mutant_1_equivalent.rst``). The coverage check
 of the base reports 100% of lines and 327 of 329 branches, in the same run as
 the base's mutant check.
