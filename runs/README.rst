@@ -18,15 +18,25 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 7     849820e routed, all but record (a)    +0.710    0         +0.058    15         0     740,135 um2  006_decap_and_hold_margin.rst
 8     849820e routed, sign-off PASS (a, b)  +0.710    0         +0.058    15         0     740,135 um2  006_decap_and_hold_margin.rst
 9     3b0836f release 1.0, fresh clone      +0.710    0         +0.058    15         0     740,135 um2  007_release_1_0.rst
+10    d6866ac global route (1.1 netlist)    +0.20     0         +0.100    90         --    589,851 um2  010_layout_cells.rst
+11    d8cc024 detailed placement (1.0 plan) +0.26     0         --        --         --    --           011_area_recovery.rst
+12    42d0bd4 routed, slack and electrical  +0.799    0         +0.071    267        0     593,566 um2  012_floorplan_1_1.rst
+@ROW13@
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
 route (run 4 gives the congestion markers that route left, of which there were
 none). In every routed run no gcell edge was short of real tracks.
 
+Runs 1 to 9 are release 1.0, runs 10 to 13 release 1.1. Run 10's setup figure
+is the placement report's, its hold figure the fast corner's after the tree;
+run 11 is the RTL of release 1.1 placed in release 1.0's floorplan.
+
 ``signoff.csv`` holds the figures of the last whole sign-off of each stepping,
 written by ``signoff run ... --record``. ``placement.png`` is the placed view of
 the base layout of run 7 (``make placement_image LAYOUT_COMMIT=849820e``),
 ``layout.png`` the routed view of the same layout (``scripts/layout_image.tcl``
 with ``GRID=0`` and ``RESOLUTION=3.8``), and ``placement_c24ce45.png`` the placed
-layout of run 2.
+layout of run 2. ``placement_1_1.png`` and ``layout_1_1.png`` are the same views
+of the base layout of runs 12 and 13 (``make placement_image
+LAYOUT_COMMIT=42d0bd4``, and ``scripts/layout_image.tcl`` as above).
