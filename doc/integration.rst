@@ -2,7 +2,7 @@
 Habu-SDU integration notes
 ==========================
 
-Habu-SDU is a hard block of 2336.04 um x 1168.02 um with nine SRAMs, delivered
+Habu-SDU is a hard block of 2215.08 um x 1107.54 um with nine SRAMs, delivered
 as one flat layout in two steppings. It takes rays from the correction block
 on its west edge, returns results towards the serializer on its east edge,
 passes the 96-bit sample bus from west to east, and is configured over
@@ -10,6 +10,14 @@ AXI4-Lite on its south edge. The function, the schedule and the floorplan are
 in the `specification <specification.rst>`_, and the ports and registers in
 the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
+
+They describe release 1.1, whose base layout is that of commit 42d0bd4
+(``make final``). Its core is 2184.00 um x 1092.42 um and starts 15.36 um from
+the west edge and 7.56 um from the south edge (``DIE_AREA`` and ``CORE_AREA``,
+derived in ``flow/config.mk``). Release 1.0, whose layouts are those of
+commit 849820e, was 2336.04 um x 1168.02 um with a core of
+2304.96 um x 1152.90 um, and it placed the sample bus's pins along the bank
+columns. Where a figure below is release 1.0's, the text says so.
 
 Clocks
 ======
@@ -66,10 +74,11 @@ clock edge to present the data at the pin, and an output delay is the time
 that the chip side needs after the pin before its capturing edge. Minimum
 delays are 0 ns. Every input is assumed to be driven by ``sg13g2_buf_4``.
 The mean arrivals of both clocks at each corner are given in the
-specification's clocking section. On the current layout, the routed base of
-commit 849820e, every port register lies within 0.088 ns of its clock's mean
-arrival (sign-off's clock check in its whole run on that layout,
-``runs/006_decap_and_hold_margin.rst``).
+specification's clocking section. On the routed base of commit 42d0bd4 every
+port register lies within 0.098 ns of its clock's mean arrival (sign-off's
+clock check, ``signoff run signoff/habu_sdu.toml --record --out
+build/so11_rec_a``), and on that of release 1.0, commit 849820e, within
+0.088 ns (``runs/006_decap_and_hold_margin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -132,14 +141,25 @@ Pins and layers
    * - Edge
      - Pins
    * - west
-     - ``ray_*`` low on the edge, ``smp_in`` above them
+     - ``ray_*`` low on the edge, from y = 7.56 to 148.86 um.
+       ``smp_in[47:0]`` from y = 826.98 to 900.48 um and ``smp_in[95:48]``
+       from y = 346.92 to 420.42 um, facing the two channels of the west bank
+       column.
    * - east
-     - ``res_*`` low on the edge, ``smp_out`` above them
+     - ``res_*`` low on the edge, from y = 7.56 to 148.86 um.
+       ``smp_out`` at the same heights as the matching ``smp_in`` bits,
+       facing the channels of the east bank column.
    * - south
      - ``clk_core``, ``clk_cfg`` and ``rst_n`` at the centre, ``s_axil_*``
        towards the east, the test ports towards the west
    * - north
      - none
+
+The positions are those of the base of commit 42d0bd4 (its DEF) and hold for
+both steppings. Every bit of the sample bus enters and leaves at one height,
+and its two stages sit in the channels' outer ends beside its pins. In release
+1.0 ``smp_in`` and ``smp_out`` were spread along the whole height of the bank
+columns, above the ray and result pins.
 
 The block routes its signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. TopMetal2 belongs to the chip: the block has no shapes on it,
@@ -157,35 +177,50 @@ connect to them with vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
-holds one of the kit's decap cells, 46,845 cells of 557,378 um\ :sup:`2` on
-the current layout (``scripts/cell_area.tcl``). No supply noise target was
-given, and the block's decap has not been checked against one.
+holds one of the kit's decap cells, 37,437 cells of 448,106 um\ :sup:`2` on
+the base of commit 42d0bd4 and 46,845 cells of 557,378 um\ :sup:`2` on the
+base of release 1.0, commit 849820e (``scripts/cell_area.tcl``). No supply
+noise target was given, and the block's decap has not been checked against
+one.
+
+The bench's sustained workload draws 30.66 mW at the typical corner on the
+base of commit 42d0bd4, of which the clock trees take 6.83 mW and the SRAMs
+0.38 mW (sign-off's power check, ``signoff run signoff/habu_sdu.toml --record
+--out build/so11_rec_a``). Glitch power is not counted. Release 1.0 drew
+30.9 mW in the same check (``runs/006_decap_and_hold_margin.rst``).
 
 For its static IR analysis the block assumes chip TopMetal2 straps every
 100 um for each supply, VDD at y = 25 um + 100 um x *k* and VSS at
 y = 75 um + 100 um x *k* from the block's south edge. That places an ideal
-source every 100 um along each TopMetal1 strap, 380 sources for VDD and 347
-for VSS in all.
-A chip grid with a wider strap pitch invalidates that analysis and must be
-agreed first. The static IR limit is 3% per rail, and it is shared between the
-block and the chip, because their drops add. Sign-off's static IR check of
-the current layout (its whole run on the routed base of commit 849820e,
-``runs/006_decap_and_hold_margin.rst``) gives the drops below. The run records
-in ``runs/`` give the figure of each later sign-off run.
+source every 100 um along each TopMetal1 strap. A chip grid with a wider strap
+pitch invalidates that analysis and must be agreed first. The static IR limit
+is 3% per rail, and it is shared between the block and the chip, because
+their drops add.
+
+On the base of commit 42d0bd4 these are 319 sources for each supply, 11 on
+each of the block's 29 straps of a supply (``signoff/habu_sdu_power.toml``,
+commit da1490e). Release 1.0 had 380 for VDD and 347 for VSS. Sign-off's
+static IR check gives the drops below, for release 1.1 from ``signoff run
+signoff/habu_sdu.toml --record --out build/so11_rec_a`` and for release 1.0
+from its whole run on the routed base of commit 849820e
+(``runs/006_decap_and_hold_margin.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - Rail
-     - Drop
+     - Drop, release 1.1
      - Left for the chip
+     - Drop, release 1.0
    * - VDD
+     - 0.172% (2.07 mV)
+     - 2.83%
      - 0.147% (1.77 mV)
-     - 2.85%
    * - VSS
+     - 0.270% (3.25 mV)
+     - 2.73%
      - 0.233% (2.80 mV)
-     - 2.77%
 
 The chip's drop from its supply to the TopMetal2 crossings over the block must
 stay within what is left of the 3%.
@@ -195,11 +230,11 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of the current layout (``scan_chains.txt`` of the routed base
-of commit 849820e), and they include the spare flops, which are chained like
-the others. All 87 spare flops are on ``clk_core`` there. The project's scan
-flush simulation shifts through all eight chains of that layout and passes
-(``make final-checks``).
+below are those of the base of commit 42d0bd4 (``scan_chains.txt`` of the
+flow), and they include the spare flops, which are chained like the others.
+All 69 spare flops are on ``clk_core`` there. The project's scan flush
+simulation shifts through all eight chains of that layout and passes
+(``make final-checks``, ``runs/012_floorplan_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -211,39 +246,40 @@ flush simulation shifts through all eight chains of that layout and passes
      - Of which spare
    * - 0
      - ``clk_core``
-     - 559
-     - 17
+     - 543
+     - 14
    * - 1
      - ``clk_core``
-     - 560
-     - 16
+     - 543
+     - 10
    * - 2
      - ``clk_core``
-     - 560
-     - 12
+     - 544
+     - 1
    * - 3
      - ``clk_core``
-     - 559
-     - 8
+     - 543
+     - 12
    * - 4
      - ``clk_core``
-     - 560
-     - 8
+     - 544
+     - 12
    * - 5
      - ``clk_core``
-     - 560
-     - 12
+     - 543
+     - 10
    * - 6
      - ``clk_core``
-     - 560
-     - 14
+     - 544
+     - 10
    * - 7
      - ``clk_cfg``
      - 124
      - 0
 
-A shift therefore takes 560 cycles at 40 ns, 22.4 us, to load or unload every
-chain.
+A shift therefore takes 544 cycles at 40 ns, 21.76 us, to load or unload every
+chain. In release 1.0 (commit 849820e) the ``clk_core`` chains held 559 or
+560 flops with 87 spare flops among them, and a shift took 560 cycles.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
 ``scan_en`` is also the test enable of every clock gate, so every gated
@@ -256,12 +292,16 @@ Steppings
 
 Both steppings have the same outline, pins, abstract and layers up to and
 including Contact, so one footprint serves both. Stepping B is a metal-only
-edit of the base layout. On the current layouts (commit 849820e) the layer
-comparison (``make eco-compare``) finds the ten layers through Contact
-identical in the two GDS files. Sign-off's frozen check of stepping B found no
-change in the placement, the layers up to Contact, the clock tree, the pins
-or the outline on the current layouts, in the whole sign-off run of stepping
-B recorded as run 8 in ``runs/README.rst``. Each stepping has its own GDS,
+edit of the base layout. On the layouts of release 1.1 (base of commit
+42d0bd4) the layer comparison (``make eco-compare`` in ``make final-checks``,
+``runs/012_floorplan_1_1.rst``) finds the ten layers through Contact identical
+in the two GDS files. Sign-off's frozen check of stepping B found no change
+in the placement, the layers up to Contact, the clock tree, the pins or the
+outline, and no cell added, moved, resized or removed (``signoff run
+signoff/habu_sdu.toml -D variant=b --record --out build/so11_rec_b``). On the
+layouts of release 1.0 (commit 849820e) the layer comparison and the frozen
+check found the same, the latter in the whole sign-off run of stepping B
+recorded as run 8 in ``runs/README.rst``. Each stepping has its own GDS,
 netlist, parasitics, Liberty views and constraints.
 
 Software tells the steppings apart by ``ID[3:0]``, read at address 0x0000.
@@ -333,6 +373,7 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-``make views`` wrote the views of both steppings from the current layouts
-(commit 849820e). No check compares the LEF and Liberty views with the
-layout. They are written by the flow's abstract step and were not read back.
+``make views`` wrote the views of both steppings of release 1.0, from the
+layouts of commit 849820e. The views of release 1.1 have not been written yet.
+No check compares the LEF and Liberty views with the layout. They are written
+by the flow's abstract step and were not read back.

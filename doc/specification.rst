@@ -8,9 +8,18 @@ behind the top and the bottom detector layer and already normalized to the air
 scan, and it returns the water and iodine path lengths that explain both. It
 does this by inverting a calibrated energy-integrating forward model with three
 Gauss-Newton iterations per ray. The block runs at 120 MHz in IHP SG13G2 as one
-flat level of about 46,000 cells and nine SRAMs. It is built in two steppings,
-the base stepping and stepping B, which is a metal-only change of the base
-layout with its RTL changes kept as a patch (see `Stepping B`_).
+flat level of about 33,000 cells and nine SRAMs. Synthesis of the RTL of
+commit d8cc024 gives 33,213 standard cells, against the 33,000 planned
+(``runs/011_area_recovery.rst``). It is built in two steppings, the base
+stepping and stepping B, which is a metal-only change of the base layout with
+its RTL changes kept as a patch (see `Stepping B`_).
+
+This document describes release 1.1. Release 1.0, whose layouts are those of
+commit 849820e, carried a 33-bit exponential in the lane and had eight
+multipliers in the solver. Its synthesis gave 46,306 standard cells (commit
+7029d35, ``runs/008_cell_breakdown.rst``), and its floorplan had wider
+channels and the grid SRAM in the centre. Where a figure below is release
+1.0's, the text says so.
 
 The ports, the register map and every outcome seen at them are specified in
 the `interface specification <interface.rst>`_. The bit-exact model in
@@ -149,10 +158,14 @@ Units
      - ``clk_core``
 
 The block has ``NUM_LANES`` lanes, 1 or 2, and one solver shared by all of
-them. The lane count sets the size, and it was fixed after the first
-synthesis at the value whose cell count lies nearest the 33,000 of the
-requirements. That synthesis gave 46,315 cells with one lane and 70,702 with
-two (``runs/001_first_placement.rst``), so the block is built with one lane.
+them. The lane count sets the size, and it is chosen as the value whose cell
+count lies nearest the 33,000 of the requirements. The first synthesis gave
+46,315 cells with one lane and 70,702 with two, SRAMs included
+(``runs/001_first_placement.rst``). After the lane's exponential and the
+solver's multipliers were made smaller, we checked the choice again. The RTL
+of commit d8cc024 synthesizes to 33,213 standard cells with one lane and
+52,979 with two (``runs/011_area_recovery.rst``), so the block is still built
+with one lane.
 There are four ``sdu_bankrd`` instances. The SRAMs, the clock gates, the reset
 synchronizers, the stepping tie and the ill-conditioned flag's AND gate sit
 behind wrappers (``sdu_sram_512x64``, ``sdu_sram_256x32``, ``sdu_clock_gate``,
@@ -798,20 +811,24 @@ therefore goes straight into a capture register next to the macro's pins, with
 no logic between. With 5% derate, 250 ps of uncertainty and the capture flop's
 setup, about 0.66 ns of the period remains. The SRAM clock pins are clocked
 ahead of their capture registers (see `Clocking`_), which adds to that margin.
-On the routed base of commit 849820e the worst setup path at the slow corner
-is such a read, from ``A_DOUT[32]`` of bank B1 (``u_bankrd_0.u_sram_1``) to its
-capture register, with a slack of +0.710 ns (sign-off's whole run on that
-layout, ``runs/006_decap_and_hold_margin.rst``).
+On the routed base of release 1.1 (commit 42d0bd4) the worst setup path at the
+slow corner is such a read, from ``A_DOUT[6]`` of bank B1
+(``u_bankrd_0.u_sram_1``) to its capture register, with a slack of +0.799 ns
+(``signoff run signoff/habu_sdu.toml --record --out build/so11_rec_a``). In
+release 1.0 (routed base of commit 849820e) it was a read from ``A_DOUT[32]``
+of the same bank, at +0.710 ns (``runs/006_decap_and_hold_margin.rst``).
 
 The SRAM inputs need hold times of 0.34 to 0.41 ns at the fast corner on about
 1,200 inputs, and their setup has about 5 ns to spare. At the fast corner the
-early SRAM clock gives only 0.11 to 0.14 ns of that hold
-(``scripts/clock_report.tcl`` on the same layout), so the flow's hold repair,
-which aims at 0.1 ns of margin, adds the rest. In the same sign-off run the
-worst hold slack into an SRAM at the fast corner is +0.076 ns, on a path from
-``u_regs.access_data[13]`` to a data input of bank B6. The worst hold slack of
-the block, +0.058 ns, is on a crossing from ``u_regs.response_rdata[20]`` to
-``u_axil.s_axil_rdata[20]`` (see `Wire estimates`_).
+early SRAM clock gives only 0.085 to 0.151 ns of that hold on the base of
+commit 42d0bd4 (``make clock_report``), so the flow's hold repair, which aims
+at 0.1 ns of margin, adds the rest. In the sign-off run above the worst hold
+slack into an SRAM at the fast corner is +0.076 ns, on a path from
+``u_regs.access_data[2]`` to a data input of bank B6. The worst hold slack of
+the block, +0.071 ns, is on a crossing from ``u_regs.access_active`` to
+``u_axil.request_write`` (see `Wire estimates`_). In release 1.0 the same
+figures were +0.076 ns into bank B6 and +0.058 ns on a crossing into
+``u_axil`` (``runs/006_decap_and_hold_margin.rst``).
 
 
 Clocks and modes
@@ -969,11 +986,14 @@ utilization. From the kit's LEF a bank is 784.48 um x 191.34 um
 (150,102 um\ :sup:`2`) and the grid SRAM 416.64 um x 118.78 um
 (49,489 um\ :sup:`2`), so the nine macros take 1.2503 mm\ :sup:`2`.
 
-The cell area in the outline is a measured one. A first full pass, on a core
-sized with 20% of growth (commit 544d9be, ``runs/002_first_route.rst``), took
-the netlist from 654,817 um\ :sup:`2` with its scan flops to
-727,990 um\ :sup:`2` routed, which is 11.2% more for spares, clock tree,
-repair and hold buffers. The outline follows from that growth.
+The outline follows one figure, the final standard-cell area
+``FINAL_CELL_AREA`` in ``flow/config.mk``, which is 591,000 um\ :sup:`2` in
+release 1.1. ``flow/floorplan/outline.tcl`` derives ``DIE_AREA`` and
+``CORE_AREA`` from it, and ``tclsh flow/floorplan/outline.tcl report 591000``
+prints the steps below. The figure itself is measured. The netlist of commit
+d8cc024 reached 589,395 um\ :sup:`2` of routed cells in an outline sized for
+600,000 um\ :sup:`2`, so we set the final area a little above that
+(``runs/012_floorplan_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -981,46 +1001,62 @@ repair and hold buffers. The outline follows from that growth.
 
    * - Item
      - Value
+   * - final cells
+     - 591,000 um\ :sup:`2`
+   * - free core, 591,000 / 0.52
+     - 1,136,538 um\ :sup:`2`
    * - SRAMs
-     - 1.2503 mm\ :sup:`2`
-   * - cells of the scan netlist
-     - 0.6548 mm\ :sup:`2`
-   * - cells when routed, 0.6548 x 1.112
-     - 0.7280 mm\ :sup:`2`
-   * - core, 0.7280 / 0.52 + 1.2503
-     - 2.6503 mm\ :sup:`2`
-   * - core height, the square root of 2.6503 / 2
-     - 1.1511 mm
+     - 1,250,308 um\ :sup:`2`
+   * - core, the sum
+     - 2,386,846 um\ :sup:`2`
+   * - core height, the square root of 2,386,846 / 2
+     - 1092.44 um, 289 rows
 
-The core snaps to whole sites (0.48 um) and rows (3.78 um), which gives 4,802
-sites by 305 rows, or 2304.96 um x 1152.90 um. With 7.56 um of margin at the
-south and north edges the die is 2336.04 um x 1168.02 um, and the core starts
-15.36 um from the west edge and ends 15.72 um from the east edge
-(``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``). The floorplan script
-prints the same forecast for the netlist that it reads, 51.7% for the current
-netlist, and warns when the forecast is more than 3 points from the target.
+The core snaps to whole rows (3.78 um) and sites (0.48 um). With two rows of
+margin at the south and north edges the die is 1107.54 um tall and twice that
+wide, 2215.08 um. The core starts 32 sites (15.36 um) from the west edge and
+takes as many whole sites as fit, 4,550 sites by 289 rows or
+2184.00 um x 1092.42 um, which leaves 15.72 um at the east edge. The floorplan
+script compares ``FINAL_CELL_AREA`` with the netlist that it reads, and it
+stops when the core does not hold that area at 52% within one point. For the
+netlist of commit d8cc024 it reads 524,031 um\ :sup:`2` with scan flops, so
+the layout is expected to add 12.8% (floorplan log of the base of commit
+42d0bd4).
 
-On the routed base of commit 849820e ``scripts/utilization.tcl`` measures
-740,135 um\ :sup:`2` of standard cells (54,689 cells, 2.11% of the area in
-spares) over 1,407,081 um\ :sup:`2`, that is 52.6%, inside the band of 50% to
-54% that the script allows at the finished layout. Counted with the SRAMs as
-occupied area, as sign-off counts it, the same layout is at 74.9%. The decap
-and fill cells that close the gaps in the rows (see `Routing and power`_) are
-left out of both figures. On that layout ``scripts/cell_area.tcl`` counts
-46,845 decap cells of 557,378 um\ :sup:`2` and 17,949 fill cells of
-47,770 um\ :sup:`2`.
+On the routed base of commit 42d0bd4 ``scripts/utilization.tcl`` measures
+593,566 um\ :sup:`2` of standard cells (39,835 cells, 2.09% of the area in
+spares), that is 52.3%, inside the band of 50% to 54% that the script allows
+at the finished layout. Counted with the SRAMs as occupied area, as sign-off
+counts it, the same layout is at 77.3% (``runs/012_floorplan_1_1.rst``). The
+decap and fill cells that close the gaps in the rows (see `Routing and
+power`_) are left out of both figures. On that layout
+``scripts/cell_area.tcl`` counts 37,437 decap cells of
+448,106 um\ :sup:`2` and 13,516 fill cells of 35,894 um\ :sup:`2`.
+
+The die area of release 1.1, 2,453,290 um\ :sup:`2`, lies under the goal of
+2,695,000 to 2,752,000 um\ :sup:`2` that sign-off holds the block to, which
+was set for the outline of release 1.0. Sign-off's goals check therefore fails
+on the base of commit 42d0bd4, and the item stands open in ``signoff/pending``
+(``signoff run signoff/habu_sdu.toml --record --out build/so11_rec_a``).
+
+Release 1.0 was sized differently, from the growth that the first full pass
+measured (11.2% from the scan netlist to the routed cells). Its core was
+2304.96 um x 1152.90 um and its die 2336.04 um x 1168.02 um (``DIE_AREA`` and
+``CORE_AREA`` in ``flow/config.mk`` of commit 849820e), and its routed base
+held 740,135 um\ :sup:`2` of standard cells (54,689 cells) at 52.6%, or
+74.9% with the SRAMs (``runs/006_decap_and_hold_margin.rst``).
 
 Macros
 ------
 
 The banks stand in two columns of four, B0 to B3 in the west column and B4 to
-B7 in the east column. Each column is inset from its core edge only by 50
-sites (24 um) of edge rows and pushed north. In each column the banks are paired
-with their pin edges facing a shared horizontal channel (one bank of a pair
-mirrored), and the two pairs of a column sit back to back. A channel faces the
-pin edges of two banks, each with about 350 pins, and holds their 128 capture
-registers. The pin edges sit on row boundaries, so each channel holds whole
-rows. The vertical budget of a column is as follows.
+B7 in the east column. Each column stands against its core edge and is pushed
+north. In each column the banks are paired with their pin edges facing a
+shared horizontal channel (one bank of a pair mirrored), and the two pairs of
+a column sit back to back. A channel faces the pin edges of two banks, each
+with about 350 pins, and holds their 128 capture registers. The pin edges sit
+on row boundaries, so each channel holds whole rows. The vertical budget of a
+column is as follows (floorplan log of the base of commit 42d0bd4).
 
 .. list-table::
    :header-rows: 1
@@ -1030,54 +1066,76 @@ rows. The vertical budget of a column is as follows.
      - Height
    * - four banks, 4 x 191.34 um
      - 765.36 um
-   * - two channels of 27 rows (102.06 um each)
-     - 204.12 um
+   * - two channels of 23 rows (86.94 um each)
+     - 173.88 um
    * - gap between the two pairs
      - 10.44 um
    * - column
-     - 979.92 um
+     - 949.68 um
    * - rows under the column
-     - 171.54 um
+     - 141.30 um
    * - above the column, to the core edge
      - 1.44 um
    * - core
-     - 1152.90 um
+     - 1092.42 um
 
-The channels have 27 rows because at 22 rows (83 um) the first global route of
-the full netlist kept an overflow of 17 tracks at the channel mouths after
-repair, and at 27 rows it kept 2. The channels open onto the centre. The grid
-SRAM G sits at the south end of the centre band, six rows above the core edge,
-centred in the band and mirrored so that its pins face north, with
-``sdu_input`` beside it.
+The floorplan script derives the channels from the core height. The rows
+under the columns must hold the grid SRAM and the street below it, 32 rows
+for G and 4 for the street (136.08 um). The channels share what the core
+height leaves after that, the four banks and the gap, in whole rows and up to
+27 rows, which gives 23 rows here. Narrower channels crowd the buses that
+leave them. At 22 rows (83 um) the first global route of release 1.0 kept an
+overflow of 17 tracks at the channel mouths after repair, and at 27 rows it
+kept 2. In a trial with a street of seven rows the channels fell to 22 rows
+and the overflow of the global route tripled (``runs/012_floorplan_1_1.rst``).
+The channels open onto the centre band.
+
+The grid SRAM G stands below the west column at the column's inner edge, at
+x = 383.04 um and y = 22.68 um, unmirrored so that its pins face south. A
+street of four rows runs along the core's south edge below it and holds its
+read capture registers, and ``sdu_input`` sits beside it. G is read once a
+ray, by the input stage, which sits beside the ray pins below the west
+column. In release 1.0 G stood at the south end of the centre band, where it
+took 49,500 um\ :sup:`2` that the lanes and the solver need. With it there,
+the band could not hold lane, solver and register block under 65%, and the
+solver spilled into the rows under the columns, up to 700 um from the rest of
+it (``runs/012_floorplan_1_1.rst``).
 
 ``flow/floorplan/floorplan.tcl`` places the macros by query and checks its own
 result, and the flow stops when a check fails. Every macro must lie in the
 core, on the manufacturing and site grids and clear of the others, each
 column's pin edges must face their channels, each channel must be at least
-80 um and each gap at least 10 um high, at least 120 um of rows must remain
-under each column, and G must lie in the centre band with its pins facing
-north. On the base of commit 849820e it reports channels of 102.06 um, gaps
-of 10.44 um and 171.54 um of rows under each column.
+80 um and each gap at least 10 um high, the rows under each column must hold
+G and its street, and G must lie below the west column with its pins facing
+south. On the base of commit 42d0bd4 it reports channels of 86.94 um, gaps of
+10.44 um and 141.30 um of rows under each column. Release 1.0 (commit
+849820e) had channels of 27 rows (102.06 um), 171.54 um of rows under each
+column and 24 um of edge rows between each column and its core edge.
 
 Logic
 -----
 
-The centre band between the columns is 687.68 um wide and runs the full core
-height. Less the grid SRAM it offers 0.743 mm\ :sup:`2`, and it holds the
-lanes and the solver at a density of at most 65%. On the base of commit
-849820e ``scripts/utilization.tcl`` measures the band at 62.0% after
-placement, 63.2% after the clock tree and 64.2% when routed. The placement
-density target is 0.68. At 0.62, the lowest that the placer accepts for this
-netlist, global placement spread the cells evenly over every free row and put
-lane and solver logic into the channels, the edge rows and the rows under the
-columns.
+The centre band between the columns is 614.72 um wide and runs the full core
+height. It holds the lanes and the solver at a density of at most 65%. On the
+routed base of commit 42d0bd4 ``scripts/utilization.tcl`` measures the band at
+62.7%, and the lanes and the solver keep 90% of their placed area in it
+(``runs/012_floorplan_1_1.rst``).
+In release 1.0 the band measured 64.2% when routed, with G in it. The
+placement density target is 0.68. In a trial at 0.64 global placement spread
+more logic into the channels and under the columns and doubled the overflow at
+the channel mouths (``runs/012_floorplan_1_1.rst``).
 
-The rows under the west column hold the ray input registers. The rows under
-the east column hold ``sdu_output``, ``sdu_regs`` and ``sdu_axil``, above the
-AXI pins. The read capture registers sit in the channels at the SRAM pins. The
-narrow edge rows hold the port buffers and the pass-through stages, stage 1
-at the west pins and stage 2 at the east pins, and the full-cycle hop between
-them crosses the die on Metal5.
+The rows under the west column hold G, its street and the ray input stage.
+The rows under the east column hold ``sdu_output``, ``sdu_regs`` and
+``sdu_axil``, above the AXI pins. The read capture registers sit in the
+channels at the SRAM pins. The pass-through stages sit in the outer ends of
+the channels, at the heights of their pins. Stage 1 of each bit and its port
+buffer are placed in a channel of the west column at the west edge, and
+stage 2 and its port buffer in the channel of the east column at the same
+height at the east edge (``flow/floorplan/sample_stages.tcl``, after global
+placement). The full-cycle hop between them runs straight across the die at
+the channels' height. In release 1.0 the stages sat in the narrow edge rows
+beside the columns.
 
 Keep-outs
 ---------
@@ -1088,44 +1146,43 @@ at each pin edge stays free for the router's pin access. The gap between
 back-to-back banks takes no cells. The middle of each channel is a soft
 blockage during global placement and stays for the read and write buses,
 while the four rows along each pin edge stay open for the capture registers
-and the address and data drivers.
+and the address and data drivers. The blockage leaves the outer 60 um of each
+channel free for the pass-through stages of the 48 bits whose pins face it,
+48 scan flops and 48 port buffers.
 
-Partial blockages cap the density of global placement in two kinds of place,
-and the spare cell script removes them after global placement.
+Partial blockages of 40% cap the density of global placement in an
+80 um x 80 um square beside each bank corner at a channel mouth, eight squares
+at x = 799.84 to 879.84 um and 1334.56 to 1414.56 um on the base of commit
+42d0bd4. Each channel's capture bus leaves at the mouth and turns past the
+bank corner to the lane's read multiplexers, which global placement put at
+the corner. Spreading the multiplexers spreads the turns over more gcell
+columns. The spare cell script removes these blockages after global
+placement. Release 1.0 also capped the outer half of the west column's lower
+channel at 15%, because the ray input registers under that column drew lane
+and solver logic into it. With the columns at the core edges and the input
+stage beside G, that blockage is no longer used.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 12 54
-
-   * - Region
-     - Density
-     - Reason
-   * - 80 um x 80 um beside each bank corner at a channel mouth, eight
-       squares at x = 823.84 to 903.84 um and 1431.52 to 1511.52 um
-     - 40%
-     - Each channel's capture bus leaves at the mouth and turns past the bank
-       corner to the lane's read multiplexers, which global placement put at
-       the corner. Spreading the multiplexers spreads the turns over more
-       gcell columns.
-   * - outer half of the west column's lower channel, x = 39.36 to 431.60 um,
-       y = 370.44 to 472.50 um
-     - 15%
-     - The ray input registers under the column drew lane and solver logic
-       into this half. The only way from there round bank B3 is through the
-       narrow edge rows, where the first global route without this blockage
-       was 75 tracks over.
-
-The first global route of the base of commit 849820e ends with 23 tracks over
-the adjusted capacity on 22 gcell edges, all of them vertical and none short
-of real tracks. They lie in the west edge rows beside bank B2, at x = 0 to
-43 um and y = 468 to 547 um, on nets of ``ray_data``, ``smp_in`` and the input
-stage. After the repairs the global route ends with 15 tracks over on 15
+The first global route of the base of commit 42d0bd4 ends with 267 tracks
+over the adjusted capacity on 185 gcell edges, none of them short of real
+tracks. After the repairs the global route ends with 181 tracks over on 138
 edges, and detailed routing ends with no violation (flow logs of the global
-and detailed route). The layout of commit 5e3ded4, before the decap cells and
-the fitted wire values, had 2 tracks over on 2 edges.
+and detailed route). Most of the edges over capacity lie at the band's east
+edge beside the mouth of the east column's lower channel, at x = 1400 to
+1500 um and y = 300 to 500 um, and at the east end of G's street
+(``runs/012_floorplan_1_1.rst``). Release 1.0 (commit 849820e) ended its
+global route with 15 tracks over on 15 edges, all in the 24 um edge rows
+beside the west column, and the columns now stand at the core edges so that
+those rows are gone.
 
 Pins
 ----
+
+The pins follow the data flow. The ray input and the results enter and leave
+beside the rows under the columns, where the input stage and the output
+logic sit. The sample bus faces the channels, so that its stages sit in the
+channels' outer ends. The table gives the positions on the base of commit
+42d0bd4 (``flow/floorplan/pins.tcl``, which finds the columns and channels by
+query).
 
 .. list-table::
    :header-rows: 1
@@ -1134,24 +1191,32 @@ Pins
    * - Edge
      - Pins
    * - west
-     - ``ray_*`` at the height of the rows under the west column, ``smp_in``
-       along the west column
+     - ``ray_*`` at the height of the rows under the west column (y = 7.56
+       to 148.86 um). ``smp_in[47:0]`` facing the west column's upper channel
+       (y = 826.98 to 900.48 um) and ``smp_in[95:48]`` facing its lower
+       channel (y = 346.92 to 420.42 um).
    * - east
-     - ``res_*`` at the height of the rows under the east column, ``smp_out``
-       along the east column
+     - ``res_*`` at the height of the rows under the east column.
+       ``smp_out[47:0]`` and ``smp_out[95:48]`` at the same heights as the
+       matching ``smp_in`` bits, facing the east column's channels.
    * - south
      - ``clk_core``, ``clk_cfg`` and ``rst_n`` at the centre, ``s_axil_*``
        under the east column, ``test_mode``, ``scan_en``, ``scan_in`` and
        ``scan_out`` under the west column
 
+In release 1.0 ``smp_in`` and ``smp_out`` were spread along the whole height
+of the columns.
+
 Routing and power
 -----------------
 
-Signals use Metal1 to Metal5. The bank columns block Metal1 to Metal4, so the
-buses that cross a column (the pass-through, the ray input towards the centre
-and the results from it) run on Metal5 between the grid straps, and the Metal5
-straps over the SRAMs leave 23 um (over 50 tracks) free between their pairs
-for them.
+Signals use Metal1 to Metal5. The bank columns block Metal1 to Metal4. In
+release 1.1 no bus has to cross a column. The two stages of each pass-through
+bit sit at one height at opposite edges, so its wire can run straight along
+the channels and across the band, and the ray input and the results enter and
+leave below the columns. A wire that does cross a column runs on Metal5
+between the grid straps, and the Metal5 straps over the SRAMs leave 23 um
+(over 50 tracks) free between their pairs for such wires.
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, over the
 whole block. VDD and VSS straps alternate, so each supply repeats every
@@ -1159,12 +1224,17 @@ whole block. VDD and VSS straps alternate, so each supply repeats every
 two cuts (0.7 um) wide. Such vias close about two tracks fewer on Metal2 and
 Metal4 than vias across the strap's full width. That gives the global router
 3% more vertical capacity, and two cuts still carry a rail's current with a
-wide margin. ``flow/floorplan/pdn.tcl`` sets the straps' offset so that every
-vertical SRAM edge lies as far from a strap as the pitch allows. On the base
-of commit 849820e that is an offset of 6.24 um from the core edge and at
-least 6.40 um between any SRAM edge and a strap. With a strap 3 to 4 um from a
-column's inner edge, the gcells at the bank corners kept 8 to 12 vertical
-tracks against 21 elsewhere and held the last overflow of the global route.
+wide margin. ``flow/floorplan/pdn.tcl`` sets the straps' offset so that the
+inner edges of the two bank columns lie as far from a strap as the pitch
+allows. With a strap 3 to 4 um from a column's inner edge, the gcells at the
+bank corners kept 8 to 12 vertical tracks against 21 elsewhere and held the
+last overflow of the global route. The edges of G are left out, because with
+them the best offset kept a strap 5 um inside the west column's inner edge,
+and the via stacks there closed tracks at the channel mouth. On the base of
+commit 42d0bd4 the offset is 14.40 um from the core edge, with at least
+13.80 um between a column's inner edge and a strap (floorplan log). On the
+base of commit 849820e, where every SRAM edge counted, it was 6.24 um, with
+at least 6.40 um.
 
 Over each SRAM, horizontal Metal5 straps in VDD and VSS pairs, 2 um wide and
 2 um apart, repeat every 30 um from 12 um above the macro's lower edge. They
@@ -1180,17 +1250,46 @@ more in the rows takes one of the kit's decap cells (``sg13g2_decap_8`` or
 ``sg13g2_decap_4``), and the narrower gaps take fill cells (``FILL_CELLS`` in
 ``flow/config.mk``). The decap cells therefore sit on the rails all over the
 core. Because they are placed before detailed routing, the router sees their
-Metal1 and routes round it, and sign-off's routing, DRC and LVS checks of the
-routed base of commit 849820e found no marker. The specification gives no
-supply noise target, so the amount of decap was not derived from one or
-checked against one.
+Metal1 and routes round it. Sign-off's routing, DRC and LVS checks of the
+routed bases of commits 42d0bd4 and 849820e found no marker. The
+specification gives no supply noise target, so the amount of decap was not
+derived from one or checked against one.
 
 TopMetal2 is not used, because it belongs to the chip. The static IR drop is
 analysed with ideal sources where the TopMetal1 straps cross the chip's
 TopMetal2 straps, assumed every 100 um for each supply as the integration
-notes state. ``scripts/power_sources.tcl`` writes these points into
-``signoff/habu_sdu_power.toml``, 380 for VDD and 347 for VSS on the routed
-base of commit 849820e. The limit is 3% per rail.
+notes state. ``scripts/power_sources.tcl`` (``make power_sources``) writes
+these points into ``signoff/habu_sdu_power.toml``. On the routed base of
+commit 42d0bd4 there are 319 for each supply, 11 on each of the 29 straps of
+a supply (commit da1490e), and on the base of commit 849820e there were 380
+for VDD and 347 for VSS. The limit is 3% per rail. Sign-off's static IR check
+gives these worst drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - 42d0bd4
+     - 849820e
+   * - VDD
+     - 0.172% (2.07 mV)
+     - 0.147% (1.77 mV)
+   * - VSS
+     - 0.270% (3.25 mV)
+     - 0.233% (2.80 mV)
+
+The figures of commit 42d0bd4 come from ``signoff run signoff/habu_sdu.toml
+--record --out build/so11_rec_a``, and those of commit 849820e from
+``runs/006_decap_and_hold_margin.rst``. The worst VSS drop of release 1.1 is
+at an input buffer at the west edge (x = 16 um, y = 884 um), among the sample
+bus's pins.
+
+In the same sign-off run the bench's sustained workload draws 30.66 mW at the
+typical corner, of which the clock trees take 6.83 mW, the SRAMs 0.38 mW and
+leakage 0.04 mW. Glitch power is left out, because the activity comes from a
+simulation without cell delays. Release 1.0 drew 30.9 mW in the same check
+(``runs/006_decap_and_hold_margin.rst``).
 
 Spares
 ------
@@ -1204,13 +1303,15 @@ row point out of reach gets the cluster that reaches it and covers the most
 row length besides, until every row is in reach. The bank columns make most
 free area tall and narrow, and on the first placed netlist this sweep needed
 90 clusters where a regular lattice of 140 or 160 um, patched the same way,
-needed 101 or 102. On the routed base of commit 849820e there are 87 clusters
-with 2.11% of the cell area, and no cell lies more than 100 um from one
-(``scripts/check_floorplan.tcl``).
+needed 101 or 102. On the routed base of commit 42d0bd4 there are 69 clusters
+with 12,394 um\ :sup:`2`, 2.09% of the cell area (``scripts/utilization.tcl``,
+``runs/012_floorplan_1_1.rst``), and ``scripts/check_floorplan.tcl`` in
+``make final-checks`` finds no cell more than 100 um from one. Release 1.0
+(commit 849820e) had 87 clusters with 2.11% of its larger cell area.
 
 Spare flops are chained, their inputs are tied, and each takes the clock of
-most flops within reach of its cluster. On the base of commit 849820e that
-puts all 87 spare flops on ``clk_core`` (``spare_clusters.txt`` of the flow).
+most flops within reach of its cluster. On the base of commit 42d0bd4 that
+puts all 69 spare flops on ``clk_core`` (``spare_clusters.txt`` of the flow).
 The first cluster stands at the centre of the ``STATUS`` registers, with its
 flop on the ungated ``clk_core`` tree.
 
@@ -1231,31 +1332,41 @@ the net and buffer sizes whose lead over the mean arrival of that SRAM's
 capture registers comes nearest 0.3 ns at the slow corner, with the slew of
 the new branch under 0.18 ns. Near the north banks the middle levels of the
 tree are full, so nets up to 1 mm away are used, and the first buffer sits at
-the net and drives the wire. On the routed base of commit 849820e
-``scripts/clock_report.tcl`` measures the leads below.
+the net and drives the wire. ``scripts/clock_report.tcl`` (``make
+clock_report``) measures the leads below on the routed base of commit 42d0bd4
+and, for release 1.0, on that of commit 849820e.
 
-.. list-table::
+.. list-table:: SRAM clock ahead of the mean of its capture registers
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
    * - Corner
-     - SRAM clock ahead of the mean of its capture registers
+     - 42d0bd4
+     - 849820e
    * - slow
+     - 0.257 to 0.317 ns
      - 0.28 to 0.36 ns
    * - typical
+     - 0.146 to 0.211 ns
      - 0.17 to 0.22 ns
    * - fast
+     - 0.085 to 0.151 ns
      - 0.11 to 0.14 ns
+
+On the base of commit 42d0bd4 the smallest lead is that of bank B5
+(``u_bankrd_2.u_sram_1``), whose clock is taken from a tree net 992 um away
+(clock tree log).
 
 ``clk_cfg`` drives about a thirtieth of the registers, so its tree is much
 shallower than that of ``clk_core``. ``flow/clock/balance_cfg.tcl`` therefore
 delays the ``clk_cfg`` tree as a whole. It inserts ``sg13g2_buf_2`` cells one
 by one between the port and the tree's root until the mean register arrivals
-of the two clocks at the slow corner are closest, which took 12 cells on the
-base of commit 849820e. Sign-off's clock check of the routed base of that
-commit gives these mean arrivals.
+of the two clocks at the slow corner are closest, which took 10 cells on the
+base of commit 42d0bd4 (clock tree log) and 12 on the base of commit 849820e.
+Sign-off's clock check gives these mean arrivals on the routed bases of both
+commits.
 
-.. list-table::
+.. list-table:: Mean register clock arrivals, base of 42d0bd4 (849820e)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -1264,33 +1375,40 @@ commit gives these mean arrivals.
      - ``clk_cfg``
      - ``clk_cfg`` later by
    * - slow
-     - 1.757 ns
-     - 1.803 ns
-     - 0.046 ns
+     - 1.594 ns (1.757 ns)
+     - 1.597 ns (1.803 ns)
+     - 0.004 ns (0.046 ns)
    * - typical
-     - 1.112 ns
-     - 1.135 ns
-     - 0.023 ns
+     - 1.013 ns (1.112 ns)
+     - 1.006 ns (1.135 ns)
+     - -0.007 ns (0.023 ns)
    * - fast
-     - 0.745 ns
-     - 0.777 ns
-     - 0.032 ns
+     - 0.687 ns (0.745 ns)
+     - 0.688 ns (0.777 ns)
+     - 0.002 ns (0.032 ns)
 
-These offsets are inside the block and timed by sign-off, so they take
-nothing from the 0.3 ns allowed between the pins. The clock gates of the
-lanes, the slots and the solver stage groups are placed beside the registers
-they drive.
+The figures of commit 42d0bd4 come from ``signoff run signoff/habu_sdu.toml
+--record --out build/so11_rec_a`` and those of commit 849820e from
+``runs/006_decap_and_hold_margin.rst``. These offsets are inside the block and
+timed by sign-off, so they take nothing from the 0.3 ns allowed between the
+pins. The clock gates of the lanes, the slots and the solver stage groups are
+placed beside the registers they drive.
 
-Sign-off's clock check of the routed base of commit 849820e passes, with a
-skew of 0.285 ns and at most 66 ps of slew at the register clock pins at the
-typical corner. ``scripts/clock_report.tcl`` reads every pin of the tree instead
-and holds it to 150 ps at the typical corner. On that layout the worst tree pin
-is 0.118 ns at the typical corner, and no tree pin is over its Liberty limit at
-any corner. At the slow corner, where no limit of 150 ps applies, 15 tree pins
-are over 150 ps (worst 0.174 ns). On the layout of commit 9d654c6 the check
-failed with five pins up to 0.156 ns, all at the input of an SRAM clock
-chain's first buffer, because the tap's own net was not part of the choice.
-The SRAM clock script now counts it.
+Sign-off's clock check of the routed base of commit 42d0bd4 passes, with a
+skew of 0.172 ns and at most 73 ps of slew at the register clock pins at the
+typical corner, and every port register within 0.098 ns of its clock's mean
+arrival. On the base of commit 849820e the same check gave 0.285 ns, 66 ps
+and 0.088 ns. ``scripts/clock_report.tcl`` reads every pin of the tree instead
+and holds it to 150 ps at the typical corner. On the base of commit 42d0bd4
+the worst tree pin is 0.143 ns at the typical corner, and no tree pin is over
+its Liberty limit at any corner. At the slow corner, where no limit of 150 ps
+applies, one tree pin is over 150 ps (0.167 ns, at the input of an SRAM clock
+buffer). On the base of commit 849820e the worst tree pin was 0.118 ns at the
+typical corner, with 15 pins over 150 ps at the slow corner (worst
+0.174 ns). On the layout of commit 9d654c6 the check failed with five pins up
+to 0.156 ns, all at the input of an SRAM clock chain's first buffer, because
+the tap's own net was not part of the choice. The SRAM clock script now counts
+it.
 
 Wire estimates
 --------------
@@ -1307,12 +1425,81 @@ to 2.5 ohm/um and 2 ohm a cut.
 
 With the platform's values the hold margin of 0.1 ns that the repair aims at
 reached sign-off as +0.018 ns at the fast corner (routed base of commit
-5e3ded4, ``runs/004_signoff.rst``). With the fitted values it reaches sign-off as +0.058 ns (routed base
-of commit 849820e, ``runs/006_decap_and_hold_margin.rst``). The fit comes from
-signal wires, so the estimate still makes the deep ``clk_core`` tree slower
-than the extraction does. Paths within one clock cancel that error, but the
+5e3ded4, ``runs/004_signoff.rst``). With the fitted values it reached sign-off
+as +0.058 ns in release 1.0 (routed base of commit 849820e,
+``runs/006_decap_and_hold_margin.rst``) and reaches it as +0.071 ns in release
+1.1 (routed base of commit 42d0bd4, ``signoff run signoff/habu_sdu.toml
+--record --out build/so11_rec_a``). The fit comes from signal wires, so the
+estimate still makes the deep ``clk_core`` tree slower than the extraction
+does. Paths within one clock cancel that error, but the
 crossings to ``clk_cfg`` and the SRAM clock taps keep part of it, and the worst
 hold path is such a crossing.
+
+Sign-off figures
+----------------
+
+The table compares the routed layouts of the two releases. The figures of
+release 1.1 come from ``signoff run signoff/habu_sdu.toml --record --out
+build/so11_rec_a`` on the base of commit 42d0bd4 and from ``signoff run
+signoff/habu_sdu.toml -D variant=b --record --out build/so11_rec_b`` on its
+stepping B. Those of release 1.0 come from the whole sign-off run on the base
+of commit 849820e (``runs/006_decap_and_hold_margin.rst``,
+``runs/007_release_1_0.rst``). Both runs of release 1.1 end with ``SIGNOFF
+OPEN``. Every check passes except the die-area goal, which is open as
+described under `Sizes`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.1 base, 42d0bd4
+     - 1.1 stepping B
+     - 1.0 base, 849820e
+   * - setup slack, ``func``, slow corner
+     - +0.799 ns
+     - +0.799 ns
+     - +0.710 ns
+   * - hold slack, fast corner
+     - +0.071 ns
+     - +0.073 ns
+     - +0.058 ns
+   * - setup slack, ``shift``, slow corner
+     - +4.615 ns
+     - +4.615 ns
+     - +5.32 ns
+   * - clock skew (sign-off's clock check)
+     - 0.172 ns
+     - 0.172 ns
+     - 0.285 ns
+   * - port register skew, worst corner
+     - 0.098 ns
+     - 0.097 ns
+     - 0.088 ns
+   * - static IR drop, worst rail (VSS)
+     - 0.270%
+     - 0.270%
+     - 0.233%
+   * - power, bench workload, typical corner
+     - 30.66 mW
+     - 30.66 mW
+     - 30.9 mW
+   * - standard-cell area (decap and fill out)
+     - 593,566 um\ :sup:`2`
+     - 593,566 um\ :sup:`2`
+     - 740,135 um\ :sup:`2`
+   * - utilization, own definition
+     - 52.3%
+     - 52.3%
+     - 52.6%
+   * - utilization with the SRAMs (sign-off)
+     - 77.3%
+     - 77.3%
+     - 74.9%
+   * - DRC and router markers
+     - 0
+     - 0
+     - 0
 
 
 Accuracy
@@ -1381,10 +1568,11 @@ For stepping B, ``make stepping-b-sources`` copies both to
 patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
 ``sdu_regs``, turns the stepping tie-low into a tie-high, and sets the
 testbench's expectations to stepping B. ``rtl/`` last changed in commit
-a1b4fd9, which moved the stepping-B code out of it into the patch. The
-netlists that synthesis makes of both steppings are byte-identical to those
-before that commit, so the RTL freeze of commit 985b600 still holds for the
-logic of the base.
+d8cc024, which shares two multipliers among the solver's products, and that
+commit is the RTL freeze of release 1.1. The layouts of release 1.1 are built
+from it, and the base layout of commit 42d0bd4 (``make final``) is the one
+that stepping B edits. Release 1.0 was frozen at commit 985b600, and its
+layouts are those of commit 849820e.
 
 Provisions in the base
 ----------------------
@@ -1411,10 +1599,12 @@ or by its driver's inputs, and stops if one is missing.
   registers in the ``clk_core`` domain, named ``u_regs.status_write_strobe``,
   ``u_regs.access_strobe[1]``, ``u_regs.access_data[10]``,
   ``u_regs.status_read_select`` and ``u_regs.read_value[10]``.
-- ``result_left`` exists, but not under its name. It is the output of an
-  unnamed AND2 whose inputs are the result FIFO's head-valid register
-  (``u_output.head_valid``) and ``res_ready``, and the script finds it by
-  those inputs, following their buffers.
+- ``result_left`` does not exist under its name. The script looks for an
+  AND2 whose inputs are the result FIFO's head-valid register
+  (``u_output.head_valid``) and ``res_ready``, following their buffers, and
+  takes its output. The base of release 1.0 had such a gate. The base of
+  commit 42d0bd4 has none, so there the script forms ``result_left`` in a
+  spare AND2.
 - The ungated ill-conditioned flag of the leaving result does not exist.
   Synthesis removes the FIFO's 49th bit (``u_output.head[48]``), because
   nothing reads it in the base. The head register of result bit 32
@@ -1431,10 +1621,15 @@ or by its driver's inputs, and stops if one is missing.
 Netlist edits
 -------------
 
-The edit uses 10 spare gates and 1 spare flop, against a budget of 30 gates
-and 5 flops. For each cell the script takes the unused spare of the needed
-kind nearest to the cells that it joins. The table lists the edits as the
-script records them in ``eco_edits.txt`` beside the stepping-B database.
+On the base of commit 42d0bd4 the edit uses 11 spare gates and 1 spare
+flop, against a budget of 30 gates and 5 flops. The gates are 2 inverters,
+4 AND2, 1 MUX2, 1 NAND2, 1 OAI21, 1 AOI21 and 1 tie-high (ECO log of
+stepping B on that base, ``6_0_eco.log``). On the base of release 1.0
+(commit 849820e) the edit used 10 gates, because ``result_left`` was already
+a gate of the netlist there. For each cell the script takes the unused spare
+of the needed kind nearest to the cells that it joins. The table lists the
+edits as the script records them in ``eco_edits.txt`` beside the stepping-B
+database.
 
 .. list-table::
    :header-rows: 1
@@ -1451,15 +1646,16 @@ script records them in ``eco_edits.txt`` beside the stepping-B database.
        gate towards the slot's clock gate. The set gate of the ill-conditioned
        flag stays on the ungated update enable.
    * - 2, sticky ``STATUS`` bit 10
-     - 1 AND2, 1 MUX2, 1 NAND2, 1 OAI21, 1 AOI21, 1 inverter, 1 scan flop
-     - The AND2 forms the byte-1 write from ``u_regs.status_write_strobe``
-       and ``u_regs.access_strobe[1]``. The MUX2, selected by
-       ``u_regs.access_data[10]``, passes the byte-1 write as the clear, and
-       its other data input keeps its tie-low. The NAND2 forms the inverted
-       set from ``result_left`` and ``u_output.head[32]``. The OAI21 forms
-       the next state from the flop's inverted output, the clear and the
-       inverted set, so that a set wins over a clear and the bit holds
-       otherwise, and drives the flop's data input. The AOI21 and the
+     - 2 AND2, 1 MUX2, 1 NAND2, 1 OAI21, 1 AOI21, 1 inverter, 1 scan flop
+     - The first AND2 forms ``result_left`` from ``u_output.head_valid`` and
+       ``res_ready``. The second forms the byte-1 write from
+       ``u_regs.status_write_strobe`` and ``u_regs.access_strobe[1]``. The
+       MUX2, selected by ``u_regs.access_data[10]``, passes the byte-1 write
+       as the clear, and its other data input keeps its tie-low. The NAND2
+       forms the inverted set from ``result_left`` and ``u_output.head[32]``.
+       The OAI21 forms the next state from the flop's inverted output, the
+       clear and the inverted set, so that a set wins over a clear and the
+       bit holds otherwise, and drives the flop's data input. The AOI21 and the
        inverter OR the flop's output, gated by
        ``u_regs.status_read_select``, into the base value of read-data
        bit 10 and drive the data input of ``u_regs.read_value[10]`` in its
@@ -1491,17 +1687,17 @@ unused.
    * - 1, hold (an inverter a lane, an AND2 a slot)
      - 3
      - 0
-   * - 2, sticky bit
-     - 6
+   * - 2, sticky bit (with ``result_left``)
+     - 7
      - 1
    * - 3, stepping net
      - 1
      - 0
    * - total, against 30 gates and 5 flops
-     - 10
+     - 11
      - 1
 
-A second lane would add an inverter and two AND2, for 13 gates. Edit 1 moves
+A second lane would add an inverter and two AND2, for 14 gates. Edit 1 moves
 only the update enable's load towards the clock gate, so the ill-conditioned
 flag sets on every update with the range flag, and the start load still joins
 after the AND2. A held iteration leaves the estimates and the clamp flags of
@@ -1519,13 +1715,16 @@ Checks of the edit
 streams the stepping-B GDS. The script itself fails when the spare budget is
 exceeded, when an edited net has more than 8 loads, when a net is left
 unrouted, or when any cell was added, removed, moved, flipped or resized. Only
-the edited nets are routed again, 36 on the base of commit 849820e
-(``eco_edits.txt``), and the router's antenna repair may bridge wires but add
-no diode, which leaves 0 antenna violations.
+the edited nets are routed again, 37 on the base of commit 42d0bd4 and 36 on
+that of commit 849820e (``eco_edits.txt``), and the router's antenna repair
+may bridge wires but add no diode, which leaves 0 antenna violations.
 
 The table gives the checks of the edit and the layouts, named by commit, that
-each ran on. The current layouts are those of commit 849820e, and the layouts
-of commit 33a0140 are from before the outline was resized.
+each ran on. Release 1.1's base is the layout of commit 42d0bd4, where
+``make final-checks`` ran the equivalence proof and the layer comparison
+(``runs/012_floorplan_1_1.rst``). Release 1.0's layouts are those of commit
+849820e, and the layouts of commit 33a0140 are from before release 1.0's
+outline was resized.
 
 .. list-table::
    :header-rows: 1
@@ -1537,7 +1736,7 @@ of commit 33a0140 are from before the outline was resized.
    * - ``make eco-equivalence``
      - The netlist of the stepping-B layout, with ``scan_en`` held at 0 and
        the scan outputs left out, is equivalent to the stepping-B RTL.
-     - 849820e, 5e3ded4, 9d654c6, 33a0140
+     - 42d0bd4, 849820e, 5e3ded4, 9d654c6, 33a0140
    * - ``make eco-equivalence ECO_FAULT=base_layout``
      - The base layout, proved against the same RTL, is found not
        equivalent.
@@ -1545,19 +1744,24 @@ of commit 33a0140 are from before the outline was resized.
    * - ``make eco-compare``
      - The ten front-end layers through Contact are identical in the two GDS
        files. Metal1 to Metal5 and Via1 to Via4 differ.
-     - 849820e, 5e3ded4, 33a0140
+     - 42d0bd4, 849820e, 5e3ded4, 33a0140
    * - ``make eco-compare ECO_FAULT=moved_cell``
      - A copy with one cell moved fails on Activ, Contact, pSD and Recog.
      - 33a0140
    * - sign-off of stepping B, frozen, structure and equivalence checks
-     - Pass. On 5e3ded4 the equivalence check proves 187 outputs and 3,961
-       registers against the stepping-B synthesized netlist. On 849820e and
-       5e3ded4 sign-off counts no cell added, moved, resized or removed.
-     - 849820e, 5e3ded4, 9d654c6, 33a0140
+     - Pass. On 42d0bd4 the equivalence check proves 187 outputs and 3,865
+       registers against the stepping-B synthesized netlist, and on 5e3ded4
+       187 outputs and 3,961 registers. On 42d0bd4, 849820e and 5e3ded4
+       sign-off counts no cell added, moved, resized or removed.
+     - 42d0bd4, 849820e, 5e3ded4, 9d654c6, 33a0140
    * - sign-off of stepping B, slack, electrical, routing and antenna checks
      - Pass. On 849820e and 5e3ded4 they ran in a whole sign-off of stepping
-       B that gave ``SIGNOFF PASS`` (``runs/README.rst``, runs 8 and 5).
-     - 849820e, 5e3ded4, 33a0140
+       B that gave ``SIGNOFF PASS`` (``runs/README.rst``, runs 8 and 5). On
+       42d0bd4 they ran in a whole sign-off of stepping B that gave
+       ``SIGNOFF OPEN``, with the die-area goal as its only open item
+       (``signoff run signoff/habu_sdu.toml -D variant=b --record --out
+       build/so11_rec_b``).
+     - 42d0bd4, 849820e, 5e3ded4, 33a0140
 
 On the layouts of commit 33a0140 sign-off's figures counted one cell as
 removed, the old stepping tie-low, which had dropped out of the netlist with
