@@ -99,6 +99,7 @@ Layout of commit 42d0bd4 (``make final``)::
     utilization: 52.3% of the core less the SRAMs (band 50-54%); whole core with SRAMs 77.3%
     utilization: centre band 615 um wide, 62.7% dense (limit 65%)
     Total          1365253        398905           29.22%             8 /  3 / 267
+    [INFO GRT-9010] 138 gcell edges exceed the adjusted capacity by 181 tracks; all have free tracks.
     [INFO DRT-0199]   Number of violations = 0.
 
 Lane and solver now keep 90% of their placed area in the band (lane
@@ -106,11 +107,12 @@ Lane and solver now keep 90% of their placed area in the band (lane
 1.0; the rest lies below the columns (30,553 um2) and in the channels
 (5,235 um2). ``runs/placement_1_1.png`` shows it.
 
-Of the 127 gcell edges over capacity at the last global route, 94 lie at
-the band's east edge beside the lower east channel's mouth (x 1400 to
-1500 um, y 300 to 500 um) and 19 at the east end of G's street; all are
-horizontal but 11, on Metal3 (141 tracks) and Metal1 (96). No gcell edge
-is short of real tracks, and detailed routing ends with no violation.
+Global routing first leaves 267 tracks over the adjusted capacity on 185
+gcell edges, and after the repairs 181 tracks on 138 edges. Of the 97
+edges in the last congestion report, 63 lie at the band's east edge beside
+the lower east channel's mouth (x 1400 to 1500 um, y 300 to 500 um) and 18
+at the east end of G's street; 85 are horizontal. No gcell edge is short
+of real tracks, and detailed routing ends with no violation.
 Release 1.0's west-edge overflow came from the 24 um strip between the
 west column and the core edge (run 10); with the columns at the core edges
 that strip and its overflow are gone.
@@ -131,8 +133,9 @@ proved equal to the stepping-B RTL.
 Open
 ----
 
-- 267 tracks of global-route overflow on 127 edges remain (release 1.0:
-  15 tracks on 15 edges); detailed routing is clean.
+- 181 tracks of global-route overflow on 138 edges remain after the
+  repairs (release 1.0: 15 tracks on 15 edges); detailed routing is
+  clean.
 - About 8% of lane and solver area lies below the columns, the largest
   part west of G (solver) and below B7 (lane).
 - No planned distribution tree was built for the memory port's write

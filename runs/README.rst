@@ -20,8 +20,8 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 9     3b0836f release 1.0, fresh clone      +0.710    0         +0.058    15         0     740,135 um2  007_release_1_0.rst
 10    d6866ac global route (1.1 netlist)    +0.20     0         +0.100    90         --    589,851 um2  010_layout_cells.rst
 11    d8cc024 detailed placement (1.0 plan) +0.26     0         --        --         --    --           011_area_recovery.rst
-12    42d0bd4 routed, slack and electrical  +0.799    0         +0.071    267        0     593,566 um2  012_floorplan_1_1.rst
-@ROW13@
+12    42d0bd4 routed, slack and electrical  +0.799    0         +0.071    181        0     593,566 um2  012_floorplan_1_1.rst
+13    42d0bd4 whole sign-off, OPEN (a, b)   +0.799    0         +0.071    181        0     593,566 um2  013_signoff_1_1.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
