@@ -88,6 +88,28 @@ Drop::
 Both worst points lie at the die's west and east edges, between the feed
 points of the assumed chip straps, as in release 1.0.
 
+Cells beyond synthesis
+----------------------
+
+``scripts/cell_area.tcl`` on each base layout (``DESIGN_FILE=.../6_final.odb``)::
+
+    kind              release 1.0 (849820e)         release 1.1 (42d0bd4)
+    clock tree          866 cells  15,339 um2 2.1%    769 cells  14,481 um2 2.4%
+    repair buffers    7,335 cells  58,857 um2 8.0%  6,066 cells  49,502 um2 8.3%
+    antenna diodes      111 cells     604 um2 0.1%      0 cells       0 um2 0.0%
+    spares            1,131 cells  15,627 um2 2.1%    897 cells  12,394 um2 2.1%
+    ties              1,727 cells  12,534 um2 1.7%    670 cells   4,863 um2 0.8%
+
+The ties fell by 1,057 because the SRAMs' test data, mask and address pins now
+share one tie per eight pins (commit 7d66fd9, ``runs/010_layout_cells.rst``);
+the 1,730 ties that had been counted against the spare clusters were those,
+and the clusters hold three ties each, every one at the kit's fan-out limit of
+eight. The repair buffers fell with the logic, but their share did not: most
+are buffers that timing-driven placement puts on the lane's and solver's nets,
+and the memory port's write data, mask and address, which reach all eight
+banks, keep about 700 of them. No planned distribution tree was built for that
+port.
+
 Own checks
 ----------
 
