@@ -15,11 +15,14 @@ made and passed, and *open* where it has not yet been run.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
 are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
-check for both steppings. The layout figures below come from the current
-layout, the routed base of commit 849820e. The whole sign-off runs of both
-steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
-``runs/README.rst``, and ``runs/006_decap_and_hold_margin.rst``). The project's own checks of that layout
-(``make final-checks``) all passed.
+check for both steppings. The layout figures below come from the base layout
+of release 1.1, commit 42d0bd4, unless a row names release 1.0 (the routed
+base of commit 849820e). The whole sign-off runs of both steppings on the
+layouts of 42d0bd4, with ``--record``, passed every check but the locked
+die-area goal, which ``signoff/pending`` lists (run 13 in ``runs/README.rst``,
+``runs/013_signoff_1_1.rst``); those of 849820e gave ``SIGNOFF PASS`` (run 8,
+``runs/006_decap_and_hold_margin.rst``). The project's own checks
+(``make final-checks``) passed on both.
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +107,13 @@ steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
      - The lanes and solver take the full-height centre band, and
        ``sdu_regs``, ``sdu_axil`` and ``sdu_output`` move under the east
        column. The band is held to 65% and the outline is derived from the
-       measured cell area. The band as built is 687.68 um wide.
-     - ``scripts/utilization.tcl``: centre band 62.0% placed and 64.2%
-       routed. First global route: 23 tracks over on 22 gcell edges at the
-       west edge, none short of real tracks, and no detailed-routing
-       violation.
+       measured cell area. In release 1.1 the grid SRAM moved below the west
+       column so that the band holds lane, solver and register block under
+       65%. The band as built is 614.72 um wide.
+     - ``scripts/utilization.tcl``: centre band 62.7% routed (release 1.0:
+       64.2%). Last global route: 181 tracks over on 138 gcell edges, none
+       short of real tracks, and no detailed-routing violation
+       (``runs/012_floorplan_1_1.rst``).
      - passed
    * - DR-7
      - West column with the grid SRAM: 4 x 191.34 um of banks, two 80 um
@@ -116,11 +121,14 @@ steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
        1,084 um of the 1,096 um core height, leaving 12 um for the gap between
        the pairs, the edge clearance and the input stage.
      - serious
-     - Column budget in the specification, channels of at least 80 um (27
-       rows, 102.06 um, as built), grid SRAM at the south end of the centre
-       band with ``sdu_input`` beside it.
-     - geometry checks of the floorplan script (channels 102.06 um, gaps
-       10.44 um, 171.54 um of rows under each column),
+     - Column budget in the specification, channels of at least 80 um.
+       Release 1.0 had 27-row channels and the grid SRAM at the south end of
+       the centre band. Release 1.1 has 23-row channels (86.94 um) and the
+       grid SRAM below the west column, with ``sdu_input`` beside it in the
+       same rows, so the column and G share the height without stacking
+       G's pin rows on the column.
+     - geometry checks of the floorplan script (channels 86.94 um, gaps
+       10.44 um, 141.30 um of rows under each column),
        ``scripts/check_floorplan.tcl`` on the routed base, global route as in
        DR-6
      - passed
@@ -132,8 +140,8 @@ steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
      - Utilization is standard-cell area over the core area less the SRAM
        footprints, measured by the project's own script. The outline is set
        by ``DIE_AREA`` and ``CORE_AREA``.
-     - ``scripts/utilization.tcl``: 52.6% on the routed base, 74.9% counted
-       as sign-off counts it. It fails on the faults ``cells_removed``
+     - ``scripts/utilization.tcl``: 52.3% on the routed base, 77.3% counted
+       as sign-off counts it (release 1.0: 52.6% and 74.9%). It fails on the faults ``cells_removed``
        (26.3%) and ``band_crowded`` (band at 99.6%) of
        ``tests/cases/floorplan_faults.tcl``.
      - passed
@@ -164,15 +172,15 @@ steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
        path inside ``clk_cfg`` 0.6 ns of hold, because the timer gives source
        latency no common-path credit.
      - sign-off setup and hold in ``func`` at the slow, typical and fast
-       corners: worst setup +0.710 ns, worst hold +0.058 ns (a path from
+       corners: worst setup +0.799 ns, worst hold +0.071 ns (a path from
        ``clk_core`` to ``clk_cfg``)
      - passed
    * - DR-12
      - The SRAM inputs need 0.34 to 0.41 ns of hold at the fast corner on
        about 1,200 pins.
      - minor
-     - SRAMs clocked from earlier tree nets. The lead is 0.28 to 0.36 ns at
-       the slow corner but 0.11 to 0.14 ns at the fast corner, so hold repair
+     - SRAMs clocked from earlier tree nets. The lead is 0.26 to 0.32 ns at
+       the slow corner but 0.09 to 0.15 ns at the fast corner, so hold repair
        covers the rest there.
      - ``scripts/clock_report.tcl`` (leads), sign-off hold at the fast corner
        (+0.076 ns on the worst SRAM data input)
@@ -184,7 +192,7 @@ steppings on it, with ``--record``, gave ``SIGNOFF PASS`` (run 8 in
      - Capture registers at the SRAM pins with no logic between, early SRAM
        clock.
      - sign-off setup at the slow corner: the worst path is an SRAM read
-       into its capture register, +0.710 ns
+       into its capture register, +0.799 ns
      - passed
    * - DR-14
      - Nets that only stepping B uses can be removed or merged by synthesis,
