@@ -93,9 +93,10 @@ die-area goal, which ``signoff/pending`` lists (run 13 in ``runs/README.rst``,
      - serious
      - ``STATUS`` has write-one-to-clear bits 8 and 9 in the base, so its write
        strobe and read select exist in the ``clk_core`` domain beside a spare
-       cluster with ``clk_core`` flops. The edit as built uses 10 gates and
-       1 flop at one lane.
-     - the edit record of ``eco/stepping_b.tcl`` (10 gates and 1 flop),
+       cluster with ``clk_core`` flops. The edit as built uses 11 gates and
+       1 flop at one lane on the base of release 1.1 (10 and 1 on release
+       1.0's).
+     - the edit record of ``eco/stepping_b.tcl`` (11 gates and 1 flop),
        ``make eco-equivalence`` (equivalent to the stepping-B RTL), bench
        ``ill`` of stepping B (sticky bit)
      - passed
