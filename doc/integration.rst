@@ -374,6 +374,8 @@ their inputs have changed.
      - the finished layout
 
 ``make views`` wrote the views of both steppings of release 1.0, from the
-layouts of commit 849820e. The views of release 1.1 have not been written yet.
+layouts of commit 849820e, and those of release 1.1, from the layouts of
+commit 42d0bd4, within ``make signoff`` in a fresh clone of commit f986066
+(``runs/013_signoff_1_1.rst``).
 No check compares the LEF and Liberty views with the layout. They are written
 by the flow's abstract step and were not read back.

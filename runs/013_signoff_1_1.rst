@@ -122,10 +122,27 @@ RTL, and the layer comparison::
     Front-end layers through Contact in either file: 9, differing: 0
     RESULT: PASS
 
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of commit f986066, with an empty HOME and no
+folder of the project beside it, rebuilt both layouts, the ECO and the
+hand-off views from the committed files and ran both whole sign-offs and the
+own checks in 26 min 31 s, exit 0::
+
+    SIGNOFF OPEN habu_sdu-a (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN habu_sdu-b (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+    RESULT: PASS
+
+Its ``record`` check compared every figure with ``runs/signoff.csv`` and
+passed: setup +0.798557 ns, hold +0.071192 ns and 30.6576 mW, as above. Its
+``lock`` check does not apply there, since no lock lies beside a fresh clone.
+``.ci/run`` in a fresh clone of commit 3be428f with an empty HOME passed in
+7 min 44 s (51 tests, sign-off's function checks, the flow through placement,
+the early sign-off, the floorplan checks and equivalence).
+
 Not run
 -------
 
-- ``make views`` (the hand-off views) and ``signoff run --release`` were not
-  run on these layouts.
-- ``make signoff`` from a fresh clone was not run for release 1.1; the runs
-  above used the working tree's build folder.
+- ``signoff run --release`` was not run on these layouts; release 1.1 follows
+  once the die-area goal moves.
