@@ -22,13 +22,15 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 11    d8cc024 detailed placement (1.0 plan) +0.26     0         --        --         --    --           011_area_recovery.rst
 12    42d0bd4 routed, slack and electrical  +0.799    0         +0.071    181        0     593,566 um2  012_floorplan_1_1.rst
 13    42d0bd4 whole sign-off, OPEN (a, b)   +0.799    0         +0.071    181        0     593,566 um2  013_signoff_1_1.rst
+14    f986066 make signoff, fresh clone     +0.799    0         +0.071    181        0     593,566 um2  013_signoff_1_1.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
 route (run 4 gives the congestion markers that route left, of which there were
 none). In every routed run no gcell edge was short of real tracks.
 
-Runs 1 to 9 are release 1.0, runs 10 to 13 release 1.1. Run 10's setup figure
+Runs 1 to 9 are release 1.0, runs 10 to 14 release 1.1; runs 13 and 14 end
+``SIGNOFF OPEN`` on the locked die-area goal alone. Run 10's setup figure
 is the placement report's, its hold figure the fast corner's after the tree;
 run 11 is the RTL of release 1.1 placed in release 1.0's floorplan.
 
