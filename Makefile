@@ -147,6 +147,21 @@ placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
 power_sources: $(RESULTS)/6_final.gds
 	DESIGN_FILE=$(RESULTS)/6_final.odb $(PNR_EXE) -exit scripts/power_sources.tcl
 
+# The kit's own DRC decks on the base GDS, beside sign-off's: metal density
+# (no fill is drawn in the block) and the whole deck with its extra rules,
+# which sign-off leaves out at this size. Reports in build/kit_drc.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: kit-density kit-drc
+kit-density: $(RESULTS)/6_final.gds
+	rm -rf build/kit_drc/density
+	$(or $(PYTHON_EXE),python3) $(KIT_DRC) --path=$(abspath $<) --topcell=habu_sdu --density_only \
+		--density_thr=6 --run_dir=$(abspath build/kit_drc/density)
+
+kit-drc: $(RESULTS)/6_final.gds
+	rm -rf build/kit_drc/deck
+	$(or $(PYTHON_EXE),python3) $(KIT_DRC) --path=$(abspath $<) --topcell=habu_sdu --mp=6 --no_density \
+		--run_dir=$(abspath build/kit_drc/deck)
+
 # Floorplan, scan and utilization targets on the latest placed design; the
 # band is the placed one (the finished layout is held to 50-54%)
 PLACED_BAND := 44 54

@@ -167,6 +167,15 @@ and the chip may route TopMetal2 anywhere over the block. The chip's own
 TopMetal2 lines must keep the kit's spacing to each other (5 um where one is
 wider than 5 um and they run side by side for more than 50 um).
 
+The block draws no metal fill. The kit's density deck on the base of commit
+42d0bd4 finds Metal2 at 23.7%, Metal3 at 29.3%, Metal4 at 29.4%, Metal5 at
+13.0% and TopMetal1 at 5.7%, under the kit's minimum of 35% (25% for
+TopMetal1), while Activ, GatPoly and Metal1 pass (``make kit-density``,
+``runs/014_kit_decks.rst``). The chip's fill step must fill the block's area
+on Metal2 to TopMetal1, keeping clear of its pins. The kit's whole DRC deck,
+extra rules included, finds only off-grid Metal1 pin shapes inside the kit's
+SRAMs (``make kit-drc``).
+
 Power grid
 ==========
 

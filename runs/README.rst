@@ -23,16 +23,19 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 12    42d0bd4 routed, slack and electrical  +0.799    0         +0.071    181        0     593,566 um2  012_floorplan_1_1.rst
 13    42d0bd4 whole sign-off, OPEN (a, b)   +0.799    0         +0.071    181        0     593,566 um2  013_signoff_1_1.rst
 14    f986066 make signoff, fresh clone     +0.799    0         +0.071    181        0     593,566 um2  013_signoff_1_1.rst
+15    42d0bd4 kit's decks: density, extras  --        --        --        --         8,704 593,566 um2  014_kit_decks.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
 route (run 4 gives the congestion markers that route left, of which there were
 none). In every routed run no gcell edge was short of real tracks.
 
-Runs 1 to 9 are release 1.0, runs 10 to 14 release 1.1; runs 13 and 14 end
+Runs 1 to 9 are release 1.0, runs 10 to 15 release 1.1; runs 13 and 14 end
 ``SIGNOFF OPEN`` on the locked die-area goal alone. Run 10's setup figure
 is the placement report's, its hold figure the fast corner's after the tree;
-run 11 is the RTL of release 1.1 placed in release 1.0's floorplan.
+run 11 is the RTL of release 1.1 placed in release 1.0's floorplan. Run 15's
+DRC count is the kit's whole deck with its extra rules, all off-grid pin shapes
+inside the kit's SRAMs; sign-off's own DRC check finds none.
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each stepping,
 written by ``signoff run ... --record``. ``placement.png`` is the placed view of
