@@ -2,6 +2,27 @@
 Release notes
 =============
 
+Since release 1.0 (not released)
+================================
+
+Main holds the work toward release 1.1, with the function, ports, register
+map, schedule and stepping-B change of release 1.0. It is not signed off: both
+steppings end ``SIGNOFF OPEN`` on the locked die-area goal alone, which holds
+release 1.0's outline (``runs/013_signoff_1_1.rst``).
+
+- The lane keeps its exponential as a U1.17 mantissa and shifts the six terms
+  at the sums, and the solver's eight products share two multipliers: 33,213
+  cells at synthesis against 46,306 (``runs/011_area_recovery.rst``). The
+  results of the bit-exact model change within the accuracy limits, so the
+  generated cases changed with it.
+- The outline is 2215.08 um x 1107.54 um, derived from the routed cell area,
+  with the grid SRAM below the west column and the sample bus's pins facing
+  the bank channels (``runs/012_floorplan_1_1.rst``). Integrators of release
+  1.0 must take the new pin positions from ``doc/integration.rst``.
+- Stepping B's ECO takes 11 spare gates and 1 spare flop.
+- ``tests/run`` adds a unit bench of the solver and fault runs that show the
+  solver's schedule assertions failing.
+
 Release 1.0
 ===========
 
