@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: synth place cts route final clock_report layer_rc placement_image power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
+.PHONY: pin_table synth place cts route final clock_report layer_rc placement_image power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -137,6 +137,11 @@ layer_rc: $(RESULTS)/6_final.gds
 # the commit that built the layout (default: the checkout's).
 PLACEMENT_IMAGE := build/pictures/placement.png
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+# Pin positions by edge and supply straps of the finished base layout, for
+# the integration notes (generated; committed with this rule)
+pin_table: $(RESULTS)/6_final.gds scripts/pin_table.py
+	python3 scripts/pin_table.py $(RESULTS)/6_final.def > doc/pins.rst
+
 placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
 	@mkdir -p $(dir $(PLACEMENT_IMAGE))
 	DEF_FILE=$(RESULTS)/6_final.def COMMIT=$(LAYOUT_COMMIT) OUT=$(PLACEMENT_IMAGE) \

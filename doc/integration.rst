@@ -134,29 +134,15 @@ one full cycle carrying the bus from its west to its east edge.
 Pins and layers
 ===============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
+The table below gives every signal pin by edge and the supply straps of the
+base of commit 42d0bd4, from its DEF (``make pin_table`` writes it to
+``doc/pins.rst``). The stepping-B DEF gives the same table. Each signal pin
+is 0.2 um wide and reaches 0.72 um into the die from its edge; positions are
+the pins' centres.
 
-   * - Edge
-     - Pins
-   * - west
-     - ``ray_*`` low on the edge, from y = 7.56 to 148.86 um.
-       ``smp_in[47:0]`` from y = 826.98 to 900.48 um and ``smp_in[95:48]``
-       from y = 346.92 to 420.42 um, facing the two channels of the west bank
-       column.
-   * - east
-     - ``res_*`` low on the edge, from y = 7.56 to 148.86 um.
-       ``smp_out`` at the same heights as the matching ``smp_in`` bits,
-       facing the channels of the east bank column.
-   * - south
-     - ``clk_core``, ``clk_cfg`` and ``rst_n`` at the centre, ``s_axil_*``
-       towards the east, the test ports towards the west
-   * - north
-     - none
+.. include:: pins.rst
 
-The positions are those of the base of commit 42d0bd4 (its DEF) and hold for
-both steppings. Every bit of the sample bus enters and leaves at one height,
+Every bit of the sample bus enters and leaves at one height,
 and its two stages sit in the channels' outer ends beside its pins. In release
 1.0 ``smp_in`` and ``smp_out`` were spread along the whole height of the bank
 columns, above the ray and result pins.
@@ -181,8 +167,9 @@ Power grid
 
 The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, which
 run over the whole block. VDD and VSS straps alternate, so each supply has a
-strap every 75.6 um. The chip's horizontal TopMetal2 straps cross them and
-connect to them with vias at every crossing. Inside the block the
+strap every 75.6 um; the supply rows of the pin table give their positions.
+The chip's horizontal TopMetal2 straps cross them and connect to them with
+vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
