@@ -301,6 +301,12 @@ proc tie_cause {loads} {
     return "register reset and data pins"
 }
 
+# tools/repair_buffers.tcl sources this file for the procedures above
+# and stops here
+if {[info exists ::inserted_cells_procedures_only] && $::inserted_cells_procedures_only} {
+    return
+}
+
 # Added cells by kind, by cause and by signal
 set kinds {rebuffer slew_cap_fanout setup rebuilt_logic hold port clock tie antenna spare}
 set count [dict create]
