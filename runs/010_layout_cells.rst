@@ -46,6 +46,10 @@ every net anew; they are 4,603 of the added cells right after it. Hold
 buffers are few (413 in all): the memory port has 25, and most sit on
 port inputs (``ray_data`` 64) and on the ``clk_cfg`` crossings into
 ``u_regs`` and ``u_axil``.
+(Correction, ``runs/016_overflow_and_repair_buffers.rst``: on release 1.1's
+layout, 1,154 of the 3,718 *rebuffer* cells come from the setup repairs
+after the tree and at global route, not from placement; the name alone does
+not tell the step.)
 
 The 1,730 ties that were counted against the spare clusters are not
 theirs: the clusters hold 261 ties (3 a cluster, each tie at the kit's

@@ -100,6 +100,11 @@ Cells beyond synthesis
     spares            1,131 cells  15,627 um2 2.1%    897 cells  12,394 um2 2.1%
     ties              1,727 cells  12,534 um2 1.7%    670 cells   4,863 um2 0.8%
 
+``cell_area.tcl``'s "repair buffers" include the 332 input and output port
+buffers and leave out the 30 capacitance buffers of the repair after
+placement; by the flow step that inserted them, release 1.1's repair buffers
+are 5,764 cells of 47,267 um2, 7.96% (``runs/016_overflow_and_repair_buffers.rst``).
+
 The ties fell by 1,057 because the SRAMs' test data, mask and address pins now
 share one tie per eight pins (commit 7d66fd9, ``runs/010_layout_cells.rst``);
 the 1,730 ties that had been counted against the spare clusters were those,
