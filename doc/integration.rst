@@ -12,7 +12,8 @@ the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
 They describe release 1.1, whose base layout is that of commit 42d0bd4
-(``make final``). Its core is 2184.00 um x 1092.42 um and starts 15.36 um from
+(``make final``) and whose release commit is e063282. Its core is
+2184.00 um x 1092.42 um and starts 15.36 um from
 the west edge and 7.56 um from the south edge (``DIE_AREA`` and ``CORE_AREA``,
 derived in ``flow/config.mk``). Release 1.0, whose layouts are those of
 commit 849820e, was 2336.04 um x 1168.02 um with a core of
@@ -371,7 +372,9 @@ their inputs have changed.
 
 ``make views`` wrote the views of both steppings of release 1.0, from the
 layouts of commit 849820e, and those of release 1.1, from the layouts of
-commit 42d0bd4, within ``make signoff`` in a fresh clone of commit f986066
-(``runs/013_signoff_1_1.rst``).
+commit 42d0bd4, within ``make signoff`` in a fresh clone of the release
+commit e063282. ``runs/015_release_1_1.rst`` lists each file of release 1.1
+with its size and checksum: the fresh clone gave the same bytes for every
+file but the GDS files, whose only differences are their time stamps.
 No check compares the LEF and Liberty views with the layout. They are written
 by the flow's abstract step and were not read back.

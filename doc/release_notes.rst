@@ -2,26 +2,73 @@
 Release notes
 =============
 
-Since release 1.0 (not released)
-================================
+Release 1.1
+===========
 
-Main holds the work toward release 1.1, with the function, ports, register
-map, schedule and stepping-B change of release 1.0. It is not signed off: both
-steppings end ``SIGNOFF OPEN`` on the locked die-area goal alone, which holds
-release 1.0's outline (``runs/013_signoff_1_1.rst``).
+Release 1.1 is the second hand-off of Habu-SDU to chip integration. It keeps
+release 1.0's function, ports, register map, schedule and stepping-B change,
+in 28% fewer cells and a 10% smaller die. Its RTL is that of freeze 1.1
+(commit d8cc024), its layouts are those of commit 42d0bd4, and its release
+commit is e063282, which rebuilds them. Both steppings were signed off by
+``signoff run --release`` (``SIGNOFF PASS``, nothing open), and ``make
+signoff`` in a fresh clone of the release commit rebuilt both from the
+committed files with the same figures (``runs/015_release_1_1.rst``).
 
-- The lane keeps its exponential as a U1.17 mantissa and shifts the six terms
-  at the sums, and the solver's eight products share two multipliers: 33,213
-  cells at synthesis against 46,306 (``runs/011_area_recovery.rst``). The
-  results of the bit-exact model change within the accuracy limits, so the
-  generated cases changed with it.
-- The outline is 2215.08 um x 1107.54 um, derived from the routed cell area,
-  with the grid SRAM below the west column and the sample bus's pins facing
-  the bank channels (``runs/012_floorplan_1_1.rst``). Integrators of release
-  1.0 must take the new pin positions from ``doc/integration.rst``.
-- Stepping B's ECO takes 11 spare gates and 1 spare flop.
-- ``tests/run`` adds a unit bench of the solver and fault runs that show the
-  solver's schedule assertions failing.
+Changes since release 1.0
+-------------------------
+
+- Cells: 33,213 at synthesis against 46,306, and 39,835 cells of 593,566 um2
+  in the routed base against 54,689 of 740,135 um2
+  (``runs/011_area_recovery.rst``, ``runs/013_signoff_1_1.rst``).
+- The lane keeps its exponential as a U1.17 mantissa and applies the shift at
+  the sums, so its weight multiplies are 16 x 18 bits instead of 16 x 33, and
+  its Jacobian multiplies 19 x 16 instead of 32 x 16. The bit-exact model
+  follows; the results change within the accuracy limits (test set: 2.21 LSB
+  of water, 20.72 LSB of iodine), so the generated cases changed with it.
+- The solver's eight products share two 19 x 19 multipliers in its stages 9,
+  10, 11 and 15; the iteration loop is still 17 cycles, and throughput
+  (2.496 M rays/s) and latency (105 cycles) are unchanged. Two RTL
+  assertions watch the sharing, and a unit bench of the solver (3,082
+  vectors) is added to ``tests/run``.
+- The SRAMs' test-pin ties are shared, one tie for up to 8 pins: 670 ties
+  against 1,727.
+- Outline and floorplan: the die is 2215.08 um x 1107.54 um (2,453,290 um2,
+  against 2336.04 um x 1168.02 um), sized from the routed cell area at 52.3%
+  utilization. The bank columns stand at the core's east and west edges, the
+  grid SRAM below the west column, and the sample bus's pins face the
+  columns' channels, with its two stages in the channels' outer ends
+  (``runs/012_floorplan_1_1.rst``). **Every pin has moved**: take the
+  positions from the integration notes (``doc/integration.rst``).
+- Stepping B's metal-only ECO takes 11 spare gates and 1 spare flop (release
+  1.0: 10 and 1), of 69 spare clusters (2.09% of cell area).
+- Power on the bench workload: 30.66 mW (release 1.0: 30.88 mW); setup slack
+  +0.799 ns, hold slack +0.071 ns (base) and +0.073 ns (stepping B); static
+  IR drop 0.270% on VSS.
+- The integration notes give every pin by edge and the supply straps from the
+  base's DEF (``make pin_table``), and the supply feed points for release
+  1.1's straps (``signoff/habu_sdu_power.toml``, ``make power_sources``).
+
+Known limitations
+-----------------
+
+- Three mutants of the ill-conditioned flag survive sign-off's mutants check of
+  the base stepping, where no output shows the flag; the project's own bench
+  runs and stepping B's bench catch them. Mutant 1 is proved equivalent to the
+  RTL, and sign-off counts it as a survivor in some runs.
+- The static IR drop assumes chip TopMetal2 straps every 100 um, and the 3%
+  budget is shared with the chip.
+- The accuracy limits are measured over the model's test sets, not proved for
+  every input; a set drawn with seed 8 reaches 25.33 LSB of iodine, as in
+  release 1.0.
+- Global routing leaves 181 tracks over the adjusted capacity on 138 gcell
+  edges, most at the centre band's east edge beside the lower east channel's
+  mouth; no edge is short of real tracks, and detailed routing is clean.
+- About 8% of the lane's and solver's cell area lies below the bank columns,
+  outside the centre band; no planned distribution tree serves the memory
+  port's write data, mask and address, which takes about 700 buffers.
+- The block draws no metal fill: Metal2 to TopMetal1 need the chip's fill.
+  The kit's whole DRC deck with its extra rules finds off-grid Metal1 pin
+  shapes inside the kit's SRAMs and nothing else (``runs/014_kit_decks.rst``).
 
 Release 1.0
 ===========

@@ -24,14 +24,19 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 13    42d0bd4 whole sign-off, OPEN (a, b)   +0.799    0         +0.071    181        0     593,566 um2  013_signoff_1_1.rst
 14    f986066 make signoff, fresh clone     +0.799    0         +0.071    181        0     593,566 um2  013_signoff_1_1.rst
 15    42d0bd4 kit's decks: density, extras  --        --        --        --         8,704 593,566 um2  014_kit_decks.rst
+16    42d0bd4 release runs, PASS (a, b)     +0.799    0         +0.071    181        0     593,566 um2  015_release_1_1.rst
+17    e063282 release 1.1, fresh clone      +0.799    0         +0.071    181        0     593,566 um2  015_release_1_1.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
 route (run 4 gives the congestion markers that route left, of which there were
 none). In every routed run no gcell edge was short of real tracks.
 
-Runs 1 to 9 are release 1.0, runs 10 to 15 release 1.1; runs 13 and 14 end
-``SIGNOFF OPEN`` on the locked die-area goal alone. Run 10's setup figure
+Runs 1 to 9 are release 1.0, runs 10 to 17 release 1.1; runs 13 and 14 end
+``SIGNOFF OPEN`` on the die-area goal that the lock then held, runs 16 and 17
+``SIGNOFF PASS`` under the goal of release 1.1's outline. Run 16 is
+``signoff run --release`` of both steppings with the lock compared, run 17
+``make signoff`` in a fresh clone of the release commit. Run 10's setup figure
 is the placement report's, its hold figure the fast corner's after the tree;
 run 11 is the RTL of release 1.1 placed in release 1.0's floorplan. Run 15's
 DRC count is the kit's whole deck with its extra rules, all off-grid pin shapes
