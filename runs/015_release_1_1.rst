@@ -89,33 +89,32 @@ Hand-off views
 
 ``make views`` in the working tree (commit e063282, layouts of 42d0bd4, 9 s)
 and within ``make signoff`` in the fresh clone wrote these files. Sizes in
-bytes; the checksum is the first 16 hex digits of SHA-256, of the working
-tree's files::
+bytes; the checksums are those of the working tree's files::
 
     sha256sum build/views/*/habu_sdu*; stat -c %s build/views/*/habu_sdu*
 
-========== ================= ========== ================ =============================
-stepping   file              bytes      sha256 (16)      fresh clone
-========== ================= ========== ================ =============================
-base       habu_sdu.def      48,496,318 c6a90c688c65bf1f same bytes
-base       habu_sdu.gds      52,269,034 ed9d6db158ae8401 same size, time stamps differ
-base       habu_sdu.lef      180,651    49541839c900a832 same bytes
-base       habu_sdu.sdc      193,391    5e40fd84920c6eab same bytes
-base       habu_sdu.spef     65,799,996 afaf7568c5d1d106 same bytes
-base       habu_sdu.v        4,611,087  37c822361470a6cf same bytes
-base       habu_sdu_fast.lib 1,447,088  d71c31aa2ec3b0c5 same bytes
-base       habu_sdu_slow.lib 1,464,499  fb36dcd5958b1110 same bytes
-base       habu_sdu_typ.lib  1,454,903  d31774dd0146d12a same bytes
-stepping_b habu_sdu.def      48,515,093 84fd9aa4d2a0da47 same bytes
-stepping_b habu_sdu.gds      52,292,312 b265cb12d2ffa084 same size, time stamps differ
-stepping_b habu_sdu.lef      180,651    49541839c900a832 same bytes
-stepping_b habu_sdu.sdc      193,391    5e40fd84920c6eab same bytes
-stepping_b habu_sdu.spef     65,847,767 ed9e61153ea5b692 same bytes
-stepping_b habu_sdu.v        4,611,742  f4b57ef54850bbc0 same bytes
-stepping_b habu_sdu_fast.lib 1,446,914  9627a110cbb42887 same bytes
-stepping_b habu_sdu_slow.lib 1,464,446  8383475636671b11 same bytes
-stepping_b habu_sdu_typ.lib  1,455,025  92180eded4387a66 same bytes
-========== ================= ========== ================ =============================
+========== ================= ========== ================================================================ ==================
+stepping   file              bytes      SHA-256                                                          fresh clone
+========== ================= ========== ================================================================ ==================
+base       habu_sdu.def      48,496,318 c6a90c688c65bf1fec08baa8bab9f43160c33b78be46ec173630c9efcd43633d same bytes
+base       habu_sdu.gds      52,269,034 ed9d6db158ae8401639ae0eeee88cd8e3e38999d88da56c53ee8ff33b3429d00 time stamps differ
+base       habu_sdu.lef      180,651    49541839c900a8324c407720a333b251fb1fc31cf63a18a2c57bdb7e33ae4225 same bytes
+base       habu_sdu.sdc      193,391    5e40fd84920c6eab9ed339e0a170598606379f2f32acc814aa9a3ae7d136c753 same bytes
+base       habu_sdu.spef     65,799,996 afaf7568c5d1d106ed55a49995578aab1ee12f3caf444fd9e7c23f16b56c2abb same bytes
+base       habu_sdu.v        4,611,087  37c822361470a6cf43d1816d4211e7292e66067215d80df81c740b4ef208aff9 same bytes
+base       habu_sdu_fast.lib 1,447,088  d71c31aa2ec3b0c5371b7219a119a680bbf5a61425f46e419acb5ba9595aaf0f same bytes
+base       habu_sdu_slow.lib 1,464,499  fb36dcd5958b1110cfc7c0bd20797228cb7be93d970d80a1c9c06ac8a5d3157d same bytes
+base       habu_sdu_typ.lib  1,454,903  d31774dd0146d12a65c22918447bff84c652df3689117169d1256b7cda994df1 same bytes
+stepping_b habu_sdu.def      48,515,093 84fd9aa4d2a0da47f726c6c6994722b5786d1c339d975e8a74f4bf03c1f160a8 same bytes
+stepping_b habu_sdu.gds      52,292,312 b265cb12d2ffa0840f17bab258ee41ba950746e12f45d289797b037ff8bbd597 time stamps differ
+stepping_b habu_sdu.lef      180,651    49541839c900a8324c407720a333b251fb1fc31cf63a18a2c57bdb7e33ae4225 same bytes
+stepping_b habu_sdu.sdc      193,391    5e40fd84920c6eab9ed339e0a170598606379f2f32acc814aa9a3ae7d136c753 same bytes
+stepping_b habu_sdu.spef     65,847,767 ed9e61153ea5b69270e642eced649a51ef729b1942639be4c007365fcee686ab same bytes
+stepping_b habu_sdu.v        4,611,742  f4b57ef54850bbc06bc5528bd84e049692ab09c452ac7d12c33b579a8d2a501c same bytes
+stepping_b habu_sdu_fast.lib 1,446,914  9627a110cbb42887509ded0e9c2d60ffb11299ecede372cdcf574771cd58d0f5 same bytes
+stepping_b habu_sdu_slow.lib 1,464,446  8383475636671b1162e0ed70b6731a1098ae9ecb58523a67d484c3e2acc7ba73 same bytes
+stepping_b habu_sdu_typ.lib  1,455,025  92180eded4387a6600690f05d7c45fc9c19ad6a2571e8b5c0ed3ea9b5c1ef985 same bytes
+========== ================= ========== ================================================================ ==================
 
 Every file of the fresh clone has the same size as the working tree's, and
 every file but the two GDS files has the same bytes. The GDS files differ in
