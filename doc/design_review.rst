@@ -17,10 +17,12 @@ Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
 are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
 check for both steppings. The layout figures below come from the base layout
 of release 1.1, commit 42d0bd4, unless a row names release 1.0 (the routed
-base of commit 849820e). The whole sign-off runs of both steppings on the
-layouts of 42d0bd4, with ``--record``, passed every check but the locked
-die-area goal, which ``signoff/pending`` lists (run 13 in ``runs/README.rst``,
-``runs/013_signoff_1_1.rst``); those of 849820e gave ``SIGNOFF PASS`` (run 8,
+base of commit 849820e). The release runs of both steppings on the layouts
+of 42d0bd4 (``signoff run --release``) gave ``SIGNOFF PASS`` with nothing
+open (run 16 in ``runs/README.rst``, ``runs/015_release_1_1.rst``); before the
+lock's die-area goal moved to release 1.1's outline, the recorded runs on the
+same layouts had passed every check but that goal (run 13,
+``runs/013_signoff_1_1.rst``). Those of 849820e gave ``SIGNOFF PASS`` (run 8,
 ``runs/006_decap_and_hold_margin.rst``). The project's own checks
 (``make final-checks``) passed on both.
 

@@ -1033,11 +1033,11 @@ power`_) are left out of both figures. On that layout
 ``scripts/cell_area.tcl`` counts 37,437 decap cells of
 448,106 um\ :sup:`2` and 13,516 fill cells of 35,894 um\ :sup:`2`.
 
-The die area of release 1.1, 2,453,290 um\ :sup:`2`, lies under the goal of
-2,695,000 to 2,752,000 um\ :sup:`2` that sign-off holds the block to, which
-was set for the outline of release 1.0. Sign-off's goals check therefore fails
-on the base of commit 42d0bd4, and the item stands open in ``signoff/pending``
-(``signoff run signoff/habu_sdu.toml --record --out build/so11_rec_a``).
+The die area of release 1.1, 2,453,290 um\ :sup:`2`, lies inside the goal of
+2,437,000 to 2,483,000 um\ :sup:`2` that sign-off holds the block to, set for
+release 1.1's outline (51% to 53% utilization); sign-off's goals check passed
+on both steppings in the release runs (``runs/015_release_1_1.rst``). The goal
+of release 1.0's outline was 2,695,000 to 2,752,000 um\ :sup:`2`.
 
 Release 1.0 was sized differently, from the growth that the first full pass
 measured (11.2% from the scan netlist to the routed cells). Its core was
@@ -1444,9 +1444,10 @@ build/so11_rec_a`` on the base of commit 42d0bd4 and from ``signoff run
 signoff/habu_sdu.toml -D variant=b --record --out build/so11_rec_b`` on its
 stepping B. Those of release 1.0 come from the whole sign-off run on the base
 of commit 849820e (``runs/006_decap_and_hold_margin.rst``,
-``runs/007_release_1_0.rst``). Both runs of release 1.1 end with ``SIGNOFF
-OPEN``. Every check passes except the die-area goal, which is open as
-described under `Sizes`_.
+``runs/007_release_1_0.rst``). Both runs of release 1.1 ended with ``SIGNOFF
+OPEN`` on the die-area goal that the lock then held; under the goal of
+release 1.1's outline the release runs on the same layouts gave ``SIGNOFF
+PASS`` with the same figures (``runs/015_release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1757,10 +1758,9 @@ outline was resized.
    * - sign-off of stepping B, slack, electrical, routing and antenna checks
      - Pass. On 849820e and 5e3ded4 they ran in a whole sign-off of stepping
        B that gave ``SIGNOFF PASS`` (``runs/README.rst``, runs 8 and 5). On
-       42d0bd4 they ran in a whole sign-off of stepping B that gave
-       ``SIGNOFF OPEN``, with the die-area goal as its only open item
-       (``signoff run signoff/habu_sdu.toml -D variant=b --record --out
-       build/so11_rec_b``).
+       42d0bd4 they ran in the release run of stepping B, which gave
+       ``SIGNOFF PASS`` (``signoff run signoff/habu_sdu.toml -D variant=b
+       --release --out build/signoff/release11-b``, run 16).
      - 42d0bd4, 849820e, 5e3ded4, 33a0140
 
 On the layouts of commit 33a0140 sign-off's figures counted one cell as
