@@ -156,7 +156,7 @@ power_sources: $(RESULTS)/6_final.gds
 # (no fill is drawn in the block) and the whole deck with its extra rules,
 # which sign-off leaves out at this size. Reports in build/kit_drc.
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-.PHONY: kit-density kit-drc
+.PHONY: kit-density kit-drc kit-antenna kit-antenna-fault
 kit-density: $(RESULTS)/6_final.gds
 	rm -rf build/kit_drc/density
 	$(or $(PYTHON_EXE),python3) $(KIT_DRC) --path=$(abspath $<) --topcell=habu_sdu --density_only \
@@ -166,6 +166,34 @@ kit-drc: $(RESULTS)/6_final.gds
 	rm -rf build/kit_drc/deck
 	$(or $(PYTHON_EXE),python3) $(KIT_DRC) --path=$(abspath $<) --topcell=habu_sdu --mp=6 --no_density \
 		--run_dir=$(abspath build/kit_drc/deck)
+
+# The kit's antenna deck, made stricter: a diode counts only where it joins
+# the net on the layer being judged or below, not through a higher metal,
+# and no net is judged against the limit for nets with a diode. Markers are
+# counted by scripts/lyrdb_count.py, which fails on any.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS := $(RESULTS)/6_final.gds
+ANTENNA_TOP := habu_sdu
+ANTENNA_DIR := build/kit_drc/antenna
+kit-antenna: $(ANTENNA_GDS)
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=$(ANTENNA_TOP) -rd threads=4 \
+		-rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/klayout.log 2>&1 \
+		|| { tail -20 $(ANTENNA_DIR)/klayout.log; exit 1; }
+	python3 scripts/lyrdb_count.py $(ANTENNA_DIR)/antenna.lyrdb
+
+# The same check on a cell with a 400 um2 wire on an inverter's input and no
+# diode (tests/cases/antenna_long_wire.py): it must fail
+kit-antenna-fault:
+	mkdir -p build/kit_drc/antenna_fault
+	$(or $(PYTHON_EXE),python3) tests/cases/antenna_long_wire.py build/kit_drc/antenna_fault/antenna_long_wire.gds
+	if $(MAKE) --no-print-directory kit-antenna ANTENNA_GDS=build/kit_drc/antenna_fault/antenna_long_wire.gds \
+		ANTENNA_TOP=antenna_long_wire ANTENNA_DIR=build/kit_drc/antenna_fault/run; then \
+		echo "kit-antenna-fault: FAIL, the antenna check passed a net of ratio 1,600"; exit 1; \
+	else echo "kit-antenna-fault: PASS, the antenna check failed as it must"; fi
 
 # Floorplan, scan and utilization targets on the latest placed design; the
 # band is the placed one (the finished layout is held to 50-54%)
