@@ -161,7 +161,8 @@ TopMetal1), while Activ, GatPoly and Metal1 pass (``make kit-density``,
 ``runs/014_kit_decks.rst``). The chip's fill step must fill the block's area
 on Metal2 to TopMetal1, keeping clear of its pins. The kit's whole DRC deck,
 extra rules included, finds only off-grid Metal1 pin shapes inside the kit's
-SRAMs (``make kit-drc``).
+SRAMs (``make kit-drc``), and a stricter copy of its antenna deck finds no
+marker (``make kit-antenna``, ``runs/014_kit_decks.rst``).
 
 Power grid
 ==========

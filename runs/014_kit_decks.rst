@@ -45,3 +45,26 @@ belongs to the chip. Activ, GatPoly and Metal1 pass on the standard cells and
 the decap and fill cells alone. The chip's fill step must therefore fill the
 block's area on Metal2 to TopMetal1 (``doc/integration.rst``). The block has
 not been checked with fill in place.
+
+Antenna, stricter deck
+----------------------
+
+The kit's antenna deck counts a net as protected when any diode joins it,
+even where only a metal above the layer being judged makes that join, and
+then judges it against the higher limit for nets with a diode. ``make
+kit-antenna`` runs a copy of the deck, made at run time in ``build/``, in
+which a diode counts only where it joins the net on the layer being judged or
+below, and every net is judged against the limit without a diode (200);
+``scripts/lyrdb_count.py`` counts the markers and fails on any. On the GDS of
+the base of commit 42d0bd4 (4 threads, 5 min 50 s, run after the release
+runs of ``runs/015_release_1_1.rst``)::
+
+    total markers: 0 in 0 categories (31 categories in the deck)
+
+``make kit-antenna-fault`` runs the same check on a cell written by
+``tests/cases/antenna_long_wire.py``: one ``sg13g2_inv_1`` with a Metal1 wire
+of 400 um2 on its input and no diode (a ratio of about 1,600). The check
+fails there as it must, with 14 markers, ``Ant.b`` on Metal1 to TopMetal2 for
+the inverter's two gates. ``scripts/lyrdb_count.py`` also exits 1 on the
+report of the whole deck above (8,704 markers) and 2 on a missing file and on
+a file that is not a report database.

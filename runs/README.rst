@@ -26,6 +26,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 15    42d0bd4 kit's decks: density, extras  --        --        --        --         8,704 593,566 um2  014_kit_decks.rst
 16    42d0bd4 release runs, PASS (a, b)     +0.799    0         +0.071    181        0     593,566 um2  015_release_1_1.rst
 17    e063282 release 1.1, fresh clone      +0.799    0         +0.071    181        0     593,566 um2  015_release_1_1.rst
+18    42d0bd4 stricter kit antenna deck     --        --        --        --         0     593,566 um2  014_kit_decks.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
@@ -40,7 +41,8 @@ Runs 1 to 9 are release 1.0, runs 10 to 17 release 1.1; runs 13 and 14 end
 is the placement report's, its hold figure the fast corner's after the tree;
 run 11 is the RTL of release 1.1 placed in release 1.0's floorplan. Run 15's
 DRC count is the kit's whole deck with its extra rules, all off-grid pin shapes
-inside the kit's SRAMs; sign-off's own DRC check finds none.
+inside the kit's SRAMs; sign-off's own DRC check finds none. Run 18's count is
+that of a stricter copy of the kit's antenna deck (``make kit-antenna``).
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each stepping,
 written by ``signoff run ... --record``. ``placement.png`` is the placed view of
