@@ -145,7 +145,9 @@ solver runs passed and 0 failed; sign-off's design, bench, coverage and
 mutants checks passed (``lock`` not applicable in a lone clone); the flow
 through placement; the early sign-off on the placed design (constrained,
 exceptions and sdc passed); the floorplan and utilization checks; and
-equivalence of the placed netlist with the RTL.
+equivalence of the placed netlist with the RTL. The same run in a third fresh clone, of
+commit 40e0ecf (with ``make kit-antenna`` and its fault case added), passed
+in 443 s, exit 0.
 
 Figures
 -------
