@@ -27,6 +27,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 16    42d0bd4 release runs, PASS (a, b)     +0.799    0         +0.071    181        0     593,566 um2  015_release_1_1.rst
 17    e063282 release 1.1, fresh clone      +0.799    0         +0.071    181        0     593,566 um2  015_release_1_1.rst
 18    42d0bd4 stricter kit antenna deck     --        --        --        --         0     593,566 um2  014_kit_decks.rst
+19    42d0bd4 power split                   --        --        --        --         --    593,566 um2  017_power_split_1_1.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
