@@ -180,6 +180,7 @@ module habu_sdu #(
         .clk             (clk_cfg),
         .rst_n           (cfg_rst_n),
         .core_rst_n      (core_rst_n),
+        .scan_en         (scan_en),
         .s_axil_awvalid  (s_axil_awvalid),
         .s_axil_awready  (s_axil_awready),
         .s_axil_awaddr   (s_axil_awaddr),
@@ -216,6 +217,7 @@ module habu_sdu #(
     ) u_regs (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .stepping_b       (stepping_b),
         .request_valid    (request_valid),
         .request_write    (request_write),
@@ -259,6 +261,7 @@ module habu_sdu #(
     ) u_input (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .ray_valid        (ray_valid),
         .ray_ready        (ray_ready),
         .ray_data         (ray_data),
@@ -429,6 +432,7 @@ module habu_sdu #(
     ) u_bankrd_0 (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .bank_read    (pair_read[0]),
         .bank_channel (bank_channel),
         .mem_req      (mem_req),
@@ -450,6 +454,7 @@ module habu_sdu #(
     ) u_bankrd_1 (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .bank_read    (pair_read[1]),
         .bank_channel (bank_channel),
         .mem_req      (mem_req),
@@ -471,6 +476,7 @@ module habu_sdu #(
     ) u_bankrd_2 (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .bank_read    (pair_read[2]),
         .bank_channel (bank_channel),
         .mem_req      (mem_req),
@@ -492,6 +498,7 @@ module habu_sdu #(
     ) u_bankrd_3 (
         .clk          (clk_core),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .bank_read    (pair_read[3]),
         .bank_channel (bank_channel),
         .mem_req      (mem_req),
@@ -513,6 +520,7 @@ module habu_sdu #(
     ) u_output (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .result_valid    (lane_result_valid),
         .result_data     (lane_result_data),
         .result_ill_raw  (lane_result_ill_raw),

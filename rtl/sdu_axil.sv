@@ -8,6 +8,7 @@ module sdu_axil (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         core_rst_n,
+    input  logic         scan_en,
 
     // write address
     input  logic         s_axil_awvalid,
@@ -79,6 +80,11 @@ module sdu_axil (
     logic         issue_read;
     logic         issue_write;
     logic         request_done;
+    logic         issue_enable;
+    logic         request_clk;
+    logic         read_data_enable;
+    logic         read_data_clk;
+    logic         reset_gate_enable;
 
     // Either domain's reset clears this flop at once, so no channel is ready
     // while the logic behind it is in reset. Release of core_rst_n comes from
@@ -169,11 +175,18 @@ module sdu_axil (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue_read | issue_write) begin
-            request_write <= issue_write;
-            request_address <= issue_write ? write_address : read_address;
-        end
+    assign issue_enable = issue_read | issue_write;
+
+    sdu_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (issue_enable),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        request_write <= issue_write;
+        request_address <= issue_write ? write_address : read_address;
     end
 
     // write data stays in its holding register until the response is taken
@@ -194,17 +207,36 @@ module sdu_axil (
     end
 
     // read data
+    assign read_data_enable = request_done & ~request_write;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s_axil_rvalid <= 1'b0;
-            s_axil_rresp <= RESP_OKAY;
-            s_axil_rdata <= 32'd0;
-        end else if (request_done & ~request_write) begin
+        end else if (read_data_enable) begin
             s_axil_rvalid <= 1'b1;
-            s_axil_rresp <= response_error ? RESP_SLVERR : RESP_OKAY;
-            s_axil_rdata <= response_rdata;
         end else if (read_data_accept) begin
             s_axil_rvalid <= 1'b0;
+        end
+    end
+
+    // Open while the reset is asserted, so that a two-state simulation that
+    // starts with the reset low applies the reset value at the clock edges
+    assign reset_gate_enable = scan_en | ~rst_n;
+
+    sdu_clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (read_data_enable),
+        .test_enable (reset_gate_enable),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s_axil_rresp <= RESP_OKAY;
+            s_axil_rdata <= 32'd0;
+        end else begin
+            s_axil_rresp <= response_error ? RESP_SLVERR : RESP_OKAY;
+            s_axil_rdata <= response_rdata;
         end
     end
 

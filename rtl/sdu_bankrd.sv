@@ -1,7 +1,8 @@
 // One pair of spectrum banks (2*PAIR and 2*PAIR+1). Each bank is read by the
 // lane that requests it, at the channel that lane presents, or accessed by the
 // memory port while the engine is disabled and idle. Read data goes straight
-// into a capture register at the SRAM pins, which every lane reads.
+// into a capture register at the SRAM pins, which every lane reads and which
+// loads only in the cycle after a read.
 
 module sdu_bankrd #(
     parameter int PAIR = 0,
@@ -9,6 +10,7 @@ module sdu_bankrd #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     // lane requests for this pair, lane l in bits 2l+1:2l
     input  logic [2*NUM_LANES-1:0]   bank_read,
@@ -44,6 +46,7 @@ module sdu_bankrd #(
     logic [31:0]               strobe_mask;
     logic [1:0][63:0]          sram_read_data;
     logic [1:0][63:0]          capture;
+    logic [1:0]                capture_enable;
     logic [1:0]                mem_read_stage1;
     logic [1:0]                mem_read_stage2;
     logic                      half_stage1;
@@ -103,9 +106,34 @@ module sdu_bankrd #(
         .read_data    (sram_read_data[1])
     );
 
-    // capture at the pins
-    always_ff @(posedge clk) begin
-        capture <= sram_read_data;
+    // Capture at the pins, only in the cycle after a read: each half word
+    // has its own clock gate, enabled by the read enable of the cycle before
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_enable <= 2'b00;
+        end else begin
+            capture_enable <= sram_read_enable;
+        end
+    end
+
+    for (genvar side = 0; side < 2; side++) begin : g_capture
+        for (genvar half = 0; half < 2; half++) begin : g_half
+            logic        half_clk;
+            logic [31:0] value;
+
+            sdu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (capture_enable[side]),
+                .test_enable (scan_en),
+                .gated_clk   (half_clk)
+            );
+
+            always_ff @(posedge half_clk) begin
+                value <= sram_read_data[side][32*half +: 32];
+            end
+
+            assign capture[side][32*half +: 32] = value;
+        end
     end
 
     assign capture_word = capture;

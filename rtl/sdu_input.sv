@@ -10,6 +10,7 @@ module sdu_input #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     // ray input
     input  logic                     ray_valid,
@@ -75,6 +76,12 @@ module sdu_input #(
     logic [7:0]       grid_address;
     logic [63:0]      hold_data;
     logic [31:0]      grid_capture;
+    logic [1:0]       accept_clk;
+    logic [1:0]       hold_clk;
+    logic             grid_capture_enable;
+    logic             grid_capture_clk;
+    logic             start_estimate_clk;
+    logic             start_ray_clk;
 
     // grid SRAM
     logic             grid_hit;
@@ -161,23 +168,38 @@ module sdu_input #(
     assign engine_busy = |credits;
     assign ray_accepted = accept_valid;
 
-    // Accept register at the port. It loads every cycle, and accept_valid
-    // marks the cycle after an acceptance, in which the grid read is issued.
-    always_ff @(posedge clk) begin
-        accept_data <= ray_data;
+    // Accept register at the port. It loads in every cycle in which
+    // ray_ready is high, and accept_valid marks the cycle after an
+    // acceptance, in which the grid read is issued. The hold register loads
+    // in that cycle. Each has a clock gate a half word.
+    for (genvar half = 0; half < 2; half++) begin : g_accept
+        sdu_clock_gate u_accept_gate (
+            .clk         (clk),
+            .enable      (ray_ready),
+            .test_enable (scan_en),
+            .gated_clk   (accept_clk[half])
+        );
+
+        always_ff @(posedge accept_clk[half]) begin
+            accept_data[32*half +: 32] <= ray_data[32*half +: 32];
+        end
+
+        sdu_clock_gate u_hold_gate (
+            .clk         (clk),
+            .enable      (accept_valid),
+            .test_enable (scan_en),
+            .gated_clk   (hold_clk[half])
+        );
+
+        always_ff @(posedge hold_clk[half]) begin
+            hold_data[32*half +: 32] <= accept_data[32*half +: 32];
+        end
     end
 
     // grid address
     assign lzc_top = coarse_log2(accept_data[23:0]);
     assign lzc_bot = coarse_log2(accept_data[47:24]);
     assign grid_address = {lzc_top, lzc_bot};
-
-    // hold register, while the grid read runs and the ray waits for T
-    always_ff @(posedge clk) begin
-        if (accept_valid) begin
-            hold_data <= accept_data;
-        end
-    end
 
     // grid SRAM, engine read or the memory port
     assign grid_hit = mem_req & mem_sel_grid;
@@ -201,21 +223,51 @@ module sdu_input #(
         .read_data    (grid_read_data)
     );
 
-    // capture at the pins
-    always_ff @(posedge clk) begin
+    // capture at the pins, only in the cycle after a read
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grid_capture_enable <= 1'b0;
+        end else begin
+            grid_capture_enable <= grid_read_enable;
+        end
+    end
+
+    sdu_clock_gate u_grid_capture_gate (
+        .clk         (clk),
+        .enable      (grid_capture_enable),
+        .test_enable (scan_en),
+        .gated_clk   (grid_capture_clk)
+    );
+
+    always_ff @(posedge grid_capture_clk) begin
         grid_capture <= grid_read_data;
     end
 
-    // start register
-    always_ff @(posedge clk) begin
-        if (start_load) begin
-            start_tw <= grid_capture[15:0];
-            start_ti <= grid_capture[31:16];
-            start_m_top <= hold_data[23:0];
-            start_m_bot <= hold_data[47:24];
-            start_channel <= hold_data[56:48];
-            start_tag <= hold_data[63:57];
-        end
+    // start register, estimates and ray fields behind gates of their own
+    sdu_clock_gate u_start_estimate_gate (
+        .clk         (clk),
+        .enable      (start_load),
+        .test_enable (scan_en),
+        .gated_clk   (start_estimate_clk)
+    );
+
+    always_ff @(posedge start_estimate_clk) begin
+        start_tw <= grid_capture[15:0];
+        start_ti <= grid_capture[31:16];
+    end
+
+    sdu_clock_gate u_start_ray_gate (
+        .clk         (clk),
+        .enable      (start_load),
+        .test_enable (scan_en),
+        .gated_clk   (start_ray_clk)
+    );
+
+    always_ff @(posedge start_ray_clk) begin
+        start_m_top <= hold_data[23:0];
+        start_m_bot <= hold_data[47:24];
+        start_channel <= hold_data[56:48];
+        start_tag <= hold_data[63:57];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -9,6 +9,7 @@ module sdu_output #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     // results from the lanes
     input  logic [NUM_LANES-1:0]     result_valid,
@@ -93,11 +94,29 @@ module sdu_output #(
         end
     end
 
-    // body
-    always_ff @(posedge clk) begin
-        if (body_push) begin
-            body[write_pointer] <= incoming;
+    // Body entries, each behind its own clock gate. The entry at the write
+    // pointer takes every incoming result, also one that goes straight to
+    // the head, because that entry is free then: so the enable needs no
+    // res_ready from the port.
+    for (genvar entry = 0; entry < BODY_DEPTH; entry++) begin : g_entry
+        logic        entry_enable;
+        logic        entry_clk;
+        logic [48:0] value;
+
+        assign entry_enable = incoming_valid & (write_pointer == POINTER_BITS'(entry));
+
+        sdu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_enable),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            value <= incoming;
         end
+
+        assign body[entry] = value;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

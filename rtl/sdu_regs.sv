@@ -9,6 +9,7 @@ module sdu_regs #(
 ) (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          scan_en,
     input  logic          stepping_b,
 
     // hand-off from sdu_axil
@@ -118,9 +119,15 @@ module sdu_regs #(
     logic [31:0]   read_value;
     logic          access_complete;
 
+    // clock gates
+    logic          reset_gate_enable;
+    logic          access_clk;
+    logic          memory_fields_enable;
+    logic          memory_fields_clk;
+    logic          ray_count_clk;
+    logic          response_clk;
+
     // registers
-    logic [15:0]   mu_w [16];
-    logic [15:0]   mu_i [16];
     logic [31:0]   ray_count;
     logic [31:0]   result_count;
     logic          clamped_sticky;
@@ -153,13 +160,24 @@ module sdu_regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (capture) begin
-            access_write <= request_write;
-            access_address <= request_address;
-            access_data <= request_wdata;
-            access_strobe <= request_wstrb;
-        end
+    // The gates of registers with a reset are open while the reset is
+    // asserted. A reset that is low from time zero gives a two-state
+    // simulation no reset edge, so these registers take their reset value
+    // from the clock edges during reset there, as the ungated ones do.
+    assign reset_gate_enable = scan_en | ~rst_n;
+
+    sdu_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
+        access_write <= request_write;
+        access_address <= request_address;
+        access_data <= request_wdata;
+        access_strobe <= request_wstrb;
     end
 
     // address decode
@@ -239,14 +257,23 @@ module sdu_regs #(
     end
 
     // memory port fields, loaded with each memory request
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign memory_fields_enable = access_start & hit_memory;
+
+    sdu_clock_gate u_memory_fields_gate (
+        .clk         (clk),
+        .enable      (memory_fields_enable),
+        .test_enable (reset_gate_enable),
+        .gated_clk   (memory_fields_clk)
+    );
+
+    always_ff @(posedge memory_fields_clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_write <= 1'b0;
             mem_sel_grid <= 1'b0;
             mem_bank <= 3'd0;
             mem_index <= 9'd0;
             mem_half <= 1'b0;
-        end else if (access_start & hit_memory) begin
+        end else begin
             mem_write <= access_write;
             mem_sel_grid <= ~access_address[15];
             mem_bank <= access_address[14:12];
@@ -280,66 +307,131 @@ module sdu_regs #(
         end
     end
 
-    // clamp limits
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            water_max <= 16'hFFFF;
-            iodine_max <= 16'hFFFF;
-        end else begin
-            if (water_max_write_strobe & access_strobe[0]) begin
-                water_max[7:0] <= access_data[7:0];
+    // Clamp limits and bin coefficients, one clock gate a byte: a byte
+    // loads only when it is written
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_water_max
+        logic       enable;
+        logic       byte_clk;
+        logic [7:0] value;
+
+        assign enable = water_max_write_strobe & access_strobe[byte_index];
+
+        sdu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (enable),
+            .test_enable (reset_gate_enable),
+            .gated_clk   (byte_clk)
+        );
+
+        always_ff @(posedge byte_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= 8'hFF;
+            end else begin
+                value <= access_data[8*byte_index +: 8];
             end
-            if (water_max_write_strobe & access_strobe[1]) begin
-                water_max[15:8] <= access_data[15:8];
+        end
+
+        assign water_max[8*byte_index +: 8] = value;
+    end
+
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_iodine_max
+        logic       enable;
+        logic       byte_clk;
+        logic [7:0] value;
+
+        assign enable = iodine_max_write_strobe & access_strobe[byte_index];
+
+        sdu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (enable),
+            .test_enable (reset_gate_enable),
+            .gated_clk   (byte_clk)
+        );
+
+        always_ff @(posedge byte_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= 8'hFF;
+            end else begin
+                value <= access_data[8*byte_index +: 8];
             end
-            if (iodine_max_write_strobe & access_strobe[0]) begin
-                iodine_max[7:0] <= access_data[7:0];
+        end
+
+        assign iodine_max[8*byte_index +: 8] = value;
+    end
+
+    for (genvar k = 0; k < 16; k++) begin : g_mu_w
+        for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_byte
+            logic       enable;
+            logic       byte_clk;
+            logic [7:0] value;
+
+            assign enable = mu_w_write_strobe & (mu_index == 4'(k)) & access_strobe[byte_index];
+
+            sdu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (enable),
+                .test_enable (reset_gate_enable),
+                .gated_clk   (byte_clk)
+            );
+
+            always_ff @(posedge byte_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    value <= 8'd0;
+                end else begin
+                    value <= access_data[8*byte_index +: 8];
+                end
             end
-            if (iodine_max_write_strobe & access_strobe[1]) begin
-                iodine_max[15:8] <= access_data[15:8];
-            end
+
+            assign mu_w_flat[16*k + 8*byte_index +: 8] = value;
         end
     end
 
-    // bin coefficients
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int k = 0; k < 16; k++) begin
-                mu_w[k] <= 16'd0;
-                mu_i[k] <= 16'd0;
-            end
-        end else begin
-            for (int k = 0; k < 16; k++) begin
-                if (mu_w_write_strobe & (mu_index == 4'(k)) & access_strobe[0]) begin
-                    mu_w[k][7:0] <= access_data[7:0];
-                end
-                if (mu_w_write_strobe & (mu_index == 4'(k)) & access_strobe[1]) begin
-                    mu_w[k][15:8] <= access_data[15:8];
-                end
-                if (mu_i_write_strobe & (mu_index == 4'(k)) & access_strobe[0]) begin
-                    mu_i[k][7:0] <= access_data[7:0];
-                end
-                if (mu_i_write_strobe & (mu_index == 4'(k)) & access_strobe[1]) begin
-                    mu_i[k][15:8] <= access_data[15:8];
-                end
-            end
-        end
-    end
+    for (genvar k = 0; k < 16; k++) begin : g_mu_i
+        for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_byte
+            logic       enable;
+            logic       byte_clk;
+            logic [7:0] value;
 
-    for (genvar k = 0; k < 16; k++) begin : g_mu_flat
-        assign mu_w_flat[16*k +: 16] = mu_w[k];
-        assign mu_i_flat[16*k +: 16] = mu_i[k];
+            assign enable = mu_i_write_strobe & (mu_index == 4'(k)) & access_strobe[byte_index];
+
+            sdu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (enable),
+                .test_enable (reset_gate_enable),
+                .gated_clk   (byte_clk)
+            );
+
+            always_ff @(posedge byte_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    value <= 8'd0;
+                end else begin
+                    value <= access_data[8*byte_index +: 8];
+                end
+            end
+
+            assign mu_i_flat[16*k + 8*byte_index +: 8] = value;
+        end
     end
 
     // counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    sdu_clock_gate u_ray_count_gate (
+        .clk         (clk),
+        .enable      (ray_accepted),
+        .test_enable (reset_gate_enable),
+        .gated_clk   (ray_count_clk)
+    );
+
+    always_ff @(posedge ray_count_clk or negedge rst_n) begin
         if (!rst_n) begin
             ray_count <= 32'd0;
-        end else if (ray_accepted) begin
+        end else begin
             ray_count <= ray_count + 32'd1;
         end
     end
 
+    // No gate here: result_left comes from res_ready at the east pins in
+    // the same cycle, and a gate would put that port path onto a clock gate
+    // whose clock runs ahead of the registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_count <= 32'd0;
@@ -389,8 +481,8 @@ module sdu_regs #(
                                | ({32{result_count_read_select}} & result_count)
                                | ({32{water_max_read_select}} & {16'd0, water_max})
                                | ({32{iodine_max_read_select}} & {16'd0, iodine_max})
-                               | ({32{mu_w_read_select}} & {16'd0, mu_w[mu_index]})
-                               | ({32{mu_i_read_select}} & {16'd0, mu_i[mu_index]});
+                               | ({32{mu_w_read_select}} & {16'd0, mu_w_flat[16*mu_index +: 16]})
+                               | ({32{mu_i_read_select}} & {16'd0, mu_i_flat[16*mu_index +: 16]});
 
     // execute stage
     always_ff @(posedge clk or negedge rst_n) begin
@@ -407,14 +499,27 @@ module sdu_regs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_valid <= 1'b0;
-            response_error <= 1'b0;
-            response_rdata <= 32'd0;
         end else if (access_complete) begin
             response_valid <= 1'b1;
-            response_error <= access_error;
-            response_rdata <= read_value;
         end else if (access_release) begin
             response_valid <= 1'b0;
+        end
+    end
+
+    sdu_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (access_complete),
+        .test_enable (reset_gate_enable),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_error <= 1'b0;
+            response_rdata <= 32'd0;
+        end else begin
+            response_error <= access_error;
+            response_rdata <= read_value;
         end
     end
 
