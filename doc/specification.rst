@@ -947,7 +947,14 @@ Spare flops are chained too. The stitched chain lengths are listed in the
 with ``scan_en`` and ``test_mode`` at 1.
 
 Every clock gate is an ``sdu_clock_gate`` (the kit's ``sg13g2_slgcp_1``) with
-``scan_en`` as its test enable, so every gated register shifts.
+``scan_en`` as its test enable, so every gated register shifts. The gates of
+registers that have a reset (in ``sdu_regs`` and the AXI read data) take
+``scan_en`` or the inverted reset as test enable, so they are also open while
+the reset is asserted. A reset that is low from time zero gives a two-state
+simulation no reset edge, and these registers then take their reset value from
+the clock edges during reset, as the ungated ones do. The enable of every gate
+comes from registers of the gate's own domain or of the related one, never
+straight from a port, so no port path ends at a gate.
 
 .. list-table::
    :header-rows: 1
@@ -962,11 +969,48 @@ Every clock gate is an ``sdu_clock_gate`` (the kit's ``sg13g2_slgcp_1``) with
      - the slot's update enable, or the start-estimate load
    * - each solver stage group
      - the stage group's valid bit
+   * - each byte of ``MU_W[k]`` and ``MU_I[k]`` (64 gates) and of
+       ``WATER_MAX`` and ``IODINE_MAX`` (4 gates)
+     - the byte's write strobe
+   * - access stage of ``sdu_regs`` (write flag, address, data, strobes)
+     - the request is captured
+   * - memory-port fields (write flag, SRAM select, bank, index, half)
+     - a memory access starts
+   * - ``RAY_COUNT``
+     - a ray was accepted in the cycle before
+   * - response error and read data of ``sdu_regs``
+     - the access completes
+   * - each half word of each bank's capture register (16 gates), and the
+       grid SRAM's capture register
+     - the SRAM was read in the cycle before (a registered read enable)
+   * - each half of the input stage's accept register
+     - ``ray_ready``
+   * - each half of the input stage's hold register
+     - a ray was accepted in the cycle before
+   * - start estimates, and start ray fields, of the input stage
+     - the start register loads
+   * - each body entry of the result FIFO
+     - a result comes in while the write pointer selects the entry
+   * - AXI request fields, and AXI read data and response
+     - a request is issued, and a read completes
 
 The window counter, the admission logic and the slot control bits are on the
 ungated clock. A slot's ill-conditioned flag is not behind the slot's clock
 gate either, because it must set in an iteration whose update stepping B
-holds.
+holds. Some registers that seldom load stay on the ungated clock because
+their enable comes from a port in the same cycle: the result FIFO's head and
+``RESULT_COUNT`` (``res_ready``) and the AXI holding registers (the AXI
+valid inputs). The sample pass-through stages load new data in every cycle.
+The read value register of ``sdu_regs`` loads in every cycle too, and stepping
+B's STATUS term joins the logic in front of it.
+
+A bank capture register now loads only in the cycle after its SRAM is read
+and holds the read data until the next read. Before the gates it loaded the
+SRAM's output in every cycle, which the SRAM also holds between reads, so the
+lanes and the memory port see the same values. The accept register loads only
+while ``ray_ready`` is high, which covers every cycle in which a ray can be
+accepted, and the FIFO entry at the write pointer is free whenever a result
+comes in.
 
 
 Floorplan and clocking
