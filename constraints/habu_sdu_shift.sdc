@@ -3,8 +3,10 @@ set core_period 40.0
 set cfg_period 40.0
 source constraints/habu_sdu_common.tcl
 
-# Scan shift: scan multiplexers select the chain, clock gates are open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: it is timed as a port on clk_core, from its
+# 16 ns budget below against the 40 ns clock, to every scan flop's SCE pin
+# and every clock gate's test enable. That covers the switch between shift
+# and capture, which the tester makes with the clock held.
 
 # Scan shift: the reset synchronizers are bypassed, so rst_n resets every
 # register directly
