@@ -72,6 +72,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# After the first global placement (flow/post_global_place.tcl): spare
+# clusters, scan stitching, then flow/floorplan/distribution.tcl, which
+# builds the scan_en, reset and memory-port write trees by location (fan-out
+# 8, buffers sized by load) in place of the repairs' buffering, and marks
+# them dont_touch
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # Clock tree: the kit's fan-out limit of 8 binds the leaves too. The tree

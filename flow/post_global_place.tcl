@@ -4,3 +4,6 @@
 source flow/floorplan/sample_stages.tcl
 source flow/floorplan/spares.tcl
 source flow/floorplan/scan_stitch.tcl
+# Planned trees for scan_en, the two reset nets and the memory port's write
+# data and mask, over the placed and stitched sinks
+source flow/floorplan/distribution.tcl

@@ -10,7 +10,8 @@
 # pin. Ties count against the pins they drive. The kind comes from the
 # name that the repair step gave the cell: rebuffer (timing-driven global
 # placement, which buffers every net anew), slew_cap_fanout (repair of
-# electrical limits), setup, rebuilt_logic, hold, port (port buffers).
+# electrical limits), setup, rebuilt_logic, hold, port (port buffers),
+# distribution (the planned trees of flow/floorplan/distribution.tcl).
 read_db $::env(DESIGN_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,6 +34,9 @@ proc cell_kind {inst} {
     }
     if {[regexp {^(clkbuf|clkload|sram_clock|clk_cfg_balance)} $name]} {
         return clock
+    }
+    if {[string match dist_* $name]} {
+        return distribution
     }
     if {[regexp {^hold[0-9]} $name] || [regexp {^sg13g2_dlygate} $master]} {
         return hold
@@ -308,7 +312,7 @@ if {[info exists ::inserted_cells_procedures_only] && $::inserted_cells_procedur
 }
 
 # Added cells by kind, by cause and by signal
-set kinds {rebuffer slew_cap_fanout setup rebuilt_logic hold port clock tie antenna spare}
+set kinds {rebuffer slew_cap_fanout setup rebuilt_logic hold port clock distribution tie antenna spare}
 set count [dict create]
 set area [dict create]
 set cause_count [dict create]
@@ -335,6 +339,9 @@ foreach inst [$block getInsts] {
     if {$kind eq "clock"} {
         set label "clock tree"
         set cause "clock trees"
+    } elseif {$kind eq "distribution"} {
+        set label "distribution trees"
+        set cause "distribution trees"
     } elseif {$kind eq "spare"} {
         set label "spare clusters"
         set cause "spare clusters"

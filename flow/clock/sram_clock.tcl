@@ -41,21 +41,26 @@ proc iterm_centre {iterm} {
 }
 
 # Ungated tree nets of clk_core: the port net and every net behind buffers
-# alone, with their drivers
+# and inverters alone that carries the clock as it is, with their drivers.
+# The tree builder may start the tree with an inverter, so inverted nets are
+# followed but not tapped.
 set tree_nets {}
-set pending [list [$block findNet clk_core]]
+set pending [list [list [$block findNet clk_core] 0]]
 while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
-    lappend tree_nets $net
+    if {!$inverted} {
+        lappend tree_nets $net
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master]} {
             continue
         }
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+                lappend pending [list [$output getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
             }
         }
     }

@@ -12,3 +12,6 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
+
+# Setup repair after global route on the failing paths alone
+source tools/grt_repair.tcl
