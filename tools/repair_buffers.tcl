@@ -33,7 +33,8 @@
 # names rebuffer, load_slew, fanout, max_cap, wire, max_length, split and
 # hold, and every delay cell. Port buffers (input, output, scan_in,
 # scan_out), clock tree cells (clkbuf, clkload, sram_clock_buf,
-# clk_cfg_balance), ties, spare cells and the gates of rebuilt logic
+# clk_cfg_balance), the planned trees of flow/floorplan/distribution.tcl
+# (dist_*), ties, spare cells and the gates of rebuilt logic
 # (remap, clone) are counted apart. scripts/cell_area.tcl counts the input
 # and output port buffers with the repair buffers and the max_cap buffers
 # without; the reconciliation is printed.
@@ -307,8 +308,16 @@ dict set log cts_removed [log_numbers 4_1_cts {^\[INFO RSZ-0059\] Removed ([0-9]
 dict set log cts_hold [log_numbers 4_1_cts {Inserted ([0-9]+) hold buffers} 1]
 dict set log cts_rebuilt [rebuilt_cones 4_1_cts]
 dict set log grt_design [log_numbers 5_1_grt {Inserted ([0-9]+) buffers in [0-9]+ nets} 1]
-dict set log grt_setup [log_numbers 5_1_grt {^\[INFO RSZ-0040\] Inserted ([0-9]+) buffers\.} 1]
-dict set log grt_removed [log_numbers 5_1_grt {^\[INFO RSZ-0059\] Removed ([0-9]+) buffers\.} 1]
+# The global route's setup repair prints no insert or removal line when it
+# only resized: the line is then needed only if the database shows the cells
+proc optional_log_number {stage pattern} {
+    if {[llength [regexp -all -inline -line $pattern [log_text $stage]]]} {
+        return [log_numbers $stage $pattern 1]
+    }
+    return {}
+}
+dict set log grt_setup [optional_log_number 5_1_grt {^\[INFO RSZ-0040\] Inserted ([0-9]+) buffers\.}]
+dict set log grt_removed [optional_log_number 5_1_grt {^\[INFO RSZ-0059\] Removed ([0-9]+) buffers\.}]
 dict set log grt_hold [log_numbers 5_1_grt {Inserted ([0-9]+) hold buffers} 1]
 dict set log grt_rebuilt [rebuilt_cones 5_1_grt]
 dict set log fillers [log_numbers 5_2_route {Placed ([0-9]+) filler instances} 1]
@@ -342,7 +351,17 @@ dict for {name stage} $first_stage {
     }
 }
 if {$grt_setup_start eq ""} {
-    error "repair_buffers: no setup repair cell found in 5_1_grt.odb"
+    if {[dict get $log grt_setup] ne {} && [dict get $log grt_setup] > 0} {
+        error "repair_buffers: no setup repair cell found in 5_1_grt.odb, but its log inserted [dict get $log grt_setup] buffers"
+    }
+    # no cell from the setup repair: every new number is the electrical repair's
+    set grt_setup_start [expr {$grt_start + [dict get $log grt_design]}]
+    dict set log grt_setup 0
+}
+foreach key {grt_setup grt_removed} {
+    if {[dict get $log $key] eq {}} {
+        dict set log $key 0
+    }
 }
 if {$grt_setup_start - $grt_start != [dict get $log grt_design]} {
     error "repair_buffers: global route: numbers $grt_start to [expr {$grt_setup_start - 1}] hold\
@@ -367,6 +386,9 @@ proc step_of {name stage master} {
             }
             if {[regexp {^scan_(in|out)_[0-9]+_buffer$} $name]} {
                 return "scan stitching (placement hook)"
+            }
+            if {[string match dist_* $name]} {
+                return "distribution trees (placement hook)"
             }
             if {$prefix in {input output}} {
                 return "port buffering"
@@ -441,6 +463,9 @@ proc cell_class {inst} {
     }
     if {[regexp {^(clkbuf|clkload|sram_clock_buf|clk_cfg_balance)} $name]} {
         return clock
+    }
+    if {[string match dist_* $name]} {
+        return planned_tree
     }
     if {[regexp {^(input|output)[0-9]+$} $name] || [regexp {^(scan_in|scan_out)_[0-9]+_buffer$} $name] \
         || [string match input_buffer* $name]} {
@@ -785,7 +810,7 @@ proc share_text {class um2} {
 }
 
 puts "repair_buffers: table steps: class | step | cells | um2 | share of cell area"
-foreach class {repair_buffer rebuilt_logic port_buffer clock tie spare antenna netlist fill} {
+foreach class {repair_buffer rebuilt_logic port_buffer clock planned_tree tie spare antenna netlist fill} {
     foreach key [lsort [dict keys $step_count]] {
         if {[lindex $key 0] ne $class} {
             continue

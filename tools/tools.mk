@@ -16,4 +16,4 @@ WRITE_DEF = $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 # Tool scripts whose content counts as an input of each stage
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
-FLOW_TOOL_FILES := tools/tools.mk
+FLOW_TOOL_FILES := tools/tools.mk tools/grt_repair.tcl
