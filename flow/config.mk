@@ -40,11 +40,12 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # core less the SRAM footprints. FINAL_CELL_AREA is that final cell area in
 # um2, the one figure the outline follows; flow/floorplan/outline.tcl
 # derives the die and core from it ("tclsh flow/floorplan/outline.tcl
-# report 591000" prints the steps), and the floorplan script compares it
-# with the netlist that it reads. 591,000 um2: the netlist of RTL commit
-# d8cc024 (33,213 cells) reached 589,395 um2 routed in the floorplan
-# sized for 600,000 (runs/012_floorplan_1_1.rst).
-export FINAL_CELL_AREA = 591000
+# report 575500" prints the steps), and the floorplan script compares it
+# with the netlist that it reads. 575,500 um2: the netlist of RTL commit
+# 77c2dfc (31,231 cells, with the clock gates) reached 575,513 um2 routed
+# with the planned trees in release 1.1's outline, which was sized for
+# 591,000 (runs/018_release_1_2_layout.rst).
+export FINAL_CELL_AREA = 575500
 export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
 export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
 

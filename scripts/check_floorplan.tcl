@@ -258,7 +258,7 @@ set pin_rules [list \
     {smp_out*} east $east_lly $east_ury \
     {clk_core clk_cfg rst_n} south [expr {$die_centre_x - 50 * $dbu}] [expr {$die_centre_x + 50 * $dbu}] \
     {s_axil_*} south $east_llx $east_urx \
-    {test_mode scan_en scan_in* scan_out*} south $west_llx $west_urx]
+    {test_mode scan_en scan_in* scan_out*} south [expr {$west_urx + 20 * $dbu}] [expr {$west_urx + 200 * $dbu}]]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue

@@ -502,11 +502,23 @@ foreach domain {core cfg} {
     if {[llength $stage2] != 1} {
         dist_fail "[llength $stage2] second stages of u_reset_sync_$domain, expected 1"
     }
-    set q_net [[[lindex $stage2 0] findITerm Q] getNet]
+    # the multiplexer may sit behind buffers that timing-driven placement
+    # put on the second stage's output
     set muxes {}
-    foreach iterm [$q_net getITerms] {
-        if {![$iterm isOutputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-            lappend muxes [$iterm getInst]
+    set pending [list [[[lindex $stage2 0] findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+                lappend muxes $inst
+            } elseif {[dist_is_repair $inst] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend pending [[dist_output $inst] getNet]
+            }
         }
     }
     if {[llength $muxes] != 1} {

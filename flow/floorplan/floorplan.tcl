@@ -169,23 +169,41 @@ foreach name [concat $bank_names [list $grid_name]] {
 # west column hold the grid SRAM G at their top, with a street of
 # grid_street_rows below its pins, and the ray input stage beside it; the
 # rows below the east column hold the output, register and AXI logic.
+# G's pins and read capture registers reach the rest only through the
+# street's east end, since G blocks Metal1 to Metal4: at four rows that end
+# was over capacity by 25 tracks on average over five placements, with
+# G's read and write data alone taking about 65 of its 95 tracks, so the
+# street has five rows. The channel depth is found by laying out the
+# column, which leaves the rows for it at 22 channel rows.
 set channel_min [expr {80 * $dbu}]
 set gap_min [expr {10 * $dbu}]
-set grid_street_rows 4
+set grid_street_rows 5
 set rows_below_min [expr {[row_ceil [expr {$row_origin_y + $grid_height}] $row_origin_y $row_height] - $row_origin_y \
     + $grid_street_rows * $row_height}]
 set channel_rows_max 27
-set channel_rows [expr {min($channel_rows_max, \
-    ($core_height - 4 * $bank_height - $gap_min - $row_height - $rows_below_min) / (2 * $row_height))}]
+
+# The deepest channels whose column, laid out as below with each pin edge
+# on a row boundary, still leaves rows_below_min rows under it
+set west_x $core_llx
+set upper_pins_y [row_floor [expr {$core_ury - $bank_height}] $row_origin_y $row_height]
+set channel_rows $channel_rows_max
+while {$channel_rows > 0} {
+    set channel_height [expr {$channel_rows * $row_height}]
+    set lower_pins_y [row_floor [expr {$upper_pins_y - $channel_height - 2 * $bank_height - $gap_min}] \
+        $row_origin_y $row_height]
+    set column_bottom [expr {$lower_pins_y - $channel_height - $bank_height}]
+    if {$column_bottom - $core_lly >= $rows_below_min} {
+        break
+    }
+    incr channel_rows -1
+}
 set channel_height [expr {$channel_rows * $row_height}]
-puts [format "floorplan: channels of %d rows (%.2f um): core %.2f - 4 banks %.2f - gap %.2f - rows below %.2f, halved" \
+puts [format "floorplan: channels of %d rows (%.2f um): core %.2f, 4 banks %.2f, gap %.2f, rows below at least %.2f" \
     $channel_rows [to_um $channel_height] [to_um $core_height] [to_um [expr {4 * $bank_height}]] [to_um $gap_min] \
     [to_um $rows_below_min]]
 
-set west_x $core_llx
 set east_x [row_floor [expr {$core_urx - $bank_width}] $row_origin_x $site_width]
 
-set upper_pins_y [row_floor [expr {$core_ury - $bank_height}] $row_origin_y $row_height]
 set upper_mirrored_top [expr {$upper_pins_y - $channel_height}]
 set lower_pins_y [row_floor [expr {$upper_mirrored_top - 2 * $bank_height - $gap_min}] $row_origin_y $row_height]
 set lower_mirrored_top [expr {$lower_pins_y - $channel_height}]

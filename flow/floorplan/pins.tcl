@@ -142,13 +142,16 @@ foreach channel $channels first [list 0 $half] last [list [expr {$half - 1}] end
 }
 
 # South: clocks and reset 10 um apart at the centre, AXI4-Lite under the
-# east column, test ports under the west column
+# east column, test ports under the band's west end. Under the west column
+# they were under G, and the scan chains' ends and scan_en took tracks in
+# the east end of G's street, which G's own read and write data fill.
 set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set clock_pitch [expr {10 * $dbu}]
 place_on_edge {rst_n clk_core clk_cfg} south $south_layer \
     [expr {$die_centre_x - 3 * $clock_pitch / 2}] [expr {$die_centre_x + 3 * $clock_pitch / 2}]
 place_on_edge [ports_matching $block {s_axil_*}] south $south_layer $east_llx $east_urx
-place_on_edge [ports_matching $block {test_mode scan_en scan_in* scan_out*}] south $south_layer $west_llx $west_urx
+place_on_edge [ports_matching $block {test_mode scan_en scan_in* scan_out*}] south $south_layer \
+    [expr {$west_urx + 20 * $dbu}] [expr {$west_urx + 200 * $dbu}]
 
 # Every port placed
 set unplaced {}

@@ -1,3 +1,5 @@
-# After the floorplan: scan flops, then the SRAM pin ties
+# After the floorplan: scan flops, the SRAM pin ties, then the placement
+# regions, whose members are the swapped flops
 source flow/floorplan/scan_swap.tcl
 source flow/floorplan/sram_ties.tcl
+source flow/floorplan/regions.tcl

@@ -1,0 +1,347 @@
+# Placement regions and a partial blockage for global placement
+#
+# Derived from the SRAMs and the core by query:
+#
+# - registers and axi_output: the rows below the east column, where the
+#   AXI pins and the result pins are. The register block less its
+#   coefficient registers (access, memory-port sequencer, counters,
+#   status and their clock gates) takes the part next to the band, the
+#   AXI slave and the output stage the rest. Left free, global placement
+#   put the register block in the centre band's south-east quarter,
+#   beside the lower east channel's mouth, and its memory port and
+#   read-back joined the bank read data there
+#   (runs/016_overflow_and_repair_buffers.rst).
+# - capture_*: one per SRAM, its read data registers in the rows along
+#   its pin edge.
+# - a partial blockage on the rows below the west column, west of G.
+#
+# The lane and the solver get no region: fenced, they made the overflow
+# worse at every split of the band that was tried. The coefficient
+# registers g_mu_w and g_mu_i, their clock gates and the gates that only
+# load them (write decode) stay free and go with the lane, whose
+# coefficient multiplexers they feed, as do the register block's
+# read-back gates that the capture registers, the lane or the
+# coefficients drive.
+#
+# Members are found by name and by the netlist, never by coordinates. A
+# region keeps its members in its box and keeps other cells out of it.
+# The regions steer global placement alone: flow/post_global_place.tcl
+# removes them, so that spare clusters, port buffers, the clock tree and
+# the repairs are free; the spare cell script removes the partial
+# blockage with the floorplan's.
+
+source flow/floorplan/units.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    return $area
+}
+
+# Instances on the nets of an instance's outputs (loads) or inputs
+# (drivers); supply nets and scan and reset pins left out
+proc net_neighbours {inst direction} {
+    set result {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$direction eq "loads" && [$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    lappend result [$other getInst]
+                }
+            }
+        } elseif {$direction eq "drivers" && [$iterm isInputSignal]} {
+            if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend result [$other getInst]
+                }
+            }
+            if {[llength [$net getBTerms]]} {
+                lappend result PORT
+            }
+        }
+    }
+    return $result
+}
+
+proc all_members {insts members} {
+    if {![llength $insts]} {
+        return 0
+    }
+    foreach inst $insts {
+        if {$inst eq "PORT" || ![dict exists $members $inst]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Grows a member set by the cells of the given units whose neighbours in
+# one direction are all members, until none joins
+proc grow_members {members units direction} {
+    set block [ord::get_db_block]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $members $inst] || [[$inst getMaster] isBlock]
+                || $::unit_of([$inst getName]) ni $units} {
+                continue
+            }
+            if {[all_members [net_neighbours $inst $direction] $members]} {
+                dict set members $inst 1
+                set changed 1
+            }
+        }
+    }
+    return $members
+}
+
+# Bank columns by query
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set band_llx [$core xMin]
+set band_urx [$core xMax]
+set east_bottom [$core yMax]
+set columns_bottom [$core yMax]
+set banks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} {
+        continue
+    }
+    incr banks
+    set box [$inst getBBox]
+    set columns_bottom [expr {min($columns_bottom, [$box yMin])}]
+    if {[$box xMax] < $core_centre_x} {
+        set band_llx [expr {max($band_llx, [$box xMax])}]
+    } else {
+        set band_urx [expr {min($band_urx, [$box xMin])}]
+        set east_bottom [expr {min($east_bottom, [$box yMin])}]
+    }
+}
+if {$banks != 8 || $band_llx >= $band_urx || $east_bottom <= [$core yMin]} {
+    error "regions: bank columns not found ($banks banks)"
+}
+assign_units
+
+# Coefficient registers and their clock gates by name, then the register
+# block's gates that only load them (write strobes, index decode)
+set coefficient [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.g_mu_[wi]\[} [plain_name $inst]]} {
+        dict set coefficient $inst 1
+    }
+}
+if {![dict size $coefficient]} {
+    error "regions: no coefficient registers u_regs.g_mu_w\[*\] or u_regs.g_mu_i\[*\]"
+}
+set coefficient [grow_members $coefficient {regs} loads]
+
+# Unnamed gates of the register block followed forward from the capture
+# registers (bankrd, input), the lane and the coefficients: the read-back
+proc regs_gate {inst} {
+    return [expr {![[$inst getMaster] isBlock] && $::unit_of([$inst getName]) eq "regs"
+        && ![regexp {^u_regs\.} [plain_name $inst]]}]
+}
+proc forward_cone {sources} {
+    set cone [dict create]
+    set frontier [dict keys $sources]
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach load [net_neighbours $inst loads] {
+                if {![dict exists $cone $load] && ![dict exists $sources $load] && [regs_gate $load]} {
+                    dict set cone $load 1
+                    lappend next $load
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $cone
+}
+set sources $coefficient
+foreach inst [$block getInsts] {
+    if {$::unit_of([$inst getName]) in {bankrd input lane}} {
+        dict set sources $inst 1
+    }
+}
+set free $coefficient
+foreach inst [dict keys [forward_cone $sources]] {
+    dict set free $inst 1
+}
+
+# Register block: all its other cells. AXI slave and output stage: all
+# their cells.
+set regs [dict create]
+set ports [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $free $inst]} {
+        continue
+    }
+    switch $::unit_of([$inst getName]) {
+        regs {
+            dict set regs $inst 1
+        }
+        axil - output {
+            dict set ports $inst 1
+        }
+    }
+}
+
+# Boxes: the rows below the east column, less port_rows rows along the
+# core's south and east edges, split in two. The port buffers, which the
+# flow adds after the floorplan, belong to no region, and a region keeps
+# them out: without that room the result and AXI port buffers went into
+# the lower east channel, past B7 from their ports. The register block
+# takes the west part, next to the band, at regs_density: the memory
+# port's write data, address and bit mask leave it for all nine SRAMs;
+# with the register block over the whole strip they ran from its east end
+# up the narrow rows between the columns and the die edges. The AXI slave and the output
+# stage take the east part, where the result pins are.
+set port_rows 4
+set port_margin [expr {$port_rows * $row_height}]
+set regs_density 0.4
+set bottom [expr {[$core yMin] + $port_margin}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set regs_width [expr {int([cell_area [dict keys $regs]] / ($regs_density * ($east_bottom - $bottom)))}]
+set regs_urx [expr {$band_urx + (($regs_width + $site_width - 1) / $site_width) * $site_width}]
+set boxes [dict create \
+    registers [list [list $band_urx $bottom $regs_urx $east_bottom]] \
+    axi_output [list [list $regs_urx $bottom [expr {[$core xMax] - $port_margin}] $east_bottom]]]
+set members [dict create registers $regs axi_output $ports]
+
+# Capture registers: the registers that take an SRAM's read data
+# straight from its pins, and the clock gates that clock them, in the
+# rows along its pin edge, capture_rows rows deep
+# (flow/floorplan/floorplan.tcl keeps these rows open): for a bank less
+# the channel's outer end, which holds the sample bus's stages, for G its
+# whole street. Since the capture registers have clock gates in place of
+# a hold multiplexer, their only data input is the SRAM pin, and global
+# placement pulled the west banks' capture registers out of the channels
+# toward the lane's read multiplexers, so that the read data of B0 to B3
+# crossed the channel mouths.
+set capture_rows 4
+set capture_depth [expr {(1 + $capture_rows) * $row_height}]
+set stage_end [expr {60 * $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set captures [dict create]
+    set pin_y 0.0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+        incr pin_count
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                dict set captures [$load getInst] 1
+            }
+        }
+    }
+    # their clock gates
+    foreach capture [dict keys $captures] {
+        foreach iterm [$capture getITerms] {
+            if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        dict set captures [$driver getInst] 1
+                    }
+                }
+            }
+        }
+    }
+    if {[dict size $captures] < $pin_count} {
+        error "regions: [$inst getName] drives [dict size $captures] capture registers and gates, fewer than its $pin_count read data bits"
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        if {$x2 < $core_centre_x} {
+            set x1 [expr {$x1 + $stage_end}]
+        } else {
+            set x2 [expr {$x2 - $stage_end}]
+        }
+    }
+    if {$pin_y / $pin_count < ([$box yMin] + [$box yMax]) / 2.0} {
+        set capture_box [list $x1 [expr {max([$core yMin], [$box yMin] - $capture_depth)}] $x2 [$box yMin]]
+    } else {
+        set capture_box [list $x1 [$box yMax] $x2 [expr {[$box yMax] + $capture_depth}]]
+    }
+    set name "capture_[lindex [split [plain_name $inst] .] 0]_[lindex [split [plain_name $inst] .] 1]"
+    dict set boxes $name [list $capture_box]
+    dict set members $name $captures
+}
+
+# Rows below the west column, west of G: the ray input stage's, next to
+# the ray pins. With the register block's rows and the capture rows
+# fenced, global placement put 15,000 um2 of the lane there, whose nets to
+# the band then ran along G's street and between B3 and G, and the router
+# failed. A partial blockage caps those rows' density.
+set west_rows_density 40
+set grid_llx [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $bank_master} {
+        set grid_llx [expr {min($grid_llx, [[$inst getBBox] xMin])}]
+    }
+}
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {$grid_llx / double($dbu)}] [expr {$columns_bottom / double($dbu)}]] -max_density $west_rows_density
+puts [format "regions: partial blockage %.2f %.2f %.2f %.2f at %d%%" [expr {[$core xMin] / double($dbu)}] \
+    [expr {[$core yMin] / double($dbu)}] [expr {$grid_llx / double($dbu)}] [expr {$columns_bottom / double($dbu)}] $west_rows_density]
+
+# Members at most this dense in their boxes before repair: the band's
+# limit, which scripts/utilization.tcl checks on the finished layout
+set density_limit 0.65
+dict for {name box_list} $boxes {
+    set insts [dict keys [dict get $members $name]]
+    set area [cell_area $insts]
+    set box_area 0.0
+    foreach box $box_list {
+        lassign $box x1 y1 x2 y2
+        set box_area [expr {$box_area + double($x2 - $x1) * ($y2 - $y1)}]
+    }
+    set density [expr {$area / $box_area}]
+    puts [format "regions: %-10s %d boxes: %5d cells, %6.0f um2, %.1f%% dense" \
+        $name [llength $box_list] [llength $insts] [expr {$area / ($dbu * $dbu)}] [expr {100 * $density}]]
+    if {$density > $density_limit} {
+        error "regions: $name would be [format %.0f [expr {100 * $density}]]% dense, over [expr {100 * $density_limit}]%"
+    }
+    set region [odb::dbRegion_create $block $name]
+    foreach box $box_list {
+        lassign $box x1 y1 x2 y2
+        puts [format "regions: %-10s box %8.2f %8.2f %8.2f %8.2f um" $name [expr {$x1 / double($dbu)}] \
+            [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+}
+puts "regions: [dict size $free] cells of the register block stay free: [dict size $coefficient] coefficient registers, gates and write decode, the rest read-back"
