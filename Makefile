@@ -247,13 +247,14 @@ $(eval $(call stepping_views,stepping_b,eco))
 views: views-base views-stepping_b
 
 # Own checks of the finished layouts: floorplan, scan and utilization
-# targets, scan flush, four-state reset check, equivalence, the ECO's proof
+# targets, lane and solver area in the band, scan flush, four-state reset check, equivalence, the ECO's proof
 # and layer comparison, and the clock report
 FINAL_BAND := 50 54
 final-checks: $(RESULTS)/6_final.gds eco
 	DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl
 	DESIGN_FILE=$(RESULTS)/6_final.odb UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
+	DESIGN_FILE=$(RESULTS)/6_final.odb SHARE_LIMIT=2 $(PNR_EXE) -exit scripts/band_share.tcl
 	$(MAKE) clock_report scan-flush xcheck equivalence eco-equivalence eco-compare
 
 # Sign-off: both steppings rebuilt from the committed files, sign-off's whole

@@ -1,6 +1,7 @@
-# Netlist of a layout database for the scan flush, with an optional chain
-# fault. Environment: ODB_FILE, NETLIST_FILE, and for a fault FAULT (cut or
-# swap), FAULT_CHAIN and FAULT_POSITION.
+# Netlist of a layout database for the scan flush, with an optional fault.
+# Environment: ODB_FILE, NETLIST_FILE, and for a fault FAULT: cut or swap
+# with FAULT_CHAIN and FAULT_POSITION, or gate_clock_inverted with
+# FAULT_INSTANCE.
 
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
@@ -45,6 +46,25 @@ proc chain_flops {block chain} {
 }
 
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+if {$fault eq "gate_clock_inverted"} {
+    # An inverter on the clock pin of one clock gate (FAULT_INSTANCE): its
+    # registers then shift on the falling edge
+    set name [expr {[info exists ::env(FAULT_INSTANCE)] ? $::env(FAULT_INSTANCE) : ""}]
+    set gate [$block findInst $name]
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+        error "write_netlist: no clock gate named '$name'"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] fault_clock_inverter]
+    set inverted [odb::dbNet_create $block fault_clock_inverted]
+    $clock_pin disconnect
+    [$inverter findITerm A] connect $clock_net
+    [$inverter findITerm Y] connect $inverted
+    $clock_pin connect $inverted
+    puts "write_netlist: fault: clock of $name inverted"
+    set fault ""
+}
 if {$fault ne ""} {
     set chain [expr {[info exists ::env(FAULT_CHAIN)] ? $::env(FAULT_CHAIN) : 3}]
     set flops [chain_flops $block $chain]
@@ -77,7 +97,7 @@ if {$fault ne ""} {
             puts "write_netlist: fault: SCD of [$flop getName] and [$following getName] (chain $chain, positions $position and [expr {$position + 1}]) swapped"
         }
         default {
-            error "write_netlist: unknown fault $fault (cut or swap)"
+            error "write_netlist: unknown fault $fault (cut, swap or gate_clock_inverted)"
         }
     }
 }
