@@ -252,10 +252,24 @@ proc dist_place {x y {areas {}}} {
         foreach area $areas {
             lassign $area x1 y1 x2 y2
             if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
-                set choices [list [list [expr {$x - $x1 + $margin}] [expr {$x1 - $margin}] $y] \
+                # Only moves that stay in the core: a column stands at the
+                # core edge, and a move past its outer side left the buffer
+                # outside the rows, from where detailed placement took it
+                # to the strip beside the column
+                set choices {}
+                foreach choice [list [list [expr {$x - $x1 + $margin}] [expr {$x1 - $margin}] $y] \
                     [list [expr {$x2 + $margin - $x}] [expr {$x2 + $margin}] $y] \
                     [list [expr {$y - $y1 + $margin}] $x [expr {$y1 - $margin}]] \
-                    [list [expr {$y2 + $margin - $y}] $x [expr {$y2 + $margin}]]]
+                    [list [expr {$y2 + $margin - $y}] $x [expr {$y2 + $margin}]]] {
+                    lassign $choice step new_x new_y
+                    if {$new_x >= [$::dist_core xMin] + $margin && $new_x <= [$::dist_core xMax] - $margin
+                        && $new_y >= [$::dist_core yMin] + $margin && $new_y <= [$::dist_core yMax] - $margin} {
+                        lappend choices $choice
+                    }
+                }
+                if {![llength $choices]} {
+                    dist_fail "no place in the core off the area [join $area { }] for a buffer"
+                }
                 lassign [lindex [lsort -real -index 0 $choices] 0] step x y
                 set moved 1
             }
