@@ -28,6 +28,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 17    e063282 release 1.1, fresh clone      +0.799    0         +0.071    181        0     593,566 um2  015_release_1_1.rst
 18    42d0bd4 stricter kit antenna deck     --        --        --        --         0     593,566 um2  014_kit_decks.rst
 19    42d0bd4 power split                   --        --        --        --         --    593,566 um2  017_power_split_1_1.rst
+20    11587af whole sign-off, OPEN (a, b)   +0.632    0         +0.087    22         0     574,675 um2  018_release_1_2_layout.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Overflow is the number of tracks over the adjusted capacity at the last global
@@ -52,4 +53,6 @@ the base layout of run 7 (``make placement_image LAYOUT_COMMIT=849820e``),
 with ``GRID=0`` and ``RESOLUTION=3.8``), and ``placement_c24ce45.png`` the placed
 layout of run 2. ``placement_1_1.png`` and ``layout_1_1.png`` are the same views
 of the base layout of runs 12 and 13 (``make placement_image
-LAYOUT_COMMIT=42d0bd4``, and ``scripts/layout_image.tcl`` as above).
+LAYOUT_COMMIT=42d0bd4``, and ``scripts/layout_image.tcl`` as above), and
+``placement_1_2.png`` and ``layout_1_2.png`` those of run 20 (commit 11587af,
+made the same way).

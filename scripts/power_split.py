@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power of a routed habu_sdu layout by unit, register group and clock tree.
 
-Usage: power_split.py INSTANCES.tsv CLOCKS.log ACTIVITY.tcl NETLIST.v LEF...
+Usage: power_split.py [--split-only] INSTANCES.tsv CLOCKS.log ACTIVITY.tcl NETLIST.v LEF...
 
 INSTANCES.tsv is a sign-off power run's power per instance (internal,
 switching, leakage, total, in W); CLOCKS.log the same run's lists of the
@@ -10,7 +10,9 @@ periods; ACTIVITY.tcl the activity that the power was computed with
 (transition density per second and duty of each pin); NETLIST.v the layout's
 netlist and the LEFs its cells' pin directions. Prints five tables: units,
 register groups, clock tree levels and branches, SRAMs, and the clock gates
-of CANDIDATES with their expected savings.
+of CANDIDATES with their expected savings. --split-only leaves out the last
+table, which fits the ungated registers' energy and needs enough of them of
+each cell (a layout with the planned gates in place has too few).
 
 Registers and named cells go to a unit by name (u_lane_0. is lane), and each
 register to the first group of GROUPS that its name matches. A combinational
@@ -61,7 +63,7 @@ GROUPS = [
     ("input", "grid capture", r"^u_input\.grid_capture\b"),
     ("input", "start register", r"^u_input\.start_(tw|ti|m_top|m_bot|channel|tag)\b"),
     ("input", "admission, schedule", r"^u_input\.(start_slot|ray_ready|pending|credits|accept_valid|window"
-                                     r"|grid_mem_read_stage\d)\b"),
+                                     r"|grid_mem_read_stage\d|grid_capture_enable)\b"),
     ("output", "FIFO head", r"^u_output\.head\b"),
     ("output", "FIFO body entries", r"^u_output\.(body\[|g_entry\[)"),
     ("output", "FIFO control", r"^u_output\.(head_valid|body_count|read_pointer|write_pointer)\b"),
@@ -74,7 +76,7 @@ GROUPS = [
     ("regs", "access, sequencer", r"^u_regs\.(access_\w+|mem_\w+|memory_read_wait|register_execute"
                                   r"|\w+_write_strobe|\w+_read_select)\b"),
     ("bankrd", "capture registers", r"^u_bankrd_\d\.(capture\b|g_capture\[)"),
-    ("bankrd", "read return", r"^u_bankrd_\d\.(mem_read_stage\d|half_stage\d)\b"),
+    ("bankrd", "read return, capture enables", r"^u_bankrd_\d\.(mem_read_stage\d|half_stage\d|capture_enable)\b"),
     ("axil", "holding registers", r"^u_axil\.(write_address|write_data|write_strobe|read_address)\b"),
     ("axil", "request registers", r"^u_axil\.request_\w+\b"),
     ("axil", "response registers", r"^u_axil\.s_axil_\w+\b"),
@@ -274,6 +276,9 @@ def unit_of_name(name):
 
 
 def main(argv):
+    split_only = argv[:1] == ["--split-only"]
+    if split_only:
+        argv = argv[1:]
     if len(argv) < 5:
         print(__doc__, file=sys.stderr)
         return 2
@@ -297,8 +302,10 @@ def main(argv):
         if power[name][0] != cell:
             raise InputError(f"instance {name}: {cell} in the netlist, {power[name][0]} in the power table")
     extra = [n for n in power if n not in where]
+    # Fill, decap and antenna diode cells are not in the netlist that the
+    # flow writes; any other missing instance is an error
     for name in extra:
-        if power[name][0] not in lef or lef[power[name][0]]:
+        if power[name][0] not in lef or (lef[power[name][0]] and not power[name][0].startswith("sg13g2_antenna")):
             raise InputError(f"instance {name} ({power[name][0]}) of the power table is not in the netlist")
     gate_cells = {m for m, ps in lef.items() if "GCLK" in ps}
     kind = []
@@ -551,6 +558,9 @@ def main(argv):
 
     # 5. planned clock gates. The internal energy per port clock cycle of the ungated registers of a cell
     # is fitted to a + b x (D changes per cycle): a is the clock pin's part, b x D the data's.
+    if split_only:
+        print("\n5. Clock gates to plan: left out (--split-only)")
+        return 0
     print("\n5. Clock gates to plan\n\ninternal energy per clock cycle of ungated registers\n"
           "= a + b x D changes per cycle (least squares):")
     fit = {}
