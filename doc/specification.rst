@@ -878,7 +878,7 @@ the slow and fast corners. The block has two modes.
      - ``scan_en`` = 0 and ``test_mode`` = 0
    * - ``shift``
      - both 40 ns (25 MHz)
-     - ``scan_en`` = 1 and ``test_mode`` = 1
+     - ``test_mode`` = 1; ``scan_en`` timed as an input (shift and capture)
 
 
 Reset
@@ -944,7 +944,23 @@ flops, so no chain mixes clocks and no lockup latch is needed. ``scan_out``
 is tied to 0 in the RTL and is driven by the stitched chains after layout.
 Spare flops are chained too. The stitched chain lengths are listed in the
 `integration notes <integration.rst>`_. In ``shift`` both clocks run at 40 ns
-with ``scan_en`` and ``test_mode`` at 1.
+with ``test_mode`` at 1.
+
+``scan_en`` is not held constant in ``shift``. The constraints time it as an
+input on ``clk_core`` with the 16 ns budget of every test input, to every scan
+flop's and every clock gate's ``SCE`` pin, so the switch from shift to capture
+and back is timed at 40 ns. Its tree is built by the floorplan scripts
+(fan-out 8, five levels). The tester must have it settled at the pin at least
+4.3 ns before the rising edge
+that captures, and before the first shift edge after it. That is the 40 ns
+period less the latest change that still meets setup, 16 ns of budget plus
+19.78 ns of setup slack at the slow corner, the worst being the test enable of
+the AXI read-data gate (sign-off's shift timing of the layout of commit
+11587af, ``runs/018_release_1_2_layout.rst``). ``scan_en`` may change from the
+clock edge on, since its hold slack is 0.44 ns at the fast corner. Both times
+count from the clock's mean arrival at the registers, about 1.8 ns after the
+``clk_core`` pin at the slow corner. ``rst_n`` stays high while the tester
+shifts and captures, because ``test_mode`` bypasses the reset synchronizers.
 
 Every clock gate is an ``sdu_clock_gate`` (the kit's ``sg13g2_slgcp_1``) with
 ``scan_en`` as its test enable, so every gated register shifts. The gates of
