@@ -10,21 +10,24 @@ or run that covers it. DR-1 to DR-14 come from the first review and R-1 and R-2
 from a second review of the same architecture. R-3 to R-6 come from a review
 of the area changes of release 1.1 (the lane's mantissa and shift, the
 solver's two shared multipliers), made from the requirements and the
-specification alone. The state is *passed* where the covering test or run was
-made and passed, and *open* where it has not yet been run.
+specification alone. R-7 to R-13 are faults of release 1.2's changes (the
+clock gates, the planned trees, scan_en timed in shift and the floorplan)
+that were found while those changes were made and checked, each with the test
+or run that showed it. The state is *passed* where the covering test or run
+was made and passed, and *open* where the fault stands.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
 are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
-check for both steppings. The layout figures below come from the base layout
-of release 1.1, commit 42d0bd4, unless a row names release 1.0 (the routed
-base of commit 849820e). The release runs of both steppings on the layouts
-of 42d0bd4 (``signoff run --release``) gave ``SIGNOFF PASS`` with nothing
-open (run 16 in ``runs/README.rst``, ``runs/015_release_1_1.rst``); before the
-lock's die-area goal moved to release 1.1's outline, the recorded runs on the
-same layouts had passed every check but that goal (run 13,
-``runs/013_signoff_1_1.rst``). Those of 849820e gave ``SIGNOFF PASS`` (run 8,
-``runs/006_decap_and_hold_margin.rst``). The project's own checks
-(``make final-checks``) passed on both.
+check for both steppings. Rows DR-1 to R-6 name the layouts of release 1.1,
+commit 42d0bd4, unless a row names release 1.0 (the routed base of commit
+849820e); the release runs of both steppings on the layouts of 42d0bd4
+(``signoff run --release``) gave ``SIGNOFF PASS`` with nothing open (run 16
+in ``runs/README.rst``, ``runs/015_release_1_1.rst``), and the project's own
+checks (``make final-checks``) passed there. Rows R-7 to R-13 name the
+layouts of release 1.2, commit 11587af, whose recorded sign-off runs passed
+every check but the die-area goal (run 20,
+``runs/018_release_1_2_layout.rst``); there ``make final-checks`` fails on the
+band density of R-11, and its other checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +287,75 @@ same layouts had passed every check but that goal (run 13,
        widths tried one at a time.
      - ``model/accuracy_sets.py``, ``runs/011_area_recovery.rst``
      - passed
+   * - R-7
+     - A gated register with a reset, with the reset low from time zero: a
+       two-state simulation sees no reset edge, and the closed gate gives no
+       clock edge, so the register keeps its start value (``WATER_MAX`` read
+       0 after reset in Verilator, ``MU_W`` random values in the random
+       start).
+     - major
+     - The gates of registers with a reset take ``scan_en`` or the inverted
+       reset as test enable, so they are open during reset.
+     - ``tests/run verilator fourstate`` (reset runs, 44 of 44 pass)
+     - passed
+   * - R-8
+     - Gating the result FIFO's head, ``RESULT_COUNT`` or the AXI holding
+       registers would put ``res_ready`` or an AXI valid input onto a clock
+       gate, whose clock runs ahead of the registers, in the same cycle.
+     - minor
+     - Those registers stay on the ungated clock; every gate's enable comes
+       from registers. The FIFO body entries load whenever a result comes in
+       at the write pointer, which needs no ``res_ready``.
+     - sign-off's slack and clocks checks, run 20 (port skew at most
+       0.076 ns)
+     - passed
+   * - R-9
+     - With ``scan_en`` no longer held at 1 in ``shift``, ``rst_n`` reaches
+       every reset pin through the synchronizers' bypass, and sign-off's
+       crossing check lists 912 unlisted crossings there.
+     - minor
+     - A crossing entry of scheme other for ``rst_n`` in ``shift``, with the
+       reason; the specification says that the tester holds ``rst_n`` high
+       while it shifts and captures.
+     - sign-off's crossings check, run 20
+     - passed
+   * - R-10
+     - Moving the whole register block under the east column would move
+       the coefficient registers too, whose 512 outputs feed the lane's
+       multiplexers, and put 1,024 wires across the band's edge.
+     - major
+     - The region takes the register block less its coefficient registers,
+       their gates and write decode, found by query; those stay with the
+       lane.
+     - ``scripts/band_share.tcl`` (1.37% of lane and solver outside the
+       band), run 20
+     - passed
+   * - R-11
+     - At 52% of release 1.2's cell area the band is 600 um wide; lane,
+       solver and coefficient registers with at most 2% of lane and solver
+       outside need 66% of it, over the plan's 65%.
+     - major
+     - None in release 1.2: the plan's remedy is another bank arrangement.
+       The band measures 64.4% after placement and 66.1% routed.
+     - ``scripts/utilization.tcl`` in ``make final-checks`` (fails), run 20
+     - open
+   * - R-12
+     - A global route with the test ports under G and a street of four rows:
+       G's read and write data, the scan chains' ends and ``scan_en`` leave
+       through the street's east end, about 105 tracks against 95.
+     - minor
+     - Five rows of street, and the test ports under the band's west end.
+     - five placements of the floorplan, ``runs/018_release_1_2_layout.rst``
+       (15 to 40 tracks of overflow left, none at the street)
+     - passed
+   * - R-13
+     - Sign-off's mutant 8 of the gated RTL, the clock of one coefficient
+       byte's gate inverted, survives the bench: the byte loads half a
+       cycle early with the same data while the engine is idle.
+     - minor
+     - The scan flush gains a fault that inverts one gate's clock.
+     - ``make scan-flush FAULT=gate_clock_inverted`` fails on 2 of 8 chains
+     - passed
 
 Sign-off's mutant check passes in both steppings. In the base it catches 27 or
 28 of 30 mutants and 19 of 20 control mutants, and in stepping B 29 or 30 of 30
@@ -307,3 +379,13 @@ catches 29 or 30 of 30 and 20 of 20 (``runs/004_signoff.rst``,
 ``runs/009_mutant_1_equivalent.rst``). The coverage check
 of the base reports 100% of lines and 327 of 329 branches, in the same run as
 the base's mutant check.
+
+On the gated RTL of release 1.2 (run 20) the check catches 27 of 30 and 19 of
+20 in the base and 29 of 30 and 20 of 20 in stepping B. The survivors 13, 15
+and 98 are the three kinds above, which the project's own bench runs catch.
+The fourth, survivor 8 in both steppings, inverts the clock of one coefficient
+byte's gate; no bench run can see it, and the scan flush catches it (R-13).
+The coverage check reports 761 of 761 lines and 319 of 321 branches, with the
+same two branches uncovered as in release 1.1 (the reset bypass under
+``test_mode`` and the solver's second-lane select); the gates took out
+branches of the enables that they replace.

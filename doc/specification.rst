@@ -811,24 +811,27 @@ therefore goes straight into a capture register next to the macro's pins, with
 no logic between. With 5% derate, 250 ps of uncertainty and the capture flop's
 setup, about 0.66 ns of the period remains. The SRAM clock pins are clocked
 ahead of their capture registers (see `Clocking`_), which adds to that margin.
-On the routed base of release 1.1 (commit 42d0bd4) the worst setup path at the
-slow corner is such a read, from ``A_DOUT[6]`` of bank B1
-(``u_bankrd_0.u_sram_1``) to its capture register, with a slack of +0.799 ns
-(``signoff run signoff/habu_sdu.toml --record --out build/so11_rec_a``). In
-release 1.0 (routed base of commit 849820e) it was a read from ``A_DOUT[32]``
-of the same bank, at +0.710 ns (``runs/006_decap_and_hold_margin.rst``).
+On the routed base of release 1.2 (commit 11587af) the worst read at the
+slow corner is one from ``A_DOUT[59]`` of bank B7 (``u_bankrd_3.u_sram_1``) to
+its capture register, with a slack of +1.073 ns; the worst setup path of the
+block is now the lane's argument multiply, at +0.632 ns (``signoff run
+signoff/habu_sdu.toml --record --out build/signoff/rec12-a``, with
+``report_checks`` from the SRAM outputs added). In release 1.1 (commit
+42d0bd4) the worst path was a read from ``A_DOUT[6]`` of bank B1 at
++0.799 ns, and in release 1.0 (commit 849820e) one from ``A_DOUT[32]`` of the
+same bank at +0.710 ns.
 
 The SRAM inputs need hold times of 0.34 to 0.41 ns at the fast corner on about
-1,200 inputs, and their setup has about 5 ns to spare. At the fast corner the
-early SRAM clock gives only 0.085 to 0.151 ns of that hold on the base of
-commit 42d0bd4 (``make clock_report``), so the flow's hold repair, which aims
-at 0.1 ns of margin, adds the rest. In the sign-off run above the worst hold
-slack into an SRAM at the fast corner is +0.076 ns, on a path from
-``u_regs.access_data[2]`` to a data input of bank B6. The worst hold slack of
-the block, +0.071 ns, is on a crossing from ``u_regs.access_active`` to
-``u_axil.request_write`` (see `Wire estimates`_). In release 1.0 the same
-figures were +0.076 ns into bank B6 and +0.058 ns on a crossing into
-``u_axil`` (``runs/006_decap_and_hold_margin.rst``).
+1,200 inputs, and their setup has about 5 ns to spare. The early SRAM clock
+(see `Clocking`_) gives part of that hold, and the flow's hold repair, which
+aims at 0.1 ns of margin, adds the rest. In the sign-off run above the worst
+hold slack into an SRAM at the fast corner is +0.104 ns, into address pin
+``A_ADDR[4]`` of G from the input stage's accept register, and into a data
+input +0.108 ns, from ``u_regs.access_data[26]`` to bank B7 through its
+planned tree (release 1.1: +0.076 ns into bank B6). The worst hold slack of
+the block, +0.087 ns, is on the scan path from a slot register of the lane to
+the input stage's start register. In release 1.1 it was +0.071 ns on a
+crossing from ``u_regs.access_active`` to ``u_axil.request_write``.
 
 
 Clocks and modes
@@ -1047,13 +1050,13 @@ utilization. From the kit's LEF a bank is 784.48 um x 191.34 um
 (49,489 um\ :sup:`2`), so the nine macros take 1.2503 mm\ :sup:`2`.
 
 The outline follows one figure, the final standard-cell area
-``FINAL_CELL_AREA`` in ``flow/config.mk``, which is 591,000 um\ :sup:`2` in
-release 1.1. ``flow/floorplan/outline.tcl`` derives ``DIE_AREA`` and
-``CORE_AREA`` from it, and ``tclsh flow/floorplan/outline.tcl report 591000``
-prints the steps below. The figure itself is measured. The netlist of commit
-d8cc024 reached 589,395 um\ :sup:`2` of routed cells in an outline sized for
-600,000 um\ :sup:`2`, so we set the final area a little above that
-(``runs/012_floorplan_1_1.rst``).
+``FINAL_CELL_AREA`` in ``flow/config.mk``, which is 575,500 um\ :sup:`2` in
+release 1.2. ``flow/floorplan/outline.tcl`` derives ``DIE_AREA`` and
+``CORE_AREA`` from it, and ``tclsh flow/floorplan/outline.tcl report 575500``
+prints the steps below. The figure itself is measured. The gated netlist of
+commit 77c2dfc reached 575,513 um\ :sup:`2` of routed cells, with the planned
+trees, in release 1.1's outline, which was sized for 591,000 um\ :sup:`2`
+(``runs/018_release_1_2_layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1062,42 +1065,42 @@ d8cc024 reached 589,395 um\ :sup:`2` of routed cells in an outline sized for
    * - Item
      - Value
    * - final cells
-     - 591,000 um\ :sup:`2`
-   * - free core, 591,000 / 0.52
-     - 1,136,538 um\ :sup:`2`
+     - 575,500 um\ :sup:`2`
+   * - free core, 575,500 / 0.52
+     - 1,106,731 um\ :sup:`2`
    * - SRAMs
      - 1,250,308 um\ :sup:`2`
    * - core, the sum
-     - 2,386,846 um\ :sup:`2`
-   * - core height, the square root of 2,386,846 / 2
-     - 1092.44 um, 289 rows
+     - 2,357,038 um\ :sup:`2`
+   * - core height, the square root of 2,357,038 / 2
+     - 1085.60 um, 287 rows
 
 The core snaps to whole rows (3.78 um) and sites (0.48 um). With two rows of
-margin at the south and north edges the die is 1107.54 um tall and twice that
-wide, 2215.08 um. The core starts 32 sites (15.36 um) from the west edge and
-takes as many whole sites as fit, 4,550 sites by 289 rows or
-2184.00 um x 1092.42 um, which leaves 15.72 um at the east edge. The floorplan
-script compares ``FINAL_CELL_AREA`` with the netlist that it reads, and it
-stops when the core does not hold that area at 52% within one point. For the
-netlist of commit d8cc024 it reads 524,031 um\ :sup:`2` with scan flops, so
-the layout is expected to add 12.8% (floorplan log of the base of commit
-42d0bd4).
+margin at the south and north edges the die is 1099.98 um tall and twice that
+wide, 2199.96 um. The core starts 32 sites (15.36 um) from the west edge and
+takes as many whole sites as fit, 4,519 sites by 287 rows or
+2169.12 um x 1084.86 um. The floorplan script compares ``FINAL_CELL_AREA``
+with the netlist that it reads, and it stops when the core does not hold that
+area at 52% within one point. For the netlist of commit 77c2dfc it reads
+508,770 um\ :sup:`2` with scan flops, so the layout is expected to add 13.1%
+(floorplan log of the base of commit 11587af).
 
-On the routed base of commit 42d0bd4 ``scripts/utilization.tcl`` measures
-593,566 um\ :sup:`2` of standard cells (39,835 cells, 2.09% of the area in
-spares), that is 52.3%, inside the band of 50% to 54% that the script allows
+On the routed base of commit 11587af ``scripts/utilization.tcl`` measures
+574,675 um\ :sup:`2` of standard cells (36,913 cells, 2.06% of the area in
+spares), that is 52.1%, inside the band of 50% to 54% that the script allows
 at the finished layout. Counted with the SRAMs as occupied area, as sign-off
-counts it, the same layout is at 77.3% (``runs/012_floorplan_1_1.rst``). The
-decap and fill cells that close the gaps in the rows (see `Routing and
-power`_) are left out of both figures. On that layout
-``scripts/cell_area.tcl`` counts 37,437 decap cells of
-448,106 um\ :sup:`2` and 13,516 fill cells of 35,894 um\ :sup:`2`.
+counts it, the same layout is at 77.6% (``runs/018_release_1_2_layout.rst``).
+The decap and fill cells that close the gaps in the rows (see `Routing and
+power`_) are left out of both figures; on that layout they are 48,906 cells of
+471,831 um\ :sup:`2`.
 
-The die area of release 1.1, 2,453,290 um\ :sup:`2`, lies inside the goal of
-2,437,000 to 2,483,000 um\ :sup:`2` that sign-off holds the block to, set for
-release 1.1's outline (51% to 53% utilization); sign-off's goals check passed
-on both steppings in the release runs (``runs/015_release_1_1.rst``). The goal
-of release 1.0's outline was 2,695,000 to 2,752,000 um\ :sup:`2`.
+The die area of release 1.2, 2,419,912 um\ :sup:`2`, lies below the goal of
+2,437,000 to 2,483,000 um\ :sup:`2` that sign-off holds the block to. That
+goal was set for release 1.1's outline (51% to 53% of its 593,566 um\ :sup:`2`
+of cells), and the clock gates and the planned trees took release 1.2's cells
+below it, so the goal stands on the pending list until the lock moves. Release
+1.1's die was 2215.08 um x 1107.54 um (2,453,290 um\ :sup:`2`) for
+591,000 um\ :sup:`2` of final cells.
 
 Release 1.0 was sized differently, from the growth that the first full pass
 measured (11.2% from the scan netlist to the routed cells). Its core was
@@ -1116,7 +1119,7 @@ shared horizontal channel (one bank of a pair mirrored), and the two pairs of
 a column sit back to back. A channel faces the pin edges of two banks, each
 with about 350 pins, and holds their 128 capture registers. The pin edges sit
 on row boundaries, so each channel holds whole rows. The vertical budget of a
-column is as follows (floorplan log of the base of commit 42d0bd4).
+column is as follows (floorplan log of the base of commit 11587af).
 
 .. list-table::
    :header-rows: 1
@@ -1126,40 +1129,44 @@ column is as follows (floorplan log of the base of commit 42d0bd4).
      - Height
    * - four banks, 4 x 191.34 um
      - 765.36 um
-   * - two channels of 23 rows (86.94 um each)
-     - 173.88 um
+   * - two channels of 22 rows (83.16 um each)
+     - 166.32 um
    * - gap between the two pairs
      - 10.44 um
    * - column
-     - 949.68 um
+     - 942.12 um
    * - rows under the column
      - 141.30 um
    * - above the column, to the core edge
      - 1.44 um
    * - core
-     - 1092.42 um
+     - 1084.86 um
 
-The floorplan script derives the channels from the core height. The rows
-under the columns must hold the grid SRAM and the street below it, 32 rows
-for G and 4 for the street (136.08 um). The channels share what the core
-height leaves after that, the four banks and the gap, in whole rows and up to
-27 rows, which gives 23 rows here. Narrower channels crowd the buses that
-leave them. At 22 rows (83 um) the first global route of release 1.0 kept an
+The rows under the columns must hold the grid SRAM and the street below it,
+32 rows for G and 5 for the street (139.86 um). The floorplan script lays the
+column out from the north, with each pin edge on a row boundary, for channel
+depths from 27 rows down, and takes the deepest that still leaves those rows
+under the column: 22 rows here. Narrower channels crowd the buses that leave
+them. At 22 rows (83 um) the first global route of release 1.0 kept an
 overflow of 17 tracks at the channel mouths after repair, and at 27 rows it
-kept 2. In a trial with a street of seven rows the channels fell to 22 rows
-and the overflow of the global route tripled (``runs/012_floorplan_1_1.rst``).
-The channels open onto the centre band.
+kept 2; 80 um is the least that the script accepts. The channels open onto the
+centre band.
 
 The grid SRAM G stands below the west column at the column's inner edge, at
-x = 383.04 um and y = 22.68 um, unmirrored so that its pins face south. A
-street of four rows runs along the core's south edge below it and holds its
-read capture registers, and ``sdu_input`` sits beside it. G is read once a
-ray, by the input stage, which sits beside the ray pins below the west
-column. In release 1.0 G stood at the south end of the centre band, where it
-took 49,500 um\ :sup:`2` that the lanes and the solver need. With it there,
-the band could not hold lane, solver and register block under 65%, and the
-solver spilled into the rows under the columns, up to 700 um from the rest of
-it (``runs/012_floorplan_1_1.rst``).
+x = 383.04 um and y = 26.46 um, unmirrored so that its pins face south. A
+street of five rows runs along the core's south edge below it and holds its
+read capture registers, and ``sdu_input`` sits beside it. G blocks Metal1 to
+Metal4, so every net of its pins and capture registers leaves through the
+east or west end of the street. At four rows the east end was over capacity
+by about 25 tracks on average over five placements: G's read data to the
+input stage and the register block and G's write data and mask took about 65
+of its 95 tracks, the rest being the scan chains to the test ports then under
+G, scan_en and the clock. Five rows and the test ports under the band removed
+that overflow (``runs/018_release_1_2_layout.rst``). G is read once a ray, by
+the input stage, which sits beside the ray pins below the west column. In
+release 1.0 G stood at the south end of the centre band, where it took
+49,500 um\ :sup:`2` that the lanes and the solver need
+(``runs/012_floorplan_1_1.rst``).
 
 ``flow/floorplan/floorplan.tcl`` places the macros by query and checks its own
 result, and the flow stops when a check fails. Every macro must lie in the
@@ -1167,35 +1174,73 @@ core, on the manufacturing and site grids and clear of the others, each
 column's pin edges must face their channels, each channel must be at least
 80 um and each gap at least 10 um high, the rows under each column must hold
 G and its street, and G must lie below the west column with its pins facing
-south. On the base of commit 42d0bd4 it reports channels of 86.94 um, gaps of
-10.44 um and 141.30 um of rows under each column. Release 1.0 (commit
-849820e) had channels of 27 rows (102.06 um), 171.54 um of rows under each
-column and 24 um of edge rows between each column and its core edge.
+south. On the base of commit 11587af it reports channels of 83.16 um, gaps of
+10.44 um and 141.30 um of rows under each column. Release 1.1 (commit
+42d0bd4) had channels of 23 rows (86.94 um) and a street of four rows, and
+release 1.0 (commit 849820e) channels of 27 rows (102.06 um).
 
 Logic
 -----
 
-The centre band between the columns is 614.72 um wide and runs the full core
-height. It holds the lanes and the solver at a density of at most 65%. On the
-routed base of commit 42d0bd4 ``scripts/utilization.tcl`` measures the band at
-62.7%, and the lanes and the solver keep 90% of their placed area in it
-(``runs/012_floorplan_1_1.rst``).
-In release 1.0 the band measured 64.2% when routed, with G in it. The
-placement density target is 0.68. In a trial at 0.64 global placement spread
-more logic into the channels and under the columns and doubled the overflow at
-the channel mouths (``runs/012_floorplan_1_1.rst``).
+The centre band between the columns is 599.84 um wide and runs the full core
+height. It holds the lanes, the solver and the coefficient registers of
+``sdu_regs``, whose 512 outputs feed the lane's coefficient multiplexers. The
+plan holds the band at a density of at most 65%. On the routed base of commit
+11587af ``scripts/utilization.tcl`` measures it at 66.1% (64.4% after
+placement), and the lanes and the solver keep 98.6% of their placed area in it
+(``scripts/band_share.tcl``, ``runs/018_release_1_2_layout.rst``). At 52% of
+release 1.2's smaller cell area the band is 15 um narrower than release 1.1's,
+and with the register block out of it and at most 2% of lane and solver
+outside it, 65% cannot be held; the plan's remedy, another bank arrangement,
+is left to a later release. Release 1.1's band was 614.72 um wide and measured
+62.7%, with the register block in it and 9.75% of lane and solver area
+outside it. The placement density target is 0.68.
 
 The rows under the west column hold G, its street and the ray input stage.
-The rows under the east column hold ``sdu_output``, ``sdu_regs`` and
-``sdu_axil``, above the AXI pins. The read capture registers sit in the
-channels at the SRAM pins. The pass-through stages sit in the outer ends of
-the channels, at the heights of their pins. Stage 1 of each bit and its port
-buffer are placed in a channel of the west column at the west edge, and
-stage 2 and its port buffer in the channel of the east column at the same
-height at the east edge (``flow/floorplan/sample_stages.tcl``, after global
-placement). The full-cycle hop between them runs straight across the die at
-the channels' height. In release 1.0 the stages sat in the narrow edge rows
-beside the columns.
+The rows under the east column hold the register block, the AXI slave and the
+result FIFO, above the AXI pins. Placement regions put them there for global
+placement (``flow/floorplan/regions.tcl``), found by query: the register block
+less its coefficient registers, their clock gates and write decode in a box
+next to the band at 40% density, and the AXI slave and the output stage in a
+box east of it, with four rows along the core's south and east edges left
+free for the port buffers. Left free, global placement put the register block
+in the band's south-east quarter beside the lower east channel's mouth, where
+its memory port and read-back joined the bank read data; that was release
+1.1's overflow (``runs/016_overflow_and_repair_buffers.rst``). Each SRAM's
+read capture registers and their clock gates have a region along its pin
+edge, less the channel's outer 60 um, and G's along its whole street, because
+with clock gates in place of a hold multiplexer their only data input is the
+SRAM pin and global placement pulled them toward the lane. A 40% cap holds the
+rows west of G to the input stage. The regions steer global placement alone
+and are removed after it, before the spare cells, the clock tree and the
+repairs.
+
+The pass-through stages sit in the outer ends of the channels, at the
+heights of their pins. Stage 1 of each bit and its port buffer are placed in
+a channel of the west column at the west edge, and stage 2 and its port
+buffer in the channel of the east column at the same height at the east edge
+(``flow/floorplan/sample_stages.tcl``, after global placement). The
+full-cycle hop between them runs straight across the die at the channels'
+height.
+
+Distribution trees
+------------------
+
+``flow/floorplan/distribution.tcl`` builds the trees of ``scan_en``, of both
+reset nets and of the memory port's write data and bit mask after the first
+global placement and the scan stitching, in place of the repairs' buffering.
+Each sink belongs to a region: a channel, the rows under a column, or the
+band. Within a region the sinks are split along the longer extent into even
+groups of at most eight, each group gets a buffer at its centroid off the
+macros, the gaps and the channel middles and inside the core, and the
+buffers are grouped the same way level by level; a region's last buffer
+joins the band's grouping. Buffers are sized by their load. The ``scan_en``
+and reset trees are marked dont_touch; the memory port's trees keep their
+last nets into the SRAM pins open, so that hold repair can still add delay
+there, and each has at least two levels, as the shallowest write-data path
+of release 1.1 had. On the base of commit 11587af ``scan_en`` has 580 buffers
+in five levels, the core reset 122 and the cfg reset 7, and the memory port's
+51 signals reach their 1,088 SRAM pins in two or three levels.
 
 Keep-outs
 ---------
@@ -1212,8 +1257,8 @@ channel free for the pass-through stages of the 48 bits whose pins face it,
 
 Partial blockages of 40% cap the density of global placement in an
 80 um x 80 um square beside each bank corner at a channel mouth, eight squares
-at x = 799.84 to 879.84 um and 1334.56 to 1414.56 um on the base of commit
-42d0bd4. Each channel's capture bus leaves at the mouth and turns past the
+at x = 799.84 to 879.84 um and 1319.68 to 1399.68 um on the base of commit
+11587af. Each channel's capture bus leaves at the mouth and turns past the
 bank corner to the lane's read multiplexers, which global placement put at
 the corner. Spreading the multiplexers spreads the turns over more gcell
 columns. The spare cell script removes these blockages after global
@@ -1222,17 +1267,18 @@ channel at 15%, because the ray input registers under that column drew lane
 and solver logic into it. With the columns at the core edges and the input
 stage beside G, that blockage is no longer used.
 
-The first global route of the base of commit 42d0bd4 ends with 267 tracks
-over the adjusted capacity on 185 gcell edges, none of them short of real
-tracks. After the repairs the global route ends with 181 tracks over on 138
-edges, and detailed routing ends with no violation (flow logs of the global
-and detailed route). Most of the edges over capacity lie at the band's east
-edge beside the mouth of the east column's lower channel, at x = 1400 to
-1500 um and y = 300 to 500 um, and at the east end of G's street
-(``runs/012_floorplan_1_1.rst``). Release 1.0 (commit 849820e) ended its
-global route with 15 tracks over on 15 edges, all in the 24 um edge rows
-beside the west column, and the columns now stand at the core edges so that
-those rows are gone.
+The global route of the base of commit 11587af ends with 22 tracks over the
+adjusted capacity on 22 gcell edges after the repairs, none of them short of
+real tracks, and detailed routing ends with no violation (flow logs of the
+global and detailed route). The edges lie at the register box's north-west
+corner, where the memory port, the read return, the coefficient writes and
+the results to the FIFO turn north along the band's east edge past B7, and
+singly along the west strip and at the lower mouths. Over five placement
+seeds the same floorplan ends with 15 to 40 tracks
+(``runs/018_release_1_2_layout.rst``). Release 1.1 (commit 42d0bd4) ended with
+181 tracks over on 138 edges, most of them beside the mouth of the east
+column's lower channel, where the register block sat
+(``runs/016_overflow_and_repair_buffers.rst``).
 
 Pins
 ----
@@ -1241,8 +1287,8 @@ The pins follow the data flow. The ray input and the results enter and leave
 beside the rows under the columns, where the input stage and the output
 logic sit. The sample bus faces the channels, so that its stages sit in the
 channels' outer ends. The table gives the positions on the base of commit
-42d0bd4 (``flow/floorplan/pins.tcl``, which finds the columns and channels by
-query).
+11587af (``flow/floorplan/pins.tcl``, which finds the columns and channels by
+query; the `integration notes <integration.rst>`_ list every pin).
 
 .. list-table::
    :header-rows: 1
@@ -1253,8 +1299,8 @@ query).
    * - west
      - ``ray_*`` at the height of the rows under the west column (y = 7.56
        to 148.86 um). ``smp_in[47:0]`` facing the west column's upper channel
-       (y = 826.98 to 900.48 um) and ``smp_in[95:48]`` facing its lower
-       channel (y = 346.92 to 420.42 um).
+       (y = 823.20 to 892.92 um) and ``smp_in[95:48]`` facing its lower
+       channel (y = 346.92 to 416.64 um).
    * - east
      - ``res_*`` at the height of the rows under the east column.
        ``smp_out[47:0]`` and ``smp_out[95:48]`` at the same heights as the
@@ -1262,10 +1308,13 @@ query).
    * - south
      - ``clk_core``, ``clk_cfg`` and ``rst_n`` at the centre, ``s_axil_*``
        under the east column, ``test_mode``, ``scan_en``, ``scan_in`` and
-       ``scan_out`` under the west column
+       ``scan_out`` under the band's west end (x = 824.64 to 995.04 um)
 
-In release 1.0 ``smp_in`` and ``smp_out`` were spread along the whole height
-of the columns.
+The test ports stood under the west column up to release 1.1. There many of
+them were under G, and the scan chains' ends and ``scan_en`` took tracks in
+the east end of G's street (``runs/018_release_1_2_layout.rst``). In release
+1.0 ``smp_in`` and ``smp_out`` were spread along the whole height of the
+columns.
 
 Routing and power
 -----------------
@@ -1291,10 +1340,10 @@ bank corners kept 8 to 12 vertical tracks against 21 elsewhere and held the
 last overflow of the global route. The edges of G are left out, because with
 them the best offset kept a strap 5 um inside the west column's inner edge,
 and the via stacks there closed tracks at the channel mouth. On the base of
-commit 42d0bd4 the offset is 14.40 um from the core edge, with at least
-13.80 um between a column's inner edge and a strap (floorplan log). On the
-base of commit 849820e, where every SRAM edge counted, it was 6.24 um, with
-at least 6.40 um.
+commit 11587af the offset is 2.40 um from the core edge, with at least
+11.72 um between a column's inner edge and a strap (floorplan log); on the
+base of commit 42d0bd4 it was 14.40 um, with at least 13.80 um, and on that
+of commit 849820e, where every SRAM edge counted, 6.24 um.
 
 Over each SRAM, horizontal Metal5 straps in VDD and VSS pairs, 2 um wide and
 2 um apart, repeat every 30 um from 12 um above the macro's lower edge. They
@@ -1311,7 +1360,7 @@ more in the rows takes one of the kit's decap cells (``sg13g2_decap_8`` or
 ``flow/config.mk``). The decap cells therefore sit on the rails all over the
 core. Because they are placed before detailed routing, the router sees their
 Metal1 and routes round it. Sign-off's routing, DRC and LVS checks of the
-routed bases of commits 42d0bd4 and 849820e found no marker. The
+routed bases of commits 11587af, 42d0bd4 and 849820e found no marker. The
 specification gives no supply noise target, so the amount of decap was not
 derived from one or checked against one.
 
@@ -1320,36 +1369,41 @@ analysed with ideal sources where the TopMetal1 straps cross the chip's
 TopMetal2 straps, assumed every 100 um for each supply as the integration
 notes state. ``scripts/power_sources.tcl`` (``make power_sources``) writes
 these points into ``signoff/habu_sdu_power.toml``. On the routed base of
-commit 42d0bd4 there are 319 for each supply, 11 on each of the 29 straps of
-a supply (commit da1490e), and on the base of commit 849820e there were 380
-for VDD and 347 for VSS. The limit is 3% per rail. Sign-off's static IR check
-gives these worst drops.
+commit 11587af there are 319 for each supply, 11 on each of the 29 straps of
+a supply (regenerated for the 1.2 outline in commit 0f9632f), as on release
+1.1's base. The limit is 3% per rail. Sign-off's static IR check gives these
+worst drops.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Rail
-     - 42d0bd4
-     - 849820e
+     - 11587af (release 1.2)
+     - 42d0bd4 (release 1.1)
    * - VDD
+     - 0.201% (2.41 mV)
      - 0.172% (2.07 mV)
-     - 0.147% (1.77 mV)
    * - VSS
+     - 0.211% (2.53 mV)
      - 0.270% (3.25 mV)
-     - 0.233% (2.80 mV)
 
-The figures of commit 42d0bd4 come from ``signoff run signoff/habu_sdu.toml
---record --out build/so11_rec_a``, and those of commit 849820e from
-``runs/006_decap_and_hold_margin.rst``. The worst VSS drop of release 1.1 is
-at an input buffer at the west edge (x = 16 um, y = 884 um), among the sample
-bus's pins.
+The figures of commit 11587af come from ``signoff run signoff/habu_sdu.toml
+--record --out build/signoff/rec12-a`` (``runs/018_release_1_2_layout.rst``),
+and those of commit 42d0bd4 from the same command of release 1.1
+(``runs/013_signoff_1_1.rst``). The worst VSS drop of release 1.2 is at an
+input buffer at the west edge (x = 16 um, y = 385 um), among the sample bus's
+pins.
 
-In the same sign-off run the bench's sustained workload draws 30.66 mW at the
-typical corner, of which the clock trees take 6.83 mW, the SRAMs 0.38 mW and
-leakage 0.04 mW. Glitch power is left out, because the activity comes from a
-simulation without cell delays. Release 1.0 drew 30.9 mW in the same check
-(``runs/006_decap_and_hold_margin.rst``).
+In the same sign-off run the bench's sustained workload draws 21.14 mW at the
+typical corner, of which the registers take 8.02 mW, the clock trees 5.02 mW,
+the SRAMs 0.38 mW and leakage 0.04 mW. Glitch power is left out, because the
+activity comes from a simulation without cell delays. Release 1.1 drew
+30.66 mW (registers 15.37, clock trees 6.83), before the clock gates of
+release 1.2; ``runs/018_release_1_2_layout.rst`` splits both by unit, group
+and clock level. Sign-off's power check weights an SRAM read with the product
+of the ``A_MEN`` and ``A_REN`` duties, which leaves out about 2.4 mW of bank
+reads in both releases (``runs/017_power_split_1_1.rst``).
 
 Spares
 ------
@@ -1363,15 +1417,17 @@ row point out of reach gets the cluster that reaches it and covers the most
 row length besides, until every row is in reach. The bank columns make most
 free area tall and narrow, and on the first placed netlist this sweep needed
 90 clusters where a regular lattice of 140 or 160 um, patched the same way,
-needed 101 or 102. On the routed base of commit 42d0bd4 there are 69 clusters
-with 12,394 um\ :sup:`2`, 2.09% of the cell area (``scripts/utilization.tcl``,
-``runs/012_floorplan_1_1.rst``), and ``scripts/check_floorplan.tcl`` in
-``make final-checks`` finds no cell more than 100 um from one. Release 1.0
-(commit 849820e) had 87 clusters with 2.11% of its larger cell area.
+needed 101 or 102. On the routed base of commit 11587af there are 66 clusters
+with 11,855 um\ :sup:`2`, 2.06% of the cell area (``scripts/utilization.tcl``),
+and ``scripts/check_floorplan.tcl`` in ``make final-checks`` finds no cell
+more than 100 um from one (``runs/018_release_1_2_layout.rst``). Release 1.1
+(commit 42d0bd4) had 69 clusters with 2.09%, and release 1.0 (commit 849820e)
+87 clusters with 2.11% of its larger cell area.
 
 Spare flops are chained, their inputs are tied, and each takes the clock of
-most flops within reach of its cluster. On the base of commit 42d0bd4 that
-puts all 69 spare flops on ``clk_core`` (``spare_clusters.txt`` of the flow).
+most flops within reach of its cluster. On the base of commit 11587af that
+puts 65 of the 66 spare flops on ``clk_core`` and one on ``clk_cfg``, in the
+AXI slave's rows (``spare_clusters.txt`` of the flow).
 The first cluster stands at the centre of the ``STATUS`` registers, with its
 flop on the ungated ``clk_core`` tree.
 
@@ -1393,40 +1449,43 @@ capture registers comes nearest 0.3 ns at the slow corner, with the slew of
 the new branch under 0.18 ns. Near the north banks the middle levels of the
 tree are full, so nets up to 1 mm away are used, and the first buffer sits at
 the net and drives the wire. ``scripts/clock_report.tcl`` (``make
-clock_report``) measures the leads below on the routed base of commit 42d0bd4
-and, for release 1.0, on that of commit 849820e.
+clock_report``) measures the leads below on the routed base of commit 11587af
+and, for release 1.1, on that of commit 42d0bd4.
 
 .. list-table:: SRAM clock ahead of the mean of its capture registers
    :header-rows: 1
    :widths: 30 35 35
 
    * - Corner
+     - 11587af
      - 42d0bd4
-     - 849820e
    * - slow
+     - 0.244 to 0.368 ns
      - 0.257 to 0.317 ns
-     - 0.28 to 0.36 ns
    * - typical
+     - 0.149 to 0.234 ns
      - 0.146 to 0.211 ns
-     - 0.17 to 0.22 ns
    * - fast
+     - 0.084 to 0.161 ns
      - 0.085 to 0.151 ns
-     - 0.11 to 0.14 ns
 
-On the base of commit 42d0bd4 the smallest lead is that of bank B5
-(``u_bankrd_2.u_sram_1``), whose clock is taken from a tree net 992 um away
-(clock tree log).
+On the base of commit 11587af the smallest lead is that of bank B7
+(``u_bankrd_3.u_sram_1``), whose clock is taken from a tree net 485 um away;
+the farthest tap is 959 um from its pin (clock tree log). The capture
+registers now hang behind their clock gates, so the script reads their
+arrival behind the gate; the tree builder may also start a tree with an
+inverter, so the script follows inverters and taps only nets that carry the
+clock as it is.
 
 ``clk_cfg`` drives about a thirtieth of the registers, so its tree is much
 shallower than that of ``clk_core``. ``flow/clock/balance_cfg.tcl`` therefore
 delays the ``clk_cfg`` tree as a whole. It inserts ``sg13g2_buf_2`` cells one
 by one between the port and the tree's root until the mean register arrivals
 of the two clocks at the slow corner are closest, which took 10 cells on the
-base of commit 42d0bd4 (clock tree log) and 12 on the base of commit 849820e.
-Sign-off's clock check gives these mean arrivals on the routed bases of both
-commits.
+bases of commits 11587af and 42d0bd4 (clock tree log). Sign-off's clock check
+gives these mean arrivals.
 
-.. list-table:: Mean register clock arrivals, base of 42d0bd4 (849820e)
+.. list-table:: Mean register clock arrivals, base of 11587af (42d0bd4)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -1435,40 +1494,37 @@ commits.
      - ``clk_cfg``
      - ``clk_cfg`` later by
    * - slow
-     - 1.594 ns (1.757 ns)
-     - 1.597 ns (1.803 ns)
-     - 0.004 ns (0.046 ns)
+     - 1.752 ns (1.594 ns)
+     - 1.782 ns (1.597 ns)
+     - 0.030 ns (0.004 ns)
    * - typical
-     - 1.013 ns (1.112 ns)
-     - 1.006 ns (1.135 ns)
-     - -0.007 ns (0.023 ns)
+     - 1.102 ns (1.013 ns)
+     - 1.130 ns (1.006 ns)
+     - 0.028 ns (-0.007 ns)
    * - fast
-     - 0.687 ns (0.745 ns)
-     - 0.688 ns (0.777 ns)
-     - 0.002 ns (0.032 ns)
+     - 0.736 ns (0.687 ns)
+     - 0.776 ns (0.688 ns)
+     - 0.040 ns (0.002 ns)
 
-The figures of commit 42d0bd4 come from ``signoff run signoff/habu_sdu.toml
---record --out build/so11_rec_a`` and those of commit 849820e from
-``runs/006_decap_and_hold_margin.rst``. These offsets are inside the block and
-timed by sign-off, so they take nothing from the 0.3 ns allowed between the
-pins. The clock gates of the lanes, the slots and the solver stage groups are
-placed beside the registers they drive.
+The figures of commit 11587af come from ``signoff run signoff/habu_sdu.toml
+--record --out build/signoff/rec12-a`` and those of commit 42d0bd4 from the
+same command of release 1.1. These offsets are inside the block and timed by
+sign-off, so they take nothing from the 0.3 ns allowed between the pins. The
+clock gates are placed beside the registers they drive; each new gate of
+release 1.2 drives its registers through one to five buffers of its own.
 
-Sign-off's clock check of the routed base of commit 42d0bd4 passes, with a
-skew of 0.172 ns and at most 73 ps of slew at the register clock pins at the
-typical corner, and every port register within 0.098 ns of its clock's mean
-arrival. On the base of commit 849820e the same check gave 0.285 ns, 66 ps
-and 0.088 ns. ``scripts/clock_report.tcl`` reads every pin of the tree instead
-and holds it to 150 ps at the typical corner. On the base of commit 42d0bd4
-the worst tree pin is 0.143 ns at the typical corner, and no tree pin is over
-its Liberty limit at any corner. At the slow corner, where no limit of 150 ps
-applies, one tree pin is over 150 ps (0.167 ns, at the input of an SRAM clock
-buffer). On the base of commit 849820e the worst tree pin was 0.118 ns at the
-typical corner, with 15 pins over 150 ps at the slow corner (worst
-0.174 ns). On the layout of commit 9d654c6 the check failed with five pins up
-to 0.156 ns, all at the input of an SRAM clock chain's first buffer, because
-the tap's own net was not part of the choice. The SRAM clock script now counts
-it.
+Sign-off's clock check of the routed base of commit 11587af passes, with a
+skew of 0.145 ns and at most 66 ps of slew at the register clock pins at the
+typical corner, and every port register within 0.063 ns of its clock's mean
+arrival in ``func`` (0.076 ns in ``shift``, where scan_en makes every register
+a port register). On the base of commit 42d0bd4 the same check gave 0.172 ns,
+73 ps and 0.098 ns. ``scripts/clock_report.tcl`` reads every pin of the tree
+instead and holds it to 150 ps at the typical corner. On the base of commit
+11587af the worst tree pin is 0.099 ns at the typical corner and 0.141 ns at
+the slow corner, and no tree pin is over its Liberty limit at any corner. On
+the layout of commit 9d654c6 the check failed with five pins up to 0.156 ns,
+all at the input of an SRAM clock chain's first buffer, because the tap's own
+net was not part of the choice. The SRAM clock script now counts it.
 
 Wire estimates
 --------------
@@ -1487,9 +1543,9 @@ With the platform's values the hold margin of 0.1 ns that the repair aims at
 reached sign-off as +0.018 ns at the fast corner (routed base of commit
 5e3ded4, ``runs/004_signoff.rst``). With the fitted values it reached sign-off
 as +0.058 ns in release 1.0 (routed base of commit 849820e,
-``runs/006_decap_and_hold_margin.rst``) and reaches it as +0.071 ns in release
-1.1 (routed base of commit 42d0bd4, ``signoff run signoff/habu_sdu.toml
---record --out build/so11_rec_a``). The fit comes from signal wires, so the
+``runs/006_decap_and_hold_margin.rst``), +0.071 ns in release 1.1 (routed
+base of commit 42d0bd4) and +0.087 ns in release 1.2 (routed base of commit
+11587af, ``runs/018_release_1_2_layout.rst``). The fit comes from signal wires, so the
 estimate still makes the deep ``clk_core`` tree slower than the extraction
 does. Paths within one clock cancel that error, but the
 crossings to ``clk_cfg`` and the SRAM clock taps keep part of it, and the worst
@@ -1498,65 +1554,64 @@ hold path is such a crossing.
 Sign-off figures
 ----------------
 
-The table compares the routed layouts of the two releases. The figures of
-release 1.1 come from ``signoff run signoff/habu_sdu.toml --record --out
-build/so11_rec_a`` on the base of commit 42d0bd4 and from ``signoff run
-signoff/habu_sdu.toml -D variant=b --record --out build/so11_rec_b`` on its
-stepping B. Those of release 1.0 come from the whole sign-off run on the base
-of commit 849820e (``runs/006_decap_and_hold_margin.rst``,
-``runs/007_release_1_0.rst``). Both runs of release 1.1 ended with ``SIGNOFF
-OPEN`` on the die-area goal that the lock then held; under the goal of
-release 1.1's outline the release runs on the same layouts gave ``SIGNOFF
-PASS`` with the same figures (``runs/015_release_1_1.rst``).
+The table compares the routed layouts of releases 1.2 and 1.1. The figures of
+release 1.2 come from ``signoff run signoff/habu_sdu.toml --record --out
+build/signoff/rec12-a`` on the base of commit 11587af and from ``signoff run
+signoff/habu_sdu.toml -D variant=b --record --out build/signoff/rec12-b`` on
+its stepping B (``runs/018_release_1_2_layout.rst``). Both ended with
+``SIGNOFF OPEN`` on the die-area goal, which the outline of release 1.2 falls
+below. Those of release 1.1 come from the same commands on the base of commit
+42d0bd4 (``runs/013_signoff_1_1.rst``), whose release runs gave ``SIGNOFF
+PASS`` (``runs/015_release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
+     - 1.2 base, 11587af
+     - 1.2 stepping B
      - 1.1 base, 42d0bd4
-     - 1.1 stepping B
-     - 1.0 base, 849820e
    * - setup slack, ``func``, slow corner
+     - +0.632 ns
+     - +0.635 ns
      - +0.799 ns
-     - +0.799 ns
-     - +0.710 ns
    * - hold slack, fast corner
+     - +0.087 ns
+     - +0.087 ns
      - +0.071 ns
-     - +0.073 ns
-     - +0.058 ns
    * - setup slack, ``shift``, slow corner
+     - +5.172 ns
+     - +5.172 ns
      - +4.615 ns
-     - +4.615 ns
-     - +5.32 ns
    * - clock skew (sign-off's clock check)
+     - 0.145 ns
+     - 0.145 ns
      - 0.172 ns
-     - 0.172 ns
-     - 0.285 ns
    * - port register skew, worst corner
+     - 0.076 ns
+     - 0.076 ns
      - 0.098 ns
-     - 0.097 ns
-     - 0.088 ns
    * - static IR drop, worst rail (VSS)
+     - 0.211%
+     - 0.211%
      - 0.270%
-     - 0.270%
-     - 0.233%
    * - power, bench workload, typical corner
+     - 21.14 mW
+     - 21.14 mW
      - 30.66 mW
-     - 30.66 mW
-     - 30.9 mW
    * - standard-cell area (decap and fill out)
+     - 574,675 um\ :sup:`2`
+     - 574,675 um\ :sup:`2`
      - 593,566 um\ :sup:`2`
-     - 593,566 um\ :sup:`2`
-     - 740,135 um\ :sup:`2`
    * - utilization, own definition
+     - 52.1%
+     - 52.1%
      - 52.3%
-     - 52.3%
-     - 52.6%
    * - utilization with the SRAMs (sign-off)
+     - 77.6%
+     - 77.6%
      - 77.3%
-     - 77.3%
-     - 74.9%
    * - DRC and router markers
      - 0
      - 0
@@ -1629,11 +1684,12 @@ For stepping B, ``make stepping-b-sources`` copies both to
 patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
 ``sdu_regs``, turns the stepping tie-low into a tie-high, and sets the
 testbench's expectations to stepping B. ``rtl/`` last changed in commit
-d8cc024, which shares two multipliers among the solver's products, and that
-commit is the RTL freeze of release 1.1. The layouts of release 1.1 are built
-from it, and the base layout of commit 42d0bd4 (``make final``) is the one
-that stepping B edits. Release 1.0 was frozen at commit 985b600, and its
-layouts are those of commit 849820e.
+77c2dfc, which adds the clock gates of release 1.2, and that commit is the
+RTL freeze of release 1.2. The layouts of release 1.2 are built from it, and
+the base layout of commit 11587af (``make final``) is the one that stepping B
+edits. The patch applies unchanged to the gated RTL. Release 1.1 was frozen at
+commit d8cc024 with layouts of commit 42d0bd4, and release 1.0 at commit
+985b600 with layouts of commit 849820e.
 
 Provisions in the base
 ----------------------
@@ -1663,9 +1719,9 @@ or by its driver's inputs, and stops if one is missing.
 - ``result_left`` does not exist under its name. The script looks for an
   AND2 whose inputs are the result FIFO's head-valid register
   (``u_output.head_valid``) and ``res_ready``, following their buffers, and
-  takes its output. The base of release 1.0 had such a gate. The base of
-  commit 42d0bd4 has none, so there the script forms ``result_left`` in a
-  spare AND2.
+  takes its output. The base of release 1.0 had such a gate. The bases of
+  commits 42d0bd4 and 11587af have none, so there the script forms
+  ``result_left`` in a spare AND2.
 - The ungated ill-conditioned flag of the leaving result does not exist.
   Synthesis removes the FIFO's 49th bit (``u_output.head[48]``), because
   nothing reads it in the base. The head register of result bit 32
@@ -1682,10 +1738,11 @@ or by its driver's inputs, and stops if one is missing.
 Netlist edits
 -------------
 
-On the base of commit 42d0bd4 the edit uses 11 spare gates and 1 spare
+On the base of commit 11587af the edit uses 11 spare gates and 1 spare
 flop, against a budget of 30 gates and 5 flops. The gates are 2 inverters,
 4 AND2, 1 MUX2, 1 NAND2, 1 OAI21, 1 AOI21 and 1 tie-high (ECO log of
-stepping B on that base, ``6_0_eco.log``). On the base of release 1.0
+stepping B on that base, ``6_0_eco.log``), the same as on the base of commit
+42d0bd4. On the base of release 1.0
 (commit 849820e) the edit used 10 gates, because ``result_left`` was already
 a gate of the netlist there. For each cell the script takes the unused spare
 of the needed kind nearest to the cells that it joins. The table lists the
@@ -1776,14 +1833,15 @@ Checks of the edit
 streams the stepping-B GDS. The script itself fails when the spare budget is
 exceeded, when an edited net has more than 8 loads, when a net is left
 unrouted, or when any cell was added, removed, moved, flipped or resized. Only
-the edited nets are routed again, 37 on the base of commit 42d0bd4 and 36 on
-that of commit 849820e (``eco_edits.txt``), and the router's antenna repair
+the edited nets are routed again, 38 on the base of commit 11587af, 37 on
+that of commit 42d0bd4 and 36 on that of commit 849820e (``eco_edits.txt``), and the router's antenna repair
 may bridge wires but add no diode, which leaves 0 antenna violations.
 
 The table gives the checks of the edit and the layouts, named by commit, that
-each ran on. Release 1.1's base is the layout of commit 42d0bd4, where
-``make final-checks`` ran the equivalence proof and the layer comparison
-(``runs/012_floorplan_1_1.rst``). Release 1.0's layouts are those of commit
+each ran on. Release 1.2's base is the layout of commit 11587af, where the
+equivalence proof and the layer comparison ran as parts of ``make
+final-checks`` (``runs/018_release_1_2_layout.rst``). Release 1.1's base is
+the layout of commit 42d0bd4. Release 1.0's layouts are those of commit
 849820e, and the layouts of commit 33a0140 are from before release 1.0's
 outline was resized.
 
@@ -1797,7 +1855,7 @@ outline was resized.
    * - ``make eco-equivalence``
      - The netlist of the stepping-B layout, with ``scan_en`` held at 0 and
        the scan outputs left out, is equivalent to the stepping-B RTL.
-     - 42d0bd4, 849820e, 5e3ded4, 9d654c6, 33a0140
+     - 11587af, 42d0bd4, 849820e, 5e3ded4, 9d654c6, 33a0140
    * - ``make eco-equivalence ECO_FAULT=base_layout``
      - The base layout, proved against the same RTL, is found not
        equivalent.
@@ -1805,7 +1863,7 @@ outline was resized.
    * - ``make eco-compare``
      - The ten front-end layers through Contact are identical in the two GDS
        files. Metal1 to Metal5 and Via1 to Via4 differ.
-     - 42d0bd4, 849820e, 5e3ded4, 33a0140
+     - 11587af, 42d0bd4, 849820e, 5e3ded4, 33a0140
    * - ``make eco-compare ECO_FAULT=moved_cell``
      - A copy with one cell moved fails on Activ, Contact, pSD and Recog.
      - 33a0140
@@ -1814,14 +1872,16 @@ outline was resized.
        registers against the stepping-B synthesized netlist, and on 5e3ded4
        187 outputs and 3,961 registers. On 42d0bd4, 849820e and 5e3ded4
        sign-off counts no cell added, moved, resized or removed.
-     - 42d0bd4, 849820e, 5e3ded4, 9d654c6, 33a0140
+     - 11587af, 42d0bd4, 849820e, 5e3ded4, 9d654c6, 33a0140
    * - sign-off of stepping B, slack, electrical, routing and antenna checks
      - Pass. On 849820e and 5e3ded4 they ran in a whole sign-off of stepping
        B that gave ``SIGNOFF PASS`` (``runs/README.rst``, runs 8 and 5). On
        42d0bd4 they ran in the release run of stepping B, which gave
        ``SIGNOFF PASS`` (``signoff run signoff/habu_sdu.toml -D variant=b
-       --release --out build/signoff/release11-b``, run 16).
-     - 42d0bd4, 849820e, 5e3ded4, 33a0140
+       --release --out build/signoff/release11-b``, run 16). On 11587af
+       they ran in the recorded run of stepping B, which gave ``SIGNOFF
+       OPEN`` on the die-area goal alone (run 20).
+     - 11587af, 42d0bd4, 849820e, 5e3ded4, 33a0140
 
 On the layouts of commit 33a0140 sign-off's figures counted one cell as
 removed, the old stepping tie-low, which had dropped out of the netlist with
