@@ -20,6 +20,18 @@ commit 849820e, was 2336.04 um x 1168.02 um with a core of
 2304.96 um x 1152.90 um, and it placed the sample bus's pins along the bank
 columns. Where a figure below is release 1.0's, the text says so.
 
+Release 1.2, built but not yet released (layouts of commit 11587af,
+``runs/018_release_1_2_layout.rst``), will change three things for the chip.
+The block shrinks to 2199.96 um x 1099.98 um, with a core of
+2169.12 um x 1084.86 um at the same offsets, and every pin and strap moves
+with the outline. The test ports ``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_out`` move from under the west column to the south edge under the
+centre band's west end (x = 824.64 to 995.04 um). ``scan_en`` is timed in
+shift and must be settled 4.3 ns before the capture edge, and ``rst_n`` must
+stay high while the tester shifts and captures (see the specification's scan
+section). ``make pin_table`` writes the new pin table from that layout's DEF;
+the table below stays release 1.1's until 1.2 is released.
+
 Clocks
 ======
 

@@ -2,6 +2,51 @@
 Release notes
 =============
 
+Release 1.2 (built, not released)
+=================================
+
+Release 1.2 keeps release 1.1's function, ports, register map, schedule,
+latency and stepping-B change, with less power. Its RTL is that of freeze 1.2
+(commit 77c2dfc), and its layouts are those of commit 11587af. It is not
+released: both steppings' recorded sign-off runs give ``SIGNOFF OPEN``, with
+every check passing but the die-area goal, whose locked band was set for
+release 1.1's outline and lies above release 1.2's (``runs/018_release_1_2_layout.rst``).
+
+Changes since release 1.1
+-------------------------
+
+- Clock gates: 99 more ``sdu_clock_gate`` instances (110 in all) stop the
+  clock of registers that seldom load: the coefficient bytes, clamp limits,
+  access, memory-port, ray-count and response registers of the register
+  block, the bank and grid capture registers, the input stage's accept, hold
+  and start registers, the result FIFO's body entries and the AXI request and
+  read data. Power on the bench workload falls from 30.66 mW to 21.14 mW.
+- ``scan_en`` is timed in shift from its 16 ns budget, and its tree, the
+  reset trees and the memory port's write-data and mask trees are built by
+  the floorplan scripts. Repair buffers fall from 5,764 to 3,323, beside
+  1,052 cells of the planned trees.
+- Floorplan: the outline is 2199.96 um x 1099.98 um at 52% of 575,500 um2 of
+  final cells. The register block, the AXI slave and the result FIFO sit below
+  the east column; the grid SRAM's street has five rows; the test ports moved
+  under the centre band's west end. 98.6% of lane and solver area is in the
+  band, and global routing ends with 22 tracks over capacity (release 1.1:
+  181).
+- Timing: setup +0.632 ns, hold +0.087 ns, shift setup +5.172 ns.
+- Stepping B: the same ECO, 11 spare gates and 1 spare flop, 21.14 mW.
+
+Known limitations
+-----------------
+
+- The die-area goal is pending until the lock takes release 1.2's outline.
+- Global routing leaves 22 tracks over the adjusted capacity (detailed
+  routing is clean), and the centre band measures 66.1% against the plan's
+  65%, which the project's own utilization check fails.
+- Sign-off's mutant check catches 27 of 30 in the base; the fourth survivor,
+  one gate clock inverted, is caught by the scan flush alone.
+- As in release 1.1: the IR figure assumes the chip's TopMetal2 straps, the
+  accuracy limits are measured rather than proved, and the block draws no
+  metal fill.
+
 Release 1.1
 ===========
 

@@ -26,22 +26,22 @@ Targets
 
 Figures of the base from run ``rec12-a`` unless the row names another source.
 
-============================================ ================ ================ ==============
-item                                         1.1 (42d0bd4)    1.2 (11587af)    target
-============================================ ================ ================ ==============
-power, sign-off, bench workload              30.66 mW         21.14 mW         at most 27.0
-stepping B's power                           30.66 mW         21.14 mW         within 1%
-global-route overflow after the last repair  181 tracks       22 tracks        0 (missed)
-repair buffers (``tools/repair_buffers.tcl``) 5,764           3,323            at most 4,500
-planned tree cells (same script)             --               1,052            --
-lane and solver area outside the band        9.75%            1.37%            at most 2%
-setup, func, slow                            +0.799 ns        +0.632 ns        at least +0.60
-hold, fast                                   +0.071 ns        +0.087 ns        at least +0.05
-shift setup, slow                            +4.615 ns        +5.172 ns        met
-  of it, paths from ``scan_en``              untimed          +19.78 ns        met
-centre band density (own limit)              62.7%            66.1%            at most 65% (missed)
-die                                          2,453,290 um2    2,419,912 um2    locked band (pending)
-============================================ ================ ================ ==============
+=============================================== ================ ================ =====================
+item                                            1.1 (42d0bd4)    1.2 (11587af)    target
+=============================================== ================ ================ =====================
+power, sign-off, bench workload                 30.66 mW         21.14 mW         at most 27.0
+stepping B's power                              30.66 mW         21.14 mW         within 1%
+global-route overflow after the last repair     181 tracks       22 tracks        0 (missed)
+repair buffers (``tools/repair_buffers.tcl``)   5,764            3,323            at most 4,500
+planned tree cells (same script)                --               1,052            --
+lane and solver area outside the band           9.75%            1.37%            at most 2%
+setup, func, slow                               +0.799 ns        +0.632 ns        at least +0.60
+hold, fast                                      +0.071 ns        +0.087 ns        at least +0.05
+shift setup, slow                               +4.615 ns        +5.172 ns        met
+shift setup, paths from ``scan_en``             untimed          +19.78 ns        met
+centre band density (own limit)                 62.7%            66.1%            at most 65% (missed)
+die                                             2,453,290 um2    2,419,912 um2    locked band (pending)
+=============================================== ================ ================ =====================
 
 The band share counts placed area of lane and solver outside the band
 between the columns, channels included (``scripts/band_share.tcl``; runs/016
@@ -248,14 +248,16 @@ specification follows from these figures.
 Tests
 -----
 
-- Mutants: base 27 of 30 and 19 of 20, stepping B 30 of 30 and 20 of 20.
-  Survivors 13 and 15 (the ill-conditioned flag of the base) and 98 are
-  release 1.1's. Survivor 8 is new: the clock of one coefficient byte's gate
+- Mutants: base 27 of 30 and 19 of 20, stepping B 29 of 30 and 20 of 20
+  (release 1.1: 28 of 30 and 19 of 20, 30 of 30 and 20 of 20). Survivors 13
+  and 15 (the ill-conditioned flag of the base) and 98 are release 1.1's.
+  Survivor 8, in both steppings, is new: the clock of one coefficient byte's gate
   inverted. The byte then loads half a cycle early with the same data while
   the engine is idle, which no output shows in a bench run. ``make
   scan-flush FAULT=gate_clock_inverted`` with that gate fails on 2 of 8 chains
   (``tests/scan_flush/README.rst``); sign-off's mutant check runs only the
-  bench, so its count stays at 27 of 30 against 1.1's 28 of 30.
+  bench, so its counts stay at 27 of 30 (base) and 29 of 30 (stepping B),
+  one below release 1.1's.
 - Coverage: lines 761 of 761, branches 319 of 321 (99.38%). The two
   uncovered branches are release 1.1's (the reset bypass under
   ``test_mode`` and the solver's second-lane select); 1.1 had 327 of 329
