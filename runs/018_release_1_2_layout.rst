@@ -278,5 +278,17 @@ Not reached and not checked
   this outline. The plan's remedy, redrawing the bank arrangement, was not
   attempted.
 - Die area outside the locked band: pending, as above.
+- Clock gates are placed by global placement, not by a script. On the
+  routed base the mean distance from a gate to its registers is 97 um over
+  the 110 gates (median of the largest distances 94 um), but some groups
+  spread: the start register's ray fields lie 912 um from their gate on
+  average, the upper halves of the accept and hold registers about 830 um,
+  the slot registers 590 um, the lane's datapath 296 um. Two trials did not
+  help: the tree builder's option to copy clock gates made no copy, and a
+  placement hook that moved each gate whose registers lie over 100 um away
+  to their centroid (where that was nearer) raised the overflow over five
+  seeds from 15 to 40 tracks to 23 to 67, so it was dropped. Gates are
+  cloned only where the RTL splits a group (half words of the capture,
+  accept and hold registers, start estimates and ray fields).
 - The trials' placement seeds were used only to judge changes; the layout
   uses the flow's own placement.
