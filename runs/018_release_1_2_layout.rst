@@ -283,10 +283,11 @@ Not reached and not checked
   of ``build/signoff/rec12-a``) estimates that 85 of the 446 hold buffers,
   938 um2, could go with every path keeping 0.10 ns of hold slack, and 199
   with 0.05 ns (an estimate of each chain alone, without timing the layout
-  again). Runs/006 showed the estimate before routing losing up to 0.08 ns
-  against extraction, so a smaller margin in the flow is not safe for the
-  0.05 ns target; removing the surplus by a change on the routed database
-  was not done.
+  again). The 0.1 ns that the flow's repair aims at reached sign-off as
+  +0.058 ns in release 1.0, +0.071 ns in 1.1 and +0.087 ns here
+  (``runs/006_decap_and_hold_margin.rst``), so a smaller margin in the flow
+  would risk the 0.05 ns target; removing the surplus by a change on the
+  routed database was not done.
 - Clock gates are placed by global placement, not by a script. On the
   routed base the mean distance from a gate to its registers is 97 um over
   the 110 gates (median of the largest distances 94 um), but some groups
