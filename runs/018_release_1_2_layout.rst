@@ -278,6 +278,12 @@ Not reached and not checked
   this outline. The plan's remedy, redrawing the bank arrangement, was not
   attempted.
 - Die area outside the locked band: pending, as above.
+- SRAM reads that no bin needs are not cut. A lane reads a bank only while
+  the slot of that window holds a ray (``bank_read`` carries the slot's valid
+  bit), so the reads left are those of bins whose weights are zero, such as
+  bank 7's in the bench (bins 14 and 15). Telling them apart would need a
+  register field of bins in use, and release 1.2 keeps the register map; by
+  run 19's pricing they are worth 0.03 mW in sign-off's figure.
 - The hold margin stays 0.1 ns for every path in the flow. With sign-off's
   extraction of the routed base, ``tools/repair_buffers.tcl`` (with the SPEF
   of ``build/signoff/rec12-a``) estimates that 85 of the 446 hold buffers,
