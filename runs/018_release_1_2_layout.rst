@@ -107,6 +107,7 @@ boxes reversed (AXI and FIFO next to the band)                  23              
 FIFO box along the strip's bottom                               22                    22 to 337       no
 tree buffers kept in the core (commit 11587af)                  22                    15 to 40        yes
 channel trees' last buffers at the mouths                       23                    23 to 89        no
+register and AXI boxes kept three rows below B7                 24                    24 to 67        no
 ============================================================== ===================== =============== =======
 
 (*) With the FIFO in the band the placed band reaches 66.2%, over the 65%
