@@ -108,6 +108,7 @@ FIFO box along the strip's bottom                               22              
 tree buffers kept in the core (commit 11587af)                  22                    15 to 40        yes
 channel trees' last buffers at the mouths                       23                    23 to 89        no
 register and AXI boxes kept three rows below B7                 24                    24 to 67        no
+no vertical routing beside the banks in the die margin           28                    28 to 219       no
 ============================================================== ===================== =============== =======
 
 (*) With the FIFO in the band the placed band reaches 66.2%, over the 65%
