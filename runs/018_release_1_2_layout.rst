@@ -267,6 +267,20 @@ Tests
   own.
 - DRC, router, LVS, antenna: pass, no violation.
 
+The kit's own decks
+-------------------
+
+On the base GDS of commit 11587af (4 threads):
+
+- ``make kit-drc`` (the whole deck with its extra rules, 24 minutes): 8,704
+  markers, all ``metal1_pin_Offgrid`` on the kit SRAMs' pin shapes, as on
+  release 1.1's base (``runs/014_kit_decks.rst``).
+- ``make kit-density`` (3 minutes): the same rules fail as on release 1.1,
+  since the block draws no fill: Metal2 23.83%, Metal3 29.70%, Metal4 29.70%,
+  Metal5 13.78% and TopMetal1 5.72% against minima of 35% and 25%; Activ
+  36.48%, GatPoly 21.74% and Metal1 38.51% pass.
+- ``make kit-antenna`` (the stricter antenna deck, 6 minutes): 0 markers.
+
 Not reached and not checked
 ---------------------------
 

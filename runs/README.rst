@@ -31,6 +31,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 20    11587af whole sign-off, OPEN (a, b)   +0.632    0         +0.087    22         0     574,675 um2  018_release_1_2_layout.rst
 21    77c2dfc routed, 1.1 floorplan         +0.631    0         +0.082    1,358      --    583,518 um2  018_release_1_2_layout.rst
 22    d321e75 routed, planned trees         +0.874    --        +0.100    1,091      --    578,064 um2  018_release_1_2_layout.rst
+23    11587af kit's decks: density, extras  --        --        --        --         8,704 574,675 um2  018_release_1_2_layout.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -44,7 +45,7 @@ none). In every routed run no gcell edge was short of real tracks.
 
 Runs 1 to 9 are release 1.0, runs 10 to 17 release 1.1; runs 13 and 14 end
 ``SIGNOFF OPEN`` on the die-area goal that the lock then held, runs 16 and 17
-``SIGNOFF PASS`` under the goal of release 1.1's outline. Runs 19 to 22 are
+``SIGNOFF PASS`` under the goal of release 1.1's outline. Runs 19 to 23 are
 release 1.2's. Run 16 is
 ``signoff run --release`` of both steppings with the lock compared, run 17
 ``make signoff`` in a fresh clone of the release commit. Run 10's setup figure
