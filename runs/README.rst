@@ -51,7 +51,7 @@ release 1.2's. Run 16 is
 ``make signoff`` in a fresh clone of the release commit. Run 10's setup figure
 is the placement report's, its hold figure the fast corner's after the tree;
 run 11 is the RTL of release 1.1 placed in release 1.0's floorplan. Run 15's
-DRC count is the kit's whole deck with its extra rules, all off-grid pin shapes
+and run 23's DRC counts are the kit's whole deck with its extra rules, all off-grid pin shapes
 inside the kit's SRAMs; sign-off's own DRC check finds none. Run 18's count is
 that of a stricter copy of the kit's antenna deck (``make kit-antenna``).
 
