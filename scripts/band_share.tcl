@@ -3,7 +3,8 @@
 # strips beside the banks. Prints the share of lane and solver area outside
 # the band, and fails where it is over SHARE_LIMIT (percent).
 #
-#   DESIGN_FILE=build/flow/.../6_final.odb [SHARE_LIMIT=2] laypnr -exit scripts/band_share.tcl
+#   make final-checks runs it on the base layout, with SHARE_LIMIT=2 and DESIGN_FILE
+#   the routed database (build/flow/.../6_final.odb), in the layout tool of tools/tools.mk.
 #
 # A cell counts where its centre lies. Units come from
 # flow/floorplan/units.tcl; the register block's coefficient registers
