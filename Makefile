@@ -25,7 +25,7 @@ FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
-.PHONY: pin_table synth place cts route final clock_report layer_rc placement_image power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
+.PHONY: pin_table synth place cts route final clock_report layer_rc placement_image routed_image power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
 
 synth: $(NETLIST)
 place: $(RESULTS)/3_place.odb
@@ -146,6 +146,16 @@ placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
 	@mkdir -p $(dir $(PLACEMENT_IMAGE))
 	DEF_FILE=$(RESULTS)/6_final.def COMMIT=$(LAYOUT_COMMIT) OUT=$(PLACEMENT_IMAGE) \
 		$(or $(PYTHON_EXE),python3) scripts/placement_image.py
+
+# Routed view of the finished base layout: signal wires by layer, clock nets,
+# cells, SRAMs labelled, straps as centre lines, and a detail window at the
+# register box's north-west corner with the global router's overflow cells
+ROUTED_IMAGE := build/pictures/layout.png
+ROUTED_DETAIL := 1340 100 1460 145
+routed_image: $(RESULTS)/6_final.gds scripts/routed_image.py
+	@mkdir -p $(dir $(ROUTED_IMAGE))
+	DEF_FILE=$(RESULTS)/6_final.def COMMIT=$(LAYOUT_COMMIT) OUT=$(ROUTED_IMAGE) DETAIL="$(ROUTED_DETAIL)" \
+		CONGESTION=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion.rpt $(or $(PYTHON_EXE),python3) scripts/routed_image.py
 
 # Supply feed points for the IR-drop check, from the finished layout; the
 # generated file is committed with the configuration

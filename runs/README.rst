@@ -63,5 +63,11 @@ with ``GRID=0`` and ``RESOLUTION=3.8``), and ``placement_c24ce45.png`` the place
 layout of run 2. ``placement_1_1.png`` and ``layout_1_1.png`` are the same views
 of the base layout of runs 12 and 13 (``make placement_image
 LAYOUT_COMMIT=42d0bd4``, and ``scripts/layout_image.tcl`` as above), and
-``placement_1_2.png`` and ``layout_1_2.png`` those of run 20 (commit 11587af,
-made the same way).
+``placement_1_2.png`` is the placed view of the base layout of run 20 (commit
+11587af, ``make placement_image LAYOUT_COMMIT=11587af``). ``layout_1_2.png`` is
+the routed view of the same layout, made by ``scripts/routed_image.py``
+(``make routed_image LAYOUT_COMMIT=11587af``): signal wires by layer, clock
+nets, cells and the SRAMs labelled B0 to B7 and G, the supply straps as centre
+lines, and below the die a detail of the register box's north-west corner (x
+1340 to 1460 um, y 100 to 145 um) with the global router's overflow cells of
+``congestion.rpt`` outlined.

@@ -7,7 +7,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from layout_view import SRAM_MASTER, instance_box, save_view, sram_labels
 
 def_file = os.environ["DEF_FILE"]
 commit = os.environ["COMMIT"]
@@ -44,9 +45,6 @@ flow_cell_name = re.compile(
     r"input|output|split|wire|max_length|port_buffer)"
 )
 module_name = re.compile(r"^(u_[a-z_]+?)(_\d+)?[./]")
-sram_master = re.compile(r"^RM_IHPSG13_")
-bank_name = re.compile(r"^u_bankrd_(\d+)\.u_sram_(\d+)\.")
-grid_name = re.compile(r"^u_input\.u_grid_sram\.")
 
 # Load pins whose driver stays out of the unit: clocks, scan, reset
 skipped_pins = {"CLK", "SCD", "SCE", "RESET_B", "A_CLK", "A_BIST_CLK"}
@@ -156,25 +154,21 @@ if not complete or die is None or not components or not straps:
 sizes = {}
 directions = {}
 read_lef(stdcell_lef, sizes, directions)
-for master in sorted({master for master, *_ in components.values() if sram_master.match(master)}):
+for master in sorted({master for master, *_ in components.values() if SRAM_MASTER.match(master)}):
     read_lef(f"{sram_lef_dir}/{master}.lef", sizes, directions)
 missing = sorted({master for master, *_ in components.values() if master not in sizes})
 if missing:
     sys.exit(f"placement_image: no LEF size for {', '.join(missing)}")
 
 # Kind of every instance, from its master and name
+try:
+    macro_labels = sram_labels(components)
+except ValueError as error:
+    sys.exit(f"placement_image: {error}")
 kind = {}
-macro_labels = {}
 for name, (master, x, y, orientation) in components.items():
     plain = name.replace("\\", "")
-    if sram_master.match(master):
-        bank = bank_name.match(plain)
-        if bank:
-            macro_labels[name] = f"B{2 * int(bank.group(1)) + int(bank.group(2))}"
-        elif grid_name.match(plain):
-            macro_labels[name] = "G"
-        else:
-            sys.exit(f"placement_image: SRAM {plain} has no label")
+    if name in macro_labels:
         kind[name] = "macro"
     elif re.match(r"sg13g2_(fill|decap)", master):
         kind[name] = "fill"
@@ -186,8 +180,6 @@ for name, (master, x, y, orientation) in components.items():
         kind[name] = unit_of_module.get(module_name.match(plain).group(1), "neutral")
     else:
         kind[name] = "unnamed"
-if sorted(macro_labels.values()) != sorted([f"B{index}" for index in range(8)] + ["G"]):
-    sys.exit(f"placement_image: expected SRAMs B0 to B7 and G, found {sorted(macro_labels.values())}")
 
 # Synthesis keeps the names of registers only. An unnamed cell takes the
 # unit of the registers and SRAMs that it feeds, nearest first; one that
@@ -265,11 +257,7 @@ print("placement_image: cells by colour: " + ", ".join(f"{unit} {group_counts[un
 
 # Drawing, in database units; one pixel is about 2 um
 def box_of(name):
-    master, x, y, orientation = components[name]
-    width, height = (round(size * dbu) for size in sizes[master])
-    if orientation in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return db.Box(x, y, x + width, y + height)
+    return instance_box(components[name], sizes, dbu)
 
 
 layout = db.Layout()
@@ -280,7 +268,7 @@ layer_styles = []
 
 def new_layer(fill, frame, line_width=0):
     index = layout.layer(len(layer_styles) + 1, 0)
-    layer_styles.append((index, fill, frame, line_width))
+    layer_styles.append((index, fill, frame, line_width, 0))
     return top.shapes(index)
 
 
@@ -349,20 +337,5 @@ note_shapes.insert(db.Text("unnamed logic cells take the unit of the registers t
 shown_file = os.path.relpath(def_file) if not os.path.relpath(def_file).startswith("..") else def_file
 text_shapes.insert(db.Text(f"Placed view of commit {commit}, {shown_file}", die_box.left, legend_top - 3 * line_pitch))
 
-view = lay.LayoutView()
-for option, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "true"),
-                      ("text-lazy-rendering", "false"), ("default-font-size", "2"), ("cell-box-visible", "false")):
-    view.set_config(option, value)
-view.show_layout(layout, False)
-view.clear_layers()
-for index, fill, frame, line_width in layer_styles:
-    node = lay.LayerPropertiesNode()
-    node.source = f"{layout.get_info(index).layer}/0@1"
-    node.fill_color = int(fill[1:], 16)
-    node.frame_color = int(frame[1:], 16)
-    node.dither_pattern = 0
-    node.width = line_width
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.save_image_with_options(out_file, image_width, image_height, 0, 2, 0, view_box.to_dtype(layout.dbu), False)
+save_view(layout, layer_styles, out_file, image_width, image_height, view_box)
 print(f"placement_image: wrote {out_file}, {image_width} x {image_height} pixels")
