@@ -2,7 +2,7 @@
 Habu-SDU integration notes
 ==========================
 
-Habu-SDU is a hard block of 2215.08 um x 1107.54 um with nine SRAMs, delivered
+Habu-SDU is a hard block of 2199.96 um x 1099.98 um with nine SRAMs, delivered
 as one flat layout in two steppings. It takes rays from the correction block
 on its west edge, returns results towards the serializer on its east edge,
 passes the 96-bit sample bus from west to east, and is configured over
@@ -11,26 +11,28 @@ in the `specification <specification.rst>`_, and the ports and registers in
 the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
-They describe release 1.1, whose base layout is that of commit 42d0bd4
-(``make final``) and whose release commit is e063282. Its core is
-2184.00 um x 1092.42 um and starts 15.36 um from
-the west edge and 7.56 um from the south edge (``DIE_AREA`` and ``CORE_AREA``,
-derived in ``flow/config.mk``). Release 1.0, whose layouts are those of
-commit 849820e, was 2336.04 um x 1168.02 um with a core of
-2304.96 um x 1152.90 um, and it placed the sample bus's pins along the bank
-columns. Where a figure below is release 1.0's, the text says so.
+They describe release 1.2, whose base layout is that of commit 11587af
+(``make final``) at RTL freeze 1.2 (commit 77c2dfc). Its core is
+2169.12 um x 1084.86 um and starts 15.36 um from the west edge and 7.56 um
+from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
+``flow/config.mk``).
 
-Release 1.2, built but not yet released (layouts of commit 11587af,
-``runs/018_release_1_2_layout.rst``), will change three things for the chip.
-The block shrinks to 2199.96 um x 1099.98 um, with a core of
-2169.12 um x 1084.86 um at the same offsets, and every pin and strap moves
-with the outline. The test ports ``test_mode``, ``scan_en``, ``scan_in`` and
-``scan_out`` move from under the west column to the south edge under the
-centre band's west end (x = 824.64 to 995.04 um). ``scan_en`` is timed in
-shift and must be settled 4.3 ns before the capture edge, and ``rst_n`` must
-stay high while the tester shifts and captures (see the specification's scan
-section). ``make pin_table`` writes the new pin table from that layout's DEF;
-the table below stays release 1.1's until 1.2 is released.
+Release 1.2 changes three things for the chip against release 1.1:
+
+- The block shrinks from 2215.08 um x 1107.54 um (core 2184.00 um x
+  1092.42 um, same offsets) to the outline above, so every pin and supply
+  strap moves. Take the positions from the pin table below.
+- The test ports ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+  move from under the west column to the south edge under the centre band's
+  west end.
+- ``scan_en`` is timed in shift and must settle 4.3 ns before the capture
+  edge, and ``rst_n`` must stay high while the tester shifts and captures
+  (see the scan section below and the specification's scan section).
+
+Release 1.0, whose layouts are those of commit 849820e, was 2336.04 um x
+1168.02 um with a core of 2304.96 um x 1152.90 um, and it placed the sample
+bus's pins along the bank columns. Where a figure below is that of an
+earlier release, the text says so.
 
 Clocks
 ======
@@ -87,11 +89,12 @@ clock edge to present the data at the pin, and an output delay is the time
 that the chip side needs after the pin before its capturing edge. Minimum
 delays are 0 ns. Every input is assumed to be driven by ``sg13g2_buf_4``.
 The mean arrivals of both clocks at each corner are given in the
-specification's clocking section. On the routed base of commit 42d0bd4 every
-port register lies within 0.098 ns of its clock's mean arrival (sign-off's
-clock check, ``signoff run signoff/habu_sdu.toml --record --out
-build/so11_rec_a``), and on that of release 1.0, commit 849820e, within
-0.088 ns (``runs/006_decap_and_hold_margin.rst``).
+specification's clocking section. On the routed base of commit 11587af every
+port register lies within 0.063 ns of its clock's mean arrival at the slow
+corner (sign-off's clock check in the recorded run of
+``runs/018_release_1_2_layout.rst``); on that of release 1.1, commit 42d0bd4,
+it was 0.098 ns, and on that of release 1.0, commit 849820e, 0.088 ns
+(``runs/006_decap_and_hold_margin.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +151,7 @@ Pins and layers
 ===============
 
 The table below gives every signal pin by edge and the supply straps of the
-base of commit 42d0bd4, from its DEF (``make pin_table`` writes it to
+base of commit 11587af, from its DEF (``make pin_table`` writes it to
 ``doc/pins.rst``). The stepping-B DEF gives the same table. Each signal pin
 is 0.2 um wide and reaches 0.72 um into the die from its edge; positions are
 the pins' centres.
@@ -166,15 +169,18 @@ and the chip may route TopMetal2 anywhere over the block. The chip's own
 TopMetal2 lines must keep the kit's spacing to each other (5 um where one is
 wider than 5 um and they run side by side for more than 50 um).
 
-The block draws no metal fill. The kit's density deck on the base of commit
-42d0bd4 finds Metal2 at 23.7%, Metal3 at 29.3%, Metal4 at 29.4%, Metal5 at
+The block draws no metal fill. The kit's density deck on the base of release
+1.1, commit 42d0bd4, finds Metal2 at 23.7%, Metal3 at 29.3%, Metal4 at 29.4%, Metal5 at
 13.0% and TopMetal1 at 5.7%, under the kit's minimum of 35% (25% for
 TopMetal1), while Activ, GatPoly and Metal1 pass (``make kit-density``,
 ``runs/014_kit_decks.rst``). The chip's fill step must fill the block's area
 on Metal2 to TopMetal1, keeping clear of its pins. The kit's whole DRC deck,
 extra rules included, finds only off-grid Metal1 pin shapes inside the kit's
 SRAMs (``make kit-drc``), and a stricter copy of its antenna deck finds no
-marker (``make kit-antenna``, ``runs/014_kit_decks.rst``).
+marker (``make kit-antenna``, ``runs/014_kit_decks.rst``). On the base of
+release 1.2, commit 11587af, the same three decks give the same results:
+8,704 off-grid SRAM pin shapes and nothing else, density failing without
+fill, and no antenna marker (run 23 of ``runs/README.rst``).
 
 Power grid
 ==========
@@ -187,17 +193,22 @@ vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
-holds one of the kit's decap cells, 37,437 cells of 448,106 um\ :sup:`2` on
-the base of commit 42d0bd4 and 46,845 cells of 557,378 um\ :sup:`2` on the
+holds one of the kit's decap cells, 36,580 cells of 439,317 um\ :sup:`2` on
+the base of commit 11587af, 37,437 cells of 448,106 um\ :sup:`2` on the base
+of release 1.1, commit 42d0bd4, and 46,845 cells of 557,378 um\ :sup:`2` on the
 base of release 1.0, commit 849820e (``scripts/cell_area.tcl``). No supply
 noise target was given, and the block's decap has not been checked against
 one.
 
-The bench's sustained workload draws 30.66 mW at the typical corner on the
-base of commit 42d0bd4, of which the clock trees take 6.83 mW and the SRAMs
-0.38 mW (sign-off's power check, ``signoff run signoff/habu_sdu.toml --record
---out build/so11_rec_a``). Glitch power is not counted. Release 1.0 drew
-30.9 mW in the same check (``runs/006_decap_and_hold_margin.rst``).
+The bench's sustained workload draws 21.14 mW at the typical corner on the
+base of commit 11587af, of which the clock trees take 5.02 mW and the SRAMs
+0.38 mW (sign-off's power check in the recorded run of
+``runs/018_release_1_2_layout.rst``). Glitch power is not counted. Sign-off's
+power check prices an SRAM read at the product of the read and enable
+duties, which leaves about 2.4 mW of bank reads out of that figure
+(``runs/017_power_split_1_1.rst``); allow for it in the chip's budget.
+Release 1.1 drew 30.66 mW and release 1.0 30.9 mW in the same check
+(``runs/013_signoff_1_1.rst``, ``runs/006_decap_and_hold_margin.rst``).
 
 For its static IR analysis the block assumes chip TopMetal2 straps every
 100 um for each supply, VDD at y = 25 um + 100 um x *k* and VSS at
@@ -207,29 +218,33 @@ pitch invalidates that analysis and must be agreed first. The static IR limit
 is 3% per rail, and it is shared between the block and the chip, because
 their drops add.
 
-On the base of commit 42d0bd4 these are 319 sources for each supply, 11 on
+On the base of commit 11587af these are 319 sources for each supply, 11 on
 each of the block's 29 straps of a supply (``signoff/habu_sdu_power.toml``,
-commit da1490e). Release 1.0 had 380 for VDD and 347 for VSS. Sign-off's
-static IR check gives the drops below, for release 1.1 from ``signoff run
-signoff/habu_sdu.toml --record --out build/so11_rec_a`` and for release 1.0
-from its whole run on the routed base of commit 849820e
-(``runs/006_decap_and_hold_margin.rst``).
+commit 0f9632f); release 1.1 had the same counts at its own strap positions,
+and release 1.0 had 380 for VDD and 347 for VSS. Sign-off's static IR check
+gives the drops below, for release 1.2 from the recorded run of
+``runs/018_release_1_2_layout.rst``, for release 1.1 from that of
+``runs/013_signoff_1_1.rst``, and for release 1.0 from its whole run on the
+routed base of commit 849820e (``runs/006_decap_and_hold_margin.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Rail
-     - Drop, release 1.1
+     - Drop, release 1.2
      - Left for the chip
+     - Drop, release 1.1
      - Drop, release 1.0
    * - VDD
+     - 0.20% (2.41 mV)
+     - 2.80%
      - 0.172% (2.07 mV)
-     - 2.83%
      - 0.147% (1.77 mV)
    * - VSS
+     - 0.211% (2.53 mV)
+     - 2.79%
      - 0.270% (3.25 mV)
-     - 2.73%
      - 0.233% (2.80 mV)
 
 The chip's drop from its supply to the TopMetal2 crossings over the block must
@@ -240,11 +255,12 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of the base of commit 42d0bd4 (``scan_chains.txt`` of the
-flow), and they include the spare flops, which are chained like the others.
-All 69 spare flops are on ``clk_core`` there. The project's scan flush
-simulation shifts through all eight chains of that layout and passes
-(``make final-checks``, ``runs/012_floorplan_1_1.rst``).
+below are those of the base of commit 11587af (``scan_chains.txt`` of the
+flow), and they include the spare flops, which are chained like the others:
+65 of the 66 spare flops are on ``clk_core`` there and one on ``clk_cfg``.
+The project's scan flush simulation shifts through all eight chains of that
+layout and passes (``make scan-flush`` in ``make final-checks``,
+``runs/018_release_1_2_layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -256,45 +272,51 @@ simulation shifts through all eight chains of that layout and passes
      - Of which spare
    * - 0
      - ``clk_core``
-     - 543
+     - 544
      - 14
    * - 1
      - ``clk_core``
-     - 543
+     - 544
      - 10
    * - 2
      - ``clk_core``
      - 544
-     - 1
+     - 8
    * - 3
      - ``clk_core``
-     - 543
-     - 12
+     - 544
+     - 5
    * - 4
      - ``clk_core``
      - 544
-     - 12
+     - 9
    * - 5
      - ``clk_core``
-     - 543
-     - 10
+     - 544
+     - 11
    * - 6
      - ``clk_core``
-     - 544
-     - 10
+     - 545
+     - 8
    * - 7
      - ``clk_cfg``
-     - 124
-     - 0
+     - 125
+     - 1
 
-A shift therefore takes 544 cycles at 40 ns, 21.76 us, to load or unload every
-chain. In release 1.0 (commit 849820e) the ``clk_core`` chains held 559 or
-560 flops with 87 spare flops among them, and a shift took 560 cycles.
+A shift therefore takes 545 cycles at 40 ns, 21.80 us, to load or unload every
+chain. In release 1.1 (commit 42d0bd4) the chains held 543 or 544 flops and
+124, with 69 spare flops, and a shift took 544 cycles; in release 1.0 (commit
+849820e) the ``clk_core`` chains held 559 or 560 flops with 87 spare flops
+among them, and a shift took 560 cycles.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
 ``scan_en`` is also the test enable of every clock gate, so every gated
 register shifts. With ``test_mode`` at 1 the reset synchronizers are bypassed
-and ``rst_n`` controls every register directly. The SRAMs are not scanned,
+and ``rst_n`` controls every register directly, so ``rst_n`` must stay high
+while the tester shifts and captures. From release 1.2 on ``scan_en`` is
+timed in shift: the tester must have it settled at the pin at least 4.3 ns
+before the rising edge that captures, and before the first shift edge after
+it, and it may change from the clock edge on (specification, scan section). The SRAMs are not scanned,
 and their built-in self-test pins are tied off inside the block.
 
 Steppings
@@ -302,14 +324,15 @@ Steppings
 
 Both steppings have the same outline, pins, abstract and layers up to and
 including Contact, so one footprint serves both. Stepping B is a metal-only
-edit of the base layout. On the layouts of release 1.1 (base of commit
-42d0bd4) the layer comparison (``make eco-compare`` in ``make final-checks``,
-``runs/012_floorplan_1_1.rst``) finds the ten layers through Contact identical
-in the two GDS files. Sign-off's frozen check of stepping B found no change
-in the placement, the layers up to Contact, the clock tree, the pins or the
-outline, and no cell added, moved, resized or removed (``signoff run
-signoff/habu_sdu.toml -D variant=b --record --out build/so11_rec_b``). On the
-layouts of release 1.0 (commit 849820e) the layer comparison and the frozen
+edit of the base layout. On the layouts of release 1.2 (base of commit
+11587af) the layer comparison (``make eco-compare`` in ``make final-checks``)
+finds the ten layers through Contact identical in the two GDS files, and
+sign-off's frozen check of stepping B (7 of 7 items) found no change in the
+placement, the layers up to Contact, the clock tree, the pins or the
+outline, and no cell added, moved, resized or removed
+(``runs/018_release_1_2_layout.rst``). The layouts of release 1.1 (base of
+commit 42d0bd4) gave the same in both checks (``runs/012_floorplan_1_1.rst``,
+``runs/013_signoff_1_1.rst``). On the layouts of release 1.0 (commit 849820e) the layer comparison and the frozen
 check found the same, the latter in the whole sign-off run of stepping B
 recorded as run 8 in ``runs/README.rst``. Each stepping has its own GDS,
 netlist, parasitics, Liberty views and constraints.

@@ -2,15 +2,37 @@
 Release notes
 =============
 
-Release 1.2 (built, not released)
-=================================
+Release 1.2
+===========
 
-Release 1.2 keeps release 1.1's function, ports, register map, schedule,
-latency and stepping-B change, with less power. Its RTL is that of freeze 1.2
-(commit 77c2dfc), and its layouts are those of commit 11587af. It is not
-released: both steppings' recorded sign-off runs give ``SIGNOFF OPEN``, with
-every check passing but the die-area goal, whose locked band was set for
-release 1.1's outline and lies above release 1.2's (``runs/018_release_1_2_layout.rst``).
+Release 1.2 is the third hand-off of Habu-SDU to chip integration. It keeps
+release 1.1's function, ports, register map, schedule, latency and stepping-B
+change, and it draws less power. Its RTL is that of freeze 1.2 (commit
+77c2dfc), and its layouts are those of commit 11587af. Both steppings were
+signed off by ``signoff run --release`` (``SIGNOFF PASS``, nothing open or
+pending, ``runs/019_release_1_2.rst``).
+
+What a user must do differently
+-------------------------------
+
+- **Outline and pins.** The block is 2199.96 um x 1099.98 um (release 1.1:
+  2215.08 um x 1107.54 um), with the core at the same offsets from the west
+  and south edges. **Every pin and supply strap has moved**: take the
+  positions from the integration notes (``doc/integration.rst`` and
+  ``doc/pins.rst``), and the supply feed points that the IR analysis assumes
+  from ``signoff/habu_sdu_power.toml`` (319 a supply, as before, at the new
+  strap positions).
+- **Test ports.** ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+  have moved from under the west column to the south edge under the centre
+  band's west end.
+- **Tester.** ``scan_en`` is now timed in shift. The tester must have it
+  settled at the pin at least 4.3 ns before the rising edge that captures,
+  and before the first shift edge after it; it may change from the clock
+  edge on. ``rst_n`` must stay high while the tester shifts and captures. A
+  shift is 545 cycles at 40 ns (release 1.1: 544).
+- **Power budget.** Sign-off's figure is 21.14 mW on the bench workload
+  (release 1.1: 30.66 mW). It leaves out about 2.4 mW of bank reads, which
+  the chip's budget should add (see Known limitations).
 
 Changes since release 1.1
 -------------------------
@@ -20,32 +42,52 @@ Changes since release 1.1
   access, memory-port, ray-count and response registers of the register
   block, the bank and grid capture registers, the input stage's accept, hold
   and start registers, the result FIFO's body entries and the AXI request and
-  read data. Power on the bench workload falls from 30.66 mW to 21.14 mW.
+  read data. Every enable comes from registers. Power on the bench workload
+  falls from 30.66 mW to 21.14 mW (``runs/018_release_1_2_layout.rst``).
 - ``scan_en`` is timed in shift from its 16 ns budget, and its tree, the
   reset trees and the memory port's write-data and mask trees are built by
   the floorplan scripts. Repair buffers fall from 5,764 to 3,323, beside
   1,052 cells of the planned trees.
-- Floorplan: the outline is 2199.96 um x 1099.98 um at 52% of 575,500 um2 of
-  final cells. The register block, the AXI slave and the result FIFO sit below
-  the east column; the grid SRAM's street has five rows; the test ports moved
-  under the centre band's west end. 98.6% of lane and solver area is in the
-  band, and global routing ends with 22 tracks over capacity (release 1.1:
-  181).
-- Timing: setup +0.632 ns, hold +0.087 ns, shift setup +5.172 ns.
-- Stepping B: the same ECO, 11 spare gates and 1 spare flop, 21.14 mW.
+- Floorplan: the outline is sized at 52% of 575,500 um2 of final cells. The
+  register block, the AXI slave and the result FIFO sit below the east
+  column; the grid SRAM's street has five rows; the test ports moved under
+  the centre band's west end. 98.6% of lane and solver area is in the band,
+  and global routing ends with 22 tracks over capacity (release 1.1: 181).
+- Cells: 31,231 at synthesis (release 1.1: 33,213), and 36,913 cells of
+  574,675 um2 in the routed base (39,835 of 593,566 um2).
+- Timing: setup +0.632 ns, hold +0.087 ns (stepping B: +0.635 ns and
+  +0.087 ns), shift setup +5.172 ns with ``scan_en`` timed.
+- Static IR drop: 0.20% on VDD and 0.211% on VSS (release 1.1: 0.172% and
+  0.270%).
+- Stepping B: the same ECO, 11 spare gates and 1 spare flop of 66 spare
+  clusters (2.06% of cell area), 21.14 mW.
+- The locked die-area goal moved to release 1.2's outline: 2,400,000 to
+  2,444,000 um2 (release 1.1: 2,437,000 to 2,483,000 um2).
 
 Known limitations
 -----------------
 
-- The die-area goal is pending until the lock takes release 1.2's outline.
-- Global routing leaves 22 tracks over the adjusted capacity (detailed
-  routing is clean), and the centre band measures 66.1% against the plan's
-  65%, which the project's own utilization check fails.
-- Sign-off's mutant check catches 27 of 30 in the base; the fourth survivor,
-  one gate clock inverted, is caught by the scan flush alone.
-- As in release 1.1: the IR figure assumes the chip's TopMetal2 straps, the
-  accuracy limits are measured rather than proved, and the block draws no
-  metal fill.
+- Global routing leaves 22 tracks over the adjusted capacity after its
+  repairs (target 0), at the north-west corner of the register block's
+  region and singly elsewhere; detailed routing is clean. Five placement
+  seeds give 15 to 40, and twenty floorplan, tree and routing trials did not
+  reach 0.
+- The centre band measures 66.1% routed (64.4% placed) against the plan's
+  65%, so the project's own utilization check fails, and with it ``make
+  final-checks`` and ``make signoff`` exit 1; every other own check passes.
+- Sign-off's mutant check catches 27 of 30 in the base (release 1.1: 28) and
+  29 of 30 in stepping B (30). The new survivor, one coefficient gate's clock
+  inverted, is caught only by the scan flush (``make scan-flush
+  FAULT=gate_clock_inverted``).
+- Sign-off's power check prices an SRAM read at the product of the read and
+  enable duties, which leaves about 2.4 mW of bank reads out of the figure.
+- The flow's hold margin is 0.1 ns: 85 of the 446 hold buffers lie above a
+  0.10 ns margin on the extracted layout.
+- Clock gates are placed by the placer, not next to their registers; the
+  clock tree grew from 737 to 889 cells.
+- As in release 1.1: the IR figure assumes the chip's TopMetal2 straps every
+  100 um, the accuracy limits are measured rather than proved, and the block
+  draws no metal fill.
 
 Release 1.1
 ===========

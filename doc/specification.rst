@@ -1094,12 +1094,13 @@ The decap and fill cells that close the gaps in the rows (see `Routing and
 power`_) are left out of both figures; on that layout they are 48,906 cells of
 471,831 um\ :sup:`2`.
 
-The die area of release 1.2, 2,419,912 um\ :sup:`2`, lies below the goal of
-2,437,000 to 2,483,000 um\ :sup:`2` that sign-off holds the block to. That
-goal was set for release 1.1's outline (51% to 53% of its 593,566 um\ :sup:`2`
-of cells), and the clock gates and the planned trees took release 1.2's cells
-below it, so the goal stands on the pending list until the lock moves. Release
-1.1's die was 2215.08 um x 1107.54 um (2,453,290 um\ :sup:`2`) for
+The die area of release 1.2, 2,419,912 um\ :sup:`2`, lies inside the goal of
+2,400,000 to 2,444,000 um\ :sup:`2` that sign-off holds the block to: 51% to
+53% of release 1.2's 574,670 um\ :sup:`2` of routed cells, over the core less
+the SRAM footprints, plus the die margins. The goal moved with each release's
+cells: 2,437,000 to 2,483,000 um\ :sup:`2` for release 1.1's 593,566 um\ :sup:`2`,
+and 2,695,000 to 2,752,000 um\ :sup:`2` for release 1.0's 740,135 um\ :sup:`2`.
+Release 1.1's die was 2215.08 um x 1107.54 um (2,453,290 um\ :sup:`2`) for
 591,000 um\ :sup:`2` of final cells.
 
 Release 1.0 was sized differently, from the growth that the first full pass
@@ -1559,8 +1560,10 @@ release 1.2 come from ``signoff run signoff/habu_sdu.toml --record --out
 build/signoff/rec12-a`` on the base of commit 11587af and from ``signoff run
 signoff/habu_sdu.toml -D variant=b --record --out build/signoff/rec12-b`` on
 its stepping B (``runs/018_release_1_2_layout.rst``). Both ended with
-``SIGNOFF OPEN`` on the die-area goal, which the outline of release 1.2 falls
-below. Those of release 1.1 come from the same commands on the base of commit
+``SIGNOFF OPEN`` on the die-area goal, whose band then lay above release
+1.2's outline. Once the goal had moved to that outline, the release runs of
+both steppings gave ``SIGNOFF PASS`` with the same figures
+(``runs/019_release_1_2.rst``). Those of release 1.1 come from the same commands on the base of commit
 42d0bd4 (``runs/013_signoff_1_1.rst``), whose release runs gave ``SIGNOFF
 PASS`` (``runs/015_release_1_1.rst``).
 
@@ -1880,7 +1883,8 @@ outline was resized.
        ``SIGNOFF PASS`` (``signoff run signoff/habu_sdu.toml -D variant=b
        --release --out build/signoff/release11-b``, run 16). On 11587af
        they ran in the recorded run of stepping B, which gave ``SIGNOFF
-       OPEN`` on the die-area goal alone (run 20).
+       OPEN`` on the die-area goal alone (run 20), and in its release run,
+       which gave ``SIGNOFF PASS`` (run 24).
      - 11587af, 42d0bd4, 849820e, 5e3ded4, 33a0140
 
 On the layouts of commit 33a0140 sign-off's figures counted one cell as
