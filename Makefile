@@ -258,14 +258,21 @@ views: views-base views-stepping_b
 
 # Own checks of the finished layouts: floorplan, scan and utilization
 # targets, lane and solver area in the band, scan flush, four-state reset check, equivalence, the ECO's proof
-# and layer comparison, and the clock report
+# and layer comparison, and the clock report. Every check runs, whatever the
+# others give; the failed ones are listed at the end, and any failure fails.
 FINAL_BAND := 50 54
 final-checks: $(RESULTS)/6_final.gds eco
+	@failed=""; \
 	DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
-		$(PNR_EXE) -exit scripts/check_floorplan.tcl
-	DESIGN_FILE=$(RESULTS)/6_final.odb UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
-	DESIGN_FILE=$(RESULTS)/6_final.odb SHARE_LIMIT=2 $(PNR_EXE) -exit scripts/band_share.tcl
-	$(MAKE) clock_report scan-flush xcheck equivalence eco-equivalence eco-compare
+		$(PNR_EXE) -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
+	DESIGN_FILE=$(RESULTS)/6_final.odb UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl \
+		|| failed="$$failed utilization"; \
+	DESIGN_FILE=$(RESULTS)/6_final.odb SHARE_LIMIT=2 $(PNR_EXE) -exit scripts/band_share.tcl || failed="$$failed band-share"; \
+	for check in clock_report scan-flush xcheck equivalence eco-equivalence eco-compare; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "final-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "final-checks: PASS, every own check of the finished layouts"
 
 # Sign-off: both steppings rebuilt from the committed files, sign-off's whole
 # run of each, and the own checks; every part runs, and any failure fails
