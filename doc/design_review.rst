@@ -25,9 +25,11 @@ commit 42d0bd4, unless a row names release 1.0 (the routed base of commit
 in ``runs/README.rst``, ``runs/015_release_1_1.rst``), and the project's own
 checks (``make final-checks``) passed there. Rows R-7 to R-13 name the
 layouts of release 1.2, commit 11587af, whose recorded sign-off runs passed
-every check but the die-area goal (run 20,
-``runs/018_release_1_2_layout.rst``); there ``make final-checks`` fails on the
-band density of R-11, and its other checks pass.
+every check but the die-area goal that the lock then held (run 20,
+``runs/018_release_1_2_layout.rst``), and whose release runs, once the goal
+had moved to release 1.2's outline, gave ``SIGNOFF PASS`` with nothing open
+(run 24, ``runs/019_release_1_2.rst``); there ``make final-checks`` fails on
+the band density of R-11, and its other checks pass.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,8 @@ the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
 They describe release 1.2, whose base layout is that of commit 11587af
-(``make final``) at RTL freeze 1.2 (commit 77c2dfc). Its core is
+(``make final``) at RTL freeze 1.2 (commit 77c2dfc), and whose release commit
+is 1b91352. Its core is
 2169.12 um x 1084.86 um and starts 15.36 um from the west edge and 7.56 um
 from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
 ``flow/config.mk``).
@@ -406,11 +407,12 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-``make views`` wrote the views of both steppings of release 1.0, from the
-layouts of commit 849820e, and those of release 1.1, from the layouts of
-commit 42d0bd4, within ``make signoff`` in a fresh clone of the release
-commit e063282. ``runs/015_release_1_1.rst`` lists each file of release 1.1
-with its size and checksum: the fresh clone gave the same bytes for every
-file but the GDS files, whose only differences are their time stamps.
+``make views`` wrote the views of both steppings of release 1.2 from the
+layouts of commit 11587af, in the working tree and within ``make signoff`` in
+a fresh clone of the release commit 1b91352. ``runs/019_release_1_2.rst``
+lists each file with its size and SHA-256: the GDS and DEF of each stepping
+have the checksums of the files that its release run read. Release 1.1's
+views came from the layouts of commit 42d0bd4 (release commit e063282,
+``runs/015_release_1_1.rst``) and release 1.0's from those of commit 849820e.
 No check compares the LEF and Liberty views with the layout. They are written
 by the flow's abstract step and were not read back.

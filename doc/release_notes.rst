@@ -8,9 +8,13 @@ Release 1.2
 Release 1.2 is the third hand-off of Habu-SDU to chip integration. It keeps
 release 1.1's function, ports, register map, schedule, latency and stepping-B
 change, and it draws less power. Its RTL is that of freeze 1.2 (commit
-77c2dfc), and its layouts are those of commit 11587af. Both steppings were
-signed off by ``signoff run --release`` (``SIGNOFF PASS``, nothing open or
-pending, ``runs/019_release_1_2.rst``).
+77c2dfc), its layouts are those of commit 11587af, and its release commit is
+1b91352, which rebuilds them. Both steppings were signed off by ``signoff run
+--release`` (``SIGNOFF PASS``, nothing open or pending), and ``make signoff``
+in a fresh clone of the release commit rebuilt both from the committed files
+with the figures of ``runs/signoff.csv`` (``runs/019_release_1_2.rst``).
+``make signoff`` exits non-zero on one own check alone, the centre band's
+density (see Known limitations).
 
 What a user must do differently
 -------------------------------

@@ -104,3 +104,102 @@ lists the SHA-256 of every input it read. The base run read
 run read ``.../stepping_b/6_final.gds`` with d599438ca9f7...eef0 and its DEF
 with 67b13d4cb7e2...4775: the same checksums as the views' GDS and DEF above,
 so the views hand off the layouts that were signed off, to the byte.
+
+Release commit and fresh clone
+------------------------------
+
+Run 25. The release commit is 1b91352. ``git clone`` of the working
+repository into an empty folder with nothing beside it, ``git checkout
+1b91352``, then, with every environment variable cleared but ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, and ``HOME`` an empty folder
+outside the clone's parent::
+
+    env -i PATH=... PDK_ROOT=... FLOW_HOME=... PYTHON_EXE=... HOME=<empty> make signoff
+
+It rebuilt both steppings from the committed files (synthesis of the base and
+of the patched stepping-B copy, the base layout, the ECO, the views), ran the
+whole sign-off of each and every own check, in 26 min 8 s (1,568 s). Exit
+status 2: ``make`` reports the recipe's status 1, which comes from the
+centre band's density alone::
+
+    SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    check_floorplan: PASS, 1398302 items
+    utilization: FAIL centre band density 66.1% is over 65%
+    band_share: lane and solver 362735 um2, 4986 um2 (1.37%) outside the band
+    band_share: PASS
+    clock tree pins over their slew limit: 0         (slow, fast and typical corners)
+    SCAN FLUSH PASS: 8 chains, 1122 cycles of 40 ns
+    xcheck: rtl, memories load: XCHECK PASS ...      (and rtl with memories unknown, and the netlist)
+    eqcheck synth, eqcheck layout, eco-equivalence: EQUIVALENT (exit 0)
+    Front-end layers through Contact in either file: 10, differing: 0
+    RESULT: PASS
+    final-checks: FAIL: utilization
+
+``lock`` does not apply there, since no locked folder lies beside a lone
+clone; it passed in the release runs above. ``record`` passed its 19 items in
+both, and ``goals`` passed. Every figure of both runs' ``report.json`` equals
+that of the release runs in the working tree, bit for bit, but the RTL
+simulation's run time (2.38 s and 2.26 s against 2.79 s and 3.01 s), so the
+rebuilt layouts give the figures of ``runs/signoff.csv``: setup +0.632474 and
++0.634772 ns, hold +0.086605 and +0.086603 ns, 21.1437 and 21.1445 mW, wire
+2,948,421 and 2,950,590 um, IR drop 0.211%.
+
+Of the own checks, only ``scripts/utilization.tcl`` fails: the centre band
+is 600 um wide and 66.1% dense on the routed base, against the plan's 65%.
+The floorplan and scan checks, the whole-core utilization (52.1%, band 50% to
+54%), the band share, the clock report, the scan flush through all eight
+chains, the four-state reset checks of RTL and netlist, equivalence of the
+synthesized and layout netlists with the RTL, equivalence of the stepping-B
+layout with the patched RTL, and the layer comparison all pass.
+
+A first fresh clone, of commit eabeb50, gave the same two ``SIGNOFF PASS``
+lines and the same utilization failure in 1,434 s (exit 2), but ``make
+final-checks`` then stopped at that failure, so the band share, clock report,
+scan flush, reset checks, equivalence and layer comparison did not run in it.
+Commit 1b91352 makes ``final-checks`` run every check and list the failed
+ones at the end; it changes no build input, and it is the release commit.
+
+The views of the fresh clone have the same sizes and SHA-256 as those of the
+working tree listed above, but the two GDS files, which differ in 1,692
+bytes each, all inside the time stamps that the stream writer sets::
+
+    python3 scripts/gds_compare.py build/views/base/habu_sdu.gds <clone>/build/views/base/habu_sdu.gds
+    gds_compare: 5579775 records, 281 structures; equal but for the time stamps of 282 BGNLIB and BGNSTR records
+    python3 scripts/gds_compare.py build/views/stepping_b/habu_sdu.gds <clone>/build/views/stepping_b/habu_sdu.gds
+    gds_compare: 5583168 records, 281 structures; equal but for the time stamps of 282 BGNLIB and BGNSTR records
+
+Both exit 0. The working tree's GDS files are those that the release runs
+read (same SHA-256), so the fresh clone's GDS equals the release runs' GDS
+but for the time stamps.
+
+CI
+--
+
+``.ci/run`` in a second fresh clone of 1b91352, with every environment
+variable cleared but ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE``, and ``HOME`` an empty folder: 438 s, exit 0. It ran ``make
+ci``: 51 bench, model, fault and solver runs passed and 0 failed; sign-off's
+design, bench, coverage and mutants checks passed (``lock`` not applicable in
+a lone clone); the flow through placement; the early sign-off on the placed
+design (constrained, exceptions and sdc passed); the floorplan and
+utilization checks; and equivalence of the placed netlist with the RTL. The
+same run on commit eabeb50 also passed, in 438 s.
+
+Open items
+----------
+
+Release 1.2 is signed off with these items open (README, Open):
+
+- Global-route overflow of 22 tracks after the last repair (target 0), at the
+  register block's north-west corner (outlined in the detail of
+  ``runs/layout_1_2.png``) and singly elsewhere; five seeds give 15 to 40,
+  twenty trials did not reach 0, and detailed routing is clean.
+- The centre band's density, 66.1% routed (64.4% placed) against the plan's
+  65%: ``make final-checks`` and ``make signoff`` exit non-zero on it alone.
+- Mutant survivor 8 (one coefficient gate's clock inverted), caught only by
+  the scan flush; sign-off's counts are 27 of 30 (base) and 29 of 30
+  (stepping B).
+- 85 of the 446 hold buffers lie above a 0.10 ns margin.
+- The clock gates are placed by the placer, not next to their registers.
+- Sign-off's power figure leaves out about 2.4 mW of SRAM reads.

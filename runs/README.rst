@@ -32,6 +32,8 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 21    77c2dfc routed, 1.1 floorplan         +0.631    0         +0.082    1,358      --    583,518 um2  018_release_1_2_layout.rst
 22    d321e75 routed, planned trees         +0.874    --        +0.100    1,091      --    578,064 um2  018_release_1_2_layout.rst
 23    11587af kit's decks: density, extras  --        --        --        --         8,704 574,675 um2  018_release_1_2_layout.rst
+24    11587af release runs, PASS (a, b)     +0.632    0         +0.087    22         0     574,675 um2  019_release_1_2.rst
+25    1b91352 release 1.2, fresh clone      +0.632    0         +0.087    22         0     574,675 um2  019_release_1_2.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -45,10 +47,12 @@ none). In every routed run no gcell edge was short of real tracks.
 
 Runs 1 to 9 are release 1.0, runs 10 to 17 release 1.1; runs 13 and 14 end
 ``SIGNOFF OPEN`` on the die-area goal that the lock then held, runs 16 and 17
-``SIGNOFF PASS`` under the goal of release 1.1's outline. Runs 19 to 23 are
-release 1.2's. Run 16 is
-``signoff run --release`` of both steppings with the lock compared, run 17
-``make signoff`` in a fresh clone of the release commit. Run 10's setup figure
+``SIGNOFF PASS`` under the goal of release 1.1's outline. Runs 19 to 25 are
+release 1.2's: runs 20 end ``SIGNOFF OPEN`` on the die-area goal that the
+lock then held, runs 24 and 25 ``SIGNOFF PASS`` under the goal of release
+1.2's outline. Runs 16 and 24 are
+``signoff run --release`` of both steppings with the lock compared, runs 17
+and 25 ``make signoff`` in a fresh clone of the release commit. Run 10's setup figure
 is the placement report's, its hold figure the fast corner's after the tree;
 run 11 is the RTL of release 1.1 placed in release 1.0's floorplan. Run 15's
 and run 23's DRC counts are the kit's whole deck with its extra rules, all off-grid pin shapes
