@@ -131,7 +131,7 @@ centre band's density alone::
     clock tree pins over their slew limit: 0         (slow, fast and typical corners)
     SCAN FLUSH PASS: 8 chains, 1122 cycles of 40 ns
     xcheck: rtl, memories load: XCHECK PASS ...      (and rtl with memories unknown, and the netlist)
-    eqcheck synth, eqcheck layout, eco-equivalence: EQUIVALENT (exit 0)
+    make equivalence (synthesized and layout netlists), make eco-equivalence: EQUIVALENT (exit 0)
     Front-end layers through Contact in either file: 10, differing: 0
     RESULT: PASS
     final-checks: FAIL: utilization
