@@ -157,6 +157,32 @@ routed_image: $(RESULTS)/6_final.gds scripts/routed_image.py
 	DEF_FILE=$(RESULTS)/6_final.def COMMIT=$(LAYOUT_COMMIT) OUT=$(ROUTED_IMAGE) DETAIL="$(ROUTED_DETAIL)" \
 		CONGESTION=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion.rpt $(or $(PYTHON_EXE),python3) scripts/routed_image.py
 
+# Diagnosis of the centre band: standard-cell area in the band by kind and
+# unit, placed and routed (scripts/band_breakdown.tcl), and the global
+# router's demand against capacity by region of the floorplan with the
+# overflow left after its last repair (scripts/route_demand.tcl)
+BAND_REPORTS := $(FLOW_DIR)/reports/band_breakdown_placed.txt $(FLOW_DIR)/reports/band_breakdown_routed.txt \
+	$(FLOW_DIR)/reports/route_demand.txt
+.PHONY: band_diagnosis
+band_diagnosis: $(BAND_REPORTS)
+
+$(FLOW_DIR)/reports/band_breakdown_placed.txt: $(RESULTS)/3_place.odb scripts/band_breakdown.tcl flow/floorplan/units.tcl
+	@mkdir -p $(@D)
+	DESIGN_FILE=$(RESULTS)/3_place.odb $(PNR_EXE) -threads 1 -exit scripts/band_breakdown.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	grep '^band_breakdown:' $@.log > $@ && cat $@
+
+$(FLOW_DIR)/reports/band_breakdown_routed.txt: $(RESULTS)/6_final.gds scripts/band_breakdown.tcl flow/floorplan/units.tcl
+	@mkdir -p $(@D)
+	DESIGN_FILE=$(RESULTS)/6_final.odb $(PNR_EXE) -threads 1 -exit scripts/band_breakdown.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	grep '^band_breakdown:' $@.log > $@ && cat $@
+
+$(FLOW_DIR)/reports/route_demand.txt: $(RESULTS)/5_route.odb scripts/route_demand.tcl
+	@mkdir -p $(@D)
+	DESIGN_FILE=$(RESULTS)/5_1_grt.odb \
+		CONGESTION_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion_post_recover_power.rpt \
+		$(PNR_EXE) -threads 1 -exit scripts/route_demand.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	sed -n '/^Design:/,$$p' $@.log > $@ && sed -n '/^All layers together/,$$p' $@
+
 # Supply feed points for the IR-drop check, from the finished layout; the
 # generated file is committed with the configuration
 power_sources: $(RESULTS)/6_final.gds
