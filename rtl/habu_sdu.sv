@@ -73,8 +73,13 @@ module habu_sdu #(
     logic                      ctrl_enable;
     logic [15:0]               water_max;
     logic [15:0]               iodine_max;
-    logic [255:0]              mu_w_flat;
-    logic [255:0]              mu_i_flat;
+
+    // bin coefficients
+    logic [4*NUM_LANES-1:0]    coef_bin;
+    logic [16*NUM_LANES-1:0]   coef_operand_w;
+    logic [16*NUM_LANES-1:0]   coef_operand_i;
+    logic [16*NUM_LANES-1:0]   coef_stage5_w;
+    logic [16*NUM_LANES-1:0]   coef_stage5_i;
 
     // engine events
     logic                      engine_busy;
@@ -116,7 +121,9 @@ module habu_sdu #(
     logic [8*NUM_LANES-1:0]    bank_read;
     logic [9*NUM_LANES-1:0]    bank_channel;
     logic [3:0][2*NUM_LANES-1:0] pair_read;
-    logic [511:0]              capture_word;
+    logic [4*NUM_LANES-1:0]    weight_index;
+    logic [3:0][32*NUM_LANES-1:0] pair_weight_word;
+    logic [128*NUM_LANES-1:0]  weight_word;
 
     // solver hand-off and update
     logic [NUM_LANES-1:0]      handoff_valid;
@@ -231,8 +238,11 @@ module habu_sdu #(
         .ctrl_enable      (ctrl_enable),
         .water_max        (water_max),
         .iodine_max       (iodine_max),
-        .mu_w_flat        (mu_w_flat),
-        .mu_i_flat        (mu_i_flat),
+        .coef_bin         (coef_bin),
+        .coef_operand_w   (coef_operand_w),
+        .coef_operand_i   (coef_operand_i),
+        .coef_stage5_w    (coef_stage5_w),
+        .coef_stage5_i    (coef_stage5_i),
         .engine_busy      (engine_busy),
         .engine_in_flight (engine_in_flight),
         .ray_accepted     (ray_accepted),
@@ -299,8 +309,11 @@ module habu_sdu #(
         .scan_en            (scan_en),
         .stepping_b         (stepping_b),
         .window             (window),
-        .mu_w_flat          (mu_w_flat),
-        .mu_i_flat          (mu_i_flat),
+        .coef_bin           (coef_bin[3:0]),
+        .coef_operand_w     (coef_operand_w[15:0]),
+        .coef_operand_i     (coef_operand_i[15:0]),
+        .coef_stage5_w      (coef_stage5_w[15:0]),
+        .coef_stage5_i      (coef_stage5_i[15:0]),
         .start_slot         (start_slot[1:0]),
         .start_tw           (start_tw),
         .start_ti           (start_ti),
@@ -312,7 +325,8 @@ module habu_sdu #(
         .slot_final         (slot_final[1:0]),
         .bank_read          (bank_read[7:0]),
         .bank_channel       (bank_channel[8:0]),
-        .capture_word       (capture_word),
+        .weight_index       (weight_index[3:0]),
+        .weight_word        (weight_word[127:0]),
         .handoff_valid      (handoff_valid[0]),
         .handoff_slot       (handoff_slot[0]),
         .handoff_sum_top    (handoff_sum_top[36:0]),
@@ -347,8 +361,11 @@ module habu_sdu #(
             .scan_en            (scan_en),
             .stepping_b         (stepping_b),
             .window             (window),
-            .mu_w_flat          (mu_w_flat),
-            .mu_i_flat          (mu_i_flat),
+            .coef_bin           (coef_bin[7:4]),
+            .coef_operand_w     (coef_operand_w[31:16]),
+            .coef_operand_i     (coef_operand_i[31:16]),
+            .coef_stage5_w      (coef_stage5_w[31:16]),
+            .coef_stage5_i      (coef_stage5_i[31:16]),
             .start_slot         (start_slot[3:2]),
             .start_tw           (start_tw),
             .start_ti           (start_ti),
@@ -360,7 +377,8 @@ module habu_sdu #(
             .slot_final         (slot_final[3:2]),
             .bank_read          (bank_read[15:8]),
             .bank_channel       (bank_channel[17:9]),
-            .capture_word       (capture_word),
+            .weight_index       (weight_index[7:4]),
+            .weight_word        (weight_word[255:128]),
             .handoff_valid      (handoff_valid[1]),
             .handoff_slot       (handoff_slot[1]),
             .handoff_sum_top    (handoff_sum_top[73:37]),
@@ -418,6 +436,14 @@ module habu_sdu #(
         .upd_range          (upd_range)
     );
 
+    // Weight words by lane: pair p's word for lane l in bits
+    // 128l+32p+31:128l+32p
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_weight_word
+        for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+            assign weight_word[128*lane + 32*pair +: 32] = pair_weight_word[pair][32*lane +: 32];
+        end
+    end
+
     // Bank requests by pair, lane l in bits 2l+1:2l of each pair
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair_read
         for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
@@ -445,7 +471,8 @@ module habu_sdu #(
         .mem_wstrb    (mem_wstrb),
         .bank_rvalid  (bank_rvalid[0]),
         .bank_rdata   (bank_rdata[0]),
-        .capture_word (capture_word[127:0])
+        .weight_index (weight_index),
+        .weight_word  (pair_weight_word[0])
     );
 
     sdu_bankrd #(
@@ -467,7 +494,8 @@ module habu_sdu #(
         .mem_wstrb    (mem_wstrb),
         .bank_rvalid  (bank_rvalid[1]),
         .bank_rdata   (bank_rdata[1]),
-        .capture_word (capture_word[255:128])
+        .weight_index (weight_index),
+        .weight_word  (pair_weight_word[1])
     );
 
     sdu_bankrd #(
@@ -489,7 +517,8 @@ module habu_sdu #(
         .mem_wstrb    (mem_wstrb),
         .bank_rvalid  (bank_rvalid[2]),
         .bank_rdata   (bank_rdata[2]),
-        .capture_word (capture_word[383:256])
+        .weight_index (weight_index),
+        .weight_word  (pair_weight_word[2])
     );
 
     sdu_bankrd #(
@@ -511,7 +540,8 @@ module habu_sdu #(
         .mem_wstrb    (mem_wstrb),
         .bank_rvalid  (bank_rvalid[3]),
         .bank_rdata   (bank_rdata[3]),
-        .capture_word (capture_word[511:384])
+        .weight_index (weight_index),
+        .weight_word  (pair_weight_word[3])
     );
 
     // result FIFO
@@ -531,5 +561,31 @@ module habu_sdu #(
         .result_clamped  (result_clamped),
         .leaving_ill_raw (result_ill_raw)
     );
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    // Check of the weight select as the lane made it before the selects
+    // moved into the bank pairs: the OR of a lane's four words is the half
+    // word of its weight bin among all eight capture registers
+    logic [511:0] check_capture;
+
+    assign check_capture = {u_bankrd_3.capture, u_bankrd_2.capture, u_bankrd_1.capture, u_bankrd_0.capture};
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_weight_check
+        logic [3:0]  bin;
+        logic [31:0] expected;
+        logic [31:0] returned;
+
+        assign bin = weight_index[4*lane +: 4];
+        assign expected = check_capture[64*bin[3:1] + 32*bin[0] +: 32];
+        assign returned = weight_word[128*lane +: 32] | weight_word[128*lane + 32 +: 32]
+                        | weight_word[128*lane + 64 +: 32] | weight_word[128*lane + 96 +: 32];
+
+        assert property (@(posedge clk_core) disable iff (!core_rst_n) returned === expected)
+            else $error("lane %0d weight bin %0d: word %h, capture registers %h", lane, $sampled(bin),
+                        $sampled(returned), $sampled(expected));
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

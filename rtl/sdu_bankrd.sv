@@ -1,8 +1,10 @@
 // One pair of spectrum banks (2*PAIR and 2*PAIR+1). Each bank is read by the
 // lane that requests it, at the channel that lane presents, or accessed by the
 // memory port while the engine is disabled and idle. Read data goes straight
-// into a capture register at the SRAM pins, which every lane reads and which
-// loads only in the cycle after a read.
+// into a capture register at the SRAM pins, which loads only in the cycle
+// after a read. Each lane gives its weight bin, and the pair returns that
+// bin's half word of its capture registers when it holds the bin, else zero,
+// so that 32 bits a lane, not the 128 capture bits, leave the pair.
 
 module sdu_bankrd #(
     parameter int PAIR = 0,
@@ -28,8 +30,9 @@ module sdu_bankrd #(
     output logic                     bank_rvalid,
     output logic [31:0]              bank_rdata,
 
-    // capture registers to the lanes, bank 2*PAIR in bits 63:0
-    output logic [127:0]             capture_word
+    // weight half words to the lanes, lane l in bits 4l+3:4l and 32l+31:32l
+    input  logic [4*NUM_LANES-1:0]   weight_index,
+    output logic [32*NUM_LANES-1:0]  weight_word
 );
 
     localparam logic [2:0] BANK_LOW = 3'(2 * PAIR);
@@ -136,7 +139,16 @@ module sdu_bankrd #(
         end
     end
 
-    assign capture_word = capture;
+    // Weight bin k lies in bank k / 2, half k % 2: this pair holds bins
+    // 4 * PAIR to 4 * PAIR + 3
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_weight
+        logic [3:0] bin;
+        logic       pair_hit;
+
+        assign bin = weight_index[4*lane +: 4];
+        assign pair_hit = bin[3:2] == 2'(PAIR);
+        assign weight_word[32*lane +: 32] = {32{pair_hit}} & capture[bin[1]][32*bin[0] +: 32];
+    end
 
     // memory port read return, two cycles after the request
     always_ff @(posedge clk or negedge rst_n) begin

@@ -19,10 +19,17 @@ module sdu_lane #(
     input  logic          scan_en,
     input  logic          stepping_b,
 
-    // schedule and model
+    // schedule
     input  logic [4:0]    window,
-    input  logic [255:0]  mu_w_flat,
-    input  logic [255:0]  mu_i_flat,
+
+    // bin coefficients: the lane issues the bin of its next argument
+    // multiply a cycle ahead, and the register block returns that bin's
+    // coefficients and those of the bin six before it
+    output logic [3:0]    coef_bin,
+    input  logic [15:0]   coef_operand_w,
+    input  logic [15:0]   coef_operand_i,
+    input  logic [15:0]   coef_stage5_w,
+    input  logic [15:0]   coef_stage5_i,
 
     // start register
     input  logic [1:0]    start_slot,
@@ -35,10 +42,13 @@ module sdu_lane #(
     output logic [1:0]    slot_valid,
     output logic [1:0]    slot_final,
 
-    // spectrum banks, bank j in bits 64j+63:64j
+    // spectrum banks: the lane issues the weight bin a cycle ahead, and
+    // bank pair p returns in bits 32p+31:32p that bin's half word of its
+    // capture register when it holds the bin, else zero
     output logic [7:0]    bank_read,
     output logic [8:0]    bank_channel,
-    input  logic [511:0]  capture_word,
+    output logic [3:0]    weight_index,
+    input  logic [127:0]  weight_word,
 
     // hand-off to the solver
     output logic          handoff_valid,
@@ -78,9 +88,8 @@ module sdu_lane #(
     logic [4:0]        phase;
     logic [3:0]        phase_bin;
     logic [4:0]        phase_next;
+    logic [3:0]        bin_ahead;
     logic              active_slot;
-    logic [3:0]        weight_bin;
-    logic [3:0]        stage5_bin;
     logic [3:0]        stage7_bin;
     logic [1:0]        window_start;
 
@@ -121,7 +130,7 @@ module sdu_lane #(
     logic [5:0]        shift_s4;
 
     // weights, stage 5
-    logic [63:0]       weight_select;
+    logic [31:0]       weight_select;
     logic [31:0]       weight_pair;
     logic [32:0]       weighted_top_s5;
     logic [32:0]       weighted_bot_s5;
@@ -164,9 +173,33 @@ module sdu_lane #(
     assign phase = window - LANE_OFFSET;
     assign phase_bin = phase[3:0];
     assign phase_next = phase + 5'd1;
-    assign weight_bin = phase_bin - 4'd4;
-    assign stage5_bin = phase_bin - 4'd5;
+    assign bin_ahead = phase_bin + 4'd2;
     assign stage7_bin = phase_bin - 4'd7;
+
+    // Coefficient bin, a cycle ahead of the operand registers: in the cycle
+    // of phase p it holds bin p + 1, which the operand registers load at
+    // the cycle's end, and the stage 5 registers take bin p - 5. The
+    // window counter holds 0 during reset, so the reset value is the bin
+    // of the first cycle after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_bin <= 4'(5'd1 - LANE_OFFSET);
+        end else begin
+            coef_bin <= bin_ahead;
+        end
+    end
+
+    // Weight bin, a cycle ahead of the weight register: in the cycle of
+    // phase p it holds bin p - 4, whose half word the weight register loads
+    // at the cycle's end. The reset value is the bin of the first cycle
+    // after reset, as for coef_bin.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weight_index <= 4'(5'd0 - LANE_OFFSET) - 4'd4;
+        end else begin
+            weight_index <= phase_next[3:0] - 4'd4;
+        end
+    end
 
     // Slot update enables. Each is one gate and is kept through synthesis:
     // stepping B gates it with upd_range to hold the estimates.
@@ -281,8 +314,8 @@ module sdu_lane #(
     always_ff @(posedge clk) begin
         active_slot <= phase_next[4];
         operand_first_bin <= phase_next[3:0] == 4'd0;
-        mu_w_operand <= mu_w_flat[16*phase_next[3:0] +: 16];
-        mu_i_operand <= mu_i_flat[16*phase_next[3:0] +: 16];
+        mu_w_operand <= coef_operand_w;
+        mu_i_operand <= coef_operand_i;
     end
 
     // Stage 0: argument multiplies. Bin 0 of a new ray takes the start
@@ -310,19 +343,17 @@ module sdu_lane #(
     // Weight register: the pair {wb, wt} of the bin whose stage 5 is next.
     // Bank j's capture register holds bins 2j and 2j+1 from cycle 16s + 2j + 4
     // on, and the register takes the two halves in that cycle and the next.
+    // Each bank pair selects the half word of weight_index, and only the
+    // pair that holds the bin returns a word that is not zero.
     always_comb begin
-        weight_select = 64'd0;
-        for (int bank = 0; bank < 8; bank++) begin
-            weight_select = weight_select | ({64{weight_bin[3:1] == 3'(bank)}} & capture_word[64*bank +: 64]);
+        weight_select = 32'd0;
+        for (int pair = 0; pair < 4; pair++) begin
+            weight_select = weight_select | weight_word[32*pair +: 32];
         end
     end
 
     always_ff @(posedge lane_clk) begin
-        if (weight_bin[0]) begin
-            weight_pair <= weight_select[63:32];
-        end else begin
-            weight_pair <= weight_select[31:0];
-        end
+        weight_pair <= weight_select;
     end
 
     // Stage 5: weight multiplies, U0.16 times the U1.17 mantissa
@@ -330,8 +361,8 @@ module sdu_lane #(
         weighted_top_s5 <= 33'(weight_pair[15:0]) * 33'(mantissa_s4);
         weighted_bot_s5 <= 33'(weight_pair[31:16]) * 33'(mantissa_s4);
         shift_s5 <= shift_s4;
-        mu_w_s5 <= mu_w_flat[16*stage5_bin +: 16];
-        mu_i_s5 <= mu_i_flat[16*stage5_bin +: 16];
+        mu_w_s5 <= coef_stage5_w;
+        mu_i_s5 <= coef_stage5_i;
     end
 
     // Stage 6: Jacobian multiplies on the top 19 bits of the weighted
@@ -439,6 +470,14 @@ module sdu_lane #(
     always_ff @(posedge clk) begin
         check_cycle <= check_cycle + 1;
     end
+
+    // The bins issued ahead: coefficient bin p + 1 and weight bin p - 4 in
+    // the cycle of phase p, from the first cycle after reset on
+    assert property (@(posedge clk) disable iff (!rst_n) coef_bin == phase_next[3:0])
+        else $error("lane %0d coefficient bin %0d in phase %0d", LANE, $sampled(coef_bin), $sampled(phase));
+
+    assert property (@(posedge clk) disable iff (!rst_n) weight_index == phase_bin - 4'd4)
+        else $error("lane %0d weight bin %0d in phase %0d", LANE, $sampled(weight_index), $sampled(phase));
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_check
         // Window phase: a slot starts only at the first cycle of its window

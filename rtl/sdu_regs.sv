@@ -2,7 +2,11 @@
 // An access from sdu_axil is captured when its request level rises, decoded in
 // the next cycle into registered write strobes, read selects and a memory
 // request, and performed in the cycle after. The response level and read data
-// then stay stable until the request level falls.
+// then stay stable until the request level falls. The bin coefficients leave
+// through each lane's bin selects: the lane gives the bin, and the block
+// returns that bin's coefficients and those of the bin six before it, so
+// that 68 wires a lane (the bin and 64 coefficient bits), not the 512
+// coefficient bits, join the block and the lanes.
 
 module sdu_regs #(
     parameter int NUM_LANES = 1
@@ -27,8 +31,13 @@ module sdu_regs #(
     output logic          ctrl_enable,
     output logic [15:0]   water_max,
     output logic [15:0]   iodine_max,
-    output logic [255:0]  mu_w_flat,
-    output logic [255:0]  mu_i_flat,
+
+    // bin coefficients to the lanes, lane l in bits 4l+3:4l and 16l+15:16l
+    input  logic [4*NUM_LANES-1:0]  coef_bin,
+    output logic [16*NUM_LANES-1:0] coef_operand_w,
+    output logic [16*NUM_LANES-1:0] coef_operand_i,
+    output logic [16*NUM_LANES-1:0] coef_stage5_w,
+    output logic [16*NUM_LANES-1:0] coef_stage5_i,
 
     // engine events
     input  logic          engine_busy,
@@ -126,6 +135,10 @@ module sdu_regs #(
     logic          memory_fields_clk;
     logic          ray_count_clk;
     logic          response_clk;
+
+    // bin coefficients
+    logic [255:0]  mu_w_flat;
+    logic [255:0]  mu_i_flat;
 
     // registers
     logic [31:0]   ray_count;
@@ -411,6 +424,21 @@ module sdu_regs #(
 
             assign mu_i_flat[16*k + 8*byte_index +: 8] = value;
         end
+    end
+
+    // Bin selects of each lane. The lane's operand registers take the bin
+    // that it gives, its stage 5 registers the bin six before it, both at
+    // the end of the cycle.
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_coef_select
+        logic [3:0] operand_bin;
+        logic [3:0] stage5_bin;
+
+        assign operand_bin = coef_bin[4*lane +: 4];
+        assign stage5_bin = operand_bin - 4'd6;
+        assign coef_operand_w[16*lane +: 16] = mu_w_flat[16*operand_bin +: 16];
+        assign coef_operand_i[16*lane +: 16] = mu_i_flat[16*operand_bin +: 16];
+        assign coef_stage5_w[16*lane +: 16] = mu_w_flat[16*stage5_bin +: 16];
+        assign coef_stage5_i[16*lane +: 16] = mu_i_flat[16*stage5_bin +: 16];
     end
 
     // counters
