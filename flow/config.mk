@@ -97,6 +97,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # detailed routing, fill cells before detailed routing
 export PRE_GLOBAL_ROUTE_TCL = flow/route/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/route/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/route/post_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

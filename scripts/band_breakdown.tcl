@@ -21,8 +21,11 @@
 #                     (the write decode)
 #   bin_select        gates of the lane whose loads are all the lane's
 #                     coefficient operand registers (mu_w_operand,
-#                     mu_i_operand, mu_w_s5, mu_i_s5) or such gates (the
-#                     16-to-1 bin selects), and those registers
+#                     mu_i_operand, mu_w_s5, mu_i_s5) or such gates, and
+#                     those registers: release 1.2's 16-to-1 bin selects;
+#                     from release 1.3 on the selects are the register
+#                     block's (flow/floorplan/units.tcl) and this row holds
+#                     the 64 registers
 #   clock_gates       every other clock gate
 #   UNIT              every other cell, by its unit (flow/floorplan/units.tcl)
 #

@@ -2,26 +2,29 @@
 #
 # Derived from the SRAMs and the core by query:
 #
-# - registers and axi_output: the rows below the east column, where the
-#   AXI pins and the result pins are. The register block less its
-#   coefficient registers (access, memory-port sequencer, counters,
-#   status and their clock gates) takes the part next to the band, the
-#   AXI slave and the output stage the rest. Left free, global placement
-#   put the register block in the centre band's south-east quarter,
-#   beside the lower east channel's mouth, and its memory port and
-#   read-back joined the bank read data there
-#   (runs/016_overflow_and_repair_buffers.rst).
+# - coefficients, axi and registers: the coefficient group (the registers
+#   of MU_W and MU_I, their clock gates and write decode, the lanes' bin
+#   selects and the read-back of both arrays, all in sdu_regs) takes the
+#   rows below the east column, less the AXI slave's part next to the
+#   band, where the AXI pins begin. The group talks to the rest over 68
+#   wires a lane (the bin index and the two selected coefficient pairs)
+#   and the write and read-back buses, where its 512 register bits
+#   reached the lane's selects in the band before (runs/020_band_diagnosis.rst,
+#   runs/021_band_attempts.rst). The register block less the group
+#   (access, memory-port sequencer, counters, status and their clock
+#   gates) takes the band's rows beside those, at its south-east corner;
+#   the output stage is free and goes there as well, between the lane and
+#   the result pins. The rows below the east column cannot hold the
+#   group, the register block and the output stage at once: the group
+#   alone fills three quarters of them at 60%.
 # - capture_*: one per SRAM, its read data registers in the rows along
 #   its pin edge.
 # - a partial blockage on the rows below the west column, west of G.
 #
 # The lane and the solver get no region: fenced, they made the overflow
-# worse at every split of the band that was tried. The coefficient
-# registers g_mu_w and g_mu_i, their clock gates and the gates that only
-# load them (write decode) stay free and go with the lane, whose
-# coefficient multiplexers they feed, as do the register block's
-# read-back gates that the capture registers, the lane or the
-# coefficients drive.
+# worse at every split of the band that was tried. The register block's
+# read-back gates that the capture registers, the lane or the input stage
+# drive stay free.
 #
 # Members are found by name and by the netlist, never by coordinates. A
 # region keeps its members in its box and keeps other cells out of it.
@@ -155,6 +158,78 @@ if {![dict size $coefficient]} {
 }
 set coefficient [grow_members $coefficient {regs} loads]
 
+# The two coefficient arrays, each with its registers, clock gates, the
+# write decode that loads it alone, and its bin selects: the gates whose
+# drivers are all its registers, the lanes' bin index registers
+# (u_lane_*.coef_bin) or such gates
+set bin_index [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_lane_[0-9]+\.coef_bin\[} [plain_name $inst]]} {
+        dict set bin_index $inst 1
+    }
+}
+if {![dict size $bin_index]} {
+    error "regions: no bin index registers u_lane_*.coef_bin\[*\]"
+}
+# The read-back of each array, the gates that take its registers and the
+# register block's address and read select (u_regs.access_address,
+# u_regs.mu_*_read_select), joins it too, so that only the selected 16
+# bits return
+set read_controls [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.(access_address|mu_[wi]_read_select)} [plain_name $inst]]} {
+        dict set read_controls $inst 1
+    }
+}
+if {![dict size $read_controls]} {
+    error "regions: no address or read select registers u_regs.access_address, u_regs.mu_*_read_select"
+}
+
+# Gates of a grown set that the seed reaches through other such gates
+proc reached_from {seed grown} {
+    set reached [dict create]
+    set frontier [dict keys $seed]
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach load [net_neighbours $inst loads] {
+                if {[dict exists $grown $load] && ![dict exists $reached $load] && ![dict exists $seed $load]} {
+                    dict set reached $load 1
+                    lappend next $load
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $reached
+}
+
+set arrays [dict create]
+foreach array {w i} {
+    set seed [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_regs\\.g_mu_${array}\\\[" [plain_name $inst]]} {
+            dict set seed $inst 1
+        }
+    }
+    set seed [grow_members $seed {regs} loads]
+    set grown [grow_members [dict merge $seed $bin_index $read_controls] {regs lane} drivers]
+    set group $seed
+    set selects 0
+    foreach inst [dict keys [reached_from $seed $grown]] {
+        if {![dict exists $bin_index $inst] && ![dict exists $read_controls $inst]} {
+            dict set group $inst 1
+            incr selects
+        }
+    }
+    foreach inst [dict keys $group] {
+        dict set coefficient $inst 1
+    }
+    dict set arrays $array $group
+    puts [format "regions: coefficient array mu_%s: %d cells, %d of them bin select and read-back gates, %.0f um2" \
+        $array [dict size $group] $selects [expr {[cell_area [dict keys $group]] / ($dbu * $dbu)}]]
+}
+
 # Unnamed gates of the register block followed forward from the capture
 # registers (bankrd, input), the lane and the coefficients: the read-back
 proc regs_gate {inst} {
@@ -184,9 +259,11 @@ foreach inst [$block getInsts] {
         dict set sources $inst 1
     }
 }
-set free $coefficient
+set free [dict create]
 foreach inst [dict keys [forward_cone $sources]] {
-    dict set free $inst 1
+    if {![dict exists $coefficient $inst]} {
+        dict set free $inst 1
+    }
 }
 
 # Register block: all its other cells. AXI slave and output stage: all
@@ -194,7 +271,7 @@ foreach inst [dict keys [forward_cone $sources]] {
 set regs [dict create]
 set ports [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [dict exists $free $inst]} {
+    if {[[$inst getMaster] isBlock] || [dict exists $free $inst] || [dict exists $coefficient $inst]} {
         continue
     }
     switch $::unit_of([$inst getName]) {
@@ -208,26 +285,40 @@ foreach inst [$block getInsts] {
 }
 
 # Boxes: the rows below the east column, less port_rows rows along the
-# core's south and east edges, split in two. The port buffers, which the
-# flow adds after the floorplan, belong to no region, and a region keeps
-# them out: without that room the result and AXI port buffers went into
-# the lower east channel, past B7 from their ports. The register block
-# takes the west part, next to the band, at regs_density: the memory
-# port's write data, address and bit mask leave it for all nine SRAMs;
-# with the register block over the whole strip they ran from its east end
-# up the narrow rows between the columns and the die edges. The AXI slave and the output
-# stage take the east part, where the result pins are.
+# core's south and east edges. The port buffers, which the flow adds after
+# the floorplan, belong to no region, and a region keeps them out: without
+# that room the result and AXI port buffers went into the lower east
+# channel, past B7 from their ports. The AXI slave takes the part next to
+# the band at axi_density, the coefficient group the rest, up to the
+# east edge's port rows. The register block's box lies in the band's rows
+# beside them, west of the band's east edge, at regs_density: its
+# handshake with the AXI slave and its writes and read-back to the group
+# stay short there, and its memory port leaves from the band for all nine
+# SRAMs.
 set port_rows 4
 set port_margin [expr {$port_rows * $row_height}]
-set regs_density 0.4
 set bottom [expr {[$core yMin] + $port_margin}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set regs_width [expr {int([cell_area [dict keys $regs]] / ($regs_density * ($east_bottom - $bottom)))}]
-set regs_urx [expr {$band_urx + (($regs_width + $site_width - 1) / $site_width) * $site_width}]
+set axil [dict create]
+dict for {inst value} $ports {
+    if {$::unit_of([$inst getName]) eq "axil"} {
+        dict set axil $inst 1
+    }
+}
+set axi_density 0.5
+set regs_density 0.6
+set strip_height [expr {$east_bottom - $bottom}]
+proc box_width {area density height site} {
+    set width [expr {int($area / ($density * $height))}]
+    return [expr {(($width + $site - 1) / $site) * $site}]
+}
+set axi_urx [expr {$band_urx + [box_width [cell_area [dict keys $axil]] $axi_density $strip_height $site_width]}]
+set regs_llx [expr {$band_urx - [box_width [cell_area [dict keys $regs]] $regs_density $strip_height $site_width]}]
 set boxes [dict create \
-    registers [list [list $band_urx $bottom $regs_urx $east_bottom]] \
-    axi_output [list [list $regs_urx $bottom [expr {[$core xMax] - $port_margin}] $east_bottom]]]
-set members [dict create registers $regs axi_output $ports]
+    registers [list [list $regs_llx $bottom $band_urx $east_bottom]] \
+    axi [list [list $band_urx $bottom $axi_urx $east_bottom]] \
+    coefficients [list [list $axi_urx $bottom [expr {[$core xMax] - $port_margin}] $east_bottom]]]
+set members [dict create registers $regs axi $axil coefficients $coefficient]
 
 # Capture registers: the registers that take an SRAM's read data
 # straight from its pins, and the clock gates that clock them, in the
@@ -344,4 +435,4 @@ dict for {name box_list} $boxes {
         $group addInst $inst
     }
 }
-puts "regions: [dict size $free] cells of the register block stay free: [dict size $coefficient] coefficient registers, gates and write decode, the rest read-back"
+puts "regions: [dict size $free] read-back cells of the register block stay free; the coefficient group has [dict size $coefficient] cells"

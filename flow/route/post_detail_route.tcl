@@ -1,0 +1,121 @@
+# Setup ECO on the routed design
+#
+# The flow's repairs time the design on estimated wires; on the routed
+# layout a few paths come out slower than that. Here the routed wires are
+# extracted with the kit's extraction rules (the OpenRCX rules of the kit's
+# LibreLane set-up, with the cut resistances of the technology LEF), and
+# where the slow corner's worst setup slack lies under SETUP_TARGET the
+# cells of the paths under it are sized up, by repair_timing with that
+# margin and sizing and pin swaps only, so that no buffer joins. The
+# resized cells are placed legally again, the fill and decap cells are put
+# back, and only the nets of cells that changed or moved are routed again.
+#
+# setup_target is the setup slack that the specification asks for at the
+# slow corner, +0.60 ns, plus 0.15 ns: on the routed base of release 1.3's
+# first layout this extraction gave the worst path 0.717 ns where sign-off
+# gave it 0.584 ns, 0.133 ns less.
+
+set setup_target 0.75
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+if {![file exists $rules]} {
+    error "post_detail_route: extraction rules $rules not found"
+}
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+# Cut resistances of the technology LEF, which the database holds at a
+# tenth of their value
+proc eco_cut_resistances {} {
+    set lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+    set file [open $lef]
+    set layer ""
+    set cut 0
+    set count 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr count
+        }
+    }
+    close $file
+    if {!$count} {
+        error "post_detail_route: no cut resistance in $lef"
+    }
+}
+
+proc eco_extract {rules spef} {
+    eco_cut_resistances
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_slack {} {
+    return [list [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
+set block [ord::get_db_block]
+eco_extract $rules $spef
+lassign [eco_slack] setup_before hold_before
+puts [format "post_detail_route: extracted setup %.3f ns (slow), hold %.3f ns (fast); target %.2f ns" \
+    $setup_before $hold_before $setup_target]
+
+if {$setup_before < $setup_target} {
+    # cell placement and masters before the edit
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    global_route -start_incremental
+    remove_fillers
+    repair_timing -setup -setup_margin $setup_target -sequence "sizeup,swap" -verbose
+    detailed_placement
+    check_placement -verbose
+
+    # nets of the cells that changed or moved
+    set touched [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net [dict keys $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "post_detail_route: $changed cells resized or moved, [dict size $touched] nets routed again"
+
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
+        -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
+    if {![design_is_routed]} {
+        error "post_detail_route: nets are left unrouted after the ECO"
+    }
+
+    eco_extract $rules $spef
+    lassign [eco_slack] setup_after hold_after
+    puts [format "post_detail_route: after the ECO setup %.3f ns (slow), hold %.3f ns (fast)" $setup_after $hold_after]
+}
