@@ -1687,12 +1687,14 @@ For stepping B, ``make stepping-b-sources`` copies both to
 patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
 ``sdu_regs``, turns the stepping tie-low into a tie-high, and sets the
 testbench's expectations to stepping B. ``rtl/`` last changed in commit
-77c2dfc, which adds the clock gates of release 1.2, and that commit is the
-RTL freeze of release 1.2. The layouts of release 1.2 are built from it, and
-the base layout of commit 11587af (``make final``) is the one that stepping B
-edits. The patch applies unchanged to the gated RTL. Release 1.1 was frozen at
-commit d8cc024 with layouts of commit 42d0bd4, and release 1.0 at commit
-985b600 with layouts of commit 849820e.
+b1bae24, which moves the coefficient bin selects into ``sdu_regs`` and the
+weight selects into ``sdu_bankrd``, and that commit is the RTL freeze of
+release 1.3. The layouts of release 1.3 are built from it with the flow of
+commit 4133f33 (``make final``), and that base layout is the one that
+stepping B edits. The patch applies to the changed RTL with line offsets
+only. Release 1.2 was frozen at commit 77c2dfc with layouts of commit
+11587af, release 1.1 at commit d8cc024 with layouts of commit 42d0bd4, and
+release 1.0 at commit 985b600 with layouts of commit 849820e.
 
 Provisions in the base
 ----------------------
