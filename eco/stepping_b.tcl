@@ -404,7 +404,16 @@ foreach net $head_valid {
     }
 }
 if {$result_left eq "NULL"} {
-    set point [centroid [list [driver_point [lindex $head_valid 0]] [driver_point [lindex $ready end]]]]
+    # Beside the head's valid register and the loads that res_ready already
+    # has: res_ready comes from the east pins to the output stage, and a
+    # gate off that route lengthens the route of its head enables (0.548 ns
+    # of setup on the first layout of release 1.3, with the gate halfway to
+    # the port buffer)
+    set ready_points {}
+    foreach iterm [loads [lindex $ready end]] {
+        lappend ready_points [centre [$iterm getInst]]
+    }
+    set point [centroid [list [driver_point [lindex $head_valid 0]] [centroid $ready_points]]]
     set gate [take_spare and2 $point]
     set result_left [new_net eco_result_left]
     connect $gate A [tap [lindex $head_valid 0] [centre $gate]] "head valid"
