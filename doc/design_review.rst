@@ -13,7 +13,13 @@ solver's two shared multipliers), made from the requirements and the
 specification alone. R-7 to R-13 are faults of release 1.2's changes (the
 clock gates, the planned trees, scan_en timed in shift and the floorplan)
 that were found while those changes were made and checked, each with the test
-or run that showed it. The state is *passed* where the covering test or run
+or run that showed it. R-14 to R-23 come from two reviews of release 1.3's
+RTL change (the coefficient bin selects in ``sdu_regs``, the weight selects in
+``sdu_bankrd``), each made by a reviewer who had no part in the change, from
+the requirements, the specification and the change alone, with a
+side-by-side simulation of release 1.2 and the change; they name the layouts
+of release 1.3 (RTL freeze b1bae24, flow of commit 4133f33, stepping B's ECO
+of commit c945c10). The state is *passed* where the covering test or run
 was made and passed, and *open* where the fault stands.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
@@ -29,7 +35,8 @@ every check but the die-area goal that the lock then held (run 20,
 ``runs/018_release_1_2_layout.rst``), and whose release runs, once the goal
 had moved to release 1.2's outline, gave ``SIGNOFF PASS`` with nothing open
 (run 24, ``runs/019_release_1_2.rst``); there ``make final-checks`` fails on
-the band density of R-11, and its other checks pass.
+the band density of R-11, and its other checks pass. Release 1.3 closes R-11
+(``runs/021_band_attempts.rst``, ``runs/022_release_1_3_layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -337,10 +344,15 @@ the band density of R-11, and its other checks pass.
        solver and coefficient registers with at most 2% of lane and solver
        outside need 66% of it, over the plan's 65%.
      - major
-     - None in release 1.2: the plan's remedy is another bank arrangement.
-       The band measures 64.4% after placement and 66.1% routed.
-     - ``scripts/utilization.tcl`` in ``make final-checks`` (fails), run 20
-     - open
+     - Release 1.3: the coefficient registers move out of the band with the
+       bin selects and read-back beside them, into the rows below the east
+       column, and the register block takes the band's rows beside those;
+       each bank pair selects the lane's weight half word itself, so that
+       the lane's 16-to-1 weight select leaves the band too
+       (``runs/021_band_attempts.rst``). Release 1.2 measured 66.1% routed.
+     - ``scripts/utilization.tcl`` in ``make final-checks``: 64.7% routed on
+       release 1.3's base (run 26)
+     - passed
    * - R-12
      - A global route with the test ports under G and a street of four rows:
        G's read and write data, the scan chains' ends and ``scan_en`` leave
@@ -357,6 +369,109 @@ the band density of R-11, and its other checks pass.
      - minor
      - The scan flush gains a fault that inverts one gate's clock.
      - ``make scan-flush FAULT=gate_clock_inverted`` fails on 2 of 8 chains
+     - passed
+   * - R-14
+     - The coefficient bin of the lane (``coef_bin``) is issued a cycle
+       ahead; a wrong reset value or offset gives no port difference, since
+       MU resets to 0 and the lane clock is off after reset.
+     - minor
+     - An assertion in the lane holds ``coef_bin`` at phase + 1 in every
+       cycle after reset.
+     - ``tests/run`` (46 of 46 pass); the review's side-by-side runs (0
+       mismatches, one and two lanes) and its copies with the reset value
+       and the offset changed, which the assertion caught
+     - passed
+   * - R-15
+     - A coefficient written while idle must reach the operand and stage 5
+       registers as in release 1.2; a MU or bank write during traffic, and a
+       MU read during traffic, must not disturb what the lane sees.
+     - minor
+     - None needed: writes to MU and the memories are refused while the
+       engine runs, and the read-back has its own select on the access
+       address.
+     - bench ``axi``, ``workload``, ``stalls``; the review's runs with forced
+       writes during traffic (0 mismatches)
+     - passed
+   * - R-16
+     - The selects now close single-cycle round trips: lane's bin register to
+       the coefficient group in the rows below the east column and back to
+       the lane's operand and stage 5 registers, and lane's weight bin to the
+       four bank pairs and back to the weight register.
+     - minor
+     - Both bins are registered a cycle ahead, so each trip starts at a
+       register.
+     - sign-off setup on release 1.3's base: +0.658 ns worst; on these paths
+       +0.80 to +0.93 ns (coefficients) and +1.74 ns (weights) with
+       sign-off's slow extraction (run 26)
+     - passed
+   * - R-17
+     - ``coef_bin[0]`` and ``weight_index[2:0]`` equal or invert bits of the
+       window counter from reset on, and lane 1's equal lane 0's; synthesis
+       that joins such registers would take them from the input stage.
+     - minor
+     - ``tools/synth.tcl`` keeps every register (as for the rest of the
+       design).
+     - the synthesized netlist holds ``u_lane_0.coef_bin[0..3]`` and
+       ``u_lane_0.weight_index[0..3]``; sign-off's ``rtl`` and ``equiv``
+       checks pass (run 26)
+     - passed
+   * - R-18
+     - The lane's assertions check only its own bins against its phase; a
+       fault in a pair's side or half decode, the lane index of a pair or the
+       slicing of the weight words stays unseen by them.
+     - minor
+     - A check at the top compares each lane's OR of the four words with
+       the half word of its weight bin among all eight capture registers, as
+       the lane selected it in release 1.2.
+     - ``tests/run``; a copy with the side and half swapped fails 22 of 22
+       Verilator runs on that check
+     - passed
+   * - R-19
+     - Faults of the two-lane slicing (a pair taking lane 0's bin for both
+       lanes, the weight words of the lanes swapped) show only with
+       ``NUM_LANES = 2``.
+     - minor
+     - None in the repository: the bench builds one lane, as the product
+       does.
+     - the review's two-lane side-by-side runs (0 mismatches; both faults
+       caught there); no two-lane bench run is kept
+     - open
+   * - R-20
+     - The weight bin's reset value reaches the weight register only with
+       ``scan_en`` high after reset.
+     - minor
+     - The lane's assertion holds ``weight_index`` at phase - 4 in every
+       cycle after reset.
+     - ``tests/run`` (four-state reset runs); the review's run with
+       ``scan_en`` high at reset
+     - passed
+   * - R-21
+     - Stepping B must still find and edit its nets in a base built from the
+       changed RTL, with its budget.
+     - minor
+     - ``eco/stepping_b.patch`` applies with line offsets; the ECO places the
+       ``result_left`` gate beside the output stage (commit c945c10), where
+       first it went halfway to ``res_ready``'s port buffer and left 0.548 ns
+       of setup.
+     - ``make eco`` (11 gates, 1 flop), ``make eco-equivalence``, ``make
+       eco-compare``, sign-off of stepping B (run 26)
+     - passed
+   * - R-22
+     - The weight words toggle while the engine is busy (about 20 bits a
+       cycle against 14 of release 1.2's capture bus at the lane), and the
+       coefficient selects drive 64 longer wires.
+     - minor
+     - None.
+     - sign-off power at the bench workload: 21.46 mW base, 21.47 mW
+       stepping B, against 21.6 mW (run 26)
+     - passed
+   * - R-23
+     - The specification still described the lane's read multiplexer and the
+       512 coefficient wires.
+     - minor
+     - The specification's bank reads, logic and floorplan sections describe
+       release 1.3.
+     - reading of ``doc/specification.rst``
      - passed
 
 Sign-off's mutant check passes in both steppings. In the base it catches 27 or

@@ -629,7 +629,8 @@ window, in the cycles below (slot *s*, phase *lw*).
    * - read data captured at the SRAM pins (end of cycle)
      - 16s + 2j + 3
      - 3
-   * - lane selects the word and registers it (end of cycle)
+   * - the bank pair returns the word's half of the lane's weight bin, and
+       the lane registers the OR of the four pairs' words (end of cycle)
      - 16s + 2j + 4
      - 4
    * - stage 5 of bin 2j
@@ -642,8 +643,24 @@ window, in the cycles below (slot *s*, phase *lw*).
 The address is the slot's channel register. In a ray's first window that
 register is loaded at the end of cycle 16\ *s*, in time for bank 0's request
 in cycle 16\ *s* + 2. The capture register of a bank holds its word from cycle
-16\ *s* + 2\ *j* + 4 until it is next written, at least 8 cycles later. The
-lanes select among the eight capture registers with an AND-OR read bus.
+16\ *s* + 2\ *j* + 4 until it is next written, at least 8 cycles later. Each
+lane registers its weight bin a cycle ahead (``weight_index``, bin
+*lw* - 4 in the cycle of phase *lw*); each bank pair returns, for each lane,
+the half word of that bin from its capture registers when it holds the bin
+and zero otherwise, and the lane's weight register takes the OR of the four
+pairs' words. So 32 bits a lane leave each pair's channel, not its two
+64-bit capture registers (release 1.3; release 1.2's lane selected among the
+eight capture registers with a 16-to-1 multiplexer). A simulation check at
+the top compares each lane's word with the half word of its bin among all
+eight capture registers.
+
+The coefficients reach the lane the same way. Each lane registers the bin of
+its next argument multiply a cycle ahead (``coef_bin``, bin *lw* + 1 in the
+cycle of phase *lw*); ``sdu_regs`` selects that bin's ``MU_W`` and ``MU_I``
+for the lane's operand registers and those of the bin six before it for its
+stage 5 registers, and the lane loads them at the end of the cycle, at the
+same edges and with the same values as release 1.2's lane did from the 512
+coefficient bits.
 
 With two lanes, lane 1 reads bank *j* 8 cycles after lane 0, and each lane
 reads it once every 16 cycles. Two lanes therefore never read one bank in the
@@ -1184,30 +1201,40 @@ Logic
 -----
 
 The centre band between the columns is 599.84 um wide and runs the full core
-height. It holds the lanes, the solver and the coefficient registers of
-``sdu_regs``, whose 512 outputs feed the lane's coefficient multiplexers. The
-plan holds the band at a density of at most 65%. On the routed base of commit
-11587af ``scripts/utilization.tcl`` measures it at 66.1% (64.4% after
-placement), and the lanes and the solver keep 98.6% of their placed area in it
-(``scripts/band_share.tcl``, ``runs/018_release_1_2_layout.rst``). At 52% of
-release 1.2's smaller cell area the band is 15 um narrower than release 1.1's,
-and with the register block out of it and at most 2% of lane and solver
-outside it, 65% cannot be held; the plan's remedy, another bank arrangement,
-is left to a later release. Release 1.1's band was 614.72 um wide and measured
-62.7%, with the register block in it and 9.75% of lane and solver area
-outside it. The placement density target is 0.68.
+height. It holds the lanes, the solver, the register block less its
+coefficients, and the output stage. The plan holds the band at a density of
+at most 65%. On the routed base of release 1.3 ``scripts/utilization.tcl``
+measures it at 64.7% (63.3% after placement), and the lanes and the solver
+keep 99.4% of their area in it (``scripts/band_share.tcl``, 0.59% outside;
+``runs/022_release_1_3_layout.rst``). The band's density is the utilization
+times the band's share of the cells over its share of the free area, so at
+52% only cells moved out of the band lower it (``runs/020_band_diagnosis.rst``):
+release 1.3 moves the coefficient group (the ``MU_W`` and ``MU_I`` registers,
+their clock gates and write decode, the bin selects and the read-back,
+46,600 um2) into the rows below the east column, and the lane's weight
+select into the bank pairs (``runs/021_band_attempts.rst``). Release 1.2's
+band measured 66.1% with the coefficient registers in it and the lane's
+selects beside them, and release 1.1's, 614.72 um wide, 62.7% with the
+register block in it and 9.75% of lane and solver area outside it. The
+placement density target is 0.68.
 
 The rows under the west column hold G, its street and the ray input stage.
-The rows under the east column hold the register block, the AXI slave and the
-result FIFO, above the AXI pins. Placement regions put them there for global
-placement (``flow/floorplan/regions.tcl``), found by query: the register block
-less its coefficient registers, their clock gates and write decode in a box
-next to the band at 40% density, and the AXI slave and the output stage in a
-box east of it, with four rows along the core's south and east edges left
-free for the port buffers. Left free, global placement put the register block
-in the band's south-east quarter beside the lower east channel's mouth, where
-its memory port and read-back joined the bank read data; that was release
-1.1's overflow (``runs/016_overflow_and_repair_buffers.rst``). Each SRAM's
+The rows under the east column hold the AXI slave next to the band and the
+coefficient group east of it, above the AXI pins. Placement regions put them
+there for global placement (``flow/floorplan/regions.tcl``), found by query:
+the AXI slave in a box at 50% density, the coefficient group in the rest, up
+to the four rows along the core's south and east edges that stay free for
+the port buffers, at 61%; the register block less the group takes a box of
+the band's rows beside them, at the band's south-east corner, at 60%, and the
+output stage is free and goes there too, between the lane and the result
+pins. The group talks to the rest over 68 wires a lane and the write and
+read-back buses. The rows under the east column cannot hold the group, the
+register block and the output stage at once (``runs/021_band_attempts.rst``,
+trials a1 and a2). Release 1.2 had the register block less its coefficients
+in a box next to the band at 40% and the AXI slave and output stage east of
+it; left free, as in release 1.1, global placement put the register block
+beside the lower east channel's mouth, where its memory port and read-back
+joined the bank read data (``runs/016_overflow_and_repair_buffers.rst``). Each SRAM's
 read capture registers and their clock gates have a region along its pin
 edge, less the channel's outer 60 um, and G's along its whole street, because
 with clock gates in place of a hold multiplexer their only data input is the
@@ -1260,26 +1287,30 @@ Partial blockages of 40% cap the density of global placement in an
 80 um x 80 um square beside each bank corner at a channel mouth, eight squares
 at x = 799.84 to 879.84 um and 1319.68 to 1399.68 um on the base of commit
 11587af. Each channel's capture bus leaves at the mouth and turns past the
-bank corner to the lane's read multiplexers, which global placement put at
-the corner. Spreading the multiplexers spreads the turns over more gcell
+bank corner to the lane's weight register (in release 1.2, to its read
+multiplexers), which global placement put at the corner. Spreading them
+spreads the turns over more gcell
 columns. The spare cell script removes these blockages after global
 placement. Release 1.0 also capped the outer half of the west column's lower
 channel at 15%, because the ray input registers under that column drew lane
 and solver logic into it. With the columns at the core edges and the input
 stage beside G, that blockage is no longer used.
 
-The global route of the base of commit 11587af ends with 22 tracks over the
-adjusted capacity on 22 gcell edges after the repairs, none of them short of
-real tracks, and detailed routing ends with no violation (flow logs of the
-global and detailed route). The edges lie at the register box's north-west
-corner, where the memory port, the read return, the coefficient writes and
-the results to the FIFO turn north along the band's east edge past B7, and
-singly along the west strip and at the lower mouths. Over five placement
-seeds the same floorplan ends with 15 to 40 tracks
-(``runs/018_release_1_2_layout.rst``). Release 1.1 (commit 42d0bd4) ended with
-181 tracks over on 138 edges, most of them beside the mouth of the east
-column's lower channel, where the register block sat
-(``runs/016_overflow_and_repair_buffers.rst``).
+The global route of release 1.3's base (commit 4133f33) ends with 23 tracks
+over the adjusted capacity on 22 gcell edges after the repairs, none of them
+short of real tracks, and detailed routing ends with no violation (flow logs
+of the global and detailed route). By ``scripts/route_demand.tcl`` they lie
+in the rows below the east column (9), where the AXI slave's and the register
+block's buses and ``res_data`` leave for the band, in the band's middle third
+(3), in G's street (4), on the strips by the die's edges (5) and at the east
+channels' mouth (2) (``runs/022_release_1_3_layout.rst``). Release 1.2's base
+(commit 11587af) ended with 22 tracks, 12 of them on the strip between the
+die's west edge and the west column and 8 at the register box's north-west
+corner (``runs/020_band_diagnosis.rst``); over five placement seeds that
+floorplan gave 15 to 40 tracks (``runs/018_release_1_2_layout.rst``). Release
+1.1 (commit 42d0bd4) ended with 181 tracks over on 138 edges, most of them
+beside the mouth of the east column's lower channel, where the register block
+sat (``runs/016_overflow_and_repair_buffers.rst``).
 
 Pins
 ----
