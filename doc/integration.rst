@@ -11,14 +11,22 @@ in the `specification <specification.rst>`_, and the ports and registers in
 the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
-They describe release 1.2, whose base layout is that of commit 11587af
-(``make final``) at RTL freeze 1.2 (commit 77c2dfc), and whose release commit
-is 1b91352. Its core is
+They describe release 1.3, whose base layout is that of commit 4133f33
+(``make final``) at RTL freeze 1.3 (commit b1bae24), with stepping B's ECO of
+commit c945c10. Its core is
 2169.12 um x 1084.86 um and starts 15.36 um from the west edge and 7.56 um
 from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
 ``flow/config.mk``).
 
-Release 1.2 changes three things for the chip against release 1.1:
+Release 1.3 keeps release 1.2's outline, pins, supply straps and feed
+points (``make pin_table`` and ``make power_sources`` give the same files),
+and its function, ports and register map. For the chip it changes the power
+(21.46 mW on the bench workload against 21.14 mW), the IR drops, and the
+scan chains, which are one flop longer: a shift takes 546 cycles. Inside, the
+coefficient registers, their bin selects and read-back moved into the rows
+below the east column, and each bank pair selects the lane's weight word.
+
+Release 1.2 changed three things for the chip against release 1.1:
 
 - The block shrinks from 2215.08 um x 1107.54 um (core 2184.00 um x
   1092.42 um, same offsets) to the outline above, so every pin and supply
@@ -90,10 +98,12 @@ clock edge to present the data at the pin, and an output delay is the time
 that the chip side needs after the pin before its capturing edge. Minimum
 delays are 0 ns. Every input is assumed to be driven by ``sg13g2_buf_4``.
 The mean arrivals of both clocks at each corner are given in the
-specification's clocking section. On the routed base of commit 11587af every
-port register lies within 0.063 ns of its clock's mean arrival at the slow
+specification's clocking section. On the routed base of commit 4133f33 every
+port register lies within 0.145 ns of its clock's mean arrival at the slow
 corner (sign-off's clock check in the recorded run of
-``runs/018_release_1_2_layout.rst``); on that of release 1.1, commit 42d0bd4,
+``runs/022_release_1_3_layout.rst``), within the 0.5 ns that the budgets
+allow; on that of release 1.2, commit 11587af, it was 0.063 ns, on that of
+release 1.1, commit 42d0bd4,
 it was 0.098 ns, and on that of release 1.0, commit 849820e, 0.088 ns
 (``runs/006_decap_and_hold_margin.rst``).
 
@@ -152,7 +162,8 @@ Pins and layers
 ===============
 
 The table below gives every signal pin by edge and the supply straps of the
-base of commit 11587af, from its DEF (``make pin_table`` writes it to
+base of commit 11587af (release 1.2), from its DEF; the base of release 1.3,
+commit 4133f33, gives the same table (``make pin_table`` writes it to
 ``doc/pins.rst``). The stepping-B DEF gives the same table. Each signal pin
 is 0.2 um wide and reaches 0.72 um into the die from its edge; positions are
 the pins' centres.
@@ -181,7 +192,9 @@ SRAMs (``make kit-drc``), and a stricter copy of its antenna deck finds no
 marker (``make kit-antenna``, ``runs/014_kit_decks.rst``). On the base of
 release 1.2, commit 11587af, the same three decks give the same results:
 8,704 off-grid SRAM pin shapes and nothing else, density failing without
-fill, and no antenna marker (run 23 of ``runs/README.rst``).
+fill, and no antenna marker (run 23 of ``runs/README.rst``). They were not
+run on the base of release 1.3; sign-off's DRC and antenna checks pass
+there.
 
 Power grid
 ==========
@@ -194,17 +207,18 @@ vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
-holds one of the kit's decap cells, 36,580 cells of 439,317 um\ :sup:`2` on
-the base of commit 11587af, 37,437 cells of 448,106 um\ :sup:`2` on the base
+holds one of the kit's decap cells, 36,888 cells of 442,695 um\ :sup:`2` on
+the base of commit 4133f33, 36,580 of 439,317 um\ :sup:`2` on the base of
+commit 11587af, 37,437 cells of 448,106 um\ :sup:`2` on the base
 of release 1.1, commit 42d0bd4, and 46,845 cells of 557,378 um\ :sup:`2` on the
 base of release 1.0, commit 849820e (``scripts/cell_area.tcl``). No supply
 noise target was given, and the block's decap has not been checked against
 one.
 
-The bench's sustained workload draws 21.14 mW at the typical corner on the
-base of commit 11587af, of which the clock trees take 5.02 mW and the SRAMs
-0.38 mW (sign-off's power check in the recorded run of
-``runs/018_release_1_2_layout.rst``). Glitch power is not counted. Sign-off's
+The bench's sustained workload draws 21.46 mW at the typical corner on the
+base of commit 4133f33 (stepping B: 21.47 mW), of which the clock trees take
+4.76 mW and the SRAMs 0.38 mW (sign-off's power check in the recorded runs of
+``runs/022_release_1_3_layout.rst``); release 1.2 drew 21.14 mW. Glitch power is not counted. Sign-off's
 power check prices an SRAM read at the product of the read and enable
 duties, which leaves about 2.4 mW of bank reads out of that figure
 (``runs/017_power_split_1_1.rst``); allow for it in the chip's budget.
@@ -219,32 +233,36 @@ pitch invalidates that analysis and must be agreed first. The static IR limit
 is 3% per rail, and it is shared between the block and the chip, because
 their drops add.
 
-On the base of commit 11587af these are 319 sources for each supply, 11 on
+On the bases of commits 4133f33 and 11587af these are 319 sources for each supply, 11 on
 each of the block's 29 straps of a supply (``signoff/habu_sdu_power.toml``,
 commit 0f9632f); release 1.1 had the same counts at its own strap positions,
 and release 1.0 had 380 for VDD and 347 for VSS. Sign-off's static IR check
-gives the drops below, for release 1.2 from the recorded run of
+gives the drops below, for release 1.3 from the recorded run of
+``runs/022_release_1_3_layout.rst``, for release 1.2 from that of
 ``runs/018_release_1_2_layout.rst``, for release 1.1 from that of
 ``runs/013_signoff_1_1.rst``, and for release 1.0 from its whole run on the
 routed base of commit 849820e (``runs/006_decap_and_hold_margin.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 17 17 17 17 16 16
 
    * - Rail
-     - Drop, release 1.2
+     - Drop, release 1.3
      - Left for the chip
+     - Drop, release 1.2
      - Drop, release 1.1
      - Drop, release 1.0
    * - VDD
+     - 0.21% (2.53 mV)
+     - 2.79%
      - 0.20% (2.41 mV)
-     - 2.80%
      - 0.172% (2.07 mV)
      - 0.147% (1.77 mV)
    * - VSS
+     - 0.237% (2.84 mV)
+     - 2.76%
      - 0.211% (2.53 mV)
-     - 2.79%
      - 0.270% (3.25 mV)
      - 0.233% (2.80 mV)
 
@@ -256,12 +274,12 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of the base of commit 11587af (``scan_chains.txt`` of the
+below are those of the base of commit 4133f33 (``scan_chains.txt`` of the
 flow), and they include the spare flops, which are chained like the others:
-65 of the 66 spare flops are on ``clk_core`` there and one on ``clk_cfg``.
+66 of the 68 spare flops are on ``clk_core`` there and two on ``clk_cfg``.
 The project's scan flush simulation shifts through all eight chains of that
 layout and passes (``make scan-flush`` in ``make final-checks``,
-``runs/018_release_1_2_layout.rst``).
+``runs/022_release_1_3_layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -273,42 +291,44 @@ layout and passes (``make scan-flush`` in ``make final-checks``,
      - Of which spare
    * - 0
      - ``clk_core``
-     - 544
+     - 545
      - 14
    * - 1
      - ``clk_core``
-     - 544
+     - 545
      - 10
    * - 2
      - ``clk_core``
-     - 544
-     - 8
+     - 546
+     - 4
    * - 3
      - ``clk_core``
-     - 544
-     - 5
+     - 545
+     - 9
    * - 4
      - ``clk_core``
-     - 544
-     - 9
+     - 546
+     - 10
    * - 5
      - ``clk_core``
-     - 544
+     - 545
      - 11
    * - 6
      - ``clk_core``
-     - 545
+     - 546
      - 8
    * - 7
      - ``clk_cfg``
-     - 125
-     - 1
+     - 126
+     - 2
 
-A shift therefore takes 545 cycles at 40 ns, 21.80 us, to load or unload every
-chain. In release 1.1 (commit 42d0bd4) the chains held 543 or 544 flops and
-124, with 69 spare flops, and a shift took 544 cycles; in release 1.0 (commit
-849820e) the ``clk_core`` chains held 559 or 560 flops with 87 spare flops
-among them, and a shift took 560 cycles.
+A shift therefore takes 546 cycles at 40 ns, 21.84 us, to load or unload every
+chain. In release 1.2 (commit 11587af) the ``clk_core`` chains held 544 or 545
+flops and chain 7 125, with 66 spare flops, and a shift took 545 cycles; in
+release 1.1 (commit 42d0bd4) the chains held 543 or 544 flops and 124, with 69
+spare flops, and a shift took 544 cycles; in release 1.0 (commit 849820e) the
+``clk_core`` chains held 559 or 560 flops with 87 spare flops among them, and
+a shift took 560 cycles.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
 ``scan_en`` is also the test enable of every clock gate, so every gated
@@ -325,7 +345,11 @@ Steppings
 
 Both steppings have the same outline, pins, abstract and layers up to and
 including Contact, so one footprint serves both. Stepping B is a metal-only
-edit of the base layout. On the layouts of release 1.2 (base of commit
+edit of the base layout. On the layouts of release 1.3 (base of commit
+4133f33, ECO of commit c945c10) the layer comparison (``make eco-compare``)
+finds the ten layers through Contact identical in the two GDS files, and
+sign-off's frozen check of stepping B (7 of 7 items) found no change
+(``runs/022_release_1_3_layout.rst``). On the layouts of release 1.2 (base of commit
 11587af) the layer comparison (``make eco-compare`` in ``make final-checks``)
 finds the ten layers through Contact identical in the two GDS files, and
 sign-off's frozen check of stepping B (7 of 7 items) found no change in the

@@ -2,6 +2,68 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is the fourth hand-off of Habu-SDU to chip integration. It keeps
+release 1.2's function, ports, register map, schedule, latency, outline, pins,
+supply straps, feed points and stepping-B change, and it closes the centre
+band's density, on which release 1.2's ``make signoff`` failed. Its RTL is that
+of freeze 1.3 (commit b1bae24), its layouts are those of commit 4133f33 (base)
+with stepping B's ECO of commit c945c10, and both steppings were signed off by
+``signoff run --release`` (``SIGNOFF PASS``, nothing open or pending) and by
+``make signoff`` in a fresh clone of the release commit, every own check
+passing (``runs/023_release_1_3.rst``).
+
+What a user must do differently
+-------------------------------
+
+- **Tester.** A shift is 546 cycles at 40 ns (release 1.2: 545): the chains
+  hold one more flop each. The chain lengths are in the integration notes.
+  ``scan_en`` settling and ``rst_n`` held high are as in release 1.2.
+- **Power budget.** Sign-off's figure is 21.46 mW on the bench workload
+  (release 1.2: 21.14 mW). It still leaves out about 2.4 mW of bank reads.
+- **Nothing else.** Outline, pins, straps, feed points, abstract footprint,
+  ports and registers are unchanged; ``doc/pins.rst`` is the same file.
+
+Changes since release 1.2
+-------------------------
+
+- RTL: the lane's coefficient bin selects move into the register block,
+  beside the coefficient registers, and each bank pair selects the lane's
+  weight half word itself. The lane registers the two bins a cycle ahead
+  (``coef_bin``, ``weight_index``), and every register holds release 1.2's
+  value in every cycle. Two reviews worked cases through the change; rows
+  R-14 to R-23 of ``doc/design_review.rst``.
+- Floorplan: the coefficient group (registers, clock gates, write decode, bin
+  selects and read-back, 46,600 um2) takes the rows below the east column
+  beside the AXI slave; the register block and the result FIFO take the
+  band's rows beside them. The band measures 64.7% routed (release 1.2:
+  66.1%), and 0.59% of lane and solver area lies outside it (1.37%).
+- Flow: a sizing ECO after detailed routing, on the routed wires extracted
+  with the kit's rules, resizes the cells of paths under +0.75 ns (4 cells).
+  Setup +0.658 ns, hold +0.082 ns in both steppings (release 1.2: +0.632 and
+  +0.087 ns).
+- Stepping B's ECO puts its ``result_left`` gate beside the output stage; it
+  still uses 11 spare gates and 1 spare flop, of 68 spare clusters (2.14% of
+  cell area).
+- Cells: 31,115 at synthesis, 36,763 cells of 570,467 um2 routed (routed
+  utilization 51.7%, inside the 51.5% to 52.5% that keeps the outline).
+- Static IR drop: 0.21% on VDD and 0.237% on VSS (release 1.2: 0.20% and
+  0.211%).
+
+Known limitations
+-----------------
+
+- Global routing leaves 23 tracks over the adjusted capacity after its
+  repairs (target 0), spread in ones and twos, most in the rows below the
+  east column; detailed routing is clean.
+- The band's density is 0.3 points under its limit.
+- The items of release 1.2's list below that are not named as closed here
+  stand: SRAM reads left out of the power figure, zero-weight bin reads,
+  IR assumptions, accuracy measured and not proved, no metal fill, mutant
+  survivor 8 caught by the scan flush only.
+
 Release 1.2
 ===========
 

@@ -137,6 +137,13 @@ Trials
      - 51.7
      - 23
      - 0.73
+   * - a4+w+s
+     - a4+w with each bank pair's selects in a region of its capture rows
+     - --
+     - 63.8
+     - --
+     - 377
+     - 0.76
    * - a4+w+e
      - a4+w with the setup ECO after detailed routing
      - 63.3
@@ -189,6 +196,11 @@ weight bin when it holds the bin, else zero, and the lane ORs the four
 words), 32 bits leave each pair and the lane's multiplexer leaves the band.
 It is the second RTL change of release 1.3 (``weight_index``), reviewed as
 the first was (rows R-19 onwards of ``doc/design_review.rst``).
+
+In a4+w+s the pair's selects (104 to 136 gates a pair) joined its capture
+registers in the rows along both banks' pin edges: spread over the 725 um of
+the channel, their wires overflowed by 377 tracks, and the selects stay free
+(the placer puts them near the capture registers and the mouth).
 
 The kept arrangement
 ~~~~~~~~~~~~~~~~~~~~
