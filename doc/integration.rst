@@ -13,7 +13,7 @@ must provide.
 
 They describe release 1.3, whose base layout is that of commit 4133f33
 (``make final``) at RTL freeze 1.3 (commit b1bae24), with stepping B's ECO of
-commit c945c10. Its core is
+commit c945c10, and whose release commit is 5d6c1e2. Its core is
 2169.12 um x 1084.86 um and starts 15.36 um from the west edge and 7.56 um
 from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
 ``flow/config.mk``).
@@ -431,7 +431,12 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-``make views`` wrote the views of both steppings of release 1.2 from the
+``make views`` wrote the views of both steppings of release 1.3 from the
+layouts of commit 4133f33 and the ECO of commit c945c10, in the working tree
+and within ``make signoff`` in a fresh clone of the release commit 5d6c1e2.
+``runs/023_release_1_3.rst`` lists each file with its size and SHA-256: the
+GDS and DEF of each stepping have the checksums of the files that its release
+run read. ``make views`` wrote the views of both steppings of release 1.2 from the
 layouts of commit 11587af, in the working tree and within ``make signoff`` in
 a fresh clone of the release commit 1b91352. ``runs/019_release_1_2.rst``
 lists each file with its size and SHA-256: the GDS and DEF of each stepping

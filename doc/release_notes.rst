@@ -10,7 +10,8 @@ release 1.2's function, ports, register map, schedule, latency, outline, pins,
 supply straps, feed points and stepping-B change, and it closes the centre
 band's density, on which release 1.2's ``make signoff`` failed. Its RTL is that
 of freeze 1.3 (commit b1bae24), its layouts are those of commit 4133f33 (base)
-with stepping B's ECO of commit c945c10, and both steppings were signed off by
+with stepping B's ECO of commit c945c10, its release commit is 5d6c1e2,
+and both steppings were signed off by
 ``signoff run --release`` (``SIGNOFF PASS``, nothing open or pending) and by
 ``make signoff`` in a fresh clone of the release commit, every own check
 passing (``runs/023_release_1_3.rst``).

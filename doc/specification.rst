@@ -1098,20 +1098,24 @@ wide, 2199.96 um. The core starts 32 sites (15.36 um) from the west edge and
 takes as many whole sites as fit, 4,519 sites by 287 rows or
 2169.12 um x 1084.86 um. The floorplan script compares ``FINAL_CELL_AREA``
 with the netlist that it reads, and it stops when the core does not hold that
-area at 52% within one point. For the netlist of commit 77c2dfc it reads
-508,770 um\ :sup:`2` with scan flops, so the layout is expected to add 13.1%
-(floorplan log of the base of commit 11587af).
+area at 52% within one point. For the netlist of RTL freeze 1.3 (commit
+b1bae24) it reads 507,586 um\ :sup:`2` with scan flops, so the layout is
+expected to add 13.4% (floorplan log of the base of commit 4133f33); for that
+of commit 77c2dfc it read 508,770 um\ :sup:`2`. Release 1.3 keeps release
+1.2's outline and ``FINAL_CELL_AREA``, since its routed utilization lies
+between 51.5% and 52.5%.
 
-On the routed base of commit 11587af ``scripts/utilization.tcl`` measures
-574,675 um\ :sup:`2` of standard cells (36,913 cells, 2.06% of the area in
-spares), that is 52.1%, inside the band of 50% to 54% that the script allows
+On the routed base of commit 4133f33 ``scripts/utilization.tcl`` measures
+570,467 um\ :sup:`2` of standard cells (36,763 cells, 2.14% of the area in
+spares), that is 51.7%, inside the band of 50% to 54% that the script allows
 at the finished layout. Counted with the SRAMs as occupied area, as sign-off
-counts it, the same layout is at 77.6% (``runs/018_release_1_2_layout.rst``).
+counts it, the same layout is at 77.4% (``runs/022_release_1_3_layout.rst``).
 The decap and fill cells that close the gaps in the rows (see `Routing and
-power`_) are left out of both figures; on that layout they are 48,906 cells of
-471,831 um\ :sup:`2`.
+power`_) are left out of both figures; on that layout they are 49,513 cells of
+476,039 um\ :sup:`2`. Release 1.2's base (commit 11587af) held
+574,675 um\ :sup:`2` at 52.1%.
 
-The die area of release 1.2, 2,419,912 um\ :sup:`2`, lies inside the goal of
+The die area of releases 1.2 and 1.3, 2,419,912 um\ :sup:`2`, lies inside the goal of
 2,400,000 to 2,444,000 um\ :sup:`2` that sign-off holds the block to: 51% to
 53% of release 1.2's 574,670 um\ :sup:`2` of routed cells, over the core less
 the SRAM footprints, plus the die margins. The goal moved with each release's

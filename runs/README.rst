@@ -36,6 +36,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 25    1b91352 release 1.2, fresh clone      +0.632    0         +0.087    22         0     574,675 um2  019_release_1_2.rst
 26    4133f33 whole sign-off, PASS (a, b)   +0.658    0         +0.082    23         0     570,467 um2  022_release_1_3_layout.rst
 27    4133f33 release runs, PASS (a, b)     +0.658    0         +0.082    23         0     570,467 um2  023_release_1_3.rst
+28    5d6c1e2 release 1.3, fresh clone      +0.658    0         +0.082    23         0     570,467 um2  023_release_1_3.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -47,8 +48,9 @@ Overflow is the number of tracks over the adjusted capacity at the last global
 route (run 4 gives the congestion markers that route left, of which there were
 none). In every routed run no gcell edge was short of real tracks.
 
-Run 26 is release 1.3's recorded pair of runs and run 27 its release runs
-(``signoff run --release``, lock compared), stepping B's on the ECO of
+Run 26 is release 1.3's recorded pair of runs, run 27 its release runs
+(``signoff run --release``, lock compared) and run 28 ``make signoff`` in a
+fresh clone of its release commit, stepping B's on the ECO of
 commit c945c10; the trials on the way to its layout, judged on placement,
 global route and the flow's timing, are in ``runs/021_band_attempts.rst``.
 
