@@ -194,8 +194,7 @@ registers; their middles are kept free of cells in global placement.
 Which remedy
 ------------
 
-The remedy this points to is the issue's first: move the coefficient
-registers, their clock gates, write decode and the bin selects (7.28 points)
+The remedy this points to is to move the coefficient registers, their clock gates, write decode and the bin selects (7.28 points)
 out of the band as one group, with the selects beside the registers, so that
 64 selected bits a lane in place of 512 coefficient bits reach the lane. At
 65% the band needs 7,100 um2 less, so the group has room to spare if it can
