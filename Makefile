@@ -7,6 +7,12 @@ include tools/tools.mk
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 
+# The layouts are closed at the 140 MHz grade's clock; both grades sign off
+# the same layouts. The constraints read the functional clk_core period from
+# CLK_CORE_PERIOD (constraints/habu_sdu_period.tcl), and every stage's stamp
+# holds it, so a change of period rebuilds from synthesis.
+export CLK_CORE_PERIOD := 7.142
+
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 STAMPS := $(FLOW_DIR)/stamps
@@ -42,7 +48,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
-	$(call write_stamp,$(SYNTH_RUN))
+	$(call write_stamp,$(SYNTH_RUN) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_RUN) out $@ reports $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -74,7 +80,7 @@ $(STEPPING_B_RTL): $(STEPPING_B_MANIFEST) ;
 
 # Flow: netlist read in
 $(STAMPS)/synth.sha256: FORCE $(NETLIST) $(CONSTRAINTS) flow/post_synth.tcl $(FLOW_CONFIG)
-	$(call write_stamp,synth)
+	$(call write_stamp,synth CLK_CORE_PERIOD=$(CLK_CORE_PERIOD))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256 | $(NETLIST)
 	$(ORFS) do-yosys do-1_synth
@@ -239,15 +245,20 @@ floorplan-check: $(RESULTS)/3_place.odb
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl
 	DESIGN_FILE=$(RESULTS)/3_place.odb UTILIZATION_BAND="$(PLACED_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
 
-# Continuous integration: model and bench, sign-off's function checks, the
-# flow through placement with the early sign-off, the floorplan checks and
-# equivalence of the placed netlist with the RTL
-SIGNOFF_CONFIG := signoff/habu_sdu.toml
+# Continuous integration: model and bench, sign-off's function checks of
+# both grades, the flow through placement with the early sign-off of both
+# grades, the floorplan checks and equivalence of the placed netlist with the
+# RTL
+SIGNOFF_GRADES := habu_sdu habu_sdu_140
 SIGNOFF_JOBS := 8
 ci: test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(SIGNOFF_JOBS)
+	for grade in $(SIGNOFF_GRADES); do \
+		signoff run signoff/$$grade.toml --only lock,design,bench,coverage,mutants --out build/ci/function_$$grade -j $(SIGNOFF_JOBS) || exit 1; \
+	done
 	$(MAKE) place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/ci/early -j $(SIGNOFF_JOBS)
+	for grade in $(SIGNOFF_GRADES); do \
+		signoff run signoff/$$grade.toml --early $(RESULTS)/3_place.def --out build/ci/early_$$grade -j $(SIGNOFF_JOBS) || exit 1; \
+	done
 	$(MAKE) floorplan-check
 	$(MAKE) equivalence
 
@@ -301,12 +312,19 @@ final-checks: $(RESULTS)/6_final.gds eco
 	echo "final-checks: PASS, every own check of the finished layouts"
 
 # Sign-off: both steppings rebuilt from the committed files, sign-off's whole
-# run of each, and the own checks; every part runs, and any failure fails
+# run of each stepping at each grade (four configurations, two at a time),
+# and the own checks; every part runs, and any failure fails
+SIGNOFF_PARALLEL_JOBS := 7
 signoff: final synth-b eco views
 signoff: stepping-b-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/habu_sdu-a -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=b --out build/signoff/habu_sdu-b -j $(SIGNOFF_JOBS) || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+		signoff run signoff/$$grade.toml --out build/signoff/$$grade-a -j $(SIGNOFF_PARALLEL_JOBS) > build/signoff_$$grade-a.log 2>&1 & pid_a=$$!; \
+		signoff run signoff/$$grade.toml -D variant=b --out build/signoff/$$grade-b -j $(SIGNOFF_PARALLEL_JOBS) > build/signoff_$$grade-b.log 2>&1 & pid_b=$$!; \
+		wait $$pid_a || status=1; \
+		wait $$pid_b || status=1; \
+		for variant in a b; do echo "$$grade-$$variant: $$(tail -1 build/signoff_$$grade-$$variant.log)"; done; \
+	done; \
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 

@@ -1,4 +1,5 @@
-# Both modes; the mode file sets core_period and cfg_period first
+# Both modes; the mode file sources habu_sdu_period.tcl (func_core_period)
+# and sets core_period and cfg_period first
 
 # clk_core
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -38,8 +39,9 @@ set_load 0.020 [get_ports smp_out*]
 
 # rst_n asserts asynchronously and reaches only the first stages of the two
 # reset synchronizers (and every reset pin through the test bypass), so it
-# has no clock. Its wire is bounded by one clk_core period instead.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+# has no clock. Its wire is bounded by one functional clk_core period
+# instead, in both modes.
+set_max_delay $func_core_period -ignore_clock_latency -from [get_ports rst_n]
 
 # Hold on rst_n: its assertion is asynchronous and its release is
 # synchronized by the two-flop stages, so no hold relation exists at the pin.

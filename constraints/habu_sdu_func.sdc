@@ -1,6 +1,8 @@
-# Functional mode: clk_core 120 MHz, clk_cfg 60 MHz
-set core_period 8.333
-set cfg_period 16.666
+# Functional mode: clk_core at the grade's period (CLK_CORE_PERIOD: 8.333 ns
+# at 120 MHz, 7.142 ns at 140 MHz), clk_cfg at twice that, edges aligned
+source constraints/habu_sdu_period.tcl
+set core_period $func_core_period
+set cfg_period [expr {2.0 * $func_core_period}]
 source constraints/habu_sdu_common.tcl
 
 # Test ports in functional mode. The flow leaves them free (FLOW_TEST_PORTS_FREE),

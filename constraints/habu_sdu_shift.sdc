@@ -1,4 +1,6 @@
 # Scan shift mode: both clocks at the tester's 25 MHz
+# (the bound on rst_n stays the functional period's)
+source constraints/habu_sdu_period.tcl
 set core_period 40.0
 set cfg_period 40.0
 source constraints/habu_sdu_common.tcl
