@@ -18,7 +18,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # Synthesis of stepping B from the copy that make stepping-b-sources writes
 $(SYNTH_B_DIR)/inputs.sha256: FORCE $(STEPPING_B_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
-	$(call write_stamp,$(SYNTH_B_RUN))
+	$(call write_stamp,$(SYNTH_B_RUN) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD))
 
 $(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256
 	$(SYNTH_B_RUN) out $@ reports $(SYNTH_B_DIR) > $(SYNTH_B_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_B_DIR)/synth.log; exit 1; }
