@@ -83,6 +83,15 @@ BLOCKS = [
     ("sdu_smp_pipe", "pass-through stages", r"^smp_out$"),
     # top level
     ("top level", "reset synchronizers", r"u_reset_sync_\w+\.release_stage\d$"),
+    # Registers of a unit that no block above names (groups added or renamed
+    # since the blocks were written): the unit's other registers
+    ("sdu_lane", "other registers", r"^u_lane_\d+\."),
+    ("sdu_solver", "other registers", r"^u_solver\."),
+    ("sdu_input", "other registers", r"^u_input\."),
+    ("sdu_bankrd", "other registers", r"^u_bankrd_\d+\."),
+    ("sdu_output", "other registers", r"^u_output\."),
+    ("sdu_regs", "other registers", r"^u_regs\."),
+    ("sdu_axil", "other registers", r"^u_axil\."),
 ]
 
 # Kit cells placed by name rather than by cone: unit, block, pattern on the
