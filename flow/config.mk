@@ -45,7 +45,7 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # 77c2dfc (31,231 cells, with the clock gates) reached 575,513 um2 routed
 # with the planned trees in release 1.1's outline, which was sized for
 # 591,000 (runs/018_release_1_2_layout.rst).
-export FINAL_CELL_AREA = 575500
+export FINAL_CELL_AREA = 581000
 export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
 export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
 
@@ -85,7 +85,12 @@ export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 # distance (160, 400 and 600 um tried) only made the tree deeper, up to 37
 # levels and 2.9 ns of insertion delay at 160 um, against 9 levels and
 # 1.6 ns without it.
-export CTS_CLUSTER_SIZE = 8
+# The tree builder spends skew on timing unless its skew is bounded; the
+# layout is held to 0.15 ns at the registers at the slow corner (the
+# project's clock report), and the bound of 0.09 ns covers the tree and a
+# reserve for routing. CTS_ARGS replaces the stock arguments, so the
+# cluster size of 8 is given here too.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.09
 export PRE_CTS_TCL = flow/clock/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl

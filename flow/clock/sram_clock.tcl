@@ -11,7 +11,7 @@
 # the north banks, so nets up to 1 mm away are taken, and the first buffer
 # drives that wire.
 
-set sram_clock_lead 0.3
+set sram_clock_lead 0.6
 set sram_clock_cell sg13g2_buf_4
 set search_radius 1000.0
 set tree_fanout_limit 8

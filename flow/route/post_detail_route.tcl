@@ -11,11 +11,14 @@
 # back, and only the nets of cells that changed or moved are routed again.
 #
 # setup_target is the setup slack that the specification asks for at the
-# slow corner, +0.60 ns, plus 0.15 ns: on the routed base of release 1.3's
-# first layout this extraction gave the worst path 0.717 ns where sign-off
-# gave it 0.584 ns, 0.133 ns less.
+# slow corner in the 140 MHz grade, at whose clock the layout is closed,
+# +0.05 ns, plus 0.15 ns: on the routed base of release 1.3's first layout
+# this extraction gave the worst path 0.717 ns where sign-off gave it
+# 0.584 ns, 0.133 ns less. (Release 1.3, closed at 8.333 ns, aimed at
+# +0.60 + 0.15 ns; the 120 MHz grade's +0.60 ns follows from +0.05 ns at
+# 7.142 ns, since its period is 1.191 ns longer.)
 
-set setup_target 0.75
+set setup_target 0.20
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 if {![file exists $rules]} {
     error "post_detail_route: extraction rules $rules not found"
