@@ -1,4 +1,9 @@
-# Setup ECO on the routed design
+# Clock tree balance and setup ECO on the routed design
+#
+# First clk_core's tree is balanced on the extraction below by resizing its
+# own buffers (flow/clock/balance_tree.tcl): the tree builder's balance
+# comes apart by 0.2 ns or more once the SRAM clocks hang on the tree and
+# the wires are routed.
 #
 # The flow's repairs time the design on estimated wires; on the routed
 # layout a few paths come out slower than that. Here the routed wires are
@@ -19,6 +24,14 @@
 # 7.142 ns, since its period is 1.191 ns longer.)
 
 set setup_target 0.20
+
+# Hold target at the fast corner: sign-off asks +0.05 ns; this extraction
+# read hold within 5 ps of sign-off's on the 7.142 ns trials
+set hold_target 0.06
+
+# Window of the clock tree's balance on the extraction (the target at the
+# registers is 0.15 ns, by make clock_report)
+set routed_skew_goal 0.08
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 if {![file exists $rules]} {
     error "post_detail_route: extraction rules $rules not found"
@@ -70,7 +83,19 @@ lassign [eco_slack] setup_before hold_before
 puts [format "post_detail_route: extracted setup %.3f ns (slow), hold %.3f ns (fast); target %.2f ns" \
     $setup_before $hold_before $setup_target]
 
-if {$setup_before < $setup_target} {
+# The clock tree balanced on the extraction: its own buffers resized, no
+# cell added, so that the extracted wires stay valid while sizes are tried
+# (flow/clock/balance_tree.tcl). The chosen sizes are taken back and set
+# again once the incremental route has started, so that the router sees
+# them as edits.
+source flow/clock/balance_tree.tcl
+lassign [tree_balance $routed_skew_goal 0.005] tree_added tree_resized tree_skew
+foreach entry $tree_resized {
+    lassign $entry name old_master new_master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $old_master]
+}
+
+if {$setup_before < $setup_target || [llength $tree_resized]} {
     # cell placement and masters before the edit
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -79,7 +104,20 @@ if {$setup_before < $setup_target} {
 
     global_route -start_incremental
     remove_fillers
-    repair_timing -setup -setup_margin $setup_target -sequence "sizeup,swap" -verbose
+    foreach entry $tree_resized {
+        lassign $entry name old_master new_master
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $new_master]
+    }
+    if {$setup_before < $setup_target} {
+        repair_timing -setup -setup_margin $setup_target -sequence "sizeup,swap" -verbose
+    }
+    # The resized tree moves some capture clocks earlier: hold at the fast
+    # corner is repaired again where it fell under its target
+    set hold_now [worst_slack -min -corner fast]
+    puts [format "post_detail_route: hold %.3f ns (fast) after the tree's sizes; target %.2f ns" $hold_now $hold_target]
+    if {$hold_now < $hold_target} {
+        repair_timing -hold -hold_margin $hold_target -verbose
+    }
     detailed_placement
     check_placement -verbose
 

@@ -13,5 +13,12 @@ set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
+# Clock nets at twice the layers' spacing. In the channels between the
+# banks the capture registers' clock nets run beside the read buses, and
+# extracted they came 0.11 ns later than the tree's estimate (coupling),
+# which is most of the skew at the registers.
+create_ndr -name clock_spacing -spacing *2
+assign_ndr -ndr clock_spacing -all_clocks
+
 # Setup repair after global route on the failing paths alone
 source tools/grt_repair.tcl

@@ -1,0 +1,269 @@
+# clk_core's tree balanced at the registers on the extracted layout
+# (procedures; flow/route/post_detail_route.tcl calls tree_balance)
+#
+# The tree builder balances the branches by its own delay model, within
+# 0.08 ns on the 7.142 ns layouts. Extracted, the registers spread over
+# 0.20 to 0.28 ns: the SRAM clocks of flow/clock/sram_clock.tcl load some of
+# the tree's nets, and routed wires differ from the estimate by up to
+# 0.11 ns on a branch (branches in the channels beside the read buses came
+# late, the input stage's early). The target is 0.15 ns at the slow corner
+# (make clock_report). So the routed tree is balanced again here, on the
+# flow's extraction, by its own buffers.
+#
+# Method. The tree is read from the clk_core port down through buffers,
+# inverters and clock gates to the register clock pins; the SRAM clocks,
+# early on purpose, are left out. The registers are to lie in a window of
+# skew_goal below a ceiling, the arrival that all but a small share of them
+# meet. In each round the register furthest outside the window is taken,
+# and the tree buffers above it, from the root down, are tried in turn at
+# other sizes: smaller to make an early register later, larger to make a
+# late one earlier. A size is timed with the registers under the buffer's
+# parent, the only ones it can move, and stays if it lowers their summed
+# distance outside the window and keeps the buffer's output slew under
+# tree_slew_limit; the first buffer, from the root, with such a size takes
+# the best one. A register for which no buffer helps is left, with its
+# branch. The rounds stop when every register is in the window, or none is
+# left to try. Only sizes change, so the extracted wires stay valid while
+# sizes are tried.
+
+set ::tree_sizes {1 2 4 8 16}
+set ::tree_tolerance 0.005
+set ::tree_slew_limit 0.12
+set ::tree_rounds_max 400
+
+proc tree_is_register {inst} {
+    return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+proc tree_is_tree_cell {inst} {
+    if {[string match sram_clock* [$inst getName]]} {
+        return 0
+    }
+    return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+proc tree_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Reads the tree: ::tree_parent(cell or register pin) is the tree cell that
+# drives it ("" at the port net), ::tree_below(cell) the register pins
+# under a cell, ::tree_pins every register pin
+proc tree_read {} {
+    array unset ::tree_parent
+    array unset ::tree_below
+    set ::tree_pins {}
+    set block [ord::get_db_block]
+    set pending [list [list [$block findNet clk_core] ""]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net driver
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set mterm [[$iterm getMTerm] getName]
+            if {[tree_is_register $inst]} {
+                if {$mterm eq "CLK"} {
+                    set pin "[$inst getName]/CLK"
+                    lappend ::tree_pins $pin
+                    set ::tree_parent($pin) $driver
+                }
+            } elseif {[tree_is_tree_cell $inst] && $mterm in {A CLK}} {
+                set name [$inst getName]
+                set ::tree_parent($name) $driver
+                set ::tree_below($name) {}
+                set output [tree_output_net $inst]
+                if {$output ne "NULL"} {
+                    lappend pending [list $output $name]
+                }
+            }
+        }
+    }
+    foreach pin $::tree_pins {
+        set cell $::tree_parent($pin)
+        while {$cell ne ""} {
+            lappend ::tree_below($cell) $pin
+            set cell $::tree_parent($cell)
+        }
+    }
+}
+
+proc tree_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Earliest and latest arrival over some register pins
+proc tree_span_of {pins} {
+    set low 1e9
+    set high -1e9
+    foreach pin $pins {
+        set arrival [tree_arrival $pin]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    return [list $low $high]
+}
+
+# Window violation of some register pins: how far each lies below the
+# window's floor or above its ceiling, summed
+proc tree_violation {pins floor ceiling} {
+    set total 0.0
+    foreach pin $pins {
+        set arrival [tree_arrival $pin]
+        if {$arrival < $floor} {
+            set total [expr {$total + $floor - $arrival}]
+        } elseif {$arrival > $ceiling} {
+            set total [expr {$total + $arrival - $ceiling}]
+        }
+    }
+    return $total
+}
+
+proc tree_scope_pins {scope} {
+    if {$scope eq ""} {
+        return $::tree_pins
+    }
+    return $::tree_below($scope)
+}
+
+proc tree_slew_ok {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            return [expr {[get_property [get_pins $pin] slew_max] <= $::tree_slew_limit}]
+        }
+    }
+    return 1
+}
+
+# Tree cells above a register pin, root first
+proc tree_ancestors {pin} {
+    set chain {}
+    set cell $::tree_parent($pin)
+    while {$cell ne ""} {
+        set chain [linsert $chain 0 $cell]
+        set cell $::tree_parent($cell)
+    }
+    return $chain
+}
+
+# Tries the other sizes of one tree buffer; a size can move only the
+# registers under the buffer's parent, so only those are timed again.
+# Returns the best {violation master} that lowers their window violation
+# by more than the tolerance, or {}
+proc tree_try {name direction floor ceiling} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
+        return {}
+    }
+    set pins [tree_scope_pins $::tree_parent($name)]
+    set before [tree_violation $pins $floor $ceiling]
+    set best {}
+    foreach other $::tree_sizes {
+        if {($direction eq "later" && $other >= $size) || ($direction eq "earlier" && $other <= $size)} {
+            continue
+        }
+        $inst swapMaster [$db findMaster sg13g2_buf_$other]
+        set after [tree_violation $pins $floor $ceiling]
+        set slew_ok [tree_slew_ok $inst]
+        $inst swapMaster [$db findMaster $master]
+        if {$slew_ok && $after < $before - $::tree_tolerance && (![llength $best] || $after < [lindex $best 0])} {
+            set best [list $after sg13g2_buf_$other]
+        }
+    }
+    return $best
+}
+
+# Balances the tree into a window of skew_goal below the ceiling, the
+# arrival that all but ceiling_share of the registers meet. Returns
+# {added resized spread}: the buffers put in (none), the buffers resized
+# as {name old new}, and the registers' spread at the end.
+proc tree_balance {skew_goal ceiling_share} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set resized {}
+    tree_read
+    set arrivals {}
+    foreach pin $::tree_pins {
+        lappend arrivals [list $pin [tree_arrival $pin]]
+    }
+    set arrivals [lsort -real -index 1 $arrivals]
+    set count [llength $arrivals]
+    set low [lindex $arrivals 0 1]
+    set high [lindex $arrivals end 1]
+    set ceiling [lindex $arrivals [expr {min($count - 1, int(ceil($count * (1.0 - $ceiling_share))))}] 1]
+    set floor [expr {$ceiling - $skew_goal}]
+    puts [format "balance_tree: clk_core, %d registers from %.3f to %.3f ns (spread %.3f); window %.3f to %.3f ns" \
+        $count $low $high [expr {$high - $low}] $floor $ceiling]
+    set stuck [dict create]
+    set rounds 0
+    while {$rounds < $::tree_rounds_max} {
+        # The register furthest outside the window
+        set target ""
+        set furthest 0.0
+        foreach pin $::tree_pins {
+            if {[dict exists $stuck $pin]} {
+                continue
+            }
+            set arrival [tree_arrival $pin]
+            if {$floor - $arrival > max($furthest, $::tree_tolerance)} {
+                set furthest [expr {$floor - $arrival}]
+                set target [list $pin later]
+            } elseif {$arrival - $ceiling > max($furthest, $::tree_tolerance)} {
+                set furthest [expr {$arrival - $ceiling}]
+                set target [list $pin earlier]
+            }
+        }
+        if {$target eq ""} {
+            break
+        }
+        lassign $target pin direction
+        set done 0
+        foreach name [tree_ancestors $pin] {
+            set best [tree_try $name $direction $floor $ceiling]
+            if {![llength $best]} {
+                continue
+            }
+            set inst [$block findInst $name]
+            lappend resized [list $name [[$inst getMaster] getName] [lindex $best 1]]
+            $inst swapMaster [$db findMaster [lindex $best 1]]
+            set done 1
+            break
+        }
+        if {!$done} {
+            # No buffer above this register helps: its branch stays as it is
+            set parent $::tree_parent($pin)
+            foreach other [tree_scope_pins $parent] {
+                if {$::tree_parent($other) eq $parent} {
+                    dict set stuck $other 1
+                }
+            }
+            dict set stuck $pin 1
+        }
+        incr rounds
+    }
+    lassign [tree_span_of $::tree_pins] low high
+    set outside 0
+    foreach pin $::tree_pins {
+        set arrival [tree_arrival $pin]
+        if {$arrival < $floor - $::tree_tolerance || $arrival > $ceiling + $::tree_tolerance} {
+            incr outside
+        }
+    }
+    puts [format "balance_tree: %d rounds, %d buffers resized; registers from %.3f to %.3f ns (spread %.3f), %d outside the window" \
+        $rounds [llength $resized] $low $high [expr {$high - $low}] $outside]
+    return [list {} $resized [expr {$high - $low}]]
+}
