@@ -17,7 +17,10 @@ set_global_routing_layer_adjustment Metal5 0.05
 # banks the capture registers' clock nets run beside the read buses, and
 # extracted they came 0.11 ns later than the tree's estimate (coupling),
 # which is most of the skew at the registers.
-create_ndr -name clock_spacing -spacing *2
+# (A layout read back, as by stepping B's ECO, already holds the rule.)
+if {[[ord::get_db_block] findNonDefaultRule clock_spacing] eq "NULL"} {
+    create_ndr -name clock_spacing -spacing *2
+}
 assign_ndr -ndr clock_spacing -all_clocks
 
 # Setup repair after global route on the failing paths alone
