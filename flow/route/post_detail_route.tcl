@@ -95,7 +95,12 @@ foreach entry $tree_resized {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $old_master]
 }
 
-if {$setup_before < $setup_target || [llength $tree_resized]} {
+# One round of edits on the routed layout: the tree's sizes, setup sizing
+# where asked, hold repair where the fast corner's slack is under
+# hold_target; the changed or moved cells placed legally again and only
+# their nets routed again; then a new extraction
+proc eco_round {sizes repair_setup} {
+    set block [ord::get_db_block]
     # cell placement and masters before the edit
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -104,19 +109,17 @@ if {$setup_before < $setup_target || [llength $tree_resized]} {
 
     global_route -start_incremental
     remove_fillers
-    foreach entry $tree_resized {
+    foreach entry $sizes {
         lassign $entry name old_master new_master
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $new_master]
     }
-    if {$setup_before < $setup_target} {
-        repair_timing -setup -setup_margin $setup_target -sequence "sizeup,swap" -verbose
+    if {$repair_setup} {
+        repair_timing -setup -setup_margin $::setup_target -sequence "sizeup,swap" -verbose
     }
-    # The resized tree moves some capture clocks earlier: hold at the fast
-    # corner is repaired again where it fell under its target
     set hold_now [worst_slack -min -corner fast]
-    puts [format "post_detail_route: hold %.3f ns (fast) after the tree's sizes; target %.2f ns" $hold_now $hold_target]
-    if {$hold_now < $hold_target} {
-        repair_timing -hold -hold_margin $hold_target -verbose
+    puts [format "post_detail_route: hold %.3f ns (fast) before routing the edits; target %.2f ns" $hold_now $::hold_target]
+    if {$hold_now < $::hold_target} {
+        repair_timing -hold -hold_margin $::hold_target -verbose
     }
     detailed_placement
     check_placement -verbose
@@ -144,7 +147,7 @@ if {$setup_before < $setup_target || [llength $tree_resized]} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "post_detail_route: $changed cells resized or moved, [dict size $touched] nets routed again"
+    puts "post_detail_route: $changed cells resized, moved or added, [dict size $touched] nets routed again"
 
     filler_placement $::env(FILL_CELLS)
     check_placement
@@ -156,7 +159,23 @@ if {$setup_before < $setup_target || [llength $tree_resized]} {
         error "post_detail_route: nets are left unrouted after the ECO"
     }
 
-    eco_extract $rules $spef
+    eco_extract $::rules $::spef
     lassign [eco_slack] setup_after hold_after
+    puts [format "post_detail_route: after the round setup %.3f ns (slow), hold %.3f ns (fast)" $setup_after $hold_after]
+    return [list $setup_after $hold_after]
+}
+
+# The first round makes the tree's sizes and the setup sizing; routing them
+# moves clocks and wires again, so a second round repairs hold where that
+# left it under its target
+set ::setup_target $setup_target
+set ::hold_target $hold_target
+set ::rules $rules
+set ::spef $spef
+if {$setup_before < $setup_target || [llength $tree_resized] || $hold_before < $hold_target} {
+    lassign [eco_round $tree_resized [expr {$setup_before < $setup_target}]] setup_after hold_after
+    if {$hold_after < $hold_target} {
+        lassign [eco_round {} 0] setup_after hold_after
+    }
     puts [format "post_detail_route: after the ECO setup %.3f ns (slow), hold %.3f ns (fast)" $setup_after $hold_after]
 }
