@@ -126,7 +126,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha256 | $(RESULTS)/5_route.odb
 CLOCK_REPORTS := $(foreach corner,slow fast typ,$(FLOW_DIR)/reports/clock_$(corner).txt)
 clock_report: $(CLOCK_REPORTS)
 
-$(FLOW_DIR)/reports/clock_%.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl
+$(FLOW_DIR)/reports/clock_%.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl flow/route/kit_extraction.tcl
 	@mkdir -p $(@D)
 	CORNER=$* DESIGN_FILE=$(RESULTS)/6_final.odb REPORT_FILE=$@ $(PNR_EXE) -threads 1 -exit scripts/clock_report.tcl > $(@:.txt=.log) 2>&1 \
 		|| { cat $@; rm -f $@; exit 1; }

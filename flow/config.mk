@@ -44,8 +44,12 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # with the netlist that it reads. 575,500 um2: the netlist of RTL commit
 # 77c2dfc (31,231 cells, with the clock gates) reached 575,513 um2 routed
 # with the planned trees in release 1.1's outline, which was sized for
-# 591,000 (runs/018_release_1_2_layout.rst).
-export FINAL_CELL_AREA = 581000
+# 591,000 (runs/018_release_1_2_layout.rst). Release 1.4 keeps this outline
+# and its pins: at 7.142 ns, with the solver rebalanced, the routed cells
+# fill 51.8% of the core less the SRAMs and 64.4% of the centre band,
+# inside 51.5-52.5% and 65% (runs/025). With release 1.3's RTL they filled
+# 52.7% and 65.7%, and a trial one row taller is in runs/025 too.
+export FINAL_CELL_AREA = 575500
 export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
 export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
 

@@ -54,14 +54,17 @@ if {[info exists ::env(SPEF_FILE)]} {
     read_spef $::env(SPEF_FILE)
     set parasitics "SPEF $::env(SPEF_FILE)"
 } elseif {$routed} {
-    # The timer takes the extracted wires only from a SPEF
+    # The timer takes the extracted wires only from a SPEF. The kit's rules,
+    # as the post-route stage extracts: its arrivals agree with sign-off's,
+    # where the platform's rcx_patterns.rules, used before release 1.4, read
+    # the spread at the registers 0.03 to 0.05 ns away from sign-off's on
+    # 7.142 ns trials, either way
+    source flow/route/kit_extraction.tcl
     set spef_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid].spef]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef_file
+    kit_extract $platform/lef/sg13g2_tech.lef $spef_file
     read_spef $spef_file
     file delete $spef_file
-    set parasitics "extracted"
+    set parasitics "extracted with the kit's rules"
 } elseif {[info exists ::env(GLOBAL_ROUTE)]} {
     global_route
     estimate_parasitics -global_routing

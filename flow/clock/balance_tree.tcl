@@ -188,10 +188,11 @@ proc tree_try {name direction floor ceiling} {
 }
 
 # Balances the tree into a window of skew_goal below the ceiling, the
-# arrival that all but ceiling_share of the registers meet. Returns
-# {added resized spread}: the buffers put in (none), the buffers resized
-# as {name old new}, and the registers' spread at the end.
-proc tree_balance {skew_goal ceiling_share} {
+# arrival that all but ceiling_share of the registers meet, or the ceiling
+# given. Returns {added resized spread ceiling}: the buffers put in (none),
+# the buffers resized as {name old new}, the registers' spread at the end,
+# and the ceiling.
+proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set resized {}
@@ -204,7 +205,9 @@ proc tree_balance {skew_goal ceiling_share} {
     set count [llength $arrivals]
     set low [lindex $arrivals 0 1]
     set high [lindex $arrivals end 1]
-    set ceiling [lindex $arrivals [expr {min($count - 1, int(ceil($count * (1.0 - $ceiling_share))))}] 1]
+    if {$ceiling eq ""} {
+        set ceiling [lindex $arrivals [expr {min($count - 1, int(ceil($count * (1.0 - $ceiling_share))))}] 1]
+    }
     set floor [expr {$ceiling - $skew_goal}]
     puts [format "balance_tree: clk_core, %d registers from %.3f to %.3f ns (spread %.3f); window %.3f to %.3f ns" \
         $count $low $high [expr {$high - $low}] $floor $ceiling]
@@ -265,5 +268,5 @@ proc tree_balance {skew_goal ceiling_share} {
     }
     puts [format "balance_tree: %d rounds, %d buffers resized; registers from %.3f to %.3f ns (spread %.3f), %d outside the window" \
         $rounds [llength $resized] $low $high [expr {$high - $low}] $outside]
-    return [list {} $resized [expr {$high - $low}]]
+    return [list {} $resized [expr {$high - $low}] $ceiling]
 }

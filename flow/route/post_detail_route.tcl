@@ -7,8 +7,7 @@
 #
 # The flow's repairs time the design on estimated wires; on the routed
 # layout a few paths come out slower than that. Here the routed wires are
-# extracted with the kit's extraction rules (the OpenRCX rules of the kit's
-# LibreLane set-up, with the cut resistances of the technology LEF), and
+# extracted with the kit's extraction rules (flow/route/kit_extraction.tcl), and
 # where the slow corner's worst setup slack lies under SETUP_TARGET the
 # cells of the paths under it are sized up, by repair_timing with that
 # margin and sizing and pin swaps only, so that no buffer joins. The
@@ -32,42 +31,13 @@ set hold_target 0.06
 # Window of the clock tree's balance on the extraction (the target at the
 # registers is 0.15 ns, by make clock_report)
 set routed_skew_goal 0.08
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-if {![file exists $rules]} {
-    error "post_detail_route: extraction rules $rules not found"
-}
+set eco_rounds_max 4
+source flow/route/kit_extraction.tcl
+set rules [kit_extraction_rules]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
-# Cut resistances of the technology LEF, which the database holds at a
-# tenth of their value
-proc eco_cut_resistances {} {
-    set lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-    set file [open $lef]
-    set layer ""
-    set cut 0
-    set count 0
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            incr count
-        }
-    }
-    close $file
-    if {!$count} {
-        error "post_detail_route: no cut resistance in $lef"
-    }
-}
-
 proc eco_extract {rules spef} {
-    eco_cut_resistances
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+    kit_extract $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -83,16 +53,19 @@ lassign [eco_slack] setup_before hold_before
 puts [format "post_detail_route: extracted setup %.3f ns (slow), hold %.3f ns (fast); target %.2f ns" \
     $setup_before $hold_before $setup_target]
 
-# The clock tree balanced on the extraction: its own buffers resized, no
-# cell added, so that the extracted wires stay valid while sizes are tried
-# (flow/clock/balance_tree.tcl). The chosen sizes are taken back and set
-# again once the incremental route has started, so that the router sees
-# them as edits.
+# The clock tree is balanced on the extraction: its own buffers resized,
+# no cell added, so that the extracted wires stay valid while sizes are
+# tried (flow/clock/balance_tree.tcl). The chosen sizes are taken back and
+# set again once the incremental route has started, so that the router
+# sees them as edits.
 source flow/clock/balance_tree.tcl
-lassign [tree_balance $routed_skew_goal 0.005] tree_added tree_resized tree_skew
-foreach entry $tree_resized {
-    lassign $entry name old_master new_master
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $old_master]
+proc tree_sizes {} {
+    lassign [tree_balance $::routed_skew_goal 0.005 $::tree_ceiling] added resized spread ::tree_ceiling
+    foreach entry $resized {
+        lassign $entry name old_master new_master
+        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $old_master]
+    }
+    return $resized
 }
 
 # One round of edits on the routed layout: the tree's sizes, setup sizing
@@ -165,17 +138,27 @@ proc eco_round {sizes repair_setup} {
     return [list $setup_after $hold_after]
 }
 
-# The first round makes the tree's sizes and the setup sizing; routing them
-# moves clocks and wires again, so a second round repairs hold where that
-# left it under its target
+# Rounds of edits: routing the resized tree's nets moves its clocks again,
+# so each round balances the tree anew on the last extraction, into the
+# window that the first round set (a window that followed the latest
+# registers up would draw the tree later round by round); a round also
+# sizes for setup and repairs hold where these are under their targets.
+# The rounds end when nothing is left to do, or after eco_rounds_max.
 set ::setup_target $setup_target
 set ::hold_target $hold_target
+set ::routed_skew_goal $routed_skew_goal
 set ::rules $rules
 set ::spef $spef
-if {$setup_before < $setup_target || [llength $tree_resized] || $hold_before < $hold_target} {
-    lassign [eco_round $tree_resized [expr {$setup_before < $setup_target}]] setup_after hold_after
-    if {$hold_after < $hold_target} {
-        lassign [eco_round {} 0] setup_after hold_after
+set ::tree_ceiling ""
+set setup_now $setup_before
+set hold_now $hold_before
+set round 0
+while {$round < $eco_rounds_max} {
+    set sizes [tree_sizes]
+    if {![llength $sizes] && $setup_now >= $setup_target && $hold_now >= $hold_target} {
+        break
     }
-    puts [format "post_detail_route: after the ECO setup %.3f ns (slow), hold %.3f ns (fast)" $setup_after $hold_after]
+    incr round
+    lassign [eco_round $sizes [expr {$setup_now < $setup_target}]] setup_now hold_now
 }
+puts [format "post_detail_route: %d rounds; setup %.3f ns (slow), hold %.3f ns (fast)" $round $setup_now $hold_now]
