@@ -118,6 +118,7 @@ module sdu_regs #(
     logic          iodine_max_read_select;
     logic          mu_w_read_select;
     logic          mu_i_read_select;
+    logic [15:0]   mu_read_word;
     logic          register_execute;
     logic          memory_read_wait;
     logic          access_error;
@@ -266,6 +267,19 @@ module sdu_regs #(
             access_error <= 1'b0;
         end else if (access_start) begin
             access_error <= decode_error;
+        end
+    end
+
+    // The addressed coefficient, selected in the decode stage beside the read
+    // selects, so that the 16-way select of the coefficient registers does
+    // not stand in front of read_value. Accesses run one at a time and a
+    // write's strobe falls in its own execute stage, so no coefficient
+    // changes between a read's decode and execute stages.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mu_read_word <= 16'd0;
+        end else if (access_start) begin
+            mu_read_word <= hit_mu_i ? mu_i_flat[16*mu_index +: 16] : mu_w_flat[16*mu_index +: 16];
         end
     end
 
@@ -509,8 +523,7 @@ module sdu_regs #(
                                | ({32{result_count_read_select}} & result_count)
                                | ({32{water_max_read_select}} & {16'd0, water_max})
                                | ({32{iodine_max_read_select}} & {16'd0, iodine_max})
-                               | ({32{mu_w_read_select}} & {16'd0, mu_w_flat[16*mu_index +: 16]})
-                               | ({32{mu_i_read_select}} & {16'd0, mu_i_flat[16*mu_index +: 16]});
+                               | ({32{mu_w_read_select | mu_i_read_select}} & {16'd0, mu_read_word});
 
     // execute stage
     always_ff @(posedge clk or negedge rst_n) begin
