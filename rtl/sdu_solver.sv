@@ -10,8 +10,11 @@
 // apart), so two multipliers serve all eight products: the determinant's in
 // stage 9, the water numerator's in stage 10, the iodine numerator's in
 // stage 11 and the steps in stage 15. These stages lie 1, 2, 3 and 7 cycles
-// after entry and never meet a later solve's. Stage 8's registers hold until
-// stage 11 has read them.
+// after entry and never meet a later solve's. The multipliers take their
+// operands from registers of their own, loaded at the end of the stage before
+// each multiply (stages 8, 9, 10 and 14), so that no operand select lies in
+// front of the multipliers. Stage 8's registers hold until stage 10 has
+// loaded the iodine numerator's operands from them.
 
 module sdu_solver #(
     parameter int NUM_LANES = 1
@@ -54,9 +57,18 @@ module sdu_solver #(
     // Step scale: 25 - JAC_SHIFT - RCP_FRAC - 35 of the model
     localparam logic signed [7:0] STEP_EXPONENT = -8'sd43;
 
-    // Stage 16 shifts the step product left by this much, then right by the
-    // scale amount, so that one right shifter serves both signs of the exponent
+    // Range of the step exponent
+    localparam logic signed [7:0] EXPONENT_MIN = -8'sd62;
     localparam logic signed [7:0] EXPONENT_MAX = 8'sd29;
+
+    // Stage 16 takes the 36-bit step product times 2^exponent, floored and
+    // saturated to 18 bits signed. Above an exponent of 17 every product but
+    // 0 saturates, and below -35 every product gives 0 or -1, so stage 15
+    // clamps the exponent to [-36, 18]. Stage 16 appends 18 zeros to the
+    // product and shifts it right by 18 less the clamped exponent, so that
+    // one right shifter serves both signs of the exponent.
+    localparam logic signed [7:0] SCALE_EXPONENT_MIN = -8'sd36;
+    localparam logic signed [7:0] SCALE_EXPONENT_MAX = 8'sd18;
 
     // stage valids and clocks
     logic [15:8]              stage_enable;
@@ -83,17 +95,33 @@ module sdu_solver #(
     logic [5:0]               jac_length;
     logic [5:0]               jac_zeros;
     logic signed [5:0]        jac_shift;
+    logic [17:0]              n00;
+    logic [17:0]              n01;
+    logic [17:0]              n10;
+    logic [17:0]              n11;
     logic [17:0]              n00_s8;
     logic [17:0]              n01_s8;
     logic [17:0]              n10_s8;
     logic [17:0]              n11_s8;
-    logic signed [17:0]       r_top_s8;
-    logic signed [17:0]       r_bot_s8;
+    logic signed [20:0]       res_top_s8;
+    logic signed [20:0]       res_bot_s8;
     logic [4:0]               res_shift_s8;
     logic signed [5:0]        jac_shift_s8;
     logic                     slot_s8;
 
     // shared multipliers
+    logic                     load_det;
+    logic                     load_num_w;
+    logic                     load_num_i;
+    logic                     load_step;
+    logic                     operand_enable;
+    logic                     operand_clk;
+    logic signed [17:0]       r_top;
+    logic signed [17:0]       r_bot;
+    logic signed [18:0]       operand_a_left;
+    logic signed [18:0]       operand_a_right;
+    logic signed [18:0]       operand_b_left;
+    logic signed [18:0]       operand_b_right;
     logic signed [18:0]       multiplier_a_left;
     logic signed [18:0]       multiplier_a_right;
     logic signed [18:0]       multiplier_b_left;
@@ -164,21 +192,25 @@ module sdu_solver #(
     logic                     slot_s13;
 
     // stage 14
-    logic [17:0]              rcp_s14;
-    logic signed [18:0]       step_w_s14;
-    logic signed [18:0]       step_i_s14;
+    logic [17:0]              rcp;
+    logic signed [18:0]       step_w;
+    logic signed [18:0]       step_i;
     logic signed [7:0]        exponent_s14;
     logic                     range_s14;
     logic                     slot_s14;
 
     // stage 15
+    logic signed [7:0]        scale_exponent;
     logic signed [35:0]       product_w_s15;
     logic signed [35:0]       product_i_s15;
-    logic [6:0]               scale_shift_s15;
+    logic [5:0]               scale_shift_s15;
 
     // stage 16
-    logic signed [64:0]       delta_w_wide;
-    logic signed [64:0]       delta_i_wide;
+    logic [34:0]              overflow_mask;
+    logic                     overflow_w;
+    logic                     overflow_i;
+    logic signed [17:0]       scaled_w;
+    logic signed [17:0]       scaled_i;
     logic signed [17:0]       delta_w;
     logic signed [17:0]       delta_i;
     logic [15:0]              current_tw;
@@ -193,17 +225,6 @@ module sdu_solver #(
             if (value[index]) begin
                 bit_length = 6'(index + 1);
             end
-        end
-    endfunction
-
-    // Saturation of the scaled step to 18 bits, signed
-    function automatic logic signed [17:0] saturate_delta(input logic signed [64:0] value);
-        if (value > 65'sd131071) begin
-            saturate_delta = 18'sd131071;
-        end else if (value < -65'sd131072) begin
-            saturate_delta = -18'sd131072;
-        end else begin
-            saturate_delta = 18'(value);
         end
     endfunction
 
@@ -246,6 +267,23 @@ module sdu_solver #(
         );
     end
 
+    // The multipliers' operand registers load at the end of the stage before
+    // each multiply: the determinant's operands in stage 8, the water
+    // numerator's in stage 9, the iodine numerator's in stage 10 and the
+    // steps' in stage 14
+    assign load_det = |handoff_valid;
+    assign load_num_w = stage_valid[8];
+    assign load_num_i = stage_valid[9];
+    assign load_step = stage_valid[13];
+    assign operand_enable = load_det | load_num_w | load_num_i | load_step;
+
+    sdu_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_enable),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
     // Stage 8: lane select. The stage registers load only with a valid
     // hand-off, so the lane number alone selects.
     assign lane_in = (NUM_LANES > 1) ? handoff_valid[NUM_LANES-1] : 1'b0;
@@ -275,7 +313,9 @@ module sdu_solver #(
         end
     end
 
-    // Stage 8: residuals at the sums' scale of 2^-32, normalized together to 18 bits signed
+    // Stage 8: residuals at the sums' scale of 2^-32, normalized together to
+    // 18 bits signed by res_shift; stage 8 shifts by its multiple of 4 and
+    // stages 9 and 10 by the rest
     assign res_top = $signed(38'({m_top_in, 8'd0}) - 38'(sum_top_in));
     assign res_bot = $signed(38'({m_bot_in, 8'd0}) - 38'(sum_bot_in));
     assign res_magnitude = 37'(res_top ^ {38{res_top[37]}}) | 37'(res_bot ^ {38{res_bot[37]}});
@@ -288,49 +328,56 @@ module sdu_solver #(
     assign jac_zeros = 6'd37 - jac_length;
     assign jac_shift = (jac_length == 6'd0) ? 6'sd0 : $signed(jac_length - 6'd18);
 
+    assign n00 = 18'((54'(jac_top_w_in) << (17 + jac_zeros)) >> 36);
+    assign n01 = 18'((54'(jac_top_i_in) << (17 + jac_zeros)) >> 36);
+    assign n10 = 18'((54'(jac_bot_w_in) << (17 + jac_zeros)) >> 36);
+    assign n11 = 18'((54'(jac_bot_i_in) << (17 + jac_zeros)) >> 36);
+
     always_ff @(posedge stage_clk[8]) begin
-        n00_s8 <= 18'((54'(jac_top_w_in) << (17 + jac_zeros)) >> 36);
-        n01_s8 <= 18'((54'(jac_top_i_in) << (17 + jac_zeros)) >> 36);
-        n10_s8 <= 18'((54'(jac_bot_w_in) << (17 + jac_zeros)) >> 36);
-        n11_s8 <= 18'((54'(jac_bot_i_in) << (17 + jac_zeros)) >> 36);
-        r_top_s8 <= 18'(res_top >>> res_shift);
-        r_bot_s8 <= 18'(res_bot >>> res_shift);
+        n00_s8 <= n00;
+        n01_s8 <= n01;
+        n10_s8 <= n10;
+        n11_s8 <= n11;
+        res_top_s8 <= 21'(res_top >>> {res_shift[4:2], 2'b00});
+        res_bot_s8 <= 21'(res_bot >>> {res_shift[4:2], 2'b00});
         res_shift_s8 <= res_shift;
         jac_shift_s8 <= jac_shift;
         slot_s8 <= slot_in;
     end
 
-    // Shared multipliers: operands chosen by the stage that holds a solve,
-    // all as 19-bit signed values
-    always_comb begin
-        multiplier_a_left = '0;
-        multiplier_a_right = '0;
-        multiplier_b_left = '0;
-        multiplier_b_right = '0;
-        if (stage_valid[8]) begin
-            multiplier_a_left = $signed({1'b0, n00_s8});
-            multiplier_a_right = $signed({1'b0, n11_s8});
-            multiplier_b_left = $signed({1'b0, n01_s8});
-            multiplier_b_right = $signed({1'b0, n10_s8});
-        end
-        if (stage_valid[9]) begin
-            multiplier_a_left = $signed({1'b0, n11_s8});
-            multiplier_a_right = 19'(r_top_s8);
-            multiplier_b_left = $signed({1'b0, n01_s8});
-            multiplier_b_right = 19'(r_bot_s8);
-        end
-        if (stage_valid[10]) begin
-            multiplier_a_left = $signed({1'b0, n00_s8});
-            multiplier_a_right = 19'(r_bot_s8);
-            multiplier_b_left = $signed({1'b0, n10_s8});
-            multiplier_b_right = 19'(r_top_s8);
-        end
-        if (stage_valid[14]) begin
-            multiplier_a_left = step_w_s14;
-            multiplier_a_right = $signed({1'b0, rcp_s14});
-            multiplier_b_left = step_i_s14;
-            multiplier_b_right = $signed({1'b0, rcp_s14});
-        end
+    // Stages 9 and 10: the residuals as the numerators' operands, r_top and
+    // r_bot of the specification. Stage 8 has shifted them right by res_shift
+    // less its two low bits, and the remaining shift by 0 to 3 follows here.
+    assign r_top = 18'(res_top_s8 >>> res_shift_s8[1:0]);
+    assign r_bot = 18'(res_bot_s8 >>> res_shift_s8[1:0]);
+
+    // Shared multipliers: next operands, all as 19-bit signed values, chosen
+    // by the stage that loads them (at most one a cycle): the determinant's
+    // from stage 8's normalized Jacobian, the numerators' from stage 8's
+    // registers, the steps' from stage 14's reciprocal and signed steps
+    assign operand_a_left = ({19{load_det}} & {1'b0, n00})
+                          | ({19{load_num_w}} & {1'b0, n11_s8})
+                          | ({19{load_num_i}} & {1'b0, n00_s8})
+                          | ({19{load_step}} & step_w);
+    assign operand_a_right = ({19{load_det}} & {1'b0, n11})
+                           | ({19{load_num_w}} & 19'(r_top))
+                           | ({19{load_num_i}} & 19'(r_bot))
+                           | ({19{load_step}} & {1'b0, rcp});
+    assign operand_b_left = ({19{load_det}} & {1'b0, n01})
+                          | ({19{load_num_w}} & {1'b0, n01_s8})
+                          | ({19{load_num_i}} & {1'b0, n10_s8})
+                          | ({19{load_step}} & step_i);
+    assign operand_b_right = ({19{load_det}} & {1'b0, n10})
+                           | ({19{load_num_w}} & 19'(r_bot))
+                           | ({19{load_num_i}} & 19'(r_top))
+                           | ({19{load_step}} & {1'b0, rcp});
+
+    // Shared multipliers: operand registers
+    always_ff @(posedge operand_clk) begin
+        multiplier_a_left <= operand_a_left;
+        multiplier_a_right <= operand_a_right;
+        multiplier_b_left <= operand_b_left;
+        multiplier_b_right <= operand_b_right;
     end
 
     assign multiplier_a_product = 38'(multiplier_a_left) * 38'(multiplier_a_right);
@@ -361,7 +408,10 @@ module sdu_solver #(
     assign det_magnitude = 36'(det_negative ? -det_s10 : det_s10);
     assign det_zeros = 6'd36 - bit_length(37'(det_magnitude));
     assign det_out_of_range = det_zeros > 6'd16;
-    assign det_normalized = 16'((det_magnitude << det_zeros) >> 19);
+
+    // Stage 11: the normalized value is used only in range, where the shift
+    // is at most 16, so the shifter takes the five low bits of det_zeros
+    assign det_normalized = 16'((det_magnitude << det_zeros[4:0]) >> 19);
 
     // Stage 11: water numerator, iodine numerator products
     always_ff @(posedge stage_clk[11]) begin
@@ -495,35 +545,85 @@ module sdu_solver #(
         slot_s13 <= slot_s12;
     end
 
-    // Stage 14: subtract; step signs follow the determinant's
-    always_ff @(posedge stage_clk[14]) begin
-        rcp_s14 <= rcp_value_s13 - 18'(rcp_correction_s13);
+    // Stage 14: subtract; step signs follow the determinant's. The
+    // reciprocal and the steps go to the multipliers' operand registers.
+    assign rcp = rcp_value_s13 - 18'(rcp_correction_s13);
+
+    always_comb begin
         if (negative_s13) begin
-            step_w_s14 <= -19'(step_w_s13);
-            step_i_s14 <= -19'(step_i_s13);
+            step_w = -19'(step_w_s13);
+            step_i = -19'(step_i_s13);
         end else begin
-            step_w_s14 <= 19'(step_w_s13);
-            step_i_s14 <= 19'(step_i_s13);
+            step_w = 19'(step_w_s13);
+            step_i = 19'(step_i_s13);
         end
+    end
+
+    always_ff @(posedge stage_clk[14]) begin
         exponent_s14 <= exponent_s13;
         range_s14 <= range_s13;
         slot_s14 <= slot_s13;
+    end
+
+    // Stage 15: step exponent clamped to the range that stage 16 resolves
+    always_comb begin
+        if (exponent_s14 > SCALE_EXPONENT_MAX) begin
+            scale_exponent = SCALE_EXPONENT_MAX;
+        end else if (exponent_s14 < SCALE_EXPONENT_MIN) begin
+            scale_exponent = SCALE_EXPONENT_MIN;
+        end else begin
+            scale_exponent = exponent_s14;
+        end
     end
 
     // Stage 15: step multiplies
     always_ff @(posedge stage_clk[15]) begin
         product_w_s15 <= 36'(multiplier_a_product);
         product_i_s15 <= 36'(multiplier_b_product);
-        scale_shift_s15 <= 7'(EXPONENT_MAX - exponent_s14);
+        scale_shift_s15 <= 6'(SCALE_EXPONENT_MAX - scale_exponent);
         upd_range <= range_s14;
         upd_slot <= slot_s14;
     end
 
-    // Stage 16: product times 2^exponent, floored, saturated to 18 bits
-    assign delta_w_wide = $signed({product_w_s15, 29'd0}) >>> scale_shift_s15;
-    assign delta_i_wide = $signed({product_i_s15, 29'd0}) >>> scale_shift_s15;
-    assign delta_w = saturate_delta(delta_w_wide);
-    assign delta_i = saturate_delta(delta_i_wide);
+    // Stage 16: product times 2^exponent, floored, low 18 bits
+    assign scaled_w = 18'($signed({product_w_s15, 18'd0}) >>> scale_shift_s15);
+    assign scaled_i = 18'($signed({product_i_s15, 18'd0}) >>> scale_shift_s15);
+
+    // Stage 16: the scaled product leaves 18 bits signed when a product bit
+    // at or above bit (scale amount - 1) differs from the sign, or, at a
+    // scale amount of 0, when the product is negative (the appended zero at
+    // bit 17 then differs from the sign). The mask holds the bits to compare.
+    always_comb begin
+        for (int index = 0; index < 35; index++) begin
+            overflow_mask[index] = 6'(index + 1) >= scale_shift_s15;
+        end
+    end
+
+    assign overflow_w = |(overflow_mask & (product_w_s15[34:0] ^ {35{product_w_s15[35]}}))
+                      | ((scale_shift_s15 == 6'd0) & product_w_s15[35]);
+    assign overflow_i = |(overflow_mask & (product_i_s15[34:0] ^ {35{product_i_s15[35]}}))
+                      | ((scale_shift_s15 == 6'd0) & product_i_s15[35]);
+
+    // Stage 16: saturation to 18 bits signed
+    always_comb begin
+        if (!overflow_w) begin
+            delta_w = scaled_w;
+        end else if (product_w_s15[35]) begin
+            delta_w = -18'sd131072;
+        end else begin
+            delta_w = 18'sd131071;
+        end
+    end
+
+    always_comb begin
+        if (!overflow_i) begin
+            delta_i = scaled_i;
+        end else if (product_i_s15[35]) begin
+            delta_i = -18'sd131072;
+        end else begin
+            delta_i = 18'sd131071;
+        end
+    end
 
     // Stage 16: subtract from the slot's estimates, clamp to [0, max]
     always_comb begin
@@ -570,7 +670,7 @@ module sdu_solver #(
         else $error("two hand-offs in one cycle");
 
     // The shared multipliers serve one stage a cycle, and stage 8's
-    // registers hold until stage 11 has read them
+    // registers hold until stage 10 has loaded the operands from them
     assert property (@(posedge clk) disable iff (!rst_n)
                      $onehot0({stage_valid[8], stage_valid[9], stage_valid[10], stage_valid[14]}))
         else $error("two stages on the shared multipliers");
@@ -579,9 +679,35 @@ module sdu_solver #(
                      |handoff_valid |-> !(stage_valid[8] || stage_valid[9] || stage_valid[10]))
         else $error("hand-off while stage 8 is still read");
 
-    // The scale amount covers the exponent's whole range
+    // The operand registers load for one product pair a cycle, and in the
+    // stages that multiply they hold that stage's operands
     assert property (@(posedge clk) disable iff (!rst_n)
-                     stage_valid[14] |-> (exponent_s14 >= -8'sd62) && (exponent_s14 <= EXPONENT_MAX))
+                     $onehot0({load_det, load_num_w, load_num_i, load_step}))
+        else $error("two product pairs load the multipliers' operands");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     stage_valid[8] |-> multiplier_a_left == {1'b0, n00_s8} && multiplier_a_right == {1'b0, n11_s8}
+                                        && multiplier_b_left == {1'b0, n01_s8} && multiplier_b_right == {1'b0, n10_s8})
+        else $error("determinant operands differ from stage 8's registers");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     stage_valid[9] |-> multiplier_a_left == {1'b0, n11_s8} && multiplier_a_right == 19'(r_top)
+                                        && multiplier_b_left == {1'b0, n01_s8} && multiplier_b_right == 19'(r_bot))
+        else $error("water numerator operands differ from stage 8's registers");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     stage_valid[10] |-> multiplier_a_left == {1'b0, n00_s8} && multiplier_a_right == 19'(r_bot)
+                                         && multiplier_b_left == {1'b0, n10_s8} && multiplier_b_right == 19'(r_top))
+        else $error("iodine numerator operands differ from stage 8's registers");
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     stage_valid[14] |-> multiplier_a_left == $past(step_w) && multiplier_a_right == {1'b0, $past(rcp)}
+                                         && multiplier_b_left == $past(step_i) && multiplier_b_right == {1'b0, $past(rcp)})
+        else $error("step operands differ from stage 14's reciprocal and steps");
+
+    // The step exponent stays in its range
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     stage_valid[14] |-> (exponent_s14 >= EXPONENT_MIN) && (exponent_s14 <= EXPONENT_MAX))
         else $error("step exponent %0d out of range", exponent_s14);
 
     initial begin
