@@ -92,7 +92,6 @@ module sdu_solver #(
     logic [5:0]               res_length;
     logic [4:0]               res_shift;
     logic [36:0]              jac_any;
-    logic [5:0]               jac_length;
     logic [5:0]               jac_zeros;
     logic signed [5:0]        jac_shift;
     logic [17:0]              n00;
@@ -218,6 +217,16 @@ module sdu_solver #(
     logic signed [18:0]       difference_w;
     logic signed [18:0]       difference_i;
 
+    // Leading zeros of a 37-bit value, 37 for 0
+    function automatic logic [5:0] leading_zeros(input logic [36:0] value);
+        leading_zeros = 6'd37;
+        for (int index = 0; index < 37; index++) begin
+            if (value[index]) begin
+                leading_zeros = 6'(36 - index);
+            end
+        end
+    endfunction
+
     // Bits of an unsigned value, 0 for 0
     function automatic logic [5:0] bit_length(input logic [36:0] value);
         bit_length = 6'd0;
@@ -324,14 +333,15 @@ module sdu_solver #(
 
     // Stage 8: Jacobian normalized together, leading one to bit 17
     assign jac_any = jac_top_w_in | jac_top_i_in | jac_bot_w_in | jac_bot_i_in;
-    assign jac_length = bit_length(jac_any);
-    assign jac_zeros = 6'd37 - jac_length;
-    assign jac_shift = (jac_length == 6'd0) ? 6'sd0 : $signed(jac_length - 6'd18);
+    assign jac_zeros = leading_zeros(jac_any);
+    assign jac_shift = (jac_zeros == 6'd37) ? 6'sd0 : $signed(6'd19 - jac_zeros);
 
-    assign n00 = 18'((54'(jac_top_w_in) << (17 + jac_zeros)) >> 36);
-    assign n01 = 18'((54'(jac_top_i_in) << (17 + jac_zeros)) >> 36);
-    assign n10 = 18'((54'(jac_bot_w_in) << (17 + jac_zeros)) >> 36);
-    assign n11 = 18'((54'(jac_bot_i_in) << (17 + jac_zeros)) >> 36);
+    // Stage 8: each sum shifted left by the common leading zeros, which
+    // keeps it within 37 bits, and its bits 36 to 19 taken
+    assign n00 = 18'((jac_top_w_in << jac_zeros) >> 19);
+    assign n01 = 18'((jac_top_i_in << jac_zeros) >> 19);
+    assign n10 = 18'((jac_bot_w_in << jac_zeros) >> 19);
+    assign n11 = 18'((jac_bot_i_in << jac_zeros) >> 19);
 
     always_ff @(posedge stage_clk[8]) begin
         n00_s8 <= n00;
