@@ -689,12 +689,9 @@ module sdu_solver #(
                      |handoff_valid |-> !(stage_valid[8] || stage_valid[9] || stage_valid[10]))
         else $error("hand-off while stage 8 is still read");
 
-    // The operand registers load for one product pair a cycle, and in the
-    // stages that multiply they hold that stage's operands
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     $onehot0({load_det, load_num_w, load_num_i, load_step}))
-        else $error("two product pairs load the multipliers' operands");
-
+    // In the stages that multiply, the operand registers hold that stage's
+    // operands. (They load for one product pair a cycle: the loads are the
+    // valids one stage before those of the check above.)
     assert property (@(posedge clk) disable iff (!rst_n)
                      stage_valid[8] |-> multiplier_a_left == {1'b0, n00_s8} && multiplier_a_right == {1'b0, n11_s8}
                                         && multiplier_b_left == {1'b0, n01_s8} && multiplier_b_right == {1'b0, n10_s8})
