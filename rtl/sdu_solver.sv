@@ -57,10 +57,6 @@ module sdu_solver #(
     // Step scale: 25 - JAC_SHIFT - RCP_FRAC - 35 of the model
     localparam logic signed [7:0] STEP_EXPONENT = -8'sd43;
 
-    // Range of the step exponent
-    localparam logic signed [7:0] EXPONENT_MIN = -8'sd62;
-    localparam logic signed [7:0] EXPONENT_MAX = 8'sd29;
-
     // Stage 16 takes the 36-bit step product times 2^exponent, floored and
     // saturated to 18 bits signed. Above an exponent of 17 every product but
     // 0 saturates, and below -35 every product gives 0 or -1, so stage 15
@@ -603,6 +599,9 @@ module sdu_solver #(
     // at or above bit (scale amount - 1) differs from the sign, or, at a
     // scale amount of 0, when the product is negative (the appended zero at
     // bit 17 then differs from the sign). The mask holds the bits to compare.
+    // The term for a scale amount of 0 decides only a product of -1, which
+    // the reciprocal's least value (see the assertion below) rules out; it
+    // stays so that stage 16 is exact for any 36-bit product.
     always_comb begin
         for (int index = 0; index < 35; index++) begin
             overflow_mask[index] = 6'(index + 1) >= scale_shift_s15;
@@ -690,32 +689,36 @@ module sdu_solver #(
         else $error("hand-off while stage 8 is still read");
 
     // In the stages that multiply, the operand registers hold that stage's
-    // operands. (They load for one product pair a cycle: the loads are the
+    // operands (compared with ===, so that unknown operands in a four-state
+    // run with unloaded memories do not count as a miss). (They load for one product pair a cycle: the loads are the
     // valids one stage before those of the check above.)
     assert property (@(posedge clk) disable iff (!rst_n)
-                     stage_valid[8] |-> multiplier_a_left == {1'b0, n00_s8} && multiplier_a_right == {1'b0, n11_s8}
-                                        && multiplier_b_left == {1'b0, n01_s8} && multiplier_b_right == {1'b0, n10_s8})
+                     stage_valid[8] |-> multiplier_a_left === {1'b0, n00_s8} && multiplier_a_right === {1'b0, n11_s8}
+                                        && multiplier_b_left === {1'b0, n01_s8} && multiplier_b_right === {1'b0, n10_s8})
         else $error("determinant operands differ from stage 8's registers");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     stage_valid[9] |-> multiplier_a_left == {1'b0, n11_s8} && multiplier_a_right == 19'(r_top)
-                                        && multiplier_b_left == {1'b0, n01_s8} && multiplier_b_right == 19'(r_bot))
+                     stage_valid[9] |-> multiplier_a_left === {1'b0, n11_s8} && multiplier_a_right === 19'(r_top)
+                                        && multiplier_b_left === {1'b0, n01_s8} && multiplier_b_right === 19'(r_bot))
         else $error("water numerator operands differ from stage 8's registers");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     stage_valid[10] |-> multiplier_a_left == {1'b0, n00_s8} && multiplier_a_right == 19'(r_bot)
-                                         && multiplier_b_left == {1'b0, n10_s8} && multiplier_b_right == 19'(r_top))
+                     stage_valid[10] |-> multiplier_a_left === {1'b0, n00_s8} && multiplier_a_right === 19'(r_bot)
+                                         && multiplier_b_left === {1'b0, n10_s8} && multiplier_b_right === 19'(r_top))
         else $error("iodine numerator operands differ from stage 8's registers");
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     stage_valid[14] |-> multiplier_a_left == $past(step_w) && multiplier_a_right == {1'b0, $past(rcp)}
-                                         && multiplier_b_left == $past(step_i) && multiplier_b_right == {1'b0, $past(rcp)})
+                     stage_valid[14] |-> multiplier_a_left === $past(step_w) && multiplier_a_right === {1'b0, $past(rcp)}
+                                         && multiplier_b_left === $past(step_i) && multiplier_b_right === {1'b0, $past(rcp)})
         else $error("step operands differ from stage 14's reciprocal and steps");
 
-    // The step exponent stays in its range
+    // The reciprocal is at least 94,548 (2^17 log2(e) / 2, the table's
+    // value at the top of its octave), so a step product that is not zero
+    // has at least that magnitude; stage 16's saturation term for a shift
+    // of zero rests on it
     assert property (@(posedge clk) disable iff (!rst_n)
-                     stage_valid[14] |-> (exponent_s14 >= EXPONENT_MIN) && (exponent_s14 <= EXPONENT_MAX))
-        else $error("step exponent %0d out of range", exponent_s14);
+                     stage_valid[13] |-> rcp >= 18'd94548)
+        else $error("reciprocal %0d under its least value", rcp);
 
     initial begin
         assert (NUM_LANES >= 1 && NUM_LANES <= 2)

@@ -47,7 +47,8 @@ BLOCKS = [
     # solver
     ("sdu_solver", "stage valids", r"u_solver\.(stage_valid|upd_valid)$"),
     ("sdu_solver", "stage 8: Jacobian normalizer", r"u_solver\.(n\d\d|jac_shift)_s8$"),
-    ("sdu_solver", "stage 8: residuals", r"u_solver\.(r_top|r_bot|res_shift|slot)_s8$"),
+    ("sdu_solver", "stage 8: residuals", r"u_solver\.(r_top|r_bot|res_top|res_bot|res_shift|slot)_s8$"),
+    ("sdu_solver", "multiplier operand registers (loaded in stages 8, 9, 10, 14)", r"u_solver\.multiplier_[ab]_(left|right)$"),
     ("sdu_solver", "stage 9: multiplies", r"u_solver\.\w+_s9$"),
     ("sdu_solver", "stage 10: subtracts", r"u_solver\.\w+_s10$"),
     ("sdu_solver", "stage 11: normalization", r"u_solver\.\w+_s11$"),

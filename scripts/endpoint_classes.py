@@ -31,6 +31,9 @@ LOOP_STAGES = [
 ]
 for stage in range(8, 16):
     LOOP_STAGES.append((stage, r"^u_solver\.\w+_s%d\b" % stage))
+# The multipliers' operand registers, loaded at the end of stages 8, 9, 10
+# and 14 (one class, since the register does not tell the stage)
+LOOP_STAGES.append(("8, 9, 10, 14 (multiplier operand registers)", r"^u_solver\.multiplier_[ab]_(left|right)\b"))
 
 
 def bank_of(start):
@@ -68,7 +71,7 @@ def classify(row):
     register = end.rsplit("/", 1)[0]
     for stage, pattern in LOOP_STAGES:
         if re.match(pattern, register):
-            return "loop stage %d" % stage
+            return "loop stage %s" % stage
     if register.startswith("u_solver."):
         return "other solver stages"
     if register.startswith("u_input.") or register.startswith("u_output."):
