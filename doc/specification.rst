@@ -7,19 +7,24 @@ acquisition processor. For every ray it receives two transmissions, measured
 behind the top and the bottom detector layer and already normalized to the air
 scan, and it returns the water and iodine path lengths that explain both. It
 does this by inverting a calibrated energy-integrating forward model with three
-Gauss-Newton iterations per ray. The block runs at 120 MHz in IHP SG13G2 as one
-flat level of about 33,000 cells and nine SRAMs. Synthesis of the RTL of
-commit d8cc024 gives 33,213 standard cells, against the 33,000 planned
-(``runs/011_area_recovery.rst``). It is built in two steppings, the base
-stepping and stepping B, which is a metal-only change of the base layout with
-its RTL changes kept as a patch (see `Stepping B`_).
+Gauss-Newton iterations per ray. The block runs in IHP SG13G2 as one flat
+level of about 33,000 cells and nine SRAMs, in two speed grades from one
+layout a stepping: the specification's 120 MHz grade and a 140 MHz grade
+(`Clocking`_). It is built in two steppings, the base stepping and stepping
+B, which is a metal-only change of the base layout with its RTL changes kept
+as a patch (see `Stepping B`_).
 
-This document describes release 1.1. Release 1.0, whose layouts are those of
-commit 849820e, carried a 33-bit exponential in the lane and had eight
-multipliers in the solver. Its synthesis gave 46,306 standard cells (commit
-7029d35, ``runs/008_cell_breakdown.rst``), and its floorplan had wider
-channels and the grid SRAM in the centre. Where a figure below is release
-1.0's, the text says so.
+This document describes release 1.4, whose RTL is that of commit aec992f
+(RTL freeze 1.4): release 1.3's function, schedule, register map, ports and
+stepping-B change, with the solver's stages rebalanced for 7.142 ns and the
+register block's coefficient read moved into its decode stage
+(``runs/024_feasibility_140.rst``, ``runs/025_release_1_4_layout.rst``).
+Synthesis of that RTL at 7.142 ns gives 30,982 standard cells and nine SRAMs. Release 1.0,
+whose layouts are those of commit 849820e, carried a 33-bit exponential in
+the lane and had eight multipliers in the solver (46,306 standard cells,
+``runs/008_cell_breakdown.rst``); release 1.1's RTL gave 33,213 standard
+cells (commit d8cc024, ``runs/011_area_recovery.rst``). Where a figure below
+is an earlier release's, the text says so.
 
 The ports, the register map and every outcome seen at them are specified in
 the `interface specification <interface.rst>`_. The bit-exact model in
