@@ -149,8 +149,11 @@ estimate_parasitics -placement
 set buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set first_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set near_distance 100.0
-# Slow corner; about 0.13 ns at the typical one, under sign-off's 0.15 ns
-set chain_slew_limit 0.18
+# Slow corner, on the flow's estimate. Extracted, the long wire to the SRAM-side
+# buffer read up to 1.45 times the estimate (0.187 ns at the typical corner
+# against 0.15 ns allowed, with a limit of 0.18 ns here), so the limit keeps
+# that margin
+set chain_slew_limit 0.14
 set stage_delay_min 0.1
 set stage_delay_max 0.6
 set tried_nets 24
