@@ -320,12 +320,17 @@ dict set log grt_setup [optional_log_number 5_1_grt {^\[INFO RSZ-0040\] Inserted
 dict set log grt_removed [optional_log_number 5_1_grt {^\[INFO RSZ-0059\] Removed ([0-9]+) buffers\.}]
 dict set log grt_hold [log_numbers 5_1_grt {Inserted ([0-9]+) hold buffers} 1]
 dict set log grt_rebuilt [rebuilt_cones 5_1_grt]
-# Fill is placed before detailed routing, and placed again where the setup
-# ECO after detailed routing (flow/route/post_detail_route.tcl) resized
-# cells: the database holds the last placement's fill
+# Fill is placed before detailed routing, and placed again in each round of
+# edits after detailed routing (flow/route/post_detail_route.tcl, which
+# prints the number of rounds): the database holds the last placement's fill
+set round_lines [regexp -all -inline -line {^post_detail_route: ([0-9]+) rounds;} [log_text 5_2_route]]
+if {[llength $round_lines] != 2} {
+    error "repair_buffers: 5_2_route.log: 'post_detail_route: N rounds' matched [expr {[llength $round_lines] / 2}] times, expected 1"
+}
+set fill_placements [expr {1 + [lindex $round_lines 1]}]
 set filler_lines [regexp -all -inline -line {Placed ([0-9]+) filler instances} [log_text 5_2_route]]
-if {[llength $filler_lines] ni {2 4}} {
-    error "repair_buffers: 5_2_route.log: 'Placed N filler instances' matched [expr {[llength $filler_lines] / 2}] times, expected 1 or 2"
+if {[llength $filler_lines] != 2 * $fill_placements} {
+    error "repair_buffers: 5_2_route.log: 'Placed N filler instances' matched [expr {[llength $filler_lines] / 2}] times, expected $fill_placements"
 }
 dict set log fillers [lindex $filler_lines end]
 
