@@ -155,13 +155,14 @@ placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
 
 # Routed view of the finished base layout: signal wires by layer, clock nets,
 # cells, SRAMs labelled, straps as centre lines, and a detail window at the
-# register box's north-west corner with the global router's overflow cells
+# rows south of the band's west end, where the overflow after the last
+# global-route repair gathers, with those overflow cells
 ROUTED_IMAGE := build/pictures/layout.png
-ROUTED_DETAIL := 1340 100 1460 145
+ROUTED_DETAIL := 700 0 820 45
 routed_image: $(RESULTS)/6_final.gds scripts/routed_image.py
 	@mkdir -p $(dir $(ROUTED_IMAGE))
 	DEF_FILE=$(RESULTS)/6_final.def COMMIT=$(LAYOUT_COMMIT) OUT=$(ROUTED_IMAGE) DETAIL="$(ROUTED_DETAIL)" \
-		CONGESTION=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion.rpt $(or $(PYTHON_EXE),python3) scripts/routed_image.py
+		CONGESTION=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion_post_recover_power.rpt $(or $(PYTHON_EXE),python3) scripts/routed_image.py
 
 # Diagnosis of the centre band: standard-cell area in the band by kind and
 # unit, placed and routed (scripts/band_breakdown.tcl), and the global
@@ -267,13 +268,19 @@ ci: test
 # each corner. The views are written from a copy of the finished layout whose
 # SDC names no library in set_driving_cell, so that each corner reads it, and
 # each corner's Liberty in a session of its own, since with several corners
-# loaded the fast view takes the slow clock-to-output.
+# loaded the fast view takes the slow clock-to-output. Each grade's
+# functional SDC is written beside them.
 VIEW_CORNERS := slow typ fast
+# The functional SDC of each speed grade (name:clk_core period), written by
+# scripts/write_grade_sdc.tcl; the Liberty views are written at the layout's
+# closing grade (140 MHz), and their arcs do not depend on the period
+VIEW_GRADES := 120:8.333 140:7.142
 VIEW_DIR := build/views
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu
 
 define stepping_views
 views-$(1): $(2)
+	rm -rf $(VIEW_DIR)/$(1)
 	@mkdir -p $(VIEW_DIR)/$(1) $(FLOW_RESULTS)/$(1)_views
 	cp $(FLOW_RESULTS)/$(1)/6_final.odb $(FLOW_RESULTS)/$(1)/6_final.spef $(FLOW_RESULTS)/$(1)/6_final.gds \
 		$(FLOW_RESULTS)/$(1)/6_final.def $(FLOW_RESULTS)/$(1)/6_final.v $(FLOW_RESULTS)/$(1)_views/
@@ -284,8 +291,13 @@ views-$(1): $(2)
 		cp $(FLOW_RESULTS)/$(1)_views/habu_sdu_$$$$corner.lib $(VIEW_DIR)/$(1)/habu_sdu_$$$$corner.lib; \
 	done
 	cp $(FLOW_RESULTS)/$(1)_views/habu_sdu.lef $(VIEW_DIR)/$(1)/habu_sdu.lef
-	for kind in gds def v spef sdc; do \
+	for kind in gds def v spef; do \
 		cp $(FLOW_RESULTS)/$(1)_views/6_final.$$$$kind $(VIEW_DIR)/$(1)/habu_sdu.$$$$kind; \
+	done
+	for grade in $(VIEW_GRADES); do \
+		CLK_CORE_PERIOD=$$$${grade#*:} DESIGN_FILE=$(FLOW_RESULTS)/$(1)/6_final.odb \
+			OUT=$(VIEW_DIR)/$(1)/habu_sdu_$$$${grade%%:*}.sdc $(PNR_EXE) -exit scripts/write_grade_sdc.tcl \
+			> $(VIEW_DIR)/$(1)/sdc_$$$${grade%%:*}.log 2>&1 || { tail -20 $(VIEW_DIR)/$(1)/sdc_$$$${grade%%:*}.log; exit 1; }; \
 	done
 endef
 

@@ -57,8 +57,8 @@ if {[info exists ::env(SPEF_FILE)]} {
     # The timer takes the extracted wires only from a SPEF. The kit's rules,
     # as the post-route stage extracts: its arrivals agree with sign-off's,
     # where the platform's rcx_patterns.rules, used before release 1.4, read
-    # the spread at the registers 0.03 to 0.05 ns away from sign-off's on
-    # 7.142 ns trials, either way
+    # the spread at the registers up to 0.09 ns away from sign-off's on
+    # 7.142 ns trials, either way (runs/025_release_1_4_layout.rst)
     source flow/route/kit_extraction.tcl
     set spef_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid].spef]
     kit_extract $platform/lef/sg13g2_tech.lef $spef_file
