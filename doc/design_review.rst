@@ -19,7 +19,15 @@ RTL change (the coefficient bin selects in ``sdu_regs``, the weight selects in
 the requirements, the specification and the change alone, with a
 side-by-side simulation of release 1.2 and the change; they name the layouts
 of release 1.3 (RTL freeze b1bae24, flow of commit 4133f33, stepping B's ECO
-of commit c945c10). The state is *passed* where the covering test or run
+of commit c945c10). DR-15 to DR-23 come from the review of the plan for the
+140 MHz speed grade (release 1.4), and R-24 to R-31 from the review of
+release 1.4's RTL change (the solver's stages rebalanced, the register
+block's coefficient read in its decode stage), made by a reviewer who had no
+part in the change, from the requirements, the specification and the change,
+with proofs of each rewritten expression against release 1.3's and a
+side-by-side simulation of the two solvers; they name the layouts of release
+1.4 (RTL freeze aec992f, flow of commit 7b4f075), run 30 in
+``runs/README.rst``. The state is *passed* where the covering test or run
 was made and passed, and *open* where the fault stands.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
@@ -220,6 +228,103 @@ the band density of R-11, and its other checks pass. Release 1.3 closes R-11
        its name, and the edit finds it by its inputs.
      - ``make eco`` (finds every signal that it needs),
        ``make eco-equivalence`` and sign-off's equivalence check of stepping B
+     - passed
+   * - DR-15
+     - Loop stages chosen by logic depth miss the derate and skew: a stage
+       holds about 5.7 ns of logic and wire at 7.142 ns, and release 1.3's
+       worst path (``stage_valid[14]`` to ``num_w_b_s10[30]``) would not have
+       been rebalanced.
+     - serious
+     - The solver's stages were chosen by their slack at 7.142 ns on release
+       1.3's layout: the multiplier stages (-0.53 ns, from the operand
+       selects), stage 8 (-0.43 ns) and stage 16 (-0.32 ns). The operand
+       selects moved into the stage before each multiply; stage 8's
+       normalizer and stage 16's saturation were made shallower. No stage
+       was added.
+     - ``runs/024_feasibility_140.rst`` (failing endpoints by loop stage);
+       140 MHz sign-off (run 30): setup +0.168 ns, solver stages 8 to 15 at
+       +0.43 ns or more (``runs/025_release_1_4_layout.rst``)
+     - passed
+   * - DR-16
+     - The coefficient selects' round trip from the lane's ``coef_bin`` to
+       the register block and back had -0.39 ns at 7.142 ns on release 1.3's
+       layout, and no loop work touches it.
+     - serious
+     - Measured first. Synthesized for 7.142 ns the round trip is met at
+       placement and +0.60 ns routed; the pipelined select (``coef_bin`` two
+       bins ahead, 64 registers a lane in the register block) was built,
+       passed the bench with its phase assertions, and put the band at 65.3%
+       because the register block's box lies in the band. It is not kept
+       (``runs/025_attempts/rtl_coef_select_pipelined.patch``).
+     - bench runs with the RTL assertion on ``coef_bin``'s phase; the round
+       trip's slack in the 140 MHz sign-off: +0.496 ns (run 30)
+     - passed
+   * - DR-17
+     - The centre band had about 1,950 um2 of room, and synthesis at
+       7.142 ns grows lane and solver.
+     - serious
+     - The band's budget was taken at the first 7.142 ns synthesis (422,982
+       um2 of cells at 65%); release 1.3's RTL then filled 63.8% placed and
+       65.7% routed, and 52.7% utilization. The solver's rebalance gives
+       5,800 um2 back, and release 1.3's outline and pins stay.
+     - band and utilization at the first 7.142 ns placement
+       (``runs/024_feasibility_140.rst``) and routed: 64.5% and 51.9%
+       (``make final-checks``, run 30)
+     - passed
+   * - DR-18
+     - A two-cycle SRAM read would break the memory port's readback and hold
+       unless the port's latency and the exception both change.
+     - serious
+     - The SRAM clock lead is chosen instead: each SRAM is clocked about
+       0.6 ns before its capture registers at the slow corner
+       (``flow/clock/sram_clock.tcl``). The memory port keeps its fixed
+       two-cycle read, and no exception is written.
+     - bench ``axi`` runs (readback of every memory) in both grades; SRAM
+       reads in the 140 MHz sign-off, +0.163 ns at the worst bank (B1);
+       hold at the fast corner +0.084 ns (run 30)
+     - passed
+   * - DR-19
+     - One layout against two limits files needs two clock setups: a
+       140 MHz configuration on the 8.333 ns design file measures throughput
+       and power at 120 MHz, and the common constraints held a fixed
+       ``set_max_delay 8.333``.
+     - serious
+     - Four design files, each with both clocks; the ``func`` SDC takes
+       clk_core's period from the mode's ``CLK_CORE_PERIOD`` and derives
+       clk_cfg and the ``rst_n`` bound (``constraints/habu_sdu_period.tcl``).
+     - ``signoff run`` of all four configurations with ``--record``, lock,
+       design, bench and sdc checks among them (run 30)
+     - passed
+   * - DR-20
+     - The power budgets of the two grades disagreed.
+     - minor
+     - 22.5 mW at 120 MHz and 26.25 mW at 140 MHz.
+     - sign-off power at the bench workload: 21.30 mW and 24.85 mW, stepping
+       B 21.31 mW and 24.86 mW (run 30)
+     - passed
+   * - DR-21
+     - The SRAM read figure of the plan was release 1.2's.
+     - minor
+     - Release 1.3's was measured first: the worst read, bank B7, -0.155 ns
+       at 7.142 ns with a lead of 0.24 ns.
+     - ``runs/024_feasibility_140.rst``
+     - passed
+   * - DR-22
+     - A 0.6 ns slow-corner lead is only about 0.2 to 0.26 ns at the fast
+       corner, under the SRAM inputs' hold, so hold cells stay.
+     - minor
+     - Hold cells stay and are counted with the repair buffers and in the
+       band.
+     - 3,408 repair buffers, 455 of them from hold repair
+       (``tools/repair_buffers.tcl``); hold +0.084 ns (run 30)
+     - passed
+   * - DR-23
+     - ``res_ready`` runs about 800 um to the output stage and the credit
+       count; -0.46 ns at 7.142 ns on release 1.3's layout.
+     - minor
+     - Shown met rather than registered: the port budget is kept and the
+       path closes once synthesis aims at 7.142 ns.
+     - ``res_ready``'s worst path in the 140 MHz sign-off: +0.199 ns (run 30)
      - passed
    * - R-1
      - Stepping B holds the estimates of an ill-conditioned iteration, but
@@ -472,6 +577,74 @@ the band density of R-11, and its other checks pass. Release 1.3 closes R-11
      - The specification's bank reads, logic and floorplan sections describe
        release 1.3.
      - reading of ``doc/specification.rst``
+     - passed
+   * - R-24
+     - With the memories left unknown, the four-state reset check stopped on
+       the new operand-register assertions, which compared with ``==`` and
+       so failed on unknown operands, though every output stayed known.
+     - serious
+     - The four assertions compare with ``===`` (commit c445496).
+     - ``make xcheck`` (in ``make final-checks``): XCHECK PASS in all runs
+     - passed
+   * - R-25
+     - Stage 16's saturation term for a shift of zero decides only a step
+       product of -1, which the reciprocal's least value (94,548) rules out:
+       a mutant that drops it cannot be caught, and the proof that stage 16
+       equals release 1.3's was a scratch check outside the repository.
+     - minor
+     - The term stays, so that stage 16 is exact for any product, with a
+       comment that says why it cannot fire, and an assertion on the
+       reciprocal's least value (R-26).
+     - not covered: the proof is not in the repository; sign-off's mutant
+       draw on run 30 is in ``runs/025_release_1_4_layout.rst``
+     - open
+   * - R-26
+     - The step-exponent range assertion could not fail (the field widths
+       bound it) and, with the clamp of stage 15, protected nothing.
+     - minor
+     - Replaced by an assertion on the reciprocal's least value, on which
+       stage 16's shift-of-zero term rests.
+     - ``tests/run solver``: ``solver_fault_rcp_least`` halves the
+       reciprocal and the unit bench stops on the assertion
+     - passed
+   * - R-27
+     - The cases of ``make mutant-equivalence`` no longer applied to the
+       moved lines.
+     - minor
+     - Rebased; the mutated line is unchanged.
+     - ``make mutant-equivalence``: mutant 15 proved equivalent, control 20
+       not proved, as expected
+     - passed
+   * - R-28
+     - The area and endpoint scripts did not know the operand registers and
+       the split residual registers.
+     - minor
+     - ``scripts/cell_breakdown.py`` and ``scripts/endpoint_classes.py``
+       name them.
+     - the breakdown of the 1.4 netlist (every register in a block)
+     - passed
+   * - R-29
+     - The specification described stage 8's registers as read in stages 10
+       and 11, and had no operand registers.
+     - minor
+     - The loop table, the solver table, the clock-gate table and the
+       multiplier paragraph describe release 1.4.
+     - reading of ``doc/specification.rst``
+     - passed
+   * - R-30
+     - DR-16's remedy is not in the RTL.
+     - minor
+     - Recorded with the path's measured slack (DR-16).
+     - 140 MHz sign-off, +0.496 ns (run 30)
+     - passed
+   * - R-31
+     - The new operand registers' clock gate arrived about 0.17 ns early on
+       a trial layout.
+     - minor
+     - The tree is balanced on the routed layout
+       (``flow/clock/balance_tree.tcl``).
+     - ``make clock_report``: skew at the registers 0.120 ns at the slow
+       corner (run 30)
      - passed
 
 Sign-off's mutant check passes in both steppings. In the base it catches 27 or

@@ -307,11 +307,14 @@ The solver takes the six sums of a slot and computes stages 8 to 16.
      - the four Jacobian sums shifted by one common amount so that the
        largest has its leading one at bit 17 (right shift for a positive
        ``jac_shift``, left shift for a negative one, 0 when all four are 0)
-   * - 8
+   * - 8 to 10
      - ``r_top``, ``r_bot``, ``res_shift``
      - 18, signed
      - both residuals shifted right (arithmetic) by the smallest common
-       ``res_shift`` that makes both fit 18 signed bits
+       ``res_shift`` that makes both fit 18 signed bits; stage 8 registers
+       them shifted by ``res_shift`` rounded down to a multiple of 4 (21
+       bits), and stages 9 and 10 shift by the rest as they load the
+       numerators' operands
    * - 9
      - ``det_a``, ``det_b``
      - 36
@@ -547,17 +550,21 @@ argument multiply.
      - 8
      - 16s + 23
      - solver
-     - residuals, Jacobian and residual normalization
+     - residuals, Jacobian normalization, residuals shifted by
+       ``res_shift`` rounded down to a multiple of 4; determinant operands
+       into the multipliers' operand registers
    * - 9
      - 9
      - 16s + 24
      - solver
-     - two determinant products
+     - two determinant products; residuals shifted by the rest of
+       ``res_shift``; water numerator operands into the operand registers
    * - 10
      - 10
      - 16s + 25
      - solver
-     - determinant, water numerator products
+     - determinant, water numerator products; iodine numerator operands
+       into the operand registers
    * - 11
      - 11
      - 16s + 26
@@ -578,12 +585,13 @@ argument multiply.
      - 14
      - 16s + 29
      - solver
-     - reciprocal (subtract)
+     - reciprocal (subtract) and step signs, into the operand registers
    * - 15
      - 15
      - 16s + 30
      - solver
-     - two step multiplies
+     - two step multiplies; step exponent clamped to [-36, 18] for
+       stage 16's shifter
    * - 16
      - 16
      - 16s + 31
@@ -597,18 +605,30 @@ argument multiply.
 
 The iodine numerator is formed in stage 12, and both numerators are
 normalized in stage 13 and given the determinant's sign in stage 14,
-alongside the reciprocal. Every multiply in the loop has a stage of its own
-and takes most of the 8.333 ns period.
+alongside the reciprocal. Every multiply in the loop has a stage of its own.
+Release 1.4 closes the loop at 7.142 ns: the solver's stages were rebalanced
+by slack inside the same 17 cycles (``runs/024_feasibility_140.rst``), with
+no stage added.
 
 The solver has two multipliers (19 x 19, signed), and they serve all eight
 products of a solve: the determinant's in stage 9, the water numerator's in
-stage 10, the iodine numerator's in stage 11 and the steps in stage 15. Solves
-enter at most once every 8 cycles (a lane hands off once a window, and two
-lanes are 8 cycles apart), and these stages lie 1, 2, 3 and 7 cycles after
-entry, so a later solve never needs the multipliers in the same cycle. For
-the same reason stage 8's registers (``n00`` to ``n11``, ``r_top``,
-``r_bot``) still hold a solve's values when stages 10 and 11 read them. Two
-RTL assertions check both conditions in every simulation. A simulation assertion in the
+stage 10, the iodine numerator's in stage 11 and the steps in stage 15. The
+multipliers take their operands from four 19-bit operand registers behind one
+clock gate, loaded at the end of stages 8, 9, 10 and 14 for the multiplies
+of stages 9, 10, 11 and 15, so that no operand select stands in front of a
+multiplier. Solves enter at most once every 8 cycles (a lane hands off once a
+window, and two lanes are 8 cycles apart); the loads lie 0, 1, 2 and 6 cycles
+after entry and the multiplies 1, 2, 3 and 7, so a later solve never needs
+the operand registers or the multipliers in the same cycle. For the same
+reason stage 8's registers (``n00`` to ``n11``, ``res_top``, ``res_bot``)
+still hold a solve's values when stages 9 and 10 load the numerators'
+operands from them. Stage 8 keeps the residuals shifted right by
+``res_shift`` rounded down to a multiple of 4 (21 bits, signed); the
+numerators' operands ``r_top`` and ``r_bot`` (18 bits) are formed in stages 9
+and 10 by the two low bits of the shift. Stage 15 clamps the step exponent to
+[-36, 18], which changes no result. RTL assertions check both conditions in
+every simulation, and that the operand registers hold each multiply stage's
+operands. A simulation assertion in the
 RTL measures the 17 cycles from bin 15's stage 0 to the next bin 0's stage 0
 of the same slot.
 
@@ -867,10 +887,10 @@ Clocks and modes
      - Period
      - Use
    * - ``clk_core``
-     - 8.333 ns
+     - 8.333 ns (120 MHz grade), 7.142 ns (140 MHz grade)
      - the engine, ``sdu_regs``, the pass-through and the memory port
    * - ``clk_cfg``
-     - 16.666 ns
+     - 16.666 ns, 14.284 ns
      - ``sdu_axil``, the AXI4-Lite slave
 
 ``clk_cfg`` is ``clk_core`` divided by two outside the block, with rising
@@ -899,11 +919,87 @@ the slow and fast corners. The block has two modes.
      - Clocks
      - Settings
    * - ``func``
-     - 8.333 ns and 16.666 ns
+     - the grade's ``clk_core`` period and twice it
      - ``scan_en`` = 0 and ``test_mode`` = 0
    * - ``shift``
      - both 40 ns (25 MHz)
      - ``test_mode`` = 1; ``scan_en`` timed as an input (shift and capture)
+
+Speed grades
+------------
+
+One layout a stepping serves two speed grades. The 120 MHz grade is the
+requirements' (``signoff/habu_sdu.toml``, limits
+``signoff/habu_sdu.limits.toml``); the 140 MHz grade
+(``signoff/habu_sdu_140.toml``, limits ``signoff/habu_sdu_140.limits.toml``)
+has the same function, schedule, register map, ports, pins, scan and
+stepping-B change, with ``clk_core`` at 7.142 ns and ``clk_cfg`` at
+14.284 ns. Each stepping is signed off against both, four configurations in
+all (``habu_sdu-a``, ``habu_sdu-b``, ``habu_sdu_140-a``, ``habu_sdu_140-b``),
+each with a design file of its own (``designs/habu_sdu_a.json`` and
+``_b.json`` at 8.333 and 16.666 ns, ``designs/habu_sdu_140_a.json`` and
+``_b.json`` at 7.142 and 14.284 ns), whose first clock sets the bench's
+period and the power run's clock. Both modes read the grade's ``clk_core``
+period from ``CLK_CORE_PERIOD`` (a mode variable in sign-off, a make
+variable in the flow; ``constraints/habu_sdu_period.tcl``): ``func`` clocks
+at it and at twice it, and both bound ``rst_n`` by it. Shift stays at 40 ns.
+
+The layouts are closed at the 140 MHz grade: synthesis, the placement and
+post-tree repairs and the post-route stage all aim at 7.142 ns, the last at
++0.20 ns on its own extraction (sign-off's +0.05 ns and 0.15 ns by which
+that extraction read worse on release 1.3). The port budgets keep the
+120 MHz grade's outside times (ray 3.3 ns, results 3.75 ns, pass-through
+4.2 ns, AXI 8.3 ns), because the chip's wires do not shorten with the
+clock; the block's own share of each port path is then 1.19 ns shorter (AXI
+2.38 ns).
+
+.. list-table:: Budgets and sign-off slack at the slow corner, both grades
+   (run 30, layouts of commit 7b4f075)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Budget at 7.142 ns
+     - 140 MHz grade
+     - 120 MHz grade
+   * - worst setup, base (stepping B)
+     - at least +0.05 ns (120 MHz: +0.60 ns)
+     - +0.168 ns (+0.083 ns)
+     - +1.359 ns (+1.274 ns)
+   * - register to register
+     - about 5.7 ns of logic and wire (0.25 ns uncertainty, 0.15 ns skew,
+       scan-flop setup, 5% derate)
+     - solver stages 8 to 15 +0.43 ns or more; lane stage 7 +0.45 ns
+     - +1.62 ns or more
+   * - 512x64 read (worst bank, B1)
+     - 6.73 ns clock to data, SRAM clocked about 0.6 ns early
+     - +0.163 ns
+     - +1.354 ns
+   * - 256x32 read (grid)
+     - 5.44 ns clock to data
+     - +1.585 ns
+     - +2.776 ns
+   * - coefficient selects' round trip from ``coef_bin``
+     - one cycle
+     - +0.496 ns
+     - +1.687 ns
+   * - ``res_ready`` to the output stage and credit count
+     - 3.75 ns outside
+     - +0.199 ns
+     - +1.390 ns
+   * - hold, fast corner
+     - at least +0.05 ns
+     - +0.084 ns
+     - +0.084 ns
+
+The 140 MHz grade's loop closes with the solver rebalanced inside its 17
+cycles (`The update loop`_); the coefficient selects and ``res_ready`` close
+without the pipelining and the register that the plan held in reserve
+(``runs/024_feasibility_140.rst``, ``runs/025_release_1_4_layout.rst``).
+Latency stays at 105 cycles in both grades. The bench's sustained workload
+gives 2.496 M rays/s at 120 MHz and 2.913 M rays/s at 140 MHz. Sign-off's
+power at that workload is 21.30 mW at 120 MHz and 24.85 mW at 140 MHz
+(stepping B 21.31 and 24.86 mW), against 22.5 and 26.25 mW.
 
 
 Reset
@@ -1010,6 +1106,9 @@ straight from a port, so no port path ends at a gate.
      - the slot's update enable, or the start-estimate load
    * - each solver stage group
      - the stage group's valid bit
+   * - the solver's four multiplier operand registers
+     - a hand-off, or ``stage_valid[8]``, ``[9]`` or ``[13]`` (the stages
+       that load them)
    * - each byte of ``MU_W[k]`` and ``MU_I[k]`` (64 gates) and of
        ``WATER_MAX`` and ``IODINE_MAX`` (4 gates)
      - the byte's write strobe
@@ -1481,13 +1580,38 @@ the buffer distance. A bound of 160 um made the tree 37 levels deep with
 2.9 ns of insertion delay, against 9 levels and 1.6 ns without it. Port
 budgets count from the mean clock arrival at the registers.
 
+Since release 1.4 the tree builder's skew is bounded at 0.09 ns, and the
+routed tree is balanced again (``flow/clock/balance_tree.tcl``, called by
+the post-route stage). The tree builder balances gated and ungated branches
+by its own delay model; once the SRAM clocks hang on the tree and the wires
+are routed, the registers' clock arrivals spread over 0.19 to 0.28 ns at the
+slow corner, with release 1.3's solver branches 0.25 ns early on its worst
+path. The post-route stage extracts the layout with the kit's rules
+(``flow/route/kit_extraction.tcl``), and resizes the tree's own buffers,
+register by register from the one furthest outside a window of 0.08 ns below
+the 99.5th percentile arrival, smaller to make an early branch later and
+larger to make a late one earlier, timing only the registers that each size
+can move; routing the resized nets moves the clocks again, so it repeats
+this in up to four rounds, within the first round's window. No cell is
+added, and data paths are sized only after it. Clock nets are routed at
+twice the layers' spacing. On the base of commit 7b4f075 the spread at the
+registers is 0.120 ns at the slow corner by ``make clock_report`` (0.117 ns
+typical, 0.123 ns fast), against the target of 0.15 ns; release 1.3's was
+0.240 ns. The figures below the SRAM lead table are release 1.2's unless a
+sentence names release 1.4.
+
 The nine SRAM clock pins are taken off ``clk_core`` before the tree is built
 (``flow/clock/pre_cts.tcl``), so that the builder does not balance them with
 the registers. After it, ``flow/clock/sram_clock.tcl`` hangs each of them on
 an ungated tree net with a free load, through one or two buffers, and keeps
 the net and buffer sizes whose lead over the mean arrival of that SRAM's
-capture registers comes nearest 0.3 ns at the slow corner, with the slew of
-the new branch under 0.18 ns. Near the north banks the middle levels of the
+capture registers comes nearest 0.6 ns at the slow corner (0.3 ns up to
+release 1.3), with the slew of the new branch under 0.14 ns on the flow's
+estimate (0.18 ns up to release 1.3; extracted, the wire to the SRAM-side
+buffer read 0.187 ns at the typical corner on a 7.142 ns trial with that
+limit). On the base of commit 7b4f075 ``make clock_report`` gives leads of
+0.559 to 0.669 ns at the slow corner and 0.222 to 0.335 ns at the fast
+corner. Near the north banks the middle levels of the
 tree are full, so nets up to 1 mm away are used, and the first buffer sits at
 the net and drives the wire. ``scripts/clock_report.tcl`` (``make
 clock_report``) measures the leads below on the routed base of commit 11587af
@@ -1727,12 +1851,14 @@ For stepping B, ``make stepping-b-sources`` copies both to
 patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
 ``sdu_regs``, turns the stepping tie-low into a tie-high, and sets the
 testbench's expectations to stepping B. ``rtl/`` last changed in commit
-b1bae24, which moves the coefficient bin selects into ``sdu_regs`` and the
-weight selects into ``sdu_bankrd``, and that commit is the RTL freeze of
-release 1.3. The layouts of release 1.3 are built from it with the flow of
-commit 4133f33 (``make final``), and that base layout is the one that
+aec992f, which rebalances the solver's stages and moves the register block's
+coefficient read into its decode stage, and that commit is the RTL freeze of
+release 1.4. The layouts of release 1.4 are built from it with the flow of
+commit 7b4f075 (``make final``), and that base layout is the one that
 stepping B edits. The patch applies to the changed RTL with line offsets
-only. Release 1.2 was frozen at commit 77c2dfc with layouts of commit
+only. Release 1.3 was frozen at commit b1bae24 (the coefficient bin selects
+in ``sdu_regs``, the weight selects in ``sdu_bankrd``) with layouts of
+commit 4133f33, release 1.2 was frozen at commit 77c2dfc with layouts of commit
 11587af, release 1.1 at commit d8cc024 with layouts of commit 42d0bd4, and
 release 1.0 at commit 985b600 with layouts of commit 849820e.
 
@@ -1783,11 +1909,14 @@ or by its driver's inputs, and stops if one is missing.
 Netlist edits
 -------------
 
-On the base of commit 11587af the edit uses 11 spare gates and 1 spare
-flop, against a budget of 30 gates and 5 flops. The gates are 2 inverters,
-4 AND2, 1 MUX2, 1 NAND2, 1 OAI21, 1 AOI21 and 1 tie-high (ECO log of
-stepping B on that base, ``6_0_eco.log``), the same as on the base of commit
-42d0bd4. On the base of release 1.0
+On the base of release 1.4 (commit 7b4f075, RTL freeze aec992f), counted
+again before the base froze, the edit uses 11 spare gates and 1 spare flop,
+against a budget of 30 gates and 5 flops. The gates are 2 inverters, 4 AND2,
+1 MUX2, 1 NAND2, 1 OAI21, 1 AOI21 and 1 tie-high (``eco_edits.txt`` of
+stepping B on that base), the same as on the bases of commits 11587af and
+42d0bd4. The solver's rebalance leaves ``u_solver.upd_range`` a register of
+the same name and cycle, and ``eco/stepping_b.patch`` applies to the RTL of
+release 1.4 with line offsets only. On the base of release 1.0
 (commit 849820e) the edit used 10 gates, because ``result_left`` was already
 a gate of the netlist there. For each cell the script takes the unused spare
 of the needed kind nearest to the cells that it joins. The table lists the

@@ -251,6 +251,7 @@ Worst path of each class:
 - ``SRAM read, bank B0``: ``u_bankrd_0.u_sram_0.u_macro/A_DOUT[0] -> u_bankrd_0.g_capture[0].g_half[0].value[0]$_DFF_P_/D``
 - ``SRAM read, bank B4``: ``u_bankrd_2.u_sram_0.u_macro/A_DOUT[33] -> u_bankrd_2.g_capture[0].g_half[1].value[1]$_DFF_P_/D``
 - ``loop stage 3``: ``u_lane_0.u_exp2.low_s2[3]$_DFF_P_/Q -> u_lane_0.u_exp2.correction_s3[11]$_DFF_P_/D``
+
 Classes with no failing endpoint: every port but ``res_ready`` (ray input
 and output, results out, pass-through ports, AXI, test ports), the
 pass-through's registers, the clk_cfg crossings, the clock-gate enables, the
@@ -390,14 +391,18 @@ What the figures call for
   by 0.32 to 0.53 ns on release 1.3's layout, with at most 0.10 ns of it from
   the tree; at placement the 7.142 ns netlist meets them, but the solver
   grows by 7,522 um2 to do so, in the band that has no room for it. The
-  rebalance is chosen for area: the multipliers' operand selects registered
-  a stage earlier, and stage 16's logic, by slack.
-- Coefficient selects (DR-16): -0.39 ns on release 1.3's layout; the round
-  trip runs to the register block below the east column and back into the
-  band, so it is pipelined.
+  rebalance is chosen for area: the multipliers' operand selects moved into
+  the stage before each multiply, stage 8's normalizer and stage 16's
+  saturation made shallower (runs/025 gives what it gained).
+- Coefficient selects (DR-16): -0.39 ns on release 1.3's layout, but met at
+  placement once synthesis aims at 7.142 ns, and +0.60 ns on the first routed
+  7.142 ns trial. The pipelined select was built and measured all the same
+  (runs/025): it adds 64 registers a lane to the register block's box, which
+  lies in the band, and the band then read 65.3%, over its limit. It is not
+  kept; the unpipelined round trip is signed off at 7.142 ns instead.
 - ``res_ready`` (DR-23): -0.46 ns on release 1.3's layout, met at placement
-  with the 7.142 ns netlist; its slack on the routed 1.4 layouts decides
-  whether it needs the register beside the east pins.
+  with the 7.142 ns netlist and +0.14 ns on the first routed 7.142 ns trial;
+  it is shown met in the 140 MHz sign-off (runs/025) rather than registered.
 - c. Clock tree: the tree's share is small on the failing paths, but its
   skew at the registers (0.191 ns by ``make clock_report`` on a first
   7.142 ns layout) is over the 0.15 ns target: the tree builder's skew is
@@ -408,6 +413,7 @@ What the figures call for
   its extraction reads better than the flow's).
 - e. Centre band: at about 65.2% to 65.7% routed, over 65%, with the
   utilization at 52.7% (over 52.5%) on the first routed trial in release
-  1.3's outline. Both bind: the outline is sized again by the rule (one row
-  taller, die 2,436,572 um2, inside the die goal of both limits files), and
-  the solver's rebalance is chosen to give area back.
+  1.3's outline. Both bind with release 1.3's RTL. The solver's rebalance is
+  chosen to give area back; an outline one row taller (die 2,436,572 um2,
+  inside the die goal of both limits files) was the fallback, and was not
+  needed once the rebalanced solver fitted release 1.3's outline (runs/025).

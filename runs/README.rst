@@ -37,6 +37,8 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 26    4133f33 whole sign-off, PASS (a, b)   +0.658    0         +0.082    23         0     570,467 um2  022_release_1_3_layout.rst
 27    4133f33 release runs, PASS (a, b)     +0.658    0         +0.082    23         0     570,467 um2  023_release_1_3.rst
 28    5d6c1e2 release 1.3, fresh clone      +0.658    0         +0.082    23         0     570,467 um2  023_release_1_3.rst
+29    4133f33 slack at 140 MHz, FAIL (a, b) -0.533    -105      +0.082    --         --    570,467 um2  024_feasibility_140.rst
+30    7b4f075 whole sign-off, PASS (4 cfg.) +0.168    0         +0.084    155        0     572,690 um2  025_release_1_4_layout.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -47,6 +49,14 @@ route alone, are in its record.
 Overflow is the number of tracks over the adjusted capacity at the last global
 route (run 4 gives the congestion markers that route left, of which there were
 none). In every routed run no gcell edge was short of real tracks.
+
+Run 29 times release 1.3's layouts against the 140 MHz grade
+(``--only slack``). Run 30 is release 1.4's four recorded runs, both
+steppings at both grades; its WNS is the 140 MHz grade's base (stepping B
++0.083 ns; the 120 MHz grade +1.359 ns and +1.274 ns), and its overflow is
+counted as release 1.3's, over the adjusted capacity after the last repair.
+The trials on the way to its layouts, each a whole layout, are in
+``runs/025_release_1_4_layout.rst``.
 
 Run 26 is release 1.3's recorded pair of runs, run 27 its release runs
 (``signoff run --release``, lock compared) and run 28 ``make signoff`` in a
@@ -83,4 +93,9 @@ the routed view of the same layout, made by ``scripts/routed_image.py``
 nets, cells and the SRAMs labelled B0 to B7 and G, the supply straps as centre
 lines, and below the die a detail of the register box's north-west corner (x
 1340 to 1460 um, y 100 to 145 um) with the global router's overflow cells of
-``congestion.rpt`` outlined.
+``congestion.rpt`` outlined. ``placement_1_3.png`` and ``layout_1_3.png`` are
+the views of run 26's base (commit 4133f33), and ``placement_1_4.png`` and
+``layout_1_4.png`` those of run 30's (commit 7b4f075), whose detail window is
+the strip of rows under the grid SRAM at the band's west end (x 700 to
+820 um, y 0 to 45 um) with the overflow cells of
+``congestion_post_recover_power.rpt``.
