@@ -11,14 +11,24 @@ in the `specification <specification.rst>`_, and the ports and registers in
 the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
-They describe release 1.3, whose base layout is that of commit 4133f33
-(``make final``) at RTL freeze 1.3 (commit b1bae24), with stepping B's ECO of
-commit c945c10, and whose release commit is 5d6c1e2. Its core is
+They describe release 1.4, whose base layout is that of commit 7b4f075
+(``make final``) at RTL freeze 1.4 (commit aec992f), with stepping B's ECO of
+the same commit. Its core is
 2169.12 um x 1084.86 um and starts 15.36 um from the west edge and 7.56 um
 from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
 ``flow/config.mk``).
 
-Release 1.3 keeps release 1.2's outline, pins, supply straps and feed
+Release 1.4 comes in two speed grades from one layout a stepping: the
+120 MHz grade of the requirements and a 140 MHz grade (``clk_core`` 7.142 ns,
+``clk_cfg`` 14.284 ns). It keeps release 1.3's outline, pins, supply straps,
+feed points, function, ports and register map. For the chip it changes the
+clocks (a grade to choose), the power (21.30 mW at 120 MHz, 24.85 mW at
+140 MHz), the IR drops, the scan chains (a shift takes 552 cycles), and the
+hand-off views, which carry the functional SDC of each grade. Inside, the
+solver's stages are rebalanced for 7.142 ns and the clock tree is balanced on
+the routed layout.
+
+Release 1.3 kept release 1.2's outline, pins, supply straps and feed
 points (``make pin_table`` and ``make power_sources`` give the same files),
 and its function, ports and register map. For the chip it changes the power
 (21.46 mW on the bench workload against 21.14 mW), the IR drops, and the
@@ -54,12 +64,21 @@ Clocks
      - Frequency
      - Requirement
    * - ``clk_core``
-     - 120 MHz
-     - 8.333 ns period, setup uncertainty 250 ps, hold 50 ps
+     - 120 MHz or 140 MHz
+     - 8.333 ns (120 MHz grade) or 7.142 ns (140 MHz grade) period, setup
+       uncertainty 250 ps, hold 50 ps
    * - ``clk_cfg``
-     - 60 MHz
+     - 60 MHz or 70 MHz
      - ``clk_core`` divided by 2 outside the block, rising edges aligned with
        ``clk_core``
+
+Both grades are the same layout a stepping; the chip runs it at either.
+The 120 MHz grade is signed off by ``signoff/habu_sdu.toml``, the 140 MHz
+grade by ``signoff/habu_sdu_140.toml``, each with its own limits file. The
+constraints of a grade are ``constraints/habu_sdu_func.sdc`` with
+``CLK_CORE_PERIOD`` set to its period (``constraints/README.rst``), and the
+hand-off views hold each grade's functional SDC as written from the finished
+layout (``habu_sdu_120.sdc``, ``habu_sdu_140.sdc``).
 
 The two clocks are synchronous, and the block times the paths between them
 instead of synchronizing them. ``clk_cfg`` may therefore arrive at its pin up
@@ -77,7 +96,7 @@ Reset
 ``rst_n`` is active low and asynchronous. Inside the block it enters one
 two-flop synchronizer per clock, so the chip needs no reset synchronizer of its
 own for the block, and the pin's path to the two synchronizers is bounded at
-8.333 ns inside the block. ``rst_n`` must be low for at least four
+one ``clk_core`` period inside the block (8.333 ns or 7.142 ns). ``rst_n`` must be low for at least four
 ``clk_core`` cycles (33.3 ns). The clocks need not run during reset, but each
 clock domain leaves reset only after two rising edges of its own clock. After
 reset ``CTRL.ENABLE`` is 0, so no ray is accepted until software has loaded
@@ -97,12 +116,16 @@ registers. An input delay is the time that the chip side may take after the
 clock edge to present the data at the pin, and an output delay is the time
 that the chip side needs after the pin before its capturing edge. Minimum
 delays are 0 ns. Every input is assumed to be driven by ``sg13g2_buf_4``.
+The budgets are the same in both grades: the chip side's wires do not
+shorten with the clock, so at 140 MHz the block's own share of each port
+path is 1.19 ns shorter (2.38 ns on AXI), and it is signed off so.
 The mean arrivals of both clocks at each corner are given in the
-specification's clocking section. On the routed base of commit 4133f33 every
-port register lies within 0.145 ns of its clock's mean arrival at the slow
-corner (sign-off's clock check in the recorded run of
-``runs/022_release_1_3_layout.rst``), within the 0.5 ns that the budgets
-allow; on that of release 1.2, commit 11587af, it was 0.063 ns, on that of
+specification's clocking section. On the routed base of commit 7b4f075 every
+port register lies within 0.053 ns of its clock's mean arrival at the slow
+corner (sign-off's clock check in the recorded runs of
+``runs/025_release_1_4_layout.rst``), within the 0.5 ns that the budgets
+allow; on that of release 1.3, commit 4133f33, it was 0.145 ns, on that of
+release 1.2, commit 11587af, it was 0.063 ns, on that of
 release 1.1, commit 42d0bd4,
 it was 0.098 ns, and on that of release 1.0, commit 849820e, 0.088 ns
 (``runs/006_decap_and_hold_margin.rst``).
@@ -207,7 +230,8 @@ vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
-holds one of the kit's decap cells, 36,888 cells of 442,695 um\ :sup:`2` on
+holds one of the kit's decap cells, 36,770 cells of 440,854 um\ :sup:`2` on
+the base of commit 7b4f075, 36,888 cells of 442,695 um\ :sup:`2` on
 the base of commit 4133f33, 36,580 of 439,317 um\ :sup:`2` on the base of
 commit 11587af, 37,437 cells of 448,106 um\ :sup:`2` on the base
 of release 1.1, commit 42d0bd4, and 46,845 cells of 557,378 um\ :sup:`2` on the
@@ -215,10 +239,12 @@ base of release 1.0, commit 849820e (``scripts/cell_area.tcl``). No supply
 noise target was given, and the block's decap has not been checked against
 one.
 
-The bench's sustained workload draws 21.46 mW at the typical corner on the
-base of commit 4133f33 (stepping B: 21.47 mW), of which the clock trees take
-4.76 mW and the SRAMs 0.38 mW (sign-off's power check in the recorded runs of
-``runs/022_release_1_3_layout.rst``); release 1.2 drew 21.14 mW. Glitch power is not counted. Sign-off's
+The bench's sustained workload draws 21.30 mW at 120 MHz and 24.85 mW at
+140 MHz at the typical corner on the base of commit 7b4f075 (stepping B:
+21.31 and 24.86 mW), of which the clock trees take 4.63 and 5.40
+mW and the SRAMs 0.38 and 0.44 mW (sign-off's power checks in the
+recorded runs of ``runs/025_release_1_4_layout.rst``); release 1.3 drew
+21.46 mW and release 1.2 21.14 mW at 120 MHz. Glitch power is not counted. Sign-off's
 power check prices an SRAM read at the product of the read and enable
 duties, which leaves about 2.4 mW of bank reads out of that figure
 (``runs/017_power_split_1_1.rst``); allow for it in the chip's budget.
@@ -233,12 +259,13 @@ pitch invalidates that analysis and must be agreed first. The static IR limit
 is 3% per rail, and it is shared between the block and the chip, because
 their drops add.
 
-On the bases of commits 4133f33 and 11587af these are 319 sources for each supply, 11 on
+On the bases of commits 7b4f075, 4133f33 and 11587af these are 319 sources for each supply, 11 on
 each of the block's 29 straps of a supply (``signoff/habu_sdu_power.toml``,
 commit 0f9632f); release 1.1 had the same counts at its own strap positions,
 and release 1.0 had 380 for VDD and 347 for VSS. Sign-off's static IR check
-gives the drops below, for release 1.3 from the recorded run of
-``runs/022_release_1_3_layout.rst``, for release 1.2 from that of
+gives the drops below, for release 1.4 from the recorded runs of
+``runs/025_release_1_4_layout.rst`` at each grade, for release 1.3 from the
+recorded run of ``runs/022_release_1_3_layout.rst``, for release 1.2 from that of
 ``runs/018_release_1_2_layout.rst``, for release 1.1 from that of
 ``runs/013_signoff_1_1.rst``, and for release 1.0 from its whole run on the
 routed base of commit 849820e (``runs/006_decap_and_hold_margin.rst``).
@@ -248,23 +275,25 @@ routed base of commit 849820e (``runs/006_decap_and_hold_margin.rst``).
    :widths: 17 17 17 17 16 16
 
    * - Rail
-     - Drop, release 1.3
+     - Drop, release 1.4, 140 MHz (120 MHz)
      - Left for the chip
+     - Drop, release 1.3
      - Drop, release 1.2
      - Drop, release 1.1
-     - Drop, release 1.0
    * - VDD
+     - 0.265% (0.227%), 3.18 mV (2.72 mV)
+     - 2.73%
      - 0.21% (2.53 mV)
-     - 2.79%
      - 0.20% (2.41 mV)
      - 0.172% (2.07 mV)
-     - 0.147% (1.77 mV)
    * - VSS
+     - 0.277% (0.238%), 3.33 mV (2.85 mV)
+     - 2.72%
      - 0.237% (2.84 mV)
-     - 2.76%
      - 0.211% (2.53 mV)
      - 0.270% (3.25 mV)
-     - 0.233% (2.80 mV)
+
+Release 1.0 dropped 0.147% on VDD and 0.233% on VSS.
 
 The chip's drop from its supply to the TopMetal2 crossings over the block must
 stay within what is left of the 3%.
@@ -274,12 +303,12 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of the base of commit 4133f33 (``scan_chains.txt`` of the
+below are those of the base of commit 7b4f075 (``scan_chains.txt`` of the
 flow), and they include the spare flops, which are chained like the others:
-66 of the 68 spare flops are on ``clk_core`` there and two on ``clk_cfg``.
+65 of the 66 spare flops are on ``clk_core`` there and one on ``clk_cfg``.
 The project's scan flush simulation shifts through all eight chains of that
 layout and passes (``make scan-flush`` in ``make final-checks``,
-``runs/022_release_1_3_layout.rst``).
+``runs/025_release_1_4_layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -291,39 +320,41 @@ layout and passes (``make scan-flush`` in ``make final-checks``,
      - Of which spare
    * - 0
      - ``clk_core``
-     - 545
+     - 551
      - 14
    * - 1
      - ``clk_core``
-     - 545
+     - 551
      - 10
    * - 2
      - ``clk_core``
-     - 546
-     - 4
+     - 552
+     - 10
    * - 3
      - ``clk_core``
-     - 545
-     - 9
+     - 551
+     - 4
    * - 4
      - ``clk_core``
-     - 546
-     - 10
+     - 552
+     - 9
    * - 5
      - ``clk_core``
-     - 545
+     - 551
      - 11
    * - 6
      - ``clk_core``
-     - 546
-     - 8
+     - 552
+     - 7
    * - 7
      - ``clk_cfg``
-     - 126
-     - 2
+     - 125
+     - 1
 
-A shift therefore takes 546 cycles at 40 ns, 21.84 us, to load or unload every
-chain. In release 1.2 (commit 11587af) the ``clk_core`` chains held 544 or 545
+A shift therefore takes 552 cycles at 40 ns, 22.08 us, to load or unload every
+chain. In release 1.3 (commit 4133f33) the ``clk_core`` chains held 545 or 546
+flops and chain 7 126, with 68 spare flops, and a shift took 546 cycles; in
+release 1.2 (commit 11587af) the ``clk_core`` chains held 544 or 545
 flops and chain 7 125, with 66 spare flops, and a shift took 545 cycles; in
 release 1.1 (commit 42d0bd4) the chains held 543 or 544 flops and 124, with 69
 spare flops, and a shift took 544 cycles; in release 1.0 (commit 849820e) the
@@ -416,7 +447,8 @@ their inputs have changed.
    * - Liberty
      - ``habu_sdu_slow.lib``, ``habu_sdu_typ.lib``, ``habu_sdu_fast.lib``
      - timing models generated from the finished layout, one session a
-       corner
+       corner, with the 140 MHz grade's constraints; their arcs do not
+       depend on the clock period, and both grades use them
    * - netlist
      - ``habu_sdu.v``
      - the finished layout's netlist, with scan chains, spares and the tree
@@ -424,9 +456,13 @@ their inputs have changed.
      - ``habu_sdu.spef``
      - the flow's extraction of the finished layout
    * - SDC
-     - ``habu_sdu.sdc``
-     - the functional-mode constraints as the flow wrote them. The shift mode
-       is in ``constraints/habu_sdu_shift.sdc``.
+     - ``habu_sdu_120.sdc``, ``habu_sdu_140.sdc``
+     - the functional-mode constraints of each grade, written from the
+       finished layout by ``scripts/write_grade_sdc.tcl`` (clocks, port
+       budgets, ``rst_n`` bound, derates, drivers and loads, with the test
+       ports held at 0). The shift mode is in
+       ``constraints/habu_sdu_shift.sdc``. Up to release 1.3 the view was
+       one ``habu_sdu.sdc`` as the flow wrote it.
    * - DEF
      - ``habu_sdu.def``
      - the finished layout
