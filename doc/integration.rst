@@ -467,6 +467,10 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
+``make views`` wrote the views of both steppings of release 1.4 from the
+layouts of commit 7b4f075 in the working tree; ``runs/026_release_1_4.rst``
+lists each file with its size and SHA-256, and the GDS and DEF of each
+stepping have the checksums of the files that its release runs read.
 ``make views`` wrote the views of both steppings of release 1.3 from the
 layouts of commit 4133f33 and the ECO of commit c945c10, in the working tree
 and within ``make signoff`` in a fresh clone of the release commit 5d6c1e2.

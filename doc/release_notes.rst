@@ -2,6 +2,85 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 is the fifth hand-off of Habu-SDU to chip integration. It adds a
+140 MHz speed grade: one layout a stepping is closed with ``clk_core`` at
+7.142 ns and signed off against both the specification's 120 MHz limits and
+the 140 MHz grade's, four configurations in all. It keeps release 1.3's
+function, schedule (48 cycles a ray, the 17-cycle update loop), latency,
+ports, register map, outline, pins, supply straps, feed points and stepping-B
+change. Its RTL is that of freeze 1.4 (commit aec992f), its layouts are those
+of commit 7b4f075 (base and stepping B's ECO), and all four configurations
+were signed off by ``signoff run --release`` (``SIGNOFF PASS``, nothing open
+or pending, ``runs/026_release_1_4.rst``). The release commit is the one that
+brings these notes; ``runs/026_release_1_4.rst`` names it and records
+``make signoff`` in a fresh clone of it.
+
+What a user must do differently
+-------------------------------
+
+- **Clocks.** Choose a grade: ``clk_core`` at 120 MHz (8.333 ns) or 140 MHz
+  (7.142 ns), ``clk_cfg`` at half of it, rising edges aligned, and the 0.3 ns
+  allowance between the pins as before. The port budgets are the same in
+  both grades. Each grade's functional SDC is in the views
+  (``habu_sdu_120.sdc``, ``habu_sdu_140.sdc``; release 1.3 had one
+  ``habu_sdu.sdc``).
+- **Power budget.** Sign-off's figure on the bench workload is 21.30 mW at
+  120 MHz and 24.85 mW at 140 MHz (release 1.3: 21.46 mW at 120 MHz). It
+  still leaves out about 2.4 mW of bank reads at 120 MHz, more at 140 MHz.
+- **Tester.** A shift is 552 cycles at 40 ns (release 1.3: 546); the chain
+  lengths are in the integration notes.
+- **Nothing else.** Outline, pins, straps, feed points, abstract footprint,
+  ports and registers are unchanged; ``doc/pins.rst`` is the same file.
+
+Changes since release 1.3
+-------------------------
+
+- Configuration: ``signoff/habu_sdu_140.toml`` and its locked limits beside
+  ``signoff/habu_sdu.toml``; four design files; the functional SDC takes
+  ``clk_core``'s period from ``CLK_CORE_PERIOD`` and derives ``clk_cfg`` and
+  the ``rst_n`` bound from it.
+- RTL: the solver's stages are rebalanced inside the 17-cycle loop (the
+  shared multipliers take their operands from operand registers loaded a
+  stage earlier; stage 8's normalizer and stage 16's saturation are
+  shallower), and the register block selects the addressed coefficient in its
+  decode stage. The function is bit-exact with release 1.3. A reviewer who
+  had no part in the change worked cases through it; rows R-24 to R-31 of
+  ``doc/design_review.rst``. The plan's pipelined coefficient selects and the
+  registered ``res_ready`` were not needed: both paths are met at 7.142 ns
+  (+0.496 and +0.199 ns).
+- Flow: synthesis and every repair aim at 7.142 ns; the SRAMs are clocked
+  about 0.6 ns before their capture registers (0.3 ns); the tree builder's
+  skew is bounded and the routed tree is balanced again by resizing its own
+  buffers, with clock nets at twice the spacing: skew at the registers
+  0.120 ns (release 1.3: 0.240 ns).
+- Timing: setup +0.168 ns at 140 MHz and +1.359 ns at 120 MHz (stepping B
+  +0.083 and +1.274 ns), hold +0.084 ns.
+- Cells: 30,982 at synthesis (release 1.3: 31,115), 36,788 cells of 572,690
+  um2 routed (utilization 51.9%), band 64.5%, 3,408 repair buffers, 66 spare
+  clusters (2.07%).
+- Static IR drop: 0.277% at 140 MHz and 0.238% at 120 MHz on VSS.
+
+Known limitations
+-----------------
+
+- Global routing leaves 155 tracks over the adjusted capacity after its
+  repairs (target 0; release 1.3: 23), 137 of them in the rows under the grid
+  SRAM at the band's west end, from the clock nets' double spacing, which
+  keeps the skew under 0.15 ns on sign-off's extraction; every edge keeps free
+  tracks, and detailed routing is clean. Without the rule the overflow is 31
+  tracks and the skew 0.165 ns on sign-off's extraction.
+- The band's density is 0.5 points under its limit.
+- Stage 16's saturation term for a shift of zero cannot be reached by any
+  ray (R-25); its proof against release 1.3's expression was made outside
+  the repository.
+- The items of release 1.3's list that are not named as closed here stand:
+  SRAM reads left out of the power figure, zero-weight bin reads, IR
+  assumptions, accuracy measured and not proved, no metal fill, mutant
+  survivor 8 caught by the scan flush only.
+
 Release 1.3
 ===========
 

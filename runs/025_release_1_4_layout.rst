@@ -66,7 +66,8 @@ brackets where they differ.
      - all four
    * - shift, slow
      - +4.986 ns
-     - +4.104 ns (``tools/repair_buffers.tcl``)
+     - +5.295 ns at 120 MHz, +4.104 ns at 140 MHz (the worst is ``rst_n``'s
+       path, bounded by the grade's period)
      - met, ``scan_en`` timed
      - rec14-140
    * - clock skew at the registers, slow (``make clock_report``)
@@ -466,4 +467,12 @@ base's ``6_final.def``.
 Kit's DRC deck
 --------------
 
-@KITDRC@
+``make kit-drc`` (the kit's whole deck with its extra rules, which sign-off
+leaves out at this size, 23 minutes with ``--mp=6``) on the base GDS of
+commit 7b4f075: 8,704 markers, all of rule ``metal1_pin_Offgrid``: 8,192 of
+them lie inside the eight 512x64 SRAMs' footprints on the top cell and 512
+inside the 256x32 SRAM's own cell, off-grid Metal1 pin shapes of the kit's
+SRAMs (a check of each marker's first point against the SRAM boxes of the
+DEF found none outside). Release 1.2's layout gave the same 8,704
+(``runs/018_release_1_2_layout.rst``); the deck was not run on release
+1.3's. Sign-off's own DRC check finds no violation (run 30).

@@ -39,6 +39,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 28    5d6c1e2 release 1.3, fresh clone      +0.658    0         +0.082    23         0     570,467 um2  023_release_1_3.rst
 29    4133f33 slack at 140 MHz, FAIL (a, b) -0.533    -105      +0.082    --         --    570,467 um2  024_feasibility_140.rst
 30    7b4f075 whole sign-off, PASS (4 cfg.) +0.168    0         +0.084    155        0     572,690 um2  025_release_1_4_layout.rst
+31    7b4f075 release runs, PASS (4 cfg.)   +0.168    0         +0.084    155        0     572,690 um2  026_release_1_4.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -56,7 +57,8 @@ steppings at both grades; its WNS is the 140 MHz grade's base (stepping B
 +0.083 ns; the 120 MHz grade +1.359 ns and +1.274 ns), and its overflow is
 counted as release 1.3's, over the adjusted capacity after the last repair.
 The trials on the way to its layouts, each a whole layout, are in
-``runs/025_release_1_4_layout.rst``.
+``runs/025_release_1_4_layout.rst``. Run 31 is release 1.4's release runs
+(``signoff run --release`` of the four configurations, lock compared).
 
 Run 26 is release 1.3's recorded pair of runs, run 27 its release runs
 (``signoff run --release``, lock compared) and run 28 ``make signoff`` in a
