@@ -240,7 +240,9 @@ the band density of R-11, and its other checks pass. Release 1.3 closes R-11
        selects), stage 8 (-0.43 ns) and stage 16 (-0.32 ns). The operand
        selects moved into the stage before each multiply; stage 8's
        normalizer and stage 16's saturation were made shallower. No stage
-       was added.
+       was added. The lane's stages 0, 5, 6 and 7, also under
+       +1.3 ns on release 1.3, were left to synthesis at 7.142 ns, which
+       closes them (stage 7 +0.453 ns); that departs from "every loop stage".
      - ``runs/024_feasibility_140.rst`` (failing endpoints by loop stage);
        140 MHz sign-off (run 30): setup +0.168 ns, solver stages 8 to 15 at
        +0.43 ns or more (``runs/025_release_1_4_layout.rst``)

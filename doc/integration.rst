@@ -13,7 +13,7 @@ must provide.
 
 They describe release 1.4, whose base layout is that of commit 7b4f075
 (``make final``) at RTL freeze 1.4 (commit aec992f), with stepping B's ECO of
-the same commit. Its core is
+the same commit, and whose release commit is 7006a96. Its core is
 2169.12 um x 1084.86 um and starts 15.36 um from the west edge and 7.56 um
 from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
 ``flow/config.mk``).
@@ -468,7 +468,8 @@ their inputs have changed.
      - the finished layout
 
 ``make views`` wrote the views of both steppings of release 1.4 from the
-layouts of commit 7b4f075 in the working tree; ``runs/026_release_1_4.rst``
+layouts of commit 7b4f075, in the working tree and within ``make signoff``
+in a fresh clone of the release commit 7006a96; ``runs/026_release_1_4.rst``
 lists each file with its size and SHA-256, and the GDS and DEF of each
 stepping have the checksums of the files that its release runs read.
 ``make views`` wrote the views of both steppings of release 1.3 from the

@@ -14,9 +14,8 @@ ports, register map, outline, pins, supply straps, feed points and stepping-B
 change. Its RTL is that of freeze 1.4 (commit aec992f), its layouts are those
 of commit 7b4f075 (base and stepping B's ECO), and all four configurations
 were signed off by ``signoff run --release`` (``SIGNOFF PASS``, nothing open
-or pending, ``runs/026_release_1_4.rst``). The release commit is the one that
-brings these notes; ``runs/026_release_1_4.rst`` names it and records
-``make signoff`` in a fresh clone of it.
+or pending), and by ``make signoff`` in a fresh clone of the release commit
+7006a96, every own check passing (``runs/026_release_1_4.rst``).
 
 What a user must do differently
 -------------------------------

@@ -785,14 +785,18 @@ cycles apart, so a slot finishes a ray every 96 cycles, and a new ray starts
 in the very cycle that the old result is read. The lane's two slots give two
 rays every 96 cycles, that is 48 cycles a ray. At 120 MHz one lane processes
 120 MHz / 48 = 2.5 M rays/s. The scanner needs 512 channels at 4,000 views/s,
-which is 2.048 M rays/s, so one lane has 22% in hand.
+which is 2.048 M rays/s, so one lane has 22% in hand. In the 140 MHz grade
+one lane processes 140 MHz / 48 = 2.92 M rays/s; the bench's sustained
+workload measures 2.496 M rays/s at 8.333 ns and 2.913 M rays/s at
+7.142 ns, against 2.05 and 2.9 (run 30).
 
 The latency from acceptance to the result handshake, with ``res_ready`` held
 high, follows from the schedule. In the worst case a ray is accepted 8 cycles
 before its start *T*. Its three windows take cycles *T* to *T* + 95, the slot
 presents the result in cycle *T* + 96, and ``sdu_output`` registers it at the
 end of that cycle, so the handshake can take place in cycle *T* + 97. That is
-8 + 96 + 1 = 105 cycles at most, against the specified 110, and 101 cycles
+8 + 96 + 1 = 105 cycles at most in both grades, against the specified 110
+(release 1.4 adds no register outside the loop), and 101 cycles
 for a ray accepted 4 cycles before its start. A ``res_ready`` low period adds
 its own length.
 

@@ -422,6 +422,25 @@ layout):
 The session is ``report``-only (a scratch script of the selections above),
 not a project check.
 
+The lane's loop stages were not rebalanced in the RTL, although stages 0,
+5, 6 and 7 had under +1.3 ns at 8.333 ns on release 1.3 (DR-15 asks that
+of every loop stage): synthesized for 7.142 ns they close at placement, the
+lane grows by 1.2% to do so against the solver's 6.0%, and on the release
+layout stage 7, the lane's worst, has +0.453 ns. The solver's stages took
+the rebalance because they were the ones short, and the band had no room
+for what synthesis added to them.
+
+Gated branches
+--------------
+
+Clock arrivals at the registers of each gated branch of lane and solver,
+against the mean over clk_core's 3,860 registers (1.914 ns), on the base
+with sign-off's slow-corner parasitics of run ``rec14-140-a``: every solver
+stage gate's registers lie at -0.025 to +0.026 ns on average (-0.034 to
++0.048 ns at the extremes), the new operand gate's at -0.003 ns, the lane's
+gate at -0.012 ns and the slot gates at -0.036 and -0.012 ns. In release 1.3
+the worst path ended on a solver branch clocked 0.25 ns early.
+
 Repair buffers and hold
 -----------------------
 

@@ -98,3 +98,35 @@ that its release runs read.
 
 The two grades' SDC files are the same for both steppings, whose trees are
 the same. The Liberty views are written at the 140 MHz grade's constraints.
+
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of the release commit 7006a96, in a folder
+with no shared folder beside it, with an empty HOME (run 32)::
+
+    git clone /work/main repo && cd repo && git checkout 7006a96
+    HOME=$(mktemp -d) make signoff
+
+    habu_sdu-a: SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu-b: SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    habu_sdu_140-a: SIGNOFF PASS habu_sdu_140-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_140-b: SIGNOFF PASS habu_sdu_140-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    1901.92 s, exit 0
+
+It rebuilt both steppings from the committed files (synthesis, the flow,
+stepping B's synthesis and ECO, the views), ran the four sign-offs two at a
+time and every own check. Its figures equal the release runs' and
+``runs/signoff.csv`` (2.496 / 2.913 M rays/s, 21.302 / 24.851 mW, setup
++1.3593 / +0.16833 ns, hold +0.084273 ns; stepping B 21.306 / 24.856 mW,
++1.2737 / +0.082653 ns, +0.08414 ns; 30,982 cells at synthesis, 31,992 for
+stepping B). The lock is not applicable there, since no shared folder
+exists; the release runs above compared it. The base and stepping-B DEFs
+have the release runs' checksums, and every view but the GDS equals the
+working tree's; the two GDS files are equal but for the time stamps of 282
+BGNLIB and BGNSTR records (``scripts/gds_compare.py``).
+
+``.ci/run`` in another fresh clone of 7006a96 with an empty HOME passed in
+629 s (exit 0): model and bench, sign-off's function checks and the early
+sign-off of both grades, the floorplan checks and equivalence.

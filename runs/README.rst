@@ -40,6 +40,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 29    4133f33 slack at 140 MHz, FAIL (a, b) -0.533    -105      +0.082    --         --    570,467 um2  024_feasibility_140.rst
 30    7b4f075 whole sign-off, PASS (4 cfg.) +0.168    0         +0.084    155        0     572,690 um2  025_release_1_4_layout.rst
 31    7b4f075 release runs, PASS (4 cfg.)   +0.168    0         +0.084    155        0     572,690 um2  026_release_1_4.rst
+32    7006a96 release 1.4, fresh clone      +0.168    0         +0.084    155        0     572,690 um2  026_release_1_4.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -58,7 +59,8 @@ steppings at both grades; its WNS is the 140 MHz grade's base (stepping B
 counted as release 1.3's, over the adjusted capacity after the last repair.
 The trials on the way to its layouts, each a whole layout, are in
 ``runs/025_release_1_4_layout.rst``. Run 31 is release 1.4's release runs
-(``signoff run --release`` of the four configurations, lock compared).
+(``signoff run --release`` of the four configurations, lock compared), and
+run 32 ``make signoff`` in a fresh clone of its release commit 7006a96.
 
 Run 26 is release 1.3's recorded pair of runs, run 27 its release runs
 (``signoff run --release``, lock compared) and run 28 ``make signoff`` in a
