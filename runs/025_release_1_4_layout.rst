@@ -495,3 +495,9 @@ SRAMs (a check of each marker's first point against the SRAM boxes of the
 DEF found none outside). Release 1.2's layout gave the same 8,704
 (``runs/018_release_1_2_layout.rst``); the deck was not run on release
 1.3's. Sign-off's own DRC check finds no violation (run 30).
+
+``make kit-antenna`` (the stricter copy of the kit's antenna deck, in which a
+diode counts only where it joins the net on the judged layer or below) on the
+same GDS: ``total markers: 0 in 0 categories (31 categories in the deck)``, in
+6 minutes, after the release (run on commit 338ba74's tree, whose layouts are
+those of 7b4f075).
