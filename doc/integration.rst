@@ -97,7 +97,7 @@ Reset
 two-flop synchronizer per clock, so the chip needs no reset synchronizer of its
 own for the block, and the pin's path to the two synchronizers is bounded at
 one ``clk_core`` period inside the block (8.333 ns or 7.142 ns). ``rst_n`` must be low for at least four
-``clk_core`` cycles (33.3 ns). The clocks need not run during reset, but each
+``clk_core`` cycles (33.3 ns at 120 MHz, 28.6 ns at 140 MHz). The clocks need not run during reset, but each
 clock domain leaves reset only after two rising edges of its own clock. After
 reset ``CTRL.ENABLE`` is 0, so no ray is accepted until software has loaded
 the spectra, the start grid and the coefficients and set it. The memories keep

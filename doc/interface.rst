@@ -4,10 +4,10 @@ Habu-SDU interface
 Habu-SDU turns the two layer signals of one detector ray into water and
 iodine path lengths. Rays enter on a 64-bit valid/ready port and results leave
 in the same order on a 48-bit valid/ready port, both on ``clk_core``
-(120 MHz). A 96-bit sample bus passes through the block from west to east,
+(120 MHz, or 140 MHz in the faster speed grade). A 96-bit sample bus passes through the block from west to east,
 delayed by exactly two ``clk_core`` cycles. Configuration, status and the
 loading of the spectrum and starting-estimate memories go through an AXI4-Lite
-slave on ``clk_cfg`` (60 MHz).
+slave on ``clk_cfg`` (60 MHz, or 70 MHz).
 
 The two clocks are synchronous. ``clk_cfg`` is ``clk_core`` divided by two
 outside the block, with rising edges aligned, so every ``clk_cfg`` rising edge
@@ -37,7 +37,8 @@ in bits.
      - in
      - 1
      - 
-     - datapath and register clock, 120 MHz
+     - datapath and register clock, 120 MHz or 140 MHz (two speed grades
+       of one layout)
    * - ``clk_cfg``
      - in
      - 1
@@ -229,7 +230,7 @@ Throughput and latency
 ----------------------
 
 Each lane finishes one ray every 48 ``clk_core`` cycles (2.5 M rays/s at
-120 MHz), and the block sustains ``NUM_LANES`` rays per 48 cycles with
+120 MHz, 2.92 M rays/s at 140 MHz), and the block sustains ``NUM_LANES`` rays per 48 cycles with
 continuous input and ``res_ready`` held high.
 
 A ray holds a credit from its acceptance until its result has left the block.
@@ -508,14 +509,14 @@ only the ``clk_cfg`` domain is in reset. Otherwise a domain is in reset alone
 only while a clock is stopped, for example when ``rst_n`` rises while
 ``clk_cfg`` is stopped.
 
-``rst_n`` must stay low for at least four ``clk_core`` cycles (33.3 ns, two
-``clk_cfg`` cycles). The clocks need not run during that time, because every
+``rst_n`` must stay low for at least four ``clk_core`` cycles (33.3 ns at
+120 MHz, 28.6 ns at 140 MHz; two ``clk_cfg`` cycles). The clocks need not run during that time, because every
 register that holds state asserts its reset asynchronously. We derive the
 figure from the path that the assertion has to travel before the pin may rise
 again:
 
 * The net from ``rst_n`` to the first stage of each synchronizer is bounded at
-  8.333 ns by the constraints.
+  one ``clk_core`` period (8.333 ns or 7.142 ns) by the constraints.
 * Each synchronizer's output reaches every register of its domain through the
   domain's reset tree within one period of that domain, at most 16.667 ns for
   ``clk_cfg``.

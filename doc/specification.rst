@@ -1012,7 +1012,8 @@ Reset
 ``rst_n`` is active low. It asserts asynchronously and is released
 synchronously, through one ``sdu_reset_sync`` (two flops) per clock. Only the
 first stages of the two synchronizers see the raw pin, and the constraints
-bound that net at 8.333 ns. With ``test_mode`` = 1 the synchronizers are
+bound that net at one functional ``clk_core`` period (8.333 ns at 120 MHz,
+7.142 ns at 140 MHz), in both modes. With ``test_mode`` = 1 the synchronizers are
 bypassed and ``rst_n`` resets every register directly.
 
 Both domains enter reset together, within that bound, and each then clears at
@@ -1051,8 +1052,9 @@ after power-up. The two pass-through stages have no reset. ``smp_out`` always
 follows ``smp_in`` by two cycles, and is unknown only for the first two
 cycles after power-up.
 
-``rst_n`` must be low for at least four ``clk_core`` cycles (33.3 ns, two
-``clk_cfg`` cycles). That covers the 8.333 ns bound on the pin's net and the
+``rst_n`` must be low for at least four ``clk_core`` cycles (33.3 ns at
+120 MHz, 28.6 ns at 140 MHz; two ``clk_cfg`` cycles). That covers the
+one-period bound on the pin's net and the
 propagation of each synchronizer's output through its domain's reset tree,
 which is timed within one period of that domain. The clocks need not run while
 ``rst_n`` is low, but each domain leaves reset only after two rising edges of
