@@ -31,3 +31,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "standard AXI4-Lite ports: every register is a 32-bit word, so the byte offset is not read, and the block gives every access the same protection"
+
+# Power is judged on the bench's traffic phase: from the first ray offered to
+# the last result taken, figures that the workload run prints. The
+# configuration load before it has the engine idle and would dilute the figure.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
