@@ -340,6 +340,49 @@ signoff: stepping-b-sources
 	$(MAKE) final-checks || status=1; \
 	exit $$status
 
+# Hand-off power of each configuration (scripts/handoff_power.py): sign-off's
+# power on the traffic window, less the SRAMs' read and write terms as it
+# priced them, plus each SRAM's reads and writes counted cycle by cycle in the
+# same window (tools/sram_access_count.sh), into POWER_CSV at POWER_RELEASE.
+# Each configuration's sign-off folder must hold a power run with a window
+# (make signoff, or signoff run --only power --out FOLDER); the priced terms
+# are cross-checked against sign-off's own engine (scripts/check_priced_terms.py).
+POWER_RELEASE ?= 1.5
+POWER_CSV ?= runs/power.csv
+POWER_CONFIGS := habu_sdu-a habu_sdu-b habu_sdu_140-a habu_sdu_140-b
+POWER_SIGNOFF_PREFIX ?= build/signoff/
+.PHONY: handoff-power
+handoff-power:
+	@set -e; for config in $(POWER_CONFIGS); do \
+		folder=$(POWER_SIGNOFF_PREFIX)$$config; \
+		for file in report.json activity/run.log activity/run.log.cmd; do \
+			[ -f $$folder/$$file ] || { echo "handoff-power: $$folder/$$file is missing"; exit 1; }; \
+		done; \
+		from=$$(sed -n 's/^FIGURE traffic_start_ns //p' $$folder/activity/run.log); \
+		to=$$(sed -n 's/^FIGURE traffic_end_ns //p' $$folder/activity/run.log); \
+		period=$$(grep -o '+period_ns=[0-9.]*' $$folder/activity/run.log.cmd | cut -d= -f2); \
+		[ -n "$$from" ] && [ -n "$$to" ] && [ -n "$$period" ] || { echo "handoff-power: no window or period in $$folder/activity"; exit 1; }; \
+		tools/sram_access_count.sh $${config##*-} $$period $$from $$to build/power_counts/$$config.log > /dev/null; \
+		python3 scripts/check_priced_terms.py $$folder build/power_counts/priced_check_$$config | tail -n 2; \
+		python3 scripts/handoff_power.py --name $$config --release $(POWER_RELEASE) --signoff $$folder \
+			--counts build/power_counts/$$config.log --csv $(POWER_CSV) > build/power_counts/$$config.txt; \
+		grep '^sign-off' build/power_counts/$$config.txt | sed "s/^/$$config: /"; \
+	done
+
+# The hand-off power script on a bad input: the counts of habu_sdu-a's last
+# handoff-power run with one read fewer on bank B0 must make it stop
+.PHONY: handoff-power-fault
+handoff-power-fault:
+	@[ -f build/power_counts/habu_sdu-a.log ] || { echo "handoff-power-fault: run make handoff-power first"; exit 1; }
+	@mkdir -p build/power_counts/fault
+	sed '/u_bankrd_0.u_sram_0/s/ reads \([0-9]*\) / reads X\1 /' build/power_counts/habu_sdu-a.log \
+		| awk '{ if (match($$0, / reads X[0-9]+ /)) { n = substr($$0, RSTART + 8, RLENGTH - 9); sub(/ reads X[0-9]+ /, " reads " n - 1 " ") } print }' \
+		> build/power_counts/fault/habu_sdu-a.log
+	@if python3 scripts/handoff_power.py --name habu_sdu-a --release fault --signoff $(POWER_SIGNOFF_PREFIX)habu_sdu-a \
+		--counts build/power_counts/fault/habu_sdu-a.log --csv build/power_counts/fault/power.csv; then \
+		echo "handoff-power-fault: FAIL, the script accepted a count one read short"; exit 1; \
+	else echo "handoff-power-fault: PASS, the script stopped on a count one read short"; fi
+
 # Cases of the testbench, generated from the model; committed with the generators
 cases:
 	python3 model/gen_cases.py
