@@ -4,6 +4,7 @@
     "build/stepping_b/src/rtl/sdu_sram_512x64.sv",
     "build/stepping_b/src/rtl/sdu_sram_256x32.sv",
     "build/stepping_b/src/rtl/sdu_clock_gate.sv",
+    "build/stepping_b/src/rtl/sdu_held_select.sv",
     "build/stepping_b/src/rtl/sdu_reset_sync.sv",
     "build/stepping_b/src/rtl/sdu_stepping_tie.sv",
     "build/stepping_b/src/rtl/sdu_ill_gate.sv",

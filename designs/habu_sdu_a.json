@@ -4,6 +4,7 @@
     "rtl/sdu_sram_512x64.sv",
     "rtl/sdu_sram_256x32.sv",
     "rtl/sdu_clock_gate.sv",
+    "rtl/sdu_held_select.sv",
     "rtl/sdu_reset_sync.sv",
     "rtl/sdu_stepping_tie.sv",
     "rtl/sdu_ill_gate.sv",

@@ -120,8 +120,10 @@ module habu_sdu #(
     // banks
     logic [8*NUM_LANES-1:0]    bank_read;
     logic [9*NUM_LANES-1:0]    bank_channel;
+    logic [NUM_LANES-1:0]      bank_slot;
     logic [3:0][2*NUM_LANES-1:0] pair_read;
     logic [4*NUM_LANES-1:0]    weight_index;
+    logic [NUM_LANES-1:0]      weight_slot;
     logic [3:0][32*NUM_LANES-1:0] pair_weight_word;
     logic [128*NUM_LANES-1:0]  weight_word;
 
@@ -325,7 +327,9 @@ module habu_sdu #(
         .slot_final         (slot_final[1:0]),
         .bank_read          (bank_read[7:0]),
         .bank_channel       (bank_channel[8:0]),
+        .bank_slot          (bank_slot[0]),
         .weight_index       (weight_index[3:0]),
+        .weight_slot        (weight_slot[0]),
         .weight_word        (weight_word[127:0]),
         .handoff_valid      (handoff_valid[0]),
         .handoff_slot       (handoff_slot[0]),
@@ -377,7 +381,9 @@ module habu_sdu #(
             .slot_final         (slot_final[3:2]),
             .bank_read          (bank_read[15:8]),
             .bank_channel       (bank_channel[17:9]),
+            .bank_slot          (bank_slot[1]),
             .weight_index       (weight_index[7:4]),
+            .weight_slot        (weight_slot[1]),
             .weight_word        (weight_word[255:128]),
             .handoff_valid      (handoff_valid[1]),
             .handoff_slot       (handoff_slot[1]),
@@ -461,6 +467,7 @@ module habu_sdu #(
         .scan_en      (scan_en),
         .bank_read    (pair_read[0]),
         .bank_channel (bank_channel),
+        .bank_slot    (bank_slot),
         .mem_req      (mem_req),
         .mem_write    (mem_write),
         .mem_sel_grid (mem_sel_grid),
@@ -472,6 +479,7 @@ module habu_sdu #(
         .bank_rvalid  (bank_rvalid[0]),
         .bank_rdata   (bank_rdata[0]),
         .weight_index (weight_index),
+        .weight_slot  (weight_slot),
         .weight_word  (pair_weight_word[0])
     );
 
@@ -484,6 +492,7 @@ module habu_sdu #(
         .scan_en      (scan_en),
         .bank_read    (pair_read[1]),
         .bank_channel (bank_channel),
+        .bank_slot    (bank_slot),
         .mem_req      (mem_req),
         .mem_write    (mem_write),
         .mem_sel_grid (mem_sel_grid),
@@ -495,6 +504,7 @@ module habu_sdu #(
         .bank_rvalid  (bank_rvalid[1]),
         .bank_rdata   (bank_rdata[1]),
         .weight_index (weight_index),
+        .weight_slot  (weight_slot),
         .weight_word  (pair_weight_word[1])
     );
 
@@ -507,6 +517,7 @@ module habu_sdu #(
         .scan_en      (scan_en),
         .bank_read    (pair_read[2]),
         .bank_channel (bank_channel),
+        .bank_slot    (bank_slot),
         .mem_req      (mem_req),
         .mem_write    (mem_write),
         .mem_sel_grid (mem_sel_grid),
@@ -518,6 +529,7 @@ module habu_sdu #(
         .bank_rvalid  (bank_rvalid[2]),
         .bank_rdata   (bank_rdata[2]),
         .weight_index (weight_index),
+        .weight_slot  (weight_slot),
         .weight_word  (pair_weight_word[2])
     );
 
@@ -530,6 +542,7 @@ module habu_sdu #(
         .scan_en      (scan_en),
         .bank_read    (pair_read[3]),
         .bank_channel (bank_channel),
+        .bank_slot    (bank_slot),
         .mem_req      (mem_req),
         .mem_write    (mem_write),
         .mem_sel_grid (mem_sel_grid),
@@ -541,6 +554,7 @@ module habu_sdu #(
         .bank_rvalid  (bank_rvalid[3]),
         .bank_rdata   (bank_rdata[3]),
         .weight_index (weight_index),
+        .weight_slot  (weight_slot),
         .weight_word  (pair_weight_word[3])
     );
 
@@ -564,26 +578,94 @@ module habu_sdu #(
 
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
-    // Check of the weight select as the lane made it before the selects
-    // moved into the bank pairs: the OR of a lane's four words is the half
-    // word of its weight bin among all eight capture registers
-    logic [511:0] check_capture;
+    // Check of the held sets against a shadow model that takes nothing from
+    // the RTL's bank_slot, weight_slot or set enables. Each read of a bank
+    // (the lanes' bank_read ports, or a memory-port read) is recorded in the
+    // cycle after it from the SRAM wrapper's read data, for the lane and
+    // the slot that the lane's phase gives: bank j's read in the cycle of
+    // phase lw belongs to slot ((lw - 2j - 2) mod 32) / 16; a memory-port
+    // read goes to lane 0, slot 0. In every cycle where a lane's weight bin
+    // belongs to a slot that holds a ray (slot ((lw - 4) mod 32) / 16), the
+    // word that the four pairs return must be that bin's half word in the
+    // shadow of the lane's own slot, read at the slot's channel after the
+    // slot's ray started.
+    logic [7:0][63:0] check_read_data;
+    logic [7:0]       check_mem_read;
+    int unsigned      check_cycle;
 
-    assign check_capture = {u_bankrd_3.capture, u_bankrd_2.capture, u_bankrd_1.capture, u_bankrd_0.capture};
+    assign check_read_data = {u_bankrd_3.u_sram_1.read_data, u_bankrd_3.u_sram_0.read_data,
+                              u_bankrd_2.u_sram_1.read_data, u_bankrd_2.u_sram_0.read_data,
+                              u_bankrd_1.u_sram_1.read_data, u_bankrd_1.u_sram_0.read_data,
+                              u_bankrd_0.u_sram_1.read_data, u_bankrd_0.u_sram_0.read_data};
+
+    for (genvar bank = 0; bank < 8; bank++) begin : g_check_mem
+        assign check_mem_read[bank] = mem_req && !mem_write && !mem_sel_grid && (mem_bank == 3'(bank));
+    end
+
+    always_ff @(posedge clk_core) begin
+        check_cycle <= check_cycle + 1;
+    end
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_weight_check
-        logic [3:0]  bin;
-        logic [31:0] expected;
-        logic [31:0] returned;
+        logic [4:0]   lw;
+        logic [7:0]   read_pending;
+        logic [7:0]   read_by_lane;
+        logic [7:0]   read_slot;
+        logic [8:0]   read_channel;
+        logic [1:0][7:0][63:0] shadow;
+        logic [1:0][7:0][8:0]  shadow_channel;
+        logic [1:0][7:0]       shadow_from_lane;
+        int unsigned  shadow_cycle [2][8];
+        int unsigned  ray_start_cycle [2];
+        logic [1:0][8:0] ray_channel;
+        logic [3:0]   bin;
+        logic         bin_slot;
+        logic [31:0]  expected;
+        logic [31:0]  returned;
 
-        assign bin = weight_index[4*lane +: 4];
-        assign expected = check_capture[64*bin[3:1] + 32*bin[0] +: 32];
+        assign lw = window - 5'(8 * lane);
+        assign bin = 4'(lw - 5'd4);
+        assign bin_slot = 1'((lw - 5'd4) >> 4);
+        assign expected = shadow[bin_slot][bin[3:1]][32*bin[0] +: 32];
         assign returned = weight_word[128*lane +: 32] | weight_word[128*lane + 32 +: 32]
                         | weight_word[128*lane + 64 +: 32] | weight_word[128*lane + 96 +: 32];
 
-        assert property (@(posedge clk_core) disable iff (!core_rst_n) returned === expected)
-            else $error("lane %0d weight bin %0d: word %h, capture registers %h", lane, $sampled(bin),
-                        $sampled(returned), $sampled(expected));
+        always_ff @(posedge clk_core) begin
+            if (core_rst_n) begin
+                // the reads of this cycle, recorded at the next edge
+                for (int bank = 0; bank < 8; bank++) begin
+                    read_pending[bank] <= bank_read[8*lane + bank] || (lane == 0 && check_mem_read[bank]);
+                    read_by_lane[bank] <= bank_read[8*lane + bank];
+                    read_slot[bank] <= bank_read[8*lane + bank] ? 1'((lw - 5'(2 * bank) - 5'd2) >> 4) : 1'b0;
+                end
+                read_channel <= bank_channel[9*lane +: 9];
+                for (int bank = 0; bank < 8; bank++) begin
+                    if (read_pending[bank]) begin
+                        shadow[read_slot[bank]][bank] <= check_read_data[bank];
+                        shadow_channel[read_slot[bank]][bank] <= read_channel;
+                        shadow_from_lane[read_slot[bank]][bank] <= read_by_lane[bank];
+                        shadow_cycle[read_slot[bank]][bank] <= check_cycle;
+                    end
+                end
+                for (int slot = 0; slot < 2; slot++) begin
+                    if (start_slot[2*lane + slot]) begin
+                        ray_start_cycle[slot] <= check_cycle;
+                        ray_channel[slot] <= start_channel;
+                    end
+                end
+                if (slot_valid[2*lane + bin_slot]) begin
+                    assert (returned === expected)
+                        else $error("lane %0d weight bin %0d of slot %0d: word %h, the slot's read %h", lane, bin,
+                                    bin_slot, returned, expected);
+                    assert (shadow_from_lane[bin_slot][bin[3:1]] && shadow_channel[bin_slot][bin[3:1]] == ray_channel[bin_slot]
+                            && shadow_cycle[bin_slot][bin[3:1]] > ray_start_cycle[bin_slot])
+                        else $error("lane %0d weight bin %0d of slot %0d: bank %0d was not read for the slot's ray", lane,
+                                    bin, bin_slot, bin[3:1]);
+                end
+            end else begin
+                read_pending <= 8'd0;
+            end
+        end
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif

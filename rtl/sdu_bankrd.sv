@@ -1,10 +1,15 @@
 // One pair of spectrum banks (2*PAIR and 2*PAIR+1). Each bank is read by the
 // lane that requests it, at the channel that lane presents, or accessed by the
-// memory port while the engine is disabled and idle. Read data goes straight
-// into a capture register at the SRAM pins, which loads only in the cycle
-// after a read. Each lane gives its weight bin, and the pair returns that
-// bin's half word of its capture registers when it holds the bin, else zero,
-// so that 32 bits a lane, not the 128 capture bits, leave the pair.
+// memory port while the engine is disabled and idle. A lane reads a slot's
+// banks once per ray, in the ray's first window. Read data goes straight into
+// a held set at the SRAM pins: each bank has one 64-bit set per lane and slot,
+// which loads only in the cycle after a read by its own lane and slot (the
+// slot registered with the request), and holds the slot's word for the
+// ray's three windows. A memory-port read loads the set of lane 0, slot 0,
+// and the read-back returns it through lane 0's selects. Each lane gives its weight bin and the bin's
+// slot a cycle early; the pair registers them and in the next cycle returns
+// that bin's half word of that slot's set when it holds the bin, else zero,
+// so that 32 bits a lane leave the pair.
 
 module sdu_bankrd #(
     parameter int PAIR = 0,
@@ -17,6 +22,7 @@ module sdu_bankrd #(
     // lane requests for this pair, lane l in bits 2l+1:2l
     input  logic [2*NUM_LANES-1:0]   bank_read,
     input  logic [9*NUM_LANES-1:0]   bank_channel,
+    input  logic [NUM_LANES-1:0]     bank_slot,
 
     // memory port, bank side
     input  logic                     mem_req,
@@ -30,8 +36,10 @@ module sdu_bankrd #(
     output logic                     bank_rvalid,
     output logic [31:0]              bank_rdata,
 
-    // weight half words to the lanes, lane l in bits 4l+3:4l and 32l+31:32l
+    // weight half words to the lanes, lane l in bits 4l+3:4l, l and
+    // 32l+31:32l: the bin and slot of the next cycle's word
     input  logic [4*NUM_LANES-1:0]   weight_index,
+    input  logic [NUM_LANES-1:0]     weight_slot,
     output logic [32*NUM_LANES-1:0]  weight_word
 );
 
@@ -48,13 +56,14 @@ module sdu_bankrd #(
     logic [63:0]               sram_bit_mask;
     logic [31:0]               strobe_mask;
     logic [1:0][63:0]          sram_read_data;
-    logic [1:0][63:0]          capture;
-    logic [1:0]                capture_enable;
+    logic [1:0][NUM_LANES-1:0][1:0]       set_request;
+    logic [1:0][NUM_LANES-1:0][1:0]       set_load;
+    logic [1:0][NUM_LANES-1:0][1:0][63:0] held;
+    logic [NUM_LANES-1:0][63:0]           side_words;
     logic [1:0]                mem_read_stage1;
     logic [1:0]                mem_read_stage2;
     logic                      half_stage1;
     logic                      half_stage2;
-    logic [1:0][31:0]          capture_half;
 
     // lane requests, AND-OR of the channels
     always_comb begin
@@ -109,45 +118,114 @@ module sdu_bankrd #(
         .read_data    (sram_read_data[1])
     );
 
-    // Capture at the pins, only in the cycle after a read: each half word
-    // has its own clock gate, enabled by the read enable of the cycle before
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            capture_enable <= 2'b00;
-        end else begin
-            capture_enable <= sram_read_enable;
+    // Held sets at the pins. A set's load enable is registered with the
+    // request, from the requesting lane and the slot that it names (a
+    // memory-port read: lane 0, slot 0), so that the set loads in the cycle
+    // after the read; each half word of each set has its own clock gate.
+    always_comb begin
+        for (int side = 0; side < 2; side++) begin
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                for (int slot = 0; slot < 2; slot++) begin
+                    set_request[side][lane][slot] = lane_request[side][lane] & (bank_slot[lane] == 1'(slot));
+                end
+            end
+            set_request[side][0][0] = set_request[side][0][0] | (mem_hit[side] & ~mem_write);
         end
     end
 
-    for (genvar side = 0; side < 2; side++) begin : g_capture
-        for (genvar half = 0; half < 2; half++) begin : g_half
-            logic        half_clk;
-            logic [31:0] value;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_load <= '0;
+        end else begin
+            set_load <= set_request;
+        end
+    end
 
-            sdu_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (capture_enable[side]),
-                .test_enable (scan_en),
-                .gated_clk   (half_clk)
-            );
+    for (genvar side = 0; side < 2; side++) begin : g_side
+        for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+            for (genvar slot = 0; slot < 2; slot++) begin : g_set
+                for (genvar half = 0; half < 2; half++) begin : g_half
+                    logic        half_clk;
+                    logic [31:0] value;
 
-            always_ff @(posedge half_clk) begin
-                value <= sram_read_data[side][32*half +: 32];
+                    sdu_clock_gate u_gate (
+                        .clk         (clk),
+                        .enable      (set_load[side][lane][slot]),
+                        .test_enable (scan_en),
+                        .gated_clk   (half_clk)
+                    );
+
+                    always_ff @(posedge half_clk) begin
+                        value <= sram_read_data[side][32*half +: 32];
+                    end
+
+                    assign held[side][lane][slot][32*half +: 32] = value;
+                end
             end
-
-            assign capture[side][32*half +: 32] = value;
         end
     end
 
     // Weight bin k lies in bank k / 2, half k % 2: this pair holds bins
-    // 4 * PAIR to 4 * PAIR + 3
+    // 4 * PAIR to 4 * PAIR + 3. The pair registers, for each lane, whether
+    // it holds the next cycle's bin, the bin's bank (side) and half, and its
+    // slot, next to the sets. Each of the 64 read-data bit positions first
+    // selects among its four held registers, those of the upper and lower
+    // bank of the channel in each slot, in one cell between them, so that
+    // 64 bits a lane run along the channel to its mouth (release 1.4: 128);
+    // the lane's word is then the half that the bin names, or zero. The bank,
+    // half and slot registers load only when the next bin is the pair's, so
+    // that the selects of the three pairs that do not hold the bin stay
+    // still (four cycles in sixteen move them, not every cycle). Lane 0's
+    // selects hold the bank read and slot 0 in the cycle of a memory-port
+    // read-back, so that the read-back takes the same wires; the memory port
+    // runs only while the engine is disabled and idle, when no lane uses its
+    // word.
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_weight
-        logic [3:0] bin;
-        logic       pair_hit;
+        logic        next_hit;
+        logic        pair_hit;
+        logic        side;
+        logic        half;
+        logic        slot;
+        logic [63:0] side_word;
 
-        assign bin = weight_index[4*lane +: 4];
-        assign pair_hit = bin[3:2] == 2'(PAIR);
-        assign weight_word[32*lane +: 32] = {32{pair_hit}} & capture[bin[1]][32*bin[0] +: 32];
+        assign next_hit = weight_index[4*lane + 2 +: 2] == 2'(PAIR);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pair_hit <= 1'b0;
+                side <= 1'b0;
+                half <= 1'b0;
+                slot <= 1'b0;
+            end else if ((lane == 0) && |mem_read_stage1) begin
+                pair_hit <= 1'b0;
+                side <= mem_read_stage1[1];
+                half <= 1'b0;
+                slot <= 1'b0;
+            end else begin
+                pair_hit <= next_hit;
+                if (next_hit) begin
+                    side <= weight_index[4*lane + 1];
+                    half <= weight_index[4*lane];
+                    slot <= weight_slot[lane];
+                end
+            end
+        end
+
+        for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_bit
+            sdu_held_select u_select (
+                .side_0_slot_0 (held[0][lane][0][bit_index]),
+                .side_0_slot_1 (held[0][lane][1][bit_index]),
+                .side_1_slot_0 (held[1][lane][0][bit_index]),
+                .side_1_slot_1 (held[1][lane][1][bit_index]),
+                .slot          (slot),
+                .side          (side),
+                .selected      (side_word[bit_index])
+            );
+        end
+
+        assign weight_word[32*lane +: 32] = ({32{pair_hit & ~half}} & side_word[31:0])
+                                          | ({32{pair_hit & half}} & side_word[63:32]);
+        assign side_words[lane] = side_word;
     end
 
     // memory port read return, two cycles after the request
@@ -166,10 +244,9 @@ module sdu_bankrd #(
         half_stage2 <= half_stage1;
     end
 
-    assign capture_half[0] = half_stage2 ? capture[0][63:32] : capture[0][31:0];
-    assign capture_half[1] = half_stage2 ? capture[1][63:32] : capture[1][31:0];
+    // read-back: lane 0's selects hold the bank read and slot 0 in this cycle
     assign bank_rvalid = |mem_read_stage2;
-    assign bank_rdata = ({32{mem_read_stage2[0]}} & capture_half[0]) | ({32{mem_read_stage2[1]}} & capture_half[1]);
+    assign bank_rdata = {32{bank_rvalid}} & (half_stage2 ? side_words[0][63:32] : side_words[0][31:0]);
 
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */

@@ -42,12 +42,17 @@ module sdu_lane #(
     output logic [1:0]    slot_valid,
     output logic [1:0]    slot_final,
 
-    // spectrum banks: the lane issues the weight bin a cycle ahead, and
-    // bank pair p returns in bits 32p+31:32p that bin's half word of its
-    // capture register when it holds the bin, else zero
+    // spectrum banks: a slot's banks are read in its ray's first window
+    // only, into the bank pairs' held set of that slot (bank_slot names the
+    // slot of each request). The lane issues the weight bin and its slot two
+    // cycles ahead, each bank pair registers them, and pair p returns in
+    // bits 32p+31:32p that bin's half word of the slot's held set when it
+    // holds the bin, else zero.
     output logic [7:0]    bank_read,
     output logic [8:0]    bank_channel,
+    output logic          bank_slot,
     output logic [3:0]    weight_index,
+    output logic          weight_slot,
     input  logic [127:0]  weight_word,
 
     // hand-off to the solver
@@ -88,6 +93,7 @@ module sdu_lane #(
     logic [4:0]        phase;
     logic [3:0]        phase_bin;
     logic [4:0]        phase_next;
+    logic [4:0]        weight_phase_next;
     logic [3:0]        bin_ahead;
     logic              active_slot;
     logic [3:0]        stage7_bin;
@@ -108,6 +114,7 @@ module sdu_lane #(
     logic [1:0]        slot_ill;
     logic [1:0]        slot_water_clamped;
     logic [1:0]        slot_iodine_clamped;
+    logic [1:0]        slot_first;
 
     // lane clock
     logic              lane_enable;
@@ -173,6 +180,7 @@ module sdu_lane #(
     assign phase = window - LANE_OFFSET;
     assign phase_bin = phase[3:0];
     assign phase_next = phase + 5'd1;
+    assign weight_phase_next = phase_next - 5'd3;
     assign bin_ahead = phase_bin + 4'd2;
     assign stage7_bin = phase_bin - 4'd7;
 
@@ -189,15 +197,19 @@ module sdu_lane #(
         end
     end
 
-    // Weight bin, a cycle ahead of the weight register: in the cycle of
-    // phase p it holds bin p - 4, whose half word the weight register loads
-    // at the cycle's end. The reset value is the bin of the first cycle
-    // after reset, as for coef_bin.
+    // Weight bin and its slot, two cycles ahead of the weight register: in
+    // the cycle of phase p they hold bin p - 3 and the slot whose window
+    // phase p - 3 lies in; each bank pair registers them at the cycle's end
+    // and returns that bin's half word in the next cycle, whose end the
+    // weight register loads it at. The reset values are those of the first
+    // cycle after reset, as for coef_bin.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            weight_index <= 4'(5'd0 - LANE_OFFSET) - 4'd4;
+            weight_index <= 4'(5'd0 - LANE_OFFSET - 5'd3);
+            weight_slot <= 1'((5'd0 - LANE_OFFSET - 5'd3) >> 4);
         end else begin
-            weight_index <= phase_next[3:0] - 4'd4;
+            weight_index <= weight_phase_next[3:0];
+            weight_slot <= weight_phase_next[4];
         end
     end
 
@@ -296,6 +308,7 @@ module sdu_lane #(
         assign slot_iodine_clamped[slot] = iodine_clamped;
         assign slot_valid[slot] = valid;
         assign slot_final[slot] = valid & (count == 2'd3);
+        assign slot_first[slot] = valid & (count == 2'd1);
     end
 
     // Lane clock, stopped while both slots are empty and none starts
@@ -340,7 +353,8 @@ module sdu_lane #(
         .shift     (shift_s4)
     );
 
-    // Weight register: the pair {wb, wt} of the bin whose stage 5 is next.
+    // Weight register: the pair {wb, wt} of the bin whose stage 5 is next,
+    // bin p - 4 in the cycle of phase p.
     // Bank j's capture register holds bins 2j and 2j+1 from cycle 16s + 2j + 4
     // on, and the register takes the two halves in that cycle and the next.
     // Each bank pair selects the half word of weight_index, and only the
@@ -427,14 +441,21 @@ module sdu_lane #(
     assign estimate_tw = slot_tw[~active_slot];
     assign estimate_ti = slot_ti[~active_slot];
 
-    // Bank requests: bank j for slot s in cycle 16s + 2j + 2
+    // Bank requests: bank j for slot s in cycle 16s + 2j + 2 of the ray's
+    // first window only; the pairs hold the slot's 512 weight bits for its
+    // second and third windows, since the channel is the ray's and the
+    // memory port is refused while the engine is enabled or busy. Bank 7's
+    // request falls in the first cycle of the other slot's window and still
+    // names slot s.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_read <= 8'd0;
             bank_channel <= 9'd0;
+            bank_slot <= 1'b0;
         end else begin
-            bank_read <= {8{phase[0] & slot_valid[active_slot]}} & (8'd1 << phase[3:1]);
+            bank_read <= {8{phase[0] & slot_first[active_slot]}} & (8'd1 << phase[3:1]);
             bank_channel <= slot_channel[active_slot];
+            bank_slot <= active_slot;
         end
     end
 
@@ -471,13 +492,22 @@ module sdu_lane #(
         check_cycle <= check_cycle + 1;
     end
 
-    // The bins issued ahead: coefficient bin p + 1 and weight bin p - 4 in
+    // The bins issued ahead: coefficient bin p + 1 and weight bin p - 3 in
     // the cycle of phase p, from the first cycle after reset on
     assert property (@(posedge clk) disable iff (!rst_n) coef_bin == phase_next[3:0])
         else $error("lane %0d coefficient bin %0d in phase %0d", LANE, $sampled(coef_bin), $sampled(phase));
 
-    assert property (@(posedge clk) disable iff (!rst_n) weight_index == phase_bin - 4'd4)
+    assert property (@(posedge clk) disable iff (!rst_n) weight_index == phase_bin - 4'd3)
         else $error("lane %0d weight bin %0d in phase %0d", LANE, $sampled(weight_index), $sampled(phase));
+
+    assert property (@(posedge clk) disable iff (!rst_n) weight_slot == 1'((phase - 5'd3) >> 4))
+        else $error("lane %0d weight slot %0d in phase %0d", LANE, $sampled(weight_slot), $sampled(phase));
+
+    // A request names the slot whose window issued it: bank j's request in
+    // the cycle of phase 16s + 2j + 2 belongs to slot s
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (bank_read != 8'd0) |-> bank_slot == 1'((phase - 5'd2 - {$clog2(bank_read), 1'b0}) >> 4))
+        else $error("lane %0d bank request of slot %0d in phase %0d", LANE, $sampled(bank_slot), $sampled(phase));
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_check
         // Window phase: a slot starts only at the first cycle of its window

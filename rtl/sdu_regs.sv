@@ -119,6 +119,7 @@ module sdu_regs #(
     logic          mu_w_read_select;
     logic          mu_i_read_select;
     logic [15:0]   mu_read_word;
+    logic          mu_read_clk;
     logic          register_execute;
     logic          memory_read_wait;
     logic          access_error;
@@ -127,6 +128,8 @@ module sdu_regs #(
     logic          memory_data_valid;
     logic [31:0]   register_read_value;
     logic [31:0]   read_value;
+    logic          read_value_enable;
+    logic          read_value_clk;
     logic          access_complete;
 
     // clock gates
@@ -274,11 +277,19 @@ module sdu_regs #(
     // selects, so that the 16-way select of the coefficient registers does
     // not stand in front of read_value. Accesses run one at a time and a
     // write's strobe falls in its own execute stage, so no coefficient
-    // changes between a read's decode and execute stages.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // changes between a read's decode and execute stages. The register
+    // loads only with an access, on a clock gate of its own.
+    sdu_clock_gate u_mu_read_gate (
+        .clk         (clk),
+        .enable      (access_start),
+        .test_enable (reset_gate_enable),
+        .gated_clk   (mu_read_clk)
+    );
+
+    always_ff @(posedge mu_read_clk or negedge rst_n) begin
         if (!rst_n) begin
             mu_read_word <= 16'd0;
-        end else if (access_start) begin
+        end else begin
             mu_read_word <= hit_mu_i ? mu_i_flat[16*mu_index +: 16] : mu_w_flat[16*mu_index +: 16];
         end
     end
@@ -513,9 +524,9 @@ module sdu_regs #(
     assign status_value = {21'd0, status_ill_bit, axi_error_sticky, clamped_sticky, 1'b0, engine_in_flight, 3'b000, engine_busy};
 
     // Bit 10 of this AND-OR tree also carries RAY_COUNT, RESULT_COUNT and the
-    // model registers, and read_value loads it every cycle without an enable.
-    // Stepping B's STATUS term therefore joins the base netlist in front of
-    // read_value[10].
+    // model registers, and read_value loads it in each register access's
+    // execute stage. Stepping B's STATUS term therefore joins the base
+    // netlist in front of read_value[10].
     assign register_read_value = ({32{id_read_select}} & id_value)
                                | ({32{ctrl_read_select}} & ctrl_value)
                                | ({32{status_read_select}} & status_value)
@@ -525,14 +536,31 @@ module sdu_regs #(
                                | ({32{iodine_max_read_select}} & {16'd0, iodine_max})
                                | ({32{mu_w_read_select | mu_i_read_select}} & {16'd0, mu_read_word});
 
-    // execute stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    // execute stage: the read value loads only in a register access's
+    // execute stage or with the memory port's read data, the cycles before
+    // access_complete, which is the only cycle that reads it
+    assign read_value_enable = register_execute | memory_data_valid;
+
+    sdu_clock_gate u_read_value_gate (
+        .clk         (clk),
+        .enable      (read_value_enable),
+        .test_enable (reset_gate_enable),
+        .gated_clk   (read_value_clk)
+    );
+
+    always_ff @(posedge read_value_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_value <= 32'd0;
-            access_complete <= 1'b0;
         end else begin
             read_value <= register_read_value | ({32{memory_data_valid}} & mem_rdata);
-            access_complete <= register_execute | memory_data_valid;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_complete <= 1'b0;
+        end else begin
+            access_complete <= read_value_enable;
         end
     end
 
