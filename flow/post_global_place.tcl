@@ -1,6 +1,6 @@
 # After the first global placement: the floorplan's placement regions go
 # (flow/floorplan/regions.tcl), then the pass-through stages at the band's
-# edges, spare clusters, then the scan chains, which also take up the spare
+# edges and the held-set selects among their registers, spare clusters, then the scan chains, which also take up the spare
 # flops
 foreach group [[ord::get_db_block] getGroups] {
     if {[$group getRegion] ne "NULL"} {
@@ -12,6 +12,7 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 puts "post_global_place: placement regions removed"
 source flow/floorplan/sample_stages.tcl
+source flow/floorplan/held_selects.tcl
 source flow/floorplan/spares.tcl
 source flow/floorplan/scan_stitch.tcl
 # Planned trees for scan_en, the two reset nets and the memory port's write

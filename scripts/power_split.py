@@ -53,7 +53,8 @@ GROUPS = [
     ("lane", "slot registers", L + r"g_slot\[\d\]\.(tw|ti|m_top|m_bot|channel|tag|water_clamped|iodine_clamped)\b"),
     ("lane", "slot valid, count, ill", L + r"g_slot\[\d\]\.(valid|count|ill)\b"),
     ("lane", "operand selects", L + r"(active_slot|operand_first_bin|mu_w_operand|mu_i_operand)\b"),
-    ("lane", "bank requests", L + r"(bank_read|bank_channel)\b"),
+    ("lane", "bank requests", L + r"(bank_read|bank_channel|bank_slot)\b"),
+    ("lane", "bins issued ahead", L + r"(coef_bin|weight_index|weight_slot)\b"),
     ("lane", "pipeline, stages 0 to 7", L + r"(product_[wi]_s0|u_exp2\.\w+|weight_pair|weighted_\w+|jac_\w+_s6"
                                         r"|mu_[wi]_s5|shift_s[56]|sum_\w+)\b"),
     ("solver", "stage valids, update strobe", r"^u_solver\.(stage_valid|upd_valid)\b"),
@@ -73,10 +74,13 @@ GROUPS = [
     ("regs", "clamp limits", r"^u_regs\.(g_)?(water_max|iodine_max)\b"),
     ("regs", "status, control", r"^u_regs\.(ctrl_enable|clamped_sticky|axi_error_sticky)\b"),
     ("regs", "read value, response", r"^u_regs\.(read_value|response_\w+)\b"),
+    ("regs", "coefficient read words", r"^u_regs\.mu_read_word\b"),
     ("regs", "access, sequencer", r"^u_regs\.(access_\w+|mem_\w+|memory_read_wait|register_execute"
                                   r"|\w+_write_strobe|\w+_read_select)\b"),
-    ("bankrd", "capture registers", r"^u_bankrd_\d\.(capture\b|g_capture\[)"),
-    ("bankrd", "read return, capture enables", r"^u_bankrd_\d\.(mem_read_stage\d|half_stage\d|capture_enable)\b"),
+    ("bankrd", "capture registers", r"^u_bankrd_\d\.(capture\b|g_capture\[|g_side\[)"),
+    ("bankrd", "read return, capture enables", r"^u_bankrd_\d\.(mem_read_stage\d|half_stage\d|capture_enable"
+                                               r"|set_load)\b"),
+    ("bankrd", "weight selects", r"^u_bankrd_\d\.g_weight\[\d\]\.(pair_hit|side|half|bin|slot)\b"),
     ("axil", "holding registers", r"^u_axil\.(write_address|write_data|write_strobe|read_address)\b"),
     ("axil", "request registers", r"^u_axil\.request_\w+\b"),
     ("axil", "response registers", r"^u_axil\.s_axil_\w+\b"),

@@ -169,6 +169,10 @@ proc tree_try {name direction floor ceiling} {
     if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
         return {}
     }
+    # the port buffer at the root is dont_touch, and sized with the ports
+    if {[$inst isDoNotTouch]} {
+        return {}
+    }
     set pins [tree_scope_pins $::tree_parent($name)]
     set before [tree_violation $pins $floor $ceiling]
     set best {}

@@ -163,9 +163,9 @@ foreach name [concat $bank_names [list $grid_name]] {
 # rows go to the centre band.
 #
 # Channels take what the core height leaves after the four banks, the pair
-# gap and the rows below the column, up to 27 rows (102 um). At 22 rows
-# (83 um) the read, write and address buses of two banks overflowed the
-# channel mouths in release 1.0; 80 um is the least. The rows below the
+# gap and the rows below the column, up to channel_rows_max rows. At 22
+# rows (83 um) the read, write and address buses of two banks overflowed
+# the channel mouths in release 1.0; 80 um is the least. The rows below the
 # west column hold the grid SRAM G at their top, with a street of
 # grid_street_rows below its pins, and the ray input stage beside it; the
 # rows below the east column hold the output, register and AXI logic.
@@ -173,14 +173,18 @@ foreach name [concat $bank_names [list $grid_name]] {
 # street's east end, since G blocks Metal1 to Metal4: at four rows that end
 # was over capacity by 25 tracks on average over five placements, with
 # G's read and write data alone taking about 65 of its 95 tracks, so the
-# street has five rows. The channel depth is found by laying out the
-# column, which leaves the rows for it at 22 channel rows.
+# street had five rows up to release 1.4, and kept 137 tracks of overflow
+# there once the clock nets took double spacing (runs/025). Release 1.5's
+# outline is 4 rows taller, for the held sets: the channels keep release
+# 1.4's 22 rows (channel_rows_max), and the street takes every row that
+# the column leaves below it, at least grid_street_min.
 set channel_min [expr {80 * $dbu}]
 set gap_min [expr {10 * $dbu}]
-set grid_street_rows 5
-set rows_below_min [expr {[row_ceil [expr {$row_origin_y + $grid_height}] $row_origin_y $row_height] - $row_origin_y \
-    + $grid_street_rows * $row_height}]
-set channel_rows_max 27
+set grid_street_min 5
+set grid_rows [expr {([row_ceil [expr {$row_origin_y + $grid_height}] $row_origin_y $row_height] - $row_origin_y) \
+    / $row_height}]
+set rows_below_min [expr {($grid_rows + $grid_street_min) * $row_height}]
+set channel_rows_max 22
 
 # The deepest channels whose column, laid out as below with each pin edge
 # on a row boundary, still leaves rows_below_min rows under it
@@ -198,6 +202,9 @@ while {$channel_rows > 0} {
     incr channel_rows -1
 }
 set channel_height [expr {$channel_rows * $row_height}]
+if {$channel_height < $channel_min} {
+    error "floorplan: channels of $channel_rows rows are under [to_um $channel_min] um"
+}
 puts [format "floorplan: channels of %d rows (%.2f um): core %.2f, 4 banks %.2f, gap %.2f, rows below at least %.2f" \
     $channel_rows [to_um $channel_height] [to_um $core_height] [to_um [expr {4 * $bank_height}]] [to_um $gap_min] \
     [to_um $rows_below_min]]
@@ -234,7 +241,10 @@ for {set index 0} {$index < 8} {incr index} {
 set band_llx [expr {$west_x + $bank_width}]
 set band_urx $east_x
 set grid_x [row_floor [expr {$band_llx - $grid_width}] $row_origin_x $site_width]
+set grid_street_rows [expr {($column_bottom - $core_lly) / $row_height - $grid_rows}]
 set grid_bottom [expr {$core_lly + $grid_street_rows * $row_height}]
+puts [format "floorplan: street below G of %d rows (%.2f um), G of %d rows" $grid_street_rows \
+    [to_um [expr {$grid_street_rows * $row_height}]] $grid_rows]
 place_macro -macro_name $grid_name -location [list [to_um $grid_x] [to_um $grid_bottom]] -orientation R0 -exact
 
 foreach name [concat $bank_names [list $grid_name]] {
@@ -254,7 +264,10 @@ set keepout_x [expr {5 * $site_width}]
 set keepout_y [expr {$dbu}]
 cut_rows -halo_width_x [to_um $keepout_x] -halo_width_y [to_um $keepout_y]
 
-set capture_rows 4
+# Capture rows along each bank pin edge: six since release 1.5, whose held
+# sets put 128 capture registers at each bank, with eight clock gates and
+# the sets' selects (four rows held 64 registers and four gates a bank)
+set capture_rows 6
 
 # Outer end of each channel for the pass-through stages of the 48 bits
 # whose pins face it (flow/floorplan/sample_stages.tcl): 48 scan flops and

@@ -330,7 +330,7 @@ set members [dict create registers $regs axi $axil coefficients $coefficient]
 # placement pulled the west banks' capture registers out of the channels
 # toward the lane's read multiplexers, so that the read data of B0 to B3
 # crossed the channel mouths.
-set capture_rows 4
+set capture_rows 6
 set capture_depth [expr {(1 + $capture_rows) * $row_height}]
 set stage_end [expr {60 * $dbu}]
 foreach inst [$block getInsts] {

@@ -74,16 +74,59 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine: vertical bands from west to east, up one band and down the next
+# Serpentine: vertical bands from west to east, up one band and down the
+# next, between the bank columns; within the x-span of each column,
+# horizontal bands from north to south, east along one band and west along
+# the next. Signals cross a bank only on Metal5, so a vertical band through
+# a column took each hop between its channels along a channel to the mouth
+# and back: with release 1.5's held sets, twice the capture registers a
+# bank, those hops overflowed the channels (runs/027_power_recovery.rst).
+proc column_spans {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+    set spans {}
+    foreach side {west east} {
+        set x1 ""
+        set x2 ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {($side eq "west") != ([$box xMax] < $centre)} {
+                continue
+            }
+            set x1 [expr {$x1 eq "" ? [$box xMin] : min($x1, [$box xMin])}]
+            set x2 [expr {$x2 eq "" ? [$box xMax] : max($x2, [$box xMax])}]
+        }
+        if {$x1 eq ""} {
+            error "scan_stitch: no bank in the $side column"
+        }
+        lappend spans [list $x1 $x2]
+    }
+    return $spans
+}
+
 proc serpentine {insts band_width} {
+    lassign [column_spans] west east
+    set top [[[ord::get_db_block] getCoreArea] yMax]
     set keyed {}
     foreach inst $insts {
         lassign [centre $inst] x y
-        set band [expr {$x / $band_width}]
-        set along [expr {$band % 2 ? -$y : $y}]
-        lappend keyed [list $band $along $x $inst]
+        if {$x <= [lindex $west 1]} {
+            set band [expr {($top - $y) / $band_width}]
+            lappend keyed [list 0 $band [expr {$band % 2 ? -$x : $x}] $inst]
+        } elseif {$x >= [lindex $east 0]} {
+            set band [expr {($top - $y) / $band_width}]
+            lappend keyed [list 2 $band [expr {$band % 2 ? -$x : $x}] $inst]
+        } else {
+            set band [expr {$x / $band_width}]
+            lappend keyed [list 1 $band [expr {$band % 2 ? -$y : $y}] $inst]
+        }
     }
-    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 3}]
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] \
+        {lindex $entry 3}]
 }
 
 proc port_centre {block name} {

@@ -10,13 +10,14 @@
 #
 # Two selects sit in one module and feed the lane's registers, so the vote
 # of their loads would name the lane: the bin selects of the coefficient
-# registers, in the register block, and the weight selects of the capture
-# registers, in the bank pairs. Each is addressed by a bin index that the
-# lane registers for it (u_lane_*.coef_bin, u_lane_*.weight_index). After
-# the vote, a gate whose signal drivers are all registers of the register
-# block or of the bank pairs, those index registers or such gates, and which
-# both such a register and an index register reach, takes the unit of those
-# registers, as in the RTL.
+# registers, in the register block, and the weight selects of the held
+# sets, in the bank pairs. Each is addressed by a bin index that the lane
+# registers for it (u_lane_*.coef_bin) or that the bank pair registers
+# from the lane's (u_bankrd_*.g_weight[*].bin, slot and pair_hit, since
+# release 1.5). After the vote, a gate whose signal drivers are all
+# registers of the register block or of the bank pairs, those index
+# registers or such gates, and which both such a register and an index
+# register reach, takes the unit of those registers, as in the RTL.
 
 proc unit_of_name {name} {
     regsub -all {\\} $name {} name
@@ -168,6 +169,9 @@ proc assign_select_unit {unit} {
             dict set allowed $inst 1
         } elseif {[regexp {^u_lane_[0-9]+[.](coef_bin|weight_index)\[} $name]} {
             dict set allowed $inst 1
+            dict set index $inst 1
+        }
+        if {[regexp {^u_bankrd_[0-9]+[.]g_weight\[[0-9]+\][.](bin|slot|pair_hit)\y} $name]} {
             dict set index $inst 1
         }
     }
