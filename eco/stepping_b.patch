@@ -3,7 +3,7 @@ Stepping B's changes to rtl/ and tb/, applied to a copy in build/stepping_b/src 
 diff -ruN a/rtl/sdu_lane.sv b/rtl/sdu_lane.sv
 --- a/rtl/sdu_lane.sv
 +++ b/rtl/sdu_lane.sv
-@@ -185,7 +185,9 @@
+@@ -239,7 +239,9 @@
  
          assign window_start[slot] = phase == {1'(slot), 4'd0};
  
@@ -17,7 +17,7 @@ diff -ruN a/rtl/sdu_lane.sv b/rtl/sdu_lane.sv
 diff -ruN a/rtl/sdu_regs.sv b/rtl/sdu_regs.sv
 --- a/rtl/sdu_regs.sv
 +++ b/rtl/sdu_regs.sv
-@@ -371,7 +371,22 @@
+@@ -516,7 +516,22 @@
          end
      end
  
