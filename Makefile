@@ -238,6 +238,51 @@ kit-antenna-fault:
 		echo "kit-antenna-fault: FAIL, the antenna check passed a net of ratio 1,600"; exit 1; \
 	else echo "kit-antenna-fault: PASS, the antenna check failed as it must"; fi
 
+# Proof that stage 16's saturation term for a scale amount of 0 never
+# decides a solve while the reciprocal is at least 94,548, for one and two
+# lanes, with the cover of a negative product at that scale amount
+# (tests/stage16). Every task must end in PASS: a failure, a time-out or no
+# status fails.
+STAGE16_JOB := tests/stage16/stage16.sby
+STAGE16_DIR := build/stage16
+STAGE16_TASKS := one_lane two_lanes cover
+.PHONY: stage16-proof stage16-proof-fault
+stage16-proof:
+	@mkdir -p $(STAGE16_DIR)
+	@sby -f -j 4 --prefix $(STAGE16_DIR)/run $(STAGE16_JOB) $(STAGE16_TASKS) > $(STAGE16_DIR)/proof.log 2>&1; \
+	job_status=$$?; \
+	failed=""; \
+	for task in $(STAGE16_TASKS); do \
+		result=$$(cat $(STAGE16_DIR)/run_$$task/status 2>/dev/null || echo "no status"); \
+		echo "stage16-proof: $$task: $$result"; \
+		case "$$result" in PASS*) ;; *) failed="$$failed $$task";; esac; \
+	done; \
+	grep -E 'summary: +(reached|failed|successful|engine_0.*returned)' $(STAGE16_DIR)/proof.log; \
+	if [ $$job_status -ne 0 ] || [ -n "$$failed" ]; then \
+		echo "stage16-proof: FAIL:$${failed:- job exit $$job_status} ($(STAGE16_DIR)/proof.log)"; exit 1; \
+	fi; \
+	echo "stage16-proof: PASS"
+
+# The same proof with the reciprocal's bound lowered to 1, where a step of -1
+# gives a product of -1: it must end with a counterexample to the assertion,
+# which is printed
+stage16-proof-fault:
+	@mkdir -p $(STAGE16_DIR)
+	@sby -f --prefix $(STAGE16_DIR)/run $(STAGE16_JOB) lowered > $(STAGE16_DIR)/fault.log 2>&1; \
+	job_status=$$?; \
+	result=$$(cat $(STAGE16_DIR)/run_lowered/status 2>/dev/null || echo "no status"); \
+	grep -E 'summary: +(failed|engine_0.*returned)' $(STAGE16_DIR)/fault.log; \
+	if [ $$job_status -eq 2 ] && [ "$${result%% *}" = FAIL ] \
+		&& grep -q 'returned FAIL for basecase' $(STAGE16_DIR)/fault.log \
+		&& grep -qE 'failed assertion stage16_proof\.(water|iodine)_term at .* step [0-9]+' $(STAGE16_DIR)/fault.log; then \
+		python3 tests/stage16/trace_table.py $(STAGE16_DIR)/run_lowered/engine_0/trace.vcd \
+			handoff_valid stage_valid load_step rcp +step_w +step_i +exponent_s14 scale_shift_s15 \
+			+product_w_s15 +product_i_s15 upd_valid overflow_w mask_overflow_w overflow_i mask_overflow_i; \
+		echo "stage16-proof-fault: PASS, the proof failed with a counterexample from reset, as it must"; \
+	else \
+		echo "stage16-proof-fault: FAIL, expected a counterexample, got '$$result' (exit $$job_status, $(STAGE16_DIR)/fault.log)"; exit 1; \
+	fi
+
 # Floorplan, scan and utilization targets on the latest placed design; the
 # band is the placed one (the finished layout is held to 50-54%)
 PLACED_BAND := 44 54
