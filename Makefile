@@ -394,6 +394,12 @@ cases:
 test:
 	@if [ -x tests/run ]; then tests/run; else echo "test: tests/run is missing, so no test ran"; exit 1; fi
 
+# The testbench on the RTL with two lanes, both steppings, at 120 and 140 MHz
+# (outside CI and outside tests/run's default parts)
+.PHONY: bench-two-lanes
+bench-two-lanes:
+	tests/run two-lanes
+
 FORCE:
 
 # Own checks: scan flush, four-state reset check, equivalence, equivalence of
