@@ -596,10 +596,14 @@ the band density of R-11, and its other checks pass. Release 1.3 closes R-11
      - minor
      - The term stays, so that stage 16 is exact for any product, with a
        comment that says why it cannot fire, and an assertion on the
-       reciprocal's least value (R-26).
-     - not covered: the proof is not in the repository; sign-off's mutant
-       draw on run 30 is in ``runs/025_release_1_4_layout.rst``
-     - open
+       reciprocal's least value (R-26). A formal proof on the solver RTL
+       shows that the term never changes stage 16's overflow decision while
+       the reciprocal is at least 94,548.
+     - ``make stage16-proof``: proved for one and two lanes, with the
+       reciprocal's least value as an assumption; ``make
+       stage16-proof-fault`` gives a counterexample with the bound at 1
+       (``runs/027_stage16_proof.rst``)
+     - passed
    * - R-26
      - The step-exponent range assertion could not fail (the field widths
        bound it) and, with the clamp of stage 15, protected nothing.
