@@ -104,5 +104,6 @@ the strip of rows under the grid SRAM at the band's west end (x 700 to
 820 um, y 0 to 45 um) with the overflow cells of
 ``congestion_post_recover_power.rpt``.
 
-Record 027 is a check of the RTL with no layout, so it has no row: the formal
-proof of stage 16's shift-of-zero term (``make stage16-proof``).
+Records 027 and 028 are checks of the RTL with no layout, so they have no row:
+the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and
+the testbench on two lanes (``make bench-two-lanes``).
