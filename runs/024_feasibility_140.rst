@@ -24,10 +24,11 @@ slow-corner parasitics of that run and writes every failing setup endpoint
 with the clock arrivals at its launch and capture registers (late arrivals at
 the slow corner); ``scripts/endpoint_classes.py`` sorts them into the classes
 below (first matching rule; the script stops on an endpoint that no class
-takes)::
+takes). ``$PNR_EXE`` is the flow's place-and-route program, as
+``tools/tools.mk`` names it::
 
     DESIGN_FILE=.../4133f33/base/6_final.odb SPEF_FILE=build/signoff/feas140-a/parasitics/slow_1p08V_125C.spef \
-        CLK_CORE_PERIOD=7.142 OUT=ends_a.tsv laypnr -threads 4 -exit scripts/endpoint_slack.tcl
+        CLK_CORE_PERIOD=7.142 OUT=ends_a.tsv $PNR_EXE -threads 4 -exit scripts/endpoint_slack.tcl
     python3 scripts/endpoint_classes.py ends_a.tsv
 
 The session found 652 failing endpoints where sign-off counted 645 (its own

@@ -459,12 +459,15 @@ the netlist again without them. Shift mode has +4.104 ns of setup and
 Global route
 ------------
 
-The global route's last repair leaves 29 tracks of overflow (release 1.3:
-23), against the target of 0: ``make build/flow/reports/route_demand.txt``
-gives 137 of them in the rows below the west column beside the grid SRAM
-(41 gcell edges, horizontal), where the input stage's clock nets and the
-grid SRAM's capture bus run; 5 on each die-edge strip, 4 in the centre band,
-3 in the west channels and 1 over the banks. They come from the clock
+The global route's last repair leaves 155 tracks of overflow (release 1.3:
+23), against the target of 0, in the congestion report after the last
+repair (``congestion_post_recover_power.rpt``), as the targets table says:
+``make build/flow/reports/route_demand.txt`` gives 137 of them in the rows
+below the west column beside the grid SRAM (41 gcell edges, horizontal),
+where the input stage's clock nets and the grid SRAM's capture bus run; 5 on
+each die-edge strip, 4 in the centre band, 3 in the west channels and 1 over
+the banks. (This section first gave 29 tracks as the total, a figure that no
+report of run 30 holds; corrected in release 1.5.) They come from the clock
 spacing rule (trials 17 to 19). Every edge over its adjusted capacity still
 has free tracks, and detailed routing ends with no violation (sign-off's
 routing and DRC checks).
