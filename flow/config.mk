@@ -49,7 +49,7 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # fill 51.8% of the core less the SRAMs and 64.4% of the centre band,
 # inside 51.5-52.5% and 65% (runs/025). With release 1.3's RTL they filled
 # 52.7% and 65.7%, and a trial one row taller is in runs/025 too.
-export FINAL_CELL_AREA = 575500
+export FINAL_CELL_AREA = 611500
 export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
 export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
 

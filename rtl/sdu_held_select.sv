@@ -5,7 +5,7 @@
 // them in the channel. Left to synthesis, the selects merged into one
 // AND-OR whose gates placement put at the channel mouth, and all 256 bits
 // of a pair and lane ran the length of the channel; with this cell 64 do
-// (runs/027_power_recovery.rst).
+// (runs/029_power_recovery.rst).
 
 module sdu_held_select (
     input  logic side_0_slot_0,

@@ -191,6 +191,56 @@ proc tree_try {name direction floor ceiling} {
     return $best
 }
 
+# Leaves made smaller. Once the registers are balanced, each buffer that
+# drives register clock pins is tried one size smaller, the largest first:
+# it then draws less power and loads its parent's net less. The tree
+# builder sizes leaves for a slew of 84 ps at the registers, and a leaf
+# one size smaller costs some 0.02 ns of arrival; the smaller size stays if
+# it does not add to the window violation of the registers under the
+# buffer's parent and keeps the buffer's output slew under tree_slew_limit.
+# A run of the tree builder with a slew aim of 0.12 ns instead saved 0.8 mW
+# but left 0.17 ns of skew at the registers (runs/029_power_recovery.rst).
+# Returns the buffers resized, as {name old new}.
+proc tree_downsize {floor ceiling} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set leaves [dict create]
+    foreach pin $::tree_pins {
+        set parent $::tree_parent($pin)
+        if {$parent ne ""} {
+            dict set leaves $parent 1
+        }
+    }
+    set candidates {}
+    foreach name [dict keys $leaves] {
+        set inst [$block findInst $name]
+        if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+            continue
+        }
+        lappend candidates [list $size $name]
+    }
+    set resized {}
+    foreach entry [lsort -integer -decreasing -index 0 $candidates] {
+        lassign $entry size name
+        set index [lsearch -exact $::tree_sizes $size]
+        if {$index <= 0} {
+            continue
+        }
+        set smaller sg13g2_buf_[lindex $::tree_sizes [expr {$index - 1}]]
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set pins [tree_scope_pins $::tree_parent($name)]
+        set before [tree_violation $pins $floor $ceiling]
+        $inst swapMaster [$db findMaster $smaller]
+        if {[tree_slew_ok $inst] && [tree_violation $pins $floor $ceiling] <= $before + 0.0001} {
+            lappend resized [list $name $master $smaller]
+        } else {
+            $inst swapMaster [$db findMaster $master]
+        }
+    }
+    return $resized
+}
+
 # Balances the tree into a window of skew_goal below the ceiling, the
 # arrival that all but ceiling_share of the registers meet, or the ceiling
 # given. Returns {added resized spread ceiling}: the buffers put in (none),
@@ -262,6 +312,8 @@ proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
         }
         incr rounds
     }
+    set downsized [tree_downsize $floor $ceiling]
+    set resized [concat $resized $downsized]
     lassign [tree_span_of $::tree_pins] low high
     set outside 0
     foreach pin $::tree_pins {
@@ -270,7 +322,7 @@ proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
             incr outside
         }
     }
-    puts [format "balance_tree: %d rounds, %d buffers resized; registers from %.3f to %.3f ns (spread %.3f), %d outside the window" \
-        $rounds [llength $resized] $low $high [expr {$high - $low}] $outside]
+    puts [format "balance_tree: %d rounds, %d buffers resized, %d of them leaves made smaller; registers from %.3f to %.3f ns (spread %.3f), %d outside the window" \
+        $rounds [llength $resized] [llength $downsized] $low $high [expr {$high - $low}] $outside]
     return [list {} $resized [expr {$high - $low}] $ceiling]
 }

@@ -163,7 +163,8 @@ foreach name [concat $bank_names [list $grid_name]] {
 # rows go to the centre band.
 #
 # Channels take what the core height leaves after the four banks, the pair
-# gap and the rows below the column, up to channel_rows_max rows. At 22
+# gap and the rows below the column, up to channel_rows_max rows (22 for
+# one lane). At 22
 # rows (83 um) the read, write and address buses of two banks overflowed
 # the channel mouths in release 1.0; 80 um is the least. The rows below the
 # west column hold the grid SRAM G at their top, with a street of
@@ -176,15 +177,21 @@ foreach name [concat $bank_names [list $grid_name]] {
 # street had five rows up to release 1.4, and kept 137 tracks of overflow
 # there once the clock nets took double spacing (runs/025). Release 1.5's
 # outline is 4 rows taller, for the held sets: the channels keep release
-# 1.4's 22 rows (channel_rows_max), and the street takes every row that
-# the column leaves below it, at least grid_street_min.
+# 1.4's 22 rows (channel_rows_max at one lane), and the street takes every
+# row that the column leaves below it, at least grid_street_min.
 set channel_min [expr {80 * $dbu}]
 set gap_min [expr {10 * $dbu}]
 set grid_street_min 5
 set grid_rows [expr {([row_ceil [expr {$row_origin_y + $grid_height}] $row_origin_y $row_height] - $row_origin_y) \
     / $row_height}]
 set rows_below_min [expr {($grid_rows + $grid_street_min) * $row_height}]
-set channel_rows_max 22
+# Capture rows along each bank pin edge (flow/floorplan/capture_rows.tcl),
+# and channels deep enough for two such strips, their pin-access rows and 8
+# rows for the buses between them
+source flow/floorplan/capture_rows.tcl
+set ::capture_rows [capture_rows_needed]
+set channel_rows_max [expr {max(22, 2 * (1 + $::capture_rows) + 8)}]
+puts "floorplan: $::capture_rows capture rows along each bank pin edge"
 
 # The deepest channels whose column, laid out as below with each pin edge
 # on a row boundary, still leaves rows_below_min rows under it
@@ -264,10 +271,7 @@ set keepout_x [expr {5 * $site_width}]
 set keepout_y [expr {$dbu}]
 cut_rows -halo_width_x [to_um $keepout_x] -halo_width_y [to_um $keepout_y]
 
-# Capture rows along each bank pin edge: six since release 1.5, whose held
-# sets put 128 capture registers at each bank, with eight clock gates and
-# the sets' selects (four rows held 64 registers and four gates a bank)
-set capture_rows 6
+set capture_rows $::capture_rows
 
 # Outer end of each channel for the pass-through stages of the 48 bits
 # whose pins face it (flow/floorplan/sample_stages.tcl): 48 scan flops and

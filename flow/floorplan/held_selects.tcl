@@ -6,7 +6,7 @@
 # lane's bank and slot. Global placement put a pair's selects together at
 # the channel mouth, drawn there by their common select nets and their
 # loads, so that every register's wire ran along the channel
-# (runs/027_power_recovery.rst). Each select goes to the centroid of its
+# (runs/029_power_recovery.rst). Each select goes to the centroid of its
 # four registers instead, in the channel between the two banks' pins, so
 # that one wire a bit position leaves for the mouth. Detailed placement
 # legalizes them.

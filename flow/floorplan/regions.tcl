@@ -323,14 +323,19 @@ set members [dict create registers $regs axi $axil coefficients $coefficient]
 # Capture registers: the registers that take an SRAM's read data
 # straight from its pins, and the clock gates that clock them, in the
 # rows along its pin edge, capture_rows rows deep
-# (flow/floorplan/floorplan.tcl keeps these rows open): for a bank less
+# (flow/floorplan/capture_rows.tcl; flow/floorplan/floorplan.tcl keeps
+# these rows open): for a bank less
 # the channel's outer end, which holds the sample bus's stages, for G its
 # whole street. Since the capture registers have clock gates in place of
 # a hold multiplexer, their only data input is the SRAM pin, and global
 # placement pulled the west banks' capture registers out of the channels
 # toward the lane's read multiplexers, so that the read data of B0 to B3
 # crossed the channel mouths.
-set capture_rows 6
+if {![info exists ::capture_rows]} {
+    source flow/floorplan/capture_rows.tcl
+    set ::capture_rows [capture_rows_needed]
+}
+set capture_rows $::capture_rows
 set capture_depth [expr {(1 + $capture_rows) * $row_height}]
 set stage_end [expr {60 * $dbu}]
 foreach inst [$block getInsts] {

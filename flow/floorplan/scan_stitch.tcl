@@ -80,7 +80,7 @@ proc centre {inst} {
 # the next. Signals cross a bank only on Metal5, so a vertical band through
 # a column took each hop between its channels along a channel to the mouth
 # and back: with release 1.5's held sets, twice the capture registers a
-# bank, those hops overflowed the channels (runs/027_power_recovery.rst).
+# bank, those hops overflowed the channels (runs/029_power_recovery.rst).
 proc column_spans {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]

@@ -61,7 +61,8 @@ puts [format "post_detail_route: extracted setup %.3f ns (slow), hold %.3f ns (f
 source flow/clock/balance_tree.tcl
 proc tree_sizes {} {
     lassign [tree_balance $::routed_skew_goal 0.005 $::tree_ceiling] added resized spread ::tree_ceiling
-    foreach entry $resized {
+    # back to the sizes before, last change first (a buffer may change twice)
+    foreach entry [lreverse $resized] {
         lassign $entry name old_master new_master
         [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $old_master]
     }

@@ -23,5 +23,45 @@ if {[[ord::get_db_block] findNonDefaultRule clock_spacing] eq "NULL"} {
 }
 assign_ndr -ndr clock_spacing -all_clocks
 
+# Long clock nets at twice the width too. The tree's trunk runs some 500 um
+# from its root buffer to the next level on each side, and the tree builder
+# puts the grid SRAM's capture gate, alone in the street under G, into a
+# cluster with gates 600 um away; with the spacing rule alone such nets
+# reached 0.17 to 0.18 ns of slew at their far ends at the slow corner, over
+# the 0.15 ns limit (runs/029_power_recovery.rst). Twice the width halves
+# their resistance. A long net is one of the clock trees whose pins span
+# more than wide_span_um, half-perimeter.
+set wide_span_um 400
+if {[[ord::get_db_block] findNonDefaultRule clock_wide] eq "NULL"} {
+    create_ndr -name clock_wide -spacing *2 -width *2
+}
+set wide_nets {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+        + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$span > $wide_span_um} {
+        assign_ndr -ndr clock_wide -net [$net getName]
+        lappend wide_nets [$net getName]
+    }
+}
+if {![llength $wide_nets]} {
+    error "pre_global_route: no clock net spans more than $wide_span_um um"
+}
+puts "pre_global_route: [llength $wide_nets] clock nets over $wide_span_um um at twice the width and spacing: $wide_nets"
+
 # Setup repair after global route on the failing paths alone
 source tools/grt_repair.tcl
