@@ -428,6 +428,24 @@ handoff-power-fault:
 		echo "handoff-power-fault: FAIL, the script accepted a count one read short"; exit 1; \
 	else echo "handoff-power-fault: PASS, the script stopped on a count one read short"; fi
 
+# The two-lane build (NUM_LANES = 2), synthesized and placed in a flow
+# variant of its own, to show that the top still builds and places with two
+# lanes; not a release layout. Its outline follows its own final cell area,
+# estimated from its netlist as the one-lane outline's is.
+LANES2_SYNTH_DIR := build/synth_lanes2
+LANES2_CELL_AREA := 990000
+LANES2_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu/lanes2
+.PHONY: place-two-lanes
+place-two-lanes:
+	@mkdir -p $(LANES2_SYNTH_DIR)
+	$(SYNTH_RUN) lanes 2 out $(LANES2_SYNTH_DIR)/habu_sdu.v reports $(LANES2_SYNTH_DIR) \
+		> $(LANES2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(LANES2_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(LANES2_SYNTH_DIR)/cell_counts.txt
+	rm -rf $(LANES2_RESULTS)
+	$(ORFS) FLOW_VARIANT=lanes2 SYNTH_NETLIST_FILES=$(LANES2_SYNTH_DIR)/habu_sdu.v FINAL_CELL_AREA=$(LANES2_CELL_AREA) \
+		do-yosys do-1_synth do-floorplan do-place > $(LANES2_SYNTH_DIR)/flow.log 2>&1 || { tail -30 $(LANES2_SYNTH_DIR)/flow.log; exit 1; }
+	DESIGN_FILE=$(LANES2_RESULTS)/3_place.odb UTILIZATION_BAND="$(PLACED_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
+
 # Cases of the testbench, generated from the model; committed with the generators
 cases:
 	python3 model/gen_cases.py
