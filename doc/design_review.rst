@@ -27,8 +27,17 @@ part in the change, from the requirements, the specification and the change,
 with proofs of each rewritten expression against release 1.3's and a
 side-by-side simulation of the two solvers; they name the layouts of release
 1.4 (RTL freeze aec992f, flow of commit 7b4f075), run 30 in
-``runs/README.rst``. The state is *passed* where the covering test or run
-was made and passed, and *open* where the fault stands.
+``runs/README.rst``. DR-24 to DR-31 come from the review of the plan for
+release 1.5's power recovery, and R-32 to R-42 from the review of release
+1.5's RTL change (the held sets), made before the RTL was written by a
+reviewer who had no part in the change, from the requirements, the
+specification, the interface, the RTL of release 1.4 and a description of
+the change; it worked the bank schedule at one and two lanes, the memory
+port's read-back, a slot's hand-over, reset and ``CTRL.ENABLE`` cleared in
+mid-ray, scan and clock gating and stepping B's patch through cycle by
+cycle, and ran no flow. They name release 1.5's layouts (run 34). The state
+is *passed* where the covering test or run was made and passed, and *open*
+where the fault stands.
 
 Bench runs are the ``+test=`` runs of ``tb/habu_sdu_tb.sv``, and model tests
 are in ``model/test_model.py``. All eleven bench runs pass in sign-off's bench
@@ -651,6 +660,166 @@ the band density of R-11, and its other checks pass. Release 1.3 closes R-11
        (``flow/clock/balance_tree.tcl``).
      - ``make clock_report``: skew at the registers 0.120 ns at the slow
        corner (run 30)
+     - passed
+   * - DR-24
+     - The reads lever does not fit the locked die goal: 572,400 um2 of
+       cells plus about 30,000 um2 of held bits is 54.6% of release 1.4's
+       core less the SRAMs.
+     - serious
+     - The outline grows with the netlist to 52% utilization: 2230.20 x
+       1115.10 um (2,486,896 um2), four rows taller than release 1.4's; the
+       die goal stays pending until the lock moves (``signoff/pending``).
+     - Floorplan of release 1.5 (``runs/030_release_1_5_layout.rst``):
+       netlist 549,025 um2 with scan, routed utilization and die area in the
+       recorded runs (run 34)
+     - open until the die goal moves
+   * - DR-25
+     - The levers as first named could not reach a 1.2 to 1.45 mW recovery;
+       the sample pipe cannot be gated.
+     - serious
+     - The split of the baseline came first (``runs/029_power_recovery.rst``);
+       the sample pipe and the port-enabled registers are struck; the levers
+       chosen are the held sets, the register block's read value and
+       coefficient word, and the routed tree's leaves made smaller.
+     - ``make handoff-power``: release 1.4 30.747 / 35.872 mW, release 1.5
+       in ``runs/power.csv`` (run 34)
+     - passed
+   * - DR-26
+     - No listed remedy met 23 tracks of overflow with 0.15 ns of skew in
+       release 1.4's outline.
+     - serious
+     - The outline grew for the held sets, and its four new rows went to the
+       street under G (9 rows, was 5); no Metal5 branch over G was needed.
+       The held sets' own congestion in the channels was removed by one
+       select cell a bit position between its registers, the read-back
+       through those cells, and a scan order within each bank column.
+     - ``make band_diagnosis``: overflow by region after the last repair;
+       ``make clock_report`` and sign-off's ``clocks`` for the skew (run 34)
+     - passed
+   * - DR-27
+     - Subtracting all of sign-off's SRAM internal power would remove the
+       input pins' energy too.
+     - minor
+     - Only the read and write groups of ``A_CLK`` are taken off.
+     - ``scripts/check_priced_terms.py``: the taken-off groups equal sign-off's
+       own drop within 0.004%
+     - passed
+   * - DR-28
+     - A held set selected by the window's running slot returns the other
+       slot's weights for bins 14 and 15.
+     - minor
+     - Sets load by ``bank_slot``, registered with ``bank_read``, and return
+       by ``weight_slot``, registered with the bin.
+     - ``tests/run``: the top's shadow check in every run;
+       ``fault_held_set_slot_swap`` fails with it
+     - passed
+   * - DR-29
+     - Four capture rows a bank cannot hold 128 registers, two lanes 256.
+     - minor
+     - The capture rows follow the netlist (``flow/floorplan/capture_rows.tcl``:
+       6 at one lane, 12 at two) and the channels deepen for two lanes.
+     - ``make place-two-lanes``: placed, 49.5% of the core less the SRAMs,
+       band 56.4%; one lane's regions 43% dense
+     - passed
+   * - DR-30
+     - The routed-tree balance was said to upsize buffers.
+     - minor
+     - Struck; the tree is measured in the split, and the balance now also
+       makes leaves smaller where the window allows.
+     - ``runs/029_power_recovery.rst``, trials 9 and 12
+     - passed
+   * - DR-31
+     - The whole-workload power understates the power at the stated
+       throughput.
+     - minor
+     - Sign-off's power takes the traffic window; the hand-off figure counts
+       every SRAM access.
+     - ``signoff/habu_sdu_implementation.toml`` ``[power]``; ``make
+       handoff-power``
+     - passed
+   * - R-32
+     - The die goal of both limits files cannot hold the held sets
+       (2,486,450 um2 against at most 2,444,000), and the footprint and pins
+       move.
+     - serious
+     - As DR-24: the trade is recorded in the specification, the pins move
+       with the outline (``doc/pins.rst`` regenerated) and the goal stays
+       pending.
+     - as DR-24
+     - open until the die goal moves
+   * - R-33
+     - The proposed shadow check fails falsely after a memory-port read,
+       since the bins run while the engine is idle.
+     - minor
+     - The shadow files memory-port reads under lane 0, slot 0, and compares
+       only while the bin's slot holds a ray (from ``slot_valid`` and the
+       phase).
+     - ``tests/run``: the ``axi`` runs pass with the check in place
+     - passed
+   * - R-34
+     - The check cannot see a read that never happens; a fault that
+       inverts both slot registers is the same design.
+     - minor
+     - The shadow keeps each word's channel and read cycle, and the check
+       requires the word to have been read for the slot's ray; the slot-swap
+       fault inverts one side only (the pair's load enables).
+     - ``fault_held_set_bank_unread`` and ``fault_held_set_slot_swap`` fail
+       with the two checks' messages
+     - passed
+   * - R-35
+     - The capture-row figures were off (scan flops, gates and selects):
+       about 90% of four rows at one lane.
+     - minor
+     - Capture rows from the netlist at scan-flop area and half density.
+     - Floorplan log: 6 rows, 43% dense; two lanes 12 rows, 46%
+     - passed
+   * - R-36
+     - The timing margin of the weight path through a slot select was thin.
+     - minor
+     - The pair registers its bin, half and slot selects a cycle ahead, next
+       to the sets; trial 1's -0.411 ns at placement is gone.
+     - Sign-off's slack at 140 MHz (run 34)
+     - passed
+   * - R-37
+     - Reset values of ``bank_slot`` and the pairs' registers were not given;
+       ``weight_slot`` from ``phase`` would be a cycle off.
+     - minor
+     - Both reset to the first cycle's values (0 and the phase's); the slot
+       comes from the same phase as the bin; lane assertions check
+       ``weight_slot`` and ``bank_slot`` against the phase.
+     - ``tests/run`` (assertions in ``sdu_lane``)
+     - passed
+   * - R-38
+     - Simpler gate enables: register each set's load enable.
+     - note
+     - Adopted (``set_load``).
+     - ``tests/run``
+     - passed
+   * - R-39
+     - The gap between a set's last use and its reload is 30 cycles, not 32.
+     - note
+     - The specification says 30.
+     - --
+     - passed
+   * - R-40
+     - Stepping B's patch context must stay intact.
+     - note
+     - The first-window decode sits at the end of ``g_slot``; the patch is
+       rebased and applies with no offset.
+     - ``make stepping-b-sources``; ``make eco`` (run 34)
+     - passed
+   * - R-41
+     - Documents to update: scan gate table, bank reads, chain lengths,
+       spares near the capture rows.
+     - note
+     - Updated in the specification and integration notes.
+     - ``make final-checks`` (spares within 100 um)
+     - passed
+   * - R-42
+     - The power figure needs its run.
+     - note
+     - ``runs/power.csv`` and ``runs/029_power_recovery.rst``.
+     - ``make handoff-power``
      - passed
 
 Sign-off's mutant check passes in both steppings. In the base it catches 27 or

@@ -143,8 +143,9 @@ Units
      - two ray slots, estimate registers, stages 0 to 7
      - ``clk_core``, gated
    * - ``sdu_bankrd``
-     - one bank pair: SRAM wrappers, capture registers, address and write
-       drivers, sharing with the memory port
+     - one bank pair: SRAM wrappers, held sets (a lane's slots' weights at
+       the SRAM pins) and their selects, address and write drivers, sharing
+       with the memory port
      - ``clk_core``
    * - ``sdu_solver``
      - stages 8 to 16 for every lane, write-back to the slot
@@ -172,9 +173,10 @@ of commit d8cc024 synthesizes to 33,213 standard cells with one lane and
 52,979 with two (``runs/011_area_recovery.rst``), so the block is still built
 with one lane.
 There are four ``sdu_bankrd`` instances. The SRAMs, the clock gates, the reset
-synchronizers, the stepping tie and the ill-conditioned flag's AND gate sit
-behind wrappers (``sdu_sram_512x64``, ``sdu_sram_256x32``, ``sdu_clock_gate``,
-``sdu_reset_sync``, ``sdu_stepping_tie``, ``sdu_ill_gate``).
+synchronizers, the stepping tie, the ill-conditioned flag's AND gate and the
+held sets' 4-to-1 selects sit behind wrappers (``sdu_sram_512x64``,
+``sdu_sram_256x32``, ``sdu_clock_gate``, ``sdu_reset_sync``,
+``sdu_stepping_tie``, ``sdu_ill_gate``, ``sdu_held_select``).
 
 
 Number formats
@@ -636,26 +638,33 @@ Bank reads
 ----------
 
 Bank *j* holds bins 2\ *j* and 2\ *j* + 1. A lane reads each bank once per
-window, in the cycles below (slot *s*, phase *lw*).
+ray, in the ray's first window, in the cycles below (slot *s*, phase *lw*),
+and holds the slot's 512 weight bits for the ray's second and third windows
+(release 1.5; up to release 1.4 each window read every bank again). A slot's
+channel, the bank address, is the ray's and does not change between its
+windows, and the memory port is refused while the engine is enabled or busy
+(`interface <interface.rst>`_, ordering table), so the held bits cannot go
+stale.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Event
+   * - Event (first window of a ray)
      - Cycle *lw*
      - Bank 0, slot A
-   * - ``bank_read[j]`` and ``bank_channel`` valid
+   * - ``bank_read[j]``, ``bank_channel`` and ``bank_slot`` valid
      - 16s + 2j + 2
      - 2
    * - SRAM clock edge (start of cycle)
      - 16s + 2j + 3
      - 3
-   * - read data captured at the SRAM pins (end of cycle)
+   * - read data loaded into the slot's held set at the SRAM pins (end of cycle)
      - 16s + 2j + 3
      - 3
-   * - the bank pair returns the word's half of the lane's weight bin, and
-       the lane registers the OR of the four pairs' words (end of cycle)
+   * - the bank pair returns the word's half of the lane's weight bin from
+       the set of the bin's slot, and the lane registers the OR of the four
+       pairs' words (end of cycle)
      - 16s + 2j + 4
      - 4
    * - stage 5 of bin 2j
@@ -665,32 +674,67 @@ window, in the cycles below (slot *s*, phase *lw*).
      - 16s + 2j + 6
      - 6
 
-The address is the slot's channel register. In a ray's first window that
-register is loaded at the end of cycle 16\ *s*, in time for bank 0's request
-in cycle 16\ *s* + 2. The capture register of a bank holds its word from cycle
-16\ *s* + 2\ *j* + 4 until it is next written, at least 8 cycles later. Each
-lane registers its weight bin a cycle ahead (``weight_index``, bin
-*lw* - 4 in the cycle of phase *lw*); each bank pair returns, for each lane,
-the half word of that bin from its capture registers when it holds the bin
-and zero otherwise, and the lane's weight register takes the OR of the four
-pairs' words. So 32 bits a lane leave each pair's channel, not its two
-64-bit capture registers (release 1.3; release 1.2's lane selected among the
-eight capture registers with a 16-to-1 multiplexer). A simulation check at
-the top compares each lane's word with the half word of its bin among all
-eight capture registers.
+A slot is in its first window while it is valid and its window count is 1;
+``start_slot`` sets the count to 1 at the end of the window's first cycle,
+so a new ray's reads begin in cycle 16\ *s* + 2 at the new channel. Bank 7's
+request falls in cycle 16\ *s* + 16, the first cycle of the other slot's
+window, and still names slot *s* (``bank_slot`` is registered with
+``bank_read`` from the slot whose window issued it).
 
-The coefficients reach the lane the same way. Each lane registers the bin of
-its next argument multiply a cycle ahead (``coef_bin``, bin *lw* + 1 in the
-cycle of phase *lw*); ``sdu_regs`` selects that bin's ``MU_W`` and ``MU_I``
-for the lane's operand registers and those of the bin six before it for its
-stage 5 registers, and the lane loads them at the end of the cycle, at the
-same edges and with the same values as release 1.2's lane did from the 512
-coefficient bits.
+Each bank pair holds, for each lane, slot and bank, a 64-bit held set at the
+SRAM pins: 1,024 bits with one lane (512 more than release 1.4's capture
+registers) and 2,048 with two. A set loads in the cycle after a read whose
+lane and slot are its own; the pair registers each set's load enable from
+the requesting lane's ``bank_read`` and ``bank_slot``, and each half word of
+each set has its own clock gate, so that a set is clocked once per ray. A
+set is rewritten by the next ray of its slot in cycle 16\ *s* + 2\ *j* + 3
+of that ray's first window, 30 cycles after the previous ray's last use of
+bank *j*.
 
-With two lanes, lane 1 reads bank *j* 8 cycles after lane 0, and each lane
-reads it once every 16 cycles. Two lanes therefore never read one bank in the
-same cycle. ``sdu_bankrd`` ORs the lanes' requests and asserts in simulation
-that at most one lane requests a bank in a cycle.
+Each lane registers its weight bin and the bin's slot two cycles ahead
+(``weight_index`` and ``weight_slot``: bin *lw* - 3 and the slot whose window
+phase *lw* - 3 lies in, in the cycle of phase *lw*). Each bank pair registers
+for each lane whether it holds the next cycle's bin and, only then, the bin's
+bank, half and slot, so that the selects of the three pairs that do not hold
+the bin stay still. Each of a pair's 64 read-data bit positions selects among
+its four held registers (upper and lower bank of the channel, slot 0 and 1)
+in one kit 4-to-1 multiplexer placed between them (``sdu_held_select``,
+placed by ``flow/floorplan/held_selects.tcl``); the pair returns the half
+word that the bin names, or zero, and the lane's weight register takes the
+OR of the four pairs' words. So 64 bits a lane run along each channel to its
+mouth and 32 leave the pair (release 1.4: 128 and 32).
+
+A memory-port read loads the set of lane 0, slot 0 of the bank read, and
+lane 0's selects of that pair hold the bank and slot 0 in the cycle of the
+read-back, so that the read-back returns the word through the same cells,
+two cycles after the request as before. The memory port runs only while the
+engine is disabled and idle, when no lane uses its word; every ray's first
+window reads its banks again, so a set that a memory read has overwritten is
+reloaded before any use.
+
+A simulation check at the top (``rtl/habu_sdu.sv``) keeps a shadow of every
+read, taken from the SRAM wrappers' read data and filed by the lane and the
+slot that the lane's phase gives (bank *j*'s read in the cycle of phase *lw*
+belongs to slot ((*lw* - 2\ *j* - 2) mod 32) / 16; a memory-port read to
+lane 0, slot 0), with nothing taken from the RTL's slot registers. In every
+cycle in which a lane's bin belongs to a slot that holds a ray, it requires
+the lane's word to equal that bin's half word in the shadow of the lane's own
+slot, and that word to have been read for the slot's ray, at its channel and
+after its start. It fails on a copy with the slots swapped in the bank pairs
+and on a copy that never reads bank 7 (``tests/cases/fault_held_set_*``).
+
+The coefficients reach the lane the same way as before. Each lane registers
+the bin of its next argument multiply a cycle ahead (``coef_bin``, bin
+*lw* + 1 in the cycle of phase *lw*); ``sdu_regs`` selects that bin's
+``MU_W`` and ``MU_I`` for the lane's operand registers and those of the bin
+six before it for its stage 5 registers, and the lane loads them at the end
+of the cycle.
+
+With two lanes, lane 1 reads bank *j* 8 cycles after lane 0, in its own
+rays' first windows, into its own sets; the lanes share only the SRAM and
+its pins. Two lanes therefore never read one bank in the same cycle.
+``sdu_bankrd`` ORs the lanes' requests and asserts in simulation that at most
+one lane requests a bank in a cycle.
 
 Solver hand-off
 ---------------
@@ -1126,8 +1170,15 @@ straight from a port, so no port path ends at a gate.
      - a ray was accepted in the cycle before
    * - response error and read data of ``sdu_regs``
      - the access completes
-   * - each half word of each bank's capture register (16 gates), and the
-       grid SRAM's capture register
+   * - read value of ``sdu_regs`` (release 1.5)
+     - a register access's execute stage, or the memory port's read data
+   * - coefficient read word of ``sdu_regs`` (release 1.5)
+     - an access starts
+   * - each half word of each bank's held set of each lane and slot (32
+       gates with one lane, 64 with two)
+     - the SRAM was read in the cycle before for that lane and slot (a
+       registered load enable)
+   * - the grid SRAM's capture register
      - the SRAM was read in the cycle before (a registered read enable)
    * - each half of the input stage's accept register
      - ``ray_ready``
@@ -1147,13 +1198,17 @@ holds. Some registers that seldom load stay on the ungated clock because
 their enable comes from a port in the same cycle: the result FIFO's head and
 ``RESULT_COUNT`` (``res_ready``) and the AXI holding registers (the AXI
 valid inputs). The sample pass-through stages load new data in every cycle.
-The read value register of ``sdu_regs`` loads in every cycle too, and stepping
-B's STATUS term joins the logic in front of it.
+Up to release 1.4 the read value register of ``sdu_regs`` loaded in every
+cycle; since release 1.5 it loads only in the cycle before
+``access_complete``, the only cycle that reads it, and stepping B's STATUS
+term still joins the logic in front of it.
 
-A bank capture register now loads only in the cycle after its SRAM is read
-and holds the read data until the next read. Before the gates it loaded the
-SRAM's output in every cycle, which the SRAM also holds between reads, so the
-lanes and the memory port see the same values. The accept register loads only
+A held set loads only in the cycle after its SRAM is read for its lane and
+slot and holds the read data for the ray's three windows (release 1.4's
+capture register, one a bank, loaded after every read). Before the gates
+of release 1.2 it loaded the SRAM's output in every cycle, which the SRAM
+also holds between reads, so the lanes and the memory port see the same
+values. The accept register loads only
 while ``ray_ready`` is high, which covers every cycle in which a ray can be
 accepted, and the FIFO entry at the write pointer is free whenever a result
 comes in.
@@ -1177,13 +1232,14 @@ utilization. From the kit's LEF a bank is 784.48 um x 191.34 um
 (49,489 um\ :sup:`2`), so the nine macros take 1.2503 mm\ :sup:`2`.
 
 The outline follows one figure, the final standard-cell area
-``FINAL_CELL_AREA`` in ``flow/config.mk``, which is 575,500 um\ :sup:`2` in
-release 1.2. ``flow/floorplan/outline.tcl`` derives ``DIE_AREA`` and
-``CORE_AREA`` from it, and ``tclsh flow/floorplan/outline.tcl report 575500``
-prints the steps below. The figure itself is measured. The gated netlist of
-commit 77c2dfc reached 575,513 um\ :sup:`2` of routed cells, with the planned
-trees, in release 1.1's outline, which was sized for 591,000 um\ :sup:`2`
-(``runs/018_release_1_2_layout.rst``).
+``FINAL_CELL_AREA`` in ``flow/config.mk``, which is 611,500 um\ :sup:`2` in
+release 1.5 (575,500 um\ :sup:`2` in releases 1.2 to 1.4).
+``flow/floorplan/outline.tcl`` derives ``DIE_AREA`` and ``CORE_AREA`` from
+it, and ``tclsh flow/floorplan/outline.tcl report 611500`` prints the steps
+below. The figure follows the netlist: release 1.5's held sets and their selects
+add 46,868 um\ :sup:`2` with scan at the floorplan to release 1.4's 509,182
+(``runs/029_power_recovery.rst``), and release 1.4's routed cells came to
+1.124 times its scan netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1192,44 +1248,49 @@ trees, in release 1.1's outline, which was sized for 591,000 um\ :sup:`2`
    * - Item
      - Value
    * - final cells
-     - 575,500 um\ :sup:`2`
-   * - free core, 575,500 / 0.52
-     - 1,106,731 um\ :sup:`2`
+     - 611,500 um\ :sup:`2`
+   * - free core, 611,500 / 0.52
+     - 1,175,962 um\ :sup:`2`
    * - SRAMs
      - 1,250,308 um\ :sup:`2`
    * - core, the sum
-     - 2,357,038 um\ :sup:`2`
-   * - core height, the square root of 2,357,038 / 2
-     - 1085.60 um, 287 rows
+     - 2,426,269 um\ :sup:`2`
+   * - core height, the square root of 2,426,269 / 2
+     - 1101.42 um, 291 rows
 
 The core snaps to whole rows (3.78 um) and sites (0.48 um). With two rows of
-margin at the south and north edges the die is 1099.98 um tall and twice that
-wide, 2199.96 um. The core starts 32 sites (15.36 um) from the west edge and
-takes as many whole sites as fit, 4,519 sites by 287 rows or
-2169.12 um x 1084.86 um. The floorplan script compares ``FINAL_CELL_AREA``
-with the netlist that it reads, and it stops when the core does not hold that
-area at 52% within one point. For the netlist of RTL freeze 1.3 (commit
-b1bae24) it reads 507,586 um\ :sup:`2` with scan flops, so the layout is
-expected to add 13.4% (floorplan log of the base of commit 4133f33); for that
-of commit 77c2dfc it read 508,770 um\ :sup:`2`. Release 1.3 keeps release
-1.2's outline and ``FINAL_CELL_AREA``, since its routed utilization lies
-between 51.5% and 52.5%.
+margin at the south and north edges the die is 1115.10 um tall and twice that
+wide, 2230.20 um (2,486,896 um\ :sup:`2`). The core starts 32 sites
+(15.36 um) from the west edge and takes as many whole sites as fit, 4,582
+sites by 291 rows or 2199.36 um x 1099.98 um. The floorplan script compares
+``FINAL_CELL_AREA`` with the netlist that it reads, and it stops when the
+core does not hold that area at 52% within one point. For the netlist of
+RTL freeze 1.5 it reads 556,050 um\ :sup:`2` with scan flops.
 
-On the routed base of commit 4133f33 ``scripts/utilization.tcl`` measures
-570,467 um\ :sup:`2` of standard cells (36,763 cells, 2.14% of the area in
-spares), that is 51.7%, inside the band of 50% to 54% that the script allows
-at the finished layout. Counted with the SRAMs as occupied area, as sign-off
-counts it, the same layout is at 77.4% (``runs/022_release_1_3_layout.rst``).
+The trade of release 1.5: the held sets cost about 5% of the die (four rows,
+from release 1.4's 2199.96 um x 1099.98 um, 2,419,912 um\ :sup:`2`, to
+2,486,896 um\ :sup:`2`, 2.8% more, with 8.4% more routed standard-cell area) for
+about 9% of the block's hand-off power (``runs/power.csv``). No requirement
+changes; the die goal of the limits files, set for release 1.2's cells,
+stays pending until it moves to the new outline.
+
+On the routed base of release 1.5 (run 34) ``scripts/utilization.tcl``
+measures 620,888 um\ :sup:`2` of standard cells, 53.1% of the core less the
+SRAMs, over the target band of 51.5% to 52.5%: the routed cells vary by
+some 15,000 um\ :sup:`2` between layouts of the same netlist as the clock
+tree and its repairs vary, and the outlines sized for 621,000 and
+625,000 um\ :sup:`2` gave 53.6% with 1.2 mW more power and 52.0% with
+0.236 ns of skew (``runs/029_power_recovery.rst``, trials 14 and 15).
 The decap and fill cells that close the gaps in the rows (see `Routing and
-power`_) are left out of both figures; on that layout they are 49,513 cells of
-476,039 um\ :sup:`2`. Release 1.2's base (commit 11587af) held
-574,675 um\ :sup:`2` at 52.1%.
+power`_) are left out of these figures. Release 1.4's base (commit 7b4f075)
+held 572,690 um\ :sup:`2` at 51.9% in release 1.2's outline, release 1.3's
+570,467 um\ :sup:`2` at 51.7%, release 1.2's 574,675 um\ :sup:`2` at 52.1%.
 
-The die area of releases 1.2 and 1.3, 2,419,912 um\ :sup:`2`, lies inside the goal of
-2,400,000 to 2,444,000 um\ :sup:`2` that sign-off holds the block to: 51% to
-53% of release 1.2's 574,670 um\ :sup:`2` of routed cells, over the core less
-the SRAM footprints, plus the die margins. The goal moved with each release's
-cells: 2,437,000 to 2,483,000 um\ :sup:`2` for release 1.1's 593,566 um\ :sup:`2`,
+Releases 1.2 to 1.4 had a die of 2,419,912 um\ :sup:`2`, inside the locked
+goal of 2,400,000 to 2,444,000 um\ :sup:`2`: 51% to 53% of release 1.2's
+574,670 um\ :sup:`2` of routed cells, over the core less the SRAM
+footprints, plus the die margins. The goal moved with each release's cells:
+2,437,000 to 2,483,000 um\ :sup:`2` for release 1.1's 593,566 um\ :sup:`2`,
 and 2,695,000 to 2,752,000 um\ :sup:`2` for release 1.0's 740,135 um\ :sup:`2`.
 Release 1.1's die was 2215.08 um x 1107.54 um (2,453,290 um\ :sup:`2`) for
 591,000 um\ :sup:`2` of final cells.
@@ -1249,9 +1310,10 @@ B7 in the east column. Each column stands against its core edge and is pushed
 north. In each column the banks are paired with their pin edges facing a
 shared horizontal channel (one bank of a pair mirrored), and the two pairs of
 a column sit back to back. A channel faces the pin edges of two banks, each
-with about 350 pins, and holds their 128 capture registers. The pin edges sit
-on row boundaries, so each channel holds whole rows. The vertical budget of a
-column is as follows (floorplan log of the base of commit 11587af).
+with about 350 pins, and holds their 256 held-set registers at one lane (128
+in release 1.4's capture registers). The pin edges sit on row boundaries, so
+each channel holds whole rows. The vertical budget of a column is as follows
+(floorplan log of release 1.5's base).
 
 .. list-table::
    :header-rows: 1
@@ -1268,25 +1330,28 @@ column is as follows (floorplan log of the base of commit 11587af).
    * - column
      - 942.12 um
    * - rows under the column
-     - 141.30 um
+     - 156.42 um
    * - above the column, to the core edge
      - 1.44 um
    * - core
-     - 1084.86 um
+     - 1099.98 um
 
 The rows under the columns must hold the grid SRAM and the street below it,
-32 rows for G and 5 for the street (139.86 um). The floorplan script lays the
-column out from the north, with each pin edge on a row boundary, for channel
-depths from 27 rows down, and takes the deepest that still leaves those rows
-under the column: 22 rows here. Narrower channels crowd the buses that leave
+32 rows for G and at least 5 for the street (139.86 um). The floorplan script
+lays the column out from the north, with each pin edge on a row boundary,
+for channel depths from ``channel_rows_max`` down (22 rows at one lane, more
+where the capture rows need them), and takes the deepest that still leaves
+those rows under the column: 22 rows here. The street takes every row that
+the column leaves below G: 9 rows (34.02 um) in release 1.5, whose outline is
+four rows taller than release 1.4's, and 5 up to release 1.4 (DR-26). Narrower channels crowd the buses that leave
 them. At 22 rows (83 um) the first global route of release 1.0 kept an
 overflow of 17 tracks at the channel mouths after repair, and at 27 rows it
 kept 2; 80 um is the least that the script accepts. The channels open onto the
 centre band.
 
 The grid SRAM G stands below the west column at the column's inner edge, at
-x = 383.04 um and y = 26.46 um, unmirrored so that its pins face south. A
-street of five rows runs along the core's south edge below it and holds its
+x = 383.04 um and y = 41.58 um, unmirrored so that its pins face south. A
+street of nine rows runs along the core's south edge below it and holds its
 read capture registers, and ``sdu_input`` sits beside it. G blocks Metal1 to
 Metal4, so every net of its pins and capture registers leaves through the
 east or west end of the street. At four rows the east end was over capacity
@@ -1294,7 +1359,9 @@ by about 25 tracks on average over five placements: G's read data to the
 input stage and the register block and G's write data and mask took about 65
 of its 95 tracks, the rest being the scan chains to the test ports then under
 G, scan_en and the clock. Five rows and the test ports under the band removed
-that overflow (``runs/018_release_1_2_layout.rst``). G is read once a ray, by
+that overflow (``runs/018_release_1_2_layout.rst``). With the clock nets at
+twice the spacing (release 1.4) the five rows kept 137 tracks of overflow
+after the last repair; release 1.5's nine rows keep none. G is read once a ray, by
 the input stage, which sits beside the ray pins below the west column. In
 release 1.0 G stood at the south end of the centre band, where it took
 49,500 um\ :sup:`2` that the lanes and the solver need
@@ -1392,8 +1459,10 @@ that no rail or cell reaches into the SRAMs' Metal1 obstruction, and one row
 at each pin edge stays free for the router's pin access. The gap between
 back-to-back banks takes no cells. The middle of each channel is a soft
 blockage during global placement and stays for the read and write buses,
-while the four rows along each pin edge stay open for the capture registers
-and the address and data drivers. The blockage leaves the outer 60 um of each
+while the rows along each pin edge stay open for the capture registers and
+the address and data drivers: six since release 1.5
+(``flow/floorplan/capture_rows.tcl`` sizes them from the netlist, at half
+density: 12 with two lanes), four up to release 1.4. The blockage leaves the outer 60 um of each
 channel free for the pass-through stages of the 48 bits whose pins face it,
 48 scan flops and 48 port buffers.
 
