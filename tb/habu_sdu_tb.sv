@@ -101,15 +101,7 @@ module habu_sdu_tb;
     logic [31:0] s_axil_rdata;
     logic [1:0] s_axil_rresp;
 
-    // HABU_NUM_LANES builds the RTL with another lane count. Without it the
-    // instance takes no parameter, so that the bench also builds on netlists.
-`ifdef HABU_NUM_LANES
-    habu_sdu #(
-        .NUM_LANES (`HABU_NUM_LANES)
-    ) dut (
-`else
     habu_sdu dut (
-`endif
         .clk_core       (clk_core),
         .clk_cfg        (clk_cfg),
         .rst_n          (rst_n),
