@@ -1045,9 +1045,25 @@ cycles (`The update loop`_); the coefficient selects and ``res_ready`` close
 without the pipelining and the register that the plan held in reserve
 (``runs/024_feasibility_140.rst``, ``runs/025_release_1_4_layout.rst``).
 Latency stays at 105 cycles in both grades. The bench's sustained workload
-gives 2.496 M rays/s at 120 MHz and 2.913 M rays/s at 140 MHz. Sign-off's
-power at that workload is 21.30 mW at 120 MHz and 24.85 mW at 140 MHz
-(stepping B 21.31 and 24.86 mW), against 22.5 and 26.25 mW.
+gives 2.496 M rays/s at 120 MHz and 2.913 M rays/s at 140 MHz. Release 1.4's
+sign-off power at that workload, averaged over the whole run, was 21.30 mW
+at 120 MHz and 24.85 mW at 140 MHz (stepping B 21.31 and 24.86 mW), against
+budgets of 22.5 and 26.25 mW.
+
+Power (release 1.5). The block's power is the hand-off figure of
+``runs/power.csv``: sign-off's power on the bench's traffic phase, from the
+first ray offered to the last result taken (``[power]`` window of
+``signoff/habu_sdu_implementation.toml``), with the SRAMs' read and write
+energy counted for every access in that window (``make handoff-power``,
+``runs/029_power_recovery.rst``). The whole-workload figure averages in the
+configuration load, 38% of the run with the engine idle, and sign-off prices
+an SRAM access at the product of two enable duties, about one bank read in
+16 of those that happen; both understate what the chip supplies at the
+stated throughput. Release 1.4 measures 30.75 mW at 120 MHz and 35.87 mW at
+140 MHz this way, and the budget of release 1.5 is at least 8% below that,
+at each grade and stepping (stepping B within 1% of the base); the budgets
+of 22.5 and 26.25 mW, set on the whole-workload figure, give way to it
+(DR-31).
 
 
 Reset

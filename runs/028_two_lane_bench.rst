@@ -13,9 +13,12 @@ Build
 
 The bench reads the lane count from ``ID.NUM_LANES`` and already sized its
 credit, window-phase, spacing and stall checks by it. The only bench change
-is the instance. With the define ``HABU_NUM_LANES`` it passes that value as
-``NUM_LANES``. Without the define it takes no parameter, as before, so that
-sign-off's bench still builds on netlists. Verilator builds the bench with
+is the instance: with the define ``HABU_NUM_LANES`` it passes that value as
+``NUM_LANES``. The bench file is locked, so the change is the patch
+``tests/cases/two_lanes_bench.patch``, which ``tests/run two-lanes``
+applies to a copy of the bench in its build folder (and to the copies of the
+two-lane fault cases); it first stood in ``tb/habu_sdu_tb.sv`` itself, which
+sign-off's lock check failed. Verilator builds the bench with
 the sources, models and options of ``tests/run verilator`` and
 ``-DHABU_NUM_LANES=2``, for both steppings. ``HABU_WHITEBOX_CHECKS`` is left
 out, because its lane check follows lane 0 alone and fails with two lanes.
@@ -90,7 +93,19 @@ Not covered
 - In the base, the ungated ill-conditioned flag is not compared with two
   lanes, because the white-box checks follow lane 0 alone. Stepping B shows
   the flag at ``res_data[32]``, and there every run compares it.
-- The four-state simulator and netlists were not run with two lanes. No
-  two-lane layout exists.
-- R-19's second fault, with the lanes' weight words swapped, has no case. It
-  lies in ``sdu_bankrd``, whose RTL is changing.
+- The four-state simulator and netlists were not run with two lanes.
+- R-19's second fault, with the lanes' weight words swapped, has no case.
+
+Release 1.5's RTL
+-----------------
+
+On RTL freeze 1.5 (held sets, RTL of commit 26cd098; bench patch of the
+commit after ffd5870), ``tests/run two-lanes`` from an empty build folder:
+exit 0, 45 passed and 0 failed, both steppings at both periods and the
+fault case, with the same throughput (4.980 and 5.811 M rays/s) and
+latency. The top's held-set check runs in every one of these runs, on both
+lanes' words. ``make place-two-lanes`` synthesizes the two-lane build
+(53,425 cells, 883,756 um2 with scan at the floorplan) and places it in an
+outline of its own (2509.44 um x 1254.96 um core, 12 capture rows a bank
+pin edge, channels of 34 rows): 49.5% of the core less the SRAMs, centre
+band 56.4% (``runs/029_power_recovery.rst``; DR-29).
