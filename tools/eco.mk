@@ -9,7 +9,12 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
 SYNTH_B_DIR := build/synth_b
 SYNTH_B_NETLIST := $(SYNTH_B_DIR)/habu_sdu.v
-SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(STEPPING_B_SRC)/rtl
+# Stepping B's RTL is built like the base's synthesis (gatesyn's -like with
+# the base's report_choices), so that its multipliers take the base's forms
+# and sign-off can prove the ECO of the base against it; built afresh,
+# release 1.5's stepping B left 152 registers of the lane's Jacobian
+# multiplies undecided in sign-off's equiv check (run 34's first record)
+SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(STEPPING_B_SRC)/rtl like $(SYNTH_DIR)/choices.txt
 
 .PHONY: synth-b eco eco-equivalence eco-compare
 
@@ -17,7 +22,7 @@ synth-b: $(SYNTH_B_NETLIST)
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Synthesis of stepping B from the copy that make stepping-b-sources writes
-$(SYNTH_B_DIR)/inputs.sha256: FORCE $(STEPPING_B_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
+$(SYNTH_B_DIR)/inputs.sha256: FORCE $(STEPPING_B_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES) $(NETLIST)
 	$(call write_stamp,$(SYNTH_B_RUN) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD))
 
 $(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256

@@ -1,4 +1,7 @@
 # gatesyn script. Words: out NETLIST reports FOLDER [rtl FOLDER] [lanes N] [define NAME] [threads N]
+# [like CHOICES]: build the operators as the run that wrote CHOICES (every run
+# writes its own to FOLDER/choices.txt), so that stepping B's netlist, built
+# like the base's, can be proved against the base's ECO
 array set option {
     out build/synth/habu_sdu.v
     reports build/synth
@@ -7,6 +10,7 @@ array set option {
     lanes {}
     define {}
     threads 8
+    like {}
 }
 array set option $argv
 file mkdir $option(reports)
@@ -60,7 +64,15 @@ if {[llength $kit_cells]} {
 }
 puts "Kit cells held as placed: [llength $kit_cells]"
 
-synthesize -effort high -stages $option(reports)/stages
+set like_options {}
+if {$option(like) ne ""} {
+    if {![file exists $option(like)]} {
+        error "synth: the choices file $option(like) is missing"
+    }
+    lappend like_options -like $option(like)
+}
+synthesize -effort high -stages $option(reports)/stages {*}$like_options
+report_choices > $option(reports)/choices.txt
 
 # Reports
 report_results > $option(reports)/results.txt
