@@ -44,7 +44,12 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 
 # Equivalence of the stepping-B layout's netlist (no scan outputs, scan_en
 # held at 0) with the stepping-B RTL, the patched copy. ECO_FAULT=base_layout
-# proves the base layout against that RTL instead, which must fail.
+# proves the base layout against that RTL instead, which must fail. The
+# proof is guided by the base synthesis's stages, since the layout's netlist
+# is the base's with the ECO's edits: guided by stepping B's own synthesis,
+# whose Jacobian multiplies are built otherwise, release 1.5's proof ran its
+# 1,800 s without an answer; guided by the base's it ended EQUIVALENT in
+# about 6 minutes (runs/030_release_1_5_layout.rst).
 ECO_LIBERTY := $(realpath $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
 	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
 		$(realpath $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib))
@@ -67,7 +72,7 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST) $(STEPPING_B_RTL)
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit tools/eqcheck_netlist.tcl > $(ECO_EQCHECK_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(ECO_EQCHECK_DIR)/netlist.log; exit 1; }
 	@echo "eco-equivalence: netlist of $(ECO_EQCHECK_ODB) against the stepping-B RTL in $(STEPPING_B_SRC)/rtl"
-	cp -r $(realpath $(SYNTH_B_DIR))/stages $(ECO_EQCHECK_DIR)/in/stages
+	cp -r $(realpath $(SYNTH_DIR))/stages $(ECO_EQCHECK_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" -e "s|@CONSTANTS@|constants: {scan_en: 0}|" \
 		-e "s|@THREADS@|$(ECO_THREADS)|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" tools/eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
 	@cd $(ECO_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
