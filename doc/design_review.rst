@@ -670,7 +670,7 @@ the band density of R-11, and its other checks pass. Release 1.3 closes R-11
        1115.10 um (2,486,896 um2), four rows taller than release 1.4's; the
        die goal stays pending until the lock moves (``signoff/pending``).
      - Floorplan of release 1.5 (``runs/030_release_1_5_layout.rst``):
-       netlist 549,025 um2 with scan, routed utilization and die area in the
+       netlist 556,050 um2 with scan, routed utilization and die area in the
        recorded runs (run 34)
      - open until the die goal moves
    * - DR-25

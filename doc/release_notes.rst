@@ -2,6 +2,128 @@
 Release notes
 =============
 
+Release 1.5 (recorded, not released)
+====================================
+
+Release 1.5 is the power recovery of the block at its stated throughput. It is
+built and recorded but not released: its recorded runs (run 34,
+``runs/030_release_1_5_layout.rst``) pass every check but the die-area goal
+of the locked limits, which the held sets' outline exceeds, and the release
+runs wait for the lock's die goal to move. Release 1.4 stays the released
+design until then. Its RTL is that of freeze 1.5 (declared in commit ffd5870,
+RTL of commit 26cd098), its layouts those of commit 26cd098.
+
+What a user must do differently, once released
+----------------------------------------------
+
+- **Outline and pins.** The block grows from 2199.96 um x 1099.98 um to
+  2230.20 um x 1115.10 um (core 2199.36 um x 1099.98 um at the same offsets),
+  so every pin and supply strap moves: take the positions from the pin table
+  (``doc/pins.rst``) and the feed points from ``signoff/habu_sdu_power.toml``.
+- **Power.** The hand-off figure is now the power on the bench's traffic
+  phase with every SRAM access counted (``runs/power.csv``): 27.89 mW at
+  120 MHz and 32.53 mW at 140 MHz, against release 1.4's 30.75 and 35.87 mW
+  on the same measure (9.3% less). Release 1.4's figures of 21.30 and
+  24.85 mW were sign-off's average over the whole workload, whose first 38%
+  loads the configuration with the engine idle, and priced an SRAM read at
+  the product of two pin duties, about one read in 16; sign-off's own
+  windowed figure is 26.48 and 30.89 mW. The budgets of 22.5 and 26.25 mW,
+  set on the whole-workload figure, give way to the new measure.
+- **Scan.** The chains hold the held sets' 512 more flops: chains 0 to 6 hold
+  629 or 630 flops, and a shift takes 630 cycles (release 1.4: 552).
+- Function, schedule, latency, ports, register map, speed grades, port
+  budgets and stepping B's change are unchanged.
+
+Changes since release 1.4
+-------------------------
+
+- A slot's 512 weight bits are read once per ray, in its first window, into
+  a held set per lane, slot and bank at the SRAM pins, and returned by the
+  bin's slot for the ray's three windows: two thirds of the bank reads go
+  (``doc/specification.rst``, Bank reads). The register block's read value
+  and coefficient read word load only with an access.
+- The outline grows four rows for the held sets; the street under the grid
+  SRAM takes them (9 rows, was 5), and its overflow of 137 tracks goes.
+- The routed clock tree's leaves are made smaller where the balance window
+  allows, and clock nets over 400 um are drawn at twice the width.
+- Records: ``runs/029_power_recovery.rst`` (measure, baseline, split,
+  levers, trials), ``runs/027_stage16_proof.rst`` (``make stage16-proof``),
+  ``runs/028_two_lane_bench.rst`` (``make bench-two-lanes``).
+
+Known limitations of release 1.5
+--------------------------------
+
+- The die goal of the locked limits (2,400,000 to 2,444,000 um2) is pending
+  (``signoff/pending``): the outline is 2,486,896 um2.
+- Stepping B fails sign-off's ``equiv`` check in run 34: the proof that its
+  ECO netlist equals its own synthesis leaves 54 registers of the lane's
+  Jacobian multiplies undecided, with stepping B synthesized like the base
+  and three times the time-outs (152 synthesized afresh at the default).
+  ``make eco-equivalence`` proves stepping B's layout against its RTL with
+  the project's own equivalence and stands in (``runs/030``); the release
+  runs need the check to pass.
+- Sign-off's ``rtl`` check rests 514 of 15,963 compare points (base) on
+  20,000 random cycles instead of a proof, the same Jacobian multiplies; it
+  passes, and it did so on release 1.4 too (532 of 14,402).
+- Routed utilization is 53.1%, over the 51.5% to 52.5% band, in the outline
+  that the plan sizes; outlines sized for the measured cells gave 52.0% with
+  0.236 ns of skew, or 53.6% with 1.2 mW more (``runs/029``, trials 13 to 15).
+- Global-route overflow after the last repair is 6 tracks, against 0.
+- At the slow corner 17 clock-tree pins lie between 0.15 and 0.18 ns of slew;
+  the project's limit of 0.15 ns is held at the typical corner, and no limit
+  of the kit's Liberty is passed.
+- Hold slack is +0.062 ns at the fast corner, 0.012 ns over the target.
+
+Open items standing since earlier releases
+------------------------------------------
+
+These moved here from the README of release 1.4; each is as that release
+left it unless a line says otherwise.
+
+- The skew target is met by the project's clock report, which extracts with
+  the kit's rules, as the post-route stage does; with the platform's rules,
+  which release 1.3's report used, the same layouts read spreads 0.002 to
+  0.089 ns away from sign-off's. The tree builder's own balance of gated and
+  free branches is not improved, and clock gates are placed by the placer.
+- Sign-off's mutant check of the base catches 27 of 30 and 19 of 20 control
+  mutants in both grades on release 1.4. The three mutants of the
+  ill-conditioned flag are caught by the project's own bench runs and by
+  stepping B's bench; the fourth, survivor 8, one gate clock inverted, only
+  by the scan flush (``make scan-flush FAULT=gate_clock_inverted``).
+- The flow's hold margin is 0.1 ns; on release 1.4's extracted layout 139 of
+  its 455 hold buffers lay above a 0.10 ns margin and 247 above 0.05 ns, by
+  ``tools/repair_buffers.tcl``'s estimate.
+- Reads of zero-weight bins are not cut: that needs a register field, and the
+  register map stays.
+- The IR figure assumes the chip's TopMetal2 straps every 100 um
+  (``doc/integration.rst``); the 3% budget is shared with the chip level.
+- The accuracy limits are measured over the model's test set, not proved for
+  every input; a set drawn with seed 8 reaches 25.33 LSB of iodine.
+- The block draws no metal fill: Metal2 to Metal5 and TopMetal1 lie under the
+  kit's density minimum and need the chip's fill. The kit's whole DRC deck
+  finds only off-grid Metal1 pin shapes inside the kit's SRAMs (8,704) on
+  release 1.4's base, and the stricter antenna deck none.
+- Closed in release 1.5's work: the two-lane build's bench
+  (``make bench-two-lanes``, ``runs/028``), the proof of stage 16's term
+  (``make stage16-proof``, ``runs/027``), the SRAM reads left out of the
+  power figure (``runs/power.csv``), the overflow under G.
+
+Release history
+---------------
+
+================ ============ ================ ====================== =========================
+release          RTL freeze   layouts          release commit         signed off
+================ ============ ================ ====================== =========================
+1.5 (recorded)   26cd098      26cd098          --                     not yet: die goal pending
+1.4              aec992f      7b4f075          7006a96                yes, both grades
+1.3              b1bae24      4133f33, c945c10 5d6c1e2                yes, 120 MHz
+1.2              --           11587af          1b91352                no: make signoff failed on
+                                                                      the band's density
+1.1              --           42d0bd4          e063282                yes
+1.0              --           849820e          3b0836f                yes
+================ ============ ================ ====================== =========================
+
+
 Release 1.4
 ===========
 

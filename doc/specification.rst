@@ -1648,16 +1648,20 @@ row point out of reach gets the cluster that reaches it and covers the most
 row length besides, until every row is in reach. The bank columns make most
 free area tall and narrow, and on the first placed netlist this sweep needed
 90 clusters where a regular lattice of 140 or 160 um, patched the same way,
-needed 101 or 102. On the routed base of commit 11587af there are 66 clusters
-with 11,855 um\ :sup:`2`, 2.06% of the cell area (``scripts/utilization.tcl``),
-and ``scripts/check_floorplan.tcl`` in ``make final-checks`` finds no cell
-more than 100 um from one (``runs/018_release_1_2_layout.rst``). Release 1.1
+needed 101 or 102. On release 1.5's routed base (commit 26cd098) there are
+72 clusters with 12,933 um\ :sup:`2`, 2.08% of the cell area
+(``scripts/utilization.tcl``), and ``scripts/check_floorplan.tcl`` finds no
+cell more than 100 um from one (``runs/030_release_1_5_layout.rst``); the
+outline is four rows taller, and the held sets fill the channels' capture
+rows. On the routed base of commit 11587af there were 66 clusters with
+11,855 um\ :sup:`2`, 2.06% (``runs/018_release_1_2_layout.rst``). Release 1.1
 (commit 42d0bd4) had 69 clusters with 2.09%, and release 1.0 (commit 849820e)
 87 clusters with 2.11% of its larger cell area.
 
 Spare flops are chained, their inputs are tied, and each takes the clock of
-most flops within reach of its cluster. On the base of commit 11587af that
-puts 65 of the 66 spare flops on ``clk_core`` and one on ``clk_cfg``, in the
+most flops within reach of its cluster. On release 1.5's base that puts 71
+of the 72 spare flops on ``clk_core`` and one on ``clk_cfg``; on the base of
+commit 11587af it put 65 of the 66 spare flops on ``clk_core`` and one on ``clk_cfg``, in the
 AXI slave's rows (``spare_clusters.txt`` of the flow).
 The first cluster stands at the centre of the ``STATUS`` registers, with its
 flop on the ungated ``clk_core`` tree.

@@ -41,6 +41,8 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 30    7b4f075 whole sign-off, PASS (4 cfg.) +0.168    0         +0.084    155        0     572,690 um2  025_release_1_4_layout.rst
 31    7b4f075 release runs, PASS (4 cfg.)   +0.168    0         +0.084    155        0     572,690 um2  026_release_1_4.rst
 32    7006a96 release 1.4, fresh clone      +0.168    0         +0.084    155        0     572,690 um2  026_release_1_4.rst
+33    21cc209 1.4's layouts, power window   +0.168    0         +0.084    155        --    572,690 um2  029_power_recovery.rst
+34    26cd098 sign-off, OPEN a, FAIL b      +0.101    0         +0.062    6          0     620,888 um2  030_release_1_5_layout.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -103,6 +105,20 @@ the views of run 26's base (commit 4133f33), and ``placement_1_4.png`` and
 the strip of rows under the grid SRAM at the band's west end (x 700 to
 820 um, y 0 to 45 um) with the overflow cells of
 ``congestion_post_recover_power.rpt``.
+
+Run 33 is sign-off's power check alone, with the traffic window, on release
+1.4's four configurations (``--only power``), the baseline of
+``runs/power.csv``; its other figures are run 30's. Run 34 is release 1.5's
+four recorded runs (layouts of commit 26cd098): the base passes every check
+but the die-area goal, which ``signoff/pending`` lists, so the command says
+``SIGNOFF OPEN``; stepping B also fails ``equiv``, with 54 registers of the
+lane's Jacobian multiplies undecided (``SIGNOFF FAIL``); its WNS is the 140 MHz grade's base, its overflow counted as release
+1.4's. The trials on the way to its layouts are in
+``runs/029_power_recovery.rst``. ``placement_1_5.png`` and ``layout_1_5.png``
+are the views of run 34's base (``make placement_image
+LAYOUT_COMMIT=26cd098``; ``make routed_image LAYOUT_COMMIT=26cd098
+ROUTED_DETAIL="1400 340 1560 450"``, the mouth of the east column's lower
+channel).
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and

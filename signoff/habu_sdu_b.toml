@@ -2,6 +2,12 @@
 # stepping B's RTL synthesized by make synth-b. designs/habu_sdu_b.json names
 # that RTL and bench in build/stepping_b/src, the copy of rtl/ and tb/ with
 # eco/stepping_b.patch applied (make stepping-b-sources)
+
+# Three times the tools' time-outs: the proof that the ECO of the base equals
+# stepping B's own synthesis left 82 to 152 registers of the lane's Jacobian
+# multiplies undecided at the default time-outs on release 1.5's layouts
+# (runs/030_release_1_5_layout.rst), where release 1.4's took 434 s
+patience = 3
 [files]
 synth = "build/synth_b/habu_sdu.v"
 def = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.def"
