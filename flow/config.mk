@@ -40,15 +40,16 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # core less the SRAM footprints. FINAL_CELL_AREA is that final cell area in
 # um2, the one figure the outline follows; flow/floorplan/outline.tcl
 # derives the die and core from it ("tclsh flow/floorplan/outline.tcl
-# report 575500" prints the steps), and the floorplan script compares it
-# with the netlist that it reads. 575,500 um2: the netlist of RTL commit
-# 77c2dfc (31,231 cells, with the clock gates) reached 575,513 um2 routed
-# with the planned trees in release 1.1's outline, which was sized for
-# 591,000 (runs/018_release_1_2_layout.rst). Release 1.4 keeps this outline
-# and its pins: at 7.142 ns, with the solver rebalanced, the routed cells
-# fill 51.8% of the core less the SRAMs and 64.4% of the centre band,
-# inside 51.5-52.5% and 65% (runs/025). With release 1.3's RTL they filled
-# 52.7% and 65.7%, and a trial one row taller is in runs/025 too.
+# report 611500" prints the steps), and the floorplan script compares it
+# with the netlist that it reads. 611,500 um2: release 1.5's held sets add
+# 46,868 um2 with scan to release 1.4's netlist (509,182 um2), whose routed
+# cells came to 1.124 times it, and the plan sizes the outline for them at
+# about 2230 x 1115 um (DR-24). The routed base of release 1.5 holds
+# 620,888 um2, 53.1% of its core less the SRAMs, over the 51.5-52.5% band;
+# outlines sized for 621,000 and 625,000 um2 gave 53.6% with more repair
+# and 1.2 mW more, and 52.0% with a tree of 0.236 ns of skew
+# (runs/029_power_recovery.rst, trials 13 to 15). Releases 1.2 to 1.4
+# were sized for 575,500 um2.
 export FINAL_CELL_AREA = 611500
 export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
 export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
