@@ -370,7 +370,8 @@ final-checks: $(RESULTS)/6_final.gds eco
 
 # Sign-off: both steppings rebuilt from the committed files, sign-off's whole
 # run of each stepping at each grade (four configurations, two at a time),
-# and the own checks; every part runs, and any failure fails
+# the own checks, and the hand-off power of POWER_RELEASE compared with
+# runs/power.csv; every part runs, and any failure fails
 SIGNOFF_PARALLEL_JOBS := 7
 signoff: final synth-b eco views
 signoff: stepping-b-sources
@@ -383,6 +384,10 @@ signoff: stepping-b-sources
 		for variant in a b; do echo "$$grade-$$variant: $$(tail -1 build/signoff_$$grade-$$variant.log)"; done; \
 	done; \
 	$(MAKE) final-checks || status=1; \
+	$(MAKE) handoff-power POWER_CSV=build/power.csv || status=1; \
+	if [ -f build/power.csv ] && diff <(grep ",$(POWER_RELEASE)," build/power.csv) <(grep ",$(POWER_RELEASE)," runs/power.csv); then \
+		echo "signoff: hand-off power of release $(POWER_RELEASE) equals runs/power.csv"; \
+	else echo "signoff: hand-off power of release $(POWER_RELEASE) differs from runs/power.csv, or was not made"; status=1; fi; \
 	exit $$status
 
 # Hand-off power of each configuration (scripts/handoff_power.py): sign-off's
