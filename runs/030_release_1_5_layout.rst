@@ -231,6 +231,20 @@ rounds. At the typical corner, where the project holds clock pins to
 between 0.15 and 0.18 ns (the far ends of the long level-3 and leaf nets of
 ``runs/029``, trial 12), and no pin passes the kit's Liberty limit.
 
+After ``flow/config.mk``'s outline comment was rewritten (commit 6886105,
+which starts every stage again), ``make final`` and ``make eco`` in this
+checkout gave the same base DEF (``b4515c4b6d364aad...``) and stepping-B DEF
+(``bf7504b61ad2b245...``) as the recorded runs read.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit 6886105 (the records' files, the
+outline comment of ``flow/config.mk`` rewritten), with an empty HOME: exit 0
+in 893 s (model and bench of both steppings with the fault and held-set
+cases, sign-off's function checks and early sign-off of both grades, the
+floorplan checks and equivalence of the placed netlist).
+
 Pictures
 --------
 
