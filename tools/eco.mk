@@ -16,9 +16,16 @@ SYNTH_B_NETLIST := $(SYNTH_B_DIR)/habu_sdu.v
 # multiplies undecided in sign-off's equiv check (run 34's first record)
 SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(STEPPING_B_SRC)/rtl like $(SYNTH_DIR)/choices.txt
 
-.PHONY: synth-b eco eco-equivalence eco-compare
+# Sign-off's netlist of stepping B: its synthesis, with the cones of the
+# registers of eco/base_cones.txt taken from the base synthesis, whose
+# operators the ECO of the base layout keeps (scripts/transplant_cones.py)
+SYNTH_B_SIGNOFF := $(SYNTH_B_DIR)/habu_sdu_signoff.v
+SYNTH_B_CONES := eco/base_cones.txt
 
-synth-b: $(SYNTH_B_NETLIST)
+.PHONY: synth-b synth-b-signoff synth-b-equivalence eco eco-equivalence eco-compare
+
+synth-b: $(SYNTH_B_NETLIST) $(SYNTH_B_SIGNOFF)
+synth-b-signoff: $(SYNTH_B_SIGNOFF)
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Synthesis of stepping B from the copy that make stepping-b-sources writes
@@ -28,6 +35,40 @@ $(SYNTH_B_DIR)/inputs.sha256: FORCE $(STEPPING_B_RTL) $(CONSTRAINTS) $(SYNTH_TOO
 $(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256
 	$(SYNTH_B_RUN) out $@ reports $(SYNTH_B_DIR) > $(SYNTH_B_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_B_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_B_DIR)/cell_counts.txt
+
+$(SYNTH_B_DIR)/signoff.sha256: FORCE $(SYNTH_B_NETLIST) $(NETLIST) $(SYNTH_B_CONES) scripts/transplant_cones.py
+	$(call write_stamp,transplant_cones)
+
+$(SYNTH_B_SIGNOFF): $(SYNTH_B_DIR)/signoff.sha256
+	$(ECO_PYTHON) scripts/transplant_cones.py --from $(NETLIST) --into $(SYNTH_B_NETLIST) \
+		--registers $(SYNTH_B_CONES) $(addprefix --lib ,$(ECO_LIBERTY)) \
+		--out $@.new --map $(SYNTH_B_DIR)/signoff_cones.tsv
+	mv $@.new $@
+
+# Equivalence of sign-off's netlist of stepping B with the stepping-B RTL,
+# guided by the stages of both syntheses. SYNTH_B_FAULT=base_rtl proves it
+# against the base's RTL instead, which must fail.
+SYNTH_B_EQCHECK_DIR = $(realpath build)/synth_b_eqcheck$(if $(SYNTH_B_FAULT),_fault)
+SYNTH_B_EQCHECK_RTL = $(if $(filter base_rtl,$(SYNTH_B_FAULT)),$(RTL),$(STEPPING_B_RTL))
+
+synth-b-equivalence: $(SYNTH_B_SIGNOFF) $(STEPPING_B_RTL)
+	@if [ -n "$(SYNTH_B_FAULT)" ] && [ "$(SYNTH_B_FAULT)" != base_rtl ]; then echo "synth-b-equivalence: unknown fault $(SYNTH_B_FAULT) (base_rtl)"; exit 1; fi
+	rm -rf $(SYNTH_B_EQCHECK_DIR) && mkdir -p $(SYNTH_B_EQCHECK_DIR)/in
+	gatesyn ref --top habu_sdu $(addprefix --lib ,$(ECO_LIBERTY)) --threads $(ECO_THREADS) \
+		--findings $(SYNTH_B_EQCHECK_DIR)/in/findings.txt -o $(SYNTH_B_EQCHECK_DIR)/in/ref.v \
+		$(SYNTH_B_EQCHECK_RTL) > $(SYNTH_B_EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(SYNTH_B_EQCHECK_DIR)/ref.log; exit 1; }
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(SYNTH_B_EQCHECK_DIR)/in/findings.txt | sed 's/^/synth-b-equivalence: reference finding: /' || true
+	cp $(SYNTH_B_SIGNOFF) $(SYNTH_B_EQCHECK_DIR)/in/net.v
+	cp -r $(realpath $(SYNTH_DIR))/stages $(SYNTH_B_EQCHECK_DIR)/in/stages
+	cp -r $(realpath $(SYNTH_B_DIR))/stages $(SYNTH_B_EQCHECK_DIR)/in/stages_b
+	@echo "synth-b-equivalence: $(SYNTH_B_SIGNOFF) against the RTL $(firstword $(SYNTH_B_EQCHECK_RTL)) and the rest of its folder"
+	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" -e "s|@CONSTANTS@||" -e "s|@THREADS@|$(ECO_THREADS)|" \
+		-e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" -e "s|hints: \['in/stages'\]|hints: ['in/stages', 'in/stages_b']|" \
+		tools/eqcheck.yaml > $(SYNTH_B_EQCHECK_DIR)/job.yaml
+	@grep -q "in/stages_b" $(SYNTH_B_EQCHECK_DIR)/job.yaml || { echo "synth-b-equivalence: the job names no stages of stepping B"; exit 1; }
+	@cd $(SYNTH_B_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		echo "synth-b-equivalence: $$(grep -o 'Verdict: .*' eqcheck.out | tail -1)"; \
+		echo "synth-b-equivalence: exit $$status, log in $(SYNTH_B_EQCHECK_DIR)"; exit $$status
 
 # The change on a copy of the base's final database, then the flow's own
 # final report (DEF, netlist, parasitics) and GDS stream in the variant's folder
