@@ -362,7 +362,7 @@ final-checks: $(RESULTS)/6_final.gds eco
 	DESIGN_FILE=$(RESULTS)/6_final.odb UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl \
 		|| failed="$$failed utilization"; \
 	DESIGN_FILE=$(RESULTS)/6_final.odb SHARE_LIMIT=2 $(PNR_EXE) -exit scripts/band_share.tcl || failed="$$failed band-share"; \
-	for check in clock_report scan-flush xcheck equivalence eco-equivalence eco-compare; do \
+	for check in clock_report scan-flush xcheck equivalence eco-equivalence synth-b-equivalence eco-compare; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "final-checks: FAIL:$$failed"; exit 1; fi; \

@@ -3,13 +3,15 @@
 # that RTL and bench in build/stepping_b/src, the copy of rtl/ and tb/ with
 # eco/stepping_b.patch applied (make stepping-b-sources)
 
-# Three times the tools' time-outs: the proof that the ECO of the base equals
-# stepping B's own synthesis left 82 to 152 registers of the lane's Jacobian
-# multiplies undecided at the default time-outs on release 1.5's layouts
-# (runs/030_release_1_5_layout.rst), where release 1.4's took 434 s
-patience = 3
+# files.synth is stepping B's synthesis with the cones of the registers of
+# eco/base_cones.txt (the lane's stage-6 Jacobian multiplies, whose RTL
+# stepping B leaves as it was) taken from the base synthesis, as the ECO of
+# the base layout keeps them (make synth-b-signoff); make synth-b-equivalence
+# proves it equal to stepping B's RTL. Against stepping B's own synthesis,
+# whose synthesis built those multiplies otherwise, the equiv check left 54
+# registers undecided in 1,800 s (runs/030_release_1_5_layout.rst)
 [files]
-synth = "build/synth_b/habu_sdu.v"
+synth = "build/synth_b/habu_sdu_signoff.v"
 def = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.gds"
 
