@@ -7,8 +7,9 @@ Release 1.5 (recorded, not released)
 
 Release 1.5 is the power recovery of the block at its stated throughput. It is
 built and recorded but not released: its recorded runs (run 34,
-``runs/030_release_1_5_layout.rst``) pass every check but the die-area goal
-of the locked limits, which the held sets' outline exceeds, and the release
+``runs/030_release_1_5_layout.rst``, and run 35 for stepping B,
+``runs/031_stepping_b_signoff_netlist.rst``) pass every check but the
+die-area goal of the locked limits, which the held sets' outline exceeds, and the release
 runs wait for the lock's die goal to move. Release 1.4 stays the released
 design until then. Its RTL is that of freeze 1.5 (declared in commit ffd5870,
 RTL of commit 26cd098), its layouts those of commit 26cd098.
@@ -55,13 +56,13 @@ Known limitations of release 1.5
 
 - The die goal of the locked limits (2,400,000 to 2,444,000 um2) is pending
   (``signoff/pending``): the outline is 2,486,896 um2.
-- Stepping B fails sign-off's ``equiv`` check in run 34: the proof that its
-  ECO netlist equals its own synthesis leaves 54 registers of the lane's
-  Jacobian multiplies undecided, with stepping B synthesized like the base
-  and three times the time-outs (152 synthesized afresh at the default).
-  ``make eco-equivalence`` proves stepping B's layout against its RTL with
-  the project's own equivalence and stands in (``runs/030``); the release
-  runs need the check to pass.
+- Sign-off compares stepping B's layout with a netlist that is stepping B's
+  synthesis with the cones of the lane's stage-6 Jacobian multiplies taken
+  from the base synthesis (``make synth-b-signoff``). Against stepping B's
+  own synthesis, which builds two of those multiplies in another form, the
+  ``equiv`` check left 54 registers undecided (run 34). The netlist is
+  proved equal to stepping B's RTL by the project's own equivalence
+  (``make synth-b-equivalence``), not by sign-off (run 35).
 - Sign-off's ``rtl`` check rests 514 of 15,963 compare points (base) on
   20,000 random cycles instead of a proof, the same Jacobian multiplies; it
   passes, and it did so on release 1.4 too (532 of 14,402).

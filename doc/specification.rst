@@ -2129,6 +2129,17 @@ outline was resized.
      - The base layout, proved against the same RTL, is found not
        equivalent.
      - 33a0140
+   * - ``make synth-b-equivalence``
+     - Sign-off's netlist of stepping B (``make synth-b-signoff``: stepping
+       B's synthesis with the cones of ``eco/base_cones.txt`` from the base
+       synthesis) is equivalent to the stepping-B RTL; sign-off's ``equiv``
+       check compares the stepping-B layout with this netlist
+       (``runs/031_stepping_b_signoff_netlist.rst``).
+     - 26cd098
+   * - ``make synth-b-equivalence SYNTH_B_FAULT=base_rtl``
+     - The same netlist, proved against the base's RTL, is found not
+       equivalent.
+     - 26cd098
    * - ``make eco-compare``
      - The ten front-end layers through Contact are identical in the two GDS
        files. Metal1 to Metal5 and Via1 to Via4 differ.

@@ -30,7 +30,7 @@ habu_sdu-b,max_delays_ns,8.333
 habu_sdu-b,period_ns,8.333
 habu_sdu-b,power_mw,26.477
 habu_sdu-b,setup_slack_ns,1.29198
-habu_sdu-b,synth_cells,31899
+habu_sdu-b,synth_cells,32215
 habu_sdu-b,timed_endpoints,27496
 habu_sdu-b,wire_length_um,2.74403e+06
 habu_sdu_140-a,bench_max_latency_cycles,105
@@ -64,6 +64,6 @@ habu_sdu_140-b,max_delays_ns,7.142
 habu_sdu_140-b,period_ns,7.142
 habu_sdu_140-b,power_mw,30.8894
 habu_sdu_140-b,setup_slack_ns,0.100985
-habu_sdu_140-b,synth_cells,31899
+habu_sdu_140-b,synth_cells,32215
 habu_sdu_140-b,timed_endpoints,27496
 habu_sdu_140-b,wire_length_um,2.74403e+06
