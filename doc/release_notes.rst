@@ -74,6 +74,10 @@ Known limitations of release 1.5
   the project's limit of 0.15 ns is held at the typical corner, and no limit
   of the kit's Liberty is passed.
 - Hold slack is +0.062 ns at the fast corner, 0.012 ns over the target.
+- ``tools/repair_buffers.tcl``, which counts the repair buffers by step,
+  expects one setup repair report in the tree stage's log. It stopped with
+  an error on a trial layout of ``runs/029`` whose log held four. It runs on
+  release 1.5's layout, whose log holds one.
 
 Open items standing since earlier releases
 ------------------------------------------
