@@ -95,3 +95,27 @@ The only open item is the die-area goal in ``signoff/pending``, as for the
 base (run 34). Every figure is run 34's except ``synth_cells`` (32,215, was
 31,899), which ``runs/signoff.csv`` now holds. The equal power figures
 (26.477 and 30.889 mW) leave ``runs/power.csv`` as it is.
+
+Fresh clone (run 36)
+--------------------
+
+``make signoff`` in a fresh clone of commit 5ad36c0, in a folder with no
+shared folder beside it, with an empty HOME::
+
+    git clone /work/main repo && cd repo && git checkout 5ad36c0
+    HOME=$(mktemp -d) make signoff
+
+    habu_sdu-a: SIGNOFF OPEN habu_sdu-a (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu-b: SIGNOFF OPEN habu_sdu-b (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+    habu_sdu_140-a: SIGNOFF OPEN habu_sdu_140-a (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_140-b: SIGNOFF OPEN habu_sdu_140-b (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed   (each configuration, against runs/signoff.csv)
+    synth-b-equivalence: Verdict: EQUIVALENT (exit 0)
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.5 equals runs/power.csv
+    exit 0 after 2534 s
+
+The rebuild gave the recorded DEFs (base ``b4515c4b6d364aad...``, stepping
+B ``bf7504b61ad2b245...``). With the die goal pending, the command says
+``SIGNOFF OPEN`` and exits 0; the release runs (``--release``) are not run,
+since nothing may be open there.
