@@ -350,6 +350,13 @@ $(eval $(call stepping_views,base,$(RESULTS)/6_final.gds))
 $(eval $(call stepping_views,stepping_b,eco))
 views: views-base views-stepping_b
 
+# The release record's table of the views: file, bytes and SHA-256
+.PHONY: views-table
+views-table: views
+	python3 scripts/views_table.py $(VIEW_DIR) > $(VIEW_DIR)/views_table.rst.new
+	mv $(VIEW_DIR)/views_table.rst.new $(VIEW_DIR)/views_table.rst
+	@echo "views-table: $(VIEW_DIR)/views_table.rst"
+
 # Own checks of the finished layouts: floorplan, scan and utilization
 # targets, lane and solver area in the band, scan flush, four-state reset check, equivalence, the ECO's proof
 # and layer comparison, and the clock report. Every check runs, whatever the
