@@ -119,3 +119,12 @@ The rebuild gave the recorded DEFs (base ``b4515c4b6d364aad...``, stepping
 B ``bf7504b61ad2b245...``). With the die goal pending, the command says
 ``SIGNOFF OPEN`` and exits 0; the release runs (``--release``) are not run,
 since nothing may be open there.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of commit 5fb95e1 (the script tests and the
+views table added), run with only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in
+the environment and HOME set to a folder that does not exist: exit 0 in
+722 s, with the new part ``pass  script tests`` among 59 passed parts of
+``tests/run``. A fresh clone of a9dc503 before it passed in 674 s.
