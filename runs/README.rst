@@ -45,6 +45,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 34    26cd098 sign-off, OPEN a, FAIL b      +0.101    0         +0.062    6          0     620,888 um2  030_release_1_5_layout.rst
 35    51c8a21 stepping B, sign-off OPEN     +0.101    0         +0.062    6          0     620,888 um2  031_stepping_b_signoff_netlist.rst
 36    5ad36c0 make signoff, fresh clone     +0.101    0         +0.062    6          0     620,888 um2  031_stepping_b_signoff_netlist.rst
+37    bff698f global route trial            --        --        --        7          --    --           032_overflow_clock_layers.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -129,7 +130,9 @@ base synthesis): ``equiv`` passes, and both say ``SIGNOFF OPEN`` with the
 die-area goal as the only open item. Run 36 is ``make signoff`` in a fresh
 clone of commit 5ad36c0: all four configurations ``SIGNOFF OPEN`` for the
 die goal alone, the records and the hand-off power equal to the committed
-files, exit 0.
+files, exit 0. Run 37 is a trial at global route on the recorded tree, the
+upper clock levels on Metal4 and Metal5 alone: 7 tracks of overflow against
+6, not kept.
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and
