@@ -69,7 +69,10 @@ Known limitations of release 1.5
 - Routed utilization is 53.1%, over the 51.5% to 52.5% band, in the outline
   that the plan sizes; outlines sized for the measured cells gave 52.0% with
   0.236 ns of skew, or 53.6% with 1.2 mW more (``runs/029``, trials 13 to 15).
-- Global-route overflow after the last repair is 6 tracks, against 0.
+- Global-route overflow after the last repair is 6 tracks, against 0. The
+  street under the grid SRAM is full at its east end, where all traffic to
+  the band leaves it. With the upper clock levels on Metal4 and Metal5 alone,
+  a trial at global route left 7 (``runs/032_overflow_clock_layers.rst``).
 - At the slow corner 17 clock-tree pins lie between 0.15 and 0.18 ns of slew;
   the project's limit of 0.15 ns is held at the typical corner, and no limit
   of the kit's Liberty is passed.
