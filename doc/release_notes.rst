@@ -69,10 +69,18 @@ Known limitations of release 1.5
 - Routed utilization is 53.1%, over the 51.5% to 52.5% band, in the outline
   that the plan sizes; outlines sized for the measured cells gave 52.0% with
   0.236 ns of skew, or 53.6% with 1.2 mW more (``runs/029``, trials 13 to 15).
-- Global-route overflow after the last repair is 6 tracks, against 0. The
-  street under the grid SRAM is full at its east end, where all traffic to
-  the band leaves it. With the upper clock levels on Metal4 and Metal5 alone,
-  a trial at global route left 7 (``runs/032_overflow_clock_layers.rst``).
+- Global-route overflow after the last repair is 6 tracks, against 0, after
+  three attempts. Four lie at the east end of the street under the grid
+  SRAM, where all traffic to the band leaves it, and two in the west
+  column's channels. With the upper clock levels on Metal4 and Metal5
+  alone, a trial at global route left 7
+  (``runs/032_overflow_clock_layers.rst``). The street also holds
+  registers of the input stage's ray pipeline, in the 2 rows that G's
+  capture box leaves free. A trial whose box covers the whole street left
+  3 tracks, none in the street; but its clock tree came out in another
+  form, with 0.147 ns of skew and 3 clock pins over 0.15 ns at the typical
+  corner, and its detailed route kept 2 Metal1 spacing markers, so it was
+  not kept (``runs/033_overflow_street_capture_box.rst``).
 - At the slow corner 17 clock-tree pins lie between 0.15 and 0.18 ns of slew;
   the project's limit of 0.15 ns is held at the typical corner, and no limit
   of the kit's Liberty is passed.

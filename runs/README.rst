@@ -46,6 +46,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 35    51c8a21 stepping B, sign-off OPEN     +0.101    0         +0.062    6          0     620,888 um2  031_stepping_b_signoff_netlist.rst
 36    5ad36c0 make signoff, fresh clone     +0.101    0         +0.062    6          0     620,888 um2  031_stepping_b_signoff_netlist.rst
 37    bff698f global route trial            --        --        --        7          --    --           032_overflow_clock_layers.rst
+38    92bce31 routed trial, not kept        --        --        --        3          2     --           033_overflow_street_capture_box.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -133,6 +134,10 @@ die goal alone, the records and the hand-off power equal to the committed
 files, exit 0. Run 37 is a trial at global route on the recorded tree, the
 upper clock levels on Metal4 and Metal5 alone: 7 tracks of overflow against
 6, not kept.
+Run 38 is a trial from the floorplan with G's capture box over the whole
+street under G: 3 tracks of overflow, none in the street, but 0.147 ns of
+skew, 3 clock pins over 0.15 ns at the typical corner and 2 router markers
+left (its DRC column), so not kept; sign-off was not run on it.
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and

@@ -325,12 +325,15 @@ set members [dict create registers $regs axi $axil coefficients $coefficient]
 # rows along its pin edge, capture_rows rows deep
 # (flow/floorplan/capture_rows.tcl; flow/floorplan/floorplan.tcl keeps
 # these rows open): for a bank less
-# the channel's outer end, which holds the sample bus's stages, for G its
-# whole street. Since the capture registers have clock gates in place of
-# a hold multiplexer, their only data input is the SRAM pin, and global
-# placement pulled the west banks' capture registers out of the channels
-# toward the lane's read multiplexers, so that the read data of B0 to B3
-# crossed the channel mouths.
+# the channel's outer end, which holds the sample bus's stages, for G the
+# same depth below its pin edge, which is 7 of the street's 9 rows in
+# release 1.5's outline; the 2 rows along the core's edge stay free (a
+# box over the whole street is run 38's trial,
+# runs/033_overflow_street_capture_box.rst). Since the capture registers
+# have clock gates in place of a hold multiplexer, their only data input
+# is the SRAM pin, and global placement pulled the west banks' capture
+# registers out of the channels toward the lane's read multiplexers, so
+# that the read data of B0 to B3 crossed the channel mouths.
 if {![info exists ::capture_rows]} {
     source flow/floorplan/capture_rows.tcl
     set ::capture_rows [capture_rows_needed]
