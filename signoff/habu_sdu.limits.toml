@@ -101,14 +101,15 @@ max = 110
 
 # Outline: a rectangle twice as wide as tall at 52% utilization, where utilization is
 # standard-cell area (spares, ties, clock and repair buffers included; fill and decap not)
-# over the core less the SRAM footprints. At RTL freeze 1.2 the routed base holds 574,670 um2
+# over the core less the SRAM footprints. At RTL freeze 1.5 the routed base holds 620,888 um2
 # of standard cells beside 1,250,308 um2 of SRAMs, so 51% to 53% needs a core of
-# 2.335 to 2.377 mm2, and the die margins (about 15.4 um east and west, 7.6 um north and
+# 2.422 to 2.468 mm2, and the die margins (15.36 um east and west, 7.56 um north and
 # south) add 2.8%. The band below holds the die to that outline; the 2:1 shape and the
 # utilization itself are measured by the project's own checks. (Earlier bands: release 1.0,
 # for 740,135 um2 of standard cells, 2,695,000 to 2,752,000 um2; release 1.1, for
-# 593,566 um2, 2,437,000 to 2,483,000 um2.)
+# 593,566 um2, 2,437,000 to 2,483,000 um2; releases 1.2 to 1.4, for 574,670 um2,
+# 2,400,000 to 2,444,000 um2.)
 [[goal]]
 figure = "die_area_um2"
-min = 2400000
-max = 2444000
+min = 2490000
+max = 2535000

@@ -106,5 +106,5 @@ max = 110
 # for its derivation at 52% utilization).
 [[goal]]
 figure = "die_area_um2"
-min = 2400000
-max = 2444000
+min = 2490000
+max = 2535000
