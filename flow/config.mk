@@ -40,17 +40,13 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # core less the SRAM footprints. FINAL_CELL_AREA is that final cell area in
 # um2, the one figure the outline follows; flow/floorplan/outline.tcl
 # derives the die and core from it ("tclsh flow/floorplan/outline.tcl
-# report 611500" prints the steps), and the floorplan script compares it
-# with the netlist that it reads. 611,500 um2: release 1.5's held sets add
-# 46,868 um2 with scan to release 1.4's netlist (509,182 um2), whose routed
-# cells came to 1.124 times it, and the plan sizes the outline for them at
-# about 2230 x 1115 um (DR-24). The routed base of release 1.5 holds
-# 620,888 um2, 53.1% of its core less the SRAMs, over the 51.5-52.5% band;
-# outlines sized for 621,000 and 625,000 um2 gave 53.6% with more repair
-# and 1.2 mW more, and 52.0% with a tree of 0.236 ns of skew
-# (runs/029_power_recovery.rst, trials 13 to 15). Releases 1.2 to 1.4
-# were sized for 575,500 um2.
-export FINAL_CELL_AREA = 611500
+# report 625000" prints the steps), and the floorplan script compares it
+# with the netlist that it reads. 625,000 um2: release 1.5's routed base in
+# the plan's outline (DR-24, 2230.20 x 1115.10 um, sized for 611,500 um2)
+# held 620,888 um2, 53.1% of its core less the SRAMs; 625,000 um2 gives
+# 2245.32 x 1122.66 um, where the routed cells come to 51.9%
+# (runs/034_clock_top.rst). Releases 1.2 to 1.4 were sized for 575,500 um2.
+export FINAL_CELL_AREA = 625000
 export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
 export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
 
@@ -95,7 +91,14 @@ export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 # project's clock report), and the bound of 0.09 ns covers the tree and a
 # reserve for routing. CTS_ARGS replaces the stock arguments, so the
 # cluster size of 8 is given here too.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.09
+# The tree is built of buffers alone, of size 2 and up (-buf_list): with
+# the hand-placed upper levels of flow/clock/clock_top.tcl (PRE_CTS_TCL)
+# in the tree the builder otherwise took inverters, and the delay chains
+# of size-1 buffers that it puts in the band's short branches came out
+# up to 0.08 ns early after routing, where the routed tree's balancing has no
+# smaller size to make them later (runs/034_clock_top.rst).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.09 \
+	-buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
 export PRE_CTS_TCL = flow/clock/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl

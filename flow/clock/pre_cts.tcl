@@ -18,3 +18,6 @@ puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off their cloc
 if {[llength $::sram_clock_pins] != 9} {
     error "pre_cts: expected 9 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
+
+# The root and the regions' buffers from the floorplan
+source flow/clock/clock_top.tcl

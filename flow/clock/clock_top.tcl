@@ -1,0 +1,187 @@
+# The upper levels of clk_core's tree, placed from the floorplan
+#
+# Left to itself, the tree builder picks the root and the levels above its
+# clusters from the sinks' spread and the wire from the port, and small
+# changes of the outline change them. In release 1.5's outline its root sat
+# 285 um from the port and drove four branches (9 levels, 1.57 to 1.65 ns);
+# in an outline 7.6 um taller it buffered the port wire, put the root 515 um
+# from the port and built the levels above the clusters two-way
+# (1-1-2-4-6): 12 levels, 2.07 to 2.16 ns, with a level-2 net across bank
+# B3 (runs/034_clock_top.rst). So the three upper levels are built here and
+# the builder builds the rest below them:
+#
+#   level 1  the root, a buf_16 at the band's centre (between the bank
+#            columns, at the core's mid-height), driven by the port
+#   level 2  three buf_16 at the root's height: the west column's and the
+#            east column's at their inner edges, the band's at the root
+#   level 3  one buf_16 per region, at the centre of the region's
+#            registers: in each column the upper channel (between its first
+#            two banks), the lower channel (below its middle banks) and the
+#            street (below its last bank: the input stage and G on the
+#            west, the register block on the east); the band in four
+#            quadrants about the root
+#
+# Every region then hangs three levels below the port, whatever the
+# outline, and the builder balances regions of 230 to 970 registers. The
+# regions come from the banks' places; a sink is a clock pin of a register
+# or clock gate on clk_core's net after the SRAM clock pins have left it
+# (flow/clock/pre_cts.tcl), and it goes to the region of the registers that
+# it clocks. The cells are dont_touch, so that neither the builder nor the
+# repairs remove or resize them (the routed tree's balancing,
+# flow/clock/balance_tree.tcl, leaves dont_touch cells as they are too).
+
+set top_cell sg13g2_buf_16
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc top_um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Columns and their gaps from the banks
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        lappend banks $inst
+    }
+}
+if {[llength $banks] != 8} {
+    error "clock_top: expected 8 banks, found [llength $banks]"
+}
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set ::top_west_edge [$core xMin]
+set ::top_east_edge [$core xMax]
+foreach side {west east} {
+    set ::column_banks($side) {}
+}
+foreach bank $banks {
+    set box [$bank getBBox]
+    if {[$box xCenter] < $middle_x} {
+        lappend ::column_banks(west) [list [$box yMin] [$box yMax]]
+        set ::top_west_edge [expr {max($::top_west_edge, [$box xMax])}]
+    } else {
+        lappend ::column_banks(east) [list [$box yMin] [$box yMax]]
+        set ::top_east_edge [expr {min($::top_east_edge, [$box xMin])}]
+    }
+}
+foreach side {west east} {
+    if {[llength $::column_banks($side)] != 4} {
+        error "clock_top: expected 4 banks in the $side column, found [llength $::column_banks($side)]"
+    }
+    # banks from north to south; the upper channel lies below the first,
+    # the street below the last
+    set ::column_banks($side) [lsort -integer -decreasing -index 0 $::column_banks($side)]
+    set ::upper_floor($side) [lindex $::column_banks($side) 1 1]
+    set ::street_top($side) [lindex $::column_banks($side) 3 0]
+}
+
+set ::top_root_x [expr {($::top_west_edge + $::top_east_edge) / 2}]
+set ::top_root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc top_region {x y} {
+    if {$x > $::top_west_edge && $x < $::top_east_edge} {
+        set north_south [expr {$y >= $::top_root_y ? "north" : "south"}]
+        set east_west [expr {$x >= $::top_root_x ? "east" : "west"}]
+        return band_${north_south}${east_west}
+    }
+    set side [expr {$x <= $::top_west_edge ? "west" : "east"}]
+    if {$y >= $::upper_floor($side)} {
+        return ${side}_upper
+    }
+    if {$y >= $::street_top($side)} {
+        return ${side}_lower
+    }
+    return ${side}_street
+}
+
+# Sinks by region. A clock gate counts where its registers are: each sink
+# stands for the register clock pins below it, and a region's buffer goes
+# to the centre of those registers.
+proc top_registers {iterm} {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        return [list $inst]
+    }
+    set registers {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isOutputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                lappend registers {*}[top_registers $load]
+            }
+        }
+    }
+    return $registers
+}
+
+set clock_net [$block findNet clk_core]
+array set region_pins {}
+array set region_registers {}
+array set region_x {}
+array set region_y {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set registers [top_registers $iterm]
+    if {![llength $registers]} {
+        error "clock_top: [[$iterm getInst] getName] on clk_core clocks no register"
+    }
+    set xs {}
+    set ys {}
+    foreach register $registers {
+        set box [$register getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set region [top_region $x $y]
+    lappend region_pins($region) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr region_registers($region) [llength $registers]
+    lappend region_x($region) {*}$xs
+    lappend region_y($region) {*}$ys
+}
+
+# Level 1: the root at the band's centre
+set root_x $::top_root_x
+set root_y $::top_root_y
+set root [insert_buffer -buffer_cell $top_cell -net clk_core \
+    -location [list [top_um $root_x] [top_um $root_y]] -buffer_name clk_core_root -net_name clk_core_root]
+set_dont_touch $root
+puts [format "clock_top: root %s at (%.0f %.0f)" [get_full_name $root] [top_um $root_x] [top_um $root_y]]
+
+# Level 2: the west column, the band and the east column, each at the
+# root's height, the columns' buffers at their inner edges
+set group_x [dict create west [expr {$::top_west_edge + 10 * $dbu}] band $root_x east [expr {$::top_east_edge - 10 * $dbu}]]
+foreach group {west band east} {
+    set pins {}
+    foreach region [array names region_pins] {
+        if {[string match ${group}_* $region]} {
+            lappend pins {*}$region_pins($region)
+        }
+    }
+    if {![llength $pins]} {
+        error "clock_top: no clock sink in the $group group"
+    }
+    set x [dict get $group_x $group]
+    set buffer [insert_buffer -buffer_cell $top_cell -load_pins [get_pins $pins] \
+        -location [list [top_um $x] [top_um $root_y]] -buffer_name clk_core_$group -net_name clk_core_$group]
+    set_dont_touch $buffer
+    puts [format "clock_top: %-13s %4d sinks, buffer at (%.0f %.0f)" $group [llength $pins] [top_um $x] [top_um $root_y]]
+}
+
+# Level 3: a buffer per region at the centre of its registers
+foreach region [lsort [array names region_pins]] {
+    set count $region_registers($region)
+    set x [expr {[tcl::mathop::+ {*}$region_x($region)] / $count}]
+    set y [expr {[tcl::mathop::+ {*}$region_y($region)] / $count}]
+    set buffer [insert_buffer -buffer_cell $top_cell -load_pins [get_pins $region_pins($region)] \
+        -location [list [top_um $x] [top_um $y]] -buffer_name clk_core_$region -net_name clk_core_$region]
+    set_dont_touch $buffer
+    puts [format "clock_top: %-13s %4d sinks, %4d registers, buffer at (%.0f %.0f)" $region \
+        [llength $region_pins($region)] $count [top_um $x] [top_um $y]]
+}
