@@ -361,7 +361,7 @@ views-table: views
 # targets, lane and solver area in the band, scan flush, four-state reset check, equivalence, the ECO's proof
 # and layer comparison, and the clock report. Every check runs, whatever the
 # others give; the failed ones are listed at the end, and any failure fails.
-FINAL_BAND := 50 54
+FINAL_BAND := 51.5 52.5
 final-checks: $(RESULTS)/6_final.gds eco
 	@failed=""; \
 	DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
