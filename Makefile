@@ -111,7 +111,12 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 | $(RESULTS)/3_place.odb
 $(STAMPS)/route.sha256: FORCE $(STAMPS)/cts.sha256 $(ROUTE_SCRIPTS) $(FLOW_CONFIG)
 	$(call write_stamp,route)
 
+# The global router does not write its overflow reports in every run (the
+# layout of release 1.5 in the 52% outline got none after its last repair),
+# so those of an earlier run are removed first: no report of another layout
+# is read by route_demand or routed_image
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256 | $(RESULTS)/4_cts.odb
+	rm -f $(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion*.rpt
 	$(ORFS) do-route
 
 # Final database, DEF, netlist, parasitics and GDS
@@ -161,8 +166,10 @@ ROUTED_IMAGE := build/pictures/layout.png
 ROUTED_DETAIL := 700 0 820 45
 routed_image: $(RESULTS)/6_final.gds scripts/routed_image.py
 	@mkdir -p $(dir $(ROUTED_IMAGE))
+	report=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion_post_recover_power.rpt; \
+	[ -f $$report ] || report=""; \
 	DEF_FILE=$(RESULTS)/6_final.def COMMIT=$(LAYOUT_COMMIT) OUT=$(ROUTED_IMAGE) DETAIL="$(ROUTED_DETAIL)" \
-		CONGESTION=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion_post_recover_power.rpt $(or $(PYTHON_EXE),python3) scripts/routed_image.py
+		CONGESTION=$$report $(or $(PYTHON_EXE),python3) scripts/routed_image.py
 
 # Diagnosis of the centre band: standard-cell area in the band by kind and
 # unit, placed and routed (scripts/band_breakdown.tcl), and the global
@@ -185,8 +192,9 @@ $(FLOW_DIR)/reports/band_breakdown_routed.txt: $(RESULTS)/6_final.gds scripts/ba
 
 $(FLOW_DIR)/reports/route_demand.txt: $(RESULTS)/5_route.odb scripts/route_demand.tcl
 	@mkdir -p $(@D)
-	DESIGN_FILE=$(RESULTS)/5_1_grt.odb \
-		CONGESTION_REPORT=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion_post_recover_power.rpt \
+	report=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion_post_recover_power.rpt; \
+	[ -f $$report ] || report=""; \
+	DESIGN_FILE=$(RESULTS)/5_1_grt.odb CONGESTION_REPORT=$$report \
 		$(PNR_EXE) -threads 1 -exit scripts/route_demand.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	sed -n '/^Design:/,$$p' $@.log > $@ && sed -n '/^All layers together/,$$p' $@
 

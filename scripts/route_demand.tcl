@@ -600,7 +600,7 @@ if {$c != $nx * $ny} {
 
 puts ""
 if {$congestion_report eq ""} {
-    puts "Overflow report: not given (CONGESTION_REPORT is not set); not read"
+    puts "Overflow report: not given (CONGESTION_REPORT is unset or empty: the global router wrote none for this run); not read"
     exit 0
 }
 
