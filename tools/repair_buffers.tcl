@@ -33,7 +33,8 @@
 # names rebuffer, load_slew, fanout, max_cap, wire, max_length, split and
 # hold, and every delay cell. Port buffers (input, output, scan_in,
 # scan_out), clock tree cells (clkbuf, clkload, sram_clock_buf,
-# clk_cfg_balance), the planned trees of flow/floorplan/distribution.tcl
+# clk_cfg_balance, and the upper levels clk_core_root, _west, _east and
+# _band* of flow/clock/clock_top.tcl), the planned trees of flow/floorplan/distribution.tcl
 # (dist_*), ties, spare cells and the gates of rebuilt logic
 # (remap, clone) are counted apart. scripts/cell_area.tcl counts the input
 # and output port buffers with the repair buffers and the max_cap buffers
@@ -418,6 +419,9 @@ proc step_of {name stage master} {
             if {[regexp {^(clkbuf|clkload)} $name]} {
                 return "clock tree synthesis"
             }
+            if {[regexp {^clk_core_(root|west|east|band)} $name]} {
+                return "clock tree's upper levels (flow/clock/clock_top.tcl)"
+            }
             if {$prefix in {sram_clock_buf clk_cfg_balance}} {
                 return "post-CTS clock scripts"
             }
@@ -473,7 +477,7 @@ proc cell_class {inst} {
     if {[string match sg13g2_antennanp* $master]} {
         return antenna
     }
-    if {[regexp {^(clkbuf|clkload|sram_clock_buf|clk_cfg_balance)} $name]} {
+    if {[regexp {^(clkbuf|clkload|sram_clock_buf|clk_cfg_balance|clk_core_(root|west|east|band))} $name]} {
         return clock
     }
     if {[string match dist_* $name]} {
@@ -879,7 +883,7 @@ foreach inst [$block getInsts] {
         set kind other
     } elseif {[regexp {^sg13g2_(s?dfr|sdfb|dlh|dll)} $mname]} {
         set kind flops
-    } elseif {[regexp {^sg13g2_s?lgcp} $mname] || [regexp {^(clkbuf|clkload|sram_clock|clk_cfg_balance)} $name]} {
+    } elseif {[regexp {^sg13g2_s?lgcp} $mname] || [regexp {^(clkbuf|clkload|sram_clock|clk_cfg_balance|clk_core_(root|west|east|band))} $name]} {
         set kind clock
     } elseif {[regexp {^sg13g2_dlygate} $mname] || [regexp {^(rebuffer|load_slew|fanout|hold|input|output|split|wire|max_length|port_buffer)} $name]} {
         set kind repair
