@@ -4,11 +4,13 @@
 #
 # Environment: DESIGN_FILE (.odb or DEF), CORNER (slow, fast or typ),
 # optional SPEF_FILE, REPORT_FILE and SLEW_LIMIT_PS (default 150, the
-# sign-off limit on clock pins at the typical corner). Without a SPEF the
-# wires are extracted when the design is routed, else estimated from a
-# global route (GLOBAL_ROUTE set) or from the placement. Only the functional mode is read: the tree is the same in
-# shift. The script fails when a clock pin's slew is over the limit at the
-# typical corner, or when a pin exceeds its Liberty max_transition.
+# project's limit on every pin of the clock trees, held at the slow corner,
+# where timing is signed off; releases up to 1.5's first layouts held it at
+# the typical corner). Without a SPEF the wires are extracted when the
+# design is routed, else estimated from a global route (GLOBAL_ROUTE set)
+# or from the placement. Only the functional mode is read: the tree is the
+# same in shift. The script fails when a clock pin's slew is over the limit
+# at the slow corner, or when a pin exceeds its Liberty max_transition.
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 if {[info exists ::env(FLOW_HOME)]} {
@@ -233,8 +235,8 @@ foreach clock_port {clk_core clk_cfg} {
     foreach entry [lrange $slews 1 4] {
         puts $report [format "%s:   slew %.3f ns at %s" $clock_port {*}$entry]
     }
-    if {$corner eq "typ" && $over_limit} {
-        lappend failures "$clock_port has $over_limit clock pins over [expr {$slew_limit * 1000}] ps at the typical corner"
+    if {$corner eq "slow" && $over_limit} {
+        lappend failures "$clock_port has $over_limit clock pins over [expr {$slew_limit * 1000}] ps at the slow corner"
     }
 }
 
