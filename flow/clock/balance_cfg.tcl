@@ -44,66 +44,6 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# clk_cfg's leaves sized by load. With the tree built of sizes 2 and up
-# (flow/config.mk's -buf_list), the builder gave clk_cfg's leaves, each
-# driving up to eight registers within about 90 um, the largest size
-# (runs/034_clock_top.rst). Each leaf steps down a size while its output
-# slew stays within cfg_leaf_slew at the slow corner, before the tree is
-# delayed as a whole below.
-set cfg_leaf_slew 0.10
-set cfg_leaf_sizes {16 8 4 2}
-
-proc cfg_leaves {} {
-    set leaves {}
-    set nets [list [[ord::get_db_block] findNet clk_cfg]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [$inst getFirstOutput]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-                continue
-            }
-            set drives_register 0
-            foreach load [[$output getNet] getITerms] {
-                if {[string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
-                    set drives_register 1
-                }
-            }
-            if {$drives_register && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend leaves $inst
-            } else {
-                lappend nets [$output getNet]
-            }
-        }
-    }
-    return $leaves
-}
-
-estimate_parasitics -placement
-set resized 0
-foreach leaf [cfg_leaves] {
-    if {[$leaf isDoNotTouch]} {
-        continue
-    }
-    regexp {^sg13g2_buf_(\d+)$} [[$leaf getMaster] getName] -> size
-    foreach smaller [lrange $cfg_leaf_sizes [expr {[lsearch -exact $cfg_leaf_sizes $size] + 1}] end] {
-        set master [[$leaf getMaster] getName]
-        $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$smaller]
-        set output "[$leaf getName]/[[[$leaf getFirstOutput] getMTerm] getName]"
-        if {[get_property [get_pins $output] slew_max] > $cfg_leaf_slew} {
-            $leaf swapMaster [[ord::get_db] findMaster $master]
-            break
-        }
-        incr resized
-    }
-}
-puts "balance_cfg: $resized size steps down on clk_cfg's leaves (output slew within $cfg_leaf_slew ns, slow corner)"
-
 estimate_parasitics -placement
 set core_pins [register_clock_pins clk_core]
 set cfg_pins [register_clock_pins clk_cfg]

@@ -326,3 +326,94 @@ proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
         $rounds [llength $resized] [llength $downsized] $low $high [expr {$high - $low}] $outside]
     return [list {} $resized [expr {$high - $low}] $ceiling]
 }
+
+# clk_cfg's leaves sized for their loads on the routed layout, before the
+# first balance. Given buffers of size 2 and up (flow/config.mk), the tree
+# builder made each of clk_cfg's ten leaves, which drive up to eight
+# registers within about 90 um, a buf_16; each steps down a size while its
+# output slew stays within tree_cfg_leaf_slew at the slow corner, on the
+# extraction. Done after the clock tree stage, as it is, it leaves that
+# stage and its repairs as they were; done within the stage, it changed the
+# timing the repairs saw and so the logic they rebuilt, and the layout's
+# own equivalence proof (make equivalence) no longer ended within its
+# budget (runs/034_clock_top.rst). Making the upper cells of
+# flow/clock/clock_top.tcl buf_8 here as well moved the regions apart (0.17
+# ns). Returns the cells resized, as {name old new}.
+set ::tree_cfg_leaf_slew 0.10
+
+# A cell's master swapped, also where it is dont_touch (the upper cells of
+# flow/clock/clock_top.tcl), which it stays
+proc tree_swap {inst master} {
+    set keep [$inst isDoNotTouch]
+    if {$keep} {
+        $inst setDoNotTouch 0
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {$keep} {
+        $inst setDoNotTouch 1
+    }
+}
+
+proc tree_output_slew {inst} {
+    set output [$inst getFirstOutput]
+    return [get_property [get_pins "[$inst getName]/[[$output getMTerm] getName]"] slew_max]
+}
+
+proc tree_cfg_leaves {} {
+    set leaves {}
+    set nets [list [[ord::get_db_block] findNet clk_cfg]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set drives_register 0
+            foreach load [[$output getNet] getITerms] {
+                if {[string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+                    set drives_register 1
+                }
+            }
+            if {$drives_register && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend leaves $inst
+            } else {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc tree_clock_cells_downsize {} {
+    set db [ord::get_db]
+    set resized {}
+    foreach leaf [tree_cfg_leaves] {
+        if {[$leaf isDoNotTouch]} {
+            continue
+        }
+        set first [[$leaf getMaster] getName]
+        regexp {^sg13g2_buf_(\d+)$} $first -> size
+        set index [lsearch -exact $::tree_sizes $size]
+        while {$index > 1} {
+            set master [[$leaf getMaster] getName]
+            incr index -1
+            $leaf swapMaster [$db findMaster sg13g2_buf_[lindex $::tree_sizes $index]]
+            if {[tree_output_slew $leaf] > $::tree_cfg_leaf_slew} {
+                $leaf swapMaster [$db findMaster $master]
+                break
+            }
+        }
+        if {[[$leaf getMaster] getName] ne $first} {
+            lappend resized [list [$leaf getName] $first [[$leaf getMaster] getName]]
+        }
+    }
+    puts [format "balance_tree: clk_cfg's leaves %d resized (output slew within %.2f ns)" \
+        [llength $resized] $::tree_cfg_leaf_slew]
+    return $resized
+}

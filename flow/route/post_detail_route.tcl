@@ -60,11 +60,17 @@ puts [format "post_detail_route: extracted setup %.3f ns (slow), hold %.3f ns (f
 # sees them as edits.
 source flow/clock/balance_tree.tcl
 proc tree_sizes {} {
+    # clock cells sized for their loads in the first round, before its balance
+    set downsized {}
+    if {$::tree_ceiling eq ""} {
+        set downsized [tree_clock_cells_downsize]
+    }
     lassign [tree_balance $::routed_skew_goal 0.005 $::tree_ceiling] added resized spread ::tree_ceiling
+    set resized [concat $downsized $resized]
     # back to the sizes before, last change first (a buffer may change twice)
     foreach entry [lreverse $resized] {
         lassign $entry name old_master new_master
-        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $old_master]
+        tree_swap [[ord::get_db_block] findInst $name] $old_master
     }
     return $resized
 }
@@ -85,7 +91,7 @@ proc eco_round {sizes repair_setup} {
     remove_fillers
     foreach entry $sizes {
         lassign $entry name old_master new_master
-        [$block findInst $name] swapMaster [[ord::get_db] findMaster $new_master]
+        tree_swap [$block findInst $name] $new_master
     }
     if {$repair_setup} {
         repair_timing -setup -setup_margin $::setup_target -sequence "sizeup,swap" -verbose
