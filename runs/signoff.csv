@@ -3,67 +3,67 @@ habu_sdu-a,bench_max_latency_cycles,105
 habu_sdu-a,bench_mrays_per_s,2.496
 habu_sdu-a,bench_traffic_end_ns,207163
 habu_sdu-a,bench_traffic_start_ns,78945.9
-habu_sdu-a,cell_area_um2,620888
-habu_sdu-a,core_area_um2,2.41925e+06
-habu_sdu-a,die_area_um2,2.4869e+06
+habu_sdu-a,cell_area_um2,623822
+habu_sdu-a,core_area_um2,2.45236e+06
+habu_sdu-a,die_area_um2,2.52073e+06
 habu_sdu-a,excepted_endpoints,1940
 habu_sdu-a,exceptions,5
-habu_sdu-a,hold_slack_ns,0.062486
+habu_sdu-a,hold_slack_ns,0.076065
 habu_sdu-a,max_delays_ns,8.333
 habu_sdu-a,period_ns,8.333
-habu_sdu-a,power_mw,26.4748
-habu_sdu-a,setup_slack_ns,1.292
+habu_sdu-a,power_mw,26.8427
+habu_sdu-a,setup_slack_ns,1.37865
 habu_sdu-a,synth_cells,31971
-habu_sdu-a,timed_endpoints,27488
-habu_sdu-a,wire_length_um,2.74136e+06
+habu_sdu-a,timed_endpoints,27494
+habu_sdu-a,wire_length_um,2.75816e+06
 habu_sdu-b,bench_max_latency_cycles,105
 habu_sdu-b,bench_mrays_per_s,2.496
 habu_sdu-b,bench_traffic_end_ns,207163
 habu_sdu-b,bench_traffic_start_ns,78945.9
-habu_sdu-b,cell_area_um2,620888
-habu_sdu-b,core_area_um2,2.41925e+06
-habu_sdu-b,die_area_um2,2.4869e+06
+habu_sdu-b,cell_area_um2,623822
+habu_sdu-b,core_area_um2,2.45236e+06
+habu_sdu-b,die_area_um2,2.52073e+06
 habu_sdu-b,excepted_endpoints,1942
 habu_sdu-b,exceptions,5
-habu_sdu-b,hold_slack_ns,0.062494
+habu_sdu-b,hold_slack_ns,0.076065
 habu_sdu-b,max_delays_ns,8.333
 habu_sdu-b,period_ns,8.333
-habu_sdu-b,power_mw,26.477
-habu_sdu-b,setup_slack_ns,1.29198
+habu_sdu-b,power_mw,26.8441
+habu_sdu-b,setup_slack_ns,1.3495
 habu_sdu-b,synth_cells,32215
-habu_sdu-b,timed_endpoints,27496
-habu_sdu-b,wire_length_um,2.74403e+06
+habu_sdu-b,timed_endpoints,27502
+habu_sdu-b,wire_length_um,2.76057e+06
 habu_sdu_140-a,bench_max_latency_cycles,105
 habu_sdu_140-a,bench_mrays_per_s,2.913
 habu_sdu_140-a,bench_traffic_end_ns,177533
 habu_sdu_140-a,bench_traffic_start_ns,67654.4
-habu_sdu_140-a,cell_area_um2,620888
-habu_sdu_140-a,core_area_um2,2.41925e+06
-habu_sdu_140-a,die_area_um2,2.4869e+06
+habu_sdu_140-a,cell_area_um2,623822
+habu_sdu_140-a,core_area_um2,2.45236e+06
+habu_sdu_140-a,die_area_um2,2.52073e+06
 habu_sdu_140-a,excepted_endpoints,1940
 habu_sdu_140-a,exceptions,5
-habu_sdu_140-a,hold_slack_ns,0.062486
+habu_sdu_140-a,hold_slack_ns,0.076065
 habu_sdu_140-a,max_delays_ns,7.142
 habu_sdu_140-a,period_ns,7.142
-habu_sdu_140-a,power_mw,30.8869
-habu_sdu_140-a,setup_slack_ns,0.100997
+habu_sdu_140-a,power_mw,31.3159
+habu_sdu_140-a,setup_slack_ns,0.187649
 habu_sdu_140-a,synth_cells,31971
-habu_sdu_140-a,timed_endpoints,27488
-habu_sdu_140-a,wire_length_um,2.74136e+06
+habu_sdu_140-a,timed_endpoints,27494
+habu_sdu_140-a,wire_length_um,2.75816e+06
 habu_sdu_140-b,bench_max_latency_cycles,105
 habu_sdu_140-b,bench_mrays_per_s,2.913
 habu_sdu_140-b,bench_traffic_end_ns,177533
 habu_sdu_140-b,bench_traffic_start_ns,67654.4
-habu_sdu_140-b,cell_area_um2,620888
-habu_sdu_140-b,core_area_um2,2.41925e+06
-habu_sdu_140-b,die_area_um2,2.4869e+06
+habu_sdu_140-b,cell_area_um2,623822
+habu_sdu_140-b,core_area_um2,2.45236e+06
+habu_sdu_140-b,die_area_um2,2.52073e+06
 habu_sdu_140-b,excepted_endpoints,1942
 habu_sdu_140-b,exceptions,5
-habu_sdu_140-b,hold_slack_ns,0.062494
+habu_sdu_140-b,hold_slack_ns,0.076065
 habu_sdu_140-b,max_delays_ns,7.142
 habu_sdu_140-b,period_ns,7.142
-habu_sdu_140-b,power_mw,30.8894
-habu_sdu_140-b,setup_slack_ns,0.100985
+habu_sdu_140-b,power_mw,31.3175
+habu_sdu_140-b,setup_slack_ns,0.158502
 habu_sdu_140-b,synth_cells,32215
-habu_sdu_140-b,timed_endpoints,27496
-habu_sdu_140-b,wire_length_um,2.74403e+06
+habu_sdu_140-b,timed_endpoints,27502
+habu_sdu_140-b,wire_length_um,2.76057e+06
