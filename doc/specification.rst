@@ -1248,14 +1248,16 @@ utilization. From the kit's LEF a bank is 784.48 um x 191.34 um
 (49,489 um\ :sup:`2`), so the nine macros take 1.2503 mm\ :sup:`2`.
 
 The outline follows one figure, the final standard-cell area
-``FINAL_CELL_AREA`` in ``flow/config.mk``, which is 611,500 um\ :sup:`2` in
+``FINAL_CELL_AREA`` in ``flow/config.mk``, which is 625,000 um\ :sup:`2` in
 release 1.5 (575,500 um\ :sup:`2` in releases 1.2 to 1.4).
 ``flow/floorplan/outline.tcl`` derives ``DIE_AREA`` and ``CORE_AREA`` from
-it, and ``tclsh flow/floorplan/outline.tcl report 611500`` prints the steps
-below. The figure follows the netlist: release 1.5's held sets and their selects
-add 46,868 um\ :sup:`2` with scan at the floorplan to release 1.4's 509,182
-(``runs/029_power_recovery.rst``), and release 1.4's routed cells came to
-1.124 times its scan netlist.
+it, and ``tclsh flow/floorplan/outline.tcl report 625000`` prints the steps
+below. The figure follows the routed cells: in the outline that the plan
+first sized for release 1.5 (611,500 um\ :sup:`2`, from release 1.4's
+netlist plus the held sets' 46,868 um\ :sup:`2` times release 1.4's ratio
+of routed cells to netlist, 1.124), the routed base held 620,888 um\ :sup:`2`,
+53.1% of its core less the SRAMs (``runs/030_release_1_5_layout.rst``), so
+release 1.5 is sized for 625,000 um\ :sup:`2` (``runs/034_clock_top.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1264,43 +1266,46 @@ add 46,868 um\ :sup:`2` with scan at the floorplan to release 1.4's 509,182
    * - Item
      - Value
    * - final cells
-     - 611,500 um\ :sup:`2`
-   * - free core, 611,500 / 0.52
-     - 1,175,962 um\ :sup:`2`
+     - 625,000 um\ :sup:`2`
+   * - free core, 625,000 / 0.52
+     - 1,201,923 um\ :sup:`2`
    * - SRAMs
      - 1,250,308 um\ :sup:`2`
    * - core, the sum
-     - 2,426,269 um\ :sup:`2`
-   * - core height, the square root of 2,426,269 / 2
-     - 1101.42 um, 291 rows
+     - 2,452,231 um\ :sup:`2`
+   * - core height, the square root of 2,452,231 / 2
+     - 1107.30 um, 293 rows
 
 The core snaps to whole rows (3.78 um) and sites (0.48 um). With two rows of
-margin at the south and north edges the die is 1115.10 um tall and twice that
-wide, 2230.20 um (2,486,896 um\ :sup:`2`). The core starts 32 sites
-(15.36 um) from the west edge and takes as many whole sites as fit, 4,582
-sites by 291 rows or 2199.36 um x 1099.98 um. The floorplan script compares
+margin at the south and north edges the die is 1122.66 um tall and twice that
+wide, 2245.32 um (2,520,731 um\ :sup:`2`). The core starts 32 sites
+(15.36 um) from the west edge and takes as many whole sites as fit, 4,613
+sites by 293 rows or 2214.24 um x 1107.54 um. The floorplan script compares
 ``FINAL_CELL_AREA`` with the netlist that it reads, and it stops when the
 core does not hold that area at 52% within one point. For the netlist of
 RTL freeze 1.5 it reads 556,050 um\ :sup:`2` with scan flops.
 
-The trade of release 1.5: the held sets cost about 5% of the die (four rows,
+The trade of release 1.5: the held sets cost about 4% of the die (six rows,
 from release 1.4's 2199.96 um x 1099.98 um, 2,419,912 um\ :sup:`2`, to
-2,486,896 um\ :sup:`2`, 2.8% more, with 8.4% more routed standard-cell area) for
-about 9% of the block's hand-off power (``runs/power.csv``). No requirement
-changes; the die goal of the limits files, set for release 1.2's cells,
-stays pending until it moves to the new outline.
+2,520,731 um\ :sup:`2`), with 9% more routed standard-cell area, for about
+8% of the block's hand-off power (``runs/power.csv``). No requirement
+changes; the locked die goal moved to 2,490,000 to 2,535,000 um\ :sup:`2`,
+51% to 53% of release 1.5's 620,888 um\ :sup:`2` of routed cells plus the
+SRAMs and die margins.
 
-On the routed base of release 1.5 (run 34) ``scripts/utilization.tcl``
-measures 620,888 um\ :sup:`2` of standard cells, 53.1% of the core less the
-SRAMs, over the target band of 51.5% to 52.5%: the routed cells vary by
-some 15,000 um\ :sup:`2` between layouts of the same netlist as the clock
-tree and its repairs vary, and the outlines sized for 621,000 and
-625,000 um\ :sup:`2` gave 53.6% with 1.2 mW more power and 52.0% with
-0.236 ns of skew (``runs/029_power_recovery.rst``, trials 14 and 15).
-The decap and fill cells that close the gaps in the rows (see `Routing and
-power`_) are left out of these figures. Release 1.4's base (commit 7b4f075)
-held 572,690 um\ :sup:`2` at 51.9% in release 1.2's outline, release 1.3's
-570,467 um\ :sup:`2` at 51.7%, release 1.2's 574,675 um\ :sup:`2` at 52.1%.
+On the routed base of release 1.5 (commit 718b120, ``runs/035_release_1_5.rst``)
+``scripts/utilization.tcl`` measures 623,822 um\ :sup:`2` of standard cells,
+51.9% of the core less the SRAMs, inside the target band of 51.5% to
+52.5%. The decap and fill cells that close the gaps in the rows (see
+`Routing and power`_) are left out of these figures. The plan's first
+outline for release 1.5 (2230.20 x 1115.10 um) held the routed cells at
+53.1%; outlines sized for 621,000 and 625,000 um\ :sup:`2` gave 53.6% with
+1.2 mW more power and 52.0% with 0.236 ns of skew before the clock tree's
+upper levels were placed from the floorplan (``runs/029_power_recovery.rst``,
+trials 14 and 15; ``runs/034_clock_top.rst``). Release 1.4's base (commit
+7b4f075) held 572,690 um\ :sup:`2` at 51.9% in release 1.2's outline,
+release 1.3's 570,467 um\ :sup:`2` at 51.7%, release 1.2's
+574,675 um\ :sup:`2` at 52.1%.
 
 Releases 1.2 to 1.4 had a die of 2,419,912 um\ :sup:`2`, inside the locked
 goal of 2,400,000 to 2,444,000 um\ :sup:`2`: 51% to 53% of release 1.2's
@@ -1675,6 +1680,30 @@ the buffer distance. A bound of 160 um made the tree 37 levels deep with
 2.9 ns of insertion delay, against 9 levels and 1.6 ns without it. Port
 budgets count from the mean clock arrival at the registers.
 
+Since release 1.5 the three upper levels of ``clk_core``'s tree are placed
+from the floorplan before the builder runs (``flow/clock/clock_top.tcl``):
+the root at the band's centre, a buffer for each bank column at its inner
+edge and one for the band at the root, and under these a buffer for each
+region at the centre of its registers (each column's upper channel, lower
+channel and street, and the band's four quadrants about the root). The
+builder builds the levels below and balances the regions. Left to itself,
+it chose its root and upper levels from the sinks' spread and the wire from
+the port, and an outline 7.6 um taller gave a tree three levels deeper with
+0.236 ns of skew (``runs/034_clock_top.rst``). The tree is built of buffers
+of size 2 to 16. After routing, clk_cfg's leaves step down a size while
+their output slew stays within 0.10 ns at the slow corner
+(``flow/clock/balance_tree.tcl``).
+
+The slew at every pin of the clock trees is held to 0.15 ns at the slow
+corner, the corner at which timing is signed off: ``make clock_report``
+(``scripts/clock_report.tcl``) fails on a pin over it. Up to release 1.5's
+first layouts the project held this limit at the typical corner, where the
+trees met it, while 17 pins of release 1.5's first layout read 0.15 to
+0.18 ns at the slow corner; the tree of the floorplan-placed upper levels
+meets it at the slow corner (largest 0.137 ns on the base of commit
+718b120), so the limit now stands there. No clock pin comes near the kit's
+Liberty limits.
+
 Since release 1.4 the tree builder's skew is bounded at 0.09 ns, and the
 routed tree is balanced again (``flow/clock/balance_tree.tcl``, called by
 the post-route stage). The tree builder balances gated and ungated branches
@@ -1779,7 +1808,8 @@ typical corner, and every port register within 0.063 ns of its clock's mean
 arrival in ``func`` (0.076 ns in ``shift``, where scan_en makes every register
 a port register). On the base of commit 42d0bd4 the same check gave 0.172 ns,
 73 ps and 0.098 ns. ``scripts/clock_report.tcl`` reads every pin of the tree
-instead and holds it to 150 ps at the typical corner. On the base of commit
+instead and holds it to 150 ps, at the typical corner up to release 1.5's
+first layouts and at the slow corner since (see above). On the base of commit
 11587af the worst tree pin is 0.099 ns at the typical corner and 0.141 ns at
 the slow corner, and no tree pin is over its Liberty limit at any corner. On
 the layout of commit 9d654c6 the check failed with five pins up to 0.156 ns,
