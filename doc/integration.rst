@@ -2,8 +2,8 @@
 Habu-SDU integration notes
 ==========================
 
-Habu-SDU is a hard block of 2230.20 um x 1115.10 um with nine SRAMs (release
-1.5; 2199.96 um x 1099.98 um in the released 1.4), delivered as one flat
+Habu-SDU is a hard block of 2245.32 um x 1122.66 um with nine SRAMs (release
+1.5; 2199.96 um x 1099.98 um in release 1.4), delivered as one flat
 layout in two steppings. It takes rays from the correction block
 on its west edge, returns results towards the serializer on its east edge,
 passes the 96-bit sample bus from west to east, and is configured over
@@ -12,23 +12,21 @@ in the `specification <specification.rst>`_, and the ports and registers in
 the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
-They describe release 1.5's layouts, recorded but not yet released: the base
-layout of commit 26cd098 (``make final``) at RTL freeze 1.5 (declared in
-commit ffd5870), with stepping B's ECO of the same commit (run 34,
-``runs/030_release_1_5_layout.rst``). Its core is 2199.36 um x 1099.98 um
-and starts 15.36 um from the west edge and 7.56 um from the south edge
-(``DIE_AREA`` and ``CORE_AREA``, derived in ``flow/config.mk``). Release 1.4
-(base 7b4f075, release commit 7006a96, core 2169.12 um x 1084.86 um at the
-same offsets) stays the released design until release 1.5's release runs,
-which wait for the locked die goal to move; where a figure of release 1.4
-is given, it is named.
+They describe release 1.5, the released design: the base layout of commit
+718b120 (``make final``) at RTL freeze 1.5 (declared in commit ffd5870), with
+stepping B's ECO of the same commit (``runs/035_release_1_5.rst``). Its core
+is 2214.24 um x 1107.54 um and starts 15.36 um from the west edge and 7.56 um
+from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
+``flow/config.mk``). Release 1.4 (base 7b4f075, release commit 7006a96,
+core 2169.12 um x 1084.86 um at the same offsets) is the previous release;
+where a figure of release 1.4 is given, it is named.
 
 Release 1.5 keeps the function, ports, register map, speed grades, port
 budgets and stepping-B change. For the chip it changes the outline, so that
 every pin and supply strap moves (take them from the pin table below and the
 feed points from ``signoff/habu_sdu_power.toml``), the power, now given on
-the bench's traffic phase with every SRAM access counted (27.89 mW at
-120 MHz, 32.53 mW at 140 MHz, against release 1.4's 30.75 and 35.87 mW on
+the bench's traffic phase with every SRAM access counted (28.25 mW at
+120 MHz, 32.96 mW at 140 MHz, against release 1.4's 30.75 and 35.87 mW on
 the same measure), the IR drops and the scan chains (a shift takes 630
 cycles). Inside, a slot's weights are read once per ray into held sets at the
 SRAM pins.
@@ -136,10 +134,10 @@ shorten with the clock, so at 140 MHz the block's own share of each port
 path is 1.19 ns shorter (2.38 ns on AXI), and it is signed off so.
 The mean arrivals of both clocks at each corner are given in the
 specification's clocking section. On release 1.5's routed base, commit
-26cd098, every port register lies within 0.057 ns of its clock's mean arrival
+718b120, every port register lies within 0.062 ns of its clock's mean arrival
 at the slow corner (sign-off's clock check in the recorded runs of
-``runs/030_release_1_5_layout.rst``), within the 0.5 ns that the budgets
-allow; on that of release 1.4, commit 7b4f075, it was 0.053 ns; on that of release 1.3, commit 4133f33, it was 0.145 ns, on that of
+``runs/035_release_1_5.rst``), within the 0.5 ns that the budgets
+allow; on release 1.5's first layout, commit 26cd098, it was 0.057 ns; on that of release 1.4, commit 7b4f075, it was 0.053 ns; on that of release 1.3, commit 4133f33, it was 0.145 ns, on that of
 release 1.2, commit 11587af, it was 0.063 ns, on that of
 release 1.1, commit 42d0bd4,
 it was 0.098 ns, and on that of release 1.0, commit 849820e, 0.088 ns
@@ -245,8 +243,9 @@ vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
-holds one of the kit's decap cells, 38,185 cells of 456,120 um\ :sup:`2` on
-release 1.5's base of commit 26cd098, 36,770 cells of 440,854 um\ :sup:`2` on
+holds one of the kit's decap cells, 40,564 cells of 486,292 um\ :sup:`2` on
+release 1.5's base of commit 718b120, 38,185 cells of 456,120 um\ :sup:`2` on
+its first layout, commit 26cd098, 36,770 cells of 440,854 um\ :sup:`2` on
 the base of commit 7b4f075, 36,888 cells of 442,695 um\ :sup:`2` on
 the base of commit 4133f33, 36,580 of 439,317 um\ :sup:`2` on the base of
 commit 11587af, 37,437 cells of 448,106 um\ :sup:`2` on the base
@@ -257,9 +256,9 @@ one.
 
 The block's power is the hand-off figure of ``runs/power.csv``, at the
 typical corner on the bench's traffic phase (the sustained workload, from the
-first ray offered to the last result taken): 27.89 mW at 120 MHz and
-32.53 mW at 140 MHz on release 1.5's base (stepping B 27.89 and 32.54 mW).
-Sign-off's own power check on the same window gives 26.48 and 30.89 mW. The
+first ray offered to the last result taken): 28.25 mW at 120 MHz and
+32.96 mW at 140 MHz on release 1.5's base (stepping B 28.26 and 32.96 mW).
+Sign-off's own power check on the same window gives 26.84 and 31.32 mW. The
 two differ in the SRAMs: sign-off prices an SRAM access at the product of its
 enable pins' duties, about one bank read in 16 of those that happen, while
 the hand-off figure counts every read and write in the window at the
@@ -280,14 +279,15 @@ pitch invalidates that analysis and must be agreed first. The static IR limit
 is 3% per rail, and it is shared between the block and the chip, because
 their drops add.
 
-On the bases of commits 26cd098, 7b4f075, 4133f33 and 11587af these are 319
-sources for each supply, 11 on each of the block's 29 straps of a supply
-(``signoff/habu_sdu_power.toml``, regenerated for release 1.5's straps in the
-commit after ffd5870; commit 0f9632f for releases 1.2 to 1.4); release 1.1
-had the same counts at its own strap positions, and release 1.0 had 380 for
-VDD and 347 for VSS. Sign-off's static IR check gives the drops below, for
-release 1.5 from the recorded runs of ``runs/030_release_1_5_layout.rst`` at
-each grade, for release 1.4 from those of
+On the base of commit 718b120 these are 330 sources for VDD, 11 on each of
+its 30 straps, and 319 for VSS, 11 on each of its 29 straps
+(``signoff/habu_sdu_power.toml``, regenerated for the 2245.32 um outline's
+straps by ``make power_sources``). On the bases of commits 26cd098, 7b4f075,
+4133f33 and 11587af they were 319 for each supply, 11 on each of 29 straps;
+release 1.1 had the same counts at its own strap positions, and release 1.0
+had 380 for VDD and 347 for VSS. Sign-off's static IR check gives the drops
+below, for release 1.5 from the recorded runs of
+``runs/035_release_1_5.rst`` at each grade, for release 1.4 from those of
 ``runs/025_release_1_4_layout.rst``, for release 1.3 from the
 recorded run of ``runs/022_release_1_3_layout.rst``, for release 1.2 from that of
 ``runs/018_release_1_2_layout.rst``, for release 1.1 from that of
@@ -305,19 +305,20 @@ routed base of commit 849820e (``runs/006_decap_and_hold_margin.rst``).
      - Drop, release 1.3
      - Drop, release 1.2
    * - VDD
-     - 0.278% (0.238%), 3.34 mV (2.86 mV)
-     - 2.72%
+     - 0.363% (0.311%), 4.35 mV (3.73 mV)
+     - 2.64%
      - 0.265% (0.227%), 3.18 mV (2.72 mV)
      - 0.21% (2.53 mV)
      - 0.20% (2.41 mV)
    * - VSS
-     - 0.285% (0.244%), 3.42 mV (2.93 mV)
-     - 2.71%
+     - 0.230% (0.197%), 2.76 mV (2.36 mV)
+     - 2.77%
      - 0.277% (0.238%), 3.33 mV (2.85 mV)
      - 0.237% (2.84 mV)
      - 0.211% (2.53 mV)
 
-Release 1.1 dropped 0.172% on VDD and 0.270% on VSS. Release 1.0 dropped 0.147% on VDD and 0.233% on VSS.
+Release 1.5's first layout (commit 26cd098) dropped 0.278% on VDD and 0.285% on
+VSS at 140 MHz. Release 1.1 dropped 0.172% on VDD and 0.270% on VSS. Release 1.0 dropped 0.147% on VDD and 0.233% on VSS.
 
 The chip's drop from its supply to the TopMetal2 crossings over the block must
 stay within what is left of the 3%.
@@ -327,12 +328,12 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of release 1.5's base, commit 26cd098 (``scan_chains.txt`` of
+below are those of release 1.5's base, commit 718b120 (``scan_chains.txt`` of
 the flow), and they include the spare flops, which are chained like the
-others: 71 of the 72 spare flops are on ``clk_core`` there and one on
+others: 73 of the 74 spare flops are on ``clk_core`` there and one on
 ``clk_cfg``. The project's scan flush simulation shifts through all eight
 chains of that layout (``make scan-flush`` in ``make final-checks``,
-``runs/030_release_1_5_layout.rst``).
+``runs/035_release_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -349,23 +350,23 @@ chains of that layout (``make scan-flush`` in ``make final-checks``,
    * - 1
      - ``clk_core``
      - 629
-     - 15
+     - 13
    * - 2
      - ``clk_core``
-     - 629
-     - 8
+     - 630
+     - 11
    * - 3
      - ``clk_core``
      - 629
-     - 7
+     - 6
    * - 4
      - ``clk_core``
-     - 629
-     - 12
+     - 630
+     - 15
    * - 5
      - ``clk_core``
      - 629
-     - 12
+     - 11
    * - 6
      - ``clk_core``
      - 630
@@ -376,7 +377,7 @@ chains of that layout (``make scan-flush`` in ``make final-checks``,
      - 1
 
 A shift therefore takes 630 cycles at 40 ns, 25.2 us, to load or unload every
-chain. In release 1.4 (commit 7b4f075) the ``clk_core`` chains held 551 or
+chain, as on release 1.5's first layout (commit 26cd098, 72 spare flops). In release 1.4 (commit 7b4f075) the ``clk_core`` chains held 551 or
 552 flops and chain 7 125, with 66 spare flops, and a shift took 552 cycles;
 in release 1.3 (commit 4133f33) the ``clk_core`` chains held 545 or 546
 flops and chain 7 126, with 68 spare flops, and a shift took 546 cycles; in
@@ -493,9 +494,11 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-Release 1.5's views are written at its release, which waits for the locked
-die goal; until then the views of release 1.4 below are the released ones.
-``make views`` wrote the views of both steppings of release 1.4 from the
+``make views`` wrote the views of both steppings of release 1.5 from the
+layouts of commit 718b120, in the working tree and within ``make signoff`` in
+a fresh clone of the release commit; ``runs/035_release_1_5.rst`` lists each
+file with its size and SHA-256, and the base DEF has the checksum of the file
+that its release runs read. ``make views`` wrote the views of both steppings of release 1.4 from the
 layouts of commit 7b4f075, in the working tree and within ``make signoff``
 in a fresh clone of the release commit 7006a96; ``runs/026_release_1_4.rst``
 lists each file with its size and SHA-256, and the GDS and DEF of each

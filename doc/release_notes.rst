@@ -2,33 +2,35 @@
 Release notes
 =============
 
-Release 1.5 (recorded, not released)
-====================================
+Release 1.5
+===========
 
-Release 1.5 is the power recovery of the block at its stated throughput. It is
-built and recorded but not released: its recorded runs (run 34,
-``runs/030_release_1_5_layout.rst``, and run 35 for stepping B,
-``runs/031_stepping_b_signoff_netlist.rst``) pass every check but the
-die-area goal of the locked limits, which the held sets' outline exceeds, and the release
-runs wait for the lock's die goal to move. Release 1.4 stays the released
-design until then. Its RTL is that of freeze 1.5 (declared in commit ffd5870,
-RTL of commit 26cd098), its layouts those of commit 26cd098.
+Release 1.5 is the power recovery of the block at its stated throughput, and
+the sixth hand-off of Habu-SDU to chip integration. Its RTL is that of freeze
+1.5 (declared in commit ffd5870), its layouts are those of commit 718b120
+(base and stepping B's ECO), and all four configurations were signed off by
+``signoff run --release`` (``SIGNOFF PASS``, nothing open or pending) and by
+``make signoff`` in a fresh clone of the release commit
+(``runs/035_release_1_5.rst``). Release 1.5's first layouts (commit 26cd098)
+were recorded but not released: their outline lay outside the die goal that
+the lock then held.
 
-What a user must do differently, once released
-----------------------------------------------
+What a user must do differently
+-------------------------------
 
 - **Outline and pins.** The block grows from 2199.96 um x 1099.98 um to
-  2230.20 um x 1115.10 um (core 2199.36 um x 1099.98 um at the same offsets),
-  so every pin and supply strap moves: take the positions from the pin table
-  (``doc/pins.rst``) and the feed points from ``signoff/habu_sdu_power.toml``.
+  2245.32 um x 1122.66 um (core 2214.24 um x 1107.54 um at the same
+  offsets), so every pin and supply strap moves: take the positions from the
+  pin table (``doc/pins.rst``) and the feed points from
+  ``signoff/habu_sdu_power.toml`` (VDD now has 30 straps).
 - **Power.** The hand-off figure is now the power on the bench's traffic
-  phase with every SRAM access counted (``runs/power.csv``): 27.89 mW at
-  120 MHz and 32.53 mW at 140 MHz, against release 1.4's 30.75 and 35.87 mW
-  on the same measure (9.3% less). Release 1.4's figures of 21.30 and
+  phase with every SRAM access counted (``runs/power.csv``): 28.25 mW at
+  120 MHz and 32.96 mW at 140 MHz, against release 1.4's 30.75 and 35.87 mW
+  on the same measure (8.1% less). Release 1.4's figures of 21.30 and
   24.85 mW were sign-off's average over the whole workload, whose first 38%
   loads the configuration with the engine idle, and priced an SRAM read at
   the product of two pin duties, about one read in 16; sign-off's own
-  windowed figure is 26.48 and 30.89 mW. The budgets of 22.5 and 26.25 mW,
+  windowed figure is 26.84 and 31.32 mW. The budgets of 22.5 and 26.25 mW,
   set on the whole-workload figure, give way to the new measure.
 - **Scan.** The chains hold the held sets' 512 more flops: chains 0 to 6 hold
   629 or 630 flops, and a shift takes 630 cycles (release 1.4: 552).
@@ -43,48 +45,53 @@ Changes since release 1.4
   bin's slot for the ray's three windows: two thirds of the bank reads go
   (``doc/specification.rst``, Bank reads). The register block's read value
   and coefficient read word load only with an access.
-- The outline grows four rows for the held sets; the street under the grid
-  SRAM takes them (9 rows, was 5), and its overflow of 137 tracks goes.
-- The routed clock tree's leaves are made smaller where the balance window
-  allows, and clock nets over 400 um are drawn at twice the width.
+- The outline is sized for the routed cells (625,000 um2 of final cells,
+  51.9% routed); the street under the grid SRAM has 9 rows (was 5), and its
+  overflow of 137 tracks goes.
+- The clock tree's three upper levels are placed from the floorplan by the
+  project's clock script (``flow/clock/clock_top.tcl``): the builder's own
+  top changed with the outline's last rows, three levels deeper in a 7.6 um
+  taller outline (``runs/034_clock_top.rst``). The tree is built of buffers
+  of size 2 to 16, clk_cfg's leaves are sized for their loads after
+  routing, the routed tree's leaves are made smaller where the balance
+  window allows, and clock nets over 400 um are drawn at twice the width.
+- ``make clock_report`` holds the clock pins' 0.15 ns slew limit at the
+  slow corner (was the typical corner); every pin meets it.
 - Records: ``runs/029_power_recovery.rst`` (measure, baseline, split,
-  levers, trials), ``runs/027_stage16_proof.rst`` (``make stage16-proof``),
+  levers, trials), ``runs/030`` to ``runs/033`` (the first layouts and the
+  overflow attempts), ``runs/034_clock_top.rst`` (the tree in the released
+  outline), ``runs/035_release_1_5.rst`` (the release),
+  ``runs/027_stage16_proof.rst`` (``make stage16-proof``),
   ``runs/028_two_lane_bench.rst`` (``make bench-two-lanes``).
 
 Known limitations of release 1.5
 --------------------------------
 
-- The die goal of the locked limits (2,400,000 to 2,444,000 um2) is pending
-  (``signoff/pending``): the outline is 2,486,896 um2.
+- Global-route overflow after the last repair is 1 track on one gcell edge
+  in the band, against the target of 0 (the release bar is 23). Every trial
+  in the released outline left 1 track, and none aimed at that edge
+  (``runs/034``). On the first outline the recorded layout left 6, and two
+  attempts 7 and 3 tracks: the upper clock levels on
+  Metal4 and Metal5 alone (``runs/032_overflow_clock_layers.rst``), and G's
+  capture box over the whole street, whose tree then missed skew and slew
+  (``runs/033_overflow_street_capture_box.rst``).
 - Sign-off compares stepping B's layout with a netlist that is stepping B's
   synthesis with the cones of the lane's stage-6 Jacobian multiplies taken
   from the base synthesis (``make synth-b-signoff``). Against stepping B's
   own synthesis, which builds two of those multiplies in another form, the
-  ``equiv`` check left 54 registers undecided (run 34). The netlist is
-  proved equal to stepping B's RTL by the project's own equivalence
-  (``make synth-b-equivalence``), not by sign-off (run 35).
-- Sign-off's ``rtl`` check rests 514 of 15,963 compare points (base) on
-  20,000 random cycles instead of a proof, the same Jacobian multiplies; it
-  passes, and it did so on release 1.4 too (532 of 14,402).
-- Routed utilization is 53.1%, over the 51.5% to 52.5% band, in the outline
-  that the plan sizes; outlines sized for the measured cells gave 52.0% with
-  0.236 ns of skew, or 53.6% with 1.2 mW more (``runs/029``, trials 13 to 15).
-- Global-route overflow after the last repair is 6 tracks, against 0, after
-  three attempts. Four lie at the east end of the street under the grid
-  SRAM, where all traffic to the band leaves it, and two in the west
-  column's channels. With the upper clock levels on Metal4 and Metal5
-  alone, a trial at global route left 7
-  (``runs/032_overflow_clock_layers.rst``). The street also holds
-  registers of the input stage's ray pipeline, in the 2 rows that G's
-  capture box leaves free. A trial whose box covers the whole street left
-  3 tracks, none in the street; but its clock tree came out in another
-  form, with 0.147 ns of skew and 3 clock pins over 0.15 ns at the typical
-  corner, and its detailed route kept 2 Metal1 spacing markers, so it was
-  not kept (``runs/033_overflow_street_capture_box.rst``).
-- At the slow corner 17 clock-tree pins lie between 0.15 and 0.18 ns of slew;
-  the project's limit of 0.15 ns is held at the typical corner, and no limit
-  of the kit's Liberty is passed.
-- Hold slack is +0.062 ns at the fast corner, 0.012 ns over the target.
+  ``equiv`` check left 54 registers undecided on the first layouts. The
+  netlist is proved equal to stepping B's RTL by the project's own
+  equivalence (``make synth-b-equivalence``), not by sign-off.
+- Sign-off's ``rtl`` check rests 514 of 4,450 registers' next states (the
+  same Jacobian products) on 64 random runs of 20,000 cycles instead of a
+  proof; it passes, and it did so on release 1.4 too.
+- The layout's own equivalence with the RTL (``make equivalence``) depends
+  on which logic the repairs rebuild: a trial layout whose clock-tree stage
+  changed (T7 of ``runs/034``) left 27 bits of those products undecided at
+  the proof's 1,800 s budget. The released layout proves in seconds.
+- Hand-off power is 8.1% under release 1.4, 0.1 point over the plan's 8%;
+  the clock tree of the released outline draws 0.26 mW more than that of the
+  first layouts (9.3% under).
 - ``tools/repair_buffers.tcl``, which counts the repair buffers by step,
   expects one setup repair report in the tree stage's log. It stopped with
   an error on a trial layout of ``runs/029`` whose log held four. It runs on
@@ -130,7 +137,7 @@ Release history
 ================ ============ ================ ====================== =========================
 release          RTL freeze   layouts          release commit         signed off
 ================ ============ ================ ====================== =========================
-1.5 (recorded)   26cd098      26cd098          --                     not yet: die goal pending
+1.5              ffd5870      718b120          see runs/035           yes, both grades
 1.4              aec992f      7b4f075          7006a96                yes, both grades
 1.3              b1bae24      4133f33, c945c10 5d6c1e2                yes, 120 MHz
 1.2              --           11587af          1b91352                no: make signoff failed on

@@ -22,8 +22,8 @@ the longest net a level drives (half-perimeter of its loads), the
 slow-corner arrival at the cells' inputs on wires estimated from placement,
 and each cell of the upper levels with its place and the box of its loads.
 On the clock tree databases of trials 13 (the recorded layout, outline for
-611,500 um2) and 14 (625,000 um2), both kept under
-``/var/cache/habu_sdu/attempts``::
+611,500 um2) and 14 (625,000 um2), kept from the trials' runs outside the
+repository::
 
     trial 13                                   trial 14
     level cells  arrival (ns)                  level cells  arrival (ns)
@@ -48,7 +48,7 @@ buf_8 at the pin (1204, 9) drives one net to a buf_8 at (936, 524), which
 drives two buf_16 at (466, 391) and (1330, 425), and so on two ways down
 (1-1-2-4-6-15). The west one's net runs from the lower channel of the west
 column (y 437) across bank B3 to the street (y 40). The clusters below are
-alike in both trials (about 450 leaves); the difference is the five levels
+alike in both trials (450 to 500 cells at the last full level); the difference is the five levels
 above them, which the builder chooses from the sinks' spread and the pin's
 wire. Run alone on each stored placement (``clock_tree_synthesis`` with the
 stage's settings, figures as the builder prints them), the builder repeats

@@ -47,6 +47,8 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 36    5ad36c0 make signoff, fresh clone     +0.101    0         +0.062    6          0     620,888 um2  031_stepping_b_signoff_netlist.rst
 37    bff698f global route trial            --        --        --        7          --    --           032_overflow_clock_layers.rst
 38    92bce31 routed trial, not kept        --        --        --        3          2     --           033_overflow_street_capture_box.rst
+39    718b120 whole sign-off, PASS (4 cfg.) +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
+40    5032041 release runs, PASS (4 cfg.)   +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -138,6 +140,18 @@ Run 38 is a trial from the floorplan with G's capture box over the whole
 street under G: 3 tracks of overflow, none in the street, but 0.147 ns of
 skew, 3 clock pins over 0.15 ns at the typical corner and 2 router markers
 left (its DRC column), so not kept; sign-off was not run on it.
+
+Run 39 is release 1.5's four recorded runs on the layouts of commit 718b120,
+in the outline sized for 625,000 um2, run at commit d8ce07e
+(``signoff/pending`` empty), and run 40 their release runs at commit 5032041
+(``signoff run --release``, lock compared); their WNS is the 140 MHz grade's base (stepping B +0.159 ns; the
+120 MHz grade +1.379 ns and +1.350 ns), and their overflow is the global
+router's log after the last repair, which wrote no report for this run. The
+trials on the way to these layouts, T1 to T8, each a whole ``make final``,
+are in ``runs/034_clock_top.rst``. ``placement_718b120.png`` and
+``layout_718b120.png`` are the views of run 39's base (``make placement_image
+LAYOUT_COMMIT=718b120``; ``make routed_image LAYOUT_COMMIT=718b120``, the
+detail window at the street's east end as for release 1.4).
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and
