@@ -496,7 +496,7 @@ their inputs have changed.
 
 ``make views`` wrote the views of both steppings of release 1.5 from the
 layouts of commit 718b120, in the working tree and within ``make signoff`` in
-a fresh clone of the release commit; ``runs/035_release_1_5.rst`` lists each
+a fresh clone of the release commit ad3e09e; ``runs/035_release_1_5.rst`` lists each
 file with its size and SHA-256, and the base DEF has the checksum of the file
 that its release runs read. ``make views`` wrote the views of both steppings of release 1.4 from the
 layouts of commit 7b4f075, in the working tree and within ``make signoff``

@@ -10,7 +10,7 @@ the sixth hand-off of Habu-SDU to chip integration. Its RTL is that of freeze
 1.5 (declared in commit ffd5870), its layouts are those of commit 718b120
 (base and stepping B's ECO), and all four configurations were signed off by
 ``signoff run --release`` (``SIGNOFF PASS``, nothing open or pending) and by
-``make signoff`` in a fresh clone of the release commit
+``make signoff`` in a fresh clone of the release commit ad3e09e
 (``runs/035_release_1_5.rst``). Release 1.5's first layouts (commit 26cd098)
 were recorded but not released: their outline lay outside the die goal that
 the lock then held.
@@ -137,7 +137,7 @@ Release history
 ================ ============ ================ ====================== =========================
 release          RTL freeze   layouts          release commit         signed off
 ================ ============ ================ ====================== =========================
-1.5              ffd5870      718b120          see runs/035           yes, both grades
+1.5              ffd5870      718b120          ad3e09e                yes, both grades
 1.4              aec992f      7b4f075          7006a96                yes, both grades
 1.3              b1bae24      4133f33, c945c10 5d6c1e2                yes, 120 MHz
 1.2              --           11587af          1b91352                no: make signoff failed on

@@ -1701,8 +1701,8 @@ first layouts the project held this limit at the typical corner, where the
 trees met it, while 17 pins of release 1.5's first layout read 0.15 to
 0.18 ns at the slow corner; the tree of the floorplan-placed upper levels
 meets it at the slow corner (largest 0.137 ns on the base of commit
-718b120), so the limit now stands there. No clock pin comes near the kit's
-Liberty limits.
+718b120), so the limit now stands there. No clock pin passes the kit's Liberty
+limits (``make clock_report`` checks them at every corner).
 
 Since release 1.4 the tree builder's skew is bounded at 0.09 ns, and the
 routed tree is balanced again (``flow/clock/balance_tree.tcl``, called by

@@ -298,5 +298,33 @@ constraints, each corner in a session of its own.
 Fresh clone
 -----------
 
-``make signoff`` in a fresh clone of the release commit, and ``.ci/run`` in
-another, are recorded in the commits after it.
+``make signoff`` in a fresh clone of the release commit ad3e09e, in a folder
+with no shared folder beside it, with an empty HOME (run 41)::
+
+    git clone /work/main repo && cd repo && git checkout ad3e09e
+    HOME=$(mktemp -d) make signoff
+
+    habu_sdu-a: SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu-b: SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    habu_sdu_140-a: SIGNOFF PASS habu_sdu_140-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_140-b: SIGNOFF PASS habu_sdu_140-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.5 equals runs/power.csv
+    exit 0, 1969 s
+
+It rebuilt both steppings from the committed files (synthesis, the flow,
+stepping B's synthesis and ECO, the views), ran the four sign-offs two at a
+time, every own check and the hand-off power. Each of the 68 figures that
+``runs/signoff.csv`` holds for the four configurations equals the clone's
+within the file's six significant digits, and its ``runs/power.csv`` rows of
+release 1.5 are the committed ones. The lock is not applicable there, since
+no shared folder exists; the release runs above compared it. The base and
+stepping-B DEFs have the release runs' checksums (``1c50776f...``,
+``28fcde1c...``), and every view but the GDS equals the working tree's; the
+two GDS files are equal but for the time stamps of 284 BGNLIB and BGNSTR
+records (``scripts/gds_compare.py``).
+
+``.ci/run`` in another fresh clone of ad3e09e, with HOME unset, passed in
+642 s (exit 0): model, script and bench tests in both simulators and
+steppings, sign-off's function checks and the early sign-off of both grades
+on the placed layout, the floorplan checks and equivalence.

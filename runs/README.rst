@@ -49,6 +49,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 38    92bce31 routed trial, not kept        --        --        --        3          2     --           033_overflow_street_capture_box.rst
 39    718b120 whole sign-off, PASS (4 cfg.) +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
 40    5032041 release runs, PASS (4 cfg.)   +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
+41    ad3e09e release 1.5, fresh clone      +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -144,7 +145,8 @@ left (its DRC column), so not kept; sign-off was not run on it.
 Run 39 is release 1.5's four recorded runs on the layouts of commit 718b120,
 in the outline sized for 625,000 um2, run at commit d8ce07e
 (``signoff/pending`` empty), and run 40 their release runs at commit 5032041
-(``signoff run --release``, lock compared); their WNS is the 140 MHz grade's base (stepping B +0.159 ns; the
+(``signoff run --release``, lock compared), and run 41 ``make signoff`` in a
+fresh clone of the release commit ad3e09e; their WNS is the 140 MHz grade's base (stepping B +0.159 ns; the
 120 MHz grade +1.379 ns and +1.350 ns), and their overflow is the global
 router's log after the last repair, which wrote no report for this run. The
 trials on the way to these layouts, T1 to T8, each a whole ``make final``,
