@@ -7,14 +7,17 @@ ECO_VARIANT := stepping_b
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
-SYNTH_B_DIR := build/synth_b
+SYNTH_B_DIR := $(BUILD)/synth_b
 SYNTH_B_NETLIST := $(SYNTH_B_DIR)/habu_sdu.v
 # Stepping B's RTL is built like the base's synthesis (gatesyn's -like with
 # the base's report_choices), so that its multipliers take the base's forms
 # and sign-off can prove the ECO of the base against it; built afresh,
 # release 1.5's stepping B left 152 registers of the lane's Jacobian
 # multiplies undecided in sign-off's equiv check (run 34's first record)
-SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(STEPPING_B_SRC)/rtl like $(SYNTH_DIR)/choices.txt
+SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(SYNTH_B_RTL_DIR) like $(SYNTH_DIR)/choices.txt
+ifneq ($(DESIGN_SOURCES),)
+SYNTH_B_RUN += macros "$(SRAM_MASTERS)"
+endif
 
 # Sign-off's netlist of stepping B: its synthesis, with the cones of the
 # registers of eco/base_cones.txt taken from the base synthesis, whose
@@ -32,7 +35,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(SYNTH_B_DIR)/inputs.sha256: FORCE $(STEPPING_B_RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES) $(NETLIST)
 	$(call write_stamp,$(SYNTH_B_RUN) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD))
 
-$(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256
+$(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256 $(SYNTH_B_SOURCES)
 	$(SYNTH_B_RUN) out $@ reports $(SYNTH_B_DIR) > $(SYNTH_B_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_B_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_B_DIR)/cell_counts.txt
 
@@ -48,7 +51,7 @@ $(SYNTH_B_SIGNOFF): $(SYNTH_B_DIR)/signoff.sha256
 # Equivalence of sign-off's netlist of stepping B with the stepping-B RTL,
 # guided by the stages of both syntheses. SYNTH_B_FAULT=base_rtl proves it
 # against the base's RTL instead, which must fail.
-SYNTH_B_EQCHECK_DIR = $(realpath build)/synth_b_eqcheck$(if $(SYNTH_B_FAULT),_fault)
+SYNTH_B_EQCHECK_DIR = $(realpath $(BUILD))/synth_b_eqcheck$(if $(SYNTH_B_FAULT),_fault)
 SYNTH_B_EQCHECK_RTL = $(if $(filter base_rtl,$(SYNTH_B_FAULT)),$(RTL),$(STEPPING_B_RTL))
 
 synth-b-equivalence: $(SYNTH_B_SIGNOFF) $(STEPPING_B_RTL)
@@ -92,14 +95,14 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 # 1,800 s without an answer; guided by the base's it ended EQUIVALENT in
 # about 6 minutes (runs/030_release_1_5_layout.rst).
 ECO_LIBERTY := $(realpath $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
-	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
+	$(foreach sram,$(SRAM_MASTERS), \
 		$(realpath $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib))
 ECO_COMMA := ,
 ECO_LIBERTY_LIST = $(subst ' ','$(ECO_COMMA) ',$(strip $(foreach lib,$(ECO_LIBERTY),'$(lib)')))
 ECO_EQCHECK_BUDGET_S := 1800
 
 # eqcheck refuses paths through symbolic links, and build/ is one
-ECO_EQCHECK_DIR = $(realpath build)/eco/eqcheck$(if $(ECO_FAULT),_fault)
+ECO_EQCHECK_DIR = $(realpath $(BUILD))/eco/eqcheck$(if $(ECO_FAULT),_fault)
 ECO_EQCHECK_ODB = $(if $(filter base_layout,$(ECO_FAULT)),$(RESULTS),$(ECO_RESULTS))/6_final.odb
 
 eco-equivalence: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST) $(STEPPING_B_RTL)
@@ -123,11 +126,11 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST) $(STEPPING_B_RTL)
 # Layers through Contact must match the base; the report lists the metal and
 # via layers that differ. ECO_FAULT=moved_cell compares a copy of the
 # stepping-B GDS with one cell moved instead, which must fail.
-ECO_COMPARE_GDS = $(if $(filter moved_cell,$(ECO_FAULT)),build/eco/moved_cell.gds,$(ECO_RESULTS)/6_final.gds)
+ECO_COMPARE_GDS = $(if $(filter moved_cell,$(ECO_FAULT)),$(BUILD)/eco/moved_cell.gds,$(ECO_RESULTS)/6_final.gds)
 
 eco-compare: $(ECO_RESULTS)/6_final.gds
 	@if [ -n "$(ECO_FAULT)" ] && [ "$(ECO_FAULT)" != moved_cell ]; then echo "eco-compare: unknown fault $(ECO_FAULT) (moved_cell)"; exit 1; fi
-	@mkdir -p build/eco
+	@mkdir -p $(BUILD)/eco
 	$(if $(ECO_FAULT),$(ECO_PYTHON) eco/move_cell.py $(ECO_RESULTS)/6_final.gds $(ECO_COMPARE_GDS))
 	$(ECO_PYTHON) eco/compare_layers.py $(RESULTS)/6_final.gds $(ECO_COMPARE_GDS) \
-		build/eco/compare_layers$(if $(ECO_FAULT),_fault).txt --threads $(ECO_THREADS)
+		$(BUILD)/eco/compare_layers$(if $(ECO_FAULT),_fault).txt --threads $(ECO_THREADS)

@@ -4,6 +4,7 @@
 # database (layout) equal to the RTL with gatesyn's reference and eqcheck.
 # Environment: LAYOUT_RUN (layout tool and its options for a Tcl script),
 # OUT, NETLIST, RESULTS, ODB (a database other than the latest), THREADS,
+# RTL_FILES (default rtl/*.sv), SRAM_MASTERS (default the base's two),
 # BUDGET_S, and FAULT=swap_outputs for a netlist copy with two outputs swapped.
 set -uo pipefail
 
@@ -18,9 +19,11 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 SRAM_LIB=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 LIBERTY=(
     "$(readlink -f "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")"
-    "$(readlink -f "$SRAM_LIB/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib")"
-    "$(readlink -f "$SRAM_LIB/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib")"
 )
+for sram in ${SRAM_MASTERS:-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}; do
+    LIBERTY+=("$(readlink -f "$SRAM_LIB/${sram}_slow_1p08V_125C.lib")")
+done
+read -r -a RTL_LIST <<< "${RTL_FILES:-$(echo rtl/*.sv)}"
 
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the real build folder with its inputs in in/
@@ -47,7 +50,7 @@ prove() {
     done
     gatesyn ref --top habu_sdu "${lib_options[@]}" --threads "$THREADS" \
         "${remove_port[@]}" --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
-        rtl/*.sv > "$work/ref.log" 2>&1 ||
+        "${RTL_LIST[@]}" > "$work/ref.log" 2>&1 ||
         { tail -20 "$work/ref.log"; return 1; }
     grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' "$work/in/findings.txt" |
         sed "s/^/eqcheck $kind: reference finding: /"

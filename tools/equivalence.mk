@@ -10,4 +10,4 @@ EQCHECK_BUDGET_S := 1800
 equivalence: $(NETLIST)
 	LAYOUT_RUN="$(LAYOUT_RUN)" NETLIST=$(NETLIST) RESULTS=$(RESULTS) FAULT=$(FAULT) \
 		THREADS=$(CHECK_THREADS) BUDGET_S=$(EQCHECK_BUDGET_S) \
-		OUT=build/dft/eqcheck$(if $(FAULT),_fault) tools/eqcheck.sh synth layout
+		RTL_FILES="$(RTL)" OUT=$(BUILD)/dft/eqcheck$(if $(FAULT),_fault) tools/eqcheck.sh synth layout

@@ -819,7 +819,7 @@ foreach inst [$block getInsts] {
 if {[llength $macros] == 0} {
     fail "$::env(DESIGN_FILE) holds no SRAM"
 }
-set bank_names [lsort -dictionary [lmap inst $macros {expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" ? [$inst getName] : [continue]}}]]
+set bank_names [lsort -dictionary [lmap inst $macros {expr {[[$inst getMaster] getName] eq $::env(BANK_MASTER) ? [$inst getName] : [continue]}}]]
 array set short_name {}
 set index 0
 foreach name $bank_names {

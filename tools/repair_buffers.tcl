@@ -91,7 +91,7 @@ proc load_libraries {} {
     define_corners slow fast
     read_liberty -corner slow [need_file $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
     read_liberty -corner fast [need_file $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-    foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    foreach sram $::env(SRAM_MASTERS) {
         read_liberty -corner slow [need_file $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
         read_liberty -corner fast [need_file $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
     }

@@ -1,4 +1,5 @@
 # gatesyn script. Words: out NETLIST reports FOLDER [rtl FOLDER] [lanes N] [define NAME] [threads N]
+# [macros {BANK GRID}]: the SRAM masters (default: the base's 512x64 banks and 256x32 grid)
 # [like CHOICES]: build the operators as the run that wrote CHOICES (every run
 # writes its own to FOLDER/choices.txt), so that stepping B's netlist, built
 # like the base's, can be proved against the base's ECO
@@ -11,6 +12,7 @@ array set option {
     define {}
     threads 8
     like {}
+    macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 }
 array set option $argv
 file mkdir $option(reports)
@@ -20,7 +22,7 @@ set_thread_count $option(threads)
 # Libraries: slow corner, SRAMs last
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macros $option(macros)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
