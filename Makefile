@@ -7,28 +7,72 @@ include tools/tools.mk
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 
-# The layouts are closed at the 140 MHz grade's clock; both grades sign off
-# the same layouts. The constraints read the functional clk_core period from
+# Design: the released block habu_sdu (the default) or its four-bank
+# derivative habu_sdu_1k (make DESIGN=habu_sdu_1k TARGET), which builds in
+# build/habu_sdu_1k from the files of designs/habu_sdu_1k_a.json and with
+# its own flow configuration. BANK_MASTER and BANK_COUNT name the spectrum
+# banks for the flow's scripts.
+#
+# The base layouts are closed at the 140 MHz grade's clock; both grades sign
+# off the same layouts. The derivative is built and signed off at 120 MHz
+# alone. The constraints read the functional clk_core period from
 # CLK_CORE_PERIOD (constraints/habu_sdu_period.tcl), and every stage's stamp
 # holds it, so a change of period rebuilds from synthesis.
+DESIGN ?= habu_sdu
+GRID_MASTER := RM_IHPSG13_1P_256x32_c2_bm_bist
+ifeq ($(DESIGN),habu_sdu)
+BUILD := build
+FLOW_CONFIG_FILE := flow/config.mk
 export CLK_CORE_PERIOD := 7.142
+export BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+export BANK_COUNT := 8
+SIGNOFF_GRADES := habu_sdu habu_sdu_140
+POWER_CONFIGS := habu_sdu-a habu_sdu-b habu_sdu_140-a habu_sdu_140-b
+else ifeq ($(DESIGN),habu_sdu_1k)
+BUILD := build/habu_sdu_1k
+FLOW_CONFIG_FILE := flow/habu_sdu_1k/config.mk
+export CLK_CORE_PERIOD := 8.333
+export BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
+export BANK_COUNT := 4
+SIGNOFF_GRADES := habu_sdu_1k
+POWER_CONFIGS := habu_sdu_1k-a habu_sdu_1k-b
+else
+$(error DESIGN is habu_sdu or habu_sdu_1k, not '$(DESIGN)')
+endif
+export SRAM_MASTERS := $(BANK_MASTER) $(GRID_MASTER)
 
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
 STAMPS := $(FLOW_DIR)/stamps
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu/base
 NETLIST := $(SYNTH_DIR)/habu_sdu.v
 
+# RTL: the base's is rtl/; the derivative's is the file list of its design
+# file, copied into one folder for synthesis (DESIGN_SOURCES)
+ifeq ($(DESIGN),habu_sdu)
 RTL := $(sort $(wildcard rtl/*.sv))
+DESIGN_SOURCES :=
+else
+RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN)_a.json)
+DESIGN_SOURCES := $(BUILD)/src/rtl/sources.sha256
+SYNTH_RUN += rtl $(BUILD)/src/rtl macros "$(SRAM_MASTERS)"
+endif
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_CONFIG := flow/config.mk flow/layer_rc.tcl $(FLOW_TOOL_FILES)
+FLOW_CONFIG := $(sort flow/config.mk $(FLOW_CONFIG_FILE)) flow/layer_rc.tcl $(FLOW_TOOL_FILES)
 FLOORPLAN_SCRIPTS := flow/make_tracks.tcl flow/fastroute.tcl $(sort $(wildcard flow/floorplan/*.tcl))
 PLACE_SCRIPTS := flow/post_global_place.tcl $(sort $(wildcard flow/floorplan/*.tcl))
 CTS_SCRIPTS := flow/post_cts.tcl $(sort $(wildcard flow/clock/*.tcl))
+# The derivative's own floorplan and clock scripts count in every stage
+ifneq ($(DESIGN),habu_sdu)
+DESIGN_FLOW_SCRIPTS := $(sort $(wildcard flow/$(DESIGN)/*.tcl))
+FLOORPLAN_SCRIPTS += $(DESIGN_FLOW_SCRIPTS)
+PLACE_SCRIPTS += $(DESIGN_FLOW_SCRIPTS)
+CTS_SCRIPTS += $(DESIGN_FLOW_SCRIPTS)
+endif
 ROUTE_SCRIPTS := $(sort $(wildcard flow/route/*.tcl))
 FINAL_SCRIPTS := $(sort $(wildcard flow/final/*.tcl flow/final/*.py))
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG_FILE) \
 	WORK_HOME=$(FLOW_DIR) $(FLOW_TOOL_VARS)
 
 .PHONY: pin_table synth place cts route final clock_report layer_rc placement_image routed_image power_sources test floorplan-check ci views views-base views-stepping_b final-checks signoff cases FORCE
@@ -50,9 +94,21 @@ endef
 $(SYNTH_DIR)/inputs.sha256: FORCE $(RTL) $(CONSTRAINTS) $(SYNTH_TOOL_FILES)
 	$(call write_stamp,$(SYNTH_RUN) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD))
 
-$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256 $(DESIGN_SOURCES)
 	$(SYNTH_RUN) out $@ reports $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cell_counts.txt
+
+# The derivative's sources in one folder, as its design file lists them,
+# remade when the content of any changes
+ifneq ($(DESIGN_SOURCES),)
+$(BUILD)/src/inputs.sha256: FORCE $(RTL)
+	$(call write_stamp,design-sources)
+
+$(DESIGN_SOURCES): $(BUILD)/src/inputs.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(RTL) $(@D)/
+	cd $(@D) && sha256sum *.sv > $(@F)
+endif
 
 # Stepping B's sources: a copy of rtl/ and tb/ with eco/stepping_b.patch
 # applied, remade when the content of either changes. The manifest lists the
@@ -66,7 +122,7 @@ STEPPING_B_RTL := $(patsubst rtl/%,$(STEPPING_B_SRC)/rtl/%,$(RTL))
 .PHONY: stepping-b-sources
 stepping-b-sources: $(STEPPING_B_MANIFEST)
 
-$(STEPPING_B_DIR)/inputs.sha256: FORCE $(RTL) $(TB) eco/stepping_b.patch
+$(STEPPING_B_DIR)/inputs.sha256: FORCE $(sort $(wildcard rtl/*.sv rtl/*/*.sv)) $(TB) eco/stepping_b.patch
 	$(call write_stamp,stepping-b-sources)
 
 $(STEPPING_B_MANIFEST): $(STEPPING_B_DIR)/inputs.sha256
@@ -77,6 +133,20 @@ $(STEPPING_B_MANIFEST): $(STEPPING_B_DIR)/inputs.sha256
 	cd $(STEPPING_B_SRC) && sha256sum rtl/*.sv tb/*.sv > sources.sha256
 
 $(STEPPING_B_RTL): $(STEPPING_B_MANIFEST) ;
+
+# Stepping B of the derivative is synthesized from its files of that copy,
+# in one folder
+ifneq ($(DESIGN_SOURCES),)
+SYNTH_B_RTL_DIR := $(BUILD)/src_b/rtl
+SYNTH_B_SOURCES := $(SYNTH_B_RTL_DIR)/sources.sha256
+$(SYNTH_B_SOURCES): $(STEPPING_B_RTL)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(STEPPING_B_RTL) $(@D)/
+	cd $(@D) && sha256sum *.sv > $(@F)
+else
+SYNTH_B_RTL_DIR := $(STEPPING_B_SRC)/rtl
+SYNTH_B_SOURCES :=
+endif
 
 # Flow: netlist read in
 $(STAMPS)/synth.sha256: FORCE $(NETLIST) $(CONSTRAINTS) flow/post_synth.tcl $(FLOW_CONFIG)
@@ -146,7 +216,7 @@ layer_rc: $(RESULTS)/6_final.gds
 # Placed view of the finished base layout for the README: SRAMs labelled,
 # cells coloured by unit, TopMetal1 straps, no routing. LAYOUT_COMMIT names
 # the commit that built the layout (default: the checkout's).
-PLACEMENT_IMAGE := build/pictures/placement.png
+PLACEMENT_IMAGE := $(BUILD)/pictures/placement.png
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 # Pin positions by edge and supply straps of the finished base layout, for
 # the integration notes (generated; committed with this rule)
@@ -162,7 +232,7 @@ placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
 # cells, SRAMs labelled, straps as centre lines, and a detail window at the
 # rows south of the band's west end, where the overflow after the last
 # global-route repair gathers, with those overflow cells
-ROUTED_IMAGE := build/pictures/layout.png
+ROUTED_IMAGE := $(BUILD)/pictures/layout.png
 ROUTED_DETAIL := 700 0 820 45
 routed_image: $(RESULTS)/6_final.gds scripts/routed_image.py
 	@mkdir -p $(dir $(ROUTED_IMAGE))
@@ -303,7 +373,6 @@ floorplan-check: $(RESULTS)/3_place.odb
 # both grades, the flow through placement with the early sign-off of both
 # grades, the floorplan checks and equivalence of the placed netlist with the
 # RTL
-SIGNOFF_GRADES := habu_sdu habu_sdu_140
 SIGNOFF_JOBS := 8
 ci: test
 	for grade in $(SIGNOFF_GRADES); do \
@@ -328,7 +397,7 @@ VIEW_CORNERS := slow typ fast
 # scripts/write_grade_sdc.tcl; the Liberty views are written at the layout's
 # closing grade (140 MHz), and their arcs do not depend on the period
 VIEW_GRADES := 120:8.333 140:7.142
-VIEW_DIR := build/views
+VIEW_DIR := $(BUILD)/views
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu
 
 define stepping_views
@@ -392,17 +461,18 @@ signoff: final synth-b eco views
 signoff: stepping-b-sources
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-		signoff run signoff/$$grade.toml --out build/signoff/$$grade-a -j $(SIGNOFF_PARALLEL_JOBS) > build/signoff_$$grade-a.log 2>&1 & pid_a=$$!; \
-		signoff run signoff/$$grade.toml -D variant=b --out build/signoff/$$grade-b -j $(SIGNOFF_PARALLEL_JOBS) > build/signoff_$$grade-b.log 2>&1 & pid_b=$$!; \
+		signoff run signoff/$$grade.toml --out $(BUILD)/signoff/$$grade-a -j $(SIGNOFF_PARALLEL_JOBS) > $(BUILD)/signoff_$$grade-a.log 2>&1 & pid_a=$$!; \
+		signoff run signoff/$$grade.toml -D variant=b --out $(BUILD)/signoff/$$grade-b -j $(SIGNOFF_PARALLEL_JOBS) > $(BUILD)/signoff_$$grade-b.log 2>&1 & pid_b=$$!; \
 		wait $$pid_a || status=1; \
 		wait $$pid_b || status=1; \
-		for variant in a b; do echo "$$grade-$$variant: $$(tail -1 build/signoff_$$grade-$$variant.log)"; done; \
+		for variant in a b; do echo "$$grade-$$variant: $$(tail -1 $(BUILD)/signoff_$$grade-$$variant.log)"; done; \
 	done; \
 	$(MAKE) final-checks || status=1; \
-	$(MAKE) handoff-power POWER_CSV=build/power.csv || status=1; \
-	if [ -f build/power.csv ] && diff <(grep ",$(POWER_RELEASE)," build/power.csv) <(grep ",$(POWER_RELEASE)," runs/power.csv); then \
+	$(MAKE) handoff-power POWER_CSV=$(BUILD)/power.csv || status=1; \
+	if [ -f $(BUILD)/power.csv ] && diff <(grep ",$(POWER_RELEASE)," $(BUILD)/power.csv) <(grep ",$(POWER_RELEASE)," runs/power.csv); then \
 		echo "signoff: hand-off power of release $(POWER_RELEASE) equals runs/power.csv"; \
 	else echo "signoff: hand-off power of release $(POWER_RELEASE) differs from runs/power.csv, or was not made"; status=1; fi; \
+	$(if $(filter habu_sdu,$(DESIGN)),$(MAKE) DESIGN=habu_sdu_1k signoff || status=1;) \
 	exit $$status
 
 # Hand-off power of each configuration (scripts/handoff_power.py): sign-off's
@@ -412,10 +482,10 @@ signoff: stepping-b-sources
 # Each configuration's sign-off folder must hold a power run with a window
 # (make signoff, or signoff run --only power --out FOLDER); the priced terms
 # are cross-checked against sign-off's own engine (scripts/check_priced_terms.py).
-POWER_RELEASE ?= 1.5
+# The base's rows are release 1.5's, the derivative's release 1.6's
+POWER_RELEASE ?= $(if $(filter habu_sdu,$(DESIGN)),1.5,1.6)
 POWER_CSV ?= runs/power.csv
-POWER_CONFIGS := habu_sdu-a habu_sdu-b habu_sdu_140-a habu_sdu_140-b
-POWER_SIGNOFF_PREFIX ?= build/signoff/
+POWER_SIGNOFF_PREFIX ?= $(BUILD)/signoff/
 .PHONY: handoff-power
 handoff-power:
 	@set -e; for config in $(POWER_CONFIGS); do \
@@ -427,24 +497,24 @@ handoff-power:
 		to=$$(sed -n 's/^FIGURE traffic_end_ns //p' $$folder/activity/run.log); \
 		period=$$(grep -o '+period_ns=[0-9.]*' $$folder/activity/run.log.cmd | cut -d= -f2); \
 		[ -n "$$from" ] && [ -n "$$to" ] && [ -n "$$period" ] || { echo "handoff-power: no window or period in $$folder/activity"; exit 1; }; \
-		tools/sram_access_count.sh $${config##*-} $$period $$from $$to build/power_counts/$$config.log > /dev/null; \
-		python3 scripts/check_priced_terms.py $$folder build/power_counts/priced_check_$$config | tail -n 2; \
+		tools/sram_access_count.sh $${config##*-} $$period $$from $$to $(BUILD)/power_counts/$$config.log > /dev/null; \
+		python3 scripts/check_priced_terms.py $$folder $(BUILD)/power_counts/priced_check_$$config | tail -n 2; \
 		python3 scripts/handoff_power.py --name $$config --release $(POWER_RELEASE) --signoff $$folder \
-			--counts build/power_counts/$$config.log --csv $(POWER_CSV) > build/power_counts/$$config.txt; \
-		grep '^sign-off' build/power_counts/$$config.txt | sed "s/^/$$config: /"; \
+			--counts $(BUILD)/power_counts/$$config.log --csv $(POWER_CSV) > $(BUILD)/power_counts/$$config.txt; \
+		grep '^sign-off' $(BUILD)/power_counts/$$config.txt | sed "s/^/$$config: /"; \
 	done
 
 # The hand-off power script on a bad input: the counts of habu_sdu-a's last
 # handoff-power run with one read fewer on bank B0 must make it stop
 .PHONY: handoff-power-fault
 handoff-power-fault:
-	@[ -f build/power_counts/habu_sdu-a.log ] || { echo "handoff-power-fault: run make handoff-power first"; exit 1; }
-	@mkdir -p build/power_counts/fault
-	sed '/u_bankrd_0.u_sram_0/s/ reads \([0-9]*\) / reads X\1 /' build/power_counts/habu_sdu-a.log \
+	@[ -f $(BUILD)/power_counts/habu_sdu-a.log ] || { echo "handoff-power-fault: run make handoff-power first"; exit 1; }
+	@mkdir -p $(BUILD)/power_counts/fault
+	sed '/u_bankrd_0.u_sram_0/s/ reads \([0-9]*\) / reads X\1 /' $(BUILD)/power_counts/habu_sdu-a.log \
 		| awk '{ if (match($$0, / reads X[0-9]+ /)) { n = substr($$0, RSTART + 8, RLENGTH - 9); sub(/ reads X[0-9]+ /, " reads " n - 1 " ") } print }' \
-		> build/power_counts/fault/habu_sdu-a.log
+		> $(BUILD)/power_counts/fault/habu_sdu-a.log
 	@if python3 scripts/handoff_power.py --name habu_sdu-a --release fault --signoff $(POWER_SIGNOFF_PREFIX)habu_sdu-a \
-		--counts build/power_counts/fault/habu_sdu-a.log --csv build/power_counts/fault/power.csv; then \
+		--counts $(BUILD)/power_counts/fault/habu_sdu-a.log --csv $(BUILD)/power_counts/fault/power.csv; then \
 		echo "handoff-power-fault: FAIL, the script accepted a count one read short"; exit 1; \
 	else echo "handoff-power-fault: PASS, the script stopped on a count one read short"; fi
 

@@ -11,9 +11,17 @@ export FUNC_SDC_FILE = constraints/habu_sdu_func.sdc
 # sees the shift paths and the reset bypass (see the functional SDC)
 export FLOW_TEST_PORTS_FREE = 1
 
-# SRAMs, with their views at every corner
+# SRAMs, with their views at every corner: the spectrum banks, which the
+# floorplan scripts find by BANK_MASTER and BANK_COUNT (the base's eight
+# 512x64; the derivative's configuration names its four 1024x64), and the
+# grid
+export BANK_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+export BANK_COUNT ?= 8
+# The register block's placement region (flow/floorplan/regions.tcl): the
+# base's band, beside the rows below the east column
+export REGISTER_BLOCK_ROWS ?= band
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAMS = $(BANK_MASTER) RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -47,8 +55,8 @@ export POST_SYNTH_TCL = flow/post_synth.tcl
 # 2245.32 x 1122.66 um, where the routed cells come to 51.9%
 # (runs/034_clock_top.rst). Releases 1.2 to 1.4 were sized for 575,500 um2.
 export FINAL_CELL_AREA = 625000
-export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA))
-export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA))
+export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA) $(BANK_MASTER) $(BANK_COUNT))
+export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA) $(BANK_MASTER) $(BANK_COUNT))
 
 # Floorplan: the floorplan script places the SRAMs and the keep-outs and
 # keeps lane and solver together in the centre band, the pin script the

@@ -27,7 +27,7 @@ set band_x2 [$core xMax]
 set columns_bottom [$core yMax]
 set banks 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} {
         continue
     }
     incr banks

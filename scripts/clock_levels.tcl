@@ -16,7 +16,7 @@ if {[info exists ::env(FLOW_HOME)]} {
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 define_corners slow
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+foreach sram $::env(SRAM_MASTERS) {
     read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
 }
 read_db $::env(DESIGN_FILE)

@@ -17,7 +17,7 @@ if {[info exists ::env(FLOW_HOME)]} {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 }
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set srams $::env(SRAM_MASTERS)
 set corner $::env(CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]

@@ -18,7 +18,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 define_corners slow
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+foreach macro $::env(SRAM_MASTERS) {
     read_liberty -corner slow $sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_db $::env(DESIGN_FILE)

@@ -20,7 +20,7 @@ if {[string match *.def $design_file]} {
     set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
-    read_lef $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+    read_lef $sram_dir/lef/$::env(BANK_MASTER).lef
     read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
     read_def $design_file
 } else {

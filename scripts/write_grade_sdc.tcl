@@ -12,7 +12,7 @@ foreach name {DESIGN_FILE CLK_CORE_PERIOD OUT} {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+foreach macro $::env(SRAM_MASTERS) {
     read_liberty $sram/lib/${macro}_typ_1p20V_25C.lib
 }
 read_db $::env(DESIGN_FILE)

@@ -19,7 +19,9 @@
 #            two banks), the lower channel (below its middle banks) and the
 #            street (below its last bank: the input stage and G on the
 #            west, the register block on the east); the band in four
-#            quadrants about the root
+#            quadrants about the root. The four-bank derivative's columns
+#            hold one pair each, so a column has its channel and its street
+#            alone.
 #
 # Every region then hangs three levels below the port, whatever the
 # outline, and the builder balances regions of 230 to 970 registers. The
@@ -41,12 +43,12 @@ proc top_um {value} {
 # Columns and their gaps from the banks
 set banks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} {
         lappend banks $inst
     }
 }
-if {[llength $banks] != 8} {
-    error "clock_top: expected 8 banks, found [llength $banks]"
+if {[llength $banks] != $::env(BANK_COUNT)} {
+    error "clock_top: expected $::env(BANK_COUNT) banks, found [llength $banks]"
 }
 set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -66,14 +68,14 @@ foreach bank $banks {
     }
 }
 foreach side {west east} {
-    if {[llength $::column_banks($side)] != 4} {
-        error "clock_top: expected 4 banks in the $side column, found [llength $::column_banks($side)]"
+    if {[llength $::column_banks($side)] != $::env(BANK_COUNT) / 2} {
+        error "clock_top: expected [expr {$::env(BANK_COUNT) / 2}] banks in the $side column, found [llength $::column_banks($side)]"
     }
     # banks from north to south; the upper channel lies below the first,
     # the street below the last
     set ::column_banks($side) [lsort -integer -decreasing -index 0 $::column_banks($side)]
     set ::upper_floor($side) [lindex $::column_banks($side) 1 1]
-    set ::street_top($side) [lindex $::column_banks($side) 3 0]
+    set ::street_top($side) [lindex $::column_banks($side) end 0]
 }
 
 set ::top_root_x [expr {($::top_west_edge + $::top_east_edge) / 2}]

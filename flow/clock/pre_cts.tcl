@@ -1,6 +1,7 @@
 # Before the tree: SRAM clock pins off the clk_core net
 
-# The tree builder would balance the nine SRAM clock pins with the
+# The tree builder would balance the SRAM clock pins (nine in the base,
+# five in the four-bank derivative) with the
 # registers. We want them about 0.3 ns ahead of their capture registers, so
 # they leave the net here and join an earlier point of the built tree in
 # flow/clock/sram_clock.tcl.
@@ -15,8 +16,8 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off their clock net"
-if {[llength $::sram_clock_pins] != 9} {
-    error "pre_cts: expected 9 SRAM clock pins, found [llength $::sram_clock_pins]"
+if {[llength $::sram_clock_pins] != $::env(BANK_COUNT) + 1} {
+    error "pre_cts: expected [expr {$::env(BANK_COUNT) + 1}] SRAM clock pins, found [llength $::sram_clock_pins]"
 }
 
 # The root and the regions' buffers from the floorplan

@@ -1,7 +1,9 @@
 # Capture rows along each bank pin edge, from the netlist
 #
 # A bank's capture registers (its held sets, u_bankrd_P.g_side[S].*) and
-# their clock gates take the rows along its pin edge, less the channel's
+# their clock gates take the rows along its pin edge (in the base, side S
+# of pair P is bank u_bankrd_P.u_sram_S; in the four-bank derivative both
+# sides are the one bank u_bankrd_P.u_sram, four sets a lane), less the channel's
 # outer 60 um, at half their area: the sets' selects and the tree's leaf
 # buffers join those rows after the placement regions go. Registers count
 # at the area of the scan flop that replaces them after the floorplan. One
@@ -15,7 +17,7 @@ proc capture_rows_needed {} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set scan_master [$db findMaster sg13g2_sdfrbpq_1]
     set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight]}]
-    set bank_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+    set bank_master [$db findMaster $::env(BANK_MASTER)]
     set usable_width [expr {[$bank_master getWidth] - 60 * $dbu}]
     set areas [dict create]
     foreach inst [$block getInsts] {
@@ -23,16 +25,17 @@ proc capture_rows_needed {} {
         if {![regexp {^(u_bankrd_[0-9]+)[.]g_side\[([0-9])\][.]} $name -> pair side]} {
             continue
         }
+        set bank [expr {[$block findInst $pair.u_sram.u_macro] eq "NULL" ? "$pair.$side" : $pair}]
         set master [$inst getMaster]
         if {[$master isSequential] || [$master findMTerm Q] ne "NULL"} {
             set area $scan_area
         } else {
             set area [expr {double([$master getWidth]) * [$master getHeight]}]
         }
-        dict set areas $pair.$side [expr {([dict exists $areas $pair.$side] ? [dict get $areas $pair.$side] : 0) + $area}]
+        dict set areas $bank [expr {([dict exists $areas $bank] ? [dict get $areas $bank] : 0) + $area}]
     }
-    if {[dict size $areas] != 8} {
-        error "capture_rows: capture registers of [dict size $areas] banks found, not 8"
+    if {[dict size $areas] != $::env(BANK_COUNT)} {
+        error "capture_rows: capture registers of [dict size $areas] banks found, not $::env(BANK_COUNT)"
     }
     set largest [tcl::mathfunc::max {*}[dict values $areas]]
     set rows [expr {int(ceil($largest / (0.5 * $usable_width * $row_height))) - 1}]

@@ -1,14 +1,16 @@
 # Outline from the final standard-cell area
 #
-#   tclsh flow/floorplan/outline.tcl die|core|report CELL_AREA_UM2
+#   tclsh flow/floorplan/outline.tcl die|core|report CELL_AREA_UM2 [BANK_MASTER BANK_COUNT]
 #
-# prints DIE_AREA, CORE_AREA or the derivation. The die is twice as wide as
+# prints DIE_AREA, CORE_AREA or the derivation. The banks are the base's
+# eight 512x64 unless BANK_MASTER and BANK_COUNT name others (the four-bank
+# derivative: RM_IHPSG13_1P_1024x64_c2_bm_bist 4). The die is twice as wide as
 # tall, and the standard cells (final: logic, spares, ties, clock and
 # repair buffers; no fill or decap) cover 52% of the core less the SRAM
 # footprints, as the specification defines utilization:
 #
 #   free core  = cell area / 0.52
-#   core       = free core + 8 banks + grid SRAM (sizes from their LEF)
+#   core       = free core + banks + grid SRAM (sizes from their LEF)
 #   core height = sqrt(core / 2), rounded to whole rows
 #   die height  = core rows + 2 rows of margin (south and north)
 #   die width   = 2 x die height; the core is as many whole sites as fit
@@ -17,12 +19,20 @@
 # Rows and sites come from the platform's cell LEF, SRAM sizes from the
 # kit's SRAM LEFs.
 
-set usage "usage: tclsh outline.tcl die|core|report CELL_AREA_UM2"
-if {[llength $argv] != 2 || [lindex $argv 0] ni {die core report}} {
+set usage "usage: tclsh outline.tcl die|core|report CELL_AREA_UM2 \[BANK_MASTER BANK_COUNT\]"
+if {[llength $argv] ni {2 4} || [lindex $argv 0] ni {die core report}} {
     puts stderr $usage
     exit 1
 }
-lassign $argv what cell_area
+lassign $argv what cell_area bank_master bank_count
+if {[llength $argv] == 2} {
+    set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+    set bank_count 8
+}
+if {![string is integer -strict $bank_count] || $bank_count <= 0} {
+    puts stderr "outline: bank count '$bank_count' is not a positive whole number"
+    exit 1
+}
 if {![string is double -strict $cell_area] || $cell_area <= 0} {
     puts stderr "outline: cell area '$cell_area' is not a positive number"
     exit 1
@@ -57,9 +67,8 @@ proc lef_size {file kind name} {
 }
 
 set utilization 0.52
-set bank_count 8
 lassign [lef_size $cell_lef SITE CoreSite] site_width row_height
-lassign [lef_size $sram_lef_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.lef MACRO RM_IHPSG13_1P_512x64_c2_bm_bist] bank_width bank_height
+lassign [lef_size $sram_lef_dir/$bank_master.lef MACRO $bank_master] bank_width bank_height
 lassign [lef_size $sram_lef_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.lef MACRO RM_IHPSG13_1P_256x32_c2_bm_bist] grid_width grid_height
 
 set sram_area [expr {$bank_count * $bank_width * $bank_height + $grid_width * $grid_height}]

@@ -38,7 +38,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set macro_edges {}
 foreach inst [$block getInsts] {
-    if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} {
         set box [$inst getBBox]
         # edges on the core boundary have no wires beside them
         foreach edge [list [$box xMin] [$box xMax]] {

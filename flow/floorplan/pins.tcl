@@ -14,7 +14,7 @@ foreach side {west east} {
     set column($side) {}
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} {
         continue
     }
     set box [$inst getBBox]
@@ -97,10 +97,11 @@ proc place_on_edge {names edge layer_name from to} {
 }
 
 # Channels of the west column by query: the gaps between its banks that are
-# taller than the pair gap, from the north
+# taller than the pair gap, from the north; one per pair of banks in the
+# column (two in the base, one in the four-bank derivative)
 set bank_spans {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} {
         continue
     }
     set box [$inst getBBox]
@@ -117,12 +118,13 @@ for {set index 1} {$index < [llength $bank_spans]} {incr index} {
         lappend channels [list $top $bottom]
     }
 }
-if {[llength $channels] != 2} {
-    error "pins: [llength $channels] channels found in the west column, not 2"
+set channels_expected [expr {$::env(BANK_COUNT) / 4}]
+if {[llength $channels] != $channels_expected} {
+    error "pins: [llength $channels] channels found in the west column, not $channels_expected"
 }
 
 # West and east: ray input and results beside the rows under the columns.
-# The sample bus faces the two channels, half of it each, at the same
+# The sample bus faces the channels, an equal share each, at the same
 # heights on both edges, so that its stages sit in the channels' outer
 # ends and each bit crosses the die straight.
 lassign $column(west) west_llx west_lly west_urx west_ury
@@ -131,10 +133,12 @@ place_on_edge [ports_matching $block {ray_*}] west $side_layer [$core yMin] $wes
 place_on_edge [ports_matching $block {res_*}] east $side_layer [$core yMin] $east_lly
 set smp_in [ports_matching $block {smp_in*}]
 set smp_out [ports_matching $block {smp_out*}]
-set half [expr {[llength $smp_in] / 2}]
+set share [expr {[llength $smp_in] / [llength $channels]}]
 set channel_margin [expr {6 * $dbu}]
-foreach channel $channels first [list 0 $half] last [list [expr {$half - 1}] end] {
-    lassign $channel bottom top
+for {set index 0} {$index < [llength $channels]} {incr index} {
+    lassign [lindex $channels $index] bottom top
+    set first [expr {$index * $share}]
+    set last [expr {$index == [llength $channels] - 1 ? "end" : ($index + 1) * $share - 1}]
     set from [expr {$bottom + $channel_margin}]
     set to [expr {$top - $channel_margin}]
     place_on_edge [lrange $smp_in $first $last] west $side_layer $from $to

@@ -119,7 +119,7 @@ proc grow_members {members units direction} {
 }
 
 # Bank columns by query
-set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_master $::env(BANK_MASTER)
 set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set band_llx [$core xMin]
 set band_urx [$core xMax]
@@ -140,7 +140,7 @@ foreach inst [$block getInsts] {
         set east_bottom [expr {min($east_bottom, [$box yMin])}]
     }
 }
-if {$banks != 8 || $band_llx >= $band_urx || $east_bottom <= [$core yMin]} {
+if {$banks != $::env(BANK_COUNT) || $band_llx >= $band_urx || $east_bottom <= [$core yMin]} {
     error "regions: bank columns not found ($banks banks)"
 }
 assign_units
@@ -312,11 +312,29 @@ proc box_width {area density height site} {
     set width [expr {int($area / ($density * $height))}]
     return [expr {(($width + $site - 1) / $site) * $site}]
 }
-set axi_urx [expr {$band_urx + [box_width [cell_area [dict keys $axil]] $axi_density $strip_height $site_width]}]
-set regs_llx [expr {$band_urx - [box_width [cell_area [dict keys $regs]] $regs_density $strip_height $site_width]}]
+# REGISTER_BLOCK_ROWS (flow configuration) is "band" in the base; the
+# four-bank derivative's band holds lane and solver alone, and its
+# register block takes the rows below the east column next to the band,
+# with the AXI slave east of it and the coefficient group east of that.
+set axi_width [box_width [cell_area [dict keys $axil]] $axi_density $strip_height $site_width]
+set regs_width [box_width [cell_area [dict keys $regs]] $regs_density $strip_height $site_width]
+switch $::env(REGISTER_BLOCK_ROWS) {
+    band {
+        set regs_box [list [expr {$band_urx - $regs_width}] $bottom $band_urx $east_bottom]
+        set axi_llx $band_urx
+    }
+    below_east_column {
+        set regs_box [list $band_urx $bottom [expr {$band_urx + $regs_width}] $east_bottom]
+        set axi_llx [expr {$band_urx + $regs_width}]
+    }
+    default {
+        error "regions: REGISTER_BLOCK_ROWS is '$::env(REGISTER_BLOCK_ROWS)', not band or below_east_column"
+    }
+}
+set axi_urx [expr {$axi_llx + $axi_width}]
 set boxes [dict create \
-    registers [list [list $regs_llx $bottom $band_urx $east_bottom]] \
-    axi [list [list $band_urx $bottom $axi_urx $east_bottom]] \
+    registers [list $regs_box] \
+    axi [list [list $axi_llx $bottom $axi_urx $east_bottom]] \
     coefficients [list [list $axi_urx $bottom [expr {[$core xMax] - $port_margin}] $east_bottom]]]
 set members [dict create registers $regs axi $axil coefficients $coefficient]
 

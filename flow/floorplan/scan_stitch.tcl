@@ -90,7 +90,7 @@ proc column_spans {} {
         set x1 ""
         set x2 ""
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+            if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} {
                 continue
             }
             set box [$inst getBBox]

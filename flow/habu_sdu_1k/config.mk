@@ -1,0 +1,23 @@
+# Four-bank derivative habu_sdu_1k: the base's flow configuration
+# (flow/config.mk) with four RM_IHPSG13_1P_1024x64_c2_bm_bist banks in
+# place of the eight 512x64, its own netlist, outline and floorplan, and the
+# register block below the east column. make DESIGN=habu_sdu_1k reads it.
+export BANK_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export BANK_COUNT = 4
+export REGISTER_BLOCK_ROWS = below_east_column
+
+include flow/config.mk
+
+export SYNTH_NETLIST_FILES = build/habu_sdu_1k/synth/habu_sdu.v
+
+# Outline: as the base's, 2:1 with the final standard cells at 52% of the
+# core less the SRAM footprints (four 1024x64 and the grid: 1,105,273 um2).
+# 610,000 um2: release 1.5's routed base held 620,888 um2, and the
+# derivative drops four banks' address, write-data and hold buffers.
+export FINAL_CELL_AREA = 610000
+export DIE_AREA := $(shell tclsh flow/floorplan/outline.tcl die $(FINAL_CELL_AREA) $(BANK_MASTER) $(BANK_COUNT))
+export CORE_AREA := $(shell tclsh flow/floorplan/outline.tcl core $(FINAL_CELL_AREA) $(BANK_MASTER) $(BANK_COUNT))
+
+# Floorplan: one pair of banks a column, G at the south edge with its pins
+# north (flow/habu_sdu_1k/floorplan.tcl)
+export FOOTPRINT_TCL = flow/habu_sdu_1k/floorplan.tcl
