@@ -5,7 +5,8 @@
 # rebuilds the base there (make synth final synth-b eco, with the Makefile's
 # own thread settings) and compares its netlists and routed DEFs by SHA-256,
 # and its GDS files by layer digest, with release 1.5's
-# (tests/cases/release_1_5_outputs.txt). About 15 minutes on 8 threads.
+# (tests/cases/release_1_5_outputs.txt). The rebuild took 206 s and the
+# whole check 215 s at commit 9a68d00; the fault run took 296 s.
 #
 # base-identity-fault applies tests/cases/base_identity_fault.patch to that
 # clone, rebuilds the stages that it touches and passes only when the check
