@@ -556,3 +556,6 @@ FORCE:
 # Own checks: scan flush, four-state reset check, equivalence, equivalence of
 # one-line mutants
 include tools/checks.mk tools/equivalence.mk tools/eco.mk tools/mutant_equivalence.mk
+
+# The base's identity with release 1.5 (scripts/base_identity.py)
+include scripts/base_identity.mk

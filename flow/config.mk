@@ -20,6 +20,11 @@ export BANK_COUNT ?= 8
 # The register block's placement region (flow/floorplan/regions.tcl): the
 # base's band, beside the rows below the east column
 export REGISTER_BLOCK_ROWS ?= band
+# The input stage's placement region (flow/floorplan/regions.tcl): none in
+# the base
+export INPUT_STAGE_ROWS ?= free
+# The sample bus's pins (flow/floorplan/pins.tcl): facing the channels
+export SAMPLE_PINS ?= channels
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = $(BANK_MASTER) RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)

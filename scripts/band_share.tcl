@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
         set band_x2 [expr {min($band_x2, [$box xMin])}]
     }
 }
-if {$banks != 8 || $band_x1 >= $band_x2} {
-    error "band_share: expected 8 banks in two columns, found $banks"
+if {$banks != $::env(BANK_COUNT) || $band_x1 >= $band_x2} {
+    error "band_share: expected $::env(BANK_COUNT) banks in two columns, found $banks"
 }
 
 assign_units

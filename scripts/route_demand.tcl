@@ -339,8 +339,9 @@ foreach inst [dict get $macros_by_master $bank_master] {
     set side [expr {([$box xMin] + [$box xMax]) / 2 < $core_centre_x ? "west" : "east"}]
     lappend boxes($side) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[llength $boxes(west)] != 4 || [llength $boxes(east)] != 4} {
-    fail "expected four banks ($bank_master) in each column, found\
+set per_column [expr {$::env(BANK_COUNT) / 2}]
+if {[llength $boxes(west)] != $per_column || [llength $boxes(east)] != $per_column} {
+    fail "expected $per_column banks ($bank_master) in each column, found\
           [llength $boxes(west)] west and [llength $boxes(east)] east"
 }
 set grid_boxes {}
@@ -389,7 +390,7 @@ array set region_label {
     edge_east       "strip, east column to die edge"
     above_west      "rows above the west column"
     above_east      "rows above the east column"
-    over_banks      "over the eight banks"
+    over_banks      "over the banks"
     over_grid_sram  "over the grid SRAM G"
 }
 

@@ -18,7 +18,8 @@ proc capture_rows_needed {} {
     set scan_master [$db findMaster sg13g2_sdfrbpq_1]
     set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight]}]
     set bank_master [$db findMaster $::env(BANK_MASTER)]
-    set usable_width [expr {[$bank_master getWidth] - 60 * $dbu}]
+    set stage_end [expr {$::env(SAMPLE_PINS) eq "channels" ? 60 * $dbu : 0}]
+    set usable_width [expr {[$bank_master getWidth] - $stage_end}]
     set areas [dict create]
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]

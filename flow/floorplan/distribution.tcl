@@ -582,7 +582,7 @@ foreach inst [$::dist_block getInsts] {
         }
     }
 }
-if {$sram_count != 9 || [dict size $sram_pins] == 0} {
+if {$sram_count != $::env(BANK_COUNT) + 1 || [dict size $sram_pins] == 0} {
     dist_fail "$sram_count SRAMs and [dict size $sram_pins] driven signals into A_DIN and A_BM"
 }
 set port_trees 0

@@ -124,21 +124,41 @@ if {[llength $channels] != $channels_expected} {
 }
 
 # West and east: ray input and results beside the rows under the columns.
-# The sample bus faces the channels, an equal share each, at the same
-# heights on both edges, so that its stages sit in the channels' outer
-# ends and each bit crosses the die straight.
+# SAMPLE_PINS (flow configuration) places the sample bus: "channels" (the
+# base) faces the channels, an equal share each, at the same heights on
+# both edges, so that its stages sit in the channels' outer ends and each
+# bit crosses the die straight; "below_columns" puts it beside the rows
+# under the columns, above the ray and result ports, so that its middle hop
+# runs through those rows.
 lassign $column(west) west_llx west_lly west_urx west_ury
 lassign $column(east) east_llx east_lly east_urx east_ury
-place_on_edge [ports_matching $block {ray_*}] west $side_layer [$core yMin] $west_lly
-place_on_edge [ports_matching $block {res_*}] east $side_layer [$core yMin] $east_lly
 set smp_in [ports_matching $block {smp_in*}]
 set smp_out [ports_matching $block {smp_out*}]
-set share [expr {[llength $smp_in] / [llength $channels]}]
+set below_top [expr {min($west_lly, $east_lly)}]
+switch $::env(SAMPLE_PINS) {
+    channels {
+        set channel_list $channels
+        set ray_top $west_lly
+        set res_top $east_lly
+    }
+    below_columns {
+        set split [expr {[$core yMin] + ($below_top - [$core yMin]) * 2 / 5}]
+        set channel_list [list [list $split [expr {$below_top + 6 * $dbu}]]]
+        set ray_top $split
+        set res_top $split
+    }
+    default {
+        error "pins: SAMPLE_PINS is '$::env(SAMPLE_PINS)', not channels or below_columns"
+    }
+}
+place_on_edge [ports_matching $block {ray_*}] west $side_layer [$core yMin] $ray_top
+place_on_edge [ports_matching $block {res_*}] east $side_layer [$core yMin] $res_top
+set share [expr {[llength $smp_in] / [llength $channel_list]}]
 set channel_margin [expr {6 * $dbu}]
-for {set index 0} {$index < [llength $channels]} {incr index} {
-    lassign [lindex $channels $index] bottom top
+for {set index 0} {$index < [llength $channel_list]} {incr index} {
+    lassign [lindex $channel_list $index] bottom top
     set first [expr {$index * $share}]
-    set last [expr {$index == [llength $channels] - 1 ? "end" : ($index + 1) * $share - 1}]
+    set last [expr {$index == [llength $channel_list] - 1 ? "end" : ($index + 1) * $share - 1}]
     set from [expr {$bottom + $channel_margin}]
     set to [expr {$top - $channel_margin}]
     place_on_edge [lrange $smp_in $first $last] west $side_layer $from $to

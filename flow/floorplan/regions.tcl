@@ -315,7 +315,11 @@ proc box_width {area density height site} {
 # REGISTER_BLOCK_ROWS (flow configuration) is "band" in the base; the
 # four-bank derivative's band holds lane and solver alone, and its
 # register block takes the rows below the east column next to the band,
-# with the AXI slave east of it and the coefficient group east of that.
+# with the AXI slave east of it, the coefficient group east of that, and
+# the output stage at the east end beside the result ports. Its band is
+# 562 um wide (the base's 645 um): in its first placement with the output
+# stage free, the band held 12,400 um2 of it and was 63.4% dense before
+# the clock tree and the repairs.
 set axi_width [box_width [cell_area [dict keys $axil]] $axi_density $strip_height $site_width]
 set regs_width [box_width [cell_area [dict keys $regs]] $regs_density $strip_height $site_width]
 switch $::env(REGISTER_BLOCK_ROWS) {
@@ -332,11 +336,24 @@ switch $::env(REGISTER_BLOCK_ROWS) {
     }
 }
 set axi_urx [expr {$axi_llx + $axi_width}]
+set east_end [expr {[$core xMax] - $port_margin}]
 set boxes [dict create \
     registers [list $regs_box] \
-    axi [list [list $axi_llx $bottom $axi_urx $east_bottom]] \
-    coefficients [list [list $axi_urx $bottom [expr {[$core xMax] - $port_margin}] $east_bottom]]]
+    axi [list [list $axi_llx $bottom $axi_urx $east_bottom]]]
 set members [dict create registers $regs axi $axil coefficients $coefficient]
+if {$::env(REGISTER_BLOCK_ROWS) eq "below_east_column"} {
+    set output [dict create]
+    dict for {inst value} $ports {
+        if {$::unit_of([$inst getName]) eq "output"} {
+            dict set output $inst 1
+        }
+    }
+    set output_llx [expr {$east_end - [box_width [cell_area [dict keys $output]] $axi_density $strip_height $site_width]}]
+    dict set boxes output [list [list $output_llx $bottom $east_end $east_bottom]]
+    dict set members output $output
+    set east_end $output_llx
+}
+dict set boxes coefficients [list [list $axi_urx $bottom $east_end $east_bottom]]
 
 # Capture registers: the registers that take an SRAM's read data
 # straight from its pins, and the clock gates that clock them, in the
@@ -358,7 +375,7 @@ if {![info exists ::capture_rows]} {
 }
 set capture_rows $::capture_rows
 set capture_depth [expr {(1 + $capture_rows) * $row_height}]
-set stage_end [expr {60 * $dbu}]
+set stage_end [expr {$::env(SAMPLE_PINS) eq "channels" ? 60 * $dbu : 0}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -412,6 +429,9 @@ foreach inst [$block getInsts] {
     }
     set name "capture_[lindex [split [plain_name $inst] .] 0]_[lindex [split [plain_name $inst] .] 1]"
     dict set boxes $name [list $capture_box]
+    if {[[$inst getMaster] getName] ne $bank_master} {
+        set grid_capture_box $capture_box
+    }
     dict set members $name $captures
 }
 
@@ -431,6 +451,41 @@ create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core
     [expr {$grid_llx / double($dbu)}] [expr {$columns_bottom / double($dbu)}]] -max_density $west_rows_density
 puts [format "regions: partial blockage %.2f %.2f %.2f %.2f at %d%%" [expr {[$core xMin] / double($dbu)}] \
     [expr {[$core yMin] / double($dbu)}] [expr {$grid_llx / double($dbu)}] [expr {$columns_bottom / double($dbu)}] $west_rows_density]
+
+# Input stage (INPUT_STAGE_ROWS, flow configuration): "free" in the base,
+# whose rows below the west column are G's street and the rows west of G.
+# The four-bank derivative's columns leave 261 um of rows below them, and
+# its first placement (free input stage) put 17,600 um2 of the lane and
+# 11,900 um2 of the solver there, in the 36-row street above G, 9.2% of
+# their area outside the band. There the input stage has a region of its
+# own over those rows (west of G, and above G's capture rows), less the
+# port rows along the west edge, so that it keeps them and the lane and
+# solver stay in the band.
+switch $::env(INPUT_STAGE_ROWS) {
+    free {}
+    below_west_column {
+        lassign $grid_capture_box grid_x1 grid_y1 grid_x2 grid_y2
+        set input [dict create]
+        set captured [dict create]
+        dict for {name group} $members {
+            if {[string match capture_* $name]} {
+                set captured [dict merge $captured $group]
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] && $::unit_of([$inst getName]) eq "input" && ![dict exists $captured $inst]} {
+                dict set input $inst 1
+            }
+        }
+        dict set boxes input [list \
+            [list [expr {[$core xMin] + $port_margin}] [$core yMin] $grid_x1 $columns_bottom] \
+            [list $grid_x1 $grid_y2 $band_llx $columns_bottom]]
+        dict set members input $input
+    }
+    default {
+        error "regions: INPUT_STAGE_ROWS is '$::env(INPUT_STAGE_ROWS)', not free or below_west_column"
+    }
+}
 
 # Members at most this dense in their boxes before repair: the band's
 # limit, which scripts/utilization.tcl checks on the finished layout

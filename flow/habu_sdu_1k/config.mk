@@ -5,6 +5,13 @@
 export BANK_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
 export BANK_COUNT = 4
 export REGISTER_BLOCK_ROWS = below_east_column
+export INPUT_STAGE_ROWS = below_west_column
+# The sample bus's pins beside the rows under the columns: with them facing
+# the channels, as in the base, global route left 335 tracks of overflow
+# after its last repair, all in the channels, whose held-set buses are
+# twice the base's; beside the rows under the columns it left 2
+# (runs/036_habu_sdu_1k_first_pass.rst)
+export SAMPLE_PINS = below_columns
 
 include flow/config.mk
 

@@ -89,7 +89,8 @@ set keepout_x [expr {5 * $site_width}]
 set keepout_y [expr {$dbu}]
 cut_rows -halo_width_x [to_um $keepout_x] -halo_width_y [to_um $keepout_y]
 
-set stage_end [expr {60 * $dbu}]
+# (the outer end only where the sample bus's pins face the channel)
+set stage_end [expr {$::env(SAMPLE_PINS) eq "channels" ? 60 * $dbu : 0}]
 set open [expr {(1 + $::capture_rows) * $row_height}]
 foreach column_x [list $west_x $east_x] {
     set middle_x1 [expr {$column_x == $west_x ? $column_x + $stage_end : $column_x}]
