@@ -365,22 +365,27 @@ stage16-proof-fault:
 # band is the placed one (the finished layout is held to 50-54%)
 PLACED_BAND := 44 54
 floorplan-check: $(RESULTS)/3_place.odb
-	DESIGN_FILE=$(RESULTS)/3_place.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
+	DESIGN_FILE=$(RESULTS)/3_place.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=$(FLOW_CONFIG_FILE) \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl
 	DESIGN_FILE=$(RESULTS)/3_place.odb UTILIZATION_BAND="$(PLACED_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
 
-# Continuous integration: model and bench, sign-off's function checks of
-# both grades, the flow through placement with the early sign-off of both
-# grades, the floorplan checks and equivalence of the placed netlist with the
-# RTL
+# Continuous integration: model and bench (both designs), then for the
+# base and for the four-bank derivative: sign-off's function checks of each
+# grade, the flow through placement with the early sign-off of each grade,
+# the floorplan checks and equivalence of the placed netlist with the RTL
 SIGNOFF_JOBS := 8
+.PHONY: ci-design
 ci: test
+	$(MAKE) ci-design
+	$(MAKE) DESIGN=habu_sdu_1k ci-design
+
+ci-design:
 	for grade in $(SIGNOFF_GRADES); do \
-		signoff run signoff/$$grade.toml --only lock,design,bench,coverage,mutants --out build/ci/function_$$grade -j $(SIGNOFF_JOBS) || exit 1; \
+		signoff run signoff/$$grade.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_$$grade -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	$(MAKE) place
 	for grade in $(SIGNOFF_GRADES); do \
-		signoff run signoff/$$grade.toml --early $(RESULTS)/3_place.def --out build/ci/early_$$grade -j $(SIGNOFF_JOBS) || exit 1; \
+		signoff run signoff/$$grade.toml --early $(RESULTS)/3_place.def --out $(BUILD)/ci/early_$$grade -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	$(MAKE) floorplan-check
 	$(MAKE) equivalence
@@ -441,7 +446,7 @@ views-table: views
 FINAL_BAND := 51.5 52.5
 final-checks: $(RESULTS)/6_final.gds eco
 	@failed=""; \
-	DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=flow/config.mk \
+	DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=$(FLOW_CONFIG_FILE) \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
 	DESIGN_FILE=$(RESULTS)/6_final.odb UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl \
 		|| failed="$$failed utilization"; \

@@ -6,28 +6,33 @@ import klayout.db as db
 import klayout.lay as lay
 
 SRAM_MASTER = re.compile(r"^RM_IHPSG13_")
-BANK_NAME = re.compile(r"^u_bankrd_(\d+)\.u_sram_(\d+)\.")
+# Banks: the base's u_bankrd_P.u_sram_S (B0 to B7, bank 2P+S), the four-bank
+# derivative's u_bankrd_Q.u_sram (B0 to B3)
+BANK_NAME = re.compile(r"^u_bankrd_(\d+)\.u_sram(?:_(\d+))?\.")
 GRID_NAME = re.compile(r"^u_input\.u_grid_sram\.")
-SRAM_LABELS = sorted([f"B{index}" for index in range(8)] + ["G"])
 
 
 def sram_labels(components):
-    """Label B0 to B7 or G of each SRAM instance; raises ValueError on any other SRAM
-    or where the nine are not all there."""
+    """Label B0 to B7 (the base) or B0 to B3 (the derivative) or G of each SRAM
+    instance; raises ValueError on any other SRAM or where one set is not all
+    there."""
     labels = {}
     for name, (master, *_) in components.items():
         if not SRAM_MASTER.match(master):
             continue
         plain = name.replace("\\", "")
         bank = BANK_NAME.match(plain)
-        if bank:
+        if bank and bank.group(2) is not None:
             labels[name] = f"B{2 * int(bank.group(1)) + int(bank.group(2))}"
+        elif bank:
+            labels[name] = f"B{int(bank.group(1))}"
         elif GRID_NAME.match(plain):
             labels[name] = "G"
         else:
             raise ValueError(f"SRAM {plain} has no label")
-    if sorted(labels.values()) != SRAM_LABELS:
-        raise ValueError(f"expected SRAMs B0 to B7 and G, found {sorted(labels.values())}")
+    found = sorted(labels.values())
+    if found not in (sorted([f"B{index}" for index in range(count)] + ["G"]) for count in (8, 4)):
+        raise ValueError(f"expected SRAMs B0 to B7 and G, or B0 to B3 and G, found {found}")
     return labels
 
 
