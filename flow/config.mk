@@ -25,6 +25,13 @@ export REGISTER_BLOCK_ROWS ?= band
 export INPUT_STAGE_ROWS ?= free
 # The sample bus's pins (flow/floorplan/pins.tcl): facing the channels
 export SAMPLE_PINS ?= channels
+# The height of the clock tree's column buffers (flow/clock/clock_top.tcl):
+# the root's
+export CLOCK_TOP_COLUMN_Y ?= root
+# and their distance from the column's inner edge, in um, inside the band
+export CLOCK_TOP_COLUMN_INSET ?= 10
+# and the place of the column regions' buffers
+export CLOCK_TOP_COLUMN_REGION_X ?= centre
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = $(BANK_MASTER) RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)

@@ -156,31 +156,67 @@ set root [insert_buffer -buffer_cell $top_cell -net clk_core \
 set_dont_touch $root
 puts [format "clock_top: root %s at (%.0f %.0f)" [get_full_name $root] [top_um $root_x] [top_um $root_y]]
 
-# Level 2: the west column, the band and the east column, each at the
-# root's height, the columns' buffers at their inner edges
-set group_x [dict create west [expr {$::top_west_edge + 10 * $dbu}] band $root_x east [expr {$::top_east_edge - 10 * $dbu}]]
+# Level 2: the west column, the band and the east column, the columns'
+# buffers at their inner edges. CLOCK_TOP_COLUMN_Y (flow configuration)
+# gives their height: "root" (the base) at the root's; "regions" at the
+# mean height of the column's level-3 buffers. The four-bank derivative's
+# column has two regions, its channel at 673 um and its street at about
+# 150 um, 390 um below the root; with the column's buffer at the root's
+# height the east one's net was routed to 2,150 um and both level-3
+# buffers on it saw 0.200 ns of slew at the slow corner.
+set inset [expr {round($::env(CLOCK_TOP_COLUMN_INSET) * $dbu)}]
+set group_x [dict create west [expr {$::top_west_edge + $inset}] band $root_x east [expr {$::top_east_edge - $inset}]]
 foreach group {west band east} {
     set pins {}
+    set centres {}
     foreach region [array names region_pins] {
         if {[string match ${group}_* $region]} {
             lappend pins {*}$region_pins($region)
+            lappend centres [expr {[tcl::mathop::+ {*}$region_y($region)] / double($region_registers($region))}]
         }
     }
     if {![llength $pins]} {
         error "clock_top: no clock sink in the $group group"
     }
     set x [dict get $group_x $group]
+    set y $root_y
+    switch $::env(CLOCK_TOP_COLUMN_Y) {
+        root {}
+        regions {
+            if {$group ne "band"} {
+                set y [expr {round([tcl::mathop::+ {*}$centres] / [llength $centres])}]
+            }
+        }
+        default {
+            error "clock_top: CLOCK_TOP_COLUMN_Y is '$::env(CLOCK_TOP_COLUMN_Y)', not root or regions"
+        }
+    }
     set buffer [insert_buffer -buffer_cell $top_cell -load_pins [get_pins $pins] \
-        -location [list [top_um $x] [top_um $root_y]] -buffer_name clk_core_$group -net_name clk_core_$group]
+        -location [list [top_um $x] [top_um $y]] -buffer_name clk_core_$group -net_name clk_core_$group]
     set_dont_touch $buffer
-    puts [format "clock_top: %-13s %4d sinks, buffer at (%.0f %.0f)" $group [llength $pins] [top_um $x] [top_um $root_y]]
+    puts [format "clock_top: %-13s %4d sinks, buffer at (%.0f %.0f)" $group [llength $pins] [top_um $x] [top_um $y]]
 }
 
-# Level 3: a buffer per region at the centre of its registers
+# Level 3: a buffer per region at the centre of its registers.
+# CLOCK_TOP_COLUMN_REGION_X (flow configuration): "centre" (the base), or
+# "outer" for the column regions' buffers halfway between that centre and
+# the column's outer core edge
 foreach region [lsort [array names region_pins]] {
     set count $region_registers($region)
     set x [expr {[tcl::mathop::+ {*}$region_x($region)] / $count}]
     set y [expr {[tcl::mathop::+ {*}$region_y($region)] / $count}]
+    if {![string match band_* $region]} {
+        switch $::env(CLOCK_TOP_COLUMN_REGION_X) {
+            centre {}
+            outer {
+                set edge [expr {[string match west_* $region] ? [$core xMin] : [$core xMax]}]
+                set x [expr {($x + $edge) / 2}]
+            }
+            default {
+                error "clock_top: CLOCK_TOP_COLUMN_REGION_X is '$::env(CLOCK_TOP_COLUMN_REGION_X)', not centre or outer"
+            }
+        }
+    }
     set buffer [insert_buffer -buffer_cell $top_cell -load_pins [get_pins $region_pins($region)] \
         -location [list [top_um $x] [top_um $y]] -buffer_name clk_core_$region -net_name clk_core_$region]
     set_dont_touch $buffer

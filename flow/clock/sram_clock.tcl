@@ -120,6 +120,17 @@ proc capture_clock_pins {sram} {
     return $pins
 }
 
+# The nets of the two upper levels that flow/clock/clock_top.tcl places
+# (the root's, and the west column's, band's and east column's) feed a
+# column or the band each and run some 500 um or more: no SRAM taps them.
+# In the four-bank derivative's first layout bank B2 tapped the east
+# column's, whose wire grew to 2,078 um, and the two level-3 buffers on it
+# saw 0.200 and 0.215 ns of slew at the slow corner, over 0.15 ns.
+proc top_trunk {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [regexp {^clk_core_(root|west|band|east)[0-9]*$} [[$driver getInst] getName]]}]
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -188,7 +199,7 @@ foreach entry $::sram_clock_pins {
     # nearest first
     set candidates {}
     foreach net $tree_nets {
-        if {[load_count $net] >= $tree_fanout_limit} {
+        if {[load_count $net] >= $tree_fanout_limit || [top_trunk $net]} {
             continue
         }
         set source [tree_net_source $net]

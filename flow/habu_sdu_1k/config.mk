@@ -12,6 +12,9 @@ export INPUT_STAGE_ROWS = below_west_column
 # twice the base's; beside the rows under the columns it left 2
 # (runs/036_habu_sdu_1k_first_pass.rst)
 export SAMPLE_PINS = below_columns
+# The clock tree's column buffers at the mean height of their two regions
+# (flow/clock/clock_top.tcl)
+export CLOCK_TOP_COLUMN_Y = regions
 
 include flow/config.mk
 
