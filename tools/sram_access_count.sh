@@ -6,19 +6,21 @@
 # +period_ns=PERIOD), and keeps the run's log, whose SRAM_ACCESS lines give
 # each SRAM's reads and writes inside (FROM_NS, TO_NS].
 #
-#   tools/sram_access_count.sh STEPPING PERIOD_NS FROM_NS TO_NS LOG
+#   tools/sram_access_count.sh STEPPING PERIOD_NS FROM_NS TO_NS LOG [DESIGN]
 #
-# STEPPING is a or b (b: make stepping-b-sources first). Fails when the build
-# or the run fails, when the run does not end with BENCH PASS, or when no
-# SRAM_ACCESS line is printed.
+# STEPPING is a or b (b: make stepping-b-sources first). DESIGN (default
+# habu_sdu, the base) picks the design file designs/DESIGN_STEPPING.json, whose
+# files, bench and macros are built; habu_sdu_1k is the four-bank derivative.
+# The build goes beside LOG. Fails when the build or the run fails, when the
+# run does not end with BENCH PASS, or when no SRAM_ACCESS line is printed.
 set -u
 cd "$(dirname "$0")/.."
-if [[ $# -ne 5 ]]; then
-    echo "usage: tools/sram_access_count.sh a|b PERIOD_NS FROM_NS TO_NS LOG" >&2
+if [[ $# -ne 5 && $# -ne 6 ]]; then
+    echo "usage: tools/sram_access_count.sh a|b PERIOD_NS FROM_NS TO_NS LOG [DESIGN]" >&2
     exit 2
 fi
-stepping=$1 period_ns=$2 from_ns=$3 to_ns=$4 log=$5
-design=designs/habu_sdu_$stepping.json
+stepping=$1 period_ns=$2 from_ns=$3 to_ns=$4 log=$5 design_name=${6:-habu_sdu}
+design=designs/${design_name}_$stepping.json
 if [[ ! -f $design ]]; then
     echo "sram_access_count: $design is missing" >&2
     exit 1
@@ -27,16 +29,26 @@ if [[ $stepping == b ]] && ! make -s stepping-b-sources > /dev/null; then
     echo "sram_access_count: make stepping-b-sources failed" >&2
     exit 1
 fi
+# the kit's models of the design file's SRAMs
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-models=(
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-)
+mapfile -t macros < <(python3 -c 'import json,sys; [print(m) for m in json.load(open(sys.argv[1]))["macros"]]' "$design")
+if [[ ${#macros[@]} -eq 0 ]]; then
+    echo "sram_access_count: $design names no macro" >&2
+    exit 1
+fi
+models=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+for macro in "${macros[@]}"; do
+    models+=("$kit/sg13g2_sram/verilog/$macro.v")
+done
+models+=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+for model in "${models[@]}"; do
+    if [[ ! -f $model ]]; then
+        echo "sram_access_count: $model is missing" >&2
+        exit 1
+    fi
+done
 mapfile -t sources < <(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); [print(f) for f in d["files"] + d["bench"]["files"]]' "$design")
-dir=build/power_counts/obj_$stepping
+dir=$(dirname "$log")/obj_$stepping
 mkdir -p "$dir" "$(dirname "$log")"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
         --top habu_sdu_tb -Mdir "$dir" -o sim "${sources[@]}" tb/power/sram_access_count.sv "${models[@]}" \
