@@ -493,7 +493,7 @@ POWER_CSV ?= runs/power.csv
 POWER_SIGNOFF_PREFIX ?= $(BUILD)/signoff/
 .PHONY: handoff-power
 handoff-power:
-	@set -e; for config in $(POWER_CONFIGS); do \
+	@set -eo pipefail; for config in $(POWER_CONFIGS); do \
 		folder=$(POWER_SIGNOFF_PREFIX)$$config; \
 		for file in report.json activity/run.log activity/run.log.cmd; do \
 			[ -f $$folder/$$file ] || { echo "handoff-power: $$folder/$$file is missing"; exit 1; }; \
@@ -502,26 +502,34 @@ handoff-power:
 		to=$$(sed -n 's/^FIGURE traffic_end_ns //p' $$folder/activity/run.log); \
 		period=$$(grep -o '+period_ns=[0-9.]*' $$folder/activity/run.log.cmd | cut -d= -f2); \
 		[ -n "$$from" ] && [ -n "$$to" ] && [ -n "$$period" ] || { echo "handoff-power: no window or period in $$folder/activity"; exit 1; }; \
-		tools/sram_access_count.sh $${config##*-} $$period $$from $$to $(BUILD)/power_counts/$$config.log > /dev/null; \
+		tools/sram_access_count.sh $${config##*-} $$period $$from $$to $(BUILD)/power_counts/$$config.log $(DESIGN) > /dev/null; \
 		python3 scripts/check_priced_terms.py $$folder $(BUILD)/power_counts/priced_check_$$config | tail -n 2; \
 		python3 scripts/handoff_power.py --name $$config --release $(POWER_RELEASE) --signoff $$folder \
 			--counts $(BUILD)/power_counts/$$config.log --csv $(POWER_CSV) > $(BUILD)/power_counts/$$config.txt; \
 		grep '^sign-off' $(BUILD)/power_counts/$$config.txt | sed "s/^/$$config: /"; \
 	done
 
-# The hand-off power script on a bad input: the counts of habu_sdu-a's last
-# handoff-power run with one read fewer on bank B0 must make it stop
+# The hand-off power script on a bad input: the counts of the first
+# configuration's last handoff-power run (habu_sdu-a, habu_sdu_1k-a) with one
+# read fewer on bank B0 must make it stop
+FAULT_CONFIG := $(firstword $(POWER_CONFIGS))
+FAULT_BANK := $(if $(filter habu_sdu,$(DESIGN)),u_bankrd_0.u_sram_0,u_bankrd_0.u_sram)
 .PHONY: handoff-power-fault
 handoff-power-fault:
-	@[ -f $(BUILD)/power_counts/habu_sdu-a.log ] || { echo "handoff-power-fault: run make handoff-power first"; exit 1; }
+	@[ -f $(BUILD)/power_counts/$(FAULT_CONFIG).log ] || { echo "handoff-power-fault: run make handoff-power first"; exit 1; }
 	@mkdir -p $(BUILD)/power_counts/fault
-	sed '/u_bankrd_0.u_sram_0/s/ reads \([0-9]*\) / reads X\1 /' $(BUILD)/power_counts/habu_sdu-a.log \
+	sed '/$(FAULT_BANK)\.u_access_count /s/ reads \([0-9]*\) / reads X\1 /' $(BUILD)/power_counts/$(FAULT_CONFIG).log \
 		| awk '{ if (match($$0, / reads X[0-9]+ /)) { n = substr($$0, RSTART + 8, RLENGTH - 9); sub(/ reads X[0-9]+ /, " reads " n - 1 " ") } print }' \
-		> $(BUILD)/power_counts/fault/habu_sdu-a.log
-	@if python3 scripts/handoff_power.py --name habu_sdu-a --release fault --signoff $(POWER_SIGNOFF_PREFIX)habu_sdu-a \
-		--counts $(BUILD)/power_counts/fault/habu_sdu-a.log --csv $(BUILD)/power_counts/fault/power.csv; then \
+		> $(BUILD)/power_counts/fault/$(FAULT_CONFIG).log
+	@if python3 scripts/handoff_power.py --name $(FAULT_CONFIG) --release fault --signoff $(POWER_SIGNOFF_PREFIX)$(FAULT_CONFIG) \
+		--counts $(BUILD)/power_counts/fault/$(FAULT_CONFIG).log --csv $(BUILD)/power_counts/fault/power.csv \
+		2> $(BUILD)/power_counts/fault/stop.txt; then \
 		echo "handoff-power-fault: FAIL, the script accepted a count one read short"; exit 1; \
-	else echo "handoff-power-fault: PASS, the script stopped on a count one read short"; fi
+	elif grep -q '$(FAULT_BANK)\.u_macro: [0-9]* counted cycles with A_REN' $(BUILD)/power_counts/fault/stop.txt; then \
+		cat $(BUILD)/power_counts/fault/stop.txt; \
+		echo "handoff-power-fault: PASS, the script stopped on a count one read short"; \
+	else cat $(BUILD)/power_counts/fault/stop.txt; \
+		echo "handoff-power-fault: FAIL, the script stopped for another reason"; exit 1; fi
 
 # The two-lane build (NUM_LANES = 2), synthesized and placed in a flow
 # variant of its own, to show that the top still builds and places with two

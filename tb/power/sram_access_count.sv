@@ -1,12 +1,16 @@
 // SRAM access counter for the hand-off power figure (scripts/handoff_power.py).
-// Bound into both SRAM wrappers, it counts, at each rising clock edge inside
+// Bound into the SRAM wrappers, it counts, at each rising clock edge inside
 // the window (from_ns, to_ns], the accesses that the macro takes by the
 // classes of its Liberty's clock-pin power: reads (A_MEN & !A_WEN & A_REN),
 // writes (A_MEN & A_WEN & !A_REN) and writes with the read enable also set
 // (A_MEN & A_WEN & A_REN), and prints them with the instance's path when
 // the run ends. A pin that is not 0 or 1 at a counted edge is an error. The window comes
 // from the plusargs +count_from_ns= and +count_to_ns=; a run without both
-// stops with an error. Not part of the bench that sign-off runs.
+// stops with an error. Not part of the bench that sign-off runs. The base
+// has the 512x64 and 256x32 wrappers, the four-bank derivative the 1024x64
+// and 256x32 ones; a bind into a wrapper that the build lacks adds nothing,
+// and scripts/handoff_power.py stops when the counted SRAMs differ from the
+// layout's.
 
 module sram_access_count (
     input logic clk,
@@ -62,6 +66,13 @@ module sram_access_count (
 endmodule
 
 bind sdu_sram_512x64 sram_access_count u_access_count (
+    .clk          (clk),
+    .enable       (enable),
+    .write_enable (write_enable),
+    .read_enable  (read_enable)
+);
+
+bind sdu_sram_1024x64 sram_access_count u_access_count (
     .clk          (clk),
     .enable       (enable),
     .write_enable (write_enable),
