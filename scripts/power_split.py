@@ -12,7 +12,8 @@ netlist and the LEFs its cells' pin directions. Prints five tables: units,
 register groups, clock tree levels and branches, SRAMs, and the clock gates
 of CANDIDATES with their expected savings. --split-only leaves out the last
 table, which fits the ungated registers' energy and needs enough of them of
-each cell (a layout with the planned gates in place has too few).
+each cell that the solver's gated registers and the candidates' registers
+use (a layout with the planned gates in place has too few).
 
 Registers and named cells go to a unit by name (u_lane_0. is lane), and each
 register to the first group of GROUPS that its name matches. A combinational
@@ -94,7 +95,9 @@ NOT_DATA = {"CLK", "SCD", "SCE", "RESET_B", "SET_B", "A_CLK"}
 # Clock gates to plan: name, register groups, new gates, new registers (an
 # enable that must be delayed a cycle), and the enable: the sum (or, with
 # 'max', the largest) of pin figures from the activity, each a duty ('duty'),
-# changes per cycle ('rate') or rising edges per cycle ('rise').
+# changes per cycle ('rate') or rising edges per cycle ('rise'). 'banks' is
+# one for each bank SRAM of the netlist (u_bankrd_*: eight 512x64 in the base,
+# four 1024x64 in the four-bank derivative), and 'bank reads' their A_REN.
 CANDIDATES = [
     ("u_regs mu_w", ["regs/coefficients mu_w"], 16, 0, "sum", [("u_regs.mu_w_write_strobe.Q", "duty")]),
     ("u_regs mu_i", ["regs/coefficients mu_i"], 16, 0, "sum", [("u_regs.mu_i_write_strobe.Q", "duty")]),
@@ -104,8 +107,7 @@ CANDIDATES = [
      [("u_regs.water_max_write_strobe.Q", "duty"), ("u_regs.iodine_max_write_strobe.Q", "duty")]),
     ("u_regs access, read value", ["regs/access, sequencer", "regs/read value, response"], 2, 0, "sum",
      [("u_regs.access_active.Q", "duty"), ("u_regs.access_active.Q", "rise")]),
-    ("bank capture registers", ["bankrd/capture registers"], 8, 8, "max",
-     [(f"u_bankrd_{p}.u_sram_{s}.u_macro.A_REN", "duty") for p in range(4) for s in range(2)]),
+    ("bank capture registers", ["bankrd/capture registers"], "banks", "banks", "max", "bank reads"),
     ("result FIFO head, entries", ["output/FIFO head", "output/FIFO body entries"], 3, 0, "sum",
      [("u_regs.result_count[0].Q", "rate")]),
     ("AXI slave registers", ["axil/holding registers", "axil/request registers", "axil/response registers"], 5, 0,
@@ -575,13 +577,38 @@ def main(argv):
         my = sum(y for _x, y in points) / max(len(points), 1)
         spread = sum((x - mx) ** 2 for x, _y in points)
         if len(points) < 10 or spread == 0:
-            raise InputError(f"{cell}: {len(points)} ungated registers, too few to fit their energy")
+            print(f"  {cell}: {len(points)} registers, too few to fit; no register that needs a fit may be of it")
+            continue
         b = sum((x - mx) * (y - my) for x, y in points) / spread
         rms = (sum((y - my - b * (x - mx)) ** 2 for x, y in points) / len(points)) ** 0.5
         fit[cell] = (my - b * mx, b)
         print(f"  {cell}: {len(points)} registers, a {1e15 * (my - b * mx):.1f} fJ, b {1e15 * b:.1f} fJ, "
               f"rms of the rest {1e15 * rms:.1f} fJ")
+    def fitted(regs):
+        for i in regs:
+            if instances[i][0] not in fit:
+                raise InputError(f"{names[i]}: its cell {instances[i][0]} has too few ungated registers "
+                                 f"to fit their energy")
+        return regs
+
+    banks = sorted(names[i] for i in range(len(names)) if kind[i] == "macro" and re.match(r"u_bankrd_\d+\.", names[i]))
+    if not banks:
+        raise InputError("no bank SRAM (u_bankrd_*) in the netlist")
+    candidates = []
+    for label, keys, count, extra, how, sources in CANDIDATES:
+        count = len(banks) if count == "banks" else count
+        extra = len(banks) if extra == "banks" else extra
+        if sources == "bank reads":
+            sources = [(f"{bank}.A_REN", "duty") for bank in banks]
+        candidates.append((label, keys, count, extra, how, sources))
+    # the fit's check on the solver's gated registers, on those of a fitted cell
     solver = [i for i in stats["solver/stage registers"]["regs"] if sink[i][2] is not None]
+    unfitted = [i for i in solver if instances[i][0] not in fit]
+    if unfitted:
+        print(f"solver's gated stage registers of a cell without a fit, left out of the check: {len(unfitted)}")
+        solver = [i for i in solver if instances[i][0] in fit]
+    if not solver:
+        raise InputError("no solver register of a fitted cell to check the fit on")
     clocked = [act(f"{names[i]}.CLK")[0] / roots[sink[i][0]] for i in solver]
     model = sum(f_of[sink[i][0]] * fit[instances[i][0]][0] * c + fit[instances[i][0]][1] * act(f"{names[i]}.D")[0]
                 for i, c in zip(solver, clocked))
@@ -599,7 +626,7 @@ def main(argv):
     print(f"\n{'candidate':26} {'regs':>4} {'enable':>7} {'regs clk':>8} {'saved':>6} {'leaves':>6} {'saved':>6} "
           f"{'gates':>5} {'regs':>4} {'cost':>5} {'saved mW':>8}")
     planned, total_saved = {}, 0.0
-    for label, keys, count, extra, how, sources in CANDIDATES:
+    for label, keys, count, extra, how, sources in candidates:
         figures = []
         for pin, what in sources:
             inst, pin_name = pin.rsplit(".", 1)
@@ -608,7 +635,7 @@ def main(argv):
             f = f_of[sink[where[inst]][0]]
             figures.append(duty if what == "duty" else density / f if what == "rate" else density / (2 * f))
         enable = min(1.0, sum(figures) if how == "sum" else max(figures))
-        regs = [i for key in keys for i in stats[key]["regs"] if sink[i][2] is None]
+        regs = fitted([i for key in keys for i in stats[key]["regs"] if sink[i][2] is None])
         clock_part = 1e3 * sum(max(0.0, power[names[i]][1] - fit[instances[i][0]][1] * act(f"{names[i]}.D")[0])
                                for i in regs)
         leaves = sum(mw(sink[i][3]) / len(sinks_of[sink[i][3]]) for i in regs)
@@ -619,7 +646,7 @@ def main(argv):
         print(f"{label:26} {len(regs):4d} {enable:7.5f} {clock_part:8.3f} {clock_part * (1 - enable):6.3f} "
               f"{leaves:6.3f} {leaves * (1 - enable):6.3f} {count:5d} {extra:4d} {cost:5.3f} {saved:8.3f}")
     print(f"{'all':26} {len(planned):4d} {'':7} {'':8} {'':6} {'':6} {'':6} "
-          f"{sum(c[2] for c in CANDIDATES):5d} {sum(c[3] for c in CANDIDATES):4d} {'':5} {total_saved:8.3f}")
+          f"{sum(c[2] for c in candidates):5d} {sum(c[3] for c in candidates):4d} {'':5} {total_saved:8.3f}")
     # clock cells above the leaves: those that drive planned registers alone, and the share of all
     covered = [c for c in tree if tree[c][2] is None and not sinks_of.get(c) and all(j in planned for j in below[c])]
     share = 0.0
@@ -628,7 +655,7 @@ def main(argv):
         while c is not None:
             share += mw(c) / len(below[c]) * (1 - enable)
             c = tree[c][3]
-    count = sum(c[2] for c in CANDIDATES)
+    count = sum(c[2] for c in candidates)
     share *= 1 - count / len(planned)
     print(f"clock cells above the leaves that drive planned registers alone: {len(covered)}, "
           f"{sum(mw(c) for c in covered):.3f} mW")
