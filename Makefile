@@ -268,10 +268,11 @@ $(FLOW_DIR)/reports/route_demand.txt: $(RESULTS)/5_route.odb scripts/route_deman
 		$(PNR_EXE) -threads 1 -exit scripts/route_demand.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	sed -n '/^Design:/,$$p' $@.log > $@ && sed -n '/^All layers together/,$$p' $@
 
-# Supply feed points for the IR-drop check, from the finished layout; the
-# generated file is committed with the configuration
+# Supply feed points for the IR-drop check, from the finished layout, into
+# signoff/$(DESIGN)_power.toml; the generated file is committed with the
+# configuration
 power_sources: $(RESULTS)/6_final.gds
-	DESIGN_FILE=$(RESULTS)/6_final.odb $(PNR_EXE) -exit scripts/power_sources.tcl
+	DESIGN_FILE=$(RESULTS)/6_final.odb OUTPUT_FILE=signoff/$(DESIGN)_power.toml $(PNR_EXE) -exit scripts/power_sources.tcl
 
 # The kit's own DRC decks on the base GDS, beside sign-off's: metal density
 # (no fill is drawn in the block) and the whole deck with its extra rules,
