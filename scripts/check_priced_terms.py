@@ -7,7 +7,8 @@ sign-off's own power engine.
 Sign-off's power run (SIGNOFF_DIR/power/power.tcl) is repeated in OpenROAD
 with the same netlist, parasitics and activity, but with copies of the
 SRAMs' Liberty in which the read and write groups of A_CLK (A_MEN with
-A_WEN or A_REN set) have zero energy. Each SRAM's internal power drops by
+A_WEN or A_REN set) have zero energy; each Liberty must be the typical
+corner's, with one group for each class (handoff_power.class_energies). Each SRAM's internal power drops by
 exactly what sign-off priced those groups at; the script prints that drop
 beside handoff_power.py's formula (energy x clock density / 2 x product of
 the duties) and fails when any SRAM differs by more than 0.5%.
@@ -44,6 +45,9 @@ def main():
             continue
         path = os.path.join(power, entry)
         cell, groups = handoff_power.clock_pin_groups(path)
+        library, energies = handoff_power.class_energies(path, groups)
+        print(f"{cell} ({library}): read {energies['reads']:.4f} pJ, write {energies['writes']:.4f} pJ, "
+              f"write with read enable {energies['read_writes']:.4f} pJ")
         lines = handoff_power.read_text(path).split("\n")
         zeroed = 0
         for line, when, rise, fall, rise_line, fall_line in groups:

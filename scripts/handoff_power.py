@@ -20,12 +20,23 @@ The hand-off figure is
 
 Read and write groups are those whose condition has A_MEN and one of
 A_WEN, A_REN set; the others (idle clock, the input pins' energy) stay in.
-The counted accesses are checked against sign-off's own activity: the cycles
-with A_REN (A_WEN) high, from its duty, must equal the counted reads (writes)
-within one cycle and 0.1%.
+Each macro's Liberty must be the typical corner's and have exactly one such
+group for each counted class (read, write, write with read enable); the
+script prints the energies that it priced each class at.
+
+The counted accesses are checked against sign-off's own activity. The
+counted clock edges must lie within two (or 0.05%) of the window over the
+period and within one of the edges that sign-off's A_CLK density gives. The cycles with
+A_REN (A_WEN) high, its duty times the counted edges, must equal the counted
+reads (writes) within half a cycle, so a count one access short or over
+stops the script. The duty is taken over the counted edges rather than the
+window over the nominal period, since the bench's clock runs at the period
+rounded to its time step (8.334 ns for 8.333 ns), and the nominal period
+would add about 0.1 cycles in 1,000 to every figure.
 
 The script stops with a message on a missing input, an unparsed line, a
-power check that did not pass or ran without a window, or a mismatch. It
+power check that did not pass or ran without a window, a Liberty of another
+corner or without a group for a counted class, or a mismatch. It
 replaces the row (NAME, R) in the CSV, keeps the other rows, and prints the
 per-SRAM table and the Liberty lines that it used.
 """
@@ -153,6 +164,32 @@ def clock_pin_groups(path):
     return cell, groups
 
 
+def class_energies(path, groups):
+    """Energy (pJ, rise and fall together) of each counted class in a macro's
+    A_CLK groups; stops unless the Liberty is the typical corner's and each
+    class has exactly one group"""
+    library = None
+    for line in read_text(path).split("\n"):
+        found = re.match(r"\s*library\s*\(\s*(\w+)\s*\)", line)
+        if found:
+            library = found.group(1)
+            break
+    if library is None or "_typ_" not in library:
+        stop(f"{path}: library {library} is not the typical corner's")
+    energies = {}
+    for line, when, rise, fall, _rise_line, _fall_line in groups:
+        polarity = literals(when, path, line)
+        for name, access in CLASSES.items():
+            if polarity == access:
+                if name in energies:
+                    stop(f"{path}:{line}: a second A_CLK group for the {name} class")
+                energies[name] = rise + fall
+    missing = [name for name in CLASSES if name not in energies]
+    if missing:
+        stop(f"{path}: no A_CLK group for {', '.join(missing)}")
+    return library, energies
+
+
 def literals(when, path, line):
     """(A_MEN, A_WEN, A_REN) of a conjunction of literals, None for a pin not named"""
     terms = [term.strip() for term in when.split("&")]
@@ -255,6 +292,8 @@ def main():
     for cell in set(instances.values()):
         if cell not in libraries:
             stop(f"no Liberty of {cell} among sign-off's power libraries")
+    energies = {cell: class_energies(path, groups) for cell, (path, groups) in libraries.items()
+                if cell in instances.values()}
     activity = activities(args.signoff, instances)
     if set(counts) != set(instances):
         stop(f"counted SRAMs {sorted(counts)} differ from sign-off's {sorted(instances)}")
@@ -263,6 +302,10 @@ def main():
     counted_total = 0.0
     used_lines = set()
     print(f"{args.name}: window {start} to {end} ns ({window_s * 1e9:.1f} ns), period {period} ns")
+    for cell in sorted(energies):
+        library, energy = energies[cell]
+        print(f"{cell} ({library}): read {energy['reads']:.4f} pJ, write {energy['writes']:.4f} pJ, "
+              f"write with read enable {energy['read_writes']:.4f} pJ")
     print(f"{'instance':34} {'edges':>6} {'reads':>6} {'writes':>6} {'priced_mw':>10} {'counted_mw':>10}")
     for inst in sorted(instances):
         cell = instances[inst]
@@ -271,14 +314,17 @@ def main():
         duty = {pin: activity[(inst, pin)][1] for pin in ("A_MEN", "A_WEN", "A_REN")}
         count = counts[inst]
         cycles = window_s * 1e9 / period
-        if abs(count["edges"] - cycles) > 2:
+        if abs(count["edges"] - cycles) > max(2.0, 0.0005 * cycles):
             stop(f"{inst}: {count['edges']} counted clock edges against {cycles:.1f} cycles in the window")
+        edges = clk_density * window_s / 2
+        if abs(count["edges"] - edges) > 1:
+            stop(f"{inst}: {count['edges']} counted clock edges against {edges:.1f} from sign-off's A_CLK density")
         # the counts against sign-off's duties: cycles with A_REN (A_WEN) high
         for pin, counted in (("A_REN", count["reads"] + count["read_writes"]),
                              ("A_WEN", count["writes"] + count["read_writes"])):
-            from_duty = duty[pin] * cycles
-            if abs(from_duty - counted) > max(1.0, 0.001 * counted):
-                stop(f"{inst}: {counted} counted cycles with {pin} against {from_duty:.1f} from sign-off's duty")
+            from_duty = duty[pin] * count["edges"]
+            if abs(from_duty - counted) > 0.5:
+                stop(f"{inst}: {counted} counted cycles with {pin} against {from_duty:.2f} from sign-off's duty")
         priced = 0.0
         counted_w = 0.0
         for line, when, rise, fall, rise_line, fall_line in groups:
