@@ -2197,3 +2197,300 @@ outline was resized.
 On the layouts of commit 33a0140 sign-off's figures counted one cell as
 removed, the old stepping tie-low, which had dropped out of the netlist with
 its last load. That is why the tie-low now keeps a load.
+
+
+Four-bank derivative habu_sdu_1k
+================================
+
+Release 1.6 adds a second product built from the same source, the four-bank
+derivative ``habu_sdu_1k``. Its eight 512x64 spectrum banks become four
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` banks with a 10-bit address. It departs
+from the requirements in its memory set alone: it has five SRAMs (four
+1024x64 banks and the grid G) where the requirements name nine (eight 512x64
+banks and G). The released block, which meets the requirements, stays as it
+is, and everything in the sections above describes it. Function, ports,
+register map (``ID`` included), schedule, latency, scan, clocks, modes and
+stepping B's change are the released block's, and the locked testbench runs
+on the derivative unchanged. The derivative is built at the 120 MHz grade
+only, because a 1024x64 read takes longer than the 140 MHz grade's period
+(`SRAM timing of the 1024x64 bank`_).
+
+The derivative has files of its own where the base's would change:
+``rtl/habu_sdu_1k/`` holds its top (a copy of ``rtl/habu_sdu.sv`` whose bank
+instances and held-set check name the new banks), ``sdu_bankrd_1k`` and the
+SRAM wrapper ``sdu_sram_1024x64``. ``designs/habu_sdu_1k_a.json`` and
+``_b.json`` name its sources, and ``signoff/habu_sdu_1k.toml`` signs it off
+against ``signoff/habu_sdu_1k.limits.toml``. Every other RTL file is shared
+with the base, and stepping B's patch (``eco/stepping_b.patch``) touches only
+shared files, so stepping B of the derivative takes the patched copy in
+``build/stepping_b/src`` together with ``rtl/habu_sdu_1k/``.
+
+Bank contents
+-------------
+
+Bank *q* (0 to 3, ``u_bankrd_q.u_sram``) takes the place of the base's bank
+pair *q*, that is banks 2\ *q* and 2\ *q* + 1. The pair's bank side becomes
+address bit 0 (*h*), so the address is {``channel[8:0]``, *h*}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 42
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - bank 0 to 3
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 4
+     - bank *q* holds bins 4\ *q* to 4\ *q* + 3 of every channel. *h* = 0
+       holds bins 4\ *q* and 4\ *q* + 1 (the base's bank 2\ *q*), *h* = 1
+       holds bins 4\ *q* + 2 and 4\ *q* + 3 (the base's bank 2\ *q* + 1)
+   * - G
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - start estimates, as in the base
+
+A word has the base's layout, {:math:`w_B` of the odd bin, :math:`w_T` of the
+odd bin, :math:`w_B` of the even bin, :math:`w_T` of the even bin}, so the
+base's bank *j* is the word at address {channel, *j* mod 2} of bank *j* / 2.
+
+The AXI view is the base's. The memory window of the base's bank *j* maps to
+bank *j* / 2 at address {index, *j* mod 2}: ``sdu_regs`` still decodes the
+base's bank number ``mem_bank[2:0]``, and bank *q* answers when
+``mem_bank[2:1]`` is *q*, with ``mem_bank[0]`` as *h*. Writes of one 32-bit
+half use the SRAM's bit mask, and a read loads the held set of lane 0, slot 0
+on side *h* and returns through lane 0's selects, two cycles after the
+request, as in the base. Accesses are refused with SLVERR while the engine
+is enabled or busy, as in the base.
+
+Read cycles
+-----------
+
+Bank *q* is read at the base's times of banks 2\ *q* and 2\ *q* + 1, so the
+lane, its requests and the schedule are unchanged: in the first window of a
+ray, side 0 in cycle 16\ *s* + 4\ *q* + 2 and side 1 in cycle
+16\ *s* + 4\ *q* + 4 (slot *s*, phase *lw*). Both reads take the slot's
+channel. That is 8 reads a ray, as in the base, and no read cycle is added,
+so the latency stays at 105 cycles at most. The base's bank-read table
+(`Bank reads`_) holds with bank *j* read as side *j* mod 2 of bank *j* / 2.
+
+Bank 3's second read, which is the base's bank 7, falls in cycle
+16\ *s* + 16, the first cycle of the other slot's window. As in the base, it
+names slot *s*, because ``bank_slot`` is registered with ``bank_read`` from
+the slot whose window issued it, and it loads the set of slot *s* on side 1.
+
+With two lanes, lane 1 runs 8 cycles behind lane 0. The table gives the
+cycles of ``win`` in which each lane's requests to a bank are valid, when
+both slots of both lanes start a ray.
+
+.. list-table:: Read requests by bank (``win``, modulo 32; side 0, side 1)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Bank
+     - lane 0, slot A
+     - lane 0, slot B
+     - lane 1, slot A
+     - lane 1, slot B
+   * - 0
+     - 2, 4
+     - 18, 20
+     - 10, 12
+     - 26, 28
+   * - 1
+     - 6, 8
+     - 22, 24
+     - 14, 16
+     - 30, 0
+   * - 2
+     - 10, 12
+     - 26, 28
+     - 18, 20
+     - 2, 4
+   * - 3
+     - 14, 16
+     - 30, 0
+     - 22, 24
+     - 6, 8
+
+With one lane only the first two columns apply. A bank's read cycles are
+distinct modulo 32 and 2 or 6 cycles apart, so one bank is never read twice
+in a cycle, nor on both sides in one. ``sdu_bankrd_1k`` ORs the requests of
+both sides and both lanes into one enable and one address, and asserts in
+simulation that a lane never requests both sides in one cycle, that at most
+one request reaches the SRAM in a cycle, and that no lane request meets a
+memory-port access.
+
+Held sets and selects
+---------------------
+
+The held sets are the base's, with *h* in place of the pair's bank side. At
+each of the 64 read-data bit positions bank *q* has four held registers a
+lane, one for each side and slot, loaded straight from the SRAM pins, and
+one ``sdu_held_select`` (the kit's 4-to-1 multiplexer) between them, selected
+by the bin's side and slot. That is 1,024 held bits a lane, as in the base,
+and 2,048 at two lanes. A set loads in the cycle after a read of its own
+side, lane and slot, through its own clock gate for each half word, and the
+bank returns the half word that the bin names, or zero, one cycle later. The
+generate names (``g_side[h]``, ``g_lane``, ``g_set``, ``g_half``,
+``u_gate``, ``g_weight``, ``g_bit``, ``u_select``) are the base's, so the
+floorplan scripts find the sets and selects by the same patterns. Each
+read-data bit drives four held registers a lane (eight at two lanes) against
+two (four) in the base, and a bank's pin edge has two of the base's banks'
+sets along it.
+
+No capture stage is added between the SRAM and the held sets. The SRAM is
+clocked at the start of cycle 16\ *s* + 2\ *j* + 3 and the held set loads
+its data at the end of that cycle. The bank returns the bin's word in cycle
+16\ *s* + 2\ *j* + 4, and stage 5 of bin 2\ *j* uses it in cycle
+16\ *s* + 2\ *j* + 5. A capture register would load at the end of cycle
+16\ *s* + 2\ *j* + 3 and the held set one cycle later, at the end of cycle
+16\ *s* + 2\ *j* + 4, which is the cycle in which the bank must already
+return bin 2\ *j*'s word from the set. Every read would then have to move
+one cycle earlier, and bank 0's side-0 request of a new ray would be formed
+in cycle 16\ *s*, before the slot's registers take the new ray's channel at
+the end of that cycle. Without a capture stage the schedule is the base's,
+at the cost of the longer read in one cycle (next section).
+
+The top's held-set check (`Bank reads`_) runs on the derivative with each
+bank *j*'s read data taken from bank *j* / 2's one SRAM wrapper. It also
+records the SRAM's address pins with each read and requires every word used
+to have been read at the slot's channel and the bin's side. The bank reads
+of the shadow come from the lanes' ``bank_read`` ports, so a read whose
+address bit 0 is wrong loads the same wrong word into the set and the
+shadow, and only the address check sees it. ``tests/run faults-1k`` runs the
+derivative's bench on three broken copies: slots swapped in the sets
+(``tests/cases/habu_sdu_1k_fault_held_set_slot_swap.patch``), bank 7 (side 1
+of bank 3) never read (``..._bank_unread.patch``) and address bit 0 taken
+from the wrong side (``..._side_swap.patch``). ``tests/run two-lanes-1k``
+adds a copy in which every lane reads at lane 0's channel
+(``tests/cases/habu_sdu_1k_two_lanes_fault_lane_channel.patch``), which
+changes nothing at one lane. The check stops the bench on each, the last two
+through the address check.
+
+``tests/run`` runs the derivative's bench on both steppings in Verilator and
+the four-state simulator, with every run of its design files, and its fault
+set (parts ``verilator-1k``, ``fourstate-1k`` and ``faults-1k``, among the
+default parts), and ``tests/run two-lanes-1k`` runs its two-lane build at
+8.333 ns. On the RTL of commit c69ebd5 every bench run of both steppings
+passed in both simulators and at two lanes (4.980 M rays/s, latency at most
+105 cycles), and every fault copy stopped the bench with its expected
+message. Sign-off's functional checks (``signoff run
+signoff/habu_sdu_1k.toml --only lock,design,bench,coverage,mutants``) pass
+on both steppings with the base's figures: 99.5% of lines and 98.8% of
+branches covered, mutants 27 of 30 and 19 of 20 in control logic on the base
+stepping and 29 of 30 and 20 of 20 on stepping B. The survivors are the
+base's. Three are mutants of the ill-conditioned flag, which no output of
+the base stepping shows. Copies of the derivative's RTL with each of them
+written in by hand stop the white-box bench of ``tests/run`` in its ``ill``
+run (``ungated ill-conditioned flag ... at the stepping gate``), and
+stepping B's bench catches all three in sign-off. The fourth, one clock
+gate's clock inverted, is caught on the base only by the scan flush of the
+layout's netlist, and the derivative has no netlist yet. No synthesis,
+layout or timing of the derivative was run for this section.
+
+SRAM timing of the 1024x64 bank
+-------------------------------
+
+The figures below are read from the kit's Liberty files in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``,
+``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``
+and ``_fast_1p32V_m55C``, interpolated in their tables at a clock slew of 0.14
+to 0.15 ns (the base's SRAM clock branches are built to 0.14 ns, and no
+clock pin may exceed 0.15 ns at the slow corner) and output loads of 0.02 to
+0.064 pF (the largest load the file allows). Clock to data is the ``cell_rise`` and ``cell_fall`` tables of
+``A_DOUT`` related to ``A_CLK`` (template ``SIG2SRAM_delay_template``).
+
+.. list-table:: Clock to data, ``A_CLK`` to ``A_DOUT``
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - 1024x64, rising
+     - 1024x64, falling
+     - 512x64, rising (base)
+   * - slow
+     - 7.38 to 7.47 ns
+     - 7.26 to 7.33 ns
+     - 6.51 to 6.60 ns
+   * - typical
+     - 4.41 to 4.47 ns
+     - 4.34 to 4.39 ns
+     - 3.89 to 3.95 ns
+   * - fast
+     - 2.72 to 2.76 ns
+     - 2.69 to 2.71 ns
+     - 2.40 to 2.44 ns
+
+With the 5% late derate the slow read is 7.74 to 7.84 ns. With 0.25 ns of
+uncertainty that leaves at most 0.24 ns at 8.333 ns for the held register's
+setup before any SRAM clock lead. The scan flop that the held registers
+become (``sg13g2_sdfrbpq_1``) needs 0.32 ns of setup on ``D`` at its
+smallest slews in ``sg13g2_stdcell_slow_1p08V_125C.lib``, so the read closes
+only with the lead of the SRAM clock over the held sets' clock that the base
+already builds (`Clocking`_; 0.559 to 0.669 ns at the slow corner on release
+1.5's base). At 7.142 ns the read alone exceeds the period, so there is no
+140 MHz grade of the derivative.
+
+Setup and hold of the inputs are the ``setup_rising`` and ``hold_rising``
+tables (template ``SIG2SRAM_constraint_template``) at a clock slew of 0.14
+to 0.15 ns and an input slew of 0.03 to 0.2 ns. ``A_DIN`` and ``A_BM`` are
+checked only with ``A_WEN & A_MEN`` (memory-port writes), ``A_ADDR`` with
+``(A_WEN | A_REN) & A_MEN`` and ``A_WEN`` and ``A_REN`` with ``A_MEN``.
+Every entry of these tables is within 7 ps of the 512x64's at all three
+corners.
+
+.. list-table:: Setup and hold of the SRAM inputs (ns)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Pin
+     - setup, slow
+     - setup, typical
+     - setup, fast
+     - hold, slow
+     - hold, typical
+     - hold, fast
+   * - ``A_ADDR``
+     - -0.85 to -0.54
+     - -0.52 to -0.28
+     - -0.33 to -0.13
+     - 0.65 to 0.96
+     - 0.38 to 0.62
+     - 0.24 to 0.44
+   * - ``A_DIN``, ``A_BM``
+     - -0.96 to -0.69
+     - -0.54 to -0.32
+     - -0.31 to -0.13
+     - 0.79 to 1.07
+     - 0.43 to 0.65
+     - 0.23 to 0.42
+   * - ``A_MEN``
+     - 0.21 to 0.50
+     - 0.10 to 0.34
+     - 0.04 to 0.25
+     - 0.32 to 0.49
+     - 0.19 to 0.35
+     - 0.12 to 0.28
+   * - ``A_WEN``
+     - 0.20 to 0.49
+     - 0.09 to 0.34
+     - 0.04 to 0.25
+     - 0.31 to 0.48
+     - 0.19 to 0.35
+     - 0.12 to 0.28
+   * - ``A_REN``
+     - -0.18 to 0.18
+     - -0.14 to 0.15
+     - -0.10 to 0.13
+     - 0.35 to 0.52
+     - 0.20 to 0.37
+     - 0.12 to 0.29
+
+A read costs 91.83 pJ at the typical corner, the ``rise_power`` of
+``A_CLK``'s ``internal_power`` group with ``when : "A_MEN & !A_WEN & A_REN"``
+in ``RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib``, against 68.90 pJ
+for the 512x64 (a write: 110.92 against 80.02 pJ). With 8 reads a ray at the
+bench's 2.496 M rays/s that is about 0.46 mW more than the base's bank reads.
+These figures are the Liberty's, not measured on a layout of the derivative.
