@@ -199,8 +199,8 @@ foreach group {west band east} {
 
 # Level 3: a buffer per region at the centre of its registers.
 # CLOCK_TOP_COLUMN_REGION_X (flow configuration): "centre" (the base), or
-# "outer" for the column regions' buffers halfway between that centre and
-# the column's outer core edge
+# "outer" for the column regions' buffers 30 um inside the column's outer
+# core edge
 foreach region [lsort [array names region_pins]] {
     set count $region_registers($region)
     set x [expr {[tcl::mathop::+ {*}$region_x($region)] / $count}]
@@ -209,8 +209,7 @@ foreach region [lsort [array names region_pins]] {
         switch $::env(CLOCK_TOP_COLUMN_REGION_X) {
             centre {}
             outer {
-                set edge [expr {[string match west_* $region] ? [$core xMin] : [$core xMax]}]
-                set x [expr {($x + $edge) / 2}]
+                set x [expr {[string match west_* $region] ? [$core xMin] + 30 * $dbu : [$core xMax] - 30 * $dbu}]
             }
             default {
                 error "clock_top: CLOCK_TOP_COLUMN_REGION_X is '$::env(CLOCK_TOP_COLUMN_REGION_X)', not centre or outer"

@@ -313,13 +313,15 @@ proc box_width {area density height site} {
     return [expr {(($width + $site - 1) / $site) * $site}]
 }
 # REGISTER_BLOCK_ROWS (flow configuration) is "band" in the base; the
-# four-bank derivative's band holds lane and solver alone, and its
-# register block takes the rows below the east column next to the band,
-# with the AXI slave east of it, the coefficient group east of that, and
-# the output stage at the east end beside the result ports. Its band is
+# four-bank derivative's band holds lane and solver alone, and the rows
+# below its east column hold, from the band: the output stage, the
+# register block, the AXI slave and the coefficient group. Its band is
 # 562 um wide (the base's 645 um): in its first placement with the output
 # stage free, the band held 12,400 um2 of it and was 63.4% dense before
-# the clock tree and the repairs.
+# the clock tree and the repairs. With the output stage at the east end
+# beside the result ports, it drew the lane slots' tag and clamp registers
+# 700 um east, and their slot gates' trees reached 0.17 ns of slew at the
+# slow corner.
 set axi_width [box_width [cell_area [dict keys $axil]] $axi_density $strip_height $site_width]
 set regs_width [box_width [cell_area [dict keys $regs]] $regs_density $strip_height $site_width]
 switch $::env(REGISTER_BLOCK_ROWS) {
@@ -328,8 +330,15 @@ switch $::env(REGISTER_BLOCK_ROWS) {
         set axi_llx $band_urx
     }
     below_east_column {
-        set regs_box [list $band_urx $bottom [expr {$band_urx + $regs_width}] $east_bottom]
-        set axi_llx [expr {$band_urx + $regs_width}]
+        set output [dict create]
+        dict for {inst value} $ports {
+            if {$::unit_of([$inst getName]) eq "output"} {
+                dict set output $inst 1
+            }
+        }
+        set output_urx [expr {$band_urx + [box_width [cell_area [dict keys $output]] $axi_density $strip_height $site_width]}]
+        set regs_box [list $output_urx $bottom [expr {$output_urx + $regs_width}] $east_bottom]
+        set axi_llx [expr {$output_urx + $regs_width}]
     }
     default {
         error "regions: REGISTER_BLOCK_ROWS is '$::env(REGISTER_BLOCK_ROWS)', not band or below_east_column"
@@ -342,16 +351,8 @@ set boxes [dict create \
     axi [list [list $axi_llx $bottom $axi_urx $east_bottom]]]
 set members [dict create registers $regs axi $axil coefficients $coefficient]
 if {$::env(REGISTER_BLOCK_ROWS) eq "below_east_column"} {
-    set output [dict create]
-    dict for {inst value} $ports {
-        if {$::unit_of([$inst getName]) eq "output"} {
-            dict set output $inst 1
-        }
-    }
-    set output_llx [expr {$east_end - [box_width [cell_area [dict keys $output]] $axi_density $strip_height $site_width]}]
-    dict set boxes output [list [list $output_llx $bottom $east_end $east_bottom]]
+    dict set boxes output [list [list $band_urx $bottom $output_urx $east_bottom]]
     dict set members output $output
-    set east_end $output_llx
 }
 dict set boxes coefficients [list [list $axi_urx $bottom $east_end $east_bottom]]
 

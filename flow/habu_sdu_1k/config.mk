@@ -12,9 +12,13 @@ export INPUT_STAGE_ROWS = below_west_column
 # twice the base's; beside the rows under the columns it left 2
 # (runs/036_habu_sdu_1k_first_pass.rst)
 export SAMPLE_PINS = below_columns
-# The clock tree's column buffers at the mean height of their two regions
-# (flow/clock/clock_top.tcl)
+# The clock tree's column buffers at the mean height of their two regions,
+# and each column region's buffer at the column's outer end
+# (flow/clock/clock_top.tcl): the router takes the column buffers' nets
+# over the banks on Metal5 and down the outer strip on Metal4, so level 3
+# waits there (runs/036_habu_sdu_1k_first_pass.rst)
 export CLOCK_TOP_COLUMN_Y = regions
+export CLOCK_TOP_COLUMN_REGION_X = outer
 
 include flow/config.mk
 
