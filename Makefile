@@ -219,9 +219,11 @@ layer_rc: $(RESULTS)/6_final.gds
 PLACEMENT_IMAGE := $(BUILD)/pictures/placement.png
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 # Pin positions by edge and supply straps of the finished base layout, for
-# the integration notes (generated; committed with this rule)
+# the integration notes (generated; committed with this rule): doc/pins.rst,
+# and the derivative's doc/pins_habu_sdu_1k.rst
+PIN_TABLE := doc/$(if $(filter habu_sdu,$(DESIGN)),pins,pins_$(DESIGN)).rst
 pin_table: $(RESULTS)/6_final.gds scripts/pin_table.py
-	python3 scripts/pin_table.py $(RESULTS)/6_final.def > doc/pins.rst
+	python3 scripts/pin_table.py $(RESULTS)/6_final.def > $(PIN_TABLE)
 
 placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
 	@mkdir -p $(dir $(PLACEMENT_IMAGE))
@@ -233,7 +235,8 @@ placement_image: $(RESULTS)/6_final.gds scripts/placement_image.py
 # rows south of the band's west end, where the overflow after the last
 # global-route repair gathers, with those overflow cells
 ROUTED_IMAGE := $(BUILD)/pictures/layout.png
-ROUTED_DETAIL := 700 0 820 45
+# (the derivative's: the west channel's mouth, where its overflow gathers)
+ROUTED_DETAIL := $(if $(filter habu_sdu,$(DESIGN)),700 0 820 45,680 590 860 740)
 routed_image: $(RESULTS)/6_final.gds scripts/routed_image.py
 	@mkdir -p $(dir $(ROUTED_IMAGE))
 	report=$(FLOW_DIR)/reports/ihp-sg13g2/habu_sdu/base/congestion_post_recover_power.rpt; \
@@ -401,8 +404,9 @@ ci-design:
 VIEW_CORNERS := slow typ fast
 # The functional SDC of each speed grade (name:clk_core period), written by
 # scripts/write_grade_sdc.tcl; the Liberty views are written at the layout's
-# closing grade (140 MHz), and their arcs do not depend on the period
-VIEW_GRADES := 120:8.333 140:7.142
+# closing grade (the base's 140 MHz, the derivative's 120 MHz, its only
+# grade), and their arcs do not depend on the period
+VIEW_GRADES := $(if $(filter habu_sdu,$(DESIGN)),120:8.333 140:7.142,120:8.333)
 VIEW_DIR := $(BUILD)/views
 FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/habu_sdu
 
@@ -436,7 +440,7 @@ views: views-base views-stepping_b
 # The release record's table of the views: file, bytes and SHA-256
 .PHONY: views-table
 views-table: views
-	python3 scripts/views_table.py $(VIEW_DIR) > $(VIEW_DIR)/views_table.rst.new
+	python3 scripts/views_table.py $(VIEW_DIR) $(foreach grade,$(VIEW_GRADES),$(firstword $(subst :, ,$(grade)))) > $(VIEW_DIR)/views_table.rst.new
 	mv $(VIEW_DIR)/views_table.rst.new $(VIEW_DIR)/views_table.rst
 	@echo "views-table: $(VIEW_DIR)/views_table.rst"
 

@@ -2494,3 +2494,92 @@ in ``RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib``, against 68.90 pJ
 for the 512x64 (a write: 110.92 against 80.02 pJ). With 8 reads a ray at the
 bench's 2.496 M rays/s that is about 0.46 mW more than the base's bank reads.
 These figures are the Liberty's, not measured on a layout of the derivative.
+
+Floorplan and outline of the derivative
+---------------------------------------
+
+The derivative is built by the base's rules, ``make DESIGN=habu_sdu_1k``,
+into ``build/habu_sdu_1k``, with ``flow/habu_sdu_1k/config.mk`` (the base's
+configuration with the settings below) and its own floorplan script,
+``flow/habu_sdu_1k/floorplan.tcl``. The scripts that both read find the
+banks by ``BANK_MASTER`` and ``BANK_COUNT``; where the derivative's plan
+differs, a setting of the flow configuration names it, and the base keeps
+its value.
+
+Outline. As the base's: twice as wide as tall, with the final standard
+cells at 52% of the core less the SRAM footprints (four 1024x64 and G:
+1,105,273 um2). ``FINAL_CELL_AREA`` is 610,000 um2 (release 1.5's routed
+base held 620,888 um2, and the derivative has four banks' address, data and
+hold buffers fewer), which gives a die of 2162.16 x 1081.08 um (2,337,468
+um2, 7.3% under release 1.5's 2,520,731 um2; the plan's target is 5% under,
+at most 2,394,700 um2) and a core of 2131.20 x 1065.96 um at (15.36, 7.56).
+
+.. list-table:: Floorplan of the derivative
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Place
+   * - banks
+     - B0 (R0, pins south) above B1 (MX, pins north) against the west core
+       edge, B2 above B3 against the east, pushed north; each pair's pin
+       edges face one channel of 34 rows (128.52 um), sized for the two
+       strips of held sets along its pin edges (12 capture rows each, from
+       ``flow/floorplan/capture_rows.tcl``) and 8 rows of buses
+   * - rows below the columns
+     - 260.78 um (69 rows); no bank
+   * - G
+     - at the core's south edge below the west column, against the band,
+       mirrored (MX) so that its pins face north into a street of 36 rows
+       between it and B1
+   * - centre band
+     - 561.92 um wide, full height: lane and solver
+   * - input stage
+     - a region over the rows below the west column, west of G and above
+       G's capture rows (``INPUT_STAGE_ROWS = below_west_column``)
+   * - output stage, register block, AXI slave, coefficients
+     - regions over the rows below the east column, in that order from the
+       band (``REGISTER_BLOCK_ROWS = below_east_column``)
+   * - pins
+     - the base's edges; ``ray_*`` and ``res_*`` beside the lower two fifths
+       of the rows below the columns, ``smp_in`` and ``smp_out`` beside the
+       upper three fifths (``SAMPLE_PINS = below_columns``), so that the
+       pass-through's middle hop runs through the rows below the columns
+   * - power grid, spares
+     - the base's scripts on this floorplan: TopMetal1 straps over the
+       block, Metal5 straps to the SRAMs' Metal4 pins and the rails; spare
+       clusters on a grid within 100 um of every logic cell
+
+The pass-through's route was chosen by global route. With its pins facing
+the channels, as in the base, the router left 335 tracks of overflow after
+its last repair, all in the channels, where the held-set buses are twice
+the base's; with the pins beside the rows below the columns it left 2. The
+first placements (``runs/036_habu_sdu_1k_first_pass.rst``) also moved the
+input and output stages: left free, lane and solver cells filled the
+36-row street above G (9.2% of their area outside the band), and the
+output stage took 12,400 um2 of the band (63.4% dense at placement); at
+the east end of the rows below the east column it drew the lane slots' tag
+registers 700 um east.
+
+Clock tree of the derivative
+----------------------------
+
+The base's tree (``flow/clock/clock_top.tcl``, ``flow/clock/sram_clock.tcl``)
+on this floorplan, with the upper levels placed from it. Level 1 is the root
+at the band's centre. Level 2 is one buffer for the band at the root and one
+for each column at its inner edge, at the mean height of the column's two
+regions (``CLOCK_TOP_COLUMN_Y = regions``; the base: at the root's height).
+Level 3 is one buffer for each band quadrant at its registers' centre and
+one for each column region (its channel, its rows below) at the column's
+outer end (``CLOCK_TOP_COLUMN_REGION_X = outer``). The router takes a
+column's level-2 net over the banks on Metal5 and down the strip between
+the column and the die edge on Metal4, so with level 3 at the regions'
+centres the net doubled back and reached 2,076 um, and the level-3 buffers
+on it saw 0.19 to 0.21 ns of slew at the slow corner. No SRAM clock taps a
+net of the two upper levels. The SRAM clocks are built 0.6 ns before their
+capture registers, as in the base.
+
+At placement, before the tree, the read is timed with that lead as the SRAM
+clock pins' latency (``scripts/placed_timing.tcl``, ``SRAM_CLOCK_LEAD =
+0.6``): the slow corner with the functional constraints' uncertainty and 5%
+derates, scan flops and clock gates in, and the flow's wire estimate.
