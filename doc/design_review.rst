@@ -35,7 +35,11 @@ specification, the interface, the RTL of release 1.4 and a description of
 the change; it worked the bank schedule at one and two lanes, the memory
 port's read-back, a slot's hand-over, reset and ``CTRL.ENABLE`` cleared in
 mid-ray, scan and clock gating and stepping B's patch through cycle by
-cycle, and ran no flow. They name release 1.5's layouts (run 34). The state
+cycle, and ran no flow. They name release 1.5's layouts (run 34). DR-32 to
+DR-38 come from the review of the plan for release 1.6's four-bank
+derivative, which read the plan, the specification, the bank and top RTL,
+the bench, the floorplan and clock scripts and the SRAMs' Liberty and LEF,
+and ran no flow; they name the derivative's layouts of commit 4c19b09. The state
 is *passed* where the covering test or run was made and passed, and *open*
 where the fault stands.
 
@@ -820,6 +824,81 @@ the band density of R-11, and its other checks pass. Release 1.3 closes R-11
      - note
      - ``runs/power.csv`` and ``runs/029_power_recovery.rst``.
      - ``make handoff-power``
+     - passed
+   * - DR-32
+     - The plan counted capture registers that release 1.5 no longer has; a
+       capture stage would load the held set one cycle after the table needs
+       it.
+     - serious
+     - Bank *q* takes the place of the base's pair *q* with address bit *h*
+       in place of the pair's side: four held registers a lane and bit
+       position at the SRAM pins with the 4-to-1 select, no capture stage, no
+       saving claimed (``rtl/habu_sdu_1k/sdu_bankrd_1k.sv``).
+     - ``tests/run verilator-1k fourstate-1k faults-1k two-lanes-1k``: the
+       top's held-set check on the derivative at one and two lanes, stopped
+       by each fault copy; the read path's slack at placement (B0 to B3
+       +0.581 to +0.585 ns) and in sign-off (``runs/036``, ``runs/037``)
+     - passed
+   * - DR-33
+     - The read phases were four cycles early, so bins 0 to 3 would take the
+       old ray's weights.
+     - serious
+     - Bank *q* is read at the base's times of banks 2\ *q* and 2\ *q* + 1;
+       bank 3's second read names slot *s*; the lane is unchanged.
+     - The locked bench on both steppings in both simulators, the shadow
+       check and the two-lane build's bench (``tests/run``; specification,
+       Read cycles)
+     - passed
+   * - DR-34
+     - The base's identity could not be shown as planned: a GDS carries its
+       write time, and shared scripts rewritten for the derivative would run
+       on the base.
+     - serious
+     - ``make base-identity`` rebuilds the base from a clone of the commit
+       and compares its netlists and routed DEFs by SHA-256 and its GDS by
+       layer with release 1.5's (``tests/cases/release_1_5_outputs.txt``); a
+       shared script takes the derivative's differences as settings, with
+       the base's as defaults, and the derivative has its own files where
+       the geometry differs (floorplan, top).
+     - ``make base-identity`` after each change to a file the base reads;
+       ``make base-identity-fault``; the release record and the fresh clone
+       (``runs/037_release_1_6.rst``)
+     - passed
+   * - DR-35
+     - The derivative departs from the requirements (five SRAMs where they
+       name nine).
+     - serious
+     - The departure is stated in the specification's derivative section and
+       the README; the released block and its requirements are untouched.
+     - The specification's section *Four-bank derivative habu_sdu_1k* and
+       the README's status
+     - passed
+   * - DR-36
+     - The read figures are 7.38 to 7.47 ns at the real slews and loads, up to
+       0.11 ns short before the lead.
+     - minor
+     - The figures are taken from the Liberty (specification, SRAM timing of
+       the 1024x64 bank); the lead is built at every bank.
+     - ``scripts/placed_timing.tcl``: -0.058 ns without the lead, +0.581 to
+       +0.585 ns with 0.6 ns; ``make DESIGN=habu_sdu_1k clock_report``: leads
+       0.619 to 0.625 ns at slow
+     - passed
+   * - DR-37
+     - The lead is built with the tree, so the first placement must time the
+       read with the planned lead; G's rows were called free of macros.
+     - minor
+     - ``scripts/placed_timing.tcl`` gives the SRAM clock pins the planned
+       lead as latency; the rows below the columns are free of banks.
+     - The placements of ``runs/036_habu_sdu_1k_first_pass.rst``
+     - passed
+   * - DR-38
+     - The locked die band reaches above the plan's 5% target.
+     - minor
+     - The plan target is checked apart from the lock: the die is 2,337,468
+       um2 (7.3% under release 1.5's), and the utilization check holds
+       51.5% to 52.5% routed.
+     - Sign-off's ``placement`` and ``goals``; ``make DESIGN=habu_sdu_1k
+       final-checks`` (utilization 52.3%)
      - passed
 
 Sign-off's mutant check passes in both steppings. In the base it catches 27 or

@@ -517,3 +517,62 @@ views came from the layouts of commit 42d0bd4 (release commit e063282,
 ``runs/015_release_1_1.rst``) and release 1.0's from those of commit 849820e.
 No check compares the LEF and Liberty views with the layout. They are written
 by the flow's abstract step and were not read back.
+
+Four-bank derivative habu_sdu_1k
+================================
+
+Release 1.6 adds a second product from the same source, ``habu_sdu_1k``,
+with four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` spectrum banks in place of
+the eight 512x64 banks. It departs from the requirements in its memory set
+alone (five SRAMs where they name nine). Its clocks, reset, port names and
+budgets, modes, scan ports, register map and steppings are the base's as
+described above, at the 120 MHz grade only: it has no 140 MHz grade. Its
+``ID`` reads as the base's (0x5344_0110 and 0x5344_0111 for stepping B), so
+software cannot tell the derivative from the base by a register; the chip
+knows which one it holds. Everything in this section comes from the layouts
+of commit 4c19b09 (``runs/036_habu_sdu_1k_first_pass.rst``) and their
+release runs (``runs/037_release_1_6.rst``).
+
+Outline and pins
+----------------
+
+The die is 2162.16 x 1081.08 um (2,337,468 um\ :sup:`2`), the core 2131.20 x
+1065.96 um at (15.36, 7.56) um. Pins stand on the base's edges: ``ray_*``,
+``smp_in`` on the west, ``res_*``, ``smp_out`` on the east, beside the rows
+below the bank columns, and AXI, clocks, reset and test ports on the south.
+Unlike the base, the sample bus's pins do not face the channels. The table
+gives every pin and the supply straps of the derivative's base stepping
+(``make DESIGN=habu_sdu_1k pin_table``); stepping B has the same pins.
+
+.. include:: pins_habu_sdu_1k.rst
+
+Power grid and IR
+-----------------
+
+The grid is the base's on this outline: TopMetal1 straps over the whole
+block, VDD and VSS alternating, 29 VDD and 28 VSS straps. The static IR
+analysis takes the base's assumption of chip TopMetal2 straps every 100 um
+for each supply (VDD at y = 25 um + 100 um x *k*, VSS at y = 75 um + 100 um
+x *k*), which gives 319 VDD and 280 VSS feed points
+(``signoff/habu_sdu_1k_power.toml``, written by ``make DESIGN=habu_sdu_1k
+power_sources``). Sign-off's static IR check on the base stepping found
+0.192% on VDD (2.31 mV) and 0.198% on VSS (2.38 mV), against 3%.
+
+The hand-off power, measured as the base's, is in ``runs/power.csv`` under
+release 1.6: the derivative reads each bank as often as the base reads a
+pair, and a 1024x64 read costs 91.8 pJ against 68.9 pJ.
+
+Scan
+----
+
+Eight chains, as in the base: chains 0 to 6 on ``clk_core`` with 629 or 630
+flops, chain 7 on ``clk_cfg`` with 124. The ``clk_core`` chains hold the
+73 spare flops; no spare flop is on ``clk_cfg``. A shift takes 630 cycles.
+
+Hand-off views
+--------------
+
+``make DESIGN=habu_sdu_1k views`` writes the views of both steppings into
+``build/habu_sdu_1k/views``, as the base's, with one functional SDC
+(``habu_sdu_120.sdc``); ``runs/037_release_1_6.rst`` lists each file with
+its size and SHA-256.

@@ -2,6 +2,72 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 adds a second product built from the same source, the four-bank
+derivative ``habu_sdu_1k``, and keeps release 1.5's block as released. The
+derivative's eight 512x64 spectrum banks become four 1024x64 banks
+(``RM_IHPSG13_1P_1024x64_c2_bm_bist``): 11.6% less SRAM footprint and a die
+7.3% smaller. **It departs from the requirements in its memory set alone**:
+five SRAMs (four 1024x64 banks and the grid) where the requirements name
+nine. Both its steppings are laid out (commit 4c19b09), closed and signed off
+at 120 MHz, its only grade, by ``signoff run --release``, together with
+release 1.5's four configurations on release 1.5's layouts
+(``runs/037_release_1_6.rst``).
+
+What a user must know
+---------------------
+
+- **The base is release 1.5's.** Its netlists and routed DEFs (both
+  steppings) rebuilt from this release's commit have release 1.5's SHA-256,
+  and its GDS files equal release 1.5's layer by layer (``make
+  base-identity``). Its views, pins, figures and notes are release 1.5's.
+- **The derivative** (``make DESIGN=habu_sdu_1k ...``): function, ports,
+  register map (``ID`` too: software cannot tell it from the base), schedule,
+  latency, scan ports, clocks, modes, port budgets and stepping B's change
+  are the base's. Outline 2162.16 x 1081.08 um; pins in
+  ``doc/pins_habu_sdu_1k.rst``, feed points in
+  ``signoff/habu_sdu_1k_power.toml``, scan chains of 629 or 630 and 124
+  flops; the integration notes' section *Four-bank derivative habu_sdu_1k*.
+- **Power** of the derivative by the base's hand-off measure is in
+  ``runs/power.csv`` (release 1.6).
+
+Changes since release 1.5
+-------------------------
+
+- The Makefile builds either design: ``DESIGN=habu_sdu_1k`` builds the
+  derivative in ``build/habu_sdu_1k`` from its design file's sources and
+  ``flow/habu_sdu_1k/config.mk``. The flow's scripts find the banks by
+  ``BANK_MASTER`` and ``BANK_COUNT``, and the derivative's floorplan choices
+  are settings of its flow configuration (input, output and register-block
+  regions below the columns, sample pins below the columns, the clock
+  tree's column buffers), whose defaults are the base's.
+- The derivative's RTL: ``rtl/habu_sdu_1k/`` (its top, ``sdu_bankrd_1k`` and
+  the 1024x64 wrapper); its held-set check also checks the SRAM address of
+  every word used. A test holds its top to the recorded difference from the
+  base's top.
+- ``make base-identity`` and ``make base-identity-fault``; ``make ci`` runs
+  the derivative's function checks, flow through placement, early sign-off,
+  floorplan checks and equivalence after the base's; ``tests/run`` runs the
+  derivative's bench in both simulators and its faults by default.
+- Records: ``runs/036_habu_sdu_1k_first_pass.rst`` (first synthesis,
+  placements, the pass-through's route chosen by global route, the clock
+  trials) and ``runs/037_release_1_6.rst`` (the release runs, the base's
+  identity, the fresh clone and CI).
+
+Open
+----
+
+- Global-route overflow after the last repair: 4 tracks at the channels'
+  mouths in the derivative, against the target of 0 (the bar of 23 is met);
+  trials with channels 2 and 4 rows deeper left 1 and 2 tracks
+  (``runs/036``).
+- Sign-off's ``rtl`` check rests 514 compare points of the lane's stage-6
+  Jacobian products on random runs in the derivative too.
+- The items that stand for the base (release 1.5's list below) stand for the
+  derivative as well.
+
 Release 1.5
 ===========
 

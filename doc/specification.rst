@@ -2523,14 +2523,14 @@ at most 2,394,700 um2) and a core of 2131.20 x 1065.96 um at (15.36, 7.56).
    * - banks
      - B0 (R0, pins south) above B1 (MX, pins north) against the west core
        edge, B2 above B3 against the east, pushed north; each pair's pin
-       edges face one channel of 34 rows (128.52 um), sized for the two
-       strips of held sets along its pin edges (12 capture rows each, from
+       edges face one channel of 32 rows (120.96 um), sized for the two
+       strips of held sets along its pin edges (11 capture rows each, from
        ``flow/floorplan/capture_rows.tcl``) and 8 rows of buses
    * - rows below the columns
-     - 260.78 um (69 rows); no bank
+     - 268.34 um (71 rows); no bank
    * - G
      - at the core's south edge below the west column, against the band,
-       mirrored (MX) so that its pins face north into a street of 36 rows
+       mirrored (MX) so that its pins face north into a street of 38 rows
        between it and B1
    * - centre band
      - 561.92 um wide, full height: lane and solver

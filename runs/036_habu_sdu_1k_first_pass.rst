@@ -58,10 +58,13 @@ Floorplan and first placements
 ------------------------------
 
 Outline from ``FINAL_CELL_AREA`` = 610,000 um2: die 2162.16 x 1081.08 um
-(2,337,468 um2), core 2131.20 x 1065.96 um, channels of 34 rows (12 capture
-rows along each pin edge), 260.78 um of rows below each column, G at the
-south edge with its pins north and 36 rows of street above it, band 561.92
-um wide. The placed figures are at the slow corner with the SRAM clocks
+(2,337,468 um2), core 2131.20 x 1065.96 um, band 561.92 um wide, G at the
+south edge with its pins north. Up to P3 the sample pins faced the channels,
+whose outer 60 um were kept for the pass-through stages: channels of 34 rows
+(12 capture rows along each pin edge), 260.78 um of rows below each column
+and 36 rows of street above G. With the pins below the columns the capture
+rows take the whole bank width: channels of 32 rows (120.96 um, 11 capture
+rows), 268.34 um of rows below each column and 38 rows of street above G. The placed figures are at the slow corner with the SRAM clocks
 0.6 ns early (the planned lead, as the SRAM clock pins' latency), the
 functional constraints' 0.25 ns uncertainty and 5% derates, scan flops and
 clock gates in, and the flow's wire estimate.
