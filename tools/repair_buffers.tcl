@@ -294,8 +294,9 @@ if {$placement_cells > 0 || $passes > 0} {
 dict set log design_place [lindex [log_numbers 3_4_place_resized {Inserted ([0-9]+) buffers in [0-9]+ nets} 1] 0]
 dict set log cts_buffers [tcl::mathop::+ {*}[log_numbers 4_1_cts {Created ([0-9]+) clock buffers} 2]]
 set sram_lines [regexp -all -inline -line {^sram_clock: .* by \{([^\}]*)\}} [log_text 4_1_cts]]
-if {[llength $sram_lines] != 18} {
-    error "repair_buffers: 4_1_cts.log: expected 9 SRAM clock lines, found [expr {[llength $sram_lines] / 2}]"
+set sram_count [expr {[info exists ::env(BANK_COUNT)] ? $::env(BANK_COUNT) + 1 : 9}]
+if {[llength $sram_lines] != 2 * $sram_count} {
+    error "repair_buffers: 4_1_cts.log: expected $sram_count SRAM clock lines, found [expr {[llength $sram_lines] / 2}]"
 }
 set sram_buffers 0
 foreach {whole cells} $sram_lines {
