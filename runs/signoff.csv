@@ -67,3 +67,37 @@ habu_sdu_140-b,setup_slack_ns,0.158502
 habu_sdu_140-b,synth_cells,32215
 habu_sdu_140-b,timed_endpoints,27502
 habu_sdu_140-b,wire_length_um,2.76057e+06
+habu_sdu_1k-a,bench_max_latency_cycles,105
+habu_sdu_1k-a,bench_mrays_per_s,2.496
+habu_sdu_1k-a,bench_traffic_end_ns,207163
+habu_sdu_1k-a,bench_traffic_start_ns,78945.9
+habu_sdu_1k-a,cell_area_um2,609891
+habu_sdu_1k-a,core_area_um2,2.27177e+06
+habu_sdu_1k-a,die_area_um2,2.33747e+06
+habu_sdu_1k-a,excepted_endpoints,1940
+habu_sdu_1k-a,exceptions,5
+habu_sdu_1k-a,hold_slack_ns,0.081477
+habu_sdu_1k-a,max_delays_ns,8.333
+habu_sdu_1k-a,period_ns,8.333
+habu_sdu_1k-a,power_mw,26.2208
+habu_sdu_1k-a,setup_slack_ns,0.557048
+habu_sdu_1k-a,synth_cells,31530
+habu_sdu_1k-a,timed_endpoints,26379
+habu_sdu_1k-a,wire_length_um,2.567e+06
+habu_sdu_1k-b,bench_max_latency_cycles,105
+habu_sdu_1k-b,bench_mrays_per_s,2.496
+habu_sdu_1k-b,bench_traffic_end_ns,207163
+habu_sdu_1k-b,bench_traffic_start_ns,78945.9
+habu_sdu_1k-b,cell_area_um2,609891
+habu_sdu_1k-b,core_area_um2,2.27177e+06
+habu_sdu_1k-b,die_area_um2,2.33747e+06
+habu_sdu_1k-b,excepted_endpoints,1942
+habu_sdu_1k-b,exceptions,5
+habu_sdu_1k-b,hold_slack_ns,0.081475
+habu_sdu_1k-b,max_delays_ns,8.333
+habu_sdu_1k-b,period_ns,8.333
+habu_sdu_1k-b,power_mw,26.2213
+habu_sdu_1k-b,setup_slack_ns,0.533672
+habu_sdu_1k-b,synth_cells,31616
+habu_sdu_1k-b,timed_endpoints,26387
+habu_sdu_1k-b,wire_length_um,2.56845e+06
