@@ -2387,8 +2387,8 @@ written in by hand stop the white-box bench of ``tests/run`` in its ``ill``
 run (``ungated ill-conditioned flag ... at the stepping gate``), and
 stepping B's bench catches all three in sign-off. The fourth, one clock
 gate's clock inverted, is caught on the base only by the scan flush of the
-layout's netlist, and the derivative has no netlist yet. No synthesis,
-layout or timing of the derivative was run for this section.
+layout's netlist. The figures of this section were taken on the RTL before
+the derivative's first synthesis; its layouts are described below.
 
 SRAM timing of the 1024x64 bank
 -------------------------------
@@ -2583,3 +2583,49 @@ At placement, before the tree, the read is timed with that lead as the SRAM
 clock pins' latency (``scripts/placed_timing.tcl``, ``SRAM_CLOCK_LEAD =
 0.6``): the slow corner with the functional constraints' uncertainty and 5%
 derates, scan flops and clock gates in, and the flow's wire estimate.
+
+Layout figures of the derivative
+--------------------------------
+
+From the layouts of commit 4c19b09 and their recorded sign-off runs (run 42
+of ``runs/README.rst``; ``runs/036_habu_sdu_1k_first_pass.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base stepping
+     - Stepping B
+   * - setup, slow, 8.333 ns; hold, fast
+     - +0.557 ns; +0.081 ns
+     - +0.534 ns; +0.081 ns
+   * - skew at the registers, slow (project's report; sign-off)
+     - 0.110 ns; 0.115 ns
+     - the base's tree
+   * - SRAM clocks before their capture registers, slow
+     - 0.619 to 0.625 ns
+     - the same
+   * - cells, routed; utilization; centre band
+     - 609,891 um2; 52.3%; 62.4%
+     - the same cells, rewired
+   * - stepping B's edit
+     - --
+     - 10 spare gates, 1 spare flop
+   * - hand-off power, 120 MHz (section 13's measure)
+     - 28.041 mW
+     - 28.042 mW
+   * - static IR drop, VDD and VSS
+     - 0.192%, 0.198%
+     - the same
+   * - overflow after the last global-route repair
+     - 4 tracks
+     - --
+
+The hand-off power is 0.8% under release 1.5's base (28.253 mW): the
+1024x64 reads add 0.458 mW of SRAM energy, and sign-off's windowed power is
+0.62 mW lower. The split of both (``scripts/power_split.py --split-only`` on
+the recorded power runs) puts that in the clock tree (5.025 against 5.411
+mW, 972 cells against 1,033) and the sample pipe (3.385 against 3.756 mW,
+its middle hop now through the rows below the columns); lane, solver and
+bank reads are within 0.03 mW of the base's each.
