@@ -11,7 +11,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # derivative habu_sdu_1k (make DESIGN=habu_sdu_1k TARGET), which builds in
 # build/habu_sdu_1k from the files of designs/habu_sdu_1k_a.json and with
 # its own flow configuration. BANK_MASTER and BANK_COUNT name the spectrum
-# banks for the flow's scripts.
+# banks for the flow's scripts, and SAMPLE_PINS, as the flow configuration
+# sets it, the sample bus's pin stretches for the floorplan check.
 #
 # The base layouts are closed at the 140 MHz grade's clock; both grades sign
 # off the same layouts. The derivative is built and signed off at 120 MHz
@@ -26,6 +27,7 @@ FLOW_CONFIG_FILE := flow/config.mk
 export CLK_CORE_PERIOD := 7.142
 export BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 export BANK_COUNT := 8
+export SAMPLE_PINS := channels
 SIGNOFF_GRADES := habu_sdu habu_sdu_140
 POWER_CONFIGS := habu_sdu-a habu_sdu-b habu_sdu_140-a habu_sdu_140-b
 else ifeq ($(DESIGN),habu_sdu_1k)
@@ -34,6 +36,7 @@ FLOW_CONFIG_FILE := flow/habu_sdu_1k/config.mk
 export CLK_CORE_PERIOD := 8.333
 export BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 export BANK_COUNT := 4
+export SAMPLE_PINS := below_columns
 SIGNOFF_GRADES := habu_sdu_1k
 POWER_CONFIGS := habu_sdu_1k-a habu_sdu_1k-b
 else
@@ -372,6 +375,35 @@ floorplan-check: $(RESULTS)/3_place.odb
 	DESIGN_FILE=$(RESULTS)/3_place.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt FLOW_CONFIG=$(FLOW_CONFIG_FILE) \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl
 	DESIGN_FILE=$(RESULTS)/3_place.odb UTILIZATION_BAND="$(PLACED_BAND)" $(PNR_EXE) -exit scripts/utilization.tcl
+
+# The floorplan and utilization checks of the finished layout on the faults
+# of tests/cases/floorplan_faults.tcl, each applied to the database in
+# memory, and the floorplan check on flow settings of tests/cases: every run
+# of the design's lines in tests/cases/floorplan_faults.txt must fail with
+# the failed item that the line names
+FAULT_DIR := $(BUILD)/floorplan_faults
+.PHONY: floorplan-faults
+floorplan-faults: $(RESULTS)/6_final.gds
+	@mkdir -p $(FAULT_DIR); missed=""; runs=0; \
+	while read -r fault designs script expected; do \
+		case "$$fault" in ""|\#*) continue;; esac; \
+		case ",$$designs," in *,$(DESIGN),*) ;; *) continue;; esac; \
+		config=$(FLOW_CONFIG_FILE); edits="CHECK_EDITS=tests/cases/floorplan_faults.tcl"; name=$$fault; \
+		case $$fault in *.mk) config=$$fault; edits=""; name=$$(basename $$fault .mk);; esac; \
+		log=$(FAULT_DIR)/$$name.log; runs=$$((runs + 1)); \
+		env FAULT=$$fault $$edits DESIGN_FILE=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
+			FLOW_CONFIG=$$config UTILIZATION_BAND="$(FINAL_BAND)" $(PNR_EXE) -exit scripts/$$script.tcl > $$log 2>&1 < /dev/null; \
+		status=$$?; \
+		if [ $$status -ne 0 ] && grep -qE "^$$script: FAIL $$expected" $$log; then \
+			echo "floorplan-faults: $$name: $$(grep -E -m1 "^$$script: FAIL $$expected" $$log)"; \
+		else \
+			echo "floorplan-faults: $$name: MISSED, $$script gave exit $$status and no failed item '$$expected' ($$log)"; \
+			missed="$$missed $$name"; \
+		fi; \
+	done < tests/cases/floorplan_faults.txt; \
+	if [ $$runs -eq 0 ]; then echo "floorplan-faults: FAIL, no fault of $(DESIGN) in tests/cases/floorplan_faults.txt"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "floorplan-faults: FAIL, missed:$$missed"; exit 1; fi; \
+	echo "floorplan-faults: PASS, each of $$runs faults failed its check as expected"
 
 # Continuous integration: model and bench (both designs), then for the
 # base and for the four-bank derivative: sign-off's function checks of each

@@ -65,14 +65,24 @@ check outline [expr {abs($die_width - 2 * $die_height) <= 0.001 * $die_width}] \
 
 # FLOW_CONFIG: the flow's settings, flow/config.mk unless given
 set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
-set settings [dict create]
-set handle [open $config_file]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# A file that includes another (the derivative's includes flow/config.mk)
+# takes that file's settings where the include stands; ?= sets only a name
+# not yet set
+proc read_settings {file settings} {
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+            set settings [read_settings $included $settings]
+        } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$} $line -> name kind value]} {
+            if {$kind ne "?" || ![dict exists $settings $name]} {
+                dict set settings $name $value
+            }
+        }
     }
+    close $handle
+    return $settings
 }
-close $handle
+set settings [read_settings $config_file [dict create]]
 foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     check settings [dict exists $settings $name] "$config_file sets no $name"
 }
@@ -91,6 +101,21 @@ if {[dict exists $settings DIE_AREA]} {
 if {[dict exists $settings MAX_ROUTING_LAYER]} {
     check layers [expr {[layer_level [dict get $settings MAX_ROUTING_LAYER]] <= [layer_level Metal5]}] \
         "MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER] is above Metal5"
+}
+
+# Layout: the base's two pairs of banks a column with the sample pins
+# facing the channels (BANK_COUNT 8, SAMPLE_PINS channels), or the
+# four-bank derivative's one pair a column with the sample pins beside the
+# rows under the columns (BANK_COUNT 4, SAMPLE_PINS below_columns)
+set bank_count $::env(BANK_COUNT)
+set sample_pins $::env(SAMPLE_PINS)
+if {"$bank_count $sample_pins" ni {{8 channels} {4 below_columns}}} {
+    error "check_floorplan: no floorplan rules for BANK_COUNT $bank_count with SAMPLE_PINS $sample_pins"
+}
+set derivative [expr {$bank_count == 4}]
+if {$derivative} {
+    set configured [expr {[dict exists $settings SAMPLE_PINS] ? [dict get $settings SAMPLE_PINS] : "none"}]
+    check settings [expr {$configured eq $sample_pins}] "$config_file sets SAMPLE_PINS $configured, not $sample_pins"
 }
 
 # SRAMs
@@ -112,8 +137,8 @@ foreach inst [$block getInsts] {
         lappend others $inst
     }
 }
-check macros [expr {[llength $banks] == 8 && [llength $grids] == 1 && [llength $others] == 0}] \
-    "[llength $banks] banks, [llength $grids] grid SRAMs and [llength $others] other macros, not 8, 1 and 0"
+check macros [expr {[llength $banks] == $bank_count && [llength $grids] == 1 && [llength $others] == 0}] \
+    "[llength $banks] banks, [llength $grids] grid SRAMs and [llength $others] other macros, not $bank_count, 1 and 0"
 set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
 set grid [lindex $grids 0]
 
@@ -150,41 +175,64 @@ for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
 }
 
 set core_centre_x [expr {($core_llx + $core_urx) / 2}]
-foreach {first side} {0 west 4 east} {
-    set column [lrange $banks $first [expr {$first + 3}]]
+# Each column holds pairs of banks, the upper R0 with its pins south and the
+# lower MX with its pins north, facing their shared channel; the pairs of a
+# column stand back to back with a gap. The base has two pairs a column, the
+# derivative one.
+set per_column [expr {$bank_count / 2}]
+set last [expr {$per_column - 1}]
+foreach {first side} [list 0 west $per_column east] {
+    set column [lrange $banks $first [expr {$first + $last}]]
     set boxes [lmap inst $column {box_list [$inst getBBox]}]
     set sides [lmap inst $column {pin_side $inst}]
     set orientations [lmap inst $column {$inst getOrient}]
-    set label "B$first-B[expr {$first + 3}]"
+    set label "B$first-B[expr {$first + $last}]"
     foreach box $boxes {
         set on_side [expr {$side eq "west" ? [lindex $box 2] < $core_centre_x : [lindex $box 0] > $core_centre_x}]
         check macros $on_side "$label: a bank is not in the $side column"
     }
     set north_to_south [lsort -integer -decreasing [lmap box $boxes {lindex $box 1}]]
     check macros [expr {$north_to_south eq [lmap box $boxes {lindex $box 1}]}] "$label do not run from north to south"
-    check macros [expr {$orientations eq {R0 MX R0 MX}}] "$label orientations are {$orientations}, not {R0 MX R0 MX}"
-    check macros [expr {$sides eq {south north south north}}] "$label pin edges {$sides} do not face their channels"
-    foreach {upper lower} {0 1 2 3} {
+    if {$derivative} {
+        set lefts [lsort -unique [lmap box $boxes {lindex $box 0}]]
+        check macros [expr {[llength $lefts] == 1}] "$label do not stand one above the other"
+    }
+    set expected [lrepeat [expr {$per_column / 2}] R0 MX]
+    check macros [expr {$orientations eq $expected}] "$label orientations are {$orientations}, not {$expected}"
+    set expected [lrepeat [expr {$per_column / 2}] south north]
+    check macros [expr {$sides eq $expected}] "$label pin edges {$sides} do not face their channels"
+    set channel_boxes($side) {}
+    set gap_boxes($side) {}
+    for {set upper 0} {$upper < $last} {incr upper 2} {
+        set lower [expr {$upper + 1}]
         set channel [expr {[lindex $boxes $upper 1] - [lindex $boxes $lower 3]}]
         check macros [expr {$channel >= 80 * $dbu}] "$label channel below bank $upper is [um $channel] um, under 80"
+        lappend channel_boxes($side) [list [lindex $boxes 0 0] [lindex $boxes $lower 3] [lindex $boxes 0 2] [lindex $boxes $upper 1]]
+        if {$lower < $last} {
+            set gap [expr {[lindex $boxes $lower 1] - [lindex $boxes [expr {$lower + 1}] 3]}]
+            check macros [expr {$gap >= 10 * $dbu}] "$label gap between the pairs is [um $gap] um, under 10"
+            lappend gap_boxes($side) [list [lindex $boxes 0 0] [lindex $boxes [expr {$lower + 1}] 3] [lindex $boxes 0 2] [lindex $boxes $lower 1]]
+        }
     }
-    set gap [expr {[lindex $boxes 1 1] - [lindex $boxes 2 3]}]
-    check macros [expr {$gap >= 10 * $dbu}] "$label gap between the pairs is [um $gap] um, under 10"
     check macros [expr {$core_ury - [lindex $boxes 0 3] < $row_height}] "$label column is not pushed north"
     set inset [expr {$side eq "west" ? [lindex $boxes 0 0] - $core_llx : $core_urx - [lindex $boxes 0 2]}]
     check macros [expr {$inset <= 30 * $dbu}] "$label stands [um $inset] um from the core edge, not only edge rows"
-    set column_box($side) [list [lindex $boxes 0 0] [lindex $boxes 3 1] [lindex $boxes 0 2] [lindex $boxes 0 3]]
-    set gap_box($side) [list [lindex $boxes 0 0] [lindex $boxes 2 3] [lindex $boxes 0 2] [lindex $boxes 1 1]]
-    set channel_boxes($side) [list \
-        [list [lindex $boxes 0 0] [lindex $boxes 1 3] [lindex $boxes 0 2] [lindex $boxes 0 1]] \
-        [list [lindex $boxes 0 0] [lindex $boxes 3 3] [lindex $boxes 0 2] [lindex $boxes 2 1]]]
+    set column_box($side) [list [lindex $boxes 0 0] [lindex $boxes $last 1] [lindex $boxes 0 2] [lindex $boxes 0 3]]
 }
+
+# G below the west column at its inner edge: in the base R0 with its pins
+# south, in the derivative MX with its pins north, at the core's south edge
+lassign [expr {$derivative ? {MX north} : {R0 south}}] grid_orientation grid_pins
 set grid_box [box_list [$grid getBBox]]
-check macros [expr {[$grid getOrient] eq "R0" && [pin_side $grid] eq "south"}] \
-    "G is [$grid getOrient] with pins [pin_side $grid], not R0 facing south"
+check macros [expr {[$grid getOrient] eq $grid_orientation && [pin_side $grid] eq $grid_pins}] \
+    "G is [$grid getOrient] with pins [pin_side $grid], not $grid_orientation facing $grid_pins"
 set under_west [expr {[lindex $grid_box 2] <= [lindex $column_box(west) 2] && [lindex $grid_box 3] <= [lindex $column_box(west) 1]}]
 check macros $under_west "G is not below the west column"
 check macros [expr {[lindex $column_box(west) 2] - [lindex $grid_box 2] <= 10 * $site_width}] "G is not at the west column's inner edge"
+if {$derivative} {
+    check macros [expr {[lindex $grid_box 1] == $core_lly}] \
+        "G stands [um [expr {[lindex $grid_box 1] - $core_lly}]] um above the core's south edge"
+}
 
 # Keep-outs
 set hard {}
@@ -202,13 +250,15 @@ proc contains {outer inner} {
     return [expr {$ox1 <= $ix1 && $oy1 <= $iy1 && $ox2 >= $ix2 && $oy2 >= $iy2}]
 }
 foreach side {west east} {
-    set covered 0
-    foreach box $hard {
-        if {[contains $box $gap_box($side)]} {
-            set covered 1
+    foreach gap $gap_boxes($side) {
+        set covered 0
+        foreach box $hard {
+            if {[contains $box $gap]} {
+                set covered 1
+            }
         }
+        check keepouts $covered "the $side pair gap has no hard placement blockage"
     }
-    check keepouts $covered "the $side pair gap has no hard placement blockage"
     foreach channel $channel_boxes($side) {
         set middle 0
         foreach box $soft {
@@ -251,14 +301,29 @@ puts "check_floorplan: $channel_cells cells in the soft-blocked channel middles"
 lassign $column_box(west) west_llx west_lly west_urx west_ury
 lassign $column_box(east) east_llx east_lly east_urx east_ury
 set die_centre_x [expr {($die_llx + $die_urx) / 2}]
-set pin_rules [list \
-    {ray_*} west $core_lly $west_lly \
-    {smp_in*} west $west_lly $west_ury \
-    {res_*} east $core_lly $east_lly \
-    {smp_out*} east $east_lly $east_ury \
+# Sample pins: facing the channels (base), or beside the rows under the
+# columns, where the ray inputs and results take the lower two fifths of
+# the height below the columns and the sample bus the rest, 6 um in from
+# the split (flow/floorplan/pins.tcl)
+if {$sample_pins eq "below_columns"} {
+    set below_top [expr {min($west_lly, $east_lly)}]
+    set split [expr {$core_lly + ($below_top - $core_lly) * 2 / 5}]
+    set side_rules [list \
+        {ray_*} west $core_lly $split \
+        {smp_in*} west [expr {$split + 6 * $dbu}] $below_top \
+        {res_*} east $core_lly $split \
+        {smp_out*} east [expr {$split + 6 * $dbu}] $below_top]
+} else {
+    set side_rules [list \
+        {ray_*} west $core_lly $west_lly \
+        {smp_in*} west $west_lly $west_ury \
+        {res_*} east $core_lly $east_lly \
+        {smp_out*} east $east_lly $east_ury]
+}
+set pin_rules [concat $side_rules [list \
     {clk_core clk_cfg rst_n} south [expr {$die_centre_x - 50 * $dbu}] [expr {$die_centre_x + 50 * $dbu}] \
     {s_axil_*} south $east_llx $east_urx \
-    {test_mode scan_en scan_in* scan_out*} south [expr {$west_urx + 20 * $dbu}] [expr {$west_urx + 200 * $dbu}]]
+    {test_mode scan_en scan_in* scan_out*} south [expr {$west_urx + 20 * $dbu}] [expr {$west_urx + 200 * $dbu}]]]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
