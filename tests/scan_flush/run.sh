@@ -2,7 +2,8 @@
 # Usage: LAYOUT_RUN="LAYOUT_TOOL OPTIONS" tests/scan_flush/run.sh
 # Environment: OUT (build folder), RESULTS (the flow's results), ODB (a database
 # other than the latest), FAULT (cut or swap) with FAULT_CHAIN and
-# FAULT_POSITION, SEED, THREADS. Through make: make scan-flush [FAULT=cut]
+# FAULT_POSITION, SEED, THREADS, SRAM_MASTERS (default the base's two).
+# Through make: make scan-flush [FAULT=cut]
 set -euo pipefail
 
 OUT=${OUT:-build/dft/scan_flush}
@@ -63,14 +64,17 @@ echo "scan_flush: $LENGTHS"
 
 # Build and run
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS=()
+for sram in ${SRAM_MASTERS:-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}; do
+    SRAM_MODELS+=("$SRAM/$sram.v")
+done
 rm -rf "$OUT/obj"
 verilator --binary --timing -j "$THREADS" --build-jobs "$THREADS" \
     -DFUNCTIONAL --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     --top-module scan_flush_tb --Mdir "$OUT/obj" -o scan_flush_tb \
     $HERE/scan_flush_tb.sv $HERE/sg13g2_slgcp_1.v "$OUT/cells.v" \
-    $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-    $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    "${SRAM_MODELS[@]}" $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     "$OUT/habu_sdu.v" > "$OUT/build.log" 2>&1 ||
     { grep -E '%Error' "$OUT/build.log" | head -20; exit 1; }
 

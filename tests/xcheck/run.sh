@@ -2,9 +2,10 @@
 # Usage: SIM_RUN="SIMULATOR COMMAND" tests/xcheck/run.sh, or make xcheck [FAULT=no_reset]
 # Runs the RTL with the memory words of the rays written and with all memory
 # left unknown, and a synthesized netlist (NETLIST) with the words written.
-# Environment: OUT (build folder), SEED, NETLIST, and for a fault
-# FAULT=no_reset with FAULT_FILE (an RTL file) and FAULT_REGISTER (a register
-# that it resets), which runs the RTL alone.
+# Environment: OUT (build folder), SEED, NETLIST, RTL_FILES (default
+# rtl/*.sv), SRAM_MASTERS (default the base's two), and for a fault
+# FAULT=no_reset with FAULT_FILE (an RTL file's name) and FAULT_REGISTER (a
+# register that it resets), which runs the RTL alone.
 set -euo pipefail
 
 OUT=${OUT:-build/dft/xcheck}
@@ -19,7 +20,7 @@ fi
 mkdir -p "$OUT"
 
 # RTL, or a copy of it with one register left out of its reset
-RTL_DIR=rtl
+read -r -a RTL_LIST <<< "${RTL_FILES:-$(echo rtl/*.sv)}"
 if [ -n "${FAULT:-}" ]; then
     if [ "$FAULT" != no_reset ]; then
         echo "xcheck: unknown fault $FAULT (no_reset)" >&2
@@ -30,15 +31,26 @@ if [ -n "${FAULT:-}" ]; then
     RTL_DIR=$OUT/rtl
     rm -rf "$RTL_DIR"
     mkdir -p "$RTL_DIR"
-    cp rtl/*.sv "$RTL_DIR"/
+    cp "${RTL_LIST[@]}" "$RTL_DIR"/
+    source_file=""
+    for file in "${RTL_LIST[@]}"; do
+        if [ "$(basename "$file")" = "$FAULT_FILE" ]; then
+            source_file=$file
+        fi
+    done
+    if [ -z "$source_file" ]; then
+        echo "xcheck: $FAULT_FILE is not among the RTL files" >&2
+        exit 1
+    fi
     # The first assignment of the register is the one in its reset branch
     awk -v register="$FAULT_REGISTER" '
         !done && $1 == register && $2 == "<=" { print "            // reset of " register " left out"; done = 1; next }
         { print }
-        END { if (!done) exit 1 }' "rtl/$FAULT_FILE" > "$RTL_DIR/$FAULT_FILE" ||
-        { echo "xcheck: $FAULT_REGISTER is not assigned in rtl/$FAULT_FILE" >&2; exit 1; }
+        END { if (!done) exit 1 }' "$source_file" > "$RTL_DIR/$FAULT_FILE" ||
+        { echo "xcheck: $FAULT_REGISTER is not assigned in $source_file" >&2; exit 1; }
     echo "xcheck: fault: reset of $FAULT_REGISTER in $FAULT_FILE left out"
-    diff "rtl/$FAULT_FILE" "$RTL_DIR/$FAULT_FILE" || true
+    diff "$source_file" "$RTL_DIR/$FAULT_FILE" || true
+    RTL_LIST=("$RTL_DIR"/*.sv)
     NETLIST=
 fi
 
@@ -49,12 +61,13 @@ file_list() {
     echo "$HERE/xcheck_tb.sv"
     printf '%s\n' "$@"
     echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    echo "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    for sram in ${SRAM_MASTERS:-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}; do
+        echo "$KIT/sg13g2_sram/verilog/$sram.v"
+    done
     echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 }
-file_list "$RTL_DIR"/*.sv > "$OUT/rtl.f"
+file_list "${RTL_LIST[@]}" > "$OUT/rtl.f"
 runs=("rtl load")
 if [ -z "${FAULT:-}" ]; then
     runs+=("rtl unknown")
