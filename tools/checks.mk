@@ -15,5 +15,5 @@ scan-flush:
 # RTL and synthesized netlist; FAULT=no_reset (FAULT_FILE, FAULT_REGISTER)
 # leaves one register of a copy of the RTL out of its reset, which must fail
 xcheck: $(NETLIST)
-	SIM_RUN="$(SIM_RUN)" NETLIST=$(NETLIST) FAULT=$(FAULT) \
+	SIM_RUN="$(SIM_RUN)" NETLIST=$(NETLIST) RTL_FILES="$(RTL)" FAULT=$(FAULT) \
 		OUT=$(BUILD)/dft/xcheck$(if $(FAULT),_fault) tests/xcheck/run.sh
