@@ -1,5 +1,5 @@
 Four-bank derivative habu_sdu_1k: first synthesis, floorplan, placements and first full pass
-==========================================================================================
+============================================================================================
 
 Release 1.6's derivative, ``habu_sdu_1k`` (four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 banks in place of the base's eight 512x64; specification, section *Four-bank
@@ -197,6 +197,37 @@ The routed picture is ``runs/habu_sdu_1k_layout_4c19b09.png`` (``make
 DESIGN=habu_sdu_1k routed_image LAYOUT_COMMIT=4c19b09``, the detail window
 at the west channel's mouth), the placed view of the finished layout
 ``runs/habu_sdu_1k_placement_4c19b09.png``.
+
+Overflow target
+---------------
+
+F5 leaves 4 tracks after the last repair, all horizontal, inside the
+channels 65 to 72 um from their mouths (3 west, 1 east), where the held-set
+buses, the set-load enables and the memory port's write trees meet: the bar
+of 23 is met, the target of 0 is not. Two trials deepened the channels, from
+F5's floorplan to global route in a worktree of commit 6f73cdb (4 threads;
+the flow's 8 bus rows of the channel made 10 and 12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Channel
+     - Overflow after the last repair
+     - Where
+   * - 32 rows (F5)
+     - 4 tracks
+     - channel mouths, horizontal
+   * - 34 rows (rows below the columns 260.78 um)
+     - 1 track
+     - east channel, horizontal
+   * - 36 rows (253.22 um)
+     - 2 tracks
+     - over the banks, vertical
+
+Neither reached 0, and neither was kept: each would need the tree, the
+routing and the sign-off runs again for a track or two. The target stays
+open with its best figure, 1 track.
 
 Stepping B
 ----------

@@ -50,6 +50,8 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 39    718b120 whole sign-off, PASS (4 cfg.) +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
 40    5032041 release runs, PASS (4 cfg.)   +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
 41    ad3e09e release 1.5, fresh clone      +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
+42    4c19b09 1k: sign-off PASS (a, b)      +0.534    0         +0.081    4          0     609,891 um2  036_habu_sdu_1k_first_pass.rst
+43    d233407 release runs, PASS (6 cfg.)   +0.188    0         +0.076    4          0     609,891 um2  037_release_1_6.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -154,6 +156,19 @@ are in ``runs/034_clock_top.rst``. ``placement_718b120.png`` and
 ``layout_718b120.png`` are the views of run 39's base (``make placement_image
 LAYOUT_COMMIT=718b120``; ``make routed_image LAYOUT_COMMIT=718b120``, the
 detail window at the street's east end as for release 1.4).
+
+Run 42 is the four-bank derivative ``habu_sdu_1k`` (120 MHz only): both
+steppings of the layouts of commit 4c19b09 with ``--record``, ``SIGNOFF
+PASS``; its WNS is stepping B's (base stepping +0.557 ns). The placements,
+the pass-through's global-route trial and the clock trials F2 to F5 and E1
+to E3 on the way, and two channel-depth trials at global route (1 and 2
+tracks of overflow, not kept), are in ``runs/036_habu_sdu_1k_first_pass.rst``
+with pictures ``habu_sdu_1k_placed_4c19b09.png`` (the placement),
+``habu_sdu_1k_placement_4c19b09.png`` and ``habu_sdu_1k_layout_4c19b09.png``.
+Run 43 is release 1.6's release runs of all six configurations at commit
+d233407 (the base's four on release 1.5's layouts, the derivative's two on
+commit 4c19b09's): its WNS, hold and cell area columns give the worst base
+figure (140 MHz) and the derivative's cell area and overflow.
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and
