@@ -13,8 +13,11 @@ derivative's eight 512x64 spectrum banks become four 1024x64 banks
 five SRAMs (four 1024x64 banks and the grid) where the requirements name
 nine. Both its steppings are laid out (commit 4c19b09), closed and signed off
 at 120 MHz, its only grade, by ``signoff run --release``, together with
-release 1.5's four configurations on release 1.5's layouts
-(``runs/037_release_1_6.rst``).
+release 1.5's four configurations on release 1.5's layouts, and by ``make
+signoff`` in a fresh clone of the release commit 27c37a1
+(``runs/037_release_1_6.rst``). The derivative's RTL freeze is commit
+c69ebd5, on which its first synthesis and every layout were made; its RTL
+has not changed since.
 
 What a user must know
 ---------------------
@@ -67,6 +70,13 @@ Open
   Jacobian products on random runs in the derivative too.
 - The items that stand for the base (release 1.5's list below) stand for the
   derivative as well.
+- Known weaknesses: the derivative's top is a copy of the base's, held to its
+  recorded difference by a script test rather than shared; the floorplan
+  check's pin stretches for the derivative repeat the two-fifths split of
+  ``flow/floorplan/pins.tcl``; the base's column check does not hold the
+  lower banks in line with the top one (the derivative's does); the
+  derivative's bank-unread fault patches the shared lane, not its own bank
+  module.
 
 Release 1.5
 ===========
@@ -203,6 +213,8 @@ Release history
 ================ ============ ================ ====================== =========================
 release          RTL freeze   layouts          release commit         signed off
 ================ ============ ================ ====================== =========================
+1.6              c69ebd5      4c19b09 (1k)     27c37a1                yes: the derivative at
+                                                                      120 MHz, the base as 1.5
 1.5              ffd5870      718b120          ad3e09e                yes, both grades
 1.4              aec992f      7b4f075          7006a96                yes, both grades
 1.3              b1bae24      4133f33, c945c10 5d6c1e2                yes, 120 MHz

@@ -302,6 +302,55 @@ equal).
 Fresh clone and CI
 ------------------
 
-``make signoff`` in a fresh clone of the release commit, and ``.ci/run`` in
-another, run after the release commit; their results follow in this record
-once made (run 44 of ``runs/README.rst``).
+``make signoff`` in a fresh clone of the release commit 27c37a1, in a folder
+with no shared folder beside it, with an empty HOME (run 44)::
+
+    git clone /work/main repo && cd repo && git checkout 27c37a1
+    HOME=$(mktemp -d) make signoff
+    habu_sdu-a: SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu-b: SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    habu_sdu_140-a: SIGNOFF PASS habu_sdu_140-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_140-b: SIGNOFF PASS habu_sdu_140-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.5 equals runs/power.csv
+    habu_sdu_1k-a: SIGNOFF PASS habu_sdu_1k-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_1k-b: SIGNOFF PASS habu_sdu_1k-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.6 equals runs/power.csv
+    exit 0, 3237 s
+
+It rebuilt both steppings of both designs from the committed files
+(synthesis, the flow, stepping B's synthesis and ECO, the views), ran the six
+sign-offs two at a time, every own check of both designs and the hand-off
+power. Each of the 102 figures that ``runs/signoff.csv`` holds for the six
+configurations equals the clone's within the file's six significant digits,
+and the clone's ``runs/power.csv`` rows of releases 1.5 and 1.6 are the
+committed ones. The lock is not applicable there, since no shared folder
+exists; the release runs above compared it. The clone's base outputs pass
+``make base-identity-compare``; the derivative's DEFs have the checksums of
+the files that the release runs read (``db71818e...``, ``343dfca3...``), and
+every view of the derivative but the GDS equals the working tree's; the two
+GDS files are equal but for the time stamps of 283 BGNLIB and BGNSTR records
+(``scripts/gds_compare.py``).
+
+A first attempt at this run, at 19:09, stopped when the machine's disk
+filled at about 19:40: the base's four sign-offs and its own checks had
+passed, and then the counting build of stepping B's SRAM accesses and the
+derivative's synthesis could not write. Old build folders were removed and
+the run was made again in a new clone, as above.
+
+``.ci/run`` in another fresh clone of 27c37a1, with HOME unset, passed in
+1,111 s (exit 0): ``tests/run`` (106 passed, 0 failed: model, script and
+bench tests in both simulators and steppings of both designs, and both
+designs' fault sets), then for the base and for the derivative sign-off's
+function checks of each grade, the flow through placement, ``signoff run
+--early`` on the placed layout (``SIGNOFF PARTIAL``, as an early run is),
+the floorplan and utilization checks (``check_floorplan: PASS`` for each)
+and equivalence of the synthesized and placed netlists with the RTL
+(``EQUIVALENT``, exit 0, for each).
+
+``make floorplan-faults`` (after the release commit, at commit 6850063) runs
+the floorplan and utilization checks on each fault of
+``tests/cases/floorplan_faults.txt`` applied to the finished layouts: the
+derivative's 21 faults and the base's 14 each fail their check with the
+expected item.

@@ -52,6 +52,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 41    ad3e09e release 1.5, fresh clone      +0.188    0         +0.076    1          0     623,822 um2  035_release_1_5.rst
 42    4c19b09 1k: sign-off PASS (a, b)      +0.534    0         +0.081    4          0     609,891 um2  036_habu_sdu_1k_first_pass.rst
 43    d233407 release runs, PASS (6 cfg.)   +0.188    0         +0.076    4          0     609,891 um2  037_release_1_6.rst
+44    27c37a1 release 1.6, fresh clone      +0.188    0         +0.076    4          0     609,891 um2  037_release_1_6.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -168,7 +169,11 @@ with pictures ``habu_sdu_1k_placed_4c19b09.png`` (the placement),
 Run 43 is release 1.6's release runs of all six configurations at commit
 d233407 (the base's four on release 1.5's layouts, the derivative's two on
 commit 4c19b09's): its WNS, hold and cell area columns give the worst base
-figure (140 MHz) and the derivative's cell area and overflow.
+figure (140 MHz) and the derivative's cell area and overflow. Run 44 is
+``make signoff`` in a fresh clone of the release commit 27c37a1: all six
+``SIGNOFF PASS``, both designs' own checks, the hand-off power and the 102
+recorded figures equal to the committed files, exit 0 in 3,237 s;
+``.ci/run`` in another fresh clone passed in 1,111 s.
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and
