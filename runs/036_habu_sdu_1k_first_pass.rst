@@ -198,6 +198,32 @@ DESIGN=habu_sdu_1k routed_image LAYOUT_COMMIT=4c19b09``, the detail window
 at the west channel's mouth), the placed view of the finished layout
 ``runs/habu_sdu_1k_placement_4c19b09.png``.
 
+Report excerpts of F5 (commit 4c19b09): global-route demand by region
+(``build/habu_sdu_1k/flow/reports/route_demand.txt``, before the last
+repair's overflow report, which holds the 4 tracks above) and the clock
+report at the slow corner (``make DESIGN=habu_sdu_1k clock_report``)::
+
+    Region                                 Layers   GCells    Demand    Capacity    Tracks    Use%   Over
+    centre band, north third               all        3900    105632    208778.7    318006    50.6   1904
+    centre band, middle third              all        3900    137216    208490.1    317538    65.8   2295
+    centre band, south third               all        3900    138048    208490.1    317538    66.2   2496
+    rows below the east column             all        4142    116436    221362.7    337137    52.6   1414
+    rows below the west column (beside G)  all        3156     36518    168692.9    256923    21.6    149
+    channels between west banks            all        1853     43166     98982.9    150747    43.6    393
+    channels between east banks            all        1853     44055     98982.9    150747    44.5    405
+    over the banks                         all       20492      2140   1095820.6   1669008     0.2      0
+    whole die                              all       45000    628303   2407635.0   3666900    26.1   9057
+
+    clk_core: registers alone: min 1.544 mean 1.606 max 1.654 ns; skew 0.110 ns
+    clk_core: SRAM u_bankrd_0.u_sram.u_macro clock 0.981 ns, 256 capture registers mean 1.600 ns (1.563..1.633): SRAM earlier by 0.619 ns
+    clk_core: SRAM u_bankrd_3.u_sram.u_macro clock 1.010 ns, 256 capture registers mean 1.636 ns (1.610..1.654): SRAM earlier by 0.625 ns
+    clk_core: 7213 tree pins; slew max 0.138 ns at clkbuf_leaf_2_clk_core_west_street8397/A; 0 over 0.150 ns
+    clk_cfg: registers alone: min 1.638 mean 1.687 max 1.712 ns; skew 0.074 ns
+    clock tree pins over their slew limit: 0
+
+(``Over`` counts gcells over capacity on at least one layer before the
+repairs; the overflow after the last repair is the report's, above.)
+
 Overflow target
 ---------------
 
