@@ -199,8 +199,7 @@ at the west channel's mouth), the placed view of the finished layout
 ``runs/habu_sdu_1k_placement_4c19b09.png``.
 
 Report excerpts of F5 (commit 4c19b09): global-route demand by region
-(``build/habu_sdu_1k/flow/reports/route_demand.txt``, before the last
-repair's overflow report, which holds the 4 tracks above) and the clock
+(``build/habu_sdu_1k/flow/reports/route_demand.txt``) and the clock
 report at the slow corner (``make DESIGN=habu_sdu_1k clock_report``)::
 
     Region                                 Layers   GCells    Demand    Capacity    Tracks    Use%   Over
@@ -221,8 +220,10 @@ report at the slow corner (``make DESIGN=habu_sdu_1k clock_report``)::
     clk_cfg: registers alone: min 1.638 mean 1.687 max 1.712 ns; skew 0.074 ns
     clock tree pins over their slew limit: 0
 
-(``Over`` counts gcells over capacity on at least one layer before the
-repairs; the overflow after the last repair is the report's, above.)
+(``Over`` counts gcells whose route guides, pin guides included, outnumber
+the script's own track estimate on some layer, which reads well above the
+router's usage on Metal1 and Metal2; the router's overflow after its last
+repair is the 4 tracks above.)
 
 Overflow target
 ---------------
