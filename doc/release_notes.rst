@@ -64,8 +64,8 @@ Open
 
 - Global-route overflow after the last repair: 4 tracks at the channels'
   mouths in the derivative, against the target of 0 (the bar of 23 is met);
-  trials with channels 2 and 4 rows deeper left 1 and 2 tracks
-  (``runs/036``).
+  three trials (channels 2 and 4 rows deeper, Metal3's global-route reserve
+  0.40 for 0.45) left 1, 2 and 2 tracks (``runs/036``).
 - Sign-off's ``rtl`` check rests 514 compare points of the lane's stage-6
   Jacobian products on random runs in the derivative too.
 - The items that stand for the base (release 1.5's list below) stand for the

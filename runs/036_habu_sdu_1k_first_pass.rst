@@ -252,9 +252,17 @@ the flow's 8 bus rows of the channel made 10 and 12):
      - 2 tracks
      - over the banks, vertical
 
-Neither reached 0, and neither was kept: each would need the tree, the
-routing and the sign-off runs again for a track or two. The target stays
-open with its best figure, 1 track.
+A third trial, of another lever, kept F5's floorplan and tree and gave the
+global router more of Metal3, the horizontal layer that the channels' buses
+take (``flow/route/pre_global_route.tcl``: Metal3 held back 0.40 of its
+capacity instead of 0.45; worktree of commit 2cc64dc, 8 threads, from F5's
+``4_cts.odb``): 2 tracks, both horizontal in the west channel.
+
+None reached 0, and none was kept: each would need the tree, the routing
+and the sign-off runs again for a track or two. The target stays open with
+its best figure, 1 track, and its cause: the horizontal tracks of the
+channels' last 70 um before their mouths, where every held-set bus, set-load
+enable and memory-port write tree of two banks meets.
 
 Stepping B
 ----------

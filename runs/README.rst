@@ -162,8 +162,8 @@ Run 42 is the four-bank derivative ``habu_sdu_1k`` (120 MHz only): both
 steppings of the layouts of commit 4c19b09 with ``--record``, ``SIGNOFF
 PASS``; its WNS is stepping B's (base stepping +0.557 ns). The placements,
 the pass-through's global-route trial and the clock trials F2 to F5 and E1
-to E3 on the way, and two channel-depth trials at global route (1 and 2
-tracks of overflow, not kept), are in ``runs/036_habu_sdu_1k_first_pass.rst``
+to E3 on the way, and three trials at the overflow target at global route
+(1, 2 and 2 tracks, not kept), are in ``runs/036_habu_sdu_1k_first_pass.rst``
 with pictures ``habu_sdu_1k_placed_4c19b09.png`` (the placement),
 ``habu_sdu_1k_placement_4c19b09.png`` and ``habu_sdu_1k_layout_4c19b09.png``.
 Run 43 is release 1.6's release runs of all six configurations at commit
