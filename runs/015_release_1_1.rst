@@ -10,7 +10,7 @@ list, documents, run records and scripts that no build step reads, so
 Locked limits and pending list
 ------------------------------
 
-``rsync -rl --exclude pending ../shared/lock/ .`` brought the new outline goal
+Copying the locked limits into the project brought the new outline goal
 into ``signoff/habu_sdu.limits.toml``: ``die_area_um2`` from 2,437,000 to
 2,483,000 um2, release 1.1's outline at 51% to 53% utilization. Nothing else
 in the lock changed. The row ``habu_sdu:goals:die_area_um2/min`` left

@@ -10,7 +10,7 @@ nothing to redo (it ran only its input checksums).
 Locked limits and pending list
 ------------------------------
 
-``rsync -rl --exclude pending ../shared/lock/ .`` brought the moved outline
+Copying the locked limits into the project brought the moved outline
 goal into ``signoff/habu_sdu.limits.toml``: ``die_area_um2`` from 2,400,000 to
 2,444,000 um2, 51% to 53% of release 1.2's 574,670 um2 of routed cells plus
 the die margins (release 1.1's band was 2,437,000 to 2,483,000 um2). Nothing
