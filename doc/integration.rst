@@ -114,7 +114,8 @@ one ``clk_core`` period inside the block (8.333 ns or 7.142 ns). ``rst_n`` must 
 clock domain leaves reset only after two rising edges of its own clock. After
 reset ``CTRL.ENABLE`` is 0, so no ray is accepted until software has loaded
 the spectra, the start grid and the coefficients and set it. The memories keep
-their contents through a reset but are undefined after power-up.
+their contents through a reset as the interface specification's Reset section
+states, and are undefined after power-up.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` resets
 every register directly. In functional operation ``test_mode`` and

@@ -199,7 +199,8 @@ in reset. The block places no rule on ``ray_valid`` between transfers.
 
 A result is transferred in every cycle in which ``res_valid`` and
 ``res_ready`` are both high. Once ``res_valid`` is high it stays high, and
-``res_data`` stays unchanged, until the result is taken.
+``res_data`` stays unchanged, until the result is taken. After a result is
+taken, the next result waiting in the block is offered in the next cycle.
 
 ============ ======= ================================================================
 Bits         Field   Ray (``ray_data``)
@@ -233,7 +234,8 @@ Each lane finishes one ray every 48 ``clk_core`` cycles (2.5 M rays/s at
 120 MHz, 2.92 M rays/s at 140 MHz), and the block sustains ``NUM_LANES`` rays per 48 cycles with
 continuous input and ``res_ready`` held high.
 
-A ray holds a credit from its acceptance until its result has left the block.
+A ray holds a credit from its acceptance until its result has left the block;
+a credit freed by a result that leaves in cycle *x* counts from cycle *x* + 2.
 There are 3 x ``NUM_LANES`` credits, one for each entry of the result buffer,
 and a ray is accepted only when a credit is free. So a result never waits
 inside a lane for buffer space, and a long period with ``res_ready`` low stops
@@ -299,6 +301,9 @@ taken (for a write, the later of address and data).
    * - memory read
      - 5
      - 7
+
+A refused GRID or BANK access and an access to an unmapped address take the
+time of a register access.
 
 Loading all eight spectrum memories and the grid (8,448 word writes) takes
 about 0.85 ms at this rate.
@@ -484,8 +489,9 @@ reset value, clears CTRL.ENABLE, the counters and the sticky bits, and empties
 the datapath and the result buffer. Rays and results inside the block are
 dropped, and ``ray_ready`` and ``res_valid`` are low. The sample bus is not
 reset and keeps passing ``smp_in`` to ``smp_out`` two cycles later. The
-memories keep their contents, except that a word being written by an AXI
-access in the cycle in which reset asserts may be left with any value. An AXI
+memories keep their contents, except that the 32 bits written by an AXI
+access (a grid word, or one half of a bank word) in the cycle in which reset
+asserts may be left with any value. An AXI
 access that waits in the slave while only the ``clk_core`` domain is in reset
 is performed after that reset ends and is then answered.
 
@@ -511,8 +517,8 @@ only while a clock is stopped, for example when ``rst_n`` rises while
 
 ``rst_n`` must stay low for at least four ``clk_core`` cycles (33.3 ns at
 120 MHz, 28.6 ns at 140 MHz; two ``clk_cfg`` cycles). The clocks need not run during that time, because every
-register that holds state asserts its reset asynchronously. We derive the
-figure from the path that the assertion has to travel before the pin may rise
+register that holds state asserts its reset asynchronously. The figure comes
+from the path that the assertion has to travel before the pin may rise
 again:
 
 * The net from ``rst_n`` to the first stage of each synchronizer is bounded at

@@ -380,7 +380,7 @@ The solver takes the six sums of a slot and computes stages 8 to 16.
    * - 16
      - new ``tw``, ``ti``, clamp flags
      - 16, 1
-     - ``t - delta`` clamped to [0, limit], with a flag when it was clamped
+     - ``t - delta`` clamped to [0, limit], with a flag when ``t - delta`` lay outside [0, limit]
 
 The exponent of stage 16 is
 
@@ -795,14 +795,16 @@ address, the grid SRAM read and its capture at the pins, and a hold register.
 The start register is loaded at the end of cycle :math:`T - 1` and holds the
 ray in cycle :math:`T`.
 
-``ray_ready`` is computed from the schedule and is high in cycle *a* only
+``ray_ready`` is computed from the schedule and is high in cycle *a* exactly
 when all of the following hold:
 
 - :math:`T - 8 \le a \le T - 4` for the next slot start *T*,
 - the slot is free at *T*, because it is empty or its ray is in its final
   window,
 - ``CTRL.ENABLE`` is 1,
-- the credits allow it: credits held + 1 :math:`\le 3 \cdot` ``NUM_LANES``,
+- the credits allow it: credits held + 1 :math:`\le 3 \cdot` ``NUM_LANES``;
+  a credit freed by a result that leaves in cycle *x* counts from cycle
+  *x* + 2,
 - no ray has already been accepted for *T*.
 
 With one lane the slot starts are 16 cycles apart. With two they are 8 apart,
@@ -1107,8 +1109,12 @@ gives what each domain does while the other is still in reset.
 
 No port accepts a transfer while the logic behind it is in reset. The
 window counter restarts at 0, every credit and every slot is cleared and the
-result FIFO is empty. The memories keep their contents, which are undefined
-after power-up. The two pass-through stages have no reset. ``smp_out`` always
+result FIFO is empty. The memories keep their contents as the interface
+specification's Reset section states; they are undefined after power-up.
+The memory-port fields of ``sdu_regs`` (write flag, SRAM select, bank, index
+and half) have no reset: ``mem_req`` qualifies them, so a reset lowers
+``mem_req`` alone and cannot move a write in progress to another word. The two
+pass-through stages have no reset. ``smp_out`` always
 follows ``smp_in`` by two cycles, and is unknown only for the first two
 cycles after power-up.
 
