@@ -294,30 +294,25 @@ module sdu_regs #(
         end
     end
 
-    // memory port fields, loaded with each memory request
+    // Memory port fields, loaded with each memory request. They drive the
+    // select, write enable, address and bit mask of every SRAM and have no
+    // reset: mem_req qualifies them, so that a reset lowers mem_req alone
+    // and leaves the word and half of a write in progress unchanged.
     assign memory_fields_enable = access_start & hit_memory;
 
     sdu_clock_gate u_memory_fields_gate (
         .clk         (clk),
         .enable      (memory_fields_enable),
-        .test_enable (reset_gate_enable),
+        .test_enable (scan_en),
         .gated_clk   (memory_fields_clk)
     );
 
-    always_ff @(posedge memory_fields_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            mem_write <= 1'b0;
-            mem_sel_grid <= 1'b0;
-            mem_bank <= 3'd0;
-            mem_index <= 9'd0;
-            mem_half <= 1'b0;
-        end else begin
-            mem_write <= access_write;
-            mem_sel_grid <= ~access_address[15];
-            mem_bank <= access_address[14:12];
-            mem_index <= access_address[15] ? access_address[11:3] : {1'b0, access_address[9:2]};
-            mem_half <= access_address[15] & access_address[2];
-        end
+    always_ff @(posedge memory_fields_clk) begin
+        mem_write <= access_write;
+        mem_sel_grid <= ~access_address[15];
+        mem_bank <= access_address[14:12];
+        mem_index <= access_address[15] ? access_address[11:3] : {1'b0, access_address[9:2]};
+        mem_half <= access_address[15] & access_address[2];
     end
 
     assign mem_wdata = access_data;
