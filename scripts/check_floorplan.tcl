@@ -728,15 +728,30 @@ foreach entry $cluster_boxes {
         }
     }
 }
-set far 0
+# The requirements' share: spare cells of at least 2% of the cell area
+# (every cell but fillers and decaps, the spares included)
+proc counted_cell {master} {
+    return [expr {![$master isFiller] && ![string match sg13g2_fill* [$master getName]] \
+        && ![string match sg13g2_decap* [$master getName]]}]
+}
 set cell_area 0
+foreach entry $cells {
+    set master [[lindex $entry 0] getMaster]
+    if {[counted_cell $master]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
+}
+set spare_percent [expr {100.0 * $spare_area / max(1, $cell_area)}]
+check spares [expr {$spare_area >= 0.02 * $cell_area}] \
+    [format "spare cells are %.2f%% of the cell area, under 2%%" $spare_percent]
+
+set far 0
 foreach entry $cells {
     lassign $entry inst box
     set master [$inst getMaster]
-    if {[$master isFiller] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    if {![counted_cell $master]} {
         continue
     }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
     if {[string match spare_* [$inst getName]]} {
         continue
     }
@@ -759,7 +774,7 @@ foreach entry $cells {
     }
 }
 puts [format "check_floorplan: %d spare clusters, %.2f%% of the cell area; %d cells beyond 100 um of one" \
-    [llength $cluster_boxes] [expr {100.0 * $spare_area / max(1, $cell_area)}] $far]
+    [llength $cluster_boxes] $spare_percent $far]
 
 set status_flops {}
 foreach inst $scan_flops {

@@ -540,6 +540,10 @@ close $report
 set share [expr {$spare_area / $cell_area}]
 puts [format "spares: %d clusters, %.0f um2, %.2f%% of %.0f um2 of cells" $cluster \
     [expr {$spare_area / ($dbu * $dbu)}] [expr {100 * $share}] [expr {$cell_area / ($dbu * $dbu)}]]
-if {abs($share - $spare_share) > 0.01} {
-    puts "spares: WARNING the spare share is more than 1 point from [expr {100 * $spare_share}]%"
+# The requirements ask for spares of 2% of the cell area. The tree and the
+# repairs add cells after this step, so the finished layout's share is
+# lower; the floorplan check holds it there.
+if {$share < $spare_share} {
+    error [format "spares: the clusters are %.2f%% of the cell area, under %.0f%%" \
+        [expr {100 * $share}] [expr {100 * $spare_share}]]
 }

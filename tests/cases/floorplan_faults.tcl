@@ -110,6 +110,18 @@ switch $::env(FAULT) {
         }
         [$block findInst spare_06_nand2_0] setDoNotTouch 0
     }
+    spare_share {
+        # the spare cells of every odd-numbered cluster gone, which leaves
+        # about half of the share; nets released as in spare_cluster
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster] && [scan $cluster %d] % 2 == 1} {
+                release_nets $inst
+                $inst setDoNotTouch 0
+                $inst setPlacementStatus PLACED
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
     signal_wire_high {
         # a signal net with a wire on TopMetal1, in place of its route where
         # the layout is routed
