@@ -1,6 +1,7 @@
 # SRAM clocks from an earlier point of the tree, clk_cfg balanced to clk_core
 # (clk_core's branches are balanced again on the routed layout, in
 # flow/route/post_detail_route.tcl)
+top_split_level3_drivers
 source flow/clock/sram_clock.tcl
 source flow/clock/balance_cfg.tcl
 

@@ -25,11 +25,29 @@
 # branch. The rounds stop when every register is in the window, or none is
 # left to try. Only sizes change, so the extracted wires stay valid while
 # sizes are tried.
+#
+# A branch whose registers all stay below the window once the sizes are
+# settled gets a delay buffer ahead of its top cell (tree_delay_insert).
+# Below a clock gate sized by the builder, with its leaves at the slew
+# limit, no size moves it: on the base of commit f1793f9 the registers of
+# the result buffer's two entry gates, on the band's south-east buffer
+# directly, read 1.49 to 1.54 ns against a window from 1.59 ns (0.188 ns
+# of spread), and in the derivative a gate and a leaf group of the band's
+# north quadrants lay as early.
 
 set ::tree_sizes {1 2 4 8 16}
 set ::tree_tolerance 0.005
 set ::tree_slew_limit 0.12
 set ::tree_rounds_max 400
+set ::tree_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+# Slew at a tree buffer's input. On the base of commit f1793f9 the buf_8
+# that the builder put below one coefficient byte's clock gate (a
+# sg13g2_slgcp_1) read 0.154 ns at its input and the gate 0.153 ns at its
+# output, over the 0.15 ns allowed at every clock pin. A buffer over this
+# limit first steps down to the largest size that brings it under
+# (tree_slew_repair), and a size tried later stays only if the slew at the
+# buffer's input is then within the limit, or no higher than before.
+set ::tree_input_slew_limit 0.14
 
 proc tree_is_register {inst} {
     return [string match sg13g2_*df* [[$inst getMaster] getName]]
@@ -146,6 +164,57 @@ proc tree_slew_ok {inst} {
     return 1
 }
 
+proc tree_input_slew {inst} {
+    return [get_property [get_pins "[$inst getName]/A"] slew_max]
+}
+
+proc tree_input_slew_ok {inst before} {
+    set after [tree_input_slew $inst]
+    return [expr {$after <= $::tree_input_slew_limit || $after <= $before + 0.001}]
+}
+
+# Buffers of the tree with an input slew over tree_input_slew_limit, each
+# at the largest smaller size that brings it under the limit with its
+# output slew within tree_slew_limit; the rounds then balance the registers
+# anew. Returns the buffers resized, as {name old new}.
+proc tree_slew_repair {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set resized {}
+    foreach name [lsort [array names ::tree_below]] {
+        set inst [$block findInst $name]
+        if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+            continue
+        }
+        set before [tree_input_slew $inst]
+        if {$before <= $::tree_input_slew_limit} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set chosen ""
+        foreach other [lreverse $::tree_sizes] {
+            if {$other >= $size} {
+                continue
+            }
+            $inst swapMaster [$db findMaster sg13g2_buf_$other]
+            if {[tree_input_slew $inst] <= $::tree_input_slew_limit && [tree_slew_ok $inst]} {
+                set chosen sg13g2_buf_$other
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            $inst swapMaster [$db findMaster $master]
+            puts [format "balance_tree: %s input slew %.3f ns, over %.2f ns; no smaller size helps" \
+                $name $before $::tree_input_slew_limit]
+        } else {
+            lappend resized [list $name $master $chosen]
+            puts [format "balance_tree: %s input slew %.3f ns, over %.2f ns: %s for %s, now %.3f ns" \
+                $name $before $::tree_input_slew_limit $chosen $master [tree_input_slew $inst]]
+        }
+    }
+    return $resized
+}
+
 # Tree cells above a register pin, root first
 proc tree_ancestors {pin} {
     set chain {}
@@ -175,6 +244,7 @@ proc tree_try {name direction floor ceiling} {
     }
     set pins [tree_scope_pins $::tree_parent($name)]
     set before [tree_violation $pins $floor $ceiling]
+    set input_slew [tree_input_slew $inst]
     set best {}
     foreach other $::tree_sizes {
         if {($direction eq "later" && $other >= $size) || ($direction eq "earlier" && $other <= $size)} {
@@ -182,7 +252,7 @@ proc tree_try {name direction floor ceiling} {
         }
         $inst swapMaster [$db findMaster sg13g2_buf_$other]
         set after [tree_violation $pins $floor $ceiling]
-        set slew_ok [tree_slew_ok $inst]
+        set slew_ok [expr {[tree_slew_ok $inst] && [tree_input_slew_ok $inst $input_slew]}]
         $inst swapMaster [$db findMaster $master]
         if {$slew_ok && $after < $before - $::tree_tolerance && (![llength $best] || $after < [lindex $best 0])} {
             set best [list $after sg13g2_buf_$other]
@@ -241,11 +311,104 @@ proc tree_downsize {floor ceiling} {
     return $resized
 }
 
+# The clock input of a tree cell (A of a buffer, CLK of a gate)
+proc tree_input_iterm {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "balance_tree: [$inst getName] has no clock input"
+}
+
+# A delay buffer ahead of a tree cell, at its place, on its input net;
+# returns the buffer's name
+proc tree_delay_put {name master} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set input [tree_input_iterm $inst]
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins "$name/[[$input getMTerm] getName]"] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name tree_delay -net_name tree_delay]
+    return [get_full_name $buffer]
+}
+
+# The delay buffer taken out again: the cell back on the buffer's input net
+proc tree_delay_take {name buffer_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set buffer [$block findInst $buffer_name]
+    set input [tree_input_iterm $inst]
+    set source [[$buffer findITerm A] getNet]
+    set between [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $between
+    $input connect $source
+}
+
+# Tops of the early branches: tree cells whose registers all lie more than
+# the tolerance below the floor, under a parent whose registers do not.
+# The port's buffer at the root, dont_touch and sized with the ports, is
+# left out.
+proc tree_early_tops {floor} {
+    set tops {}
+    foreach name [array names ::tree_below] {
+        set pins $::tree_below($name)
+        if {![llength $pins] || $::tree_parent($name) eq ""} {
+            continue
+        }
+        lassign [tree_span_of $pins] low high
+        if {$high >= $floor - $::tree_tolerance} {
+            continue
+        }
+        lassign [tree_span_of $::tree_below($::tree_parent($name))] parent_low parent_high
+        if {$parent_high >= $floor - $::tree_tolerance} {
+            lappend tops $name
+        }
+    }
+    return [lsort $tops]
+}
+
+# Each early branch gets the buffer of tree_delay_cells that lowers its
+# registers' window violation most, by more than the tolerance; tried on
+# the extraction, the new net short and without parasitics. The buffers
+# stay in. Returns {name insert master buffer} for each.
+proc tree_delay_insert {floor ceiling} {
+    set inserted {}
+    foreach name [tree_early_tops $floor] {
+        set pins $::tree_below($name)
+        set before [tree_violation $pins $floor $ceiling]
+        set best {}
+        foreach master $::tree_delay_cells {
+            set buffer [tree_delay_put $name $master]
+            set after [tree_violation $pins $floor $ceiling]
+            tree_delay_take $name $buffer
+            if {$after < $before - $::tree_tolerance && (![llength $best] || $after < [lindex $best 0])} {
+                set best [list $after $master]
+            }
+        }
+        if {[llength $best]} {
+            set buffer [tree_delay_put $name [lindex $best 1]]
+            lappend inserted [list $name insert [lindex $best 1] $buffer]
+            lassign [tree_span_of $pins] low high
+            puts [format "balance_tree: %s ahead of %s, its %d registers now %.3f to %.3f ns" \
+                [lindex $best 1] $name [llength $pins] $low $high]
+        }
+    }
+    return $inserted
+}
+
 # Balances the tree into a window of skew_goal below the ceiling, the
 # arrival that all but ceiling_share of the registers meet, or the ceiling
-# given. Returns {added resized spread ceiling}: the buffers put in (none),
-# the buffers resized as {name old new}, the registers' spread at the end,
-# and the ceiling.
+# given. Returns {added resized spread ceiling}: the delay buffers put in
+# as {name insert master buffer} (they stay in), the buffers resized as
+# {name old new}, the registers' spread at the end, and the ceiling.
 proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -265,6 +428,7 @@ proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
     set floor [expr {$ceiling - $skew_goal}]
     puts [format "balance_tree: clk_core, %d registers from %.3f to %.3f ns (spread %.3f); window %.3f to %.3f ns" \
         $count $low $high [expr {$high - $low}] $floor $ceiling]
+    set resized [tree_slew_repair]
     set stuck [dict create]
     set rounds 0
     while {$rounds < $::tree_rounds_max} {
@@ -312,6 +476,10 @@ proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
         }
         incr rounds
     }
+    set added [tree_delay_insert $floor $ceiling]
+    if {[llength $added]} {
+        tree_read
+    }
     set downsized [tree_downsize $floor $ceiling]
     set resized [concat $resized $downsized]
     lassign [tree_span_of $::tree_pins] low high
@@ -322,9 +490,9 @@ proc tree_balance {skew_goal ceiling_share {ceiling ""}} {
             incr outside
         }
     }
-    puts [format "balance_tree: %d rounds, %d buffers resized, %d of them leaves made smaller; registers from %.3f to %.3f ns (spread %.3f), %d outside the window" \
-        $rounds [llength $resized] [llength $downsized] $low $high [expr {$high - $low}] $outside]
-    return [list {} $resized [expr {$high - $low}] $ceiling]
+    puts [format "balance_tree: %d rounds, %d buffers resized, %d of them leaves made smaller, %d delay buffers; registers from %.3f to %.3f ns (spread %.3f), %d outside the window" \
+        $rounds [llength $resized] [llength $downsized] [llength $added] $low $high [expr {$high - $low}] $outside]
+    return [list $added $resized [expr {$high - $low}] $ceiling]
 }
 
 # clk_cfg's leaves sized for their loads on the routed layout, before the

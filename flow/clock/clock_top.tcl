@@ -222,3 +222,62 @@ foreach region [lsort [array names region_pins]] {
     puts [format "clock_top: %-13s %4d sinks, %4d registers, buffer at (%.0f %.0f)" $region \
         [llength $region_pins($region)] $count [top_um $x] [top_um $y]]
 }
+
+# After the tree builder: one driver for each level-3 buffer. The builder
+# buffers the level-2 nets, and may give two level-3 buffers of a column
+# one buffer: in the base of commit f1793f9 a buf_16 beside the west
+# column's level-2 buffer drove the upper and lower channels' buffers, some
+# 450 um west and 320 um north and south of it, and their inputs read 0.206
+# and 0.201 ns of slew at the slow corner on the routed layout, where each
+# level-3 buffer with a driver of its own read under 0.14 ns. Each further
+# level-3 buffer on such a driver gets a copy of that driver, at its place
+# and on its input net. Called from flow/post_cts.tcl, before the SRAM
+# clocks hang on the tree; the detailed placement there legalizes the
+# copies.
+proc top_split_level3_drivers {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    array set by_driver {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_core_(west|east|band)_[a-z]+[0-9]*$} [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "clock_top: level-3 buffer [$inst getName] has no driver"
+        }
+        lappend by_driver([[$driver getInst] getName]) $inst
+    }
+    set copies 0
+    foreach name [lsort [array names by_driver]] {
+        set loads $by_driver($name)
+        if {[llength $loads] < 2 || [regexp {^clk_core_(root|west|band|east)[0-9]*$} $name]} {
+            continue
+        }
+        set driver [$block findInst $name]
+        set master [$driver getMaster]
+        set input [[$driver findITerm A] getNet]
+        foreach load [lrange $loads 1 end] {
+            set copy [odb::dbInst_create $block $master "${name}_level3_[incr copies]"]
+            $copy setLocation {*}[$driver getLocation]
+            $copy setOrient [$driver getOrient]
+            $copy setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "[$copy getName]_net"]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $net
+            # the level-3 buffer is dont_touch, and stays so
+            $load setDoNotTouch 0
+            [$load findITerm A] disconnect
+            [$load findITerm A] connect $net
+            $load setDoNotTouch 1
+            puts [format "clock_top: %s drives %s alone, a copy of %s (%s)" [$copy getName] [$load getName] \
+                $name [$master getName]]
+        }
+    }
+    if {$copies} {
+        global_connect
+    }
+    puts "clock_top: $copies level-3 drivers copied"
+}

@@ -162,9 +162,11 @@ set first_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set near_distance 100.0
 # Slow corner, on the flow's estimate. Extracted, the long wire to the SRAM-side
 # buffer read up to 1.45 times the estimate (0.187 ns at the typical corner
-# against 0.15 ns allowed, with a limit of 0.18 ns here), so the limit keeps
-# that margin
-set chain_slew_limit 0.14
+# against 0.15 ns allowed, with a limit of 0.18 ns here), so the limit is
+# 0.15 ns divided by 1.45. At 0.14 ns the derivative's B3 took a buf_8 at
+# the band's south-east buffer and a buf_1 838 um away, whose input read
+# 0.168 ns at the slow corner on the routed layout.
+set chain_slew_limit 0.10
 set stage_delay_min 0.1
 set stage_delay_max 0.6
 set tried_nets 24

@@ -54,10 +54,11 @@ puts [format "post_detail_route: extracted setup %.3f ns (slow), hold %.3f ns (f
     $setup_before $hold_before $setup_target]
 
 # The clock tree is balanced on the extraction: its own buffers resized,
-# no cell added, so that the extracted wires stay valid while sizes are
-# tried (flow/clock/balance_tree.tcl). The chosen sizes are taken back and
-# set again once the incremental route has started, so that the router
-# sees them as edits.
+# so that the extracted wires stay valid while sizes are tried, and delay
+# buffers ahead of branches that no size brings into the window
+# (flow/clock/balance_tree.tcl). The chosen sizes and buffers are taken
+# back and put in again once the incremental route has started, so that
+# the router sees them as edits.
 source flow/clock/balance_tree.tcl
 proc tree_sizes {} {
     # clock cells sized for their loads in the first round, before its balance
@@ -67,12 +68,17 @@ proc tree_sizes {} {
     }
     lassign [tree_balance $::routed_skew_goal 0.005 $::tree_ceiling] added resized spread ::tree_ceiling
     set resized [concat $downsized $resized]
-    # back to the sizes before, last change first (a buffer may change twice)
+    # the delay buffers out, then back to the sizes before, last change
+    # first (a buffer may change twice)
+    foreach entry $added {
+        lassign $entry name kind master buffer
+        tree_delay_take $name $buffer
+    }
     foreach entry [lreverse $resized] {
         lassign $entry name old_master new_master
         tree_swap [[ord::get_db_block] findInst $name] $old_master
     }
-    return $resized
+    return [concat $resized [lmap entry $added {lrange $entry 0 2}]]
 }
 
 # One round of edits on the routed layout: the tree's sizes, setup sizing
@@ -91,7 +97,11 @@ proc eco_round {sizes repair_setup} {
     remove_fillers
     foreach entry $sizes {
         lassign $entry name old_master new_master
-        tree_swap [$block findInst $name] $new_master
+        if {$old_master eq "insert"} {
+            tree_delay_put $name $new_master
+        } else {
+            tree_swap [$block findInst $name] $new_master
+        }
     }
     if {$repair_setup} {
         repair_timing -setup -setup_margin $::setup_target -sequence "sizeup,swap" -verbose
