@@ -305,8 +305,22 @@ foreach {whole cells} $sram_lines {
 dict set log sram_clock $sram_buffers
 dict set log balance_cfg [log_numbers 4_1_cts {^balance_cfg: ([0-9]+) x sg13g2_} 1]
 dict set log post_cts_inputs [llength [regexp -all -inline -line {^post_cts: buffer on input} [log_text 4_1_cts]]]
-dict set log cts_setup [log_numbers 4_1_cts {^\[INFO RSZ-0040\] Inserted ([0-9]+) buffers\.} 1]
-dict set log cts_removed [log_numbers 4_1_cts {^\[INFO RSZ-0059\] Removed ([0-9]+) buffers\.} 1]
+# The post-CTS repair sizes for setup, repairs hold and, where hold
+# repair left setup misses, sizes for setup again: one or two passes, each
+# with its insert and removal lines (two on the base of commit 83af8c1)
+proc log_sum {stage pattern} {
+    set found [regexp -all -inline -line $pattern [log_text $stage]]
+    if {![llength $found]} {
+        error "repair_buffers: $stage.log: '$pattern' matched no line"
+    }
+    set total 0
+    foreach {whole number} $found {
+        incr total $number
+    }
+    return $total
+}
+dict set log cts_setup [log_sum 4_1_cts {^\[INFO RSZ-0040\] Inserted ([0-9]+) buffers\.}]
+dict set log cts_removed [log_sum 4_1_cts {^\[INFO RSZ-0059\] Removed ([0-9]+) buffers\.}]
 dict set log cts_hold [log_numbers 4_1_cts {Inserted ([0-9]+) hold buffers} 1]
 dict set log cts_rebuilt [rebuilt_cones 4_1_cts]
 dict set log grt_design [log_numbers 5_1_grt {Inserted ([0-9]+) buffers in [0-9]+ nets} 1]
@@ -417,6 +431,9 @@ proc step_of {name stage master} {
             }
         }
         4_1_cts {
+            if {[regexp {^clkbuf.*_level3_[0-9]+$} $name]} {
+                return "level-3 drivers (flow/clock/clock_top.tcl)"
+            }
             if {[regexp {^(clkbuf|clkload)} $name]} {
                 return "clock tree synthesis"
             }
@@ -454,6 +471,9 @@ proc step_of {name stage master} {
             if {[regexp {^sg13g2_(fill|decap)} $master]} {
                 return "fill before detailed route"
             }
+            if {[string match tree_delay* $name]} {
+                return "routed clock balance (flow/clock/balance_tree.tcl)"
+            }
             if {[string match sg13g2_antennanp* $master]} {
                 return "detailed route antenna repair"
             }
@@ -478,7 +498,7 @@ proc cell_class {inst} {
     if {[string match sg13g2_antennanp* $master]} {
         return antenna
     }
-    if {[regexp {^(clkbuf|clkload|sram_clock_buf|clk_cfg_balance|clk_core_(root|west|east|band))} $name]} {
+    if {[regexp {^(clkbuf|clkload|sram_clock_buf|clk_cfg_balance|clk_core_(root|west|east|band)|tree_delay)} $name]} {
         return clock
     }
     if {[string match dist_* $name]} {
