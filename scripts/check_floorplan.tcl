@@ -669,8 +669,32 @@ foreach inst [$block getInsts] {
     }
 }
 check spares [expr {[array size cluster_insts] > 0}] "no spare clusters"
-set cluster_boxes {}
+
+# The requirements' share: spare cells of at least 2% of the cell area
+# (every cell but fillers and decaps, the spares included). Checked first,
+# so that its item is among the printed ones whatever else fails.
+proc counted_cell {master} {
+    return [expr {![$master isFiller] && ![string match sg13g2_fill* [$master getName]] \
+        && ![string match sg13g2_decap* [$master getName]]}]
+}
+set cell_area 0
 set spare_area 0
+foreach entry $cells {
+    set inst [lindex $entry 0]
+    set master [$inst getMaster]
+    if {[counted_cell $master]} {
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+}
+set spare_percent [expr {100.0 * $spare_area / max(1, $cell_area)}]
+check spares [expr {$spare_area >= 0.02 * $cell_area}] \
+    [format "spare cells are %.2f%% of the cell area, under 2%%" $spare_percent]
+
+set cluster_boxes {}
 foreach cluster [lsort [array names cluster_insts]] {
     set masters {}
     set outline {}
@@ -678,7 +702,6 @@ foreach cluster [lsort [array names cluster_insts]] {
     foreach inst $cluster_insts($cluster) {
         set master [[$inst getMaster] getName]
         lappend masters $master
-        set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
         lassign [box_list [$inst getBBox]] x1 y1 x2 y2
         if {$outline eq {}} {
             set outline [list $x1 $y1 $x2 $y2]
@@ -728,23 +751,6 @@ foreach entry $cluster_boxes {
         }
     }
 }
-# The requirements' share: spare cells of at least 2% of the cell area
-# (every cell but fillers and decaps, the spares included)
-proc counted_cell {master} {
-    return [expr {![$master isFiller] && ![string match sg13g2_fill* [$master getName]] \
-        && ![string match sg13g2_decap* [$master getName]]}]
-}
-set cell_area 0
-foreach entry $cells {
-    set master [[lindex $entry 0] getMaster]
-    if {[counted_cell $master]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
-    }
-}
-set spare_percent [expr {100.0 * $spare_area / max(1, $cell_area)}]
-check spares [expr {$spare_area >= 0.02 * $cell_area}] \
-    [format "spare cells are %.2f%% of the cell area, under 2%%" $spare_percent]
-
 set far 0
 foreach entry $cells {
     lassign $entry inst box
