@@ -81,6 +81,77 @@ proc tree_sizes {} {
     return [concat $resized [lmap entry $added {lrange $entry 0 2}]]
 }
 
+# Detailed route of the edits. Violations that it leaves are routed again
+# with their nets: the wires of every net of the violation report, and of
+# every signal net of a cell it names, are taken out and routed anew, up
+# to eco_drc_tries times. In the derivative's layout of commit 83af8c1 the
+# last round's route left one Metal1 spacing violation between a net and a
+# held-set flop's pin (sign-off's routing check failed on it), where the
+# other rounds had left none.
+set eco_drc_tries 3
+proc eco_drc_sources {report} {
+    set nets {}
+    set count 0
+    set handle [open $report r]
+    foreach line [split [read $handle] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend nets $name
+                } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                    set inst [[ord::get_db_block] findInst $name]
+                    if {$inst eq "NULL"} {
+                        error "post_detail_route: the violation report names the cell $name, which the layout lacks"
+                    }
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                            lappend nets [$net getName]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    close $handle
+    return [list $count [lsort -unique $nets]]
+}
+
+proc eco_detailed_route {} {
+    set report $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
+    set try 0
+    while 1 {
+        detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 -output_drc $report
+        if {![design_is_routed]} {
+            error "post_detail_route: nets are left unrouted after the ECO"
+        }
+        lassign [eco_drc_sources $report] count names
+        if {$count == 0} {
+            return
+        }
+        if {$try >= $::eco_drc_tries} {
+            error "post_detail_route: $count routing violations are left after $try tries ($report)"
+        }
+        incr try
+        puts "post_detail_route: $count routing violations left; try $try routes again the nets: $names"
+        set block [ord::get_db_block]
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "post_detail_route: the violation report names the net $name, which the layout lacks"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
+}
+
 # One round of edits on the routed layout: the tree's sizes, setup sizing
 # where asked, hold repair where the fast corner's slack is under
 # hold_target; the changed or moved cells placed legally again and only
@@ -143,11 +214,7 @@ proc eco_round {sizes repair_setup} {
     check_placement
     global_connect
     global_route -end_incremental
-    detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
-        -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
-    if {![design_is_routed]} {
-        error "post_detail_route: nets are left unrouted after the ECO"
-    }
+    eco_detailed_route
 
     eco_extract $::rules $::spef
     lassign [eco_slack] setup_after hold_after
@@ -166,6 +233,7 @@ set ::hold_target $hold_target
 set ::routed_skew_goal $routed_skew_goal
 set ::rules $rules
 set ::spef $spef
+set ::eco_drc_tries $eco_drc_tries
 set ::tree_ceiling ""
 set setup_now $setup_before
 set hold_now $hold_before
