@@ -524,8 +524,8 @@ signoff: stepping-b-sources
 # Each configuration's sign-off folder must hold a power run with a window
 # (make signoff, or signoff run --only power --out FOLDER); the priced terms
 # are cross-checked against sign-off's own engine (scripts/check_priced_terms.py).
-# The base's rows are release 1.5's, the derivative's release 1.6's
-POWER_RELEASE ?= $(if $(filter habu_sdu,$(DESIGN)),1.5,1.6)
+# Both designs' rows are release 1.7's
+POWER_RELEASE ?= 1.7
 POWER_CSV ?= runs/power.csv
 POWER_SIGNOFF_PREFIX ?= $(BUILD)/signoff/
 .PHONY: handoff-power
@@ -607,5 +607,5 @@ FORCE:
 # one-line mutants
 include tools/checks.mk tools/equivalence.mk tools/eco.mk tools/mutant_equivalence.mk
 
-# The base's identity with release 1.5 (scripts/base_identity.py)
+# The base's identity with release 1.7 (scripts/base_identity.py)
 include scripts/base_identity.mk
