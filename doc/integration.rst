@@ -2,8 +2,8 @@
 Habu-SDU integration notes
 ==========================
 
-Habu-SDU is a hard block of 2245.32 um x 1122.66 um with nine SRAMs (release
-1.5; 2199.96 um x 1099.98 um in release 1.4), delivered as one flat
+Habu-SDU is a hard block of 2245.32 um x 1122.66 um with nine SRAMs (releases
+1.5 to 1.7; 2199.96 um x 1099.98 um in release 1.4), delivered as one flat
 layout in two steppings. It takes rays from the correction block
 on its west edge, returns results towards the serializer on its east edge,
 passes the 96-bit sample bus from west to east, and is configured over
@@ -12,24 +12,42 @@ in the `specification <specification.rst>`_, and the ports and registers in
 the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
-They describe release 1.5, the released design: the base layout of commit
-718b120 (``make final``) at RTL freeze 1.5 (declared in commit ffd5870), with
-stepping B's ECO of the same commit (``runs/035_release_1_5.rst``). Its core
-is 2214.24 um x 1107.54 um and starts 15.36 um from the west edge and 7.56 um
+They describe release 1.7: the base layout of commit 83af8c1 (``make
+final``), built from the RTL of commit e9b80b6, with stepping B's ECO of the
+same commit, and the four-bank derivative of the last section, whose
+layouts are those of commit 1541eb7 (the same RTL and clock tree; that
+commit changes only the post-route stage, which now routes again the nets
+of a violation that a detailed route leaves). The base's core is
+2214.24 um x 1107.54 um and starts 15.36 um from the west edge and 7.56 um
 from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
-``flow/config.mk``). Release 1.4 (base 7b4f075, release commit 7006a96,
-core 2169.12 um x 1084.86 um at the same offsets) is the previous release;
-where a figure of release 1.4 is given, it is named.
+``flow/config.mk``). Release 1.6 (release commit 27c37a1) is the previous
+release, with release 1.5's base layout of commit 718b120 (release commit
+ad3e09e) and the derivative's layout of commit 4c19b09. Release 1.4 (base 7b4f075, release commit 7006a96) had a
+core of 2169.12 um x 1084.86 um at the same offsets. Where a figure of an
+earlier release is given, it is named.
 
-Release 1.5 keeps the function, ports, register map, speed grades, port
-budgets and stepping-B change. For the chip it changes the outline, so that
-every pin and supply strap moves (take them from the pin table below and the
-feed points from ``signoff/habu_sdu_power.toml``), the power, now given on
-the bench's traffic phase with every SRAM access counted (28.25 mW at
-120 MHz, 32.96 mW at 140 MHz, against release 1.4's 30.75 and 35.87 mW on
-the same measure), the IR drops and the scan chains (a shift takes 630
-cycles). Inside, a slot's weights are read once per ray into held sets at the
-SRAM pins.
+Release 1.7 keeps the outline, pins, supply straps and feed points of
+releases 1.5 and 1.6 (``make pin_table`` and ``make power_sources`` write
+the same files on the new layouts of both designs), and their function, ports,
+register map, speed grades, port budgets and stepping-B change. In its RTL
+the memory-port fields of ``sdu_regs`` (write flag, SRAM select, bank, index
+and half) have no reset, so a reset during a memory write cannot move the
+write to another SRAM word; the interface specification's Reset section
+gives the 32 bits that such a reset may change. For the chip it changes the
+power and the scan chains (chain 7 holds 126 flops, and a shift still takes
+630 cycles). Inside, each level-3 buffer of the clock
+tree has a driver of its own, and the routed tree is balanced with delay
+buffers as well as sizes.
+
+Release 1.5 kept the function, ports, register map, speed grades, port
+budgets and stepping-B change. For the chip it changed the outline, so that
+every pin and supply strap moved (take them from the pin table below and the
+feed points from ``signoff/habu_sdu_power.toml``), the power, since then
+given on the bench's traffic phase with every SRAM access counted (28.25 mW
+at 120 MHz, 32.96 mW at 140 MHz, against release 1.4's 30.75 and 35.87 mW
+on the same measure), the IR drops and the scan chains (a shift took 630
+cycles). Inside, it reads a slot's weights once per ray into held sets at
+the SRAM pins.
 
 Release 1.4 comes in two speed grades from one layout a stepping: the
 120 MHz grade of the requirements and a 140 MHz grade (``clk_core`` 7.142 ns,
@@ -134,11 +152,12 @@ The budgets are the same in both grades: the chip side's wires do not
 shorten with the clock, so at 140 MHz the block's own share of each port
 path is 1.19 ns shorter (2.38 ns on AXI), and it is signed off so.
 The mean arrivals of both clocks at each corner are given in the
-specification's clocking section. On release 1.5's routed base, commit
-718b120, every port register lies within 0.062 ns of its clock's mean arrival
-at the slow corner (sign-off's clock check in the recorded runs of
-``runs/035_release_1_5.rst``), within the 0.5 ns that the budgets
-allow; on release 1.5's first layout, commit 26cd098, it was 0.057 ns; on that of release 1.4, commit 7b4f075, it was 0.053 ns; on that of release 1.3, commit 4133f33, it was 0.145 ns, on that of
+specification's clocking section. On the base of commit 83af8c1 every
+port register lies within 0.047 ns of ``clk_core``'s mean arrival and
+0.015 ns of ``clk_cfg``'s at the slow corner (sign-off's clock check in the
+release runs of ``runs/038_release_1_7.rst``), within the 0.5 ns that the
+budgets allow; on release 1.5's routed base, commit 718b120, it was
+0.062 ns (``runs/035_release_1_5.rst``); on release 1.5's first layout, commit 26cd098, it was 0.057 ns; on that of release 1.4, commit 7b4f075, it was 0.053 ns; on that of release 1.3, commit 4133f33, it was 0.145 ns, on that of
 release 1.2, commit 11587af, it was 0.063 ns, on that of
 release 1.1, commit 42d0bd4,
 it was 0.098 ns, and on that of release 1.0, commit 849820e, 0.088 ns
@@ -199,9 +218,9 @@ Pins and layers
 ===============
 
 The table below gives every signal pin by edge and the supply straps of the
-base of commit 11587af (release 1.2), from its DEF; the base of release 1.3,
-commit 4133f33, gives the same table (``make pin_table`` writes it to
-``doc/pins.rst``). The stepping-B DEF gives the same table. Each signal pin
+base of commit 83af8c1, from its DEF (``make pin_table`` writes it to
+``doc/pins.rst``). The stepping-B DEF gives the same table, and the table
+is unchanged from releases 1.5 and 1.6. Each signal pin
 is 0.2 um wide and reaches 0.72 um into the die from its edge; positions are
 the pins' centres.
 
@@ -244,7 +263,8 @@ vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
-holds one of the kit's decap cells, 40,564 cells of 486,292 um\ :sup:`2` on
+holds one of the kit's decap cells, 40,564 cells of 485,475 um\ :sup:`2` on
+the base of commit 83af8c1, 40,564 cells of 486,292 um\ :sup:`2` on
 release 1.5's base of commit 718b120, 38,185 cells of 456,120 um\ :sup:`2` on
 its first layout, commit 26cd098, 36,770 cells of 440,854 um\ :sup:`2` on
 the base of commit 7b4f075, 36,888 cells of 442,695 um\ :sup:`2` on
@@ -257,10 +277,13 @@ one.
 
 The block's power is the hand-off figure of ``runs/power.csv``, at the
 typical corner on the bench's traffic phase (the sustained workload, from the
-first ray offered to the last result taken): 28.25 mW at 120 MHz and
-32.96 mW at 140 MHz on release 1.5's base (stepping B 28.26 and 32.96 mW).
-Sign-off's own power check on the same window gives 26.84 and 31.32 mW. The
-two differ in the SRAMs: sign-off prices an SRAM access at the product of its
+first ray offered to the last result taken): 27.91 mW at 120 MHz and
+32.56 mW at 140 MHz on the base of commit 83af8c1 (release 1.7's rows;
+stepping B 27.91 mW at 120 MHz). Sign-off's own power check on the same
+window gives 26.50 and 30.91 mW (release runs of
+``runs/038_release_1_7.rst``). Release 1.5's base (commit 718b120) drew
+28.25 and 32.96 mW. The hand-off figure and sign-off's
+differ in the SRAMs: sign-off prices an SRAM access at the product of its
 enable pins' duties, about one bank read in 16 of those that happen, while
 the hand-off figure counts every read and write in the window at the
 Liberty's energy (1.441 mW of SRAM accesses at 120 MHz). Glitch power is not
@@ -280,14 +303,15 @@ pitch invalidates that analysis and must be agreed first. The static IR limit
 is 3% per rail, and it is shared between the block and the chip, because
 their drops add.
 
-On the base of commit 718b120 these are 330 sources for VDD, 11 on each of
+On the base of commit 83af8c1 these are 330 sources for VDD, 11 on each of
 its 30 straps, and 319 for VSS, 11 on each of its 29 straps
-(``signoff/habu_sdu_power.toml``, regenerated for the 2245.32 um outline's
-straps by ``make power_sources``). On the bases of commits 26cd098, 7b4f075,
+(``signoff/habu_sdu_power.toml``, which ``scripts/power_sources.tcl``, the
+script of ``make power_sources``, writes unchanged from that layout), as on
+release 1.5's base of commit 718b120. On the bases of commits 26cd098, 7b4f075,
 4133f33 and 11587af they were 319 for each supply, 11 on each of 29 straps;
 release 1.1 had the same counts at its own strap positions, and release 1.0
 had 380 for VDD and 347 for VSS. Sign-off's static IR check gives the drops
-below, for release 1.5 from the recorded runs of
+below, for release 1.5, whose base release 1.6 kept, from the recorded runs of
 ``runs/035_release_1_5.rst`` at each grade, for release 1.4 from those of
 ``runs/025_release_1_4_layout.rst``, for release 1.3 from the
 recorded run of ``runs/022_release_1_3_layout.rst``, for release 1.2 from that of
@@ -318,7 +342,11 @@ routed base of commit 849820e (``runs/006_decap_and_hold_margin.rst``).
      - 0.237% (2.84 mV)
      - 0.211% (2.53 mV)
 
-Release 1.5's first layout (commit 26cd098) dropped 0.278% on VDD and 0.285% on
+On the base of commit 83af8c1 sign-off's static IR check (release runs of
+``runs/038_release_1_7.rst``) gives 0.328% (3.93 mV) on VDD and 0.215%
+(2.58 mV) on VSS at 140 MHz, 0.281% (3.37 mV) and 0.184% (2.21 mV) at
+120 MHz, which leaves 2.67% and 2.78% for the chip. Release 1.5's
+first layout (commit 26cd098) dropped 0.278% on VDD and 0.285% on
 VSS at 140 MHz. Release 1.1 dropped 0.172% on VDD and 0.270% on VSS. Release 1.0 dropped 0.147% on VDD and 0.233% on VSS.
 
 The chip's drop from its supply to the TopMetal2 crossings over the block must
@@ -329,12 +357,12 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of release 1.5's base, commit 718b120 (``scan_chains.txt`` of
-the flow), and they include the spare flops, which are chained like the
-others: 73 of the 74 spare flops are on ``clk_core`` there and one on
-``clk_cfg``. The project's scan flush simulation shifts through all eight
-chains of that layout (``make scan-flush`` in ``make final-checks``,
-``runs/035_release_1_5.rst``).
+below are those of the base of commit 83af8c1 (``scan_chains.txt`` of the
+flow, and the chain lines of ``scripts/check_floorplan.tcl``), and they
+include the spare flops, which are chained like the others: 71 of the 73
+spare flops are on ``clk_core`` there and two on ``clk_cfg``. The project's
+scan flush simulation shifts through all eight chains of that layout
+(``make scan-flush``: ``SCAN FLUSH PASS: 8 chains, 1292 cycles of 40 ns``).
 
 .. list-table::
    :header-rows: 1
@@ -347,38 +375,41 @@ chains of that layout (``make scan-flush`` in ``make final-checks``,
    * - 0
      - ``clk_core``
      - 629
-     - 10
+     - 9
    * - 1
      - ``clk_core``
      - 629
-     - 13
+     - 14
    * - 2
      - ``clk_core``
-     - 630
-     - 11
+     - 629
+     - 13
    * - 3
      - ``clk_core``
      - 629
-     - 6
+     - 3
    * - 4
      - ``clk_core``
-     - 630
-     - 15
+     - 629
+     - 13
    * - 5
      - ``clk_core``
      - 629
-     - 11
+     - 12
    * - 6
      - ``clk_core``
      - 630
      - 7
    * - 7
      - ``clk_cfg``
-     - 125
-     - 1
+     - 126
+     - 2
 
 A shift therefore takes 630 cycles at 40 ns, 25.2 us, to load or unload every
-chain, as on release 1.5's first layout (commit 26cd098, 72 spare flops). In release 1.4 (commit 7b4f075) the ``clk_core`` chains held 551 or
+chain. Release 1.5's base (commit 718b120, also release 1.6's) had chains of
+629 or 630 flops and 125 on chain 7, with 74 spare flops, one of them on
+``clk_cfg``, and a shift of 630 cycles, as on release 1.5's first layout
+(commit 26cd098, 72 spare flops). In release 1.4 (commit 7b4f075) the ``clk_core`` chains held 551 or
 552 flops and chain 7 125, with 66 spare flops, and a shift took 552 cycles;
 in release 1.3 (commit 4133f33) the ``clk_core`` chains held 545 or 546
 flops and chain 7 126, with 68 spare flops, and a shift took 546 cycles; in
@@ -495,9 +526,10 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-``make views`` wrote the views of both steppings of release 1.5 from the
-layouts of commit 718b120, in the working tree and within ``make signoff`` in
-a fresh clone of the release commit ad3e09e; ``runs/035_release_1_5.rst`` lists each
+Release 1.7's views are those that ``make views`` writes from the layouts of
+commit 83af8c1. ``make views`` wrote the views of both steppings of release
+1.5 from the layouts of commit 718b120, in the working tree and within
+``make signoff`` in a fresh clone of the release commit ad3e09e; ``runs/035_release_1_5.rst`` lists each
 file with its size and SHA-256, and the base DEF has the checksum of the file
 that its release runs read. ``make views`` wrote the views of both steppings of release 1.4 from the
 layouts of commit 7b4f075, in the working tree and within ``make signoff``
@@ -522,17 +554,21 @@ by the flow's abstract step and were not read back.
 Four-bank derivative habu_sdu_1k
 ================================
 
-Release 1.6 adds a second product from the same source, ``habu_sdu_1k``,
-with four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` spectrum banks in place of
-the eight 512x64 banks. It departs from the requirements in its memory set
+The four-bank derivative ``habu_sdu_1k`` is a second product from the same
+source, first released in release 1.6, with four
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` spectrum banks in place of the eight
+512x64 banks. It departs from the requirements in its memory set
 alone (five SRAMs where they name nine). Its clocks, reset, port names and
 budgets, modes, scan ports, register map and steppings are the base's as
 described above, at the 120 MHz grade only: it has no 140 MHz grade. Its
 ``ID`` reads as the base's (0x5344_0110 and 0x5344_0111 for stepping B), so
 software cannot tell the derivative from the base by a register; the chip
-knows which one it holds. Everything in this section comes from the layouts
-of commit 4c19b09 (``runs/036_habu_sdu_1k_first_pass.rst``) and their
-release runs (``runs/037_release_1_6.rst``).
+knows which one it holds. The figures in this section come from its
+layouts of commit 1541eb7, release 1.7's, built from the same RTL as the
+base's, and their recorded sign-off runs (``signoff run
+signoff/habu_sdu_1k.toml --record``, and ``-D variant=b``), unless they are
+named as release 1.6's, whose layouts were those of commit 4c19b09
+(``runs/036_habu_sdu_1k_first_pass.rst``, ``runs/037_release_1_6.rst``).
 
 Outline and pins
 ----------------
@@ -543,7 +579,8 @@ The die is 2162.16 x 1081.08 um (2,337,468 um\ :sup:`2`), the core 2131.20 x
 below the bank columns, and AXI, clocks, reset and test ports on the south.
 Unlike the base, the sample bus's pins do not face the channels. The table
 gives every pin and the supply straps of the derivative's base stepping
-(``make DESIGN=habu_sdu_1k pin_table``); stepping B has the same pins.
+(``make DESIGN=habu_sdu_1k pin_table``); stepping B has the same pins, and
+the table is unchanged from release 1.6.
 
 .. include:: pins_habu_sdu_1k.rst
 
@@ -556,24 +593,33 @@ analysis takes the base's assumption of chip TopMetal2 straps every 100 um
 for each supply (VDD at y = 25 um + 100 um x *k*, VSS at y = 75 um + 100 um
 x *k*), which gives 319 VDD and 280 VSS feed points
 (``signoff/habu_sdu_1k_power.toml``, written by ``make DESIGN=habu_sdu_1k
-power_sources``). Sign-off's static IR check on the base stepping found
-0.192% on VDD (2.31 mV) and 0.198% on VSS (2.38 mV), against 3%.
+power_sources``; the layouts of commit 1541eb7 give the same file).
+Sign-off's static IR check finds 0.205% on VDD (2.46 mV) and 0.173% on VSS
+(2.07 mV) on the layouts of commit 1541eb7, against 3% (release runs of
+``runs/038_release_1_7.rst``); release 1.6's layouts (commit 4c19b09) gave
+0.192% and 0.198%.
 
-The hand-off power, measured as the base's, is in ``runs/power.csv`` under
-release 1.6: the derivative reads each bank as often as the base reads a
-pair, and a 1024x64 read costs 91.8 pJ against 68.9 pJ.
+The hand-off power, measured as the base's, is in ``runs/power.csv``:
+27.389 mW at 120 MHz on the layouts of commit 1541eb7 (stepping B
+27.391 mW), with sign-off's power check on the same window at 25.57 mW
+(release 1.7's rows; release 1.6's layouts drew 28.041 mW). The
+derivative reads each bank as often as the base reads a pair, and a
+1024x64 read costs 91.8 pJ against 68.9 pJ.
 
 Scan
 ----
 
 Eight chains, as in the base: chains 0 to 6 on ``clk_core`` with 629 or 630
-flops, chain 7 on ``clk_cfg`` with 124. The ``clk_core`` chains hold the
-73 spare flops; no spare flop is on ``clk_cfg``. A shift takes 630 cycles.
+flops, chain 7 on ``clk_cfg`` with 124 (``scan_chains.txt`` of the flow,
+and the chain lines of ``scripts/check_floorplan.tcl``). The ``clk_core``
+chains hold the 75 spare flops; no spare flop is on ``clk_cfg``. A shift
+takes 630 cycles.
 
 Hand-off views
 --------------
 
 ``make DESIGN=habu_sdu_1k views`` writes the views of both steppings into
 ``build/habu_sdu_1k/views``, as the base's, with one functional SDC
-(``habu_sdu_120.sdc``); ``runs/037_release_1_6.rst`` lists each file with
-its size and SHA-256.
+(``habu_sdu_120.sdc``). ``runs/037_release_1_6.rst`` lists each file of
+release 1.6's views, from the layouts of commit 4c19b09, with its size and
+SHA-256.

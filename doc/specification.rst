@@ -14,12 +14,15 @@ layout a stepping: the specification's 120 MHz grade and a 140 MHz grade
 B, which is a metal-only change of the base layout with its RTL changes kept
 as a patch (see `Stepping B`_).
 
-This document describes release 1.4, whose RTL is that of commit aec992f
-(RTL freeze 1.4): release 1.3's function, schedule, register map, ports and
-stepping-B change, with the solver's stages rebalanced for 7.142 ns and the
-register block's coefficient read moved into its decode stage
-(``runs/024_feasibility_140.rst``, ``runs/025_release_1_4_layout.rst``).
-Synthesis of that RTL at 7.142 ns gives 30,982 standard cells and nine SRAMs. Release 1.0,
+This document describes release 1.7, whose RTL is that of commit e9b80b6:
+release 1.5's, with the memory-port fields of ``sdu_regs`` left without a
+reset (`Reset`_); its base layouts are those of commit 83af8c1
+(``runs/038_release_1_7.rst``). Synthesis of that RTL at 7.142 ns gives
+32,892 standard cells by sign-off's count and nine SRAMs. Release 1.4's RTL
+(commit aec992f) rebalanced the solver's stages for 7.142 ns and moved the
+register block's coefficient read into its decode stage
+(``runs/024_feasibility_140.rst``, ``runs/025_release_1_4_layout.rst``);
+its synthesis gave 30,982 standard cells. Release 1.0,
 whose layouts are those of commit 849820e, carried a 33-bit exponential in
 the lane and had eight multipliers in the solver (46,306 standard cells,
 ``runs/008_cell_breakdown.rst``); release 1.1's RTL gave 33,213 standard
@@ -1289,7 +1292,9 @@ wide, 2245.32 um (2,520,731 um\ :sup:`2`). The core starts 32 sites
 sites by 293 rows or 2214.24 um x 1107.54 um. The floorplan script compares
 ``FINAL_CELL_AREA`` with the netlist that it reads, and it stops when the
 core does not hold that area at 52% within one point. For the netlist of
-RTL freeze 1.5 it reads 556,050 um\ :sup:`2` with scan flops.
+release 1.7 (the RTL of commit e9b80b6) it reads 561,101 um\ :sup:`2` with
+scan flops (floorplan log of commit 83af8c1), and for that of RTL freeze 1.5
+it read 556,050 um\ :sup:`2`.
 
 The trade of release 1.5: the held sets cost about 4% of the die (six rows,
 from release 1.4's 2199.96 um x 1099.98 um, 2,419,912 um\ :sup:`2`, to
@@ -1299,11 +1304,13 @@ changes; the locked die goal moved to 2,490,000 to 2,535,000 um\ :sup:`2`,
 51% to 53% of release 1.5's 620,888 um\ :sup:`2` of routed cells plus the
 SRAMs and die margins.
 
-On the routed base of release 1.5 (commit 718b120, ``runs/035_release_1_5.rst``)
-``scripts/utilization.tcl`` measures 623,822 um\ :sup:`2` of standard cells,
-51.9% of the core less the SRAMs, inside the target band of 51.5% to
-52.5%. The decap and fill cells that close the gaps in the rows (see
-`Routing and power`_) are left out of these figures. The plan's first
+On the routed base of commit 83af8c1 (release 1.7) ``scripts/utilization.tcl``
+measures 623,744 um\ :sup:`2` of standard cells in 38,639 cells, 51.9% of
+the core less the SRAMs, inside the target band of 51.5% to 52.5%. The
+decap and fill cells that close the gaps in the rows (see
+`Routing and power`_) are left out of these figures. Release 1.5's base
+(commit 718b120, also release 1.6's) held 623,822 um\ :sup:`2` at 51.9%
+(``runs/035_release_1_5.rst``). The plan's first
 outline for release 1.5 (2230.20 x 1115.10 um) held the routed cells at
 53.1%; outlines sized for 621,000 and 625,000 um\ :sup:`2` gave 53.6% with
 1.2 mW more power and 52.0% with 0.236 ns of skew before the clock tree's
@@ -1408,14 +1415,16 @@ release 1.0 (commit 849820e) channels of 27 rows (102.06 um).
 Logic
 -----
 
-The centre band between the columns is 599.84 um wide and runs the full core
-height. It holds the lanes, the solver, the register block less its
-coefficients, and the output stage. The plan holds the band at a density of
-at most 65%. On the routed base of release 1.3 ``scripts/utilization.tcl``
-measures it at 64.7% (63.3% after placement), and the lanes and the solver
-keep 99.4% of their area in it (``scripts/band_share.tcl``, 0.59% outside;
-``runs/022_release_1_3_layout.rst``). The band's density is the utilization
-times the band's share of the cells over its share of the free area, so at
+The centre band between the columns is 644.96 um wide (x = 799.84 to
+1444.80 um) and runs the full core height. It holds the lanes, the solver,
+the register block less its coefficients, and the output stage. The plan
+holds the band at a density of at most 65%. On the routed base of commit
+83af8c1 ``scripts/utilization.tcl`` measures it at 60.1%, and the lanes and
+the solver keep all but 1,343 um\ :sup:`2` (0.38%) of their
+356,972 um\ :sup:`2` in it (``scripts/band_share.tcl``). On the routed
+base of release 1.3 it measured 64.7% (63.3% after placement), with 0.59%
+of lane and solver area outside (``runs/022_release_1_3_layout.rst``). The
+band's density is the utilization times the band's share of the cells over its share of the free area, so at
 52% only cells moved out of the band lower it (``runs/020_band_diagnosis.rst``):
 release 1.3 moves the coefficient group (the ``MU_W`` and ``MU_I`` registers,
 their clock gates and write decode, the bin selects and the read-back,
@@ -1650,7 +1659,7 @@ reads in both releases (``runs/017_power_split_1_1.rst``).
 Spares
 ------
 
-Spare cells take about 2% of the standard-cell area, in clusters of a scan
+Spare cells take at least 2% of the standard-cell area, in clusters of a scan
 flop with reset, NAND2, NOR2, inverter, AND2, OR2, XOR2, MUX2, AOI21 and OAI21,
 with a tie-high and two tie-lows for their inputs. Every logic cell must lie
 within 100 um of a cluster. ``flow/floorplan/spares.tcl`` places the clusters
@@ -1659,21 +1668,29 @@ row point out of reach gets the cluster that reaches it and covers the most
 row length besides, until every row is in reach. The bank columns make most
 free area tall and narrow, and on the first placed netlist this sweep needed
 90 clusters where a regular lattice of 140 or 160 um, patched the same way,
-needed 101 or 102. On release 1.5's routed base (commit 26cd098) there are
-72 clusters with 12,933 um\ :sup:`2`, 2.08% of the cell area
-(``scripts/utilization.tcl``), and ``scripts/check_floorplan.tcl`` finds no
-cell more than 100 um from one (``runs/030_release_1_5_layout.rst``); the
-outline is four rows taller, and the held sets fill the channels' capture
-rows. On the routed base of commit 11587af there were 66 clusters with
+needed 101 or 102. The clock tree and the repairs add cells after
+placement, so the share falls from placement to the finished layout.
+``flow/floorplan/spares.tcl`` stops when its clusters are under 2% of the
+placed cells, and ``scripts/check_floorplan.tcl`` fails when the spare cells
+of the finished layout are under 2% of its cell area (fill and decap cells
+left out) or a logic cell lies more than 100 um from every cluster. On the
+routed base of commit 83af8c1 there are 73 clusters with
+13,113 um\ :sup:`2`, 2.10% of the cell area (2.18% at placement), and no
+cell is more than 100 um from one (``scripts/check_floorplan.tcl``,
+``scripts/utilization.tcl``; the placement log, ``3_3_place_gp.log``). On
+release 1.5's first routed base (commit 26cd098) there were 72 clusters
+with 12,933 um\ :sup:`2`, 2.08% (``runs/030_release_1_5_layout.rst``). On
+the routed base of commit 11587af there were 66 clusters with
 11,855 um\ :sup:`2`, 2.06% (``runs/018_release_1_2_layout.rst``). Release 1.1
 (commit 42d0bd4) had 69 clusters with 2.09%, and release 1.0 (commit 849820e)
 87 clusters with 2.11% of its larger cell area.
 
 Spare flops are chained, their inputs are tied, and each takes the clock of
-most flops within reach of its cluster. On release 1.5's base that puts 71
-of the 72 spare flops on ``clk_core`` and one on ``clk_cfg``; on the base of
-commit 11587af it put 65 of the 66 spare flops on ``clk_core`` and one on ``clk_cfg``, in the
-AXI slave's rows (``spare_clusters.txt`` of the flow).
+most flops within reach of its cluster. On the base of commit 83af8c1 that
+puts 71 of the 73 spare flops on ``clk_core`` and two on ``clk_cfg``
+(``scan_chains.txt`` of the flow); on the base of commit 11587af it put 65
+of the 66 spare flops on ``clk_core`` and one on ``clk_cfg``, in the AXI
+slave's rows (``spare_clusters.txt`` of the flow).
 The first cluster stands at the centre of the ``STATUS`` registers, with its
 flop on the ungated ``clk_core`` tree.
 
@@ -1700,35 +1717,70 @@ of size 2 to 16. After routing, clk_cfg's leaves step down a size while
 their output slew stays within 0.10 ns at the slow corner
 (``flow/clock/balance_tree.tcl``).
 
+The builder buffers the level-2 nets, and one of its buffers may drive two
+or more level-3 buffers, far from them. After the builder, each level-3 buffer gets
+a driver of its own: ``top_split_level3_drivers`` in
+``flow/clock/clock_top.tcl``, called from ``flow/post_cts.tcl`` before the
+SRAM clocks are hung, gives each further level-3 buffer on such a driver a
+copy of that driver, at the driver's place and on its input net, and the
+detailed placement legalizes the copies. On the base of commit 83af8c1 one
+copy of a ``sg13g2_buf_16`` below the west column's level-2 buffer drives
+the upper channel's level-3 buffer alone (clock tree log, ``4_1_cts.log``).
+
 The slew at every pin of the clock trees is held to 0.15 ns at the slow
 corner, the corner at which timing is signed off: ``make clock_report``
 (``scripts/clock_report.tcl``) fails on a pin over it. Up to release 1.5's
 first layouts the project held this limit at the typical corner, where the
 trees met it, while 17 pins of release 1.5's first layout read 0.15 to
 0.18 ns at the slow corner; the tree of the floorplan-placed upper levels
-meets it at the slow corner (largest 0.137 ns on the base of commit
-718b120), so the limit now stands there. No clock pin passes the kit's Liberty
-limits (``make clock_report`` checks them at every corner).
+meets it at the slow corner, so the limit now stands there. On the base of
+commit 83af8c1 the largest slew of the 7,248 ``clk_core`` tree pins is
+0.130 ns at the slow corner, 0.098 ns at the typical and 0.082 ns at the
+fast corner, and that of ``clk_cfg``'s 243 pins 0.108 ns at the slow corner;
+no pin is over 0.15 ns (``make clock_report``,
+``build/flow/reports/clock_slow.txt``, ``clock_typ.txt`` and
+``clock_fast.txt``). No clock pin passes the kit's Liberty limits (``make
+clock_report`` checks them at every corner).
 
 Since release 1.4 the tree builder's skew is bounded at 0.09 ns, and the
 routed tree is balanced again (``flow/clock/balance_tree.tcl``, called by
-the post-route stage). The tree builder balances gated and ungated branches
-by its own delay model; once the SRAM clocks hang on the tree and the wires
-are routed, the registers' clock arrivals spread over 0.19 to 0.28 ns at the
-slow corner, with release 1.3's solver branches 0.25 ns early on its worst
-path. The post-route stage extracts the layout with the kit's rules
-(``flow/route/kit_extraction.tcl``), and resizes the tree's own buffers,
-register by register from the one furthest outside a window of 0.08 ns below
-the 99.5th percentile arrival, smaller to make an early branch later and
-larger to make a late one earlier, timing only the registers that each size
-can move; routing the resized nets moves the clocks again, so it repeats
-this in up to four rounds, within the first round's window. No cell is
-added, and data paths are sized only after it. Clock nets are routed at
-twice the layers' spacing. On the base of commit 7b4f075 the spread at the
-registers is 0.120 ns at the slow corner by ``make clock_report`` (0.117 ns
-typical, 0.123 ns fast), against the target of 0.15 ns; release 1.3's was
-0.240 ns. The figures below the SRAM lead table are release 1.2's unless a
-sentence names release 1.4.
+the post-route stage, ``flow/route/post_detail_route.tcl``). The tree
+builder balances gated and ungated branches by its own delay model; once
+the SRAM clocks hang on the tree and the wires are routed, the registers'
+clock arrivals spread over 0.19 to 0.28 ns at the slow corner, with release
+1.3's solver branches 0.25 ns early on its worst path. The post-route stage
+extracts the layout with the kit's rules (``flow/route/kit_extraction.tcl``)
+and balances the registers into a window of 0.08 ns below the 99.5th
+percentile arrival. First, a tree buffer whose input slew is over 0.14 ns
+steps down to the largest smaller size that brings it under 0.14 ns with
+its output slew within 0.12 ns, and keeps its size where no size does
+(``tree_slew_repair``). Then the tree's own buffers are resized, register by
+register from the one furthest outside the window, smaller to make an early
+branch later and larger to make a late one earlier, timing only the
+registers that each size can move. A size stays only if the buffer's input
+slew is then within 0.14 ns, or no higher than before. A branch whose
+registers all stay more than 5 ps below the window after that gets a delay
+buffer ahead of its top cell, the one of ``sg13g2_buf_1``, ``sg13g2_buf_2``
+and ``sg13g2_buf_4`` that brings its registers closest to the window
+(``tree_delay_insert``). This is needed below a clock gate that the builder
+sized, whose leaves stand at the slew limit, where no size moves the
+branch. Routing the edited nets moves the clocks again, so the stage
+repeats this in up to four rounds, within the first round's window. Data
+paths are sized only after it. Clock nets are routed at twice the layers'
+spacing.
+
+On the base of commit 83af8c1 the first round reads the registers from
+1.493 to 1.638 ns (0.144 ns of spread) against a window of 1.554 to
+1.634 ns. Its slew repair steps one ``sg13g2_buf_8`` down to
+``sg13g2_buf_4`` (0.153 to 0.125 ns at its input), and it puts seven delay
+buffers (``sg13g2_buf_1`` and ``sg13g2_buf_2``) ahead of leaf buffers below
+the output stage's two entry gates (``u_output.g_entry[0]`` and ``[1]``).
+After the fourth round the stage reads 0.096 ns of spread (routing log,
+``5_2_route.log``). ``make clock_report`` measures 0.097 ns at the slow
+corner on the finished layout (0.085 ns typical, 0.087 ns fast), against
+the target of 0.15 ns; the base of release 1.4 (commit 7b4f075) measured
+0.120 ns and release 1.3's 0.240 ns. The figures below the SRAM lead table
+are release 1.2's unless a sentence names another layout.
 
 The nine SRAM clock pins are taken off ``clk_core`` before the tree is built
 (``flow/clock/pre_cts.tcl``), so that the builder does not balance them with
@@ -1736,12 +1788,15 @@ the registers. After it, ``flow/clock/sram_clock.tcl`` hangs each of them on
 an ungated tree net with a free load, through one or two buffers, and keeps
 the net and buffer sizes whose lead over the mean arrival of that SRAM's
 capture registers comes nearest 0.6 ns at the slow corner (0.3 ns up to
-release 1.3), with the slew of the new branch under 0.14 ns on the flow's
-estimate (0.18 ns up to release 1.3; extracted, the wire to the SRAM-side
-buffer read 0.187 ns at the typical corner on a 7.142 ns trial with that
-limit). On the base of commit 7b4f075 ``make clock_report`` gives leads of
-0.559 to 0.669 ns at the slow corner and 0.222 to 0.335 ns at the fast
-corner. Near the north banks the middle levels of the
+release 1.3), with the slew of the new branch under 0.10 ns on the flow's
+estimate. Extracted, the long wire to the SRAM-side buffer has read up to
+1.45 times the estimate (0.187 ns at the typical corner on a 7.142 ns trial
+with a limit of 0.18 ns), and 0.10 ns is the 0.15 ns allowed at a clock pin
+divided by 1.45. The limit was 0.18 ns up to release 1.3 and 0.14 ns up to
+release 1.6. On the base of commit 83af8c1 ``make clock_report`` gives
+leads of 0.571 to 0.611 ns at the slow corner, 0.369 to 0.392 ns at the
+typical corner and 0.243 to 0.270 ns at the fast corner
+(``build/flow/reports/clock_*.txt``). Near the north banks the middle levels of the
 tree are full, so nets up to 1 mm away are used, and the first buffer sits at
 the net and drives the wire. ``scripts/clock_report.tcl`` (``make
 clock_report``) measures the leads below on the routed base of commit 11587af
@@ -1776,8 +1831,9 @@ clock as it is.
 shallower than that of ``clk_core``. ``flow/clock/balance_cfg.tcl`` therefore
 delays the ``clk_cfg`` tree as a whole. It inserts ``sg13g2_buf_2`` cells one
 by one between the port and the tree's root until the mean register arrivals
-of the two clocks at the slow corner are closest, which took 10 cells on the
-bases of commits 11587af and 42d0bd4 (clock tree log). Sign-off's clock check
+of the two clocks at the slow corner are closest, which took 9 cells on the
+base of commit 83af8c1 and 10 on the bases of commits 11587af and 42d0bd4
+(clock tree log). Sign-off's clock check
 gives these mean arrivals.
 
 .. list-table:: Mean register clock arrivals, base of 11587af (42d0bd4)
@@ -2403,8 +2459,9 @@ The figures below are read from the kit's Liberty files in
 ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``,
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``
 and ``_fast_1p32V_m55C``, interpolated in their tables at a clock slew of 0.14
-to 0.15 ns (the base's SRAM clock branches are built to 0.14 ns, and no
-clock pin may exceed 0.15 ns at the slow corner) and output loads of 0.02 to
+to 0.15 ns, the top of what an SRAM clock pin may see (no clock pin may
+exceed 0.15 ns at the slow corner; the SRAM clock branches are built to
+0.10 ns on the flow's estimate, `Clocking`_) and output loads of 0.02 to
 0.064 pF (the largest load the file allows). Clock to data is the ``cell_rise`` and ``cell_fall`` tables of
 ``A_DOUT`` related to ``A_CLK`` (template ``SIG2SRAM_delay_template``).
 
@@ -2435,8 +2492,9 @@ setup before any SRAM clock lead. The scan flop that the held registers
 become (``sg13g2_sdfrbpq_1``) needs 0.32 ns of setup on ``D`` at its
 smallest slews in ``sg13g2_stdcell_slow_1p08V_125C.lib``, so the read closes
 only with the lead of the SRAM clock over the held sets' clock that the base
-already builds (`Clocking`_; 0.559 to 0.669 ns at the slow corner on release
-1.5's base). At 7.142 ns the read alone exceeds the period, so there is no
+already builds (`Clocking`_; 0.538 to 0.640 ns at the slow corner on the
+derivative's layout of commit 1541eb7, `Layout figures of the derivative`_).
+At 7.142 ns the read alone exceeds the period, so there is no
 140 MHz grade of the derivative.
 
 Setup and hold of the inputs are the ``setup_rising`` and ``hold_rising``
@@ -2585,6 +2643,15 @@ on it saw 0.19 to 0.21 ns of slew at the slow corner. No SRAM clock taps a
 net of the two upper levels. The SRAM clocks are built 0.6 ns before their
 capture registers, as in the base.
 
+On the layout of commit 1541eb7 the builder's ``sg13g2_buf_16`` below the
+band's level-2 buffer drove three of the band's quadrant buffers, and two
+copies of it drive the north-west and south-west quadrants' buffers alone
+(clock tree log, ``4_1_cts.log``). The routed balance's first round puts in
+eight delay buffers (``sg13g2_buf_1``), three in the band's north quadrants,
+four below clock gates and one in the west column's street, and its slew
+repair steps one buffer down in each of the first two rounds (routing log,
+``5_2_route.log``).
+
 At placement, before the tree, the read is timed with that lead as the SRAM
 clock pins' latency (``scripts/placed_timing.tcl``, ``SRAM_CLOCK_LEAD =
 0.6``): the slow corner with the functional constraints' uncertainty and 5%
@@ -2593,8 +2660,14 @@ derates, scan flops and clock gates in, and the flow's wire estimate.
 Layout figures of the derivative
 --------------------------------
 
-From the layouts of commit 4c19b09 and their recorded sign-off runs (run 42
-of ``runs/README.rst``; ``runs/036_habu_sdu_1k_first_pass.rst``):
+From the layouts of commit 1541eb7: the flow's logs, ``make DESIGN=habu_sdu_1k
+clock_report`` (``build/habu_sdu_1k/flow/reports/clock_slow.txt``),
+``scripts/utilization.tcl``, ``scripts/check_floorplan.tcl``, ``eco_edits.txt``
+of stepping B, sign-off's recorded runs (``signoff run
+signoff/habu_sdu_1k.toml --record``, and ``-D variant=b``, with the checks
+size, bench, placement, routing, slack, power, exceptions, sdc and
+constrained, all of which pass) and its release runs
+(``runs/038_release_1_7.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -2603,35 +2676,49 @@ of ``runs/README.rst``; ``runs/036_habu_sdu_1k_first_pass.rst``):
    * - Figure
      - Base stepping
      - Stepping B
-   * - setup, slow, 8.333 ns; hold, fast
-     - +0.557 ns; +0.081 ns
-     - +0.534 ns; +0.081 ns
+   * - setup, slow, 8.333 ns; hold, fast (recorded runs)
+     - +0.214 ns; +0.072 ns
+     - +0.212 ns; +0.072 ns
    * - skew at the registers, slow (project's report; sign-off)
-     - 0.110 ns; 0.115 ns
+     - 0.100 ns; 0.109 ns
+     - 0.100 ns; 0.109 ns
+   * - largest clock-pin slew, slow (project's report)
+     - 0.127 ns, no pin over 0.15 ns
      - the base's tree
    * - SRAM clocks before their capture registers, slow
-     - 0.619 to 0.625 ns
+     - 0.538 to 0.640 ns
      - the same
    * - cells, routed; utilization; centre band
-     - 609,891 um2; 52.3%; 62.4%
+     - 610,734 um2 (37,266 cells); 52.4%; 62.6%
      - the same cells, rewired
+   * - spare clusters; their share of the cell area
+     - 75; 2.21%
+     - the same
    * - stepping B's edit
      - --
-     - 10 spare gates, 1 spare flop
+     - 11 spare gates (one of them a tie-high), 1 spare flop
+   * - sign-off's windowed power, 120 MHz (recorded runs)
+     - 25.569 mW
+     - 25.570 mW
    * - hand-off power, 120 MHz (section 13's measure)
-     - 28.041 mW
-     - 28.042 mW
-   * - static IR drop, VDD and VSS
-     - 0.192%, 0.198%
+     - 27.389 mW
+     - 27.391 mW
+   * - static IR drop, VDD and VSS (release runs)
+     - 0.205%, 0.173%
      - the same
    * - overflow after the last global-route repair
-     - 4 tracks
+     - 2 tracks
      - --
 
-The hand-off power is 0.8% under release 1.5's base (28.253 mW): the
-1024x64 reads add 0.458 mW of SRAM energy, and sign-off's windowed power is
-0.62 mW lower. The split of both (``scripts/power_split.py --split-only`` on
-the recorded power runs) puts that in the clock tree (5.025 against 5.411
-mW, 972 cells against 1,033) and the sample pipe (3.385 against 3.756 mW,
-its middle hop now through the rows below the columns); lane, solver and
-bank reads are within 0.03 mW of the base's each.
+The slack of the recorded runs' worst setup path, from bank 0's weight slot
+register to the register block's read value, is 0.214 ns; the base's
+120 MHz grade has 1.366 ns on its layout of commit 83af8c1. Sign-off's
+windowed power is 0.93 mW under that of the base of commit 83af8c1 at
+120 MHz (26.498 mW, recorded run). The split of both
+(``scripts/power_split.py --split-only`` on the recorded power runs) puts
+that in the clock tree (4.521 against 5.251 mW, 975 cells against 984) and
+the sample pipe (3.392 against 3.718 mW, its middle hop through the rows
+below the columns); lane, solver and bank reads are within 0.04 mW of the
+base's each. Release 1.6's layouts (commit 4c19b09,
+``runs/037_release_1_6.rst``) drew 28.041 mW by the hand-off measure and
+read 0.115 ns of skew in sign-off.
