@@ -2,6 +2,83 @@
 Release notes
 =============
 
+Release 1.7
+===========
+
+Release 1.7 mends a reset fault of the memory port in both designs, holds
+the 2% spare share by a check, and lays out again the base ``habu_sdu``
+(both grades) and the four-bank derivative ``habu_sdu_1k``. The base's
+layouts are those of commit 83af8c1, the derivative's those of commit
+1541eb7 (both on the RTL of commit e9b80b6); each stepping of each
+configuration is signed off by ``signoff run --release``
+(``runs/038_release_1_7.rst``).
+
+What a user must know
+---------------------
+
+- **Reset during a memory load.** The memory-port fields of ``sdu_regs``
+  (write flag, SRAM select, bank, index, half) have no reset, so a reset that
+  asserts during an AXI write to the grid or a bank can change only the 32
+  bits that the write writes (a grid word, or one half of a bank word), as
+  the interface specification's Reset section now states. Until release 1.6
+  the fields cleared with the reset, and a reset tree that reached them
+  before ``mem_req`` could write the data to another word (bank 0, channel
+  0, half 0 when all cleared first). Software that reloads the written word
+  after such a reset needs no other change.
+- **Layouts.** Outline, pins, supply straps and feed points are those of
+  releases 1.5 and 1.6 in both designs; the netlists, parasitics, timing
+  views and scan chains are new (chain 7 holds 126 flops in the base, 124 in
+  the derivative; a shift takes 630 cycles).
+- **Power** of both designs by the hand-off measure is in
+  ``runs/power.csv`` (release 1.7).
+
+Changes since release 1.6
+-------------------------
+
+- RTL: the memory-port fields lose their asynchronous reset, and their clock
+  gate's test enable is ``scan_en`` alone (commit e9b80b6).
+- Tests: ``tests/run reset-load`` and ``reset-load-fourstate`` run a bench
+  that asserts the reset in a grid write and in a bank write while the reset
+  tree reaches the fields first, and reads back every other word; its fault
+  run puts the reset back and must fail.
+- Floorplan: ``scripts/check_floorplan.tcl`` fails when spare cells are under
+  2% of the cell area, ``flow/floorplan/spares.tcl`` stops when its clusters
+  are, and ``make floorplan-faults`` shows the check failing.
+- Clock tree: each level-3 buffer gets a driver of its own after the tree
+  builder; the routed balance adds delay buffers ahead of branches that no
+  size brings into the window, steps down buffers whose input slew is over
+  0.14 ns and keeps no size that raises it there; the SRAM clock branches are
+  built to 0.10 ns of slew on the estimate. On the new netlists the stock
+  result had missed the skew and clock-slew targets (``runs/038``).
+- Post-route ECO: violations that a round's detailed route leaves are routed
+  again with their nets, and the stage stops if any is left.
+- Stepping B's sign-off netlist takes all four stage-6 Jacobian multiplies
+  from the base synthesis (two until release 1.6).
+- ``make base-identity`` compares a rebuild with the base of release 1.7.
+
+Open
+----
+
+- Global-route overflow after the last repair: 1 track in the base and
+  2 tracks in the derivative, against the target of 0 (the bar of 23 is
+  met).
+- The project's own proofs of stepping B end ``INCONCLUSIVE`` at their
+  1,800 s budget on bits of the lane's stage-6 products ``jac_top_w`` and
+  ``jac_bot_w``: ``make synth-b-equivalence`` in both designs (27 bits each)
+  and ``make eco-equivalence`` in the base (52 bits; the derivative's ends
+  ``EQUIVALENT``). ``make final-checks`` and so ``make signoff`` fail on
+  them. Sign-off's ``equiv`` check proves stepping B's layout equal to its
+  sign-off netlist in both designs (``runs/038``).
+- ``make signoff`` was not run in a fresh clone of this release, nor ``make
+  base-identity``'s rebuild in a clone.
+- Sign-off's ``rtl`` check rests the lane's stage-6 Jacobian products on
+  random runs instead of a proof, in both designs.
+- Sign-off's mutant draw on this RTL holds survivor 2 (``res_magnitude[15]``
+  stuck at 1), which ``make mutant-equivalence`` proves equivalent to the
+  RTL, so the counts read one fewer caught than in release 1.6.
+- The items that stand since earlier releases (release 1.6's and release
+  1.5's lists below) stand.
+
 Release 1.6
 ===========
 
@@ -213,6 +290,8 @@ Release history
 ================ ============ ================ ====================== =========================
 release          RTL freeze   layouts          release commit         signed off
 ================ ============ ================ ====================== =========================
+1.7              e9b80b6      83af8c1,         (this release's        yes, every configuration
+                              1541eb7 (1k)     closing commit)
 1.6              c69ebd5      4c19b09 (1k)     27c37a1                yes: the derivative at
                                                                       120 MHz, the base as 1.5
 1.5              ffd5870      718b120          ad3e09e                yes, both grades

@@ -53,6 +53,9 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 42    4c19b09 1k: sign-off PASS (a, b)      +0.534    0         +0.081    4          0     609,891 um2  036_habu_sdu_1k_first_pass.rst
 43    d233407 release runs, PASS (6 cfg.)   +0.188    0         +0.076    4          0     609,891 um2  037_release_1_6.rst
 44    27c37a1 release 1.6, fresh clone      +0.188    0         +0.076    4          0     609,891 um2  037_release_1_6.rst
+45    f1793f9 1k release runs FAIL (a, b)   +0.370    0         +0.066    3          0     611,239 um2  038_release_1_7.rst
+46    1541eb7 record runs (6 cfg.)          +0.175    0         +0.072    2          0     610,734 um2  038_release_1_7.rst
+47    39a506e release runs, PASS (6 cfg.)   +0.175    0         +0.081    2          0     610,734 um2  038_release_1_7.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -174,6 +177,23 @@ figure (140 MHz) and the derivative's cell area and overflow. Run 44 is
 ``SIGNOFF PASS``, both designs' own checks, the hand-off power and the 102
 recorded figures equal to the committed files, exit 0 in 3,237 s;
 ``.ci/run`` in another fresh clone passed in 1,111 s.
+
+Runs 45 to 47 are release 1.7 (``runs/038_release_1_7.rst``). Run 45 is the
+derivative's release runs on the first layouts of the new RTL (commit
+f1793f9), which failed on ``record`` alone and were stopped before the
+base's; ``make clock_report`` missed the skew and clock-slew targets on both
+designs there. Run 46 is the six record runs (``--record``, the checks that
+give the recorded figures) on the layouts of commit 1541eb7 (the base's
+equal to commit 83af8c1's). Run 47 is the release runs of all six
+configurations, all ``SIGNOFF PASS``; as for run 43, its WNS and hold
+columns give the base's 140 MHz figures and its overflow and cell area the
+derivative's (the base: 1 track, 623,744 um2; the derivative's WNS +0.214 ns
+and hold +0.072 ns). ``placement_83af8c1.png``, ``layout_83af8c1.png``,
+``habu_sdu_1k_placement_83af8c1.png`` and ``habu_sdu_1k_layout_83af8c1.png``
+are the views of run 47's layouts (``make placement_image routed_image
+LAYOUT_COMMIT=83af8c1``, with ``DESIGN=habu_sdu_1k``; the derivative's
+release layout differs from commit 83af8c1's in some wires of its last
+post-route round).
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and
