@@ -407,3 +407,18 @@ Own checks
   new reference. ``make base-identity`` (a rebuild in a clone) was not run.
 - ``make signoff`` was not run in a fresh clone for this release; with the
   proofs above it would end with exit status 1.
+- ``make mutant-equivalence`` at commit cebd453 passes (exit 0):
+  ``res_magnitude_15`` is proved equivalent to the unchanged RTL, and the
+  control ``res_magnitude_20`` is found to differ (43 points).
+
+Fresh clone and CI
+------------------
+
+``.ci/run`` in a fresh clone of commit 73993d6, with HOME unset: its
+``tests/run`` gave 116 passed, 0 failed (the new ``reset-load`` parts among
+them, every run comparing 25,344 words with no mismatch, and both fault
+runs failing as expected), and sign-off's function checks of the base's two
+grades passed (``SIGNOFF PARTIAL``, as an ``--only`` run is). The rest of
+``make ci`` (the derivative's function checks, both designs' placement,
+early sign-off, floorplan checks and equivalence) had not ended when this
+record was written.
