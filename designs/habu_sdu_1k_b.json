@@ -13,6 +13,7 @@
     "build/stepping_b/src/rtl/sdu_regs.sv",
     "build/stepping_b/src/rtl/sdu_input.sv",
     "build/stepping_b/src/rtl/sdu_exp2.sv",
+    "build/stepping_b/src/rtl/sdu_jacobian.sv",
     "build/stepping_b/src/rtl/sdu_lane.sv",
     "build/stepping_b/src/rtl/sdu_solver.sv",
     "rtl/habu_sdu_1k/sdu_bankrd_1k.sv",

@@ -13,6 +13,7 @@
     "rtl/sdu_regs.sv",
     "rtl/sdu_input.sv",
     "rtl/sdu_exp2.sv",
+    "rtl/sdu_jacobian.sv",
     "rtl/sdu_lane.sv",
     "rtl/sdu_solver.sv",
     "rtl/sdu_bankrd.sv",

@@ -381,10 +381,16 @@ module sdu_lane #(
 
     // Stage 6: Jacobian multiplies on the top 19 bits of the weighted
     // products. Both kinds of term leave at the sums' scale of 2^-32.
-    assign jac_top_w_product = 35'(weighted_top_s5[32:14]) * 35'(mu_w_s5);
-    assign jac_top_i_product = 35'(weighted_top_s5[32:14]) * 35'(mu_i_s5);
-    assign jac_bot_w_product = 35'(weighted_bot_s5[32:14]) * 35'(mu_w_s5);
-    assign jac_bot_i_product = 35'(weighted_bot_s5[32:14]) * 35'(mu_i_s5);
+    sdu_jacobian u_jacobian (
+        .weighted_top (weighted_top_s5[32:14]),
+        .weighted_bot (weighted_bot_s5[32:14]),
+        .mu_w         (mu_w_s5),
+        .mu_i         (mu_i_s5),
+        .top_w        (jac_top_w_product),
+        .top_i        (jac_top_i_product),
+        .bot_w        (jac_bot_w_product),
+        .bot_i        (jac_bot_i_product)
+    );
 
     always_ff @(posedge lane_clk) begin
         weighted_top_s6 <= weighted_top_s5[32:1];
