@@ -9,26 +9,23 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 
 SYNTH_B_DIR := $(BUILD)/synth_b
 SYNTH_B_NETLIST := $(SYNTH_B_DIR)/habu_sdu.v
-# Stepping B's RTL is built like the base's synthesis (gatesyn's -like with
-# the base's report_choices), so that its multipliers take the base's forms
-# and sign-off can prove the ECO of the base against it; built afresh,
-# release 1.5's stepping B left 152 registers of the lane's Jacobian
-# multiplies undecided in sign-off's equiv check (run 34's first record)
-SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(SYNTH_B_RTL_DIR) like $(SYNTH_DIR)/choices.txt
+# Stepping B's RTL is built like the base's synthesis: gatesyn's -like with
+# the base's report_choices, so that its operators take the base's forms, and
+# -borders with the base's report_borders, so that the module built apart,
+# the lane's stage-6 Jacobian multiplies (rtl/sdu_jacobian.sv), gets the base's
+# times at its ports and the base's gates, which the ECO of the base layout
+# keeps. Built in the lane, these multiplies came out otherwise in stepping
+# B's synthesis, and the proofs of release 1.7 ended without an answer on
+# their bits.
+SYNTH_B_RUN = gatesyn $(SYNTH_SCRIPT) threads $(ECO_THREADS) rtl $(SYNTH_B_RTL_DIR) \
+	like $(SYNTH_DIR)/choices.txt borders $(SYNTH_DIR)/borders.txt
 ifneq ($(DESIGN_SOURCES),)
 SYNTH_B_RUN += macros "$(SRAM_MASTERS)"
 endif
 
-# Sign-off's netlist of stepping B: its synthesis, with the cones of the
-# registers of eco/base_cones.txt taken from the base synthesis, whose
-# operators the ECO of the base layout keeps (scripts/transplant_cones.py)
-SYNTH_B_SIGNOFF := $(SYNTH_B_DIR)/habu_sdu_signoff.v
-SYNTH_B_CONES := eco/base_cones.txt
+.PHONY: synth-b synth-b-equivalence eco eco-equivalence eco-compare
 
-.PHONY: synth-b synth-b-signoff synth-b-equivalence eco eco-equivalence eco-compare
-
-synth-b: $(SYNTH_B_NETLIST) $(SYNTH_B_SIGNOFF)
-synth-b-signoff: $(SYNTH_B_SIGNOFF)
+synth-b: $(SYNTH_B_NETLIST)
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Synthesis of stepping B from the copy that make stepping-b-sources writes
@@ -38,37 +35,27 @@ $(SYNTH_B_DIR)/inputs.sha256: FORCE $(STEPPING_B_RTL) $(CONSTRAINTS) $(SYNTH_TOO
 $(SYNTH_B_NETLIST): $(SYNTH_B_DIR)/inputs.sha256 $(SYNTH_B_SOURCES)
 	$(SYNTH_B_RUN) out $@ reports $(SYNTH_B_DIR) > $(SYNTH_B_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_B_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_B_DIR)/cell_counts.txt
+	@grep -q "FLOW-113.* modules that keep the times at their borders: 1" $(SYNTH_B_DIR)/synth.log \
+		|| { echo "synth-b: the Jacobian module did not keep the base's border times (FLOW-113 missing)"; exit 1; }
 
-$(SYNTH_B_DIR)/signoff.sha256: FORCE $(SYNTH_B_NETLIST) $(NETLIST) $(SYNTH_B_CONES) scripts/transplant_cones.py
-	$(call write_stamp,transplant_cones)
-
-$(SYNTH_B_SIGNOFF): $(SYNTH_B_DIR)/signoff.sha256
-	$(ECO_PYTHON) scripts/transplant_cones.py --from $(NETLIST) --into $(SYNTH_B_NETLIST) \
-		--registers $(SYNTH_B_CONES) $(addprefix --lib ,$(ECO_LIBERTY)) \
-		--out $@.new --map $(SYNTH_B_DIR)/signoff_cones.tsv
-	mv $@.new $@
-
-# Equivalence of sign-off's netlist of stepping B with the stepping-B RTL,
-# guided by the stages of both syntheses. SYNTH_B_FAULT=base_rtl proves it
-# against the base's RTL instead, which must fail.
+# Equivalence of stepping B's netlist with the stepping-B RTL, guided by the
+# stages of its synthesis. SYNTH_B_FAULT=base_rtl proves it against the
+# base's RTL instead, which must fail.
 SYNTH_B_EQCHECK_DIR = $(realpath $(BUILD))/synth_b_eqcheck$(if $(SYNTH_B_FAULT),_fault)
 SYNTH_B_EQCHECK_RTL = $(if $(filter base_rtl,$(SYNTH_B_FAULT)),$(RTL),$(STEPPING_B_RTL))
 
-synth-b-equivalence: $(SYNTH_B_SIGNOFF) $(STEPPING_B_RTL)
+synth-b-equivalence: $(SYNTH_B_NETLIST) $(STEPPING_B_RTL)
 	@if [ -n "$(SYNTH_B_FAULT)" ] && [ "$(SYNTH_B_FAULT)" != base_rtl ]; then echo "synth-b-equivalence: unknown fault $(SYNTH_B_FAULT) (base_rtl)"; exit 1; fi
 	rm -rf $(SYNTH_B_EQCHECK_DIR) && mkdir -p $(SYNTH_B_EQCHECK_DIR)/in
 	gatesyn ref --top habu_sdu $(addprefix --lib ,$(ECO_LIBERTY)) --threads $(ECO_THREADS) \
 		--findings $(SYNTH_B_EQCHECK_DIR)/in/findings.txt -o $(SYNTH_B_EQCHECK_DIR)/in/ref.v \
 		$(SYNTH_B_EQCHECK_RTL) > $(SYNTH_B_EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(SYNTH_B_EQCHECK_DIR)/ref.log; exit 1; }
 	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(SYNTH_B_EQCHECK_DIR)/in/findings.txt | sed 's/^/synth-b-equivalence: reference finding: /' || true
-	cp $(SYNTH_B_SIGNOFF) $(SYNTH_B_EQCHECK_DIR)/in/net.v
-	cp -r $(realpath $(SYNTH_DIR))/stages $(SYNTH_B_EQCHECK_DIR)/in/stages
-	cp -r $(realpath $(SYNTH_B_DIR))/stages $(SYNTH_B_EQCHECK_DIR)/in/stages_b
-	@echo "synth-b-equivalence: $(SYNTH_B_SIGNOFF) against the RTL $(firstword $(SYNTH_B_EQCHECK_RTL)) and the rest of its folder"
+	cp $(SYNTH_B_NETLIST) $(SYNTH_B_EQCHECK_DIR)/in/net.v
+	cp -r $(realpath $(SYNTH_B_DIR))/stages $(SYNTH_B_EQCHECK_DIR)/in/stages
+	@echo "synth-b-equivalence: $(SYNTH_B_NETLIST) against the RTL $(firstword $(SYNTH_B_EQCHECK_RTL)) and the rest of its folder"
 	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" -e "s|@CONSTANTS@||" -e "s|@THREADS@|$(ECO_THREADS)|" \
-		-e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" -e "s|hints: \['in/stages'\]|hints: ['in/stages', 'in/stages_b']|" \
-		tools/eqcheck.yaml > $(SYNTH_B_EQCHECK_DIR)/job.yaml
-	@grep -q "in/stages_b" $(SYNTH_B_EQCHECK_DIR)/job.yaml || { echo "synth-b-equivalence: the job names no stages of stepping B"; exit 1; }
+		-e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" tools/eqcheck.yaml > $(SYNTH_B_EQCHECK_DIR)/job.yaml
 	@cd $(SYNTH_B_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		echo "synth-b-equivalence: $$(grep -o 'Verdict: .*' eqcheck.out | tail -1)"; \
 		echo "synth-b-equivalence: exit $$status, log in $(SYNTH_B_EQCHECK_DIR)"; exit $$status
@@ -89,11 +76,9 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sha256
 # Equivalence of the stepping-B layout's netlist (no scan outputs, scan_en
 # held at 0) with the stepping-B RTL, the patched copy. ECO_FAULT=base_layout
 # proves the base layout against that RTL instead, which must fail. The
-# proof is guided by the base synthesis's stages, since the layout's netlist
-# is the base's with the ECO's edits: guided by stepping B's own synthesis,
-# whose Jacobian multiplies are built otherwise, release 1.5's proof ran its
-# 1,800 s without an answer; guided by the base's it ended EQUIVALENT in
-# about 6 minutes (runs/030_release_1_5_layout.rst).
+# proof is guided by the stages of stepping B's synthesis, which lead from
+# that RTL to gates that are the base's in the Jacobian module and differ
+# from the layout's elsewhere only as two builds of the same logic do.
 ECO_LIBERTY := $(realpath $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
 	$(foreach sram,$(SRAM_MASTERS), \
 		$(realpath $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib))
@@ -116,7 +101,7 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(SYNTH_B_NETLIST) $(STEPPING_B_RTL)
 		$(PNR_EXE) -threads $(ECO_THREADS) -exit tools/eqcheck_netlist.tcl > $(ECO_EQCHECK_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(ECO_EQCHECK_DIR)/netlist.log; exit 1; }
 	@echo "eco-equivalence: netlist of $(ECO_EQCHECK_ODB) against the stepping-B RTL in $(STEPPING_B_SRC)/rtl"
-	cp -r $(realpath $(SYNTH_DIR))/stages $(ECO_EQCHECK_DIR)/in/stages
+	cp -r $(realpath $(SYNTH_B_DIR))/stages $(ECO_EQCHECK_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" -e "s|@CONSTANTS@|constants: {scan_en: 0}|" \
 		-e "s|@THREADS@|$(ECO_THREADS)|" -e "s|@BUDGET@|$(ECO_EQCHECK_BUDGET_S)|" tools/eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
 	@cd $(ECO_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \

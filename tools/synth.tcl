@@ -3,6 +3,10 @@
 # [like CHOICES]: build the operators as the run that wrote CHOICES (every run
 # writes its own to FOLDER/choices.txt), so that stepping B's netlist, built
 # like the base's, can be proved against the base's ECO
+# [borders BORDERS]: build the modules that are built apart (sdu_jacobian) for
+# the times at their ports that the run that wrote BORDERS found (every run
+# writes its own to FOLDER/borders.txt), so that stepping B's build of them
+# is the base's
 array set option {
     out build/synth/habu_sdu.v
     reports build/synth
@@ -12,6 +16,7 @@ array set option {
     define {}
     threads 8
     like {}
+    borders {}
     macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 }
 array set option $argv
@@ -56,6 +61,12 @@ if {$option(lanes) ne ""} {
 foreach name $option(define) {
     lappend rtl_options -define $name
 }
+# The lane's stage-6 Jacobian multiplies are built once, apart from the rest,
+# and written into the flat netlist under the instance's path: stepping B's
+# synthesis, given the base's choices and border times, builds the same gates,
+# which the ECO of the base layout keeps
+set_keep_hierarchy -ports sdu_jacobian
+
 read_rtl -top habu_sdu {*}$rtl_options [lsort [glob $option(rtl)/*.sv]]
 read_sdc -read_dir /opt/signoff $option(sdc)
 
@@ -73,8 +84,15 @@ if {$option(like) ne ""} {
     }
     lappend like_options -like $option(like)
 }
+if {$option(borders) ne ""} {
+    if {![file exists $option(borders)]} {
+        error "synth: the borders file $option(borders) is missing"
+    }
+    lappend like_options -borders $option(borders)
+}
 synthesize -effort high -stages $option(reports)/stages {*}$like_options
 report_choices > $option(reports)/choices.txt
+report_borders > $option(reports)/borders.txt
 
 # Reports
 report_results > $option(reports)/results.txt
@@ -116,4 +134,4 @@ puts $summary [format "%-12s %.1f" area_um2 $area]
 puts $summary [format "%-12s %.3f" worst_slack_ns [worst_slack -as_given]]
 close $summary
 
-write_netlist $option(out)
+write_netlist -flat -paths $option(out)
