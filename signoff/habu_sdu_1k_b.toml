@@ -3,9 +3,10 @@
 # shared RTL and the bench from build/stepping_b/src, the copy of rtl/ and tb/
 # with eco/stepping_b.patch applied (make stepping-b-sources), and the
 # derivative's own files from rtl/habu_sdu_1k/, which the patch does not touch.
-# files.synth is the derivative's stepping-B sign-off netlist.
+# files.synth is the derivative's stepping-B synthesis (make synth-b), built
+# like the derivative's base synthesis.
 [files]
-synth = "build/habu_sdu_1k/synth_b/habu_sdu_signoff.v"
+synth = "build/habu_sdu_1k/synth_b/habu_sdu.v"
 def = "build/habu_sdu_1k/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.def"
 gds = "build/habu_sdu_1k/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.gds"
 

@@ -3,15 +3,12 @@
 # that RTL and bench in build/stepping_b/src, the copy of rtl/ and tb/ with
 # eco/stepping_b.patch applied (make stepping-b-sources)
 
-# files.synth is stepping B's synthesis with the cones of the registers of
-# eco/base_cones.txt (the lane's stage-6 Jacobian multiplies, whose RTL
-# stepping B leaves as it was) taken from the base synthesis, as the ECO of
-# the base layout keeps them (make synth-b-signoff); make synth-b-equivalence
-# proves it equal to stepping B's RTL. Against stepping B's own synthesis,
-# whose synthesis built those multiplies otherwise, the equiv check left 54
-# registers undecided in 1,800 s (runs/030_release_1_5_layout.rst)
+# files.synth is stepping B's synthesis (make synth-b), built with the base's
+# operator choices and border times, so that its Jacobian module
+# (rtl/sdu_jacobian.sv) has the base's gates, as the ECO of the base layout
+# keeps them; make synth-b-equivalence proves it equal to stepping B's RTL
 [files]
-synth = "build/synth_b/habu_sdu_signoff.v"
+synth = "build/synth_b/habu_sdu.v"
 def = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/habu_sdu/stepping_b/6_final.gds"
 

@@ -1,4 +1,4 @@
-"""Tests of scripts/transplant_cones.py on two small netlists of
+"""Tests of eco/unused/transplant_cones.py on two small netlists of
 tests/cases/ (transplant_donor.v, transplant_target.v) with the kit's slow
 cell Liberty."""
 
@@ -9,12 +9,12 @@ import sys
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-SCRIPT = os.path.join(ROOT, "scripts", "transplant_cones.py")
+SCRIPT = os.path.join(ROOT, "eco", "unused", "transplant_cones.py")
 CASES = os.path.join(ROOT, "tests", "cases")
 LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                        "platforms", "ihp-sg13g2", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
 
-sys.path.insert(0, os.path.join(ROOT, "scripts"))
+sys.path.insert(0, os.path.join(ROOT, "eco", "unused"))
 import transplant_cones  # noqa: E402
 
 
