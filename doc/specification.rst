@@ -143,7 +143,10 @@ Units
        log2, grid SRAM read, start register
      - ``clk_core``
    * - ``sdu_lane``
-     - two ray slots, estimate registers, stages 0 to 7
+     - two ray slots, estimate registers, stages 0 to 7; the four stage-6
+       Jacobian multiplies are the module ``sdu_jacobian``, which synthesis
+       builds apart from the rest so that stepping B's synthesis builds the
+       same gates (see Stepping B)
      - ``clk_core``, gated
    * - ``sdu_bankrd``
      - one bank pair: SRAM wrappers, held sets (a lane's slots' weights at
@@ -2038,16 +2041,19 @@ For stepping B, ``make stepping-b-sources`` copies both to
 patch changes the estimate enables of ``sdu_lane``, adds the sticky bit to
 ``sdu_regs``, turns the stepping tie-low into a tie-high, and sets the
 testbench's expectations to stepping B. ``rtl/`` last changed in commit
-aec992f, which rebalances the solver's stages and moves the register block's
-coefficient read into its decode stage, and that commit is the RTL freeze of
-release 1.4. The layouts of release 1.4 are built from it with the flow of
-commit 7b4f075 (``make final``), and that base layout is the one that
-stepping B edits. The patch applies to the changed RTL with line offsets
-only. Release 1.3 was frozen at commit b1bae24 (the coefficient bin selects
-in ``sdu_regs``, the weight selects in ``sdu_bankrd``) with layouts of
-commit 4133f33, release 1.2 was frozen at commit 77c2dfc with layouts of commit
-11587af, release 1.1 at commit d8cc024 with layouts of commit 42d0bd4, and
-release 1.0 at commit 985b600 with layouts of commit 849820e.
+a811741, which moves the lane's four stage-6 Jacobian multiplies into the
+module ``sdu_jacobian`` without changing the function; that commit is the
+RTL of release 1.8, and the base layouts of release 1.8 are built from it.
+The patch applies to it with line offsets only.
+
+Stepping B's synthesis (``make synth-b``) builds the patched copy with the
+base synthesis's operator choices and with the border times of the module
+that synthesis builds apart, ``sdu_jacobian``, so that its Jacobian
+multiplies are the base's gates, cell for cell, as the ECO of the base layout
+keeps them. Built within the lane, these multiplies came out otherwise in
+stepping B's synthesis, and the project's proofs of stepping B ran out of
+their budget on their bits (``runs/039_release_1_8.rst``). Sign-off's
+netlist of stepping B is that synthesis.
 
 Provisions in the base
 ----------------------
@@ -2222,12 +2228,12 @@ outline was resized.
        equivalent.
      - 33a0140
    * - ``make synth-b-equivalence``
-     - Sign-off's netlist of stepping B (``make synth-b-signoff``: stepping
-       B's synthesis with the cones of ``eco/base_cones.txt`` from the base
-       synthesis) is equivalent to the stepping-B RTL; sign-off's ``equiv``
-       check compares the stepping-B layout with this netlist
-       (``runs/031_stepping_b_signoff_netlist.rst``).
-     - 26cd098
+     - Sign-off's netlist of stepping B (``make synth-b``: stepping B's
+       synthesis, built with the base's operator choices and the border
+       times of its Jacobian module) is equivalent to the stepping-B RTL;
+       sign-off's ``equiv`` check compares the stepping-B layout with this
+       netlist (``runs/039_release_1_8.rst``).
+     - 26cd098, 5d090ee
    * - ``make synth-b-equivalence SYNTH_B_FAULT=base_rtl``
      - The same netlist, proved against the base's RTL, is found not
        equivalent.
