@@ -607,5 +607,5 @@ FORCE:
 # one-line mutants
 include tools/checks.mk tools/equivalence.mk tools/eco.mk tools/mutant_equivalence.mk
 
-# The base's identity with release 1.7 (scripts/base_identity.py)
+# The base's identity with release 1.8 (scripts/base_identity.py)
 include scripts/base_identity.mk

@@ -4,8 +4,8 @@
 # base-identity clones the committed HEAD into build/base_identity/repo,
 # rebuilds the base there (make synth final synth-b eco, with the Makefile's
 # own thread settings) and compares its netlists and routed DEFs by SHA-256,
-# and its GDS files by layer digest, with release 1.7's
-# (tests/cases/release_1_7_outputs.txt). The rebuild took 206 s and the
+# and its GDS files by layer digest, with release 1.8's
+# (tests/cases/release_1_8_outputs.txt). The rebuild took 206 s and the
 # whole check 215 s at commit 9a68d00; the fault run took 296 s.
 #
 # base-identity-fault applies tests/cases/base_identity_fault.patch to that

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Identity of the released base: outputs rebuilt from HEAD against release 1.7's.
+"""Identity of the released base: outputs rebuilt from HEAD against release 1.8's.
 
     scripts/base_identity.py run
     scripts/base_identity.py compare BUILD [--reference FILE] [--out DIR]
@@ -10,7 +10,7 @@ run clones the committed HEAD into build/base_identity/repo (removed first),
 links the clone's build/ to the real folder build/base_identity/build (also
 new), runs "make synth final synth-b eco" there with the Makefile's own
 thread settings, and compares the outputs with the reference that the clone
-holds in tests/cases/release_1_7_outputs.txt. compare does the comparison
+holds in tests/cases/release_1_8_outputs.txt. compare does the comparison
 alone on an existing build folder (a clone's build/, say).
 
 The netlists of both steppings and their routed DEFs are compared by
@@ -28,7 +28,7 @@ out, rebuilds again, and requires the check to pass, so the clone ends as
 run left it.
 
 reference writes the reference file from a build folder; it is the
-generator of tests/cases/release_1_7_outputs.txt.
+generator of tests/cases/release_1_8_outputs.txt.
 """
 
 import argparse
@@ -43,7 +43,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gds_layer_digest  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-REFERENCE = "tests/cases/release_1_7_outputs.txt"
+REFERENCE = "tests/cases/release_1_8_outputs.txt"
 FAULT_PATCH = "tests/cases/base_identity_fault.patch"
 REBUILD = ["make", "synth", "final", "synth-b", "eco"]
 FLOW_RESULTS = "build/flow/results/ihp-sg13g2/habu_sdu"
@@ -62,7 +62,7 @@ ITEMS = [
 # and GDS files of both steppings move and the netlists do not
 FAULT_MOVED = {"def_base", "def_b", "gds_base", "gds_b"}
 
-REFERENCE_TITLE = "# Release 1.7 base outputs: reference of scripts/base_identity.py"
+REFERENCE_TITLE = "# Release 1.8 base outputs: reference of scripts/base_identity.py"
 
 
 class Log:
@@ -187,7 +187,7 @@ def compare(checkout, reference_path, out, log, label="base-identity"):
             expected = files[name]
             actual = file_sha256(full)
             status = "PASS" if actual == expected else "FAIL"
-            log("%s: %s %s %s: SHA-256 release 1.7 %s, this build %s" % (label, status, name, path, expected, actual))
+            log("%s: %s %s %s: SHA-256 release 1.8 %s, this build %s" % (label, status, name, path, expected, actual))
         else:
             reference_rows = tables[name]
             try:
@@ -200,7 +200,7 @@ def compare(checkout, reference_path, out, log, label="base-identity"):
                 gds_layer_digest.write_table(rows, handle, full)
             differing = gds_layer_digest.compare_rows(reference_rows, rows, label)
             status = "PASS" if not differing else "FAIL"
-            log("%s: %s %s %s: layer table release 1.7 %s (%d rows), this build %s (%d rows), %d rows differ"
+            log("%s: %s %s %s: layer table release 1.8 %s (%d rows), this build %s (%d rows), %d rows differ"
                 % (label, status, name, path, gds_layer_digest.table_digest(reference_rows), len(reference_rows),
                    gds_layer_digest.table_digest(rows), len(rows), len(differing)))
         if status == "FAIL":
