@@ -2,6 +2,7 @@
 # (clk_core's branches are balanced again on the routed layout, in
 # flow/route/post_detail_route.tcl)
 top_split_level3_drivers
+top_nearest_sibling_drivers
 source flow/clock/sram_clock.tcl
 source flow/clock/balance_cfg.tcl
 

@@ -281,3 +281,73 @@ proc top_split_level3_drivers {} {
     }
     puts "clock_top: $copies level-3 drivers copied"
 }
+
+# After the tree builder: each clock buffer hangs on the nearest of the
+# drivers that share its parent net. The builder clusters a gated branch's
+# buffers by its own measure, and may leave one with a driver far away
+# while a sibling driver stands beside it: in the derivative's layout of
+# commit 5d090ee, slot 1's gated branch had a leaf buffer 259 um from its
+# level-2 driver and 14 um from that driver's sibling, and the seven leaves
+# on that driver read up to 0.156 ns of input slew at the slow corner on the
+# routed layout. A buffer moves to a sibling driver only if that driver is
+# under half as far and the own driver over top_sibling_reach_um away;
+# the routed balance then evens out the latencies. Called from
+# flow/post_cts.tcl, before the SRAM clocks hang on the tree.
+set top_sibling_reach_um 150
+proc top_is_tree_buffer {inst} {
+    return [expr {[string match clk* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc top_distance_um {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc top_nearest_sibling_drivers {} {
+    set block [ord::get_db_block]
+    set moves {}
+    foreach driver [$block getInsts] {
+        if {![top_is_tree_buffer $driver]} {
+            continue
+        }
+        set siblings {}
+        foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+            set other [$iterm getInst]
+            if {$other ne $driver && [$iterm isInputSignal] && [top_is_tree_buffer $other]} {
+                lappend siblings $other
+            }
+        }
+        if {![llength $siblings]} {
+            continue
+        }
+        foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || ![top_is_tree_buffer $load]} {
+                continue
+            }
+            set own [top_distance_um $load $driver]
+            set nearest ""
+            set nearest_um $own
+            foreach sibling $siblings {
+                set distance [top_distance_um $load $sibling]
+                if {$distance < $nearest_um} {
+                    set nearest $sibling
+                    set nearest_um $distance
+                }
+            }
+            if {$nearest ne "" && $own > $::top_sibling_reach_um && $nearest_um < 0.5 * $own} {
+                lappend moves [list $load $driver $nearest $own $nearest_um]
+            }
+        }
+    }
+    foreach move $moves {
+        lassign $move load driver nearest own nearest_um
+        set touch [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        [$load findITerm A] disconnect
+        [$load findITerm A] connect [[$nearest findITerm X] getNet]
+        $load setDoNotTouch $touch
+        puts [format "clock_top: %s moves from %s (%.0f um) to %s (%.0f um)" [$load getName] \
+            [$driver getName] $own [$nearest getName] $nearest_um]
+    }
+    puts "clock_top: [llength $moves] tree buffers moved to a nearer sibling driver"
+}

@@ -87,10 +87,17 @@ proc tree_sizes {} {
 # to eco_drc_tries times. In the derivative's layout of commit 83af8c1 the
 # last round's route left one Metal1 spacing violation between a net and a
 # held-set flop's pin (sign-off's routing check failed on it), where the
-# other rounds had left none.
+# other rounds had left none. From the second try on, the cells that the
+# report names also move along their row, by eco_drc_step_sites sites a
+# try, left on even tries and right on odd ones, and are placed legally
+# again, since the router's cure for a pin hemmed in by supply wires is
+# room at that pin: in the derivative's layout of commit 5d090ee such a
+# violation at a held-set flop stood through three tries of routing alone.
 set eco_drc_tries 3
+set eco_drc_step_sites 2
 proc eco_drc_sources {report} {
     set nets {}
+    set cells {}
     set count 0
     set handle [open $report r]
     foreach line [split [read $handle] \n] {
@@ -102,6 +109,7 @@ proc eco_drc_sources {report} {
                 if {[regexp {^net:(.+)$} $source -> name]} {
                     lappend nets $name
                 } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                    lappend cells $name
                     set inst [[ord::get_db_block] findInst $name]
                     if {$inst eq "NULL"} {
                         error "post_detail_route: the violation report names the cell $name, which the layout lacks"
@@ -117,7 +125,49 @@ proc eco_drc_sources {report} {
         }
     }
     close $handle
-    return [list $count [lsort -unique $nets]]
+    return [list $count [lsort -unique $nets] [lsort -unique $cells]]
+}
+
+# Move the named cells along their rows and place legally again; returns
+# the signal nets of every cell that moved
+proc eco_drc_move {cells try} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set step [expr {$site_width * $::eco_drc_step_sites * ($try - 1) * ($try % 2 ? 1 : -1)}]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    remove_fillers
+    foreach name $cells {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        puts [format "post_detail_route: %s moves by %.2f um along its row" $name [expr {$step / double($dbu)}]]
+    }
+    detailed_placement
+    check_placement -verbose
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    set nets {}
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    puts "post_detail_route: $moved cells moved"
+    return [lsort -unique $nets]
 }
 
 proc eco_detailed_route {} {
@@ -128,7 +178,7 @@ proc eco_detailed_route {} {
         if {![design_is_routed]} {
             error "post_detail_route: nets are left unrouted after the ECO"
         }
-        lassign [eco_drc_sources $report] count names
+        lassign [eco_drc_sources $report] count names cells
         if {$count == 0} {
             return
         }
@@ -136,9 +186,12 @@ proc eco_detailed_route {} {
             error "post_detail_route: $count routing violations are left after $try tries ($report)"
         }
         incr try
-        puts "post_detail_route: $count routing violations left; try $try routes again the nets: $names"
         set block [ord::get_db_block]
         global_route -start_incremental
+        if {$try >= 2 && [llength $cells]} {
+            set names [lsort -unique [concat $names [eco_drc_move $cells $try]]]
+        }
+        puts "post_detail_route: $count routing violations left; try $try routes again the nets: $names"
         foreach name $names {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
