@@ -293,7 +293,7 @@ proc top_split_level3_drivers {} {
 # under half as far and the own driver over top_sibling_reach_um away;
 # the routed balance then evens out the latencies. Called from
 # flow/post_cts.tcl, before the SRAM clocks hang on the tree.
-set top_sibling_reach_um 150
+set ::top_sibling_reach_um 150
 proc top_is_tree_buffer {inst} {
     return [expr {[string match clk* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
