@@ -260,14 +260,20 @@ proc rebuilt_cones {stage} {
             incr cells
         }
     }
+    # one line a repair pass that rebuilt logic (two setup passes in the
+    # post-CTS repair of the base of commit 5d090ee)
     set found [regexp -all -inline -line {Rebuilt ([0-9]+) cones of logic} [log_text $stage]]
     if {[llength $found] == 0 && $cells == 0} {
         return 0
     }
-    if {[llength $found] != 2} {
+    if {[llength $found] == 0 || $cells == 0} {
         error "repair_buffers: $stage.log: [expr {[llength $found] / 2}] lines of rebuilt cones, and $cells remap cells in the database"
     }
-    return [lindex $found 1]
+    set cones 0
+    foreach {whole number} $found {
+        incr cones $number
+    }
+    return $cones
 }
 
 set log [dict create]
