@@ -524,8 +524,8 @@ signoff: stepping-b-sources
 # Each configuration's sign-off folder must hold a power run with a window
 # (make signoff, or signoff run --only power --out FOLDER); the priced terms
 # are cross-checked against sign-off's own engine (scripts/check_priced_terms.py).
-# Both designs' rows are release 1.7's
-POWER_RELEASE ?= 1.7
+# Both designs' rows are release 1.8's
+POWER_RELEASE ?= 1.8
 POWER_CSV ?= runs/power.csv
 POWER_SIGNOFF_PREFIX ?= $(BUILD)/signoff/
 .PHONY: handoff-power
