@@ -3,7 +3,7 @@ Habu-SDU integration notes
 ==========================
 
 Habu-SDU is a hard block of 2245.32 um x 1122.66 um with nine SRAMs (releases
-1.5 to 1.7; 2199.96 um x 1099.98 um in release 1.4), delivered as one flat
+1.5 to 1.8; 2199.96 um x 1099.98 um in release 1.4), delivered as one flat
 layout in two steppings. It takes rays from the correction block
 on its west edge, returns results towards the serializer on its east edge,
 passes the 96-bit sample bus from west to east, and is configured over
@@ -12,32 +12,47 @@ in the `specification <specification.rst>`_, and the ports and registers in
 the `interface specification <interface.rst>`_. These notes give what the chip
 must provide.
 
-They describe release 1.7: the base layout of commit 83af8c1 (``make
-final``), built from the RTL of commit e9b80b6, with stepping B's ECO of the
+They describe release 1.8: the base layout of commit 5d090ee (``make
+final``), built from the RTL of commit a811741, with stepping B's ECO of the
 same commit, and the four-bank derivative of the last section, whose
-layouts are those of commit 1541eb7 (the same RTL and clock tree; that
-commit changes only the post-route stage, which now routes again the nets
-of a violation that a detailed route leaves). The base's core is
+layouts are those of commit 51edbe8 (the same RTL; after the tree builder
+that commit's flow hangs a clock buffer on a nearer driver of its parent
+net where its own driver is far, which moved one leaf buffer of slot 1's
+gated branch, and its post-route stage moves the cells that a routing
+violation names, which these layouts did not need). The base's core is
 2214.24 um x 1107.54 um and starts 15.36 um from the west edge and 7.56 um
 from the south edge (``DIE_AREA`` and ``CORE_AREA``, derived in
-``flow/config.mk``). Release 1.6 (release commit 27c37a1) is the previous
-release, with release 1.5's base layout of commit 718b120 (release commit
-ad3e09e) and the derivative's layout of commit 4c19b09. Release 1.4 (base 7b4f075, release commit 7006a96) had a
-core of 2169.12 um x 1084.86 um at the same offsets. Where a figure of an
-earlier release is given, it is named.
+``flow/config.mk``). Release 1.7 (release commit 7a714c5) is the previous
+release, with the base's layouts of commit 83af8c1 and the derivative's of
+commit 1541eb7, built from the RTL of commit e9b80b6. Release 1.6 (release
+commit 27c37a1) had release 1.5's base layout of commit 718b120 (release
+commit ad3e09e) and the derivative's layout of commit 4c19b09. Release 1.4
+(base 7b4f075, release commit 7006a96) had a core of 2169.12 um x
+1084.86 um at the same offsets. Where a figure of an earlier release is
+given, it is named.
 
-Release 1.7 keeps the outline, pins, supply straps and feed points of
-releases 1.5 and 1.6 (``make pin_table`` and ``make power_sources`` write
-the same files on the new layouts of both designs), and their function, ports,
-register map, speed grades, port budgets and stepping-B change. In its RTL
-the memory-port fields of ``sdu_regs`` (write flag, SRAM select, bank, index
-and half) have no reset, so a reset during a memory write cannot move the
-write to another SRAM word; the interface specification's Reset section
-gives the 32 bits that such a reset may change. For the chip it changes the
-power and the scan chains (chain 7 holds 126 flops, and a shift still takes
-630 cycles). Inside, each level-3 buffer of the clock
-tree has a driver of its own, and the routed tree is balanced with delay
-buffers as well as sizes.
+Release 1.8 keeps the outline, pins, supply straps and feed points of
+releases 1.5 to 1.7 (``scripts/pin_table.py`` and
+``scripts/power_sources.tcl``, the scripts of ``make pin_table`` and ``make
+power_sources``, write the same files from the new layouts of both
+designs), and their function, ports, register map, speed grades, port
+budgets, stepping-B change and scan chain lengths. Its RTL moves the lane's
+four stage-6 Jacobian multiplies into a module of their own without
+changing the function, so that stepping B's synthesis builds the same gates
+for them as the base's (specification, Stepping B). For the chip it
+changes only what is measured on the new layouts, such as the power and the
+IR drops.
+
+Release 1.7 kept the outline, pins, supply straps and feed points of
+releases 1.5 and 1.6, and their function, ports, register map, speed
+grades, port budgets and stepping-B change. Its RTL left the memory-port
+fields of ``sdu_regs`` (write flag, SRAM select, bank, index and half)
+without a reset, so a reset during a memory write cannot move the write to
+another SRAM word; the interface specification's Reset section gives the
+32 bits that such a reset may change. For the chip it changed the power and
+the scan chains (chain 7 holds 126 flops, and a shift still takes 630
+cycles). Inside, it gave each level-3 buffer of the clock tree a driver of
+its own, and balanced the routed tree with delay buffers as well as sizes.
 
 Release 1.5 kept the function, ports, register map, speed grades, port
 budgets and stepping-B change. For the chip it changed the outline, so that
@@ -218,9 +233,9 @@ Pins and layers
 ===============
 
 The table below gives every signal pin by edge and the supply straps of the
-base of commit 83af8c1, from its DEF (``make pin_table`` writes it to
+base of commit 5d090ee, from its DEF (``make pin_table`` writes it to
 ``doc/pins.rst``). The stepping-B DEF gives the same table, and the table
-is unchanged from releases 1.5 and 1.6. Each signal pin
+is unchanged from releases 1.5 to 1.7. Each signal pin
 is 0.2 um wide and reaches 0.72 um into the die from its edge; positions are
 the pins' centres.
 
@@ -263,8 +278,9 @@ vias at every crossing. Inside the block the
 standard-cell rails connect to the TopMetal1 straps through via stacks, and
 horizontal Metal5 straps over the SRAMs join their Metal4 supply pins to the
 TopMetal1 straps. Every gap of four sites or more in the standard-cell rows
-holds one of the kit's decap cells, 40,564 cells of 485,475 um\ :sup:`2` on
-the base of commit 83af8c1, 40,564 cells of 486,292 um\ :sup:`2` on
+holds one of the kit's decap cells, 40,725 cells of 487,716 um\ :sup:`2` on
+the base of commit 5d090ee, 40,564 cells of 485,475 um\ :sup:`2` on the base
+of commit 83af8c1, 40,564 cells of 486,292 um\ :sup:`2` on
 release 1.5's base of commit 718b120, 38,185 cells of 456,120 um\ :sup:`2` on
 its first layout, commit 26cd098, 36,770 cells of 440,854 um\ :sup:`2` on
 the base of commit 7b4f075, 36,888 cells of 442,695 um\ :sup:`2` on
@@ -277,12 +293,12 @@ one.
 
 The block's power is the hand-off figure of ``runs/power.csv``, at the
 typical corner on the bench's traffic phase (the sustained workload, from the
-first ray offered to the last result taken): 27.91 mW at 120 MHz and
-32.56 mW at 140 MHz on the base of commit 83af8c1 (release 1.7's rows;
-stepping B 27.91 mW at 120 MHz). Sign-off's own power check on the same
-window gives 26.50 and 30.91 mW (release runs of
-``runs/038_release_1_7.rst``). Release 1.5's base (commit 718b120) drew
-28.25 and 32.96 mW. The hand-off figure and sign-off's
+first ray offered to the last result taken): 28.18 mW at 120 MHz and
+32.87 mW at 140 MHz on the base of commit 5d090ee (release 1.8's rows;
+stepping B 28.18 mW at 120 MHz). Sign-off's own power check on the same
+window gives 26.76 and 31.22 mW (recorded runs of
+``runs/039_release_1_8.rst``). Release 1.7's base (commit 83af8c1) drew
+27.91 and 32.56 mW, release 1.5's (commit 718b120) 28.25 and 32.96 mW. The hand-off figure and sign-off's
 differ in the SRAMs: sign-off prices an SRAM access at the product of its
 enable pins' duties, about one bank read in 16 of those that happen, while
 the hand-off figure counts every read and write in the window at the
@@ -303,11 +319,12 @@ pitch invalidates that analysis and must be agreed first. The static IR limit
 is 3% per rail, and it is shared between the block and the chip, because
 their drops add.
 
-On the base of commit 83af8c1 these are 330 sources for VDD, 11 on each of
+On the base of commit 5d090ee these are 330 sources for VDD, 11 on each of
 its 30 straps, and 319 for VSS, 11 on each of its 29 straps
 (``signoff/habu_sdu_power.toml``, which ``scripts/power_sources.tcl``, the
 script of ``make power_sources``, writes unchanged from that layout), as on
-release 1.5's base of commit 718b120. On the bases of commits 26cd098, 7b4f075,
+release 1.7's base of commit 83af8c1 and release 1.5's of commit 718b120.
+On the bases of commits 26cd098, 7b4f075,
 4133f33 and 11587af they were 319 for each supply, 11 on each of 29 straps;
 release 1.1 had the same counts at its own strap positions, and release 1.0
 had 380 for VDD and 347 for VSS. Sign-off's static IR check gives the drops
@@ -357,12 +374,13 @@ Scan
 
 The block is full scan with eight chains. Chains 0 to 6 are clocked by
 ``clk_core`` and chain 7 by ``clk_cfg``, so no chain mixes clocks. The lengths
-below are those of the base of commit 83af8c1 (``scan_chains.txt`` of the
+below are those of the base of commit 5d090ee (``scan_chains.txt`` of the
 flow, and the chain lines of ``scripts/check_floorplan.tcl``), and they
 include the spare flops, which are chained like the others: 71 of the 73
 spare flops are on ``clk_core`` there and two on ``clk_cfg``. The project's
 scan flush simulation shifts through all eight chains of that layout
-(``make scan-flush``: ``SCAN FLUSH PASS: 8 chains, 1292 cycles of 40 ns``).
+(``tests/scan_flush/run.sh``, the script of ``make scan-flush``: ``SCAN
+FLUSH PASS: 8 chains, 1292 cycles of 40 ns``).
 
 .. list-table::
    :header-rows: 1
@@ -375,23 +393,23 @@ scan flush simulation shifts through all eight chains of that layout
    * - 0
      - ``clk_core``
      - 629
-     - 9
+     - 8
    * - 1
      - ``clk_core``
      - 629
-     - 14
+     - 17
    * - 2
      - ``clk_core``
      - 629
-     - 13
+     - 11
    * - 3
      - ``clk_core``
      - 629
-     - 3
+     - 5
    * - 4
      - ``clk_core``
      - 629
-     - 13
+     - 11
    * - 5
      - ``clk_core``
      - 629
@@ -406,7 +424,9 @@ scan flush simulation shifts through all eight chains of that layout
      - 2
 
 A shift therefore takes 630 cycles at 40 ns, 25.2 us, to load or unload every
-chain. Release 1.5's base (commit 718b120, also release 1.6's) had chains of
+chain, as on release 1.7's base (commit 83af8c1), whose chains had the same
+lengths and the same 73 spare flops, spread otherwise over chains 0 to 4.
+Release 1.5's base (commit 718b120, also release 1.6's) had chains of
 629 or 630 flops and 125 on chain 7, with 74 spare flops, one of them on
 ``clk_cfg``, and a shift of 630 cycles, as on release 1.5's first layout
 (commit 26cd098, 72 spare flops). In release 1.4 (commit 7b4f075) the ``clk_core`` chains held 551 or
@@ -526,8 +546,9 @@ their inputs have changed.
      - ``habu_sdu.def``
      - the finished layout
 
-Release 1.7's views are those that ``make views`` writes from the layouts of
-commit 83af8c1. ``make views`` wrote the views of both steppings of release
+Release 1.8's views are those that ``make views`` writes from the layouts of
+commit 5d090ee, and release 1.7's came from those of commit 83af8c1.
+``make views`` wrote the views of both steppings of release
 1.5 from the layouts of commit 718b120, in the working tree and within
 ``make signoff`` in a fresh clone of the release commit ad3e09e; ``runs/035_release_1_5.rst`` lists each
 file with its size and SHA-256, and the base DEF has the checksum of the file
@@ -564,11 +585,13 @@ described above, at the 120 MHz grade only: it has no 140 MHz grade. Its
 ``ID`` reads as the base's (0x5344_0110 and 0x5344_0111 for stepping B), so
 software cannot tell the derivative from the base by a register; the chip
 knows which one it holds. The figures in this section come from its
-layouts of commit 1541eb7, release 1.7's, built from the same RTL as the
+layouts of commit 51edbe8, release 1.8's, built from the same RTL as the
 base's, and their recorded sign-off runs (``signoff run
 signoff/habu_sdu_1k.toml --record``, and ``-D variant=b``), unless they are
-named as release 1.6's, whose layouts were those of commit 4c19b09
-(``runs/036_habu_sdu_1k_first_pass.rst``, ``runs/037_release_1_6.rst``).
+named as an earlier release's: release 1.7's layouts were those of commit
+1541eb7 (``runs/038_release_1_7.rst``), and release 1.6's those of commit
+4c19b09 (``runs/036_habu_sdu_1k_first_pass.rst``,
+``runs/037_release_1_6.rst``).
 
 Outline and pins
 ----------------
@@ -580,7 +603,7 @@ below the bank columns, and AXI, clocks, reset and test ports on the south.
 Unlike the base, the sample bus's pins do not face the channels. The table
 gives every pin and the supply straps of the derivative's base stepping
 (``make DESIGN=habu_sdu_1k pin_table``); stepping B has the same pins, and
-the table is unchanged from release 1.6.
+the table is unchanged from releases 1.6 and 1.7.
 
 .. include:: pins_habu_sdu_1k.rst
 
@@ -593,16 +616,18 @@ analysis takes the base's assumption of chip TopMetal2 straps every 100 um
 for each supply (VDD at y = 25 um + 100 um x *k*, VSS at y = 75 um + 100 um
 x *k*), which gives 319 VDD and 280 VSS feed points
 (``signoff/habu_sdu_1k_power.toml``, written by ``make DESIGN=habu_sdu_1k
-power_sources``; the layouts of commit 1541eb7 give the same file).
+power_sources``; its script writes the same file from the layouts of
+commit 51edbe8).
 Sign-off's static IR check finds 0.205% on VDD (2.46 mV) and 0.173% on VSS
 (2.07 mV) on the layouts of commit 1541eb7, against 3% (release runs of
 ``runs/038_release_1_7.rst``); release 1.6's layouts (commit 4c19b09) gave
 0.192% and 0.198%.
 
 The hand-off power, measured as the base's, is in ``runs/power.csv``:
-27.389 mW at 120 MHz on the layouts of commit 1541eb7 (stepping B
-27.391 mW), with sign-off's power check on the same window at 25.57 mW
-(release 1.7's rows; release 1.6's layouts drew 28.041 mW). The
+27.561 mW at 120 MHz on the layouts of commit 51edbe8 (stepping B
+27.562 mW), with sign-off's power check on the same window at 25.74 mW
+(release 1.8's rows; release 1.7's layouts drew 27.389 mW and release
+1.6's 28.041 mW). The
 derivative reads each bank as often as the base reads a pair, and a
 1024x64 read costs 91.8 pJ against 68.9 pJ.
 
@@ -612,8 +637,9 @@ Scan
 Eight chains, as in the base: chains 0 to 6 on ``clk_core`` with 629 or 630
 flops, chain 7 on ``clk_cfg`` with 124 (``scan_chains.txt`` of the flow,
 and the chain lines of ``scripts/check_floorplan.tcl``). The ``clk_core``
-chains hold the 75 spare flops; no spare flop is on ``clk_cfg``. A shift
-takes 630 cycles.
+chains hold the 76 spare flops; no spare flop is on ``clk_cfg``. A shift
+takes 630 cycles. Release 1.7's layouts (commit 1541eb7) held 75 spare
+flops, all on ``clk_core``.
 
 Hand-off views
 --------------

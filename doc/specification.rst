@@ -14,11 +14,16 @@ layout a stepping: the specification's 120 MHz grade and a 140 MHz grade
 B, which is a metal-only change of the base layout with its RTL changes kept
 as a patch (see `Stepping B`_).
 
-This document describes release 1.7, whose RTL is that of commit e9b80b6:
-release 1.5's, with the memory-port fields of ``sdu_regs`` left without a
-reset (`Reset`_); its base layouts are those of commit 83af8c1
-(``runs/038_release_1_7.rst``). Synthesis of that RTL at 7.142 ns gives
-32,892 standard cells by sign-off's count and nine SRAMs. Release 1.4's RTL
+This document describes release 1.8, whose RTL is that of commit a811741:
+release 1.7's, with the lane's four stage-6 Jacobian multiplies in a module
+of their own and the function unchanged (`Stepping B`_); its base layouts
+are those of commit 5d090ee (``runs/039_release_1_8.rst``). Synthesis of
+that RTL at 7.142 ns gives 32,431 standard cells by sign-off's count and
+nine SRAMs (``build/synth/cell_counts.txt``: 32,440 cells with the SRAMs).
+Release 1.7's RTL (commit e9b80b6) left the memory-port fields of
+``sdu_regs`` without a reset (`Reset`_), and its synthesis gave 32,892
+standard cells; its base layouts were those of commit 83af8c1
+(``runs/038_release_1_7.rst``). Release 1.4's RTL
 (commit aec992f) rebalanced the solver's stages for 7.142 ns and moved the
 register block's coefficient read into its decode stage
 (``runs/024_feasibility_140.rst``, ``runs/025_release_1_4_layout.rst``);
@@ -1295,9 +1300,10 @@ wide, 2245.32 um (2,520,731 um\ :sup:`2`). The core starts 32 sites
 sites by 293 rows or 2214.24 um x 1107.54 um. The floorplan script compares
 ``FINAL_CELL_AREA`` with the netlist that it reads, and it stops when the
 core does not hold that area at 52% within one point. For the netlist of
-release 1.7 (the RTL of commit e9b80b6) it reads 561,101 um\ :sup:`2` with
-scan flops (floorplan log of commit 83af8c1), and for that of RTL freeze 1.5
-it read 556,050 um\ :sup:`2`.
+release 1.8 (the RTL of commit a811741) it reads 555,234 um\ :sup:`2` with
+scan flops (floorplan log of commit 5d090ee); for that of release 1.7 it
+read 561,101 um\ :sup:`2` (commit 83af8c1), and for that of RTL freeze 1.5
+556,050 um\ :sup:`2`.
 
 The trade of release 1.5: the held sets cost about 4% of the die (six rows,
 from release 1.4's 2199.96 um x 1099.98 um, 2,419,912 um\ :sup:`2`, to
@@ -1307,13 +1313,14 @@ changes; the locked die goal moved to 2,490,000 to 2,535,000 um\ :sup:`2`,
 51% to 53% of release 1.5's 620,888 um\ :sup:`2` of routed cells plus the
 SRAMs and die margins.
 
-On the routed base of commit 83af8c1 (release 1.7) ``scripts/utilization.tcl``
-measures 623,744 um\ :sup:`2` of standard cells in 38,639 cells, 51.9% of
+On the routed base of commit 5d090ee (release 1.8) ``scripts/utilization.tcl``
+measures 621,341 um\ :sup:`2` of standard cells in 38,242 cells, 51.7% of
 the core less the SRAMs, inside the target band of 51.5% to 52.5%. The
 decap and fill cells that close the gaps in the rows (see
-`Routing and power`_) are left out of these figures. Release 1.5's base
-(commit 718b120, also release 1.6's) held 623,822 um\ :sup:`2` at 51.9%
-(``runs/035_release_1_5.rst``). The plan's first
+`Routing and power`_) are left out of these figures. Release 1.7's base
+(commit 83af8c1) held 623,744 um\ :sup:`2` in 38,639 cells at 51.9%, and
+release 1.5's (commit 718b120, also release 1.6's) 623,822 um\ :sup:`2` at
+51.9% (``runs/035_release_1_5.rst``). The plan's first
 outline for release 1.5 (2230.20 x 1115.10 um) held the routed cells at
 53.1%; outlines sized for 621,000 and 625,000 um\ :sup:`2` gave 53.6% with
 1.2 mW more power and 52.0% with 0.236 ns of skew before the clock tree's
@@ -1422,9 +1429,11 @@ The centre band between the columns is 644.96 um wide (x = 799.84 to
 1444.80 um) and runs the full core height. It holds the lanes, the solver,
 the register block less its coefficients, and the output stage. The plan
 holds the band at a density of at most 65%. On the routed base of commit
-83af8c1 ``scripts/utilization.tcl`` measures it at 60.1%, and the lanes and
-the solver keep all but 1,343 um\ :sup:`2` (0.38%) of their
-356,972 um\ :sup:`2` in it (``scripts/band_share.tcl``). On the routed
+5d090ee ``scripts/utilization.tcl`` measures it at 59.5%, and the lanes and
+the solver keep all but 2,174 um\ :sup:`2` (0.62%) of their
+352,904 um\ :sup:`2` in it (``scripts/band_share.tcl``). On the routed
+base of commit 83af8c1 (release 1.7) it measured 60.1%, with
+1,343 um\ :sup:`2` (0.38%) of lane and solver area outside. On the routed
 base of release 1.3 it measured 64.7% (63.3% after placement), with 0.59%
 of lane and solver area outside (``runs/022_release_1_3_layout.rst``). The
 band's density is the utilization times the band's share of the cells over its share of the free area, so at
@@ -1677,23 +1686,26 @@ placement, so the share falls from placement to the finished layout.
 placed cells, and ``scripts/check_floorplan.tcl`` fails when the spare cells
 of the finished layout are under 2% of its cell area (fill and decap cells
 left out) or a logic cell lies more than 100 um from every cluster. On the
-routed base of commit 83af8c1 there are 73 clusters with
-13,113 um\ :sup:`2`, 2.10% of the cell area (2.18% at placement), and no
+routed base of commit 5d090ee there are 73 clusters with
+13,113 um\ :sup:`2`, 2.11% of the cell area (2.20% at placement), and no
 cell is more than 100 um from one (``scripts/check_floorplan.tcl``,
 ``scripts/utilization.tcl``; the placement log, ``3_3_place_gp.log``). On
-release 1.5's first routed base (commit 26cd098) there were 72 clusters
-with 12,933 um\ :sup:`2`, 2.08% (``runs/030_release_1_5_layout.rst``). On
+release 1.7's base (commit 83af8c1) 73 clusters with 13,113 um\ :sup:`2`
+were 2.10% (2.18% at placement). On release 1.5's first routed base (commit
+26cd098) there were 72 clusters with 12,933 um\ :sup:`2`, 2.08%
+(``runs/030_release_1_5_layout.rst``). On
 the routed base of commit 11587af there were 66 clusters with
 11,855 um\ :sup:`2`, 2.06% (``runs/018_release_1_2_layout.rst``). Release 1.1
 (commit 42d0bd4) had 69 clusters with 2.09%, and release 1.0 (commit 849820e)
 87 clusters with 2.11% of its larger cell area.
 
 Spare flops are chained, their inputs are tied, and each takes the clock of
-most flops within reach of its cluster. On the base of commit 83af8c1 that
+most flops within reach of its cluster. On the base of commit 5d090ee that
 puts 71 of the 73 spare flops on ``clk_core`` and two on ``clk_cfg``
-(``scan_chains.txt`` of the flow); on the base of commit 11587af it put 65
-of the 66 spare flops on ``clk_core`` and one on ``clk_cfg``, in the AXI
-slave's rows (``spare_clusters.txt`` of the flow).
+(``scan_chains.txt`` of the flow), as on that of commit 83af8c1; on the
+base of commit 11587af it put 65 of the 66 spare flops on ``clk_core`` and
+one on ``clk_cfg``, in the AXI slave's rows (``spare_clusters.txt`` of the
+flow).
 The first cluster stands at the centre of the ``STATUS`` registers, with its
 flop on the ungated ``clk_core`` tree.
 
@@ -1726,9 +1738,21 @@ a driver of its own: ``top_split_level3_drivers`` in
 ``flow/clock/clock_top.tcl``, called from ``flow/post_cts.tcl`` before the
 SRAM clocks are hung, gives each further level-3 buffer on such a driver a
 copy of that driver, at the driver's place and on its input net, and the
-detailed placement legalizes the copies. On the base of commit 83af8c1 one
-copy of a ``sg13g2_buf_16`` below the west column's level-2 buffer drives
-the upper channel's level-3 buffer alone (clock tree log, ``4_1_cts.log``).
+detailed placement legalizes the copies. On the base of commit 5d090ee no
+buffer of the builder drives two level-3 buffers, and none is copied (clock
+tree log, ``4_1_cts.log``); on the base of commit 83af8c1 one copy of a
+``sg13g2_buf_16`` below the west column's level-2 buffer drove the upper
+channel's level-3 buffer alone.
+
+Then each buffer of the tree hangs on the nearest of the drivers that share
+its parent net, where its own driver is over 150 um away and that one under
+half as far (``top_nearest_sibling_drivers`` in
+``flow/clock/clock_top.tcl``, called from ``flow/post_cts.tcl`` after the
+copies); the routed balance evens out the latencies. The builder clusters a
+gated branch's buffers by its own measure and may leave one far from its
+driver beside a sibling driver (`Clock tree of the derivative`_). The base
+of commit 5d090ee was built before this step, and no buffer of its clock
+tree database (``4_1_cts.odb``) meets these conditions.
 
 The slew at every pin of the clock trees is held to 0.15 ns at the slow
 corner, the corner at which timing is signed off: ``make clock_report``
@@ -1737,13 +1761,15 @@ first layouts the project held this limit at the typical corner, where the
 trees met it, while 17 pins of release 1.5's first layout read 0.15 to
 0.18 ns at the slow corner; the tree of the floorplan-placed upper levels
 meets it at the slow corner, so the limit now stands there. On the base of
-commit 83af8c1 the largest slew of the 7,248 ``clk_core`` tree pins is
-0.130 ns at the slow corner, 0.098 ns at the typical and 0.082 ns at the
-fast corner, and that of ``clk_cfg``'s 243 pins 0.108 ns at the slow corner;
+commit 5d090ee the largest slew of the 7,332 ``clk_core`` tree pins is
+0.135 ns at the slow corner, 0.100 ns at the typical and 0.082 ns at the
+fast corner, and that of ``clk_cfg``'s 244 pins 0.122 ns at the slow corner;
 no pin is over 0.15 ns (``make clock_report``,
 ``build/flow/reports/clock_slow.txt``, ``clock_typ.txt`` and
-``clock_fast.txt``). No clock pin passes the kit's Liberty limits (``make
-clock_report`` checks them at every corner).
+``clock_fast.txt``). On the base of commit 83af8c1 the largest were
+0.130 ns (``clk_core``) and 0.108 ns (``clk_cfg``) at the slow corner. No
+clock pin passes the kit's Liberty limits (``make clock_report`` checks
+them at every corner).
 
 Since release 1.4 the tree builder's skew is bounded at 0.09 ns, and the
 routed tree is balanced again (``flow/clock/balance_tree.tcl``, called by
@@ -1772,18 +1798,22 @@ repeats this in up to four rounds, within the first round's window. Data
 paths are sized only after it. Clock nets are routed at twice the layers'
 spacing.
 
-On the base of commit 83af8c1 the first round reads the registers from
-1.493 to 1.638 ns (0.144 ns of spread) against a window of 1.554 to
-1.634 ns. Its slew repair steps one ``sg13g2_buf_8`` down to
-``sg13g2_buf_4`` (0.153 to 0.125 ns at its input), and it puts seven delay
+On the base of commit 5d090ee the first round reads the registers from
+1.466 to 1.601 ns (0.135 ns of spread) against a window of 1.509 to
+1.589 ns. It resizes 297 buffers, 258 of them leaves made smaller. In no
+round is a buffer's input slew over 0.14 ns or a delay buffer put in.
+After the fourth round the stage reads 0.094 ns of spread
+(routing log, ``5_2_route.log``). ``make clock_report`` measures 0.094 ns
+at the slow corner on the finished layout (0.082 ns typical, 0.077 ns
+fast), against the target of 0.15 ns; the base of release 1.7 (commit
+83af8c1) measured 0.097 ns, the base of release 1.4 (commit 7b4f075)
+0.120 ns and release 1.3's 0.240 ns. On the base of commit 83af8c1 the
+first round's slew repair stepped one ``sg13g2_buf_8`` down to
+``sg13g2_buf_4`` (0.153 to 0.125 ns at its input), and it put seven delay
 buffers (``sg13g2_buf_1`` and ``sg13g2_buf_2``) ahead of leaf buffers below
 the output stage's two entry gates (``u_output.g_entry[0]`` and ``[1]``).
-After the fourth round the stage reads 0.096 ns of spread (routing log,
-``5_2_route.log``). ``make clock_report`` measures 0.097 ns at the slow
-corner on the finished layout (0.085 ns typical, 0.087 ns fast), against
-the target of 0.15 ns; the base of release 1.4 (commit 7b4f075) measured
-0.120 ns and release 1.3's 0.240 ns. The figures below the SRAM lead table
-are release 1.2's unless a sentence names another layout.
+The figures below the SRAM lead table are release 1.2's unless a sentence
+names another layout.
 
 The nine SRAM clock pins are taken off ``clk_core`` before the tree is built
 (``flow/clock/pre_cts.tcl``), so that the builder does not balance them with
@@ -1796,14 +1826,16 @@ estimate. Extracted, the long wire to the SRAM-side buffer has read up to
 1.45 times the estimate (0.187 ns at the typical corner on a 7.142 ns trial
 with a limit of 0.18 ns), and 0.10 ns is the 0.15 ns allowed at a clock pin
 divided by 1.45. The limit was 0.18 ns up to release 1.3 and 0.14 ns up to
-release 1.6. On the base of commit 83af8c1 ``make clock_report`` gives
-leads of 0.571 to 0.611 ns at the slow corner, 0.369 to 0.392 ns at the
-typical corner and 0.243 to 0.270 ns at the fast corner
-(``build/flow/reports/clock_*.txt``). Near the north banks the middle levels of the
-tree are full, so nets up to 1 mm away are used, and the first buffer sits at
-the net and drives the wire. ``scripts/clock_report.tcl`` (``make
-clock_report``) measures the leads below on the routed base of commit 11587af
-and, for release 1.1, on that of commit 42d0bd4.
+release 1.6. On the base of commit 5d090ee ``make clock_report`` gives
+leads of 0.568 to 0.600 ns at the slow corner, 0.364 to 0.390 ns at the
+typical corner and 0.245 to 0.266 ns at the fast corner
+(``build/flow/reports/clock_*.txt``); on the base of commit 83af8c1 they
+were 0.571 to 0.611 ns at the slow corner. Near the north banks the middle
+levels of the tree are full, so nets up to 1 mm away are used, and the
+first buffer sits at the net and drives the wire.
+``scripts/clock_report.tcl`` (``make clock_report``) measures the leads
+below on the routed base of commit 11587af and, for release 1.1, on that of
+commit 42d0bd4.
 
 .. list-table:: SRAM clock ahead of the mean of its capture registers
    :header-rows: 1
@@ -1835,8 +1867,8 @@ shallower than that of ``clk_core``. ``flow/clock/balance_cfg.tcl`` therefore
 delays the ``clk_cfg`` tree as a whole. It inserts ``sg13g2_buf_2`` cells one
 by one between the port and the tree's root until the mean register arrivals
 of the two clocks at the slow corner are closest, which took 9 cells on the
-base of commit 83af8c1 and 10 on the bases of commits 11587af and 42d0bd4
-(clock tree log). Sign-off's clock check
+bases of commits 5d090ee and 83af8c1 and 10 on the bases of commits 11587af
+and 42d0bd4 (clock tree log). Sign-off's clock check
 gives these mean arrivals.
 
 .. list-table:: Mean register clock arrivals, base of 11587af (42d0bd4)
@@ -2498,8 +2530,8 @@ setup before any SRAM clock lead. The scan flop that the held registers
 become (``sg13g2_sdfrbpq_1``) needs 0.32 ns of setup on ``D`` at its
 smallest slews in ``sg13g2_stdcell_slow_1p08V_125C.lib``, so the read closes
 only with the lead of the SRAM clock over the held sets' clock that the base
-already builds (`Clocking`_; 0.538 to 0.640 ns at the slow corner on the
-derivative's layout of commit 1541eb7, `Layout figures of the derivative`_).
+already builds (`Clocking`_; 0.592 to 0.633 ns at the slow corner on the
+derivative's layout of commit 51edbe8, `Layout figures of the derivative`_).
 At 7.142 ns the read alone exceeds the period, so there is no
 140 MHz grade of the derivative.
 
@@ -2649,14 +2681,24 @@ on it saw 0.19 to 0.21 ns of slew at the slow corner. No SRAM clock taps a
 net of the two upper levels. The SRAM clocks are built 0.6 ns before their
 capture registers, as in the base.
 
-On the layout of commit 1541eb7 the builder's ``sg13g2_buf_16`` below the
+On the layout of commit 51edbe8 the builder's ``sg13g2_buf_8`` below the
 band's level-2 buffer drove three of the band's quadrant buffers, and two
-copies of it drive the north-west and south-west quadrants' buffers alone
-(clock tree log, ``4_1_cts.log``). The routed balance's first round puts in
-eight delay buffers (``sg13g2_buf_1``), three in the band's north quadrants,
-four below clock gates and one in the west column's street, and its slew
-repair steps one buffer down in each of the first two rounds (routing log,
-``5_2_route.log``).
+copies of it drive the north-west and south-west quadrants' buffers alone;
+the builder's ``sg13g2_buf_16`` below the east column's level-2 buffer drove
+both of the column's region buffers, and a copy of it drives the upper
+channel's buffer alone. A leaf buffer of slot 1's gated branch
+(``u_lane_0.g_slot[1].u_slot_gate``), 259 um from its driver, hangs on that
+driver's sibling, 14 um away (clock tree log, ``4_1_cts.log``). The routed
+balance's first round puts in 19 delay buffers (13 ``sg13g2_buf_1``, four
+``sg13g2_buf_2`` and two ``sg13g2_buf_4``): nine below the solver's clock
+gates, one ahead of another of them, six in the band's quadrants and three
+in the columns' streets. Its second round puts in two more below the
+solver's clock gates, and its slew repair steps a leaf buffer of slot 1's
+gated branch from ``sg13g2_buf_8`` down to ``sg13g2_buf_4`` (0.144 to
+0.139 ns at its input). Every detailed route of the post-route rounds
+ends with no violation (routing log, ``5_2_route.log``). On the layout of
+commit 1541eb7 two copies of the band's ``sg13g2_buf_16`` drove quadrant
+buffers, and the first round put in eight delay buffers.
 
 At placement, before the tree, the read is timed with that lead as the SRAM
 clock pins' latency (``scripts/placed_timing.tcl``, ``SRAM_CLOCK_LEAD =
@@ -2666,14 +2708,16 @@ derates, scan flops and clock gates in, and the flow's wire estimate.
 Layout figures of the derivative
 --------------------------------
 
-From the layouts of commit 1541eb7: the flow's logs, ``make DESIGN=habu_sdu_1k
-clock_report`` (``build/habu_sdu_1k/flow/reports/clock_slow.txt``),
-``scripts/utilization.tcl``, ``scripts/check_floorplan.tcl``, ``eco_edits.txt``
-of stepping B, sign-off's recorded runs (``signoff run
+From the layouts of commit 51edbe8: the flow's logs, ``make DESIGN=habu_sdu_1k
+clock_report`` (``build/habu_sdu_1k/flow/reports/clock_slow.txt``; its
+script on stepping B's layout gives the same skew),
+``scripts/utilization.tcl``, ``scripts/check_floorplan.tcl``,
+``scripts/route_demand.tcl``, ``eco_edits.txt`` of stepping B, sign-off's
+recorded runs (``signoff run
 signoff/habu_sdu_1k.toml --record``, and ``-D variant=b``, with the checks
 size, bench, placement, routing, slack, power, exceptions, sdc and
 constrained, all of which pass) and its release runs
-(``runs/038_release_1_7.rst``):
+(``runs/039_release_1_8.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -2683,48 +2727,43 @@ constrained, all of which pass) and its release runs
      - Base stepping
      - Stepping B
    * - setup, slow, 8.333 ns; hold, fast (recorded runs)
-     - +0.214 ns; +0.072 ns
-     - +0.212 ns; +0.072 ns
+     - +0.474 ns; +0.086 ns
+     - +0.473 ns; +0.087 ns
    * - skew at the registers, slow (project's report; sign-off)
-     - 0.100 ns; 0.109 ns
-     - 0.100 ns; 0.109 ns
+     - 0.114 ns; 0.109 ns
+     - 0.114 ns; 0.109 ns
    * - largest clock-pin slew, slow (project's report)
-     - 0.127 ns, no pin over 0.15 ns
+     - 0.134 ns, no pin over 0.15 ns
      - the base's tree
    * - SRAM clocks before their capture registers, slow
-     - 0.538 to 0.640 ns
+     - 0.592 to 0.633 ns
      - the same
    * - cells, routed; utilization; centre band
-     - 610,734 um2 (37,266 cells); 52.4%; 62.6%
+     - 608,472 um2 (36,663 cells); 52.2%; 62.2%
      - the same cells, rewired
    * - spare clusters; their share of the cell area
-     - 75; 2.21%
+     - 76; 2.24%
      - the same
    * - stepping B's edit
      - --
      - 11 spare gates (one of them a tie-high), 1 spare flop
    * - sign-off's windowed power, 120 MHz (recorded runs)
-     - 25.569 mW
-     - 25.570 mW
+     - 25.740 mW
+     - 25.741 mW
    * - hand-off power, 120 MHz (section 13's measure)
-     - 27.389 mW
-     - 27.391 mW
+     - 27.561 mW
+     - 27.562 mW
    * - static IR drop, VDD and VSS (release runs)
      - 0.205%, 0.173%
      - the same
    * - overflow after the last global-route repair
-     - 2 tracks
+     - 1 track
      - --
 
-The slack of the recorded runs' worst setup path, from bank 0's weight slot
-register to the register block's read value, is 0.214 ns; the base's
-120 MHz grade has 1.366 ns on its layout of commit 83af8c1. Sign-off's
-windowed power is 0.93 mW under that of the base of commit 83af8c1 at
-120 MHz (26.498 mW, recorded run). The split of both
-(``scripts/power_split.py --split-only`` on the recorded power runs) puts
-that in the clock tree (4.521 against 5.251 mW, 975 cells against 984) and
-the sample pipe (3.392 against 3.718 mW, its middle hop through the rows
-below the columns); lane, solver and bank reads are within 0.04 mW of the
-base's each. Release 1.6's layouts (commit 4c19b09,
-``runs/037_release_1_6.rst``) drew 28.041 mW by the hand-off measure and
-read 0.115 ns of skew in sign-off.
+The recorded runs' setup slack is 0.474 ns; the base's 120 MHz grade has
+1.397 ns on its layout of commit 5d090ee. Sign-off's windowed power is
+1.02 mW under that of the base of commit 5d090ee at 120 MHz (26.764 mW,
+recorded run). Release 1.7's layouts (commit 1541eb7,
+``runs/038_release_1_7.rst``) had 0.214 ns of setup slack and drew
+27.389 mW by the hand-off measure, release 1.6's (commit 4c19b09,
+``runs/037_release_1_6.rst``) 28.041 mW.
