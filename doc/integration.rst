@@ -167,11 +167,12 @@ The budgets are the same in both grades: the chip side's wires do not
 shorten with the clock, so at 140 MHz the block's own share of each port
 path is 1.19 ns shorter (2.38 ns on AXI), and it is signed off so.
 The mean arrivals of both clocks at each corner are given in the
-specification's clocking section. On the base of commit 83af8c1 every
-port register lies within 0.047 ns of ``clk_core``'s mean arrival and
-0.015 ns of ``clk_cfg``'s at the slow corner (sign-off's clock check in the
-release runs of ``runs/038_release_1_7.rst``), within the 0.5 ns that the
-budgets allow; on release 1.5's routed base, commit 718b120, it was
+specification's clocking section. On the base of commit 5d090ee every
+port register lies within 0.063 ns of ``clk_core``'s mean arrival and
+0.018 ns of ``clk_cfg``'s at the slow corner (sign-off's clock check in the
+release runs of ``runs/039_release_1_8.rst``), within the 0.5 ns that the
+budgets allow; on release 1.7's base, commit 83af8c1, it was 0.047 ns and
+0.015 ns; on release 1.5's routed base, commit 718b120, it was
 0.062 ns (``runs/035_release_1_5.rst``); on release 1.5's first layout, commit 26cd098, it was 0.057 ns; on that of release 1.4, commit 7b4f075, it was 0.053 ns; on that of release 1.3, commit 4133f33, it was 0.145 ns, on that of
 release 1.2, commit 11587af, it was 0.063 ns, on that of
 release 1.1, commit 42d0bd4,
@@ -359,10 +360,11 @@ routed base of commit 849820e (``runs/006_decap_and_hold_margin.rst``).
      - 0.237% (2.84 mV)
      - 0.211% (2.53 mV)
 
-On the base of commit 83af8c1 sign-off's static IR check (release runs of
-``runs/038_release_1_7.rst``) gives 0.328% (3.93 mV) on VDD and 0.215%
-(2.58 mV) on VSS at 140 MHz, 0.281% (3.37 mV) and 0.184% (2.21 mV) at
-120 MHz, which leaves 2.67% and 2.78% for the chip. Release 1.5's
+On the base of commit 5d090ee sign-off's static IR check (release runs of
+``runs/039_release_1_8.rst``) gives 0.246% (2.95 mV) on VDD and 0.269%
+(3.23 mV) on VSS at 140 MHz, 0.211% (2.53 mV) and 0.231% (2.77 mV) at
+120 MHz, which leaves 2.73% and 2.77% for the chip. Release 1.7's base
+(commit 83af8c1) dropped 0.328% on VDD and 0.215% on VSS at 140 MHz. Release 1.5's
 first layout (commit 26cd098) dropped 0.278% on VDD and 0.285% on
 VSS at 140 MHz. Release 1.1 dropped 0.172% on VDD and 0.270% on VSS. Release 1.0 dropped 0.147% on VDD and 0.233% on VSS.
 
@@ -618,10 +620,10 @@ x *k*), which gives 319 VDD and 280 VSS feed points
 (``signoff/habu_sdu_1k_power.toml``, written by ``make DESIGN=habu_sdu_1k
 power_sources``; its script writes the same file from the layouts of
 commit 51edbe8).
-Sign-off's static IR check finds 0.205% on VDD (2.46 mV) and 0.173% on VSS
-(2.07 mV) on the layouts of commit 1541eb7, against 3% (release runs of
-``runs/038_release_1_7.rst``); release 1.6's layouts (commit 4c19b09) gave
-0.192% and 0.198%.
+Sign-off's static IR check finds 0.168% on VDD (2.02 mV) and 0.163% on VSS
+(1.95 mV) on the layouts of commit 51edbe8, against 3% (release runs of
+``runs/039_release_1_8.rst``); release 1.7's layouts (commit 1541eb7) gave
+0.205% and 0.173%, release 1.6's (commit 4c19b09) 0.192% and 0.198%.
 
 The hand-off power, measured as the base's, is in ``runs/power.csv``:
 27.561 mW at 120 MHz on the layouts of commit 51edbe8 (stepping B

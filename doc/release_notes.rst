@@ -2,6 +2,67 @@
 Release notes
 =============
 
+Release 1.8
+===========
+
+Release 1.8 restores the project's proofs of stepping B against its RTL,
+which release 1.7 left without an answer, and lays out again the base
+``habu_sdu`` (both grades) and the four-bank derivative ``habu_sdu_1k``. The
+base's layouts are those of commit 5d090ee, the derivative's those of commit
+51edbe8, both on the RTL of commit a811741 (``runs/039_release_1_8.rst``).
+
+What a user must know
+---------------------
+
+- **Function and interfaces** are release 1.7's: the RTL change moves the
+  lane's four stage-6 Jacobian multiplies into a module of their own,
+  ``sdu_jacobian``, with the same function.
+- **Layouts.** Outline, pins, supply straps and feed points are those of
+  releases 1.5 to 1.7 in both designs; the netlists, parasitics, timing
+  views and scan chains are new (chain lengths as in release 1.7).
+- **Stepping B** is proved equal to its RTL again in both designs: its
+  synthesized netlist (``make synth-b-equivalence``) and its layout (``make
+  eco-equivalence``), each in under a minute of its 1,800 s budget.
+- **Power** of both designs by the hand-off measure is in
+  ``runs/power.csv`` (release 1.8).
+
+Changes since release 1.7
+-------------------------
+
+- RTL: ``rtl/sdu_jacobian.sv`` holds the four Jacobian multiplies, which
+  the lane instantiates (commit a811741).
+- Synthesis builds that module apart and writes each run's border times;
+  stepping B's synthesis takes the base's operator choices and border times,
+  so its Jacobian multiplies are the base's gates, which the ECO keeps.
+  Stepping B's sign-off netlist is that synthesis; the cone transplant of
+  release 1.7 is retired to ``eco/unused`` (it last ran at commit 7a714c5).
+- ``make synth-b-equivalence`` is guided by stepping B's own synthesis
+  stages, and so is ``make eco-equivalence``.
+- Clock tree: after the tree builder, a buffer whose driver is over 150 um
+  away hangs on a sibling driver under half as far (one leaf of the
+  derivative's slot-1 branch, which had read 0.156 ns of input slew).
+- Post-route ECO: from the second try on, the cells that a routing
+  violation names move along their row and are placed legally before their
+  nets are routed again.
+- ``make base-identity`` compares a rebuild with the base of release 1.8.
+
+Open
+----
+
+- Global-route overflow after the last repair: 1 track in the derivative,
+  against the target of 0 (the bar of 23 is met). The base's router wrote
+  no overflow report after any repair, and its last congestion table reads
+  0.
+- Sign-off's ``rtl`` check rests 515 compare points, the lane's stage-6
+  Jacobian products, on random runs instead of a proof, in both designs;
+  the project's own proofs (``make equivalence``, ``make
+  synth-b-equivalence``, ``make eco-equivalence``) prove them.
+- Sign-off's mutant draw holds survivor 2 (``res_magnitude[15]`` stuck at
+  1), which ``make mutant-equivalence`` proves equivalent to the RTL, as in
+  release 1.7.
+- The items that stand since earlier releases (release 1.6's and release
+  1.5's lists below) stand.
+
 Release 1.7
 ===========
 
@@ -10,8 +71,9 @@ the 2% spare share by a check, and lays out again the base ``habu_sdu``
 (both grades) and the four-bank derivative ``habu_sdu_1k``. The base's
 layouts are those of commit 83af8c1, the derivative's those of commit
 1541eb7 (both on the RTL of commit e9b80b6); each stepping of each
-configuration is signed off by ``signoff run --release``
-(``runs/038_release_1_7.rst``).
+configuration passed ``signoff run --release`` (``runs/038_release_1_7.rst``),
+but the project's own proofs of stepping B ended without an answer, so
+``make signoff`` failed and release 1.7 was not signed off.
 
 What a user must know
 ---------------------
@@ -54,7 +116,7 @@ Changes since release 1.6
   again with their nets, and the stage stops if any is left.
 - Stepping B's sign-off netlist takes all four stage-6 Jacobian multiplies
   from the base synthesis (two until release 1.6).
-- ``make base-identity`` compares a rebuild with the base of release 1.7.
+- ``make base-identity`` compared a rebuild with the base of release 1.7.
 
 Open
 ----
@@ -290,8 +352,10 @@ Release history
 ================ ============ ================ ====================== =========================
 release          RTL freeze   layouts          release commit         signed off
 ================ ============ ================ ====================== =========================
-1.7              e9b80b6      83af8c1,         (this release's        yes, every configuration
-                              1541eb7 (1k)     closing commit)
+1.8              a811741      5d090ee,         422e81d                release runs pass; fresh
+                              51edbe8 (1k)                            clone's make signoff running
+1.7              e9b80b6      83af8c1,         7a714c5                no: stepping B's own proofs
+                              1541eb7 (1k)                            ended without an answer
 1.6              c69ebd5      4c19b09 (1k)     27c37a1                yes: the derivative at
                                                                       120 MHz, the base as 1.5
 1.5              ffd5870      718b120          ad3e09e                yes, both grades

@@ -2730,8 +2730,8 @@ constrained, all of which pass) and its release runs
      - +0.474 ns; +0.086 ns
      - +0.473 ns; +0.087 ns
    * - skew at the registers, slow (project's report; sign-off)
-     - 0.114 ns; 0.109 ns
-     - 0.114 ns; 0.109 ns
+     - 0.114 ns; 0.134 ns
+     - 0.114 ns; 0.134 ns
    * - largest clock-pin slew, slow (project's report)
      - 0.134 ns, no pin over 0.15 ns
      - the base's tree
@@ -2754,7 +2754,7 @@ constrained, all of which pass) and its release runs
      - 27.561 mW
      - 27.562 mW
    * - static IR drop, VDD and VSS (release runs)
-     - 0.205%, 0.173%
+     - 0.168%, 0.163%
      - the same
    * - overflow after the last global-route repair
      - 1 track

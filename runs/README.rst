@@ -56,6 +56,9 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 45    f1793f9 1k release runs FAIL (a, b)   +0.370    0         +0.066    3          0     611,239 um2  038_release_1_7.rst
 46    1541eb7 record runs (6 cfg.)          +0.175    0         +0.072    2          0     610,734 um2  038_release_1_7.rst
 47    39a506e release runs, PASS (6 cfg.)   +0.175    0         +0.081    2          0     610,734 um2  038_release_1_7.rst
+48    3dfeef4 record runs (6 cfg.)          +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
+49    422e81d release runs, PASS (6 cfg.)   +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
+50    422e81d release 1.8, fresh clone      +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -194,6 +197,22 @@ are the views of run 47's layouts (``make placement_image routed_image
 LAYOUT_COMMIT=83af8c1``, with ``DESIGN=habu_sdu_1k``; the derivative's
 release layout differs from commit 83af8c1's in some wires of its last
 post-route round).
+
+Runs 48 to 50 are release 1.8 (``runs/039_release_1_8.rst``), on the base's
+layouts of commit 5d090ee and the derivative's of commit 51edbe8. Run 48 is
+the six record runs; run 49 the release runs of all six configurations,
+started at commits 463062d (base, 120 MHz), 3dfeef4 (derivative) and
+422e81d (base, 140 MHz), which differ in records only; run 50 ``make
+signoff`` in a fresh clone of the release commit 422e81d. As for run 47,
+the WNS and hold columns give the base's 140 MHz figures and the overflow
+and cell area the derivative's (the base: no overflow after the last
+repair, 621,341 um2; the derivative's WNS +0.474 ns and hold +0.086 ns).
+``placement_5d090ee.png``, ``layout_5d090ee.png``,
+``habu_sdu_1k_placement_51edbe8.png`` and ``habu_sdu_1k_layout_51edbe8.png``
+are the views of these layouts (``make placement_image routed_image
+LAYOUT_COMMIT=5d090ee`` in the clone of ``make base-identity``, whose
+layouts equal commit 5d090ee's, and ``LAYOUT_COMMIT=51edbe8`` with
+``DESIGN=habu_sdu_1k``).
 
 Records 027 and 028 are checks of the RTL with no layout, so they have no row:
 the formal proof of stage 16's shift-of-zero term (``make stage16-proof``) and
