@@ -1751,8 +1751,9 @@ half as far (``top_nearest_sibling_drivers`` in
 copies); the routed balance evens out the latencies. The builder clusters a
 gated branch's buffers by its own measure and may leave one far from its
 driver beside a sibling driver (`Clock tree of the derivative`_). The base
-of commit 5d090ee was built before this step, and no buffer of its clock
-tree database (``4_1_cts.odb``) meets these conditions.
+of commit 5d090ee was built before this step; rebuilt with it (``make
+base-identity`` at commit 51edbe8) it moves no buffer and gives the same
+layouts, byte for byte.
 
 The slew at every pin of the clock trees is held to 0.15 ns at the slow
 corner, the corner at which timing is signed off: ``make clock_report``
