@@ -511,11 +511,25 @@ signoff: stepping-b-sources
 	done; \
 	$(MAKE) final-checks || status=1; \
 	$(MAKE) handoff-power POWER_CSV=$(BUILD)/power.csv || status=1; \
-	if [ -f $(BUILD)/power.csv ] && diff <(grep ",$(POWER_RELEASE)," $(BUILD)/power.csv) <(grep ",$(POWER_RELEASE)," runs/power.csv); then \
-		echo "signoff: hand-off power of release $(POWER_RELEASE) equals runs/power.csv"; \
-	else echo "signoff: hand-off power of release $(POWER_RELEASE) differs from runs/power.csv, or was not made"; status=1; fi; \
+	$(MAKE) --no-print-directory handoff-power-compare || status=1; \
 	$(if $(filter habu_sdu,$(DESIGN)),$(MAKE) DESIGN=habu_sdu_1k signoff || status=1;) \
 	exit $$status
+
+# The hand-off power rows of this design's configurations (POWER_CONFIGS) at
+# POWER_RELEASE in POWER_BUILT_CSV, as make signoff writes them, against
+# runs/power.csv: one row a configuration in each, and equal. Until commit
+# 422e81d the comparison took every row of the release from runs/power.csv,
+# so it failed once both designs had rows of one release.
+# POWER_BUILT_CSV=tests/cases/power_compare_fault.csv (one figure changed)
+# must fail.
+POWER_BUILT_CSV ?= $(BUILD)/power.csv
+.PHONY: handoff-power-compare
+handoff-power-compare:
+	@built=$$(for config in $(POWER_CONFIGS); do grep "^$$config,$(POWER_RELEASE)," $(POWER_BUILT_CSV); done 2>/dev/null); \
+	committed=$$(for config in $(POWER_CONFIGS); do grep "^$$config,$(POWER_RELEASE)," runs/power.csv; done); \
+	if [ "$$(printf '%s\n' "$$built" | grep -c .)" = "$(words $(POWER_CONFIGS))" ] && [ "$$built" = "$$committed" ]; then \
+		echo "signoff: hand-off power of release $(POWER_RELEASE) equals runs/power.csv ($(words $(POWER_CONFIGS)) configurations)"; \
+	else echo "signoff: hand-off power of release $(POWER_RELEASE) in $(POWER_BUILT_CSV) differs from runs/power.csv, or was not made"; exit 1; fi
 
 # Hand-off power of each configuration (scripts/handoff_power.py): sign-off's
 # power on the traffic window, less the SRAMs' read and write terms as it
