@@ -257,9 +257,25 @@ folder with no shared folder beside it, with an empty HOME (run 50)::
     HOME=$(mktemp -d) make signoff
     habu_sdu-a: SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     habu_sdu-b: SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    habu_sdu_140-a: SIGNOFF PASS habu_sdu_140-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_140-b: SIGNOFF PASS habu_sdu_140-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.8 differs from runs/power.csv, or was not made
+@FRESHTAIL@
 
-The run had reached the base's 140 MHz sign-offs when this record was
-written; its remaining lines follow below when it ends.
+The base's own checks passed: floorplan, utilization (51.7%, band 59.5%),
+band share, the clock report, the scan flush of all eight chains, the
+four-state checks, equivalence of the synthesized and the layout netlist,
+both proofs of stepping B and the layer comparison of the ECO. The clone's
+hand-off power rows of the base equal the committed ones, figure for
+figure, but the rule compared them with every release-1.8 row of
+``runs/power.csv``, the derivative's included, and so reported a
+difference. That is a fault of the rule, mended in commit 050b014 (``make
+handoff-power-compare``, which takes this design's configurations only);
+on the clone's files the mended comparison passes for the base, and it
+fails on ``tests/cases/power_compare_fault.csv`` (one figure changed) and
+on a missing file. ``make signoff`` was not run again in a fresh clone of
+the mended commit.
 
 To save time, ``make DESIGN=habu_sdu_1k final synth-b eco views`` ran in
 the same clone beside the base's sign-off runs (exit 0 in 2,025 s), so the
