@@ -261,21 +261,28 @@ folder with no shared folder beside it, with an empty HOME (run 50)::
     habu_sdu_140-b: SIGNOFF PASS habu_sdu_140-b: 30 passed; not applicable: lock, rebuilt, levels, faults
     final-checks: PASS, every own check of the finished layouts
     signoff: hand-off power of release 1.8 differs from runs/power.csv, or was not made
-@FRESHTAIL@
+    habu_sdu_1k-a: SIGNOFF PASS habu_sdu_1k-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_1k-b: SIGNOFF PASS habu_sdu_1k-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.8 differs from runs/power.csv, or was not made
+    make: *** [Makefile:504: signoff] Error 1
+    exit 2, 13152 s
 
-The base's own checks passed: floorplan, utilization (51.7%, band 59.5%),
-band share, the clock report, the scan flush of all eight chains, the
-four-state checks, equivalence of the synthesized and the layout netlist,
-both proofs of stepping B and the layer comparison of the ECO. The clone's
-hand-off power rows of the base equal the committed ones, figure for
-figure, but the rule compared them with every release-1.8 row of
+Both designs' own checks passed (``make final-checks`` in each): floorplan,
+utilization (base 51.7%, band 59.5%), band share, the clock report, the
+scan flush of every chain, the four-state checks, equivalence of the
+synthesized and the layout netlist, both proofs of stepping B and the
+layer comparison of the ECO. The clone's hand-off power rows equal the
+committed ones, figure for figure, but the rule compared them with every release-1.8 row of
 ``runs/power.csv``, the derivative's included, and so reported a
-difference. That is a fault of the rule, mended in commit 050b014 (``make
-handoff-power-compare``, which takes this design's configurations only);
-on the clone's files the mended comparison passes for the base, and it
-fails on ``tests/cases/power_compare_fault.csv`` (one figure changed) and
-on a missing file. ``make signoff`` was not run again in a fresh clone of
-the mended commit.
+difference, in both designs. That is a fault of the rule, mended in commit
+050b014 (``make handoff-power-compare``, which takes this design's
+configurations only); on the clone's files the mended comparison passes
+for both designs (4 and 2 configurations), and it fails on
+``tests/cases/power_compare_fault.csv`` (one figure changed) and on a
+missing file. ``make signoff`` was not run again in a fresh clone of the
+mended commit, so the item stands in ``signoff/pending`` under the key
+``make_signoff``.
 
 To save time, ``make DESIGN=habu_sdu_1k final synth-b eco views`` ran in
 the same clone beside the base's sign-off runs (exit 0 in 2,025 s), so the

@@ -58,7 +58,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 47    39a506e release runs, PASS (6 cfg.)   +0.175    0         +0.081    2          0     610,734 um2  038_release_1_7.rst
 48    3dfeef4 record runs (6 cfg.)          +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
 49    422e81d release runs, PASS (6 cfg.)   +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
-50    422e81d release 1.8, fresh clone      +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
+50    422e81d fresh clone, 6 PASS, exit 2   +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -203,7 +203,9 @@ layouts of commit 5d090ee and the derivative's of commit 51edbe8. Run 48 is
 the six record runs; run 49 the release runs of all six configurations,
 started at commits 463062d (base, 120 MHz), 3dfeef4 (derivative) and
 422e81d (base, 140 MHz), which differ in records only; run 50 ``make
-signoff`` in a fresh clone of the release commit 422e81d. As for run 47,
+signoff`` in a fresh clone of the release commit 422e81d: all six
+``SIGNOFF PASS`` and both designs' own checks, but exit 2 in 13,152 s on
+its hand-off power comparison, whose fault commit 050b014 mends. As for run 47,
 the WNS and hold columns give the base's 140 MHz figures and the overflow
 and cell area the derivative's (the base: no overflow after the last
 repair, 621,341 um2; the derivative's WNS +0.474 ns and hold +0.086 ns).
