@@ -12,8 +12,8 @@ base's layouts are those of commit 5d090ee, the derivative's those of commit
 51edbe8, both on the RTL of commit a811741 (``runs/039_release_1_8.rst``).
 Each configuration passes ``signoff run --release``. ``make signoff`` in a
 fresh clone of the release commit 422e81d signed off all six configurations
-and passed both designs' own checks, but exited 1 on its own hand-off power
-comparison, a fault of that rule that commit 050b014 mends; until ``make
+and passed both designs' own checks, but exited with status 2 on its own
+hand-off power comparison, a fault of that rule that commit 050b014 mends; until ``make
 signoff`` passes in a fresh clone, release 1.8 is not signed off by the
 project's definition (``signoff/pending``).
 
@@ -363,7 +363,7 @@ Release history
 release          RTL freeze   layouts          release commit         signed off
 ================ ============ ================ ====================== =========================
 1.8              a811741      5d090ee,         422e81d                not yet: release runs pass;
-                              51edbe8 (1k)                            make signoff exit 1 on its
+                              51edbe8 (1k)                            make signoff exit 2 on its
                                                                       power comparison's fault
 1.7              e9b80b6      83af8c1,         7a714c5                no: stepping B's own proofs
                               1541eb7 (1k)                            ended without an answer
