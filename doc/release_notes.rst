@@ -11,11 +11,9 @@ which release 1.7 left without an answer, and lays out again the base
 base's layouts are those of commit 5d090ee, the derivative's those of commit
 51edbe8, both on the RTL of commit a811741 (``runs/039_release_1_8.rst``).
 Each configuration passes ``signoff run --release``. ``make signoff`` in a
-fresh clone of the release commit 422e81d signed off all six configurations
-and passed both designs' own checks, but exited with status 2 on its own
-hand-off power comparison, a fault of that rule that commit 050b014 mends; until ``make
-signoff`` passes in a fresh clone, release 1.8 is not signed off by the
-project's definition (``signoff/pending``).
+fresh clone of the release commit 5459699 signed off all six configurations,
+passed both designs' own checks and hand-off power comparisons and exited
+0: release 1.8 is signed off.
 
 What a user must know
 ---------------------
@@ -56,8 +54,6 @@ Changes since release 1.7
 
 Open
 ----
-
-- ``make signoff`` in a fresh clone of commit 050b014 or later: not run.
 
 - Global-route overflow after the last repair: 1 track in the derivative,
   against the target of 0 (the bar of 23 is met). The base's router wrote
@@ -362,9 +358,8 @@ Release history
 ================ ============ ================ ====================== =========================
 release          RTL freeze   layouts          release commit         signed off
 ================ ============ ================ ====================== =========================
-1.8              a811741      5d090ee,         422e81d                not yet: release runs pass;
-                              51edbe8 (1k)                            make signoff exit 2 on its
-                                                                      power comparison's fault
+1.8              a811741      5d090ee,         5459699                yes, every configuration
+                              51edbe8 (1k)
 1.7              e9b80b6      83af8c1,         7a714c5                no: stepping B's own proofs
                               1541eb7 (1k)                            ended without an answer
 1.6              c69ebd5      4c19b09 (1k)     27c37a1                yes: the derivative at

@@ -243,15 +243,22 @@ files (layer digests) equal to ``tests/cases/release_1_8_outputs.txt``,
 which ``scripts/base_identity.py reference`` wrote from the layouts of
 commit 5d090ee: ``base-identity: PASS`` in 1,232 s. The clone's tree step
 logged ``clock_top: 0 tree buffers moved to a nearer sibling driver``. The
-base that ``make signoff`` built in the fresh clone of the release commit
+base that ``make signoff`` built in the fresh clone of commit 422e81d
 (below) passes the same comparison (``scripts/base_identity.py compare``
 on that clone's build folder).
 
-Fresh clone
------------
+``make base-identity`` at the release commit 5459699 rebuilt the base in
+its clone in 1,395 s (``clock_top: 0 tree buffers moved to a nearer
+sibling driver``) and ended ``base-identity: PASS`` in 1,447 s, with all
+six comparisons equal. It ran beside the fresh clone's ``make signoff`` of
+run 51, whose base passes the same comparison on its build folder
+(``make base-identity-compare``).
 
-``make signoff`` in a fresh clone of the release commit 422e81d, in a
-folder with no shared folder beside it, with an empty HOME (run 50)::
+Fresh clone of commit 422e81d
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 422e81d, the release commit
+then, in a folder outside the working tree, with an empty HOME (run 50)::
 
     git clone /work/main repo && cd repo && git checkout 422e81d
     HOME=$(mktemp -d) make signoff
@@ -280,14 +287,45 @@ difference, in both designs. That is a fault of the rule, mended in commit
 configurations only); on the clone's files the mended comparison passes
 for both designs (4 and 2 configurations), and it fails on
 ``tests/cases/power_compare_fault.csv`` (one figure changed) and on a
-missing file. ``make signoff`` was not run again in a fresh clone of the
-mended commit, so the item stands in ``signoff/pending`` under the key
-``make_signoff``.
+missing file. Run 51 (below) is ``make signoff`` in a fresh clone of a
+commit with the mended rule.
 
 To save time, ``make DESIGN=habu_sdu_1k final synth-b eco views`` ran in
 the same clone beside the base's sign-off runs (exit 0 in 2,025 s), so the
 derivative's part of ``make signoff`` found its layouts built; they equal
 the working tree's (same SHA-256 of both netlists and both routed DEFs).
+
+Fresh clone of the release commit
+---------------------------------
+
+``make signoff`` in a fresh clone of the release commit 5459699, which
+holds the mended power comparison, in a folder outside the working tree,
+with an empty HOME (run 51), from 23:40 to 03:03 UTC on an otherwise
+idle machine::
+
+    git clone /work/main repo && cd repo && git checkout 5459699
+    HOME=$(mktemp -d) make signoff
+    habu_sdu-a: SIGNOFF PASS habu_sdu-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu-b: SIGNOFF PASS habu_sdu-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    habu_sdu_140-a: SIGNOFF PASS habu_sdu_140-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_140-b: SIGNOFF PASS habu_sdu_140-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.8 equals runs/power.csv (4 configurations)
+    habu_sdu_1k-a: SIGNOFF PASS habu_sdu_1k-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    habu_sdu_1k-b: SIGNOFF PASS habu_sdu_1k-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+    final-checks: PASS, every own check of the finished layouts
+    signoff: hand-off power of release 1.8 equals runs/power.csv (2 configurations)
+    exit 0, 12163 s
+
+Both designs' ``make final-checks`` include stepping B's proofs against
+its RTL, ``make synth-b-equivalence`` and ``make eco-equivalence``, and
+each ended ``EQUIVALENT (exit 0)``. As in run 50, ``make DESIGN=habu_sdu_1k
+final synth-b eco views`` ran in the same clone beside the base's build
+(exit 0 in 840 s; its tree step moved 1 buffer to a nearer sibling
+driver), so the derivative's part of ``make signoff`` found its layouts
+built. The clone's netlists and routed DEFs of both steppings of the
+derivative have the SHA-256 of the working tree's, and its base passes
+``make base-identity-compare``.
 
 Other checks
 ------------

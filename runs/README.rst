@@ -59,6 +59,7 @@ run   commit  stage reached                 WNS (ns)  TNS (ns)  hold (ns) overfl
 48    3dfeef4 record runs (6 cfg.)          +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
 49    422e81d release runs, PASS (6 cfg.)   +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
 50    422e81d fresh clone, 6 PASS, exit 2   +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
+51    5459699 release 1.8, fresh clone      +0.206    0         +0.086    1          0     608,472 um2  039_release_1_8.rst
 ===== ======= ============================= ========= ========= ========= ========== ===== ============ ===========================
 
 Runs 21 and 22 are trials on the way to run 20's layout: run 21's timing is
@@ -198,14 +199,17 @@ LAYOUT_COMMIT=83af8c1``, with ``DESIGN=habu_sdu_1k``; the derivative's
 release layout differs from commit 83af8c1's in some wires of its last
 post-route round).
 
-Runs 48 to 50 are release 1.8 (``runs/039_release_1_8.rst``), on the base's
+Runs 48 to 51 are release 1.8 (``runs/039_release_1_8.rst``), on the base's
 layouts of commit 5d090ee and the derivative's of commit 51edbe8. Run 48 is
 the six record runs; run 49 the release runs of all six configurations,
 started at commits 463062d (base, 120 MHz), 3dfeef4 (derivative) and
 422e81d (base, 140 MHz), which differ in records only; run 50 ``make
-signoff`` in a fresh clone of the release commit 422e81d: all six
+signoff`` in a fresh clone of commit 422e81d: all six
 ``SIGNOFF PASS`` and both designs' own checks, but exit 2 in 13,152 s on
-its hand-off power comparison, whose fault commit 050b014 mends. As for run 47,
+its hand-off power comparison, whose fault commit 050b014 mends; run 51
+``make signoff`` in a fresh clone of the release commit 5459699: all six
+``SIGNOFF PASS``, both designs' own checks and power comparisons, exit 0 in
+12,163 s. As for run 47,
 the WNS and hold columns give the base's 140 MHz figures and the overflow
 and cell area the derivative's (the base: no overflow after the last
 repair, 621,341 um2; the derivative's WNS +0.474 ns and hold +0.086 ns).

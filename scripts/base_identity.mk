@@ -5,8 +5,9 @@
 # rebuilds the base there (make synth final synth-b eco, with the Makefile's
 # own thread settings) and compares its netlists and routed DEFs by SHA-256,
 # and its GDS files by layer digest, with release 1.8's
-# (tests/cases/release_1_8_outputs.txt). The rebuild took 206 s and the
-# whole check 215 s at commit 9a68d00; the fault run took 296 s.
+# (tests/cases/release_1_8_outputs.txt). At commit 5459699 the rebuild
+# took 1,395 s and the whole check 1,447 s; the fault run took 296 s at
+# commit 9a68d00.
 #
 # base-identity-fault applies tests/cases/base_identity_fault.patch to that
 # clone, rebuilds the stages that it touches and passes only when the check
