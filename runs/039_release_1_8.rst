@@ -335,4 +335,10 @@ Other checks
   equivalent (exit 0), the control ``res_magnitude_20`` ended without a proof (exit 2) on points
   that differ, as the check requires of it; ``make mutant-equivalence``
   passed.
-- ``.ci/run`` was not run for this release by hand; CI runs it on landing.
+- ``.ci/run`` in a fresh clone of commit b4b68a9, with HOME unset, passed
+  in 4,457 s (exit 0), beside no other run: ``tests/run`` (116 passed, 0
+  failed), then for the base and for the derivative sign-off's function
+  checks of each grade (``SIGNOFF PARTIAL``, as an ``--only`` run is), the
+  flow through placement with the early sign-off of each grade, the
+  floorplan check and equivalence of the placed netlist with the RTL
+  (``EQUIVALENT`` in both designs).
